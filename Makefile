@@ -1,0 +1,12 @@
+# Topaz-RX build entry point
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+.PHONY: help
+help:
+	@echo "flow:   synth-ctx floorplan-ctx place-ctx cts-ctx route-ctx finish-ctx views-ctx"
+	@echo "        synth-rx  floorplan-rx  place-rx  cts-rx  route-rx  finish-rx"
+	@echo "checks: ci-place check-floorplan-ctx check-floorplan-rx"
+	@echo "clean:  clean-ctx clean-rx"

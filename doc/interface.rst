@@ -1,0 +1,554 @@
+Topaz-RX interface
+==================
+
+Topaz-RX is seen from outside through four lane inputs from the converter, a report link and a register
+port toward the packet processor, and the scan ports. This note gives every port, register and report
+word, and the outcome wherever two requests can meet on one address or resource. The arithmetic behind
+the report fields is in the plan (``doc/plan.rst``).
+
+Numbers are decimal unless written with ``0x``. Samples are two's complement. A field written
+``[a:b]`` is a bit range of the 32-bit register or 64-bit report word.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 133 MHz (7.518 ns).
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous assertion.
+   * - ``laneN_clk``
+     - in
+     - 1
+     - Lane N clock, 124.8 MHz (8.012 ns), N = 0 to 3. Mesochronous with the other lanes.
+   * - ``laneN_rst_n``
+     - in
+     - 1
+     - Lane N reset, active low, asynchronous assertion.
+   * - ``laneN_i[5:0]``, ``laneN_q[5:0]``
+     - in
+     - 6, 6
+     - Sample of lane N, sampled on the rising edge of ``laneN_clk``.
+   * - ``laneN_marker``
+     - in
+     - 1
+     - Alignment marker, sampled with the sample.
+   * - ``laneN_valid``
+     - in
+     - 1
+     - Sample valid, sampled with the sample.
+   * - ``rpt_valid``
+     - out
+     - 1
+     - Report word valid, from a flip-flop on ``core_clk``.
+   * - ``rpt_data[63:0]``
+     - out
+     - 64
+     - Report word, from flip-flops on ``core_clk``.
+   * - ``rpt_ready``
+     - in
+     - 1
+     - The receiver takes the word in a cycle with ``rpt_valid`` and ``rpt_ready`` high.
+   * - ``reg_req``
+     - in
+     - 1
+     - Register request, asynchronous.
+   * - ``reg_ack``
+     - out
+     - 1
+     - Register acknowledge, from a flip-flop on ``core_clk``.
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write. Stable from two core cycles before ``reg_req`` rises until ``reg_ack`` rises.
+   * - ``reg_addr[15:0]``
+     - in
+     - 16
+     - Register number, stable as ``reg_write``.
+   * - ``reg_wdata[31:0]``
+     - in
+     - 32
+     - Write data, stable as ``reg_write``.
+   * - ``reg_rdata[31:0]``
+     - out
+     - 32
+     - Read data, from flip-flops on ``core_clk``, valid while ``reg_ack`` is high.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - Held low in functional operation.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 16, 16
+     - Scan chains (see Scan below).
+
+Lane input
+----------
+
+Every rising edge of ``laneN_clk`` while lane N is out of reset writes one entry (sample, marker and
+valid) into the lane's elastic buffer, whatever ``laneN_valid`` is. Lane N carries samples 4k+N of the
+stream, so that lane 0 holds the earliest sample of each word. The converter raises ``laneN_marker`` on
+the entries of one word on all four lanes, every 64 words (the marker period P = 64). The lanes may be
+skewed against each other by up to 6 lane cycles.
+
+A word is valid when all four of its entries are valid. Invalid words keep their place in time: they
+are counted by the word index and correlate as zero.
+
+Word index
+----------
+
+Every aligned word gets a 32-bit word index, one more than the word before it, whether valid or not.
+The index wraps from 4,160,749,567 (124 x 2^25 - 1) to 0, so that ``index mod 124`` is always the
+position of the word in its 124-word symbol. Sample ``j`` (0 to 3) of word ``i`` is sample number
+``4i + j`` of the stream, and symbol ``n`` holds words ``124n`` to ``124n + 123``.
+
+Report link
+-----------
+
+Reports are one or two 64-bit words. The words of one report leave back to back in order, with no word of
+another report between them. The receiver may hold ``rpt_ready`` low for any time. ``rpt_valid`` stays
+high and ``rpt_data`` stays unchanged until the word is taken. Every report word leaves exactly once.
+
+Word 0 of every report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:60]
+     - ``type``
+     - 1 detection (two words), 2 abort (one word), 3 preamble end (one word)
+   * - [59:58]
+     - ``context``
+     - Context number 0 to 3
+   * - [57:50]
+     - ``epoch``
+     - Stream epoch in which the context ran
+   * - [49]
+     - ``stream``
+     - 0 live, 1 subtracted
+
+Detection report (type 1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Meaning
+   * - w0 [48:40]
+     - ``base``
+     - Lag offset B of correlator position 0 of the bank
+   * - w0 [39:34]
+     - ``fp_pos``
+     - Bank position of the first path
+   * - w0 [33:28]
+     - ``peak_pos``
+     - Bank position of the CIR peak
+   * - w0 [27:22]
+     - ``frac``
+     - Interpolated fraction of a sample, in 1/64
+   * - w0 [21:0]
+     - zero
+     -
+   * - w1 [24:0]
+     - ``first_symbol``
+     - Symbol number of the first accumulated window
+   * - w1 [41:25]
+     - ``peak_mag``
+     - CIR magnitude at ``peak_pos``
+   * - w1 [58:42]
+     - ``noise``
+     - Noise floor
+   * - w1 [63:59]
+     - zero
+     -
+
+The first-path time of the packet, in samples of the stream, is
+``496 * first_symbol + base + fp_pos - 1 + frac / 64``.
+
+Abort report (type 2): w0 [48:46] holds the context state at the abort (``sts_state`` code below), the
+rest of [48:0] is zero.
+
+Preamble end report (type 3): w0 [48:40] holds the tracked peak lag, w0 [31:0] the end index E (the
+first word index after the preamble).
+
+Register port
+-------------
+
+The port is a four-phase handshake. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` at
+least two core cycles before it raises ``reg_req``. The block synchronizes ``reg_req``, performs the
+access once, and raises ``reg_ack`` with ``reg_rdata`` valid (zero for a write). The master lowers
+``reg_req``, and the block lowers ``reg_ack`` after it sees ``reg_req`` low. A new request may start
+once ``reg_ack`` is low. The access takes effect in the core cycle in which the synchronized request is
+first seen high.
+
+Accesses are one at a time, so two register accesses never meet. A read returns the value after every
+earlier write. A write to a read-only register, and a read of a write-only register or of an unused
+number, is accepted, has no effect and returns zero. While ``core_rst_n`` is low or its release has not
+yet passed the synchronizer, the port does not answer (``reg_ack`` stays low) and a request waits. A
+request raised in the first cycle after the reset is released completes normally.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x70A20100
+     - Block identifier
+   * - 0x0001
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``auto_sub``: load a slot from a strong detection and start a replay. [7:4] ``sub_contexts``:
+       contexts that the scheduler may start on the subtracted stream.
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] aligned, [15:8] epoch, [17:16] slot loaded, [18] replay running, [23:20] context busy
+   * - 0x0003
+     - ``INDEX``
+     - RW
+     - 0
+     - Read: index of the latest aligned word. Write: the next aligned word gets this index
+       (values of 124 x 2^25 and above are taken modulo 124 x 2^25). A write is a stream break.
+   * - 0x0004
+     - ``STRONG``
+     - RW
+     - 0x1FFFF
+     - [16:0] peak magnitude at or above which a detection loads a slot
+   * - 0x0005
+     - ``COMMAND``
+     - WO
+     -
+     - [1:0] context, [3:2] command: 1 start on live, 2 start on subtracted, 3 retire
+   * - 0x0006
+     - ``CONTEXTS``
+     - RO
+     - 0
+     - Context c in [4c+3:4c]: [4c+2:4c] state code, [4c+3] stream
+   * - 0x0007
+     - ``BREAKS``
+     - RO
+     - 0
+     - Saturating counts of stream breaks: [7:0] lane reset, [15:8] overflow, [23:16] marker mismatch,
+       [31:24] index write
+   * - 0x0008
+     - ``SLOTS``
+     - RO
+     - 0
+     - Slot s in [8s+7:8s]: [8s] loaded, [8s+2:8s+1] owner context, [8s+3] end set
+
+Context registers
+~~~~~~~~~~~~~~~~~
+
+Context c has registers at ``0x0100 + 0x40 * c + r``. Writes change the stored value only. A context
+copies ``CODE_POS`` to ``LOOP`` when it is started and uses these copies until it is idle again, so a
+write to a running context takes effect at its next start. Reads return the stored value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - r
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CODE_POS``
+     - RW
+     - 0
+     - [30:0] chip j is +1 where bit j is set
+   * - 1
+     - ``CODE_NEG``
+     - RW
+     - 0
+     - [30:0] chip j is -1 where bit j is set (a chip with both bits set is 0)
+   * - 2
+     - ``DETECT``
+     - RW
+     - 0x100
+     - [16:0] search threshold on the magnitude of one dump
+   * - 3
+     - ``ACCUMULATE``
+     - RW
+     - 16
+     - [7:0] windows accumulated into the CIR (0 is taken as 1)
+   * - 4
+     - ``FIRST_PATH``
+     - RW
+     - 12
+     - [7:0] threshold multiplier M: threshold = noise x M / 4
+   * - 5
+     - ``TAP_GAIN``
+     - RW
+     - 0
+     - [15:0] tap = CIR x gain / 65536
+   * - 6
+     - ``LOOP``
+     - RW
+     - 0x31
+     - [3:0] phase shift, [7:4] step shift of the carrier loop
+   * - 8
+     - ``STATE``
+     - RO
+     - 0
+     - [2:0] state code, [3] stream, [12:4] held peak lag, [29:13] held peak magnitude
+   * - 9
+     - ``WINDOWS``
+     - RO
+     - 0
+     - [15:0] windows dumped since the context was started (wraps)
+
+State codes: 0 idle, 1 search, 2 accumulate, 3 detect, 4 report, 5 track.
+
+Contexts and slots
+------------------
+
+A start command puts an idle context into search on the stream named. A start to a context that is not
+idle is ignored. A retire command ends the context: it stops its correlators, abandons a detection in
+progress, sends any report words already queued, and returns to idle once nothing is in flight. A retire
+to an idle context has no effect. Retiring a context that owns a slot releases the slot at once.
+
+When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
+``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
+becomes the slot's owner, tracks the packet and sets the slot's end index when the preamble ends. If no
+replay is running, the scheduler starts one. It then starts the lowest idle context of
+``sub_contexts``, if any, on the subtracted stream. With both slots loaded, a further strong detection
+loads nothing and is reported as usual.
+
+A software start and a scheduler start of the same idle context in the same cycle: the software command
+wins and the scheduler takes the next idle context of ``sub_contexts``. A software retire and a slot
+load of the same context in the same cycle: the retire wins and no slot is loaded.
+
+A slot is released when its end index is set and both streams have passed the end index by 1024
+words, when its owner is retired, or at a stream break.
+
+Replays
+-------
+
+Only one replay runs at a time. It starts 992 words before the live index at the request, rounded down
+to a multiple of 4, within 16 core cycles of the request. The subtracted stream then carries the
+replayed words, one per core cycle while they are available, each with its original index, and returns
+to the live words with no index skipped or repeated. Words from before the latest stream break, or
+before the sample buffer was last started, are replayed as invalid. A slot loaded while a replay runs
+starts no second replay. It subtracts from the first symbol boundary of the subtracted stream after its
+load. A context started on the subtracted stream takes the first word offered after its start, and after
+that only words whose index is newer than the last one it took.
+
+Resets and stream breaks
+------------------------
+
+A stream break is any of: a lane reset, a core reset, a write into a full elastic buffer, a word with
+markers on some lanes but not all, or a write to ``INDEX``. At a break the block increments the epoch,
+sends an abort report for every context that is not idle and makes it idle, releases both slots, ends a
+running replay, treats the sample buffer as empty, and realigns the lanes. The index continues from
+the last value after realignment, or from the value written to ``INDEX``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n`` low
+     - Everything in the core domain returns to its reset value, the epoch included. The write side of
+       every lane buffer is held empty. ``rpt_valid`` and ``reg_ack`` are low. No report is sent for the
+       contexts that were running. After release the lanes realign and the first aligned word gets index
+       0 (or the value written to ``INDEX``).
+   * - ``laneN_rst_n`` low
+     - Lane N's write side is held empty and its samples are dropped. The core sees the reset through a
+       synchronizer and makes a stream break, so abort reports follow. The other lanes keep writing. After
+       release all four lanes realign on the next common marker.
+
+While ``test_mode`` is high every domain takes its reset straight from its port.
+
+Scan
+----
+
+Every flip-flop is on one of 16 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the lane 0 to 3
+chains, ``[7:4]`` the top's core chains, and ``[9:8]``, ``[11:10]``, ``[13:12]``, ``[15:14]`` the two
+chains of ``u_ctx0`` to ``u_ctx3``. A chain shifts on the rising edge of the test clock, which drives all
+five clock ports in shift mode, while ``scan_en`` and ``test_mode`` are high.
+
+Partition ports
+---------------
+
+The partition ``topaz_ctx`` is placed four times. Its ports are all on its south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock from the partition's root gate
+   * - ``core_rst_n``
+     - in
+     - 1
+     - The top's synchronized core reset
+   * - ``str_live_strobe``
+     - in
+     - 1
+     - A live word is present this cycle
+   * - ``str_live_valid``
+     - in
+     - 1
+     - Its samples are valid
+   * - ``str_live_data[47:0]``
+     - in
+     - 48
+     - Sample j in [12j+11:12j], I in the upper six bits
+   * - ``str_live_index[31:0]``
+     - in
+     - 32
+     - Its word index
+   * - ``str_sub_strobe``, ``str_sub_valid``, ``str_sub_data[47:0]``, ``str_sub_index[31:0]``
+     - in
+     -
+     - The same for the subtracted stream
+   * - ``ctl_start``
+     - in
+     - 1
+     - One-cycle pulse: start a search on the stream given by ``ctl_stream`` (0 live, 1 subtracted)
+   * - ``ctl_stream``
+     - in
+     - 1
+     - Valid with ``ctl_start``
+   * - ``ctl_retire``
+     - in
+     - 1
+     - One-cycle pulse: retire
+   * - ``ctl_abort``
+     - in
+     - 1
+     - One-cycle pulse: stream break
+   * - ``ctl_load``
+     - in
+     - 1
+     - One-cycle pulse: export the slot fields, the context becomes owner of slot ``ctl_slot``
+   * - ``ctl_slot``
+     - in
+     - 1
+     - Valid with ``ctl_load``
+   * - ``ctl_excl_valid[2:0]``, ``ctl_excl_lag[26:0]``
+     - in
+     - 3, 27
+     - Peak lags held by the other contexts on the same code, 9 bits each
+   * - ``sts_busy``
+     - out
+     - 1
+     - A dump, CIR access or report word is pending
+   * - ``sts_state[2:0]``
+     - out
+     - 3
+     - State code
+   * - ``sts_stream``
+     - out
+     - 1
+     - Stream followed
+   * - ``sts_lag[8:0]``
+     - out
+     - 9
+     - Peak lag of the packet held (accumulate, detect, report, track)
+   * - ``sts_peak[16:0]``
+     - out
+     - 17
+     - ``peak_mag`` of the last detection
+   * - ``sts_detect``
+     - out
+     - 1
+     - One-cycle pulse when a detection report has been queued
+   * - ``sts_retired``
+     - out
+     - 1
+     - One-cycle pulse when a retire or abort is complete
+   * - ``cfg_valid``, ``cfg_write``
+     - in
+     - 1, 1
+     - Configuration access, one cycle
+   * - ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - in
+     - 6, 32
+     - Register number r and write data
+   * - ``cfg_rdata[31:0]``
+     - out
+     - 32
+     - Read data, registered, valid in the cycle after ``cfg_valid``
+   * - ``tap_valid``, ``tap_addr[4:0]``, ``tap_data[31:0]``
+     - out
+     - 1, 5, 32
+     - Slot field writes (see Slot fields)
+   * - ``rpt_valid``, ``rpt_data[63:0]``, ``rpt_last``
+     - out
+     - 1, 64, 1
+     - Report words toward the arbiter, ``rpt_last`` on the last word of a report
+   * - ``rpt_ready``
+     - in
+     - 1
+     - The arbiter takes the word
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     -
+     - Scan
+
+The context fills in ``epoch`` with zero. The top's arbiter writes the epoch into bits [57:50] of word 0
+as the word leaves.
+
+Slot fields
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - ``tap_addr``
+     - ``tap_data``
+   * - 0 to 15
+     - Tap t: [24:16] lag, [15:8] I, [7:0] Q
+   * - 16
+     - [30:0] code chips that are +1
+   * - 17
+     - [30:0] code chips that are -1
+   * - 18
+     - [31:16] carrier phase at the reference symbol, [15:0] phase step per symbol
+   * - 19
+     - [24:0] reference symbol number
+   * - 20
+     - [31:0] end index E
+
+After ``ctl_load`` the context writes fields 0 to 19 on consecutive cycles. While it tracks it writes
+fields 18 and 19 after each window. It writes field 20 once, when the preamble ends. Writing field 19
+makes the new phase take effect from the next symbol boundary of the subtracted stream.

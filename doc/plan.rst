@@ -1,0 +1,318 @@
+Topaz-RX design plan
+====================
+
+Topaz-RX is the preamble receiver of a UWB locating anchor. It takes the converter's 499.2 MS/s complex
+baseband stream on four lanes, aligns it into one four-sample word per core cycle, and runs four
+detection contexts on it at once. A context correlates the stream against a length-31 ternary code
+spread to 496 chips, accumulates the channel impulse response (CIR), and reports an interpolated
+first-path time. A strong packet that a context has acquired is subtracted from the stream, so that
+another context can find a weaker packet underneath it.
+
+The block is built in IHP SG13G2 at 133 MHz as two levels. The top ``topaz_rx`` holds the lane
+receivers, deskew, sample buffer, replica subtractor, stream broadcast, scheduler, register port and
+report link. The partition ``topaz_ctx`` holds one context and is placed four times (``u_ctx0`` to
+``u_ctx3``). Ports, registers and report words are specified in ``doc/interface.rst``.
+
+Constants
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Name
+     - Value
+     - Note
+   * - Samples per symbol
+     - 496
+     - 31 chips, each followed by 15 zeros
+   * - Words per symbol
+     - 124
+     - Four samples a word
+   * - Index wrap
+     - 124 x 2^25
+     - 4,160,749,568 words, about 33.3 s
+   * - Marker period P
+     - 64 words
+     - Set by the converter
+   * - Alignment window W
+     - 8 core cycles
+     - Lane skew up to 6 lane cycles
+   * - ``NUM_CORR`` (NC)
+     - 48
+     - Correlators per context, accepted 32 to 64
+   * - Groups per sweep G
+     - ceil(496 / NC)
+     - 11 at NC = 48
+   * - First-path window
+     - 32 positions
+     - Backward from the CIR peak
+   * - Noise positions
+     - 8
+     - Bank positions 0 to 7
+   * - Replay depth
+     - 992 words
+     - Eight symbols, rounded down to a row
+   * - Sample ring
+     - 1024 words
+     - 256 rows of four words
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs at 133 MHz and the four lane clocks at 124.8 MHz. The lane clocks are mesochronous with
+each other and asynchronous to the core. The modes are ``func`` and ``shift``. In ``shift`` all five
+clock ports carry the 25 MHz test clock ``test_clk`` and ``scan_en`` and ``test_mode`` are 1.
+
+``core_rst_n`` is asserted asynchronously in the core and in the write side of every lane, and released
+in each through its own two-flop synchronizer. ``laneN_rst_n`` is asserted asynchronously in lane N's
+write side and released there through a two-flop synchronizer. It reaches the core only through a
+two-flop synchronizer, as a synchronous clear of lane N's read side and a stream break, so that no core
+flip-flop is cleared asynchronously while the core runs. Words popped from lane N in the two cycles
+before the core sees the reset can be wrong. The break that follows aborts every context that took them
+and empties the sample buffer, so they reach no report. While ``test_mode`` is 1 every domain takes its
+reset straight from its port.
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The core tree has an always-on branch (synchronizers, deskew, word index, register port, scheduler,
+report link), a root gate for the top datapath (sample buffer, subtractor, broadcast) and one root gate
+per partition. All gates are ``sg13g2_slgcp_1`` behind the wrapper ``clock_gate``, with the test enable
+on ``scan_en``, and stand at the tree root beside the ``core_clk`` pin.
+
+* The datapath gate is open while any context is not idle, a slot is loaded or a replay runs.
+* A partition's gate is open while its context is not idle, while its ``sts_busy`` is high, and for a
+  configuration access to it.
+* Inside the partition a second gate stops the correlator bank while the context is idle and no dump is
+  pending.
+
+TOP UNITS
+---------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+Each lane has a 16-entry elastic buffer of 14-bit entries (I, Q, marker, valid) in flip-flops, written
+every lane cycle while the lane is out of reset and read on ``core_clk``. The pointers are five bits and
+cross as Gray code through two-flop synchronizers, bounded at 6.0 ns with a bit-to-bit spread of at most
+1.0 ns. A write into a full buffer drops the entry and toggles an overflow flag that the core sees
+through a synchronizer and turns into a stream break.
+
+Deskew and word index
+~~~~~~~~~~~~~~~~~~~~~
+
+After a break each lane discards entries until its head holds a marker, and then holds it. A held
+marker whose age reaches W = 8 core cycles while some lane still has none is dropped, and that lane
+searches again. When all four heads hold markers the lanes are aligned and the marker word is the first
+aligned word. From then on the four buffers are popped together whenever all four hold an entry. A word
+with markers on some lanes but not all is dropped and makes a stream break.
+
+The aligned word register holds the four samples (lane 0 first in time), the valid bit (all four entry
+valids) and the word index. This is cycle 0 of the stream pipeline. Capacity is one word per core cycle
+(532 MS/s), so the 499.2 MS/s input fills about 94% of the cycles.
+
+Sample buffer
+~~~~~~~~~~~~~
+
+Four 1P 256x48 SRAMs form one ring of 256 rows of 192 bits. Word ``i`` lives in row ``(i / 4) mod 256``,
+lane ``i mod 4`` of the row. Every word slot is written, valid or not, a row at a time once its fourth
+word is in. A valid sample is stored clipped to -31 to 31. An invalid word is stored with every
+sample equal to -32, and is replayed as an invalid word with zero samples. After 1024 invalid words in
+a row the buffer stops writing, since the ring then holds only invalid words, and it resumes with the
+next valid word. The index of the first word written after a break, or after the datapath gate opens, is
+kept, and replayed words before it are invalid.
+
+A replay reads one row at a time into a small FIFO that feeds the subtracted stream one word a cycle.
+A write wins over a read in the same cycle. Read data is registered beside each SRAM. The replay gains
+133 - 124.8 = 8.2 M words/s on the live stream, so it catches up 992 words in about 121 us. When the
+index due next on the subtracted stream equals the index of the live word of that cycle, the
+subtracted stream returns to the live words. Words still in the row being filled are taken from its
+write register.
+
+The ring holds 1024 words and a replay starts 992 words back, so the replay must start within 32 words
+of its request (less the row rounding), which the 16-cycle start bound keeps.
+
+Replica subtractor
+~~~~~~~~~~~~~~~~~~
+
+The subtracted stream carries, for every word of its source (the aligned word, or the replay while one
+runs), each sample minus the replicas of the loaded slots, saturated to 6 bits. A slot holds the fields
+of the slot table in ``doc/interface.rst``: 16 taps ``a_t`` (lag ``l_t``, 8-bit I and Q), the code
+``c_j``, the carrier phase ``phi_ref`` at symbol ``m_ref``, the step ``delta`` per symbol and the end
+index E.
+
+For sample ``p = 4w + j`` (0 to 495) of a word with index ``i``, ``w = i mod 124`` and symbol
+``m = i / 124``, the replica of one slot is::
+
+    q_t      = (p - l_t) mod 496
+    r(p)     = sum over taps with q_t mod 16 = 0 of  c[q_t / 16] * b_t(m)
+    phi(m)   = (phi_ref + (m - m_ref) * delta) mod 65536      (m - m_ref signed, modulo 2^25)
+    b_t(m)   = rotate(a_t, phi(m))
+
+and is zero when the slot is not loaded, before the slot's first subtracted index, or when ``(i - E) mod
+WRAP`` is below WRAP / 2 once E is set. The output sample is ``sat6(x - r_0 - r_1)`` for each of I and Q.
+
+``rotate(a, phi)`` and its inverse use the sine table below::
+
+    k = phi[15:8],  C = COS[k],  S = SIN[k]
+    rotate:   I = (aI*C - aQ*S + 64) >>> 7,   Q = (aI*S + aQ*C + 64) >>> 7
+    derotate: I = (dI*C + dQ*S + 64) >>> 7,   Q = (dQ*C - dI*S + 64) >>> 7
+    COS[k] = round(128 cos(2 pi k / 256)),  SIN[k] = round(128 sin(2 pi k / 256))
+
+The table values are 9-bit signed (-128 to 128), so that a phase of 0 leaves a value unchanged.
+``>>>`` is an arithmetic shift right.
+
+Stream broadcast and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two streams leave a register bank below the middle of the partition row: ``live`` (the aligned word)
+and ``sub`` (the subtracted word). Each carries a strobe (a word is present), valid, 48 sample bits and
+the 32-bit index. The path from the aligned word to a correlator input is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 0
+     - Aligned word
+   * - 1
+     - Subtracted word
+   * - 2
+     - Broadcast register
+   * - 3
+     - Partition input register
+   * - 4
+     - Stream select
+   * - 5
+     - Correlator input
+
+This leaves 3 cycles of the 8-cycle bound for repeater stages.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler applies the commands of the ``COMMAND`` register, loads slots and starts replays as
+``doc/interface.rst`` states, gives each context the peak lags held by the other contexts, aborts
+every context at a stream break, and arbitrates reports round-robin onto the report link. After it
+grants context c, the next grant goes to the first of c+1, c+2, c+3, c that has a word waiting, and a
+grant is held until the word with ``rpt_last`` has left. The epoch is written into each word 0 as it
+leaves.
+
+Register port and report link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_req`` passes a two-flop synchronizer. Address, data and write are sampled when the synchronized
+request is first seen high, two core cycles after they are stable, so these paths are bounded at 15.0 ns
+by ``set_max_delay``. The port drives a synchronous configuration bus to the top registers and, with
+pipeline stages, to the partitions. The report link has a registered skid buffer, so that
+``rpt_valid``, ``rpt_data`` and ``rpt_ready`` see only a flip-flop inside the 3.4 ns budgets.
+
+PARTITION UNITS
+---------------
+
+Correlation
+~~~~~~~~~~~
+
+The code has chips ``c_j`` (j = 0 to 30) of +1, -1 or 0, and ``K`` is the number of nonzero chips. The
+bank of NC correlators works on windows. In window ``n`` correlator ``k`` has the lag offset
+``o_k = B + k`` (not reduced modulo 496), and its dump is::
+
+    D_k(n) = sum over j = 0..30 of  c_j * x(496 n + o_k + 16 j)
+
+where ``x(s)`` is sample ``s mod 4`` of word ``s / 4`` of the stream the context follows, taken as zero
+when that word is invalid. The correlator uses one fixed lane in every fourth word. It takes its last
+sample at ``496 n + o_k + 480`` and then dumps into its shadow register, so the dumps of one window are
+staggered over 12 words and the dumps of window ``n`` all come before those of window ``n + 1``. Each
+accumulate is a select, a sign from the chip and a 16-bit add of I and Q in one cycle. The lag of
+position k is ``o_k mod 496``.
+
+The context runs through these states:
+
+* **Search.** A sweep uses G consecutive windows. In the g-th window of a sweep, ``B = g * NC``, and in
+  the last group only positions with ``o_k`` up to 495 dump. The first sweep starts in the first window
+  ``n`` whose first word ``124 n`` is at or after the first word the context took. Each dump that is not
+  excluded gives ``M = |I| + |Q|``. A lag is excluded when its circular distance to a lag held by another
+  context is 4 or less. At the end of the sweep the largest M wins (the lowest lag on a tie). If it is at
+  least ``DETECT`` the context goes to accumulate with peak lag ``P``. Otherwise the next sweep starts two
+  windows after the last window of this one.
+* **Accumulate.** ``B = (P - (NC - 8)) mod 496``, so that P sits at position ``kP = NC - 8``. The first
+  window is three windows after the last window of the sweep. Its first two windows acquire the carrier
+  and are not accumulated. The next ``ACCUMULATE`` windows are derotated and added into the CIR.
+* **Detect.** The first-path unit reads the NC CIR entries of the bank and reports.
+* **Report.** The two report words are queued. ``sts_detect`` pulses.
+* **Track.** The bank stays at B and the carrier loop goes on, window after window, from the window after
+  the last accumulated one. The context keeps its packet's lag excluded for the others. When it owns a
+  slot it writes the slot's phase fields after every window. When the preamble ends it writes the end
+  index if it owns a slot, sends a preamble end report and starts a new sweep two windows later.
+
+A retire or abort in any state stops the bank. Dumps in flight are dropped.
+
+Carrier loop
+~~~~~~~~~~~~
+
+Every dump of window n is derotated by the window's phase ``phi_n``. The loop reads the derotated dump
+``z`` at position kP and its angle ``e = angle(z)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Update after the window
+   * - Accumulate, first
+     - ``phi = phi + e``, ``step = 0``
+   * - Accumulate, second
+     - ``step = e``, ``phi = phi + 2e``
+   * - Later windows
+     - ``step = step + (e >>> step_shift)``, ``phi = phi + step + (e >>> phase_shift)``
+
+Phase, step and e are 16 bits (65536 is one turn), and the sums wrap. Search windows use phase 0 and do
+not update the loop. The new phase applies to every dump of the next window. The angle is computed by
+14 iterations of CORDIC vectoring::
+
+    x, y = zI, zQ (20 bits), a = 0
+    if x < 0:  x, y, a = -x, -y, 32768
+    for i = 0..13:
+        if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + T[i]
+        else:       x, y, a = x - (y >>> i), y + (x >>> i), a - T[i]
+    e = a mod 65536, as a signed 16-bit value
+    T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
+
+In track, when the context owns a slot and follows ``sub``, each derotated dump at a tap's lag first
+gets ``K * a_t`` added back, because the slot has removed the packet that the context tracks. The
+preamble has ended in the first track window whose derotated, added-back dump at kP has an I part below
+a quarter of the I part of the first track window. That window n is not used by the loop, and the end
+index is ``E = (124 n + ((B + kP) >>> 2)) mod WRAP``.
+
+CIR accumulation
+~~~~~~~~~~~~~~~~
+
+The CIR lives in two 1P 256x32 SRAMs, even lags in one and odd lags in the other, at address
+``lag / 2``, with I in [31:16] and Q in [15:0]. The first accumulated window writes each entry and every
+later one adds to it, saturating at 16 bits, in one read-modify-write per cycle. SRAM read data goes
+straight into a register, because the access takes about 5.3 ns of the 7.518 ns period at the slow
+corner.
+
+First path
+~~~~~~~~~~
+
+With ``mag(k) = |CIR_I| + |CIR_Q|`` (17 bits) at bank position k:
+
+* ``noise = (mag(0) + ... + mag(7)) >>> 3``
+* ``pk`` is the position of the largest ``mag`` among positions 8 to NC - 1, the lowest on a tie.
+* ``thr = min(noise * M >>> 2, mag(pk))`` with M from ``FIRST_PATH``.
+* ``fp`` is the lowest position from ``max(pk - 32, 8)`` to ``pk`` with ``mag(fp) >= thr``.
+* With ``a = mag(fp - 1)`` and ``b = mag(fp)``, ``frac = 0`` if ``a >= thr``, else
+  ``min(63, ((thr - a) * 64) / (b - a))`` by a serial divider, rounded down.
+
+The search runs over positions rather than lags, so a CIR that wraps past lag 495 is searched in one
+piece. The 16 taps are the 16 positions of largest ``mag``, the lower position first on a tie, in that
+order, each ``sat8((CIR * TAP_GAIN + 32768) >>> 16)`` for I and Q, with the lag ``(B + k) mod 496``.
+
+Sizes
+-----
+
+``NUM_CORR`` sets the partition's size. It is chosen after the first synthesis so that the partition
+comes nearest 17,000 placed cells. Search takes ``G + 1`` symbols a sweep, which is 12 symbols
+(11.9 us) at NC = 48.

@@ -1,0 +1,79 @@
+# Procedures shared by the floorplan scripts of both levels. Distances are in
+# microns.
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Round down to a multiple of grid
+proc snap {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Port names that match pattern, bus bits in index order
+proc port_bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  if {![llength $names]} { error "no port matches $pattern" }
+  return [lsort -dictionary $names]
+}
+
+# Places pins one pitch apart along the south or north edge (Metal2) or the east
+# or west edge (Metal3), from position start onwards, and returns the position
+# after the last one. Positions count along the edge from its west or south end.
+proc place_pin_row {names edge start pitch} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set position $start
+  foreach name $names {
+    switch $edge {
+      south { set layer Metal2; set location [list $position 0.5]; set size {0.20 1.00} }
+      north { set layer Metal2; set location [list $position [expr {$height - 0.5}]]; set size {0.20 1.00} }
+      west  { set layer Metal3; set location [list 0.5 $position]; set size {1.00 0.20} }
+      east  { set layer Metal3; set location [list [expr {$width - 0.5}] $position]; set size {1.00 0.20} }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+# Places a row of pins that ends at position finish (the row grows toward the
+# west or south end) and returns the position ahead of its first pin.
+proc place_pin_row_ending {names edge finish pitch} {
+  set start [expr {$finish - ([llength $names] - 1) * $pitch}]
+  place_pin_row $names $edge $start $pitch
+  return [expr {$start - $pitch}]
+}
+
+# Fixes a macro with its lower left corner at x y (on the site grid) and gives
+# it a placement halo
+proc place_macro {inst x y orientation halo} {
+  set block [ord::get_db_block]
+  set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set x [snap $x $site_width]
+  $inst setOrient $orientation
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  odb::dbBox_create $inst [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
+    [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+  utl::info FLW 901 "[$inst getName] at ([microns [$box xMin]], [microns [$box yMin]]) $orientation"
+}
+
+# Macro instances of one master, sorted by name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}

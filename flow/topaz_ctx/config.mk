@@ -1,0 +1,60 @@
+TOPAZ_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOPAZ_BUILD ?= $(TOPAZ_ROOT)/build
+RTL_ROOT ?= $(TOPAZ_ROOT)
+export TOPAZ_ROOT TOPAZ_BUILD
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = topaz_ctx
+export DESIGN_NICKNAME = topaz_ctx
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# SOURCES
+export VERILOG_FILES = $(addprefix $(RTL_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(RTL_ROOT)/rtl/files_ctx.f))
+export SDC_FILE = $(TOPAZ_ROOT)/constraints/topaz_ctx.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# CORNERS AND MACROS
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis maps against the slow corner, where setup is signed off
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+export DIE_AREA = 0 0 790.08 1232.28
+export CORE_AREA = 10.08 11.34 780.0 1220.94
+export MAKE_TRACKS = $(TOPAZ_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FOOTPRINT_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACEMENT_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/floorplan.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
