@@ -269,7 +269,7 @@ Context registers
 ~~~~~~~~~~~~~~~~~
 
 Context c has registers at ``0x0100 + 0x40 * c + r``. Writes change the stored value only. A context
-copies ``CODE_POS`` to ``LOOP`` when it is started and uses these copies until it is idle again, so a
+copies registers 0 to 6 (``CODE_POS`` to ``LOOP``) when it is started and uses these copies until it is idle again, so a
 write to a running context takes effect at its next start. Reads return the stored value.
 
 .. list-table::

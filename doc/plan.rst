@@ -281,8 +281,9 @@ not update the loop. The new phase applies to every dump of the next window. The
 
 In track, when the context owns a slot and follows ``sub``, each derotated dump at a tap's lag first
 gets ``K * a_t`` added back, because the slot has removed the packet that the context tracks. The
-preamble has ended in the first track window whose derotated, added-back dump at kP has an I part below
-a quarter of the I part of the first track window. That window n is not used by the loop, and the end
+preamble has ended in the first track window n whose derotated, added-back dump at kP has an I part
+``I_n`` with ``4 * I_n < I_first``, where ``I_first`` is that I part in the first track window. A first
+track window with ``I_first`` of zero or less ends the preamble itself. That window n is not used by the loop, and the end
 index is ``E = (124 n + ((B + kP) >>> 2)) mod WRAP``.
 
 CIR accumulation

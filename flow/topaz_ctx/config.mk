@@ -45,6 +45,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/floorplan.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/pdn.tcl
+export TAPCELL_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/tapcell.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
