@@ -137,7 +137,7 @@ Word 0 of every report:
      - Context number 0 to 3
    * - [57:50]
      - ``epoch``
-     - Stream epoch in which the context ran
+     - Stream epoch at the context's start
    * - [49]
      - ``stream``
      - 0 live, 1 subtracted
@@ -341,7 +341,8 @@ When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is
 ``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
 becomes the slot's owner, tracks the packet and sets the slot's end index when the preamble ends. If no
 replay is running, the scheduler starts one. It then starts the lowest idle context of
-``sub_contexts``, if any, on the subtracted stream. With both slots loaded, a further strong detection
+``sub_contexts``, if any, on the subtracted stream. When a replay starts with it, that start reaches the
+context together with the replay's first word, so that this word is the first the context takes. With both slots loaded, a further strong detection
 loads nothing and is reported as usual.
 
 A software start and a scheduler start of the same idle context in the same cycle: the software command
@@ -524,8 +525,9 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
      -
      - Scan
 
-The context fills in ``epoch`` with zero. The top's arbiter writes the epoch into bits [57:50] of word 0
-as the word leaves.
+The context fills in ``context`` and ``epoch`` with zero. As word 0 of a report leaves, the top's
+arbiter writes the context number into bits [59:58] and the epoch at that context's start into bits
+[57:50], so that an abort report carries the epoch before the break.
 
 Slot fields
 ~~~~~~~~~~~

@@ -245,7 +245,9 @@ The context runs through these states:
 * **Track.** The bank stays at B and the carrier loop goes on, window after window, from the window after
   the last accumulated one. The context keeps its packet's lag excluded for the others. When it owns a
   slot it writes the slot's phase fields after every window. When the preamble ends it writes the end
-  index if it owns a slot, sends a preamble end report and starts a new sweep two windows later.
+  index if it owns a slot, sends a preamble end report and starts a new sweep whose first window is three after the window that
+  ended the preamble. The window after the end window still runs, and the one after that is cancelled
+  before it dumps, because a position whose base wrapped takes samples up to word 124n + 259.
 
 A retire or abort in any state stops the bank. Dumps in flight are dropped.
 

@@ -268,11 +268,12 @@ def test_run_context_single_path():
     cfg = m.ContextConfig(CODE_POS, CODE_NEG, tap_gain=256)
     events = m.run_context(cfg, m.Stream(preamble(PATHS, 4, 40)), 124 * 5 + 3, 124 * 60 - 1)
 
-    # sweep 6 to 16 finds lag 100 in window 8, acquisition 19 and 20, CIR 21 to 36, track from 37
+    # sweep 6 to 16 finds lag 100 in window 8, acquisition 19 and 20, CIR 21 to 36, track 37 to 41,
+    # end in 41 and the next sweep from 44
     windows = [(e["window"], e["state"]) for e in kinds(events, "window")]
     assert windows == ([(n, m.SEARCH) for n in range(6, 17)] + [(n, m.ACCUMULATE) for n in range(19, 37)]
-                       + [(n, m.TRACK) for n in range(37, 42)] + [(n, m.SEARCH) for n in range(43, 54)]
-                       + [(n, m.SEARCH) for n in range(55, 59)])
+                       + [(n, m.TRACK) for n in range(37, 42)] + [(n, m.SEARCH) for n in range(44, 55)]
+                       + [(n, m.SEARCH) for n in range(56, 59)])
     assert events[-1] == {"kind": "stop", "window": 59, "state": m.SEARCH}
 
     # CIR: each window adds (320, 0) at position 40 and (256, 0) at 0, 2, 4, 6, derotated

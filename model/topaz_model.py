@@ -371,7 +371,7 @@ def run_context(cfg, stream, first_index, last_index, excluded=lambda window: []
                  ref_symbol=(n + 1) % SYMBOL_WRAP,
                  fields={18: phase_field(phase, step), 19: (n + 1) % SYMBOL_WRAP}, owned=own is not None)
             n += 1
-        n += 2
+        n += 3
 
 
 # REPORT WORDS

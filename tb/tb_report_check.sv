@@ -206,7 +206,8 @@ module tb_report_check (
           if (w1 != x1)
             return "word 1 fields";
         end else begin
-          if (circular(first_path_time(w0, w1), first_path_time(x0, x1), TIME_WRAP) > exp_time_tol[e])
+          if (circular(first_path_time(w0, w1), first_path_time(x0, x1), exp_symbol_tol[e] > 0 ? 496 * 64 : TIME_WRAP)
+              > exp_time_tol[e])
             return "first-path time";
           if (exp_symbol_tol[e] >= 0 && circular(w1[24:0], x1[24:0], TIME_SPAN) > exp_symbol_tol[e])
             return "first_symbol";

@@ -97,24 +97,31 @@ module tb_stream (
       while (!$feof(fd)) begin
         if ($fgets(line, fd) == 0)
           break;
-        count = $sscanf(line, "%d %s %d %d %d %d", tick, word, a0, a1, a2, a3);
+        count = $sscanf(line, "%d %s", tick, word);
         if (count < 2)
           continue;
         case (word)
           "timebase": begin
+            count = $sscanf(line, "%d %s %d %d", tick, word, a0, a1);
             start_ps = a0;
             lane_ps = a1;
           end
           "lane": begin
+            count = $sscanf(line, "%d %s %d %d %d", tick, word, a0, a1, a2);
             phase_ps[a0] = a1;
             skew[a0] = int'(a2);
           end
-          "marker": marker_phase = int'(a0);
+          "marker": begin
+            count = $sscanf(line, "%d %s %d", tick, word, a0);
+            marker_phase = int'(a0);
+          end
           "noise": begin
+            count = $sscanf(line, "%d %s %d %d", tick, word, a0, a1);
             noise_seed = int'(a0);
             noise_sigma = int'(a1);
           end
           "packet": begin
+            count = $sscanf(line, "%d %s %d %d %d %d", tick, word, a0, a1, a2, a3);
             packet_wave[packets] = int'(a0);
             packet_symbols[packets] = int'(a1);
             packet_start[packets] = a2;
@@ -122,17 +129,20 @@ module tb_stream (
             packets++;
           end
           "gap": begin
+            count = $sscanf(line, "%d %s %d %d %d", tick, word, a0, a1, a2);
             gap_mask[gaps] = int'(a0);
             gap_from[gaps] = a1;
             gap_to[gaps] = a2;
             gaps++;
           end
           "nomarker": begin
+            count = $sscanf(line, "%d %s %d %d", tick, word, a0, a1);
             loss_lane[losses] = int'(a0);
             loss_word[losses] = a1;
             losses++;
           end
           "fastclk": begin
+            count = $sscanf(line, "%d %s %d %d %d", tick, word, a0, a1, a2);
             burst_lane[bursts] = int'(a0);
             burst_from[bursts] = a1;
             burst_to[bursts] = a2;

@@ -15,6 +15,7 @@ module topaz_tb;
     OP_MARK,
     OP_LANE_RESET,
     OP_CORE_RESET,
+    OP_WAIT_VALID,
     OP_END
   } op_t;
 
@@ -201,7 +202,7 @@ module topaz_tb;
           count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
           lane_phase_ps[a[0]] = a[1];
         end
-        "wr", "rd", "save", "delta", "rate", "figure", "mark", "lanerst", "corerst", "end": begin
+        "wr", "rd", "save", "delta", "rate", "figure", "mark", "lanerst", "corerst", "waitvalid", "end": begin
           if (commands == MAX_COMMANDS) begin
             $display("ERROR too many commands in %s", path);
             $display("BENCH FAIL");
@@ -216,11 +217,12 @@ module topaz_tb;
               a[1] = longint'(h[1]);
             end
             "rd": begin
-              count = $sscanf(line, "%d %s %h %h %h %d %d", tick, word, h[0], h[1], h[2], a[3], a[4]);
+              count = $sscanf(line, "%d %s %h %h %h %d %d %h", tick, word, h[0], h[1], h[2], a[3], a[4], h[3]);
               cmd_op[commands] = OP_READ;
               a[0] = longint'(h[0]);
               a[1] = longint'(h[1]);
               a[2] = longint'(h[2]);
+              a[5] = longint'(h[3]);
             end
             "save": begin
               count = $sscanf(line, "%d %s %h %d", tick, word, h[0], a[1]);
@@ -251,6 +253,10 @@ module topaz_tb;
             "corerst": begin
               count = $sscanf(line, "%d %s %d", tick, word, a[0]);
               cmd_op[commands] = OP_CORE_RESET;
+            end
+            "waitvalid": begin
+              count = $sscanf(line, "%d %s %d", tick, word, a[0]);
+              cmd_op[commands] = OP_WAIT_VALID;
             end
             default: cmd_op[commands] = OP_END;
           endcase
@@ -361,15 +367,19 @@ module topaz_tb;
     real ack_ns;
     longint got;
     longint want;
+    longint other;
     access(cmd_op[c] == OP_WRITE, 16'(cmd_arg[c][0]), 32'(cmd_arg[c][1]), raised, value, ack_ns);
     case (cmd_op[c])
       OP_READ: begin
-        got = longint'(value & 32'(cmd_arg[c][2]));
-        want = longint'(32'(cmd_arg[c][1]) & 32'(cmd_arg[c][2]));
-        if (masked_distance(got, want, cmd_arg[c][4]) > cmd_arg[c][3]) begin
+        got = longint'({32'h0, value}) & cmd_arg[c][2];
+        want = cmd_arg[c][1] & cmd_arg[c][2];
+        other = cmd_arg[c][5] & cmd_arg[c][2];
+        if (masked_distance(got, want, cmd_arg[c][4]) > cmd_arg[c][3] &&
+            masked_distance(got, other, cmd_arg[c][4]) > cmd_arg[c][3]) begin
           errors++;
-          $display("ERROR register 0x%04h read %08h at tick %0d, expected %08h (mask %08h, tolerance %0d)",
-                   cmd_arg[c][0], value, now_tick(), 32'(cmd_arg[c][1]), 32'(cmd_arg[c][2]), cmd_arg[c][3]);
+          $display("ERROR register 0x%04h read %08h at tick %0d, expected %08h or %08h (mask %08h, tolerance %0d modulo %0d)",
+                   cmd_arg[c][0], value, now_tick(), 32'(cmd_arg[c][1]), 32'(cmd_arg[c][5]), 32'(cmd_arg[c][2]),
+                   cmd_arg[c][3], cmd_arg[c][4]);
         end
       end
       OP_SAVE: begin
@@ -417,6 +427,18 @@ module topaz_tb;
     if (follow) begin
       #0.5;
       reg_req = 1'b1;
+    end
+  endtask
+
+  // A report is known to wait on the link once rpt_valid is seen high.
+  task automatic wait_valid(input int c);
+    longint limit;
+    limit = now_tick() + cmd_arg[c][0];
+    while (rpt_valid !== 1'b1) begin
+      @(posedge core_clk);
+      #1;
+      if (now_tick() > limit)
+        fail_now("no report word offered in time");
     end
   endtask
 
@@ -491,9 +513,12 @@ module topaz_tb;
       bit raised;
       raised = 1'b0;
       if (cmd_tick[c] >= 0) begin
-        if (now_tick() > cmd_tick[c] + 64)
-          $display("NOTE command %0d (%s) at tick %0d starts late, at tick %0d", c, cmd_op[c].name(),
+        // the case's timing assumes every command starts on its tick
+        if (now_tick() > cmd_tick[c] + 48) begin
+          errors++;
+          $display("ERROR command %0d (%s) at tick %0d starts late, at tick %0d", c, cmd_op[c].name(),
                    cmd_tick[c], now_tick());
+        end
         wait_until(start_ps + cmd_tick[c] * lane_ps);
       end else begin
         raised = (c > 0) && (cmd_op[c - 1] == OP_CORE_RESET || cmd_op[c - 1] == OP_LANE_RESET);
@@ -504,6 +529,7 @@ module topaz_tb;
         OP_MARK: $display("FIGURE %s %0.3f", cmd_name[c], $realtime);
         OP_CORE_RESET: core_reset(c);
         OP_LANE_RESET: lane_reset(c);
+        OP_WAIT_VALID: wait_valid(c);
         OP_END: break;
         default: ;
       endcase

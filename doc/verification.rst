@@ -1,0 +1,378 @@
+Topaz-RX verification
+=====================
+
+Topaz-RX is verified at the top level by one self-checking testbench, ``topaz_tb``, that drives only the
+ports of ``topaz_rx`` and tests the four ``topaz_ctx`` partitions where they stand. The bench is written
+from ``doc/interface.rst`` and ``doc/plan.rst``. Every expected report word comes from the reference
+model ``model/topaz_model.py``, run by the case generator ``tests/gen_cases.py`` on the same samples that
+the bench puts on the lanes. The bench itself holds no knowledge of the scenarios: it reads a case and
+plays it.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``tb/topaz_tb.sv``
+     - Top. Core clock (7.518 ns, or ``+period_ns``), resets, the four-phase register master, the script
+       of timed commands, the throughput figure, the watchdog and the verdict.
+   * - ``tb/tb_stream.sv``
+     - The converter. Synthesizes the sample stream word by word from the case, and drives the four lane
+       clocks (8.012 ns, each with its own phase and data skew) with samples, markers and valids.
+   * - ``tb/tb_report_check.sv``
+     - Report receiver with a programmable ``rpt_ready`` pattern, link protocol checks, and the
+       comparison of every report with the expected list.
+
+The run is chosen with ``+test=NAME`` and reads ``tests/cases/NAME/script.txt`` and
+``tests/cases/NAME/lanes.hex`` relative to the repository root. It ends with ``BENCH PASS`` only when no
+error was counted, and with ``BENCH FAIL`` otherwise. A watchdog at the case's tick limit, and a time-out
+of 4000 core cycles on every register handshake, end a hung run with ``BENCH FAIL``. The bench writes no
+file and uses no DPI.
+
+Time base
+~~~~~~~~~
+
+Case times are in ticks, the nominal lane period of 8.012 ns, counted from 100 ns. Stream word ``k`` of
+the case is written into every lane buffer by the lane edges of tick ``k + 1 + skew`` (the converter
+changes its outputs 1.5 ns after its edge). All four lane clocks run at the same period, so they are
+mesochronous, and the core clock runs freely beside them.
+
+At start all resets are low. The lane resets are released in the middle of tick 4 and the core reset at
+tick 8.33, so that the core never sees a lane reset after its own. The first aligned word is then the first
+marker word (word 32 with the usual marker phase), with index 0 and epoch 0. Every case then writes
+``INDEX`` halfway between two markers, so that the next marker word takes the written value and the index
+of every later word is known (epoch 1).
+
+Register master
+~~~~~~~~~~~~~~~
+
+Address, data and write are set 1 ns after a core edge, ``reg_req`` rises two core cycles later, and the
+master waits for ``reg_ack``, takes ``reg_rdata``, drops ``reg_req`` and waits for ``reg_ack`` low. One
+access takes about 12 core cycles. After a reset command, the next access has its address set during the
+reset and raises ``reg_req`` 0.5 ns after the release, in the first core cycle after the reset ends.
+
+Case files
+----------
+
+Both files are written by ``tests/gen_cases.py`` and say so in their first line.
+
+``lanes.hex`` is read with ``$readmemh`` as 32-bit words: entries 0 to 255 hold the cosine and sine of
+the carrier table in two signed 16-bit halves, then each packet has a 496-entry waveform (I and Q in
+signed 16-bit halves, in 1/16 LSB) and one entry per symbol (bits [9:8] 1 for +1, 2 for -1, 0 for an
+empty symbol, bits [7:0] the carrier phase in 1/256 turn).
+
+``script.txt`` has one command per line, ``TICK COMMAND ARGUMENTS``, numbers in decimal unless marked
+hex. Lines with tick 0 that describe the case are read at start. The timed commands run in file order,
+each waiting for its tick. A tick of -1 means the first core cycle after the preceding reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Command
+     - Arguments
+     - Action
+   * - ``timebase``
+     - start ps, lane ps, core ps, core phase ps, limit tick
+     - Time base and watchdog
+   * - ``lane``
+     - lane, clock phase ps, data skew in lane cycles
+     - Lane clock and data placement
+   * - ``marker``
+     - phase
+     - Markers on all lanes for words with ``k mod 64`` equal to the phase
+   * - ``noise``
+     - seed, sigma
+     - Noise of every sample (below)
+   * - ``packet``
+     - waveform entry, symbol entry, first sample, symbols
+     - One packet in ``lanes.hex``
+   * - ``gap``
+     - lane mask, first word, end word
+     - Valid low on the lanes of the mask
+   * - ``nomarker``
+     - lane, word
+     - The lane drops that word's marker
+   * - ``fastclk``
+     - lane, first tick, end tick
+     - The lane clock gives two edges per tick, so the lane writes every sample twice
+   * - ``wr``
+     - address (hex), data (hex)
+     - Register write
+   * - ``rd``
+     - address, value, mask, alternative (hex); tolerance, modulus
+     - Register read, ``value & mask`` must lie within the tolerance of the value or of the
+       alternative, modulo the modulus (0 for 2^32)
+   * - ``save``
+     - address (hex), variable
+     - Register read into a variable, with the time of ``reg_ack``
+   * - ``delta``
+     - two variables, mask (hex), expected, tolerance
+     - Difference of two saved values
+   * - ``rate``
+     - windows at both ends, index at both ends, windows without a dump, tolerance
+     - Windows dumped against one per 124 indices
+   * - ``figure``
+     - two variables, minimum in kS/s
+     - Prints ``FIGURE stream_msps`` from two ``INDEX`` reads and checks it
+   * - ``mark``
+     - name
+     - Prints ``FIGURE name`` with the time in ns
+   * - ``lanerst``
+     - lane, lane cycles
+     - Lane reset from the middle of the current lane cycle
+   * - ``corerst``
+     - core cycles
+     - Core reset from 2.1 ns after a core edge
+   * - ``waitvalid``
+     - time-out in ticks
+     - Waits until a report word is offered
+   * - ``ready``
+     - pattern (hex), bits
+     - ``rpt_ready`` follows the pattern bit of each core cycle, repeating
+   * - ``exp``
+     - see below
+     - One expected report
+   * - ``end``
+     -
+     - Checks that every expected report came, then gives the verdict
+
+Stream synthesis
+~~~~~~~~~~~~~~~~
+
+Sample ``s = 4k + j`` of word ``k`` is, for I and for Q::
+
+    acc   = sum over packets p with s inside p:  sign(m) * rotate(wave_p[d mod 496], phase(m))
+            with d = s - first sample of p, m = d / 496, rotate with the 256-entry table (no rounding)
+    h     = fmix32(seed + 2 s + part)           part 0 for I, 1 for Q (MurmurHash3 finalizer)
+    acc   = acc + sigma * (byte0(h) + byte1(h) + byte2(h) + byte3(h) - 510)
+    x     = clamp((acc + 1024) >>> 11, -32, 31)
+
+The hash gives every sample its own noise, so the generator computes the same 6-bit samples with numpy
+and needs no sequence. A case is a few tens of kB however long it runs. The carrier phase is constant in a
+symbol and steps by ``2 pi f_c ppm 496 / 499.2 MHz`` per symbol with ``f_c`` = 6489.6 MHz (23 degrees at
+10 ppm). Waveforms are the circular convolution of the 31-chip code (one chip every 16 samples) with the
+multipath taps and a raised-cosine pulse (roll-off 0.5). Packets use the length-31 codes of IEEE
+802.15.4a and the short SFD 0 +1 0 -1 +1 0 0 -1.
+
+Checking
+--------
+
+Reports
+~~~~~~~
+
+An ``exp`` line gives the context, word 0 and word 1 (hex), then time tolerance (1/64 sample),
+first-symbol tolerance, peak_mag and noise tolerance (percent), lag tolerance, end index tolerance (words),
+an alternative epoch, a mask of allowed abort states, flags (1: optional), the number of an expectation
+that must come first, and a deadline tick. -1 leaves a field out.
+
+Reports of one context are matched in the order of the case; the order between contexts is free unless an
+expectation names one that must come first. An optional expectation that does not match is passed over.
+A report that matches nothing, and an expected report that never comes, are errors. So every report
+word must appear exactly once. The receiver also checks that the two words of a detection report come
+back to back, that a word offered is held unchanged until taken, that ``rpt_valid`` is low during a
+core reset, and that the reserved bits are zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Report
+     - Comparison
+     - Reason
+   * - Detection on the live stream
+     - exact, both words
+     - The first window is fixed by the start time and every later step by the samples.
+   * - Preamble end on the live stream
+     - exact
+     - As above.
+   * - Detection on the subtracted stream
+     - first path within 1.5 samples inside its symbol, first symbol within 4, peak_mag within 15%,
+       noise within 50% (plus 2), peak lag within 2
+     - When the slot loads, when the replay starts, and when each phase update reaches the replica are
+       not fixed by the specification (the time from the last accumulated dump to the report is one
+       example). The generator places them with an estimate, so the first window can move by some
+       symbols and the residual of the strong packet changes a little.
+   * - Preamble end on the subtracted stream
+     - end index within 130 words, lag within 2
+     - As above.
+   * - Abort
+     - type, context and stream exact; epoch the old or the new one; state from a stated set
+     - See "Points the bench had to decide".
+
+Type, context, epoch (unless an alternative is given) and stream are always exact.
+
+Registers
+~~~~~~~~~
+
+Register reads are exact under a field mask, except ``INDEX`` (within 12 to 16 words, because the word
+popped at the moment of the access depends on the crossing) and ``WINDOWS`` (within one window). After a
+lane reset the index continues from the last value, so the ``INDEX`` read there checks continuity only,
+and the case writes ``INDEX`` again before it compares reports exactly.
+
+Throughput
+~~~~~~~~~~
+
+The workload saves ``INDEX`` at the start and at the end of an interval of 201 us and prints ``FIGURE
+stream_msps X`` with ``X = 4 * (index difference) / (interval in us)``, the interval taken between the two
+``reg_ack`` edges. The run fails below 499.0 or for an interval under 200 us. It also saves each context's
+``WINDOWS`` at both ends and checks, per context, the windows dumped against one per 124 indices, less the
+windows that the model shows without a dump (the idle window between sweeps and the gap before
+accumulation). A context on the subtracted stream dumps faster than one per 124 indices while it catches
+up on a replay, which the model's count also gives. Context 3 is retired and restarted in the interval,
+and is counted from its restart.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - Run
+     - Scenario
+     - Covers
+     - Simulated
+   * - ``workload``
+     - Two strong tags at +10 and -7 ppm with 1024-symbol preambles, each with a weak tag under it. Both
+       slots loaded, one replay, contexts 2 and 3 on sub, context 3 retired and restarted. Throughput,
+       window rate, and the activity for power between ``FIGURE load_start_ns`` and ``load_end_ns``.
+     - DR-13
+     - 266 us
+   * - ``idle``
+     - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
+       between ``FIGURE idle_start_ns`` and ``idle_end_ns``.
+     - idle power
+     - 23 us
+   * - ``carrier``
+     - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 1 (slot 1,
+       owner on sub), and a weak tag 10 dB below the first, found behind both slots.
+     - DR-01, SR-2
+     - 126 us
+   * - ``slot_release``
+     - Strong packet (175-symbol preamble), a weak one 30 symbols later, a second strong packet holding
+       slot 1, and a third strong packet detected after slot 0's release. The weak context accumulates
+       across the strong preamble end and is compared with a slot that stops exactly at the end index.
+     - DR-02, SR-5
+     - 206 us
+   * - ``valid_gap``
+     - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
+       whole symbols), then a lane 1 reset in the middle of an accumulation.
+     - DR-05
+     - 157 us
+   * - ``sweep_edges``
+     - Single paths at lags 20 and 490, a peak at lag 480 with a tail wrapping to lag 14, and ten code
+       phases of one multipath profile (the model's first-path error stays within 0.11 samples).
+     - DR-07, DR-11
+     - 213 us
+   * - ``index_wrap``
+     - ``INDEX`` preset 29 symbols below 124 x 2^25. A strong packet accumulates across the wrap and a
+       weak one is found on a replay that starts before it.
+     - DR-08
+     - 87 us
+   * - ``replay``
+     - A context sent to sub at the replay start (with a deadline), a 12-word valid gap inside the
+       replayed range, and slot 1 loaded while that context accumulates behind slot 0.
+     - DR-09, DR-10, SR-1, SR-3
+     - 109 us
+   * - ``resets``
+     - Each lane reset alone and the core reset (1.1 us) alone in mid-traffic, each followed by an
+       access in the first cycle after it ends. Abort reports, epochs, break counts, ``INDEX``
+       continuity, reset values after the core reset, and a detection compared exactly afterwards.
+     - DR-03, SR-4
+     - 109 us
+   * - ``deskew``
+     - Lane skews of 2, 0, 6 and 3 cycles, a one-word valid drop on lane 1 and an all-lane gap that ends
+       mid-word in accumulated windows, lane 2 reset released just after a marker, a marker lost on
+       lane 3, a detection after realignment, and lane 1's clock at twice its rate until its buffer
+       overflows.
+     - DR-04
+     - 94 us
+   * - ``retire``
+     - A report held under ``rpt_ready`` low while its context is retired, a retire in the middle of an
+       accumulation, a start to a running context and a retire of an idle one, then three contexts
+       restarted together under a 32-bit ready pattern.
+     - DR-06
+     - 103 us
+   * - ``registers``
+     - Reset values, write and read back, read-only, write-only and unused numbers, a ``DETECT`` write to a
+       running context, a software start near the scheduler's start of the same context, and a retire
+       near the slot load of the same context.
+     - register port
+     - 96 us
+
+DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
+``replay``, which are requested at different phases of the symbol (the generator prints each phase).
+DR-12 is covered by the scan shift simulation, and DR-14 to DR-16 by the floorplan checks and sign-off,
+not by this bench. No bench run sees a FIFO's fill level, so the assertion that no buffer exceeds 16
+entries of DR-04 is replaced by the overflow break count.
+
+Where two requests meet on one context or slot, the bench cannot place them in the same core cycle from
+the ports, because the cycle of the scheduler's action is not visible in advance. ``registers`` issues the
+software request at the estimated cycle and accepts either outcome the specification states (software
+start first: the context follows live and the scheduler takes the next context; scheduler first: the
+context follows sub and the software start is ignored; a retire near a load leaves no slot loaded either
+way).
+
+Building and running
+--------------------
+
+Sign-off runs the bench with ``signoff run signoff/topaz_rx.toml --only bench``, from the ``bench`` entry of
+``designs/topaz_rx.json``::
+
+    "bench": {"top": "topaz_tb", "files": ["tb/*.sv"], "inc": [], "data": ["tests/cases"],
+              "timescale": "1ns/1ps", "seconds": 40,
+              "plusargs": ["+test=workload", "+test=idle", "+test=carrier", "+test=slot_release",
+                           "+test=valid_gap", "+test=sweep_edges", "+test=index_wrap", "+test=replay",
+                           "+test=resets", "+test=deskew", "+test=retire", "+test=registers"]}
+
+For quick work outside sign-off, from the repository root (the PDK models are referenced, not copied)::
+
+    P=$PDK_ROOT/ihp-sg13g2/libs.ref
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module topaz_tb \
+      -j 4 --build-jobs 4 -Mdir build/bench -o topaz_tb \
+      $P/sg13g2_stdcell/verilog/sg13g2_udp.v $P/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+      $P/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+      $P/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+      $P/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+      $(cat rtl/files_rx.f) tb/*.sv
+    build/bench/topaz_tb +test=carrier                   # one run
+    for t in workload idle carrier slot_release valid_gap sweep_edges index_wrap replay \
+             resets deskew retire registers; do
+      build/bench/topaz_tb +test=$t | tail -1             # all runs
+    done
+    python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
+
+The build takes about 25 s on four threads, and the twelve runs about 24 s together.
+
+Points the bench had to decide
+------------------------------
+
+These are places where the specification leaves a choice open. The bench accepts each stated outcome or
+follows the reading given here.
+
+* The partition has no port that gives its context number, and the arbiter writes only the epoch into
+  word 0. The bench requires the context number of ``interface.rst`` in bits [59:58].
+* Abort reports carry "the epoch in which the context ran", while the arbiter writes the current epoch as
+  the word leaves, which after a break is the new one. Both are accepted.
+* The time from the last accumulated dump to the report, the slot load and the replay request is not
+  bounded. It sets where a context started on sub begins, so sub reports are compared within four
+  symbols of the estimate. The estimate (900 words) was set from the report times seen at the ports. A
+  context that skipped the replayed words starts eight symbols later and fails.
+* The scheduler starts a context on sub after it starts the replay, but the replay's first word may reach
+  the subtracted stream up to 16 cycles later. A context started in between takes a live word first and
+  then ignores the replayed words. The bench expects the replayed words to be taken (SR-1).
+* "Starts a new sweep two windows later" after a preamble end is read as two windows after the window in
+  which the end was found, as the model does.
+* A slot that starts a replay subtracts from the start of the replay. The specification states the first
+  subtracted boundary only for a slot loaded while a replay runs.
+* After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
+  holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
+  without an SFD.
+* Every dropped write into a full buffer can count as an overflow break, so only a nonzero count is
+  required after the overflow in ``deskew``.
+* A valid gap during track looks like a preamble end, so valid gaps are placed outside tracking windows.

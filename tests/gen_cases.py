@@ -1,0 +1,1650 @@
+#!/usr/bin/env python3
+"""Generates the top-level test cases in tests/cases/ (one folder per bench run, each with
+script.txt and lanes.hex).
+
+Every case synthesizes the converter's four lanes from a few packets and seeded noise, drives the
+register port, and lists the reports that the reference model (model/topaz_model.py) predicts.
+The formats are described in doc/verification.rst. Run from anywhere:
+
+    python3 tests/gen_cases.py            # every case
+    python3 tests/gen_cases.py carrier    # some cases
+"""
+import math
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+import topaz_model as tm  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+# TIMING
+LANE_PS = 8012
+CORE_PS = 7518
+START_PS = 100_000
+CORE_OFFSET_PS = 1234
+TICKS_PER_US = 1e6 / LANE_PS
+REPLAY_GAIN = LANE_PS / CORE_PS  # replayed words per live word
+ACCESS_TICKS = 14  # one register access (about 12 core cycles), with margin
+MARKER_PERIOD = 64
+NUM_CORR = 48
+SYMBOL = 124  # words
+
+# RADIO
+SAMPLE_RATE = 499.2e6
+CARRIER_HZ = 6489.6e6
+SFD = (0, 1, 0, -1, 1, 0, 0, -1)  # short SFD of IEEE 802.15.4a
+CODES = {
+    1: "-0000+0-0+++0+-000+-+++00-+0-00",
+    2: "0+0+-0+0+000-++0-+---00+00++000",
+    3: "-+0++000-+-++00++0+00-0000-0+0-",
+    4: "0000+-00-00-++++0+-+000+0-0++0-",
+    5: "-0+-00+++-+000-+0+++0-0+0000-00",
+    6: "++00+00---+-0++-000+0+0-+0+0000",
+    7: "+0000+-0+0+00+000+0++---0-+00-+",
+    8: "0+00-0-0++0000--+00-+0++-++0+00",
+}
+
+# REGISTERS
+ID, CTRL, STATUS, INDEX, STRONG, COMMAND, CONTEXTS, BREAKS, SLOTS = range(9)
+CODE_POS, CODE_NEG, DETECT, ACCUMULATE, FIRST_PATH, TAP_GAIN, LOOP, STATE, WINDOWS = 0, 1, 2, 3, 4, 5, 6, 8, 9
+ID_VALUE = 0x70A20100
+START_LIVE, START_SUB, RETIRE = 1, 2, 3
+OPTIONAL = 1
+
+COS = np.array([tm.trig(k)[0] for k in range(256)], dtype=np.int64)
+SIN = np.array([tm.trig(k)[1] for k in range(256)], dtype=np.int64)
+
+
+def context_register(context, r):
+    return 0x100 + 0x40 * context + r
+
+
+def chips(code):
+    return [{"+": 1, "-": -1, "0": 0}[c] for c in CODES[code]]
+
+
+def code_masks(code):
+    c = chips(code)
+    return sum(1 << j for j, x in enumerate(c) if x > 0), sum(1 << j for j, x in enumerate(c) if x < 0)
+
+
+def phase_step_turns(ppm):
+    return ppm * 1e-6 * CARRIER_HZ * tm.SYMBOL_SAMPLES / SAMPLE_RATE
+
+
+def pulse(t):
+    """Raised-cosine pulse (roll-off 0.5) of the converter's 499.2 MHz channel, in samples."""
+    t = np.asarray(t, dtype=float)
+    beta = 0.5
+    out = np.sinc(t) * np.cos(np.pi * beta * t)
+    denominator = 1 - (2 * beta * t) ** 2
+    edge = np.abs(denominator) < 1e-9
+    out = np.where(edge, np.pi / 4 * np.sinc(1 / (2 * beta)), out / np.where(edge, 1, denominator))
+    return np.where(np.abs(t) <= 4, out, 0.0)
+
+
+# PACKETS
+
+@dataclass
+class Packet:
+    code: int
+    start: int  # stream sample of chip 0 of the first preamble symbol
+    amplitude: float  # LSB per chip on the strongest path
+    paths: tuple = ((0.0, 1.0, 0.0),)  # (delay in samples, gain, phase in turns)
+    ppm: float = 0.0
+    phase: float = 0.0  # carrier phase of symbol 0, turns
+    preamble: int = 64
+    sfd: bool = True
+    data: int = 0
+    seed: int = 0
+
+    def signs(self):
+        out = [1] * self.preamble
+        if self.sfd:
+            out += list(SFD)
+        rng = np.random.default_rng(self.seed + 7)
+        out += [int(x) for x in rng.choice([-1, 1], self.data)]
+        return out
+
+    def wave(self):
+        c = chips(self.code)
+        p = np.arange(tm.SYMBOL_SAMPLES)
+        total = np.zeros(tm.SYMBOL_SAMPLES, dtype=complex)
+        for delay, gain, turns in self.paths:
+            g = gain * np.exp(2j * np.pi * turns)
+            for j, x in enumerate(c):
+                if x:
+                    t = (p - 16 * j - delay + 248) % tm.SYMBOL_SAMPLES - 248
+                    total += x * g * pulse(t)
+        total *= self.amplitude * 16
+        wi = np.clip(np.round(total.real), -32768, 32767).astype(np.int64)
+        wq = np.clip(np.round(total.imag), -32768, 32767).astype(np.int64)
+        return wi, wq
+
+    def symbols(self):
+        step = phase_step_turns(self.ppm)
+        out = []
+        for m, s in enumerate(self.signs()):
+            ph = int(round((self.phase + m * step) * 256)) & 0xFF
+            kind = 1 if s > 0 else 2 if s < 0 else 0
+            out.append((kind << 8) | ph)
+        return np.array(out, dtype=np.int64)
+
+    @property
+    def length(self):
+        return len(self.signs())
+
+    def lag(self):
+        return (self.start + self.paths[0][0]) % tm.SYMBOL_SAMPLES
+
+
+# NOISE
+
+def noise(seed, samples, part):
+    h = (np.uint64(seed) + samples.astype(np.uint64) * np.uint64(2) + np.uint64(part)) & np.uint64(0xFFFFFFFF)
+    mask = np.uint64(0xFFFFFFFF)
+    h ^= h >> np.uint64(16)
+    h = (h * np.uint64(0x85EBCA6B)) & mask
+    h ^= h >> np.uint64(13)
+    h = (h * np.uint64(0xC2B2AE35)) & mask
+    h ^= h >> np.uint64(16)
+    h = h.astype(np.int64)
+    return (h & 255) + ((h >> 8) & 255) + ((h >> 16) & 255) + ((h >> 24) & 255) - 510
+
+
+# CASE
+
+def ahead(a, b):
+    """Signed distance from index b to index a, modulo the index wrap."""
+    d = (a - b) % tm.WRAP
+    return d - tm.WRAP if d >= tm.WRAP // 2 else d
+
+
+@dataclass
+class Segment:
+    word: int  # first generator word of the epoch
+    index: int  # its word index
+    epoch: int
+
+
+@dataclass
+class Replay:
+    request: int  # live index at the request
+    start: int  # first replayed index
+
+    def sub_index(self, live):
+        d = ahead(live, self.request)
+        if d < 0:
+            return live
+        sub = (self.start + int(d * REPLAY_GAIN)) % tm.WRAP
+        return live if ahead(sub, live) >= 0 else sub
+
+    def live_index(self, sub):
+        """Live index at which the subtracted stream carries index sub."""
+        d = ahead(sub, self.start)
+        if not 0 <= d < self.span:
+            return sub
+        return (self.request + int(math.ceil(d / REPLAY_GAIN))) % tm.WRAP
+
+    def replayed(self, index):
+        return 0 <= ahead(index, self.start) < self.span
+
+    @property
+    def span(self):
+        return int(ahead(self.request, self.start) * REPLAY_GAIN / (REPLAY_GAIN - 1))
+
+    @property
+    def caught_up(self):
+        return (self.start + self.span) % tm.WRAP
+
+
+class SlotTimeline:
+    """A replica slot as the subtracted stream sees it, from the owner's events."""
+
+    def __init__(self, fields, load_live, first_index, updates, end=None, ideal_end=False):
+        self.fields = list(fields)
+        self.load_live = load_live
+        self.first_index = first_index
+        self.updates = updates  # (live index of the write, phase field, reference symbol)
+        self.end = end  # (live index of the write, end index)
+        self.ideal_end = ideal_end
+        self.cache = {}
+
+    def at(self, sub_index, live_at):
+        live = live_at(sub_index)
+        if ahead(live, self.load_live) < 0:
+            return None
+        boundary_live = live_at(SYMBOL * (sub_index // SYMBOL))
+        fields = list(self.fields)
+        key = 0
+        for n, (write, phase, ref) in enumerate(self.updates):
+            if ahead(boundary_live, write) >= 0:
+                fields[18], fields[19] = phase, ref
+                key = n + 1
+        end = None
+        if self.end is not None and (self.ideal_end or ahead(live, self.end[0]) >= 0):
+            end = self.end[1]
+        if end is not None and ahead(sub_index, end + 1024) >= 0:
+            return None
+        cache_key = (key, end)
+        if cache_key not in self.cache:
+            self.cache[cache_key] = tm.slot_from_fields(fields + ([end] if end is not None else []),
+                                                        self.first_index)
+        return self.cache[cache_key]
+
+
+class Case:
+    def __init__(self, name, title, seed=1, sigma=1.5, marker_phase=32, phases=(0, 1400, 2900, 5100),
+                 skews=(0, 0, 0, 0)):
+        self.name = name
+        self.title = title
+        self.seed = seed
+        self.sigma_q = int(round(sigma * 2048 / 147.8))
+        self.marker_phase = marker_phase
+        self.phases = phases
+        self.skews = skews
+        self.packets = []
+        self.gaps = []
+        self.losses = []
+        self.bursts = []
+        self.commands = []
+        self.expects = []
+        self.segments = [Segment(self.next_marker(14), 0, 0)]
+        self.cursor = 40
+        self.words = None
+        self.valid = None
+        self.notes = []
+        self.limit = None
+
+    # time and index
+    def next_marker(self, tick):
+        k = tick + (self.marker_phase - tick) % MARKER_PERIOD
+        return k
+
+    def segment(self, word):
+        for seg in reversed(self.segments):
+            if seg.word <= word:
+                return seg
+        return self.segments[0]
+
+    def index(self, word):
+        seg = self.segment(word)
+        return (seg.index + word - seg.word) % tm.WRAP
+
+    def word_of(self, index, seg):
+        return seg.word + (index - seg.index) % tm.WRAP
+
+    def epoch(self, word):
+        return self.segment(word).epoch
+
+    def tick_for_phase(self, after, low=40, high=84):
+        """First tick at or after 'after' whose word index lies well inside its symbol."""
+        t = after
+        while not low <= self.index(t) % SYMBOL <= high:
+            t += 1
+        return t
+
+    def tick_at_index(self, index, seg=None):
+        seg = seg or self.segments[-1]
+        return self.word_of(index, seg)
+
+    # script
+    def emit(self, tick, text):
+        self.commands.append((tick, text))
+
+    def at(self, tick):
+        if tick < self.cursor:
+            raise ValueError(f"{self.name}: tick {tick} is before the script cursor {self.cursor}")
+        self.cursor = tick
+        return self
+
+    def wait(self, ticks):
+        self.cursor += ticks
+        return self
+
+    def write(self, addr, data):
+        self.emit(self.cursor, f"wr {addr:04x} {data & 0xFFFFFFFF:08x}")
+        self.cursor += ACCESS_TICKS
+
+    def read(self, addr, value, mask=0xFFFFFFFF, tolerance=0, modulus=0, alternative=None):
+        alternative = value if alternative is None else alternative
+        self.emit(self.cursor, f"rd {addr:04x} {value & 0xFFFFFFFF:08x} {mask & 0xFFFFFFFF:08x} {tolerance} {modulus} "
+                               f"{alternative & 0xFFFFFFFF:08x}")
+        self.cursor += ACCESS_TICKS
+
+    def read_index(self, tolerance=12):
+        expected = self.index(self.cursor + 4)
+        self.read(INDEX, expected, tolerance=tolerance, modulus=tm.WRAP)
+
+    def read_at(self, tick, addr, value, mask=0xFFFFFFFF):
+        """A read placed on its own tick, away from the script cursor."""
+        self.emit(tick, f"rd {addr:04x} {value:08x} {mask:08x} 0 0 {value:08x}")
+
+    def save(self, addr, var):
+        self.emit(self.cursor, f"save {addr:04x} {var}")
+        self.cursor += ACCESS_TICKS
+
+    def command(self, context, kind):
+        tick = self.cursor
+        self.write(COMMAND, (kind << 2) | context)
+        return tick
+
+    def mark(self, name):
+        self.emit(self.cursor, f"mark {name}")
+
+    def first_access_after(self, kind, *args):
+        """Register access in the first core cycle after the reset just scripted."""
+        if kind == "rd":
+            addr, value, mask, tolerance, modulus = args
+            self.commands.append((-1, f"rd {addr:04x} {value & 0xFFFFFFFF:08x} {mask:08x} {tolerance} {modulus} "
+                                      f"{value & 0xFFFFFFFF:08x}"))
+        else:
+            addr, data = args
+            self.commands.append((-1, f"wr {addr:04x} {data:08x}"))
+        self.cursor += ACCESS_TICKS
+
+    def configure(self, context, code, detect, accumulate=16, first_path=12, tap_gain=256, loop=0x31):
+        pos, neg = code_masks(code)
+        values = (pos, neg, detect, accumulate, first_path, tap_gain, loop)
+        for r, v in zip((CODE_POS, CODE_NEG, DETECT, ACCUMULATE, FIRST_PATH, TAP_GAIN, LOOP), values):
+            self.write(context_register(context, r), v)
+        return tm.ContextConfig.from_registers(pos, neg, detect, accumulate, first_path, tap_gain, loop, NUM_CORR)
+
+    def set_index(self, value, breaks=1):
+        """Writes INDEX halfway between markers; the next marker word takes the value."""
+        tick = self.cursor
+        while (tick + 6 - self.marker_phase) % MARKER_PERIOD != 24:
+            tick += 1
+        self.at(tick)
+        self.write(INDEX, value)
+        epoch = self.segments[-1].epoch + breaks
+        self.segments.append(Segment(self.next_marker(tick + 8), value % tm.WRAP, epoch))
+        self.cursor = self.segments[-1].word + 8
+        return self.segments[-1]
+
+    def startup(self, index, contexts, ctrl=0, strong=0x1FFFF, tick=40):
+        """Reads the identifier, configures the contexts and sets the word index."""
+        self.at(tick)
+        self.read(ID, ID_VALUE)
+        self.read(STATUS, 0x1, 0xFF01)
+        configs = {}
+        for c, settings in contexts.items():
+            configs[c] = self.configure(c, **settings)
+        self.write(STRONG, strong)
+        self.write(CTRL, ctrl)
+        self.set_index(index)
+        self.read(STATUS, 0x101, 0xFF01)
+        self.read(BREAKS, 0x01000000)
+        return configs
+
+    def ready(self, pattern, bits, tick=None):
+        self.emit(self.cursor if tick is None else tick, f"ready {pattern:016x} {bits}")
+
+    def lane_reset(self, lane, cycles, access=None):
+        """Lane reset at the middle of the current lane cycle; an access follows in the first core
+        cycle after the release. Returns the tick of the release."""
+        self.emit(self.cursor, f"lanerst {lane} {cycles}")
+        release = self.cursor + cycles
+        self.cursor = release + 1
+        if access:
+            self.first_access_after(*access)
+        return release
+
+    def core_reset(self, cycles, access=None):
+        self.emit(self.cursor, f"corerst {cycles}")
+        release = self.cursor + (cycles * CORE_PS + CORE_PS + 3100) / LANE_PS
+        self.cursor = int(release) + 1
+        if access:
+            self.first_access_after(*access)
+        return release
+
+    def break_segment(self, first_word, index, epoch):
+        self.segments.append(Segment(first_word, index % tm.WRAP, epoch))
+        return self.segments[-1]
+
+    def end(self, tick):
+        self.emit(tick, "end")
+        self.limit = tick + 4000
+
+    # lanes
+    def add(self, packet):
+        self.packets.append(packet)
+        return packet
+
+    def gap(self, mask, first, last):
+        self.gaps.append((mask, first, last))
+
+    # expectations
+    def expect(self, context, w0, w1=0, time=-1, symbol=-1, mag=-1, noise=-1, lag=-1, index=-1, epoch_alt=-1,
+               states=-1, optional=False, after=-1, by=-1):
+        self.expects.append(f"exp {context} {w0:016x} {w1:016x} {time} {symbol} {mag} {noise} {lag} {index} "
+                            f"{epoch_alt} {states} {OPTIONAL if optional else 0} {after} {by}")
+        return len(self.expects) - 1
+
+    def expect_detect(self, context, epoch, stream, event, loose=False, ideal=None, **kw):
+        w0, w1 = tm.pack_detect_event(context, epoch, stream, event)
+        if loose:
+            kw.setdefault("time", 96)
+            kw.setdefault("symbol", 4)
+            kw.setdefault("mag", 15)
+            kw.setdefault("noise", 50)
+            kw.setdefault("lag", 2)
+        t = tm.timestamp(event["first_symbol"], event["base"], event["fp_pos"], event["frac"])
+        self.notes.append(f"context {context} detection at symbol {event['first_symbol']}: first path {t:.3f}, "
+                          f"peak lag {(event['base'] + event['peak_pos']) % 496}, peak_mag {event['peak_mag']}, "
+                          f"noise {event['noise']}" + (" (loose)" if loose else ""))
+        return self.expect(context, w0, w1, **kw)
+
+    def expect_end(self, context, epoch, stream, event, **kw):
+        w0 = tm.pack_end(context, epoch, stream, event["lag"], event["end_index"])
+        self.notes.append(f"context {context} preamble end at index {event['end_index']}")
+        return self.expect(context, w0, 0, **kw)
+
+    def expect_abort(self, context, epoch, stream, state, states=-1, epoch_alt=-1, **kw):
+        w0 = tm.pack_abort(context, epoch, stream, state)
+        return self.expect(context, w0, 0, states=states, epoch_alt=epoch_alt, **kw)
+
+    # synthesis
+    def synthesize(self, words):
+        s = np.arange(4 * words, dtype=np.int64)
+        acc_i = np.zeros(4 * words, dtype=np.int64)
+        acc_q = np.zeros(4 * words, dtype=np.int64)
+        for p in self.packets:
+            wi, wq = p.wave()
+            symbols = p.symbols()
+            d = s - p.start
+            inside = (d >= 0) & (d < tm.SYMBOL_SAMPLES * len(symbols))
+            d = d[inside]
+            entry = symbols[d // tm.SYMBOL_SAMPLES]
+            kind = entry >> 8
+            ph = entry & 0xFF
+            pos = d % tm.SYMBOL_SAMPLES
+            ri = wi[pos] * COS[ph] - wq[pos] * SIN[ph]
+            rq = wi[pos] * SIN[ph] + wq[pos] * COS[ph]
+            sign = np.where(kind == 1, 1, np.where(kind == 2, -1, 0))
+            acc_i[inside] += sign * ri
+            acc_q[inside] += sign * rq
+        acc_i += noise(self.seed, s, 0) * self.sigma_q
+        acc_q += noise(self.seed, s, 1) * self.sigma_q
+        if max(np.abs(acc_i).max(), np.abs(acc_q).max()) >= 2**31:
+            raise ValueError(f"{self.name}: synthesis overflows 32 bits")
+        qi = np.clip((acc_i + 1024) >> 11, -32, 31).reshape(words, 4)
+        qq = np.clip((acc_q + 1024) >> 11, -32, 31).reshape(words, 4)
+        valid = np.ones(words, dtype=bool)
+        for _, first, last in self.gaps:
+            valid[first:last] = False
+        self.words = np.stack([qi, qq], axis=-1)
+        self.valid = valid
+
+    def live(self, seg, until=None):
+        """Live stream of one epoch as a context sees it."""
+        words, valid = self.words, self.valid
+
+        def source(index):
+            k = self.word_of(index, seg)
+            if k >= len(words) or (until is not None and k >= until):
+                return None
+            return bool(valid[k]), [tuple(int(v) for v in s) for s in words[k]]
+
+        return tm.Stream(source)
+
+    def sub(self, seg, replay, slots, buffer_start=None):
+        """Subtracted stream: replayed words through the sample buffer, less the slots' replicas."""
+        live = self.live(seg)
+        cache = {}
+        live_at = replay.live_index if replay else (lambda i: i)
+
+        def source(index):
+            if index in cache:
+                return cache[index]
+            valid, samples = live.word(index)
+            if replay is not None and replay.replayed(index):
+                if buffer_start is not None and ahead(index, buffer_start) < 0:
+                    valid = False
+                valid, samples = tm.buffer_replay(tm.buffer_store(valid, samples))
+            if valid:
+                active = [s.at(index, live_at) for s in slots]
+                samples = tm.subtract(samples, [s for s in active if s is not None], index)
+            cache[index] = (valid, samples)
+            return cache[index]
+
+        return tm.Stream(source)
+
+    # files
+    def write_files(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        table = [((int(COS[k]) & 0xFFFF) << 16) | (int(SIN[k]) & 0xFFFF) for k in range(256)]
+        lines = [
+            "# generated by tests/gen_cases.py, do not edit",
+            f"# {self.title}",
+            f"0 timebase {START_PS} {LANE_PS} {CORE_PS} {CORE_OFFSET_PS} {self.limit}",
+        ]
+        for n in range(4):
+            lines.append(f"0 lane {n} {self.phases[n]} {self.skews[n]}")
+        lines.append(f"0 marker {self.marker_phase}")
+        lines.append(f"0 noise {self.seed} {self.sigma_q}")
+        for p in self.packets:
+            wi, wq = p.wave()
+            wave_at = len(table)
+            table += [((int(a) & 0xFFFF) << 16) | (int(b) & 0xFFFF) for a, b in zip(wi, wq)]
+            symbols_at = len(table)
+            table += [int(x) for x in p.symbols()]
+            lines.append(f"0 packet {wave_at} {symbols_at} {p.start} {p.length}")
+        for mask, first, last in self.gaps:
+            lines.append(f"0 gap {mask} {first} {last}")
+        for lane, word in self.losses:
+            lines.append(f"0 nomarker {lane} {word}")
+        for lane, first, last in self.bursts:
+            lines.append(f"0 fastclk {lane} {first} {last}")
+        if len(table) > 65536:
+            raise ValueError(f"{self.name}: lane table too large")
+        groups = []
+        for tick, text in self.commands:
+            if tick < 0 and groups:
+                groups[-1][1].append((tick, text))
+            else:
+                groups.append((tick, [(tick, text)]))
+        groups.sort(key=lambda g: g[0])
+        for _, members in groups:
+            for tick, text in members:
+                lines.append(f"{tick} {text}")
+        lines += [f"0 {e}" for e in self.expects]
+        (folder / "script.txt").write_text("\n".join(lines) + "\n")
+        hex_lines = ["// generated by tests/gen_cases.py, do not edit"]
+        for k in range(0, len(table), 8):
+            hex_lines.append(" ".join(f"{v & 0xFFFFFFFF:08x}" for v in table[k:k + 8]))
+        (folder / "lanes.hex").write_text("\n".join(hex_lines) + "\n")
+
+
+# MODEL HELPERS
+
+DETECT_LATENCY = 1100  # words from the last accumulated dump to the report, generous
+END_LATENCY = 60
+
+
+def dump_index(window, offset):
+    """Index of the word that completes a correlator of the given offset in a window."""
+    return SYMBOL * window + (offset + 480) // 4
+
+
+def detect_index(event):
+    return dump_index(event["window"], event["base"] + NUM_CORR - 1)
+
+
+def end_index_written(event, base):
+    return dump_index(event["window"], base + NUM_CORR - 8)
+
+
+def run_live(case, cfg, start_tick, end_tick, excluded=None, owner=None):
+    seg = case.segment(start_tick)
+    first = case.index(start_tick)
+    last = case.index(end_tick)
+    return tm.run_context(cfg, case.live(seg), first, last, excluded or (lambda w: []), owner)
+
+
+def events_of(events, kind):
+    return [e for e in events if e["kind"] == kind]
+
+
+def sample_for_lag(case, lag, after_word, seg=None):
+    """Generator sample of a path at the given lag in the epoch's index space, at or after a word."""
+    seg = seg or case.segments[-1]
+    base = 4 * after_word
+    dut = 4 * case.index(after_word)
+    offset = (lag - dut) % tm.SYMBOL_SAMPLES
+    return int(base + offset)
+
+
+def expect_context(case, context, events, stream, end_tick, seg, loose=False, last_tick=None, live_at=None,
+                   optional_ends=False, **kw):
+    """Expectations for the detections and preamble ends of one context run."""
+    live_at = live_at or (lambda i: i)
+    ids = []
+    base = None
+    for e in events:
+        if e["kind"] == "detect":
+            base = e["base"]
+            tick = case.tick_at_index(live_at(detect_index(e)), seg)
+            optional = tick + DETECT_LATENCY > end_tick - 100 or (last_tick is not None and tick + DETECT_LATENCY > last_tick)
+            if last_tick is not None and tick > last_tick:
+                continue
+            ids.append(case.expect_detect(context, seg.epoch, stream, e, loose=loose, optional=optional, **kw))
+        elif e["kind"] == "end":
+            tick = case.tick_at_index(live_at(end_index_written(e, base)), seg)
+            if last_tick is not None and tick > last_tick:
+                continue
+            optional = tick + END_LATENCY > end_tick - 100 or (last_tick is not None and tick + END_LATENCY > last_tick)
+            optional = optional or optional_ends
+            extra = {"lag": 2, "index": 130} if loose else {}
+            ids.append(case.expect_end(context, seg.epoch, stream, e, optional=optional, **extra))
+    return ids
+
+
+def state_at(events, index):
+    """State code of a context run at a word index, from its window events."""
+    state = tm.SEARCH
+    for e in events:
+        if e["kind"] == "window" and SYMBOL * e["window"] <= index:
+            state = e["state"]
+        if e["kind"] == "detect" and detect_index(e) <= index:
+            state = tm.TRACK
+        if e["kind"] == "end" and SYMBOL * (e["window"] + 1) <= index:
+            state = tm.SEARCH
+    return state
+
+
+# The specification does not bound the time from the last accumulated dump to the report and
+# the slot load. The estimate below sets where subtracted-stream contexts are expected to start,
+# and their reports are compared within four symbols of it, which still tells a context that
+# skipped the replayed words (eight symbols later).
+LOAD_LATENCY = 900  # words from the last accumulated dump to the slot load and replay request
+UPDATE_LATENCY = 12
+
+
+def window_done(event):
+    return dump_index(event["window"], min(event["base"] + NUM_CORR - 1, tm.SYMBOL_SAMPLES - 1))
+
+
+def window_count(events, low, high, live_at=None):
+    """Windows whose last dump falls between two live indices."""
+    count = 0
+    for e in events:
+        if e["kind"] == "window":
+            done = window_done(e)
+            done = live_at(done) if live_at else done
+            if ahead(done, low) >= 0 and ahead(done, high) < 0:
+                count += 1
+    return count
+
+
+class Owner:
+    """A context that loaded a slot: its events and the slot as the subtracted stream sees it."""
+
+    def __init__(self, events, peak_mag_min, replay=None, first_index=None, live_at=None, ideal_end=False):
+        live_at = live_at or (lambda i: i)
+        self.detect = next(e for e in events if e["kind"] == "detect" and e["peak_mag"] >= peak_mag_min)
+        k = events.index(self.detect)
+        self.fields = events[k + 1]["fields"]
+        base = self.detect["base"]
+        self.load = live_at(detect_index(self.detect)) + LOAD_LATENCY
+        self.hold = (live_at(SYMBOL * (self.detect["sweep_window"] + 1)), None)
+        updates = []
+        self.end = None
+        for e in events[k + 2:]:
+            if e["kind"] == "phase_update":
+                write = live_at(dump_index(e["window"], base + NUM_CORR - 8)) + UPDATE_LATENCY
+                updates.append((write, e["fields"][18], e["fields"][19]))
+            elif e["kind"] == "end":
+                write = live_at(end_index_written(e, base)) + UPDATE_LATENCY
+                self.end = (write, e["end_index"])
+                self.hold = (self.hold[0], write)
+                break
+            elif e["kind"] == "detect":
+                break
+        if replay is None:
+            self.replay = Replay(self.load, ((self.load - tm.REPLAY_DEPTH) % tm.WRAP) & ~3)
+        else:
+            self.replay = replay
+        if first_index is None:
+            first_index = self.replay.start
+        self.slot = SlotTimeline(self.fields, self.load, first_index, updates, self.end, ideal_end)
+        self.lag = self.detect["peak_lag"]
+
+    def holds(self, live):
+        return ahead(live, self.hold[0]) >= 0 and (self.hold[1] is None or ahead(live, self.hold[1]) < 0)
+
+
+@dataclass
+class Hold:
+    first: int
+    last: int
+    lag: int
+
+    def holds(self, live):
+        return ahead(live, self.first) >= 0 and (self.last is None or ahead(live, self.last) < 0)
+
+
+def holds_of(events, live_at=None):
+    """Lags a context holds (accumulate to preamble end), in live indices."""
+    live_at = live_at or (lambda i: i)
+    out = []
+    current = None
+    for e in events:
+        if e["kind"] == "detect":
+            current = Hold(live_at(SYMBOL * (e["sweep_window"] + 1)), None, e["peak_lag"])
+            out.append(current)
+        elif e["kind"] == "end" and current is not None:
+            current.last = live_at(SYMBOL * (e["window"] + 1))
+            current = None
+    return out
+
+
+def excluder(owners, live_at):
+    def excluded(window):
+        live = live_at(SYMBOL * window)
+        return [o.lag for o in owners if o.holds(live)]
+    return excluded
+
+
+# SCENARIOS
+
+def idle():
+    case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned")
+    case.gap(0xF, 0, 10**9)
+    case.startup(0x1000, {})
+    case.read(CONTEXTS, 0)
+    case.at(case.cursor + 100)
+    case.mark("idle_start_ns")
+    case.save(INDEX, 0)
+    first = case.cursor - ACCESS_TICKS
+    case.at(case.cursor + int(20 * TICKS_PER_US))
+    second = case.cursor
+    case.save(INDEX, 1)
+    case.mark("idle_end_ns")
+    case.emit(case.cursor, f"delta 0 1 ffffffff {second - first} 12")
+    case.read(STATUS, 0x101, 0xF3FF01)
+    case.read(CONTEXTS, 0)
+    case.end(case.cursor + 20)
+    return case
+
+
+SWEEP_PROFILE = ((0.0, 0.6, 0.0), (1.7, 1.0, 0.15), (5.2, 0.5, 0.4), (11.4, 0.35, 0.7), (19.0, 0.25, 0.2),
+                 (27.5, 0.2, 0.55), (32.0, 0.15, 0.9))
+
+
+def sweep_edges(rounds=3):
+    case = Case("sweep_edges", "Sweep edges and circular first path: single paths at lags 20 and 490, a peak at "
+                "lag 480 with a tail past lag 495, and a code-phase sweep with fixed multipath", seed=11)
+    code = 3
+    configs = case.startup(0x4000, {c: dict(code=code, detect=70, first_path=24) for c in range(4)})
+    seg = case.segments[-1]
+
+    # Four packets of one code are on the air at once, at lags at least 100 apart, so that a
+    # packet adds nothing to another context's bank. Each context is started for its packet
+    # 15 symbols after the previous one and retired after its preamble end, so that every
+    # sweep runs while the other packets on the air are held.
+    plan = [
+        [("single", 20), ("profile", 150), ("profile", 270), ("profile", 390)],
+        [("single", 490), ("profile", 110), ("profile", 230), ("profile", 350)],
+        [("profile", 478), ("profile", 100), ("profile", 220), ("profile", 340)],
+    ][:rounds]
+    slot, period, length = 15, 60, 39
+    origin = SYMBOL * (seg.index // SYMBOL + 3)
+    runs = []
+    for r, row in enumerate(plan):
+        for c, (kind, lag) in enumerate(row):
+            start_symbol = origin + SYMBOL * (period * r + slot * c)
+            word = case.tick_at_index(start_symbol - SYMBOL, seg)
+            paths = ((0.0, 1.0, 0.1),) if kind == "single" else SWEEP_PROFILE
+            p = case.add(Packet(code, sample_for_lag(case, lag, word), 8.0, paths=paths, phase=0.1 * c + 0.3 * r,
+                                preamble=length, sfd=False, seed=4 * r + c))
+            runs.append((r, c, kind, lag, p, case.tick_at_index(start_symbol + 60, seg)))
+
+    end = max(tick for *_, tick in runs) + SYMBOL * (length + 4)
+    case.end(end)
+    case.synthesize(end + 200)
+
+    holds = []
+    errors = []
+    for r, c, kind, lag, p, tick in runs:
+        case.at(max(case.cursor, tick))
+        start = case.command(c, START_LIVE)
+        stop = case.tick_at_index(SYMBOL * (case.index(start) // SYMBOL + length + 5), seg)
+        held = list(holds)
+
+        def excluded(window, held=held):
+            return [h for first_window, last_window, h in held if first_window <= window <= last_window]
+
+        events = run_live(case, configs[c], start, stop, excluded=excluded)
+        detects = events_of(events, "detect")
+        ends = events_of(events, "end")
+        if len(detects) != 1 or len(ends) != 1:
+            raise ValueError(f"sweep_edges: context {c} round {r}: {len(detects)} detections, {len(ends)} ends")
+        e = detects[0]
+        holds.append((e["sweep_window"] + 1, ends[0]["window"], e["peak_lag"]))
+        t = tm.timestamp(e["first_symbol"], e["base"], e["fp_pos"], e["frac"])
+        true = (4 * case.index(p.start // 4) + p.start % 4 + p.paths[0][0]) % 496
+        error = (t - true + 248) % 496 - 248
+        case.notes.append(f"context {c} {kind} path at lag {lag}: first path {t % 496:.3f}, error {error:+.3f}")
+        if abs(error) > 3:
+            raise ValueError(f"sweep_edges: context {c} lag {lag} error {error:.2f}")
+        if kind == "profile":
+            errors.append(error)
+        expect_context(case, c, events, 0, end, seg)
+        case.emit(stop, f"wr {COMMAND:04x} {(RETIRE << 2) | c:08x}")
+    case.notes.append(f"sweep first-path error spread {max(errors) - min(errors):.3f} samples over {len(errors)} phases")
+    return case
+
+
+def lag_in(case, packet, seg):
+    """Code phase of a packet's first path in the index space of an epoch."""
+    word = packet.start // 4
+    return (4 * (seg.index + word - seg.word) + packet.start % 4 + round(packet.paths[0][0])) % tm.SYMBOL_SAMPLES
+
+
+def check_lag(case, events, lag, what, tolerance=3):
+    detects = events_of(events, "detect")
+    if not detects or tm.circular_distance(detects[0]["peak_lag"], lag) > tolerance:
+        found = [d["peak_lag"] for d in detects]
+        raise ValueError(f"{case.name}: {what} finds lags {found}, not {lag}")
+
+
+def workload():
+    case = Case("workload", "Sustained workload: four contexts, both slots loaded, a replay, lanes at full rate",
+                seed=21, sigma=1.0)
+    strong = 1600
+    contexts = {
+        0: dict(code=1, detect=100, first_path=24),
+        1: dict(code=2, detect=100, first_path=24),
+        2: dict(code=1, detect=55, first_path=24),
+        3: dict(code=2, detect=55, first_path=24),
+    }
+    configs = case.startup(0x20000, contexts, ctrl=0xC1, strong=strong)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    two_paths = ((0.0, 1.0, 0.0), (3.2, 0.4, 0.3))
+    case.add(Packet(1, sample_for_lag(case, 100, t0), 8.0, paths=two_paths, ppm=10, preamble=1024, seed=1))
+    case.add(Packet(2, sample_for_lag(case, 200, t0), 8.0, paths=two_paths, ppm=-7, phase=0.4, preamble=1024, seed=2))
+    case.add(Packet(1, sample_for_lag(case, 300, t0), 4.5, ppm=3, phase=0.7, preamble=1024, seed=3))
+    case.add(Packet(2, sample_for_lag(case, 420, t0), 4.5, ppm=-4, phase=0.2, preamble=1024, seed=4))
+    end = t0 + SYMBOL * 262
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    case.at(case.tick_for_phase(t0 + 14 * SYMBOL))
+    start1 = case.command(1, START_LIVE)
+
+    ev0 = run_live(case, configs[0], start0, end)
+    ev1 = run_live(case, configs[1], start1, end)
+    check_lag(case, ev0, 100, "context 0")
+    check_lag(case, ev1, 200, "context 1")
+    owner0 = Owner(ev0, strong)
+    replay = owner0.replay
+    load1 = case.index(case.tick_at_index(detect_index(events_of(ev1, "detect")[0]), seg)) + LOAD_LATENCY
+    first1 = SYMBOL * -(-replay.sub_index(load1) // SYMBOL)
+    owner1 = Owner(ev1, strong, replay=replay, first_index=first1)
+    sub = case.sub(seg, replay, [owner0.slot, owner1.slot])
+    last = replay.sub_index(case.index(end))
+
+    ev2 = tm.run_context(configs[2], sub, replay.start, last, excluder([owner0], replay.live_index))
+    check_lag(case, ev2, 300, "context 2")
+
+    # context 3 starts behind slot 1, is retired and started again by software
+    retire_tick = seg.word + (replay.caught_up - seg.index) - 2 * SYMBOL
+    restart_tick = case.tick_for_phase(retire_tick + 2 * SYMBOL)
+    ev3 = tm.run_context(configs[3], sub, replay.sub_index(owner1.load), replay.sub_index(case.index(retire_tick)),
+                         excluder([owner1], replay.live_index))
+    ev3b = tm.run_context(configs[3], sub, replay.sub_index(case.index(restart_tick)), last,
+                          excluder([owner1], replay.live_index))
+    check_lag(case, ev3, 420, "context 3")
+    check_lag(case, ev3b, 420, "context 3 restarted")
+
+    # measurement interval
+    measure = case.tick_for_phase(case.tick_at_index(load1, seg) + 3 * SYMBOL)
+    case.at(measure)
+    case.mark("load_start_ns")
+    case.read(STATUS, 0x70001 | (seg.epoch << 8), 0x07FF01)
+    case.read(SLOTS, 0x0301, 0x0F0F)
+    case.save(INDEX, 0)
+    for c in range(4):
+        case.save(context_register(c, WINDOWS), 10 + c)
+    reads0 = {c: measure + ACCESS_TICKS * (3 + c) for c in range(4)}
+
+    case.at(retire_tick - 40)
+    case.mark("load_end_ns")
+    case.at(retire_tick)
+    case.command(3, RETIRE)
+    case.at(restart_tick)
+    case.command(3, START_SUB)
+    case.save(INDEX, 4)
+    case.save(context_register(3, WINDOWS), 14)
+    restart_read = restart_tick + 2 * ACCESS_TICKS
+
+    finish = measure + int(201 * TICKS_PER_US) + 4
+    case.at(finish)
+    case.save(INDEX, 1)
+    for c in range(4):
+        case.save(context_register(c, WINDOWS), 20 + c)
+    reads1 = {c: finish + ACCESS_TICKS * (1 + c) for c in range(4)}
+    case.emit(case.cursor, "figure 0 1 499000")
+    words = case.index(finish) - case.index(measure)
+    plans = [(0, ev0, None, 10, 0, 1), (1, ev1, None, 11, 0, 1), (2, ev2, replay.live_index, 12, 0, 2),
+             (3, ev3b, replay.live_index, 14, 4, 2)]
+    for c, events, live_at, first_var, index_var, tolerance in plans:
+        low = case.index((restart_read if c == 3 else reads0[c]) + 5)
+        high = case.index(reads1[c] + 5)
+        count = window_count(events, low, high, live_at)
+        span = (high - low) if c == 3 else words
+        gaps = span // SYMBOL - count
+        case.emit(case.cursor, f"rate {first_var} {20 + c} {index_var} 1 {gaps} {tolerance}")
+        case.notes.append(f"context {c}: {count} windows over {span // SYMBOL} symbols of the interval")
+    case.read(STATUS, 0x30001 | (seg.epoch << 8), 0x07FF01)
+    case.read(SLOTS, 0x0301, 0x0F0F)
+    case.read_at(case.tick_at_index(replay.caught_up, seg) + 2 * SYMBOL + 7, STATUS, 0x30001 | (seg.epoch << 8),
+                 0x07FF01)
+
+    expect_context(case, 0, ev0, 0, end, seg)
+    expect_context(case, 1, ev1, 0, end, seg)
+    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index, last_tick=retire_tick)
+    expect_context(case, 3, ev3b, 1, end, seg, loose=True, live_at=replay.live_index)
+    case.notes.append(f"replay from index {replay.start} at {replay.request}, caught up near {replay.caught_up}")
+    return case
+
+
+def sub_owner(case, seg, cfg, replay, slots, first_index, last, strong, owners, iterations=12):
+    """A context on the subtracted stream that loads a slot and then tracks with its own slot
+    subtracted. Its slot depends on its own phase updates, so the run is repeated until the
+    events settle."""
+    live_at = replay.live_index
+    events = tm.run_context(cfg, case.sub(seg, replay, slots), first_index, last, excluder(owners, live_at))
+    own = None
+    for _ in range(iterations):
+        detect = next(e for e in events if e["kind"] == "detect" and e["peak_mag"] >= strong)
+        load = live_at(detect_index(detect)) + LOAD_LATENCY
+        first = SYMBOL * -(-replay.sub_index(load) // SYMBOL)
+        own = Owner(events, strong, replay=replay, first_index=first, live_at=live_at)
+        stream = case.sub(seg, replay, slots + [own.slot])
+        owner = [None] * events_of(events, "detect").index(detect) + [{"stream_is_sub": True,
+                                                                         "from_window": first // SYMBOL}]
+        again = tm.run_context(cfg, stream, first_index, last, excluder(owners, live_at), owner)
+        same = [(e["kind"], e.get("window"), e.get("end_index")) for e in again if e["kind"] in ("detect", "end")] == \
+               [(e["kind"], e.get("window"), e.get("end_index")) for e in events if e["kind"] in ("detect", "end")]
+        events = again
+        if same:
+            break
+    return events, Owner(events, strong, replay=replay, first_index=own.slot.first_index, live_at=live_at)
+
+
+def carrier():
+    case = Case("carrier", "Carrier offset with overlapping packets: a strong tag at +10 ppm, a second strong "
+                "tag found on the subtracted stream, and a weak tag 10 dB below", seed=31, sigma=1.0)
+    strong = 1000
+    contexts = {
+        0: dict(code=3, detect=100, first_path=24),
+        1: dict(code=3, detect=60, first_path=24),
+        2: dict(code=3, detect=35, first_path=24),
+    }
+    configs = case.startup(0x30000, contexts, ctrl=0x61, strong=strong)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    case.add(Packet(3, sample_for_lag(case, 150, t0), 8.0, paths=((0.0, 1.0, 0.0), (2.6, 0.45, 0.35)), ppm=10,
+                    preamble=100, seed=1))
+    case.add(Packet(3, sample_for_lag(case, 330, t0), 5.5, ppm=-6, phase=0.3, preamble=104, seed=2))
+    case.add(Packet(3, sample_for_lag(case, 20, t0), 2.5, ppm=4, phase=0.6, preamble=140, seed=3))
+    end = t0 + SYMBOL * 122
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    ev0 = run_live(case, configs[0], start0, end)
+    check_lag(case, ev0, 150, "context 0")
+    owner0 = Owner(ev0, strong)
+    replay = owner0.replay
+    last = replay.sub_index(case.index(end))
+
+    # context 1 starts at the replay, finds the second strong tag and owns slot 1 on sub
+    ev1, owner1 = sub_owner(case, seg, configs[1], replay, [owner0.slot], replay.start, last, strong, [owner0])
+    check_lag(case, ev1, 330, "context 1")
+
+    # context 2 starts at the load of slot 1, behind both slots
+    sub = case.sub(seg, replay, [owner0.slot, owner1.slot])
+    ev2 = tm.run_context(configs[2], sub, replay.sub_index(owner1.load), last,
+                         excluder([owner0, owner1], replay.live_index))
+    check_lag(case, ev2, 20, "context 2")
+    ev0 = run_live(case, configs[0], start0, end, excluded=excluder([owner1] + holds_of(ev2, replay.live_index),
+                                                                      lambda i: i))
+
+    expect_context(case, 0, ev0, 0, end, seg)
+    # The owner on sub must keep its packet after the load. When its preamble end comes depends on
+    # when each phase update reaches the replica, which the specification leaves open, so the end
+    # report may come late or not at all, but never early.
+    expect_context(case, 1, ev1, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
+    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    probe = tm.run_context(configs[1], case.sub(seg, replay, [owner0.slot]), replay.start, last,
+                           excluder([owner0], replay.live_index))
+    late = 20 * SYMBOL
+    true_end = events_of(probe, "end")[0]["end_index"]
+    if not events_of(ev1, "end"):
+        case.expect(1, tm.pack_end(1, seg.epoch, 1, 330, true_end + late), optional=True, lag=4, index=late + 130)
+    case.at(case.tick_at_index(owner1.load, seg) + 300)
+    case.read(SLOTS, 0x0301, 0x0707)
+    case.read(CONTEXTS, 0x0880, 0x0888)
+    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
+                      f"from {replay.start}")
+    return case
+
+
+def slot_release():
+    case = Case("slot_release", "Slot release: a strong packet, a weak one 30 symbols later, a second strong "
+                "packet in slot 1, and a third strong packet that gets the released slot", seed=41, sigma=1.0)
+    strong = 1500
+    contexts = {
+        0: dict(code=1, detect=100, first_path=24),
+        1: dict(code=3, detect=100, first_path=24),
+        2: dict(code=1, detect=50, accumulate=4, first_path=12),
+        3: dict(code=8, detect=100, first_path=24),
+    }
+    configs = case.startup(0x50000, contexts, ctrl=0x01, strong=strong)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    strong_length = 175
+    case.add(Packet(1, sample_for_lag(case, 10, t0), 8.0, ppm=10, preamble=strong_length, seed=1))
+    case.add(Packet(1, sample_for_lag(case, 30, t0 + 30 * SYMBOL), 3.5, ppm=-3, phase=0.5, preamble=200, seed=2))
+    case.add(Packet(3, sample_for_lag(case, 250, t0 + 10 * SYMBOL), 8.0, ppm=-5, phase=0.2, preamble=400, seed=3))
+    case.add(Packet(8, sample_for_lag(case, 380, t0 + (strong_length - 30) * SYMBOL), 8.0, ppm=2, phase=0.8,
+                    preamble=200, seed=4))
+    end = t0 + SYMBOL * (strong_length + 28)
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    case.at(case.tick_for_phase(t0 + 12 * SYMBOL))
+    start1 = case.command(1, START_LIVE)
+    ev0 = run_live(case, configs[0], start0, end)
+    ev1 = run_live(case, configs[1], start1, end)
+    check_lag(case, ev0, 10, "context 0")
+    check_lag(case, ev1, 250, "context 1")
+    owner0 = Owner(ev0, strong)
+    owner0_ideal = Owner(ev0, strong, ideal_end=True)
+    replay = owner0.replay
+    load1 = case.index(case.tick_at_index(detect_index(events_of(ev1, "detect")[0]), seg)) + LOAD_LATENCY
+    first1 = SYMBOL * -(-replay.sub_index(load1) // SYMBOL)
+    owner1 = Owner(ev1, strong, replay=replay, first_index=first1)
+    if owner0.end is None:
+        raise ValueError("slot_release: strong packet has no preamble end")
+    released = max(owner0.end[1] + 1024, replay.live_index(owner0.end[1] + 1024))
+
+    # The weak context is started by software once the replay has caught up, at a time that
+    # makes its last accumulated window the one that holds the end index. With the end index
+    # set a symbol late, that window carries the strong packet inverted.
+    last = replay.sub_index(case.index(end))
+    end_symbol = owner0.end[1] // SYMBOL
+    target = case.tick_at_index(owner0.end[1], seg) - 24 * SYMBOL
+    for _ in range(40):
+        start2 = case.tick_for_phase(target)
+        first2 = replay.sub_index(case.index(start2))
+        ideal = tm.run_context(configs[2], case.sub(seg, replay, [owner0_ideal.slot, owner1.slot]), first2, last,
+                               excluder([owner0, owner1], replay.live_index))
+        check_lag(case, ideal, 30, "context 2")
+        if events_of(ideal, "detect")[0]["window"] >= end_symbol:
+            break
+        target += SYMBOL // 2
+    case.at(start2)
+    case.command(2, START_SUB)
+    ev2 = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot, owner1.slot]), first2, last,
+                         excluder([owner0, owner1], replay.live_index))
+    late, exact = events_of(ev2, "detect")[0], events_of(ideal, "detect")[0]
+    case.notes.append("weak first path with the end index set late: %.3f, set at the end index: %.3f" % (
+        tm.timestamp(late["first_symbol"], late["base"], late["fp_pos"], late["frac"]),
+        tm.timestamp(exact["first_symbol"], exact["base"], exact["fp_pos"], exact["frac"])))
+
+    target = case.tick_at_index(released, seg) - 30 * SYMBOL
+    while True:
+        start3 = case.tick_for_phase(max(case.cursor + 10, target))
+        ev3 = run_live(case, configs[3], start3, end)
+        check_lag(case, ev3, 380, "context 3")
+        load3 = detect_index(events_of(ev3, "detect")[0]) + LOAD_LATENCY
+        if ahead(load3, released + 2 * SYMBOL) >= 0:
+            break
+        target += SYMBOL
+    case.at(start3)
+    case.command(3, START_LIVE)
+
+    ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ideal, replay.live_index), lambda i: i))
+    expect_context(case, 0, ev0, 0, end, seg)
+    expect_context(case, 1, ev1, 0, end, seg)
+    expect_context(case, 2, ideal, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 3, ev3, 0, end, seg)
+
+    case.at(case.tick_at_index(owner0.end[0], seg) + 200)
+    case.read(SLOTS, 0x0309, 0x070F)
+    case.at(case.tick_at_index(released, seg) + 300)
+    case.read(SLOTS, 0x0300, 0x0701)
+    case.at(case.tick_at_index(load3, seg) + 300)
+    case.read(SLOTS, 0x0307, 0x0707)
+    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}); "
+                      f"slot 0 end index {owner0.end[1]}, released near {released}, loaded again near {load3}")
+    return case
+
+
+def valid_gap():
+    case = Case("valid_gap", "Valid gap of known length between two blinks, then a lane reset in mid-packet",
+                seed=51, sigma=1.0)
+    contexts = {0: dict(code=8, detect=100, first_path=24)}
+    configs = case.startup(0x60000, contexts)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    paths = ((0.0, 1.0, 0.0), (4.4, 0.5, 0.6))
+    first = case.add(Packet(8, sample_for_lag(case, 250, t0), 7.0, paths=paths, ppm=1, preamble=48, sfd=False,
+                            seed=1))
+    gap_first, gap_last = t0 + 52 * SYMBOL + 17, t0 + 62 * SYMBOL + 90
+    case.gap(0xF, gap_first, gap_last)
+    elapsed = 64 * tm.SYMBOL_SAMPLES + 37
+    second = case.add(Packet(8, first.start + elapsed, 7.0, paths=paths, ppm=1, phase=0.25, preamble=48, sfd=False,
+                             seed=2))
+    third = case.add(Packet(8, second.start + 50 * tm.SYMBOL_SAMPLES + 101, 7.0, paths=paths, ppm=1, phase=0.5,
+                            preamble=64, seed=3))
+    end = third.start // 4 + 40 * SYMBOL
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    full = run_live(case, configs[0], start0, end)
+    third_detect = [d for d in events_of(full, "detect") if d["peak_mag"] > 500][2]
+    reset_tick = case.tick_at_index(SYMBOL * (third_detect["window"] - 8) + 60, seg)
+    ev0 = run_live(case, configs[0], start0, reset_tick)
+    detects = [d for d in events_of(ev0, "detect") if d["peak_mag"] > 500]
+    if len(detects) != 2:
+        raise ValueError(f"valid_gap: {len(detects)} blink detections before the reset")
+    t1, t2 = (tm.timestamp(d["first_symbol"], d["base"], d["fp_pos"], d["frac"]) for d in detects)
+    # the reported first path lies in the first accumulated symbol, so the two times differ by
+    # the elapsed time plus whole symbols
+    slip = (t2 - t1 - elapsed + 248) % tm.SYMBOL_SAMPLES - 248
+    case.notes.append(f"blinks {elapsed} samples apart, first paths {t2 - t1:.3f} apart ({slip:+.3f} off whole symbols)")
+    if abs(slip) > 0.5:
+        raise ValueError("valid_gap: first paths do not differ by the elapsed time")
+    expect_context(case, 0, ev0, 0, end, seg)
+    state = state_at(ev0, case.index(reset_tick))
+    if state != tm.ACCUMULATE:
+        raise ValueError(f"valid_gap: context 0 is in state {state} at the reset")
+
+    # lane reset in mid-packet
+    case.at(reset_tick)
+    release = case.lane_reset(1, 20, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
+    case.expect_abort(0, seg.epoch + 1, 0, state, epoch_alt=seg.epoch)
+    realigned = case.next_marker(release + 4)
+    last = case.index(reset_tick + 3)
+    after = case.break_segment(realigned, last + 1, seg.epoch + 1)
+    case.at(realigned + 20)
+    case.read(STATUS, 0x1 | (after.epoch << 8), 0xFF01)
+    case.read_index(tolerance=16)
+    case.read(CONTEXTS, 0, 0xFFFF)
+    case.at(end - 20)
+    case.read_index(tolerance=16)
+    return case
+
+
+def index_wrap():
+    case = Case("index_wrap", "Word index across its wrap at 124 x 2^25 with a strong and a weak packet in flight",
+                seed=61, sigma=1.0)
+    strong = 1400
+    contexts = {
+        0: dict(code=4, detect=100, first_path=24),
+        1: dict(code=4, detect=35, first_path=24),
+    }
+    configs = case.startup(tm.WRAP - SYMBOL * 29 - 70, contexts, ctrl=0x21, strong=strong)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    case.add(Packet(4, sample_for_lag(case, 400, t0), 8.0, paths=((0.0, 1.0, 0.0), (6.1, 0.4, 0.8)), ppm=-8,
+                    preamble=64, seed=1))
+    case.add(Packet(4, sample_for_lag(case, 150, t0), 2.5, ppm=5, phase=0.4, preamble=120, seed=2))
+    end = t0 + SYMBOL * 84
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    case.read_index()
+    ev0 = run_live(case, configs[0], start0, end)
+    check_lag(case, ev0, 400, "context 0")
+    owner0 = Owner(ev0, strong)
+    replay = owner0.replay
+    last = replay.sub_index(case.index(end))
+    ev1 = tm.run_context(configs[1], case.sub(seg, replay, [owner0.slot]), replay.start, last,
+                         excluder([owner0], replay.live_index))
+    check_lag(case, ev1, 150, "context 1")
+    ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ev1, replay.live_index), lambda i: i))
+    expect_context(case, 0, ev0, 0, end, seg)
+    expect_context(case, 1, ev1, 1, end, seg, loose=True, live_at=replay.live_index)
+
+    wrap_tick = case.tick_at_index(0, Segment(seg.word, seg.index, seg.epoch))
+    case.at(wrap_tick - 200)
+    case.read_index()
+    case.at(wrap_tick + 300)
+    case.read_index()
+    case.at(end - 30)
+    case.read_index()
+    d = events_of(ev0, "detect")[0]
+    case.notes.append(f"index wraps at tick {wrap_tick}; strong first symbol {d['first_symbol']}, "
+                      f"replay from {replay.start}")
+    return case
+
+
+def replay_case():
+    case = Case("replay", "Replays: a context sent to sub at the replay start, a valid gap inside the replayed "
+                "range, slot 1 loaded while a context accumulates behind slot 0", seed=71, sigma=1.0)
+    strong = 1500
+    contexts = {
+        0: dict(code=1, detect=100, first_path=24),
+        1: dict(code=1, detect=62, first_path=24),
+        2: dict(code=2, detect=62, first_path=24),
+        3: dict(code=2, detect=100, first_path=24),
+    }
+    configs = case.startup(0x70000, contexts, ctrl=0x61, strong=strong)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    case.add(Packet(1, sample_for_lag(case, 350, t0), 8.0, paths=((0.0, 1.0, 0.0), (2.2, 0.5, 0.5)), ppm=6,
+                    preamble=130, seed=1))
+    case.add(Packet(1, sample_for_lag(case, 100, t0), 4.5, ppm=-2, phase=0.3, preamble=120, seed=2))
+    case.add(Packet(2, sample_for_lag(case, 200, t0 + 6 * SYMBOL), 8.0, ppm=-9, phase=0.6, preamble=120, seed=3))
+    case.add(Packet(2, sample_for_lag(case, 460, t0 + 6 * SYMBOL), 4.5, ppm=3, phase=0.1, preamble=120, seed=4))
+    end = t0 + SYMBOL * 104
+    case.end(end)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    case.synthesize(end + 200)
+    ev0 = run_live(case, configs[0], start0, end)
+    owner0 = Owner(ev0, strong)
+    replay = owner0.replay
+
+    # A 12-word valid gap inside the replayed range. It is short, so that context 0, which tracks
+    # by then, does not take it for the end of its preamble.
+    gap_first = case.tick_at_index(replay.start, seg) + 2 * SYMBOL + 50
+    case.gap(0xF, gap_first, gap_first + 12)
+    case.synthesize(end + 200)
+    ev0 = run_live(case, configs[0], start0, end)
+    check_lag(case, ev0, 350, "context 0")
+    owner0 = Owner(ev0, strong)
+    if owner0.replay.start != replay.start:
+        raise ValueError("replay: the valid gap moved the replay")
+    last = replay.sub_index(case.index(end))
+    probe = tm.run_context(configs[1], case.sub(seg, replay, [owner0.slot]), replay.start, last,
+                           excluder([owner0], replay.live_index))
+    check_lag(case, probe, 100, "context 1")
+    accumulating = [e["window"] for e in probe if e["kind"] == "window" and e["state"] == tm.ACCUMULATE]
+    middle = replay.live_index(SYMBOL * (accumulating[0] + accumulating[-1]) // 2)
+
+    # context 3 is started so that slot 1 loads in the middle of that accumulation
+    target = case.tick_at_index(middle, seg) - 34 * SYMBOL
+    while True:
+        start3 = case.tick_for_phase(target)
+        ev3 = run_live(case, configs[3], start3, end)
+        check_lag(case, ev3, 200, "context 3")
+        load3 = detect_index(events_of(ev3, "detect")[0]) + LOAD_LATENCY
+        if ahead(load3, middle) >= 0:
+            break
+        target += SYMBOL // 2
+    case.emit(start3, f"wr {COMMAND:04x} {(START_LIVE << 2) | 3:08x}")
+    first3 = SYMBOL * -(-replay.sub_index(load3) // SYMBOL)
+    owner3 = Owner(ev3, strong, replay=replay, first_index=first3)
+    last = replay.sub_index(case.index(end))
+    sub = case.sub(seg, replay, [owner0.slot, owner3.slot])
+    ev1 = tm.run_context(configs[1], sub, replay.start, last, excluder([owner0], replay.live_index))
+    check_lag(case, ev1, 100, "context 1")
+    ev2 = tm.run_context(configs[2], sub, replay.sub_index(load3), last, excluder([owner3], replay.live_index))
+    check_lag(case, ev2, 460, "context 2")
+    d1 = events_of(ev1, "detect")[0]
+    accumulating = [e["window"] for e in ev1 if e["kind"] == "window" and e["state"] == tm.ACCUMULATE]
+    if not accumulating[0] * SYMBOL < first3 < accumulating[-1] * SYMBOL:
+        raise ValueError("replay: slot 1 is not loaded while context 1 accumulates")
+    by = case.tick_at_index(replay.live_index(detect_index(d1)), seg) + DETECT_LATENCY + 4 * SYMBOL
+    expect_context(case, 0, ev0, 0, end, seg)
+    expect_context(case, 3, ev3, 0, end, seg)
+    expect_context(case, 1, ev1, 1, end, seg, loose=True, live_at=replay.live_index, by=by)
+    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    case.at(case.tick_at_index(load3, seg) + 200)
+    case.read(STATUS, 0x70001 | (seg.epoch << 8), 0x07FF01)
+    case.read(CONTEXTS, 0x1919, 0x8888)
+    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
+                      f"from {replay.start}; slot 1 from index {first3}; context 1 accumulates windows "
+                      f"{accumulating[0]} to {accumulating[-1]}")
+    return case
+
+
+def resets():
+    case = Case("resets", "Each lane reset alone and the core reset alone at full rate in mid-traffic, each followed "
+                "by a register access in the first cycle after it ends", seed=81, sigma=1.0)
+    contexts = {0: dict(code=3, detect=100, accumulate=4, first_path=24)}
+    configs = case.startup(0x90000, contexts)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    packet = case.add(Packet(3, sample_for_lag(case, 222, t0), 8.0, paths=((0.0, 1.0, 0.0), (3.7, 0.5, 0.2)),
+                             ppm=-3, preamble=600, seed=1))
+    end_estimate = t0 + 110 * SYMBOL
+    case.synthesize(end_estimate + 2000)
+
+    breaks = {"lane": 0, "index": 1}
+    for lane, cycles in ((0, 20), (1, 23), (2, 17), (3, 31)):
+        case.at(case.tick_for_phase(case.cursor + 10))
+        start = case.command(0, START_LIVE)
+        reset_tick = case.next_marker(start + 9 * SYMBOL) + 20 - cycles
+        ev = run_live(case, configs[0], start, reset_tick + 3)
+        state = state_at(ev, case.index(reset_tick + 3))
+        expect_context(case, 0, ev, 0, reset_tick, seg, last_tick=reset_tick - 300)
+        breaks["lane"] += 1
+        case.at(reset_tick)
+        release = case.lane_reset(lane, cycles, ("rd", BREAKS, breaks["lane"] | breaks["index"] << 24, 0xFFFFFFFF,
+                                                 0, 0))
+        states = (1 << state) | ((1 << tm.ACCUMULATE) if state == tm.SEARCH else 0)
+        case.expect_abort(0, seg.epoch + 1, 0, state, states=states, epoch_alt=seg.epoch)
+        realigned = case.next_marker(release + 4)
+        seg = case.break_segment(realigned, case.index(reset_tick) + 1, seg.epoch + 1)
+        case.at(realigned + 16)
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.read_index(tolerance=16)
+        case.read(CONTEXTS, 0, 0xF)
+        seg = case.set_index(0x90000 + 0x10000 * (lane + 1))
+        breaks["index"] += 1
+
+    # core reset: nothing is reported for the running context, every register returns to reset
+    case.at(case.tick_for_phase(case.cursor + 10))
+    start = case.command(0, START_LIVE)
+    reset_tick = case.next_marker(start + 9 * SYMBOL) + 4
+    ev = run_live(case, configs[0], start, reset_tick + 3)
+    expect_context(case, 0, ev, 0, reset_tick, seg, last_tick=reset_tick - 300)
+    case.at(reset_tick)
+    release = case.core_reset(146, ("rd", ID, ID_VALUE, 0xFFFFFFFF, 0, 0))
+    realigned = case.next_marker(int(release) + 6)
+    seg = case.break_segment(realigned, 0, 0)
+    case.at(realigned + 16)
+    case.read(STATUS, 0x1, 0xF7FF01)
+    case.read(BREAKS, 0)
+    case.read(context_register(0, DETECT), 0x100)
+    case.read_index(tolerance=16)
+    configs = {0: case.configure(0, **contexts[0])}
+    seg = case.set_index(0x100000)
+    case.at(case.tick_for_phase(case.cursor + 10))
+    start = case.command(0, START_LIVE)
+    end = start + 50 * SYMBOL
+    case.end(end)
+    ev = run_live(case, configs[0], start, end)
+    check_lag(case, ev, lag_in(case, packet, seg), "context 0 after the core reset")
+    expect_context(case, 0, ev, 0, end, seg)
+    return case
+
+
+def deskew():
+    case = Case("deskew", "Deskew: lanes skewed up to 6 cycles, valid drops and gaps, lane 2 reset released just "
+                "after a marker, marker loss on one lane, and a buffer overflow", seed=91, sigma=1.0,
+                skews=(2, 0, 6, 3))
+    contexts = {0: dict(code=5, detect=100, first_path=24)}
+    configs = case.startup(0xA0000, contexts)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    packet = case.add(Packet(5, sample_for_lag(case, 300, t0), 8.0, paths=((0.0, 1.0, 0.0), (5.5, 0.4, 0.6)),
+                             ppm=4, preamble=300, seed=1))
+    case.at(case.tick_for_phase(t0))
+    start = case.command(0, START_LIVE)
+    end_estimate = t0 + 120 * SYMBOL
+    case.synthesize(end_estimate)
+    ev = run_live(case, configs[0], start, end_estimate)
+    accumulating = [e["window"] for e in ev if e["kind"] == "window" and e["state"] == tm.ACCUMULATE]
+
+    # a one-word valid drop on lane 1 and an all-lane gap that ends mid-word, both in accumulated windows
+    drop = case.tick_at_index(SYMBOL * accumulating[5] + 37, seg)
+    case.gap(0x2, drop, drop + 1)
+    gap = case.tick_at_index(SYMBOL * accumulating[9] + 11, seg)
+    case.gap(0x3, gap, gap + 20)
+    case.gap(0xC, gap, gap + 21)
+    case.synthesize(end_estimate)
+    ev = run_live(case, configs[0], start, end_estimate)
+    check_lag(case, ev, 300, "context 0")
+    detect_tick = case.tick_at_index(detect_index(events_of(ev, "detect")[0]), seg)
+
+    # lane 2 reset released just after it would have written a marker
+    marker = case.next_marker(detect_tick + DETECT_LATENCY + 2 * SYMBOL)
+    cycles = 20
+    reset_tick = marker + 1 + case.skews[2] - cycles
+    ev = run_live(case, configs[0], start, reset_tick + 3)
+    expect_context(case, 0, ev, 0, reset_tick, seg)
+    state = state_at(ev, case.index(reset_tick + 3))
+    case.at(reset_tick)
+    case.lane_reset(2, cycles, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
+    case.expect_abort(0, seg.epoch + 1, 0, state, epoch_alt=seg.epoch)
+    realigned = marker + MARKER_PERIOD
+    seg = case.break_segment(realigned, case.index(reset_tick) + 1, seg.epoch + 1)
+    case.at(realigned + 20)
+    case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+    case.read_index(tolerance=16)
+    seg = case.set_index(0xB0000)
+
+    # marker lost on lane 3
+    lost = case.next_marker(case.cursor + 10)
+    case.losses.append((3, lost))
+    realigned = lost + MARKER_PERIOD
+    seg = case.break_segment(realigned, case.index(lost) + 1, seg.epoch + 1)
+    case.at(realigned + 20)
+    case.read(BREAKS, 0x02010001, 0xFFFFFFFF)
+    case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+    case.read_index(tolerance=16)
+    seg = case.set_index(0xC0000)
+
+    # the skewed lanes must still carry the packet word for word
+    case.at(case.tick_for_phase(case.cursor + 10))
+    start = case.command(0, START_LIVE)
+    ev = run_live(case, configs[0], start, start + 40 * SYMBOL)
+    check_lag(case, ev, lag_in(case, packet, seg), "context 0 after realignment")
+    detect_tick = case.tick_at_index(detect_index(events_of(ev, "detect")[0]), seg)
+    expect_context(case, 0, ev, 0, detect_tick + DETECT_LATENCY + 400, seg)
+    case.at(detect_tick + DETECT_LATENCY + 200)
+    case.command(0, RETIRE)
+
+    # A lane clock runs at twice its rate between markers, so lane 1's buffer overflows. Every
+    # dropped write may count as a break, so only a nonzero overflow count is required.
+    burst = case.next_marker(case.cursor + 20) + 12
+    case.bursts.append((1, burst, burst + 24))
+    case.at(burst + 80)
+    case.read(BREAKS, 0x03010001, 0xFFFF00FF)
+    case.read(BREAKS, 0x8000, 0xFF00, tolerance=0x7F00)
+    case.read(STATUS, 0x1, 0x1)
+    case.read(CONTEXTS, 0, 0xFFFF)
+    end = case.cursor + 20
+    case.end(end)
+    case.synthesize(end + 200)
+    return case
+
+
+def retire():
+    case = Case("retire", "Retire with work in flight and report back-pressure", seed=101, sigma=1.0)
+    contexts = {
+        0: dict(code=1, detect=100, first_path=24),
+        1: dict(code=3, detect=100, first_path=24),
+        2: dict(code=8, detect=100, first_path=24),
+    }
+    configs = case.startup(0xD0000, contexts)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    case.add(Packet(1, sample_for_lag(case, 77, t0), 8.0, ppm=2, preamble=200, seed=1))
+    case.add(Packet(3, sample_for_lag(case, 300, t0), 8.0, ppm=-2, phase=0.3, preamble=200, seed=2))
+    case.add(Packet(8, sample_for_lag(case, 180, t0), 8.0, ppm=5, phase=0.6, preamble=200, seed=3))
+    end = t0 + 100 * SYMBOL
+    case.end(end)
+    case.synthesize(end + 200)
+
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    start1 = case.command(1, START_LIVE)
+    ev0 = run_live(case, configs[0], start0, end)
+    d0 = events_of(ev0, "detect")[0]
+    detect0 = case.tick_at_index(detect_index(d0), seg)
+
+    # context 1 is retired in the middle of its accumulation, so no report may follow
+    ev1 = run_live(case, configs[1], start1, end)
+    acc1 = [e["window"] for e in ev1 if e["kind"] == "window" and e["state"] == tm.ACCUMULATE]
+    retire1 = case.tick_at_index(SYMBOL * acc1[8] + 50, seg)
+    ev1 = run_live(case, configs[1], start1, retire1)
+    case.at(retire1)
+    case.command(1, RETIRE)
+    case.command(3, RETIRE)
+    case.command(0, START_SUB)
+    case.read(CONTEXTS, state_at(ev0, case.index(case.cursor)), 0xFFFF)
+
+    # context 0's report waits under rpt_ready low while the context is retired
+    case.ready(0, 1, tick=detect0 - 5 * SYMBOL)
+    case.at(detect0)
+    case.emit(case.cursor, f"waitvalid {2 * DETECT_LATENCY}")
+    case.wait(DETECT_LATENCY)
+    case.command(0, RETIRE)
+    retired0 = case.cursor
+    ev0 = run_live(case, configs[0], start0, retired0)
+    case.expect_detect(0, seg.epoch, 0, d0)
+    case.at(retired0 + 3 * SYMBOL)
+    case.read(CONTEXTS, 0, 0xFFFF)
+    case.ready(1, 1)
+    case.wait(2 * SYMBOL)
+
+    # all three contexts restarted together, their reports under a ready pattern
+    case.at(case.tick_for_phase(case.cursor + 10))
+    case.ready(0x9C5A3B6D, 32)
+    restarts = {}
+    for c in (0, 1, 2):
+        restarts[c] = case.command(c, START_LIVE)
+    case.command(0, START_SUB)
+    for c in (0, 1, 2):
+        ev = run_live(case, configs[c], restarts[c], end)
+        check_lag(case, ev, (77, 300, 180)[c], f"context {c} restarted")
+        expect_context(case, c, ev, 0, end, seg)
+    case.notes.append(f"context 0 report held from tick {detect0 - 5 * SYMBOL} to {retired0 + 3 * SYMBOL}")
+    return case
+
+
+def registers():
+    case = Case("registers", "Register port: reset values, write and read back, read-only and unused numbers, "
+                "a write to a running context, and requests that meet on one context or slot", seed=111, sigma=1.0)
+    case.at(60)
+    case.read(STATUS, 0x1, 0xF7FF01)
+    for addr, value in ((ID, ID_VALUE), (CTRL, 0), (STRONG, 0x1FFFF), (CONTEXTS, 0), (BREAKS, 0), (SLOTS, 0),
+                        (COMMAND, 0), (0x0009, 0), (0x00FF, 0), (0x0200, 0), (0xFFFF, 0)):
+        case.read(addr, value)
+    resets = ((CODE_POS, 0), (CODE_NEG, 0), (DETECT, 0x100), (ACCUMULATE, 16), (FIRST_PATH, 12), (TAP_GAIN, 0),
+              (LOOP, 0x31), (STATE, 0), (WINDOWS, 0), (7, 0), (10, 0), (0x3F, 0))
+    for c in range(4):
+        for r, value in resets:
+            case.read(context_register(c, r), value)
+
+    # write and read back
+    fields = ((CODE_POS, 0x7FFFFFFF), (CODE_NEG, 0x7FFFFFFF), (DETECT, 0x1FFFF), (ACCUMULATE, 0xFF),
+              (FIRST_PATH, 0xFF), (TAP_GAIN, 0xFFFF), (LOOP, 0xFF))
+    for c in range(4):
+        for n, (r, mask) in enumerate(fields):
+            value = (0x5A5A5A5A ^ (0x01010101 * (7 * c + n))) & mask
+            case.write(context_register(c, r), value)
+            case.read(context_register(c, r), value, mask)
+    case.write(CTRL, 0xF1)
+    case.read(CTRL, 0xF1, 0xF1)
+    case.write(STRONG, 0x1ABCD)
+    case.read(STRONG, 0x1ABCD, 0x1FFFF)
+    for addr in (ID, STATUS, CONTEXTS, BREAKS, SLOTS):
+        case.write(addr, 0xFFFFFFFF)
+    for addr in (0x0009, context_register(1, 7), context_register(2, STATE), context_register(3, WINDOWS)):
+        case.write(addr, 0xFFFFFFFF)
+    case.read(ID, ID_VALUE)
+    case.read(STATUS, 0x1, 0xF7FF01)
+    case.read(CONTEXTS, 0)
+    case.read(BREAKS, 0)
+    case.read(SLOTS, 0)
+    case.read(0x0009, 0)
+    case.read(context_register(1, 7), 0)
+    case.read(context_register(2, STATE), 0)
+    case.read(context_register(3, WINDOWS), 0)
+    case.command(2, RETIRE)
+    case.read(CONTEXTS, 0)
+
+    strong = 1500
+    contexts = {
+        0: dict(code=1, detect=100, first_path=24),
+        1: dict(code=3, detect=100, first_path=24),
+        2: dict(code=1, detect=0x1FFFF, first_path=24),
+        3: dict(code=1, detect=0x1FFFF, first_path=24),
+    }
+    configs = case.startup(0xE0000, contexts, ctrl=0xC1, strong=strong, tick=case.cursor + 10)
+    seg = case.segments[-1]
+    t0 = seg.word + SYMBOL
+    case.add(Packet(1, sample_for_lag(case, 260, t0), 8.0, ppm=3, preamble=300, seed=1))
+    case.add(Packet(3, sample_for_lag(case, 40, t0), 8.0, ppm=-4, phase=0.5, preamble=300, seed=2))
+    end = t0 + 80 * SYMBOL
+    case.end(end)
+    case.synthesize(end + 200)
+
+    # a DETECT write to a running context takes effect at its next start
+    case.at(case.tick_for_phase(t0))
+    start0 = case.command(0, START_LIVE)
+    case.write(context_register(0, DETECT), 0x1FFFF)
+    case.command(0, START_LIVE)
+    ev0 = run_live(case, configs[0], start0, end)
+    check_lag(case, ev0, 260, "context 0")
+    expect_context(case, 0, ev0, 0, end, seg)
+    owner0 = Owner(ev0, strong)
+
+    # software start of context 2 near the scheduler's start of it: whichever comes first wins
+    load0 = case.tick_at_index(owner0.load, seg)
+    case.at(load0)
+    case.command(2, START_LIVE)
+    case.at(load0 + 250)
+    case.read(CONTEXTS, 0x9100, 0xFF00, alternative=0x0900)
+    case.read(SLOTS, 0x0001, 0x0007)
+    case.command(2, RETIRE)
+    case.command(3, RETIRE)
+    case.write(CTRL, 0x01)
+
+    # retire of context 1 near its slot load: no slot stays loaded either way
+    case.at(case.tick_for_phase(case.cursor + 10))
+    start1 = case.command(1, START_LIVE)
+    ev1 = run_live(case, configs[1], start1, end)
+    check_lag(case, ev1, 40, "context 1")
+    owner1 = Owner(ev1, strong, replay=owner0.replay)
+    for e in events_of(ev1, "detect"):
+        case.expect_detect(1, seg.epoch, 0, e, optional=True)
+    case.at(case.tick_at_index(owner1.load, seg))
+    case.command(1, RETIRE)
+    case.at(case.cursor + 40)
+    case.read(SLOTS, 0x0001, 0x0107)
+    case.read(CONTEXTS, 0x0005, 0xFFF0 | 0xF, alternative=0x0005)
+    case.read(context_register(0, DETECT), 0x1FFFF, 0x1FFFF)
+    return case
+
+
+SCENARIOS = {
+    "workload": workload,
+    "idle": idle,
+    "carrier": carrier,
+    "slot_release": slot_release,
+    "valid_gap": valid_gap,
+    "sweep_edges": sweep_edges,
+    "index_wrap": index_wrap,
+    "replay": replay_case,
+    "resets": resets,
+    "deskew": deskew,
+    "retire": retire,
+    "registers": registers,
+}
+
+
+def main():
+    names = sys.argv[1:] or list(SCENARIOS)
+    failed = []
+    for name in names:
+        try:
+            case = SCENARIOS[name]()
+        except ValueError as error:
+            print(f"{name}: not generated: {error}")
+            failed.append(name)
+            continue
+        if case.words is None:
+            case.synthesize(case.limit)
+        case.write_files()
+        size = sum(f.stat().st_size for f in (CASES / name).iterdir())
+        print(f"{name}: {case.title}")
+        print(f"  {len(case.commands)} commands, {len(case.expects)} reports, end tick {case.limit - 4000}, "
+              f"{(case.limit - 4000) / TICKS_PER_US:.1f} us, {size / 1024:.0f} kB")
+        for note in case.notes:
+            print(f"  {note}")
+    if failed:
+        sys.exit(f"cases not generated: {' '.join(failed)}")
+
+
+if __name__ == "__main__":
+    main()
