@@ -1,5 +1,3 @@
-# Topaz-RX build entry point
-
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
@@ -8,5 +6,6 @@ include flow/flow.mk
 help:
 	@echo "flow:   synth-ctx floorplan-ctx place-ctx cts-ctx route-ctx finish-ctx views-ctx"
 	@echo "        synth-rx  floorplan-rx  place-rx  cts-rx  route-rx  finish-rx"
-	@echo "checks: ci-place check-floorplan-ctx check-floorplan-rx"
+	@echo "checks: ci-place check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx"
+	@echo "        check-floorplan-fault"
 	@echo "clean:  clean-ctx clean-rx"

@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode: scan shift and the test reset bypass are off
+# Scan shift and the test reset bypass are off in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -10,7 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: every register shifts, every clock gate is open and the reset
+# In scan shift every register shifts, every clock gate is open and the reset
 # comes straight from the port
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

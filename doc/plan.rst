@@ -39,11 +39,11 @@ Constants
      - 8 core cycles
      - Lane skew up to 6 lane cycles
    * - ``NUM_CORR`` (NC)
-     - 48
+     - 32
      - Correlators per context, accepted 32 to 64
    * - Groups per sweep G
      - ceil(496 / NC)
-     - 11 at NC = 48
+     - 16 at NC = 32
    * - First-path window
      - 32 positions
      - Backward from the CIR peak

@@ -201,8 +201,9 @@ core reset, and that the reserved bits are zero.
      - end index within 130 words, lag within 2
      - As above.
    * - Abort
-     - type, context and stream exact; epoch the old or the new one; state from a stated set
-     - See "Points the bench had to decide".
+     - exact, except the state, which must lie in a stated set
+     - The break reaches the context some cycles after the reset, so a context at the end of a sweep
+       may already accumulate.
 
 Type, context, epoch (unless an alternative is given) and stream are always exact.
 
@@ -229,6 +230,11 @@ and is counted from its restart.
 Runs
 ----
 
+The case timings are set for ``NUM_CORR`` = 32, where a sweep takes 17 symbols and a detection is
+reported about 42 symbols after a start on a packet that is already on the air. Start commands are
+placed 40 to 84 words into a symbol, except the deliberate race in ``registers``, so that the cycle in
+which a command takes effect cannot move the first window.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 50 20 16
@@ -242,7 +248,7 @@ Runs
        slots loaded, one replay, contexts 2 and 3 on sub, context 3 retired and restarted. Throughput,
        window rate, and the activity for power between ``FIGURE load_start_ns`` and ``load_end_ns``.
      - DR-13
-     - 266 us
+     - 272 us
    * - ``idle``
      - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
        between ``FIGURE idle_start_ns`` and ``idle_end_ns``.
@@ -252,58 +258,60 @@ Runs
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 1 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found behind both slots.
      - DR-01, SR-2
-     - 126 us
+     - 132 us
    * - ``slot_release``
      - Strong packet (175-symbol preamble), a weak one 30 symbols later, a second strong packet holding
        slot 1, and a third strong packet detected after slot 0's release. The weak context accumulates
-       across the strong preamble end and is compared with a slot that stops exactly at the end index.
+       across the strong preamble end, where the slot still subtracts for about a symbol after the end
+       index.
      - DR-02, SR-5
-     - 206 us
+     - 207 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
        whole symbols), then a lane 1 reset in the middle of an accumulation.
      - DR-05
      - 157 us
    * - ``sweep_edges``
-     - Single paths at lags 20 and 490, a peak at lag 480 with a tail wrapping to lag 14, and ten code
-       phases of one multipath profile (the model's first-path error stays within 0.11 samples).
+     - Single paths at lags 20 and 490, a first path at lag 494 whose peak lies past lag 495 in the same
+       bank, and ten code phases of one multipath profile (the model's first-path error varies by
+       0.06 samples among them). A context is started every 18 symbols, a window more than a sweep.
      - DR-07, DR-11
-     - 213 us
+     - 251 us
    * - ``index_wrap``
-     - ``INDEX`` preset 29 symbols below 124 x 2^25. A strong packet accumulates across the wrap and a
-       weak one is found on a replay that starts before it.
+     - ``INDEX`` preset 36 symbols below 124 x 2^25. A strong packet accumulates across the wrap, and a
+       weak one is found on a replay that starts a symbol before the wrap.
      - DR-08
-     - 87 us
+     - 93 us
    * - ``replay``
      - A context sent to sub at the replay start (with a deadline), a 12-word valid gap inside the
        replayed range, and slot 1 loaded while that context accumulates behind slot 0.
      - DR-09, DR-10, SR-1, SR-3
-     - 109 us
+     - 119 us
    * - ``resets``
      - Each lane reset alone and the core reset (1.1 us) alone in mid-traffic, each followed by an
        access in the first cycle after it ends. Abort reports, epochs, break counts, ``INDEX``
        continuity, reset values after the core reset, and a detection compared exactly afterwards.
      - DR-03, SR-4
-     - 109 us
+     - 98 us
    * - ``deskew``
      - Lane skews of 2, 0, 6 and 3 cycles, a one-word valid drop on lane 1 and an all-lane gap that ends
        mid-word in accumulated windows, lane 2 reset released just after a marker, a marker lost on
        lane 3, a detection after realignment, and lane 1's clock at twice its rate until its buffer
        overflows.
      - DR-04
-     - 94 us
+     - 99 us
    * - ``retire``
      - A report held under ``rpt_ready`` low while its context is retired, a retire in the middle of an
        accumulation, a start to a running context and a retire of an idle one, then three contexts
        restarted together under a 32-bit ready pattern.
      - DR-06
-     - 103 us
+     - 104 us
    * - ``registers``
      - Reset values, write and read back, read-only, write-only and unused numbers, a ``DETECT`` write to a
        running context, a software start near the scheduler's start of the same context, and a retire
        near the slot load of the same context.
      - register port
-     - 96 us
+     - 111 us
 
 DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
 ``replay``, which are requested at different phases of the symbol (the generator prints each phase).
@@ -347,7 +355,8 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 25 s on four threads, and the twelve runs about 24 s together.
+The build takes about 25 s on four threads. The twelve runs take about 30 s together on an otherwise idle
+machine and up to 50 s on a loaded one.
 
 Points the bench had to decide
 ------------------------------
@@ -355,21 +364,18 @@ Points the bench had to decide
 These are places where the specification leaves a choice open. The bench accepts each stated outcome or
 follows the reading given here.
 
-* The partition has no port that gives its context number, and the arbiter writes only the epoch into
-  word 0. The bench requires the context number of ``interface.rst`` in bits [59:58].
-* Abort reports carry "the epoch in which the context ran", while the arbiter writes the current epoch as
-  the word leaves, which after a break is the new one. Both are accepted.
 * The time from the last accumulated dump to the report, the slot load and the replay request is not
   bounded. It sets where a context started on sub begins, so sub reports are compared within four
-  symbols of the estimate. The estimate (900 words) was set from the report times seen at the ports. A
-  context that skipped the replayed words starts eight symbols later and fails.
-* The scheduler starts a context on sub after it starts the replay, but the replay's first word may reach
-  the subtracted stream up to 16 cycles later. A context started in between takes a live word first and
-  then ignores the replayed words. The bench expects the replayed words to be taken (SR-1).
-* "Starts a new sweep two windows later" after a preamble end is read as two windows after the window in
-  which the end was found, as the model does.
+  symbols of the estimate. The estimate (650 words at ``NUM_CORR`` = 32) was set from the report times
+  seen at the ports. A context that skips the replayed words starts eight symbols later and fails.
 * A slot that starts a replay subtracts from the start of the replay. The specification states the first
   subtracted boundary only for a slot loaded while a replay runs.
+* The end index is written about a symbol after the preamble has ended, and the words the slot has
+  subtracted by then stay subtracted (SR-5). The weak context of ``slot_release`` is compared with the
+  model of that slot, and the generator prints the first path it would have with a slot that stops
+  exactly at the end index.
+* The stream bit of an idle context is not specified, so a read of ``CONTEXTS`` after a retire checks
+  only the state of that context.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
   holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
   without an SFD.

@@ -31,7 +31,7 @@ TICKS_PER_US = 1e6 / LANE_PS
 REPLAY_GAIN = LANE_PS / CORE_PS  # replayed words per live word
 ACCESS_TICKS = 14  # one register access (about 12 core cycles), with margin
 MARKER_PERIOD = 64
-NUM_CORR = 48
+NUM_CORR = 32
 SYMBOL = 124  # words
 
 # RADIO
@@ -551,6 +551,8 @@ class Case:
             else:
                 groups.append((tick, [(tick, text)]))
         groups.sort(key=lambda g: g[0])
+        if groups[-1][1][-1][1] != "end":
+            raise ValueError(f"{self.name}: commands are scheduled after the end command")
         for _, members in groups:
             for tick, text in members:
                 lines.append(f"{tick} {text}")
@@ -564,7 +566,7 @@ class Case:
 
 # MODEL HELPERS
 
-DETECT_LATENCY = 1100  # words from the last accumulated dump to the report, generous
+DETECT_LATENCY = 800  # words from the last accumulated dump to the report, generous
 END_LATENCY = 60
 
 
@@ -643,8 +645,10 @@ def state_at(events, index):
 # the slot load. The estimate below sets where subtracted-stream contexts are expected to start,
 # and their reports are compared within four symbols of it, which still tells a context that
 # skipped the replayed words (eight symbols later).
-LOAD_LATENCY = 900  # words from the last accumulated dump to the slot load and replay request
+LOAD_LATENCY = 650  # words from the last accumulated dump to the slot load and replay request
 UPDATE_LATENCY = 12
+GROUPS = -(-tm.SYMBOL_SAMPLES // NUM_CORR)
+LOAD_SYMBOLS = 1 + GROUPS + 2 + tm.ACQUIRE_WINDOWS + 16 + -(-LOAD_LATENCY // SYMBOL)  # start to load, first sweep
 
 
 def window_done(event):
@@ -759,22 +763,24 @@ SWEEP_PROFILE = ((0.0, 0.6, 0.0), (1.7, 1.0, 0.15), (5.2, 0.5, 0.4), (11.4, 0.35
 
 
 def sweep_edges(rounds=3):
-    case = Case("sweep_edges", "Sweep edges and circular first path: single paths at lags 20 and 490, a peak at "
-                "lag 480 with a tail past lag 495, and a code-phase sweep with fixed multipath", seed=11)
+    case = Case("sweep_edges", "Sweep edges and circular first path: single paths at lags 20 and 490, a first path at "
+                "lag 494 with its peak past lag 495, and a code-phase sweep with fixed multipath", seed=11)
     code = 3
     configs = case.startup(0x4000, {c: dict(code=code, detect=70, first_path=24) for c in range(4)})
     seg = case.segments[-1]
 
-    # Four packets of one code are on the air at once, at lags at least 100 apart, so that a
-    # packet adds nothing to another context's bank. Each context is started for its packet
-    # 15 symbols after the previous one and retired after its preamble end, so that every
-    # sweep runs while the other packets on the air are held.
+    # Packets of one code overlap on the air, at lags at least 100 apart, so that a packet adds
+    # nothing to another context's bank. Each context is started for its packet a window more than
+    # a sweep after the previous one, and retired after its preamble end, so that every sweep runs
+    # while the other packets on the air are held. The profile at lag 494 puts its first path
+    # before the wrap of the bank and its peak after it.
     plan = [
         [("single", 20), ("profile", 150), ("profile", 270), ("profile", 390)],
         [("single", 490), ("profile", 110), ("profile", 230), ("profile", 350)],
-        [("profile", 478), ("profile", 100), ("profile", 220), ("profile", 340)],
+        [("profile", 494), ("profile", 100), ("profile", 220), ("profile", 340)],
     ][:rounds]
-    slot, period, length = 15, 60, 39
+    slot, length = GROUPS + 2, 41
+    period = 4 * slot
     origin = SYMBOL * (seg.index // SYMBOL + 3)
     runs = []
     for r, row in enumerate(plan):
@@ -786,7 +792,7 @@ def sweep_edges(rounds=3):
                                 preamble=length, sfd=False, seed=4 * r + c))
             runs.append((r, c, kind, lag, p, case.tick_at_index(start_symbol + 60, seg)))
 
-    end = max(tick for *_, tick in runs) + SYMBOL * (length + 4)
+    end = max(tick for *_, tick in runs) + SYMBOL * (length + 6)
     case.end(end)
     case.synthesize(end + 200)
 
@@ -853,7 +859,7 @@ def workload():
     case.add(Packet(2, sample_for_lag(case, 200, t0), 8.0, paths=two_paths, ppm=-7, phase=0.4, preamble=1024, seed=2))
     case.add(Packet(1, sample_for_lag(case, 300, t0), 4.5, ppm=3, phase=0.7, preamble=1024, seed=3))
     case.add(Packet(2, sample_for_lag(case, 420, t0), 4.5, ppm=-4, phase=0.2, preamble=1024, seed=4))
-    end = t0 + SYMBOL * 262
+    end = t0 + SYMBOL * 268
     case.end(end)
     case.synthesize(end + 200)
 
@@ -936,7 +942,8 @@ def workload():
     expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
     expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index, last_tick=retire_tick)
     expect_context(case, 3, ev3b, 1, end, seg, loose=True, live_at=replay.live_index)
-    case.notes.append(f"replay from index {replay.start} at {replay.request}, caught up near {replay.caught_up}")
+    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
+                      f"from {replay.start}, caught up near {replay.caught_up}")
     return case
 
 
@@ -980,7 +987,7 @@ def carrier():
                     preamble=100, seed=1))
     case.add(Packet(3, sample_for_lag(case, 330, t0), 5.5, ppm=-6, phase=0.3, preamble=104, seed=2))
     case.add(Packet(3, sample_for_lag(case, 20, t0), 2.5, ppm=4, phase=0.6, preamble=140, seed=3))
-    end = t0 + SYMBOL * 122
+    end = t0 + SYMBOL * 128
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1067,7 +1074,9 @@ def slot_release():
 
     # The weak context is started by software once the replay has caught up, at a time that
     # makes its last accumulated window the one that holds the end index. With the end index
-    # set a symbol late, that window carries the strong packet inverted.
+    # set a symbol late, that window carries the strong packet inverted. The report is compared
+    # with that slot, since the specification leaves this open. The first path with a slot that
+    # stops exactly at the end index is printed beside it.
     last = replay.sub_index(case.index(end))
     end_symbol = owner0.end[1] // SYMBOL
     target = case.tick_at_index(owner0.end[1], seg) - 24 * SYMBOL
@@ -1101,10 +1110,10 @@ def slot_release():
     case.at(start3)
     case.command(3, START_LIVE)
 
-    ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ideal, replay.live_index), lambda i: i))
+    ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ev2, replay.live_index), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg)
     expect_context(case, 1, ev1, 0, end, seg)
-    expect_context(case, 2, ideal, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
     expect_context(case, 3, ev3, 0, end, seg)
 
     case.at(case.tick_at_index(owner0.end[0], seg) + 200)
@@ -1163,7 +1172,7 @@ def valid_gap():
     # lane reset in mid-packet
     case.at(reset_tick)
     release = case.lane_reset(1, 20, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
-    case.expect_abort(0, seg.epoch + 1, 0, state, epoch_alt=seg.epoch)
+    case.expect_abort(0, seg.epoch, 0, state)
     realigned = case.next_marker(release + 4)
     last = case.index(reset_tick + 3)
     after = case.break_segment(realigned, last + 1, seg.epoch + 1)
@@ -1184,13 +1193,13 @@ def index_wrap():
         0: dict(code=4, detect=100, first_path=24),
         1: dict(code=4, detect=35, first_path=24),
     }
-    configs = case.startup(tm.WRAP - SYMBOL * 29 - 70, contexts, ctrl=0x21, strong=strong)
+    configs = case.startup(tm.WRAP - SYMBOL * 36 - 70, contexts, ctrl=0x21, strong=strong)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     case.add(Packet(4, sample_for_lag(case, 400, t0), 8.0, paths=((0.0, 1.0, 0.0), (6.1, 0.4, 0.8)), ppm=-8,
                     preamble=64, seed=1))
     case.add(Packet(4, sample_for_lag(case, 150, t0), 2.5, ppm=5, phase=0.4, preamble=120, seed=2))
-    end = t0 + SYMBOL * 84
+    end = t0 + SYMBOL * 90
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1217,8 +1226,8 @@ def index_wrap():
     case.at(end - 30)
     case.read_index()
     d = events_of(ev0, "detect")[0]
-    case.notes.append(f"index wraps at tick {wrap_tick}; strong first symbol {d['first_symbol']}, "
-                      f"replay from {replay.start}")
+    case.notes.append(f"index wraps at tick {wrap_tick}; strong first symbol {d['first_symbol']}, replay requested "
+                      f"near index {replay.request} (symbol phase {replay.request % SYMBOL}), from {replay.start}")
     return case
 
 
@@ -1238,9 +1247,9 @@ def replay_case():
     case.add(Packet(1, sample_for_lag(case, 350, t0), 8.0, paths=((0.0, 1.0, 0.0), (2.2, 0.5, 0.5)), ppm=6,
                     preamble=130, seed=1))
     case.add(Packet(1, sample_for_lag(case, 100, t0), 4.5, ppm=-2, phase=0.3, preamble=120, seed=2))
-    case.add(Packet(2, sample_for_lag(case, 200, t0 + 6 * SYMBOL), 8.0, ppm=-9, phase=0.6, preamble=120, seed=3))
-    case.add(Packet(2, sample_for_lag(case, 460, t0 + 6 * SYMBOL), 4.5, ppm=3, phase=0.1, preamble=120, seed=4))
-    end = t0 + SYMBOL * 104
+    case.add(Packet(2, sample_for_lag(case, 200, t0 + 6 * SYMBOL), 8.0, ppm=-9, phase=0.6, preamble=140, seed=3))
+    case.add(Packet(2, sample_for_lag(case, 460, t0 + 6 * SYMBOL), 4.5, ppm=3, phase=0.1, preamble=140, seed=4))
+    end = t0 + SYMBOL * 114
     case.end(end)
 
     case.at(case.tick_for_phase(t0))
@@ -1268,7 +1277,7 @@ def replay_case():
     middle = replay.live_index(SYMBOL * (accumulating[0] + accumulating[-1]) // 2)
 
     # context 3 is started so that slot 1 loads in the middle of that accumulation
-    target = case.tick_at_index(middle, seg) - 34 * SYMBOL
+    target = case.tick_at_index(middle, seg) - LOAD_SYMBOLS * SYMBOL
     while True:
         start3 = case.tick_for_phase(target)
         ev3 = run_live(case, configs[3], start3, end)
@@ -1297,7 +1306,7 @@ def replay_case():
     expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
     case.at(case.tick_at_index(load3, seg) + 200)
     case.read(STATUS, 0x70001 | (seg.epoch << 8), 0x07FF01)
-    case.read(CONTEXTS, 0x1919, 0x8888)
+    case.read(CONTEXTS, 0x0880, 0x8888)
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
                       f"from {replay.start}; slot 1 from index {first3}; context 1 accumulates windows "
                       f"{accumulating[0]} to {accumulating[-1]}")
@@ -1329,7 +1338,7 @@ def resets():
         release = case.lane_reset(lane, cycles, ("rd", BREAKS, breaks["lane"] | breaks["index"] << 24, 0xFFFFFFFF,
                                                  0, 0))
         states = (1 << state) | ((1 << tm.ACCUMULATE) if state == tm.SEARCH else 0)
-        case.expect_abort(0, seg.epoch + 1, 0, state, states=states, epoch_alt=seg.epoch)
+        case.expect_abort(0, seg.epoch, 0, state, states=states)
         realigned = case.next_marker(release + 4)
         seg = case.break_segment(realigned, case.index(reset_tick) + 1, seg.epoch + 1)
         case.at(realigned + 16)
@@ -1358,7 +1367,7 @@ def resets():
     seg = case.set_index(0x100000)
     case.at(case.tick_for_phase(case.cursor + 10))
     start = case.command(0, START_LIVE)
-    end = start + 50 * SYMBOL
+    end = start + 38 * SYMBOL
     case.end(end)
     ev = run_live(case, configs[0], start, end)
     check_lag(case, ev, lag_in(case, packet, seg), "context 0 after the core reset")
@@ -1403,7 +1412,7 @@ def deskew():
     state = state_at(ev, case.index(reset_tick + 3))
     case.at(reset_tick)
     case.lane_reset(2, cycles, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
-    case.expect_abort(0, seg.epoch + 1, 0, state, epoch_alt=seg.epoch)
+    case.expect_abort(0, seg.epoch, 0, state)
     realigned = marker + MARKER_PERIOD
     seg = case.break_segment(realigned, case.index(reset_tick) + 1, seg.epoch + 1)
     case.at(realigned + 20)
@@ -1497,7 +1506,7 @@ def retire():
     case.wait(2 * SYMBOL)
 
     # all three contexts restarted together, their reports under a ready pattern
-    case.at(case.tick_for_phase(case.cursor + 10))
+    case.at(case.tick_for_phase(case.cursor + 10, high=50))
     case.ready(0x9C5A3B6D, 32)
     restarts = {}
     for c in (0, 1, 2):
@@ -1565,7 +1574,7 @@ def registers():
     t0 = seg.word + SYMBOL
     case.add(Packet(1, sample_for_lag(case, 260, t0), 8.0, ppm=3, preamble=300, seed=1))
     case.add(Packet(3, sample_for_lag(case, 40, t0), 8.0, ppm=-4, phase=0.5, preamble=300, seed=2))
-    end = t0 + 80 * SYMBOL
+    end = t0 + 90 * SYMBOL
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1602,7 +1611,9 @@ def registers():
     case.command(1, RETIRE)
     case.at(case.cursor + 40)
     case.read(SLOTS, 0x0001, 0x0107)
-    case.read(CONTEXTS, 0x0005, 0xFFF0 | 0xF, alternative=0x0005)
+    # The stream bit of an idle context is not specified, so contexts 1 to 3 are checked for
+    # their state only.
+    case.read(CONTEXTS, 0x0005, 0x777F)
     case.read(context_register(0, DETECT), 0x1FFFF, 0x1FFFF)
     return case
 
@@ -1629,13 +1640,13 @@ def main():
     for name in names:
         try:
             case = SCENARIOS[name]()
+            if case.words is None:
+                case.synthesize(case.limit)
+            case.write_files()
         except ValueError as error:
             print(f"{name}: not generated: {error}")
             failed.append(name)
             continue
-        if case.words is None:
-            case.synthesize(case.limit)
-        case.write_files()
         size = sum(f.stat().st_size for f in (CASES / name).iterdir())
         print(f"{name}: {case.title}")
         print(f"  {len(case.commands)} commands, {len(case.expects)} reports, end tick {case.limit - 4000}, "

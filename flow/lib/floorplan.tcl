@@ -1,10 +1,7 @@
-# Procedures shared by the floorplan scripts of both levels. Distances are in
-# microns.
-
+# Microns to database units and back
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -54,18 +51,22 @@ proc place_pin_row_ending {names edge finish pitch} {
   return [expr {$start - $pitch}]
 }
 
-# Fixes a macro with its lower left corner at x y (on the site grid) and gives
-# it a placement halo
+# Fixes a macro with its lower left corner at x y (on the site grid) and keeps
+# standard cells out of a ring of width halo around it (clipped to the core)
 proc place_macro {inst x y orientation halo} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
   set x [snap $x $site_width]
   $inst setOrient $orientation
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  odb::dbBox_create $inst [expr {[$box xMin] - [dbu $halo]}] [expr {[$box yMin] - [dbu $halo]}] \
-    [expr {[$box xMax] + [dbu $halo]}] [expr {[$box yMax] + [dbu $halo]}]
+  if {$halo > 0} {
+    odb::dbBlockage_create $block \
+      [expr {max([$box xMin] - [dbu $halo], [$core xMin])}] [expr {max([$box yMin] - [dbu $halo], [$core yMin])}] \
+      [expr {min([$box xMax] + [dbu $halo], [$core xMax])}] [expr {min([$box yMax] + [dbu $halo], [$core yMax])}]
+  }
   utl::info FLW 901 "[$inst getName] at ([microns [$box xMin]], [microns [$box yMin]]) $orientation"
 }
 
@@ -76,4 +77,38 @@ proc macros_of {master_name} {
     if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Fixes the clock gates that hang directly on a clock port in one row just
+# inside the core, centred on the port's pin, so that every gated branch starts
+# at the tree root
+proc place_root_gates {port master} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set roots {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $master} { lappend roots $inst }
+  }
+  if {![llength $roots]} { error "no $master on $port" }
+  set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+
+  set pin_x [microns [lindex [$bterm getFirstPinLocation] 1]]
+  set spacing [expr {[microns [[[lindex $roots 0] getMaster] getWidth]] + 0.96}]
+  set x [snap [expr {$pin_x - ([llength $roots] - 1) * $spacing / 2.0}] 0.48]
+  set x_end [expr {$x + [llength $roots] * $spacing}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] <= $x && [microns [$box xMax]] >= $x_end} { lappend rows $row }
+  }
+  set row [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows] 0]
+
+  foreach inst $roots {
+    $inst setOrient [$row getOrient]
+    $inst setLocation [dbu $x] [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    utl::info FLW 902 "root clock gate [$inst getName] at ($x, [microns [[$row getBBox] yMin]])"
+    set x [expr {$x + $spacing}]
+  }
 }

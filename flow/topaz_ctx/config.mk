@@ -11,6 +11,9 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # SOURCES
+ifeq ($(wildcard $(RTL_ROOT)/rtl/files_ctx.f),)
+  $(error $(RTL_ROOT)/rtl/files_ctx.f is missing)
+endif
 export VERILOG_FILES = $(addprefix $(RTL_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(RTL_ROOT)/rtl/files_ctx.f))
 export SDC_FILE = $(TOPAZ_ROOT)/constraints/topaz_ctx.func.sdc
 export SYNTH_HDL_FRONTEND = slang
@@ -34,8 +37,12 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 790.08 1232.28
-export CORE_AREA = 10.08 11.34 780.0 1220.94
+# The rows hold the placed cell area (483,000 um2 at global placement) at 53%,
+# 0.911 mm2, and the SRAMs with their 10 um keep-outs take 120,500 um2 more.
+# The core of 1.031 mm2 is cut at 1.6:1 to 802.56 x 1285.20 um (1672 sites by
+# 340 rows); the margins hold the pins and the edge of the grid.
+export DIE_AREA = 0 0 822.72 1307.88
+export CORE_AREA = 10.08 11.34 812.64 1296.54
 export MAKE_TRACKS = $(TOPAZ_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -43,11 +50,18 @@ export MAX_ROUTING_LAYER = Metal5
 export FOOTPRINT_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/floorplan.tcl
-export MACRO_PLACE_HALO = 10 10
+# The SRAMs are placed by floorplan.tcl with their own keep-outs; the macro
+# placer only sees them fixed
+export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/pdn.tcl
 export TAPCELL_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/tapcell.tcl
+# The root clock gate is fixed once the rows are final
+export POST_TAPCELL_TCL = $(TOPAZ_ROOT)/flow/topaz_ctx/clock.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/connect_supplies.tcl
+export POST_RESIZE_TCL = $(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

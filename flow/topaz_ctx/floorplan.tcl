@@ -1,6 +1,7 @@
 source $::env(TOPAZ_ROOT)/flow/lib/floorplan.tcl
 
-# The two CIR SRAMs stand unrotated, stacked in the north part and centred, so
+# CIR SRAMS
+# The two SRAMs stand unrotated, stacked in the north part and centred, so
 # that Metal5 straps cross their upright Metal4 supply pins. The lower one is
 # mirrored (MX) and the upper one is not, so both pin edges face the band
 # between them, where cir_acc, derotator and first_path are placed.

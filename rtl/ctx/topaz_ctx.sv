@@ -2,7 +2,7 @@
 module topaz_ctx
   import ctx_pkg::*;
 #(
-  parameter int NUM_CORR = 48
+  parameter int NUM_CORR = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,57 @@
+set topaz_root [expr {[info exists ::env(TOPAZ_ROOT)] ? $::env(TOPAZ_ROOT) : [pwd]}]
+source [file join $topaz_root flow/topaz_rx/budgets.tcl]
+
+# CLOCK
+# All five clock ports carry the 25 MHz test clock
+create_clock -name test_clk -period 40.0 [get_ports {core_clk lane0_clk lane1_clk lane2_clk lane3_clk}]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# In scan shift every register shifts, every clock gate is open and each domain
+# takes its reset straight from the port
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load $budget(pin_load) [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set test [at_mean_arrival test_clk]
+
+# SCAN AND FUNCTIONAL PORTS
+set inputs [get_ports {lane*_i* lane*_q* lane*_marker lane*_valid rpt_ready scan_in*}]
+set_input_delay {*}$test -max $budget(scan,shift,input) $inputs
+set_input_delay {*}$test -min $budget(scan,shift,min) $inputs
+set outputs [get_ports {rpt_valid rpt_data* scan_out*}]
+set_output_delay {*}$test -max $budget(scan,shift,output) $outputs
+set_output_delay {*}$test -min 0.0 $outputs
+
+# REGISTER PORT
+# The register port stays asynchronous to the test clock and is bounded as in
+# functional mode
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_max_delay 15.0 -ignore_clock_latency -from $register_inputs
+# Asynchronous handshake inputs have no hold requirement
+set_false_path -hold -from $register_inputs
+# The host samples reg_ack through its own synchronizer
+set_max_delay $budget(register,output) -ignore_clock_latency -to [get_ports {reg_ack reg_rdata*}]
+# No hold requirement toward an asynchronous host
+set_false_path -hold -to [get_ports {reg_ack reg_rdata*}]
+
+# RESETS
+# In test mode each reset drives its domain's registers directly and is held
+# inactive while the chains shift; it is bounded, not timed against test_clk
+set_max_delay $budget(reset,shift) -ignore_clock_latency -from [get_ports {core_rst_n lane*_rst_n}]
+# Asynchronous assertion has no hold requirement
+set_false_path -hold -from [get_ports {core_rst_n lane*_rst_n}]

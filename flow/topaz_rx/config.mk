@@ -1,0 +1,88 @@
+TOPAZ_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOPAZ_BUILD ?= $(TOPAZ_ROOT)/build
+RTL_ROOT ?= $(TOPAZ_ROOT)
+export TOPAZ_ROOT TOPAZ_BUILD
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = topaz_rx
+export DESIGN_NICKNAME = topaz_rx
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist
+PARTITION_VIEWS = $(TOPAZ_BUILD)/topaz_ctx/views
+
+# SOURCES
+ifeq ($(wildcard $(RTL_ROOT)/rtl/files_rx.f),)
+  $(error $(RTL_ROOT)/rtl/files_rx.f is missing)
+endif
+# The partition is read from its Liberty view, so the file that defines
+# topaz_ctx is left out; slang would otherwise hand its parameters to the cell.
+RX_FILES = $(addprefix $(RTL_ROOT)/,$(shell grep -v '^\s*\(#\|$$\)' $(RTL_ROOT)/rtl/files_rx.f))
+PARTITION_FILE = $(shell grep -l -E '^\s*module\s+topaz_ctx\b' $(RX_FILES))
+export VERILOG_FILES = $(filter-out $(PARTITION_FILE),$(RX_FILES))
+export SDC_FILE = $(TOPAZ_ROOT)/constraints/topaz_rx.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# CORNERS AND MACROS
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_VIEWS)/topaz_ctx.lef
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+	$(PARTITION_VIEWS)/topaz_ctx_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+	$(PARTITION_VIEWS)/topaz_ctx_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib) \
+	$(PARTITION_VIEWS)/topaz_ctx_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Synthesis maps against the slow corner, where setup is signed off. The
+# partition's SRAM model is read too, since its wrapper is in the file list.
+export LIB_FILES = $(SLOW_LIB_FILES) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# FLOORPLAN
+# Four partitions of 822.72 x 1307.88 um with 30.24 um channels fill the core
+# width of 3381.60 um. Below them the band holds the top's own cells at 50%
+# (0.922 mm2 placed, 1.844 mm2 of rows), the four SRAMs with their keep-outs
+# (0.323 mm2) and the keep-out under the partitions (0.034 mm2): 650.16 um,
+# 172 rows. The margins hold the edge pins.
+export DIE_AREA = 0 0 3421.92 1995.84
+export CORE_AREA = 20.16 18.90 3401.76 1976.94
+export MAKE_TRACKS = $(TOPAZ_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FOOTPRINT_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+# Partitions and SRAMs are placed by floorplan.tcl with their own keep-outs;
+# the macro placer only sees them fixed
+export MACRO_PLACEMENT_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/tapcell.tcl
+# Root clock gates are fixed once the rows are final
+export POST_TAPCELL_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/clock.tcl
+export PDN_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/connect_supplies.tcl
+export POST_RESIZE_TCL = $(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
+# Thousands of endpoints miss by several ns on logic depth alone; repair works
+# on the worst 5% so that it ends
+export TNS_END_PERCENT = 5
+export POST_DETAIL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/connect_supplies.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING AND FILL
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,8 @@
+# Metal2 is the most crowded layer under the cell pins; holding back more of it
+# keeps detailed routing short
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,1021 @@
+// Replica slots and the subtraction that forms the subtracted stream.
+module replica_sub (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             restart,
+  input  logic             slot_load,
+  input  logic             slot_load_slot,
+  input  logic [1:0]       slot_load_owner,
+  input  logic             owner_retire,
+  input  logic [1:0]       owner_retire_context,
+  input  logic [3:0]       tap_valid,
+  input  logic [3:0][4:0]  tap_addr,
+  input  logic [3:0][31:0] tap_data,
+  input  logic             source_strobe,
+  input  logic             source_valid,
+  input  logic [47:0]      source_data,
+  input  logic [31:0]      source_index,
+  input  logic             source_live,
+  input  logic [6:0]       live_position,
+  input  logic [15:0]      live_symbol,
+  input  logic [31:0]      live_last_index,
+  input  logic [31:0]      replay_due_index,
+  input  logic             replay_start,
+  input  logic [31:0]      replay_first_index,
+  input  logic [6:0]       replay_first_position,
+  input  logic [15:0]      replay_first_symbol,
+  output logic             replica_ready,
+  output logic             sub_strobe_next,
+  output logic             sub_valid,
+  output logic [47:0]      sub_data,
+  output logic [31:0]      sub_index,
+  output logic [1:0]       slot_loaded,
+  output logic [1:0][1:0]  slot_owner,
+  output logic [1:0]       slot_end_set
+);
+
+  localparam logic [31:0] WRAP = 32'd4160749568;
+  localparam logic [31:0] HALF_WRAP = 32'd2080374784;
+  localparam int          SYMBOL_WORDS = 124;
+  localparam int          TAPS = 16;
+  localparam int          ENGINE_CYCLES = 23;   // one rotation job, start to last write
+  localparam int          PASS_WORDS = 1024;
+  localparam int          RESYNC_AHEAD = 3;
+  localparam logic [2:0]  WARM_STEPS = 3'd4;    // one chip period refills every class
+
+  // Modular order of two word indices: a at or after b. With a below b the
+  // plain difference is 2^32 - WRAP too large, so the bound moves up by that.
+  function automatic logic at_or_after(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[32] ? (difference[31:0] < HALF_WRAP + (32'hFFFFFFFF - WRAP + 32'd1)) : (difference[31:0] < HALF_WRAP);
+  endfunction
+
+  function automatic logic [31:0] index_add(input logic [31:0] a, input logic [7:0] step);
+    logic [32:0] sum;
+    sum = {1'b0, a} + 33'(step);
+    return (sum >= {1'b0, WRAP}) ? 32'(sum - {1'b0, WRAP}) : sum[31:0];
+  endfunction
+
+  // FIELD WRITES
+  // One register stage across the band
+  logic [3:0]       field_valid;
+  logic [3:0][4:0]  field_addr;
+  logic [3:0][31:0] field_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_valid <= 4'd0;
+      field_addr <= '0;
+      field_data <= '0;
+    end else begin
+      field_valid <= tap_valid;
+      field_addr <= tap_addr;
+      field_data <= tap_data;
+    end
+  end
+
+  // GENERATOR
+  // Two words ahead of the subtraction, on the index the subtracted stream
+  // carries next. A replay start first runs one chip period without output.
+  logic [31:0] generator_index;
+  logic [6:0]  generator_position;
+  logic [15:0] generator_symbol;
+  logic [2:0]  warm_left;
+  logic [1:0]  generator_step;         // word of the chip period
+  logic [4:0]  generator_chip;         // chip period of the symbol
+  logic [7:0]  reference_sum;
+  logic        reference_wrap;
+  logic [6:0]  reference_position;
+  logic [15:0] reference_symbol;
+  logic [15:0] reference_next_symbol;
+  logic [6:0]  reference_words_left;
+
+  assign generator_step = generator_position[1:0];
+  assign generator_chip = generator_position[6:2];
+
+  // Rotation jobs and slot starts follow the first word with output
+  assign reference_sum = {1'b0, generator_position} + 8'(warm_left);
+  assign reference_wrap = reference_sum >= 8'(SYMBOL_WORDS);
+  assign reference_position = reference_wrap ? 7'(reference_sum - 8'(SYMBOL_WORDS)) : reference_sum[6:0];
+  assign reference_symbol = generator_symbol + 16'(reference_wrap);
+  assign reference_next_symbol = reference_symbol + 16'd1;
+  assign reference_words_left = 7'(SYMBOL_WORDS) - reference_position;
+
+  // SLOT STATE
+  logic [1:0]                     loaded;
+  logic [1:0]                     complete;
+  logic [1:0][1:0]                owner;
+  logic [1:0]                     active;
+  logic [1:0]                     phase_pending;
+  logic [1:0]                     refresh;
+  logic [1:0]                     end_set;
+  logic [1:0]                     live_passed;
+  logic [1:0]                     sub_passed;
+  logic [1:0][31:0]               first_index;
+  logic [1:0][31:0]               end_index;
+  logic [1:0][15:0]               phase_ref;
+  logic [1:0][15:0]               phase_step;
+  logic [1:0][15:0]               symbol_ref;
+  logic [1:0][30:0]               code_positive;
+  logic [1:0][30:0]               code_negative;
+  logic [1:0][TAPS-1:0]           tap_present;
+  logic [1:0][TAPS-1:0][7:0]      tap_i;
+  logic [1:0][TAPS-1:0][7:0]      tap_q;
+  logic [1:0][TAPS-1:0][8:0]      tap_lag;
+  logic [1:0][1:0][TAPS-1:0][8:0] rotated_i;      // [slot][buffer][tap]
+  logic [1:0][1:0][TAPS-1:0][8:0] rotated_q;
+  logic [1:0][1:0][15:0]          tag_symbol;
+  logic [1:0][1:0]                tag_valid;
+
+  // ENGINE INTERFACE
+  logic        engine_busy;
+  logic        engine_slot;
+  logic        engine_buffer;
+  logic        engine_write;
+  logic [3:0]  engine_write_tap;
+  logic [8:0]  engine_write_i;
+  logic [8:0]  engine_write_q;
+  logic        engine_done;
+  logic [15:0] engine_symbol;
+  logic [15:0] engine_phase;
+  logic        engine_abort;
+  logic        job_start;
+  logic        job_slot;
+  logic        job_buffer;
+  logic        job_refresh;
+  logic [15:0] job_symbol;
+
+  // BUFFER LOOKUP
+  logic [1:0][1:0] hold_current;     // [slot][buffer] holds the reference symbol
+  logic [1:0][1:0] hold_next;
+  logic [1:0][1:0] hold_generator;         // holds the generator's symbol
+  logic [1:0][1:0] hold_generator_next;
+  logic [1:0]      has_current;
+  logic [1:0]      has_next;
+  logic [1:0]      usable;
+
+  for (genvar s = 0; s < 2; s++) begin : g_lookup
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign hold_current[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == reference_symbol);
+      assign hold_next[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == reference_next_symbol);
+      assign hold_generator[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == generator_symbol);
+      assign hold_generator_next[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == generator_symbol + 16'd1);
+    end
+    assign has_current[s] = |hold_current[s];
+    assign has_next[s] = |hold_next[s];
+    assign usable[s] = loaded[s] & complete[s] & ~phase_pending[s];
+  end
+
+  // SLOT REGISTERS
+  logic [1:0] release_slot;
+  logic [1:0] load_slot;
+  logic [1:0] activate;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic        field_write;
+    logic [4:0]  field;
+    logic [31:0] value;
+    logic        tap_write;
+    logic [12:0] live_distance;
+    logic [12:0] sub_distance;
+    logic [31:0] boundary;
+
+    assign field_write = loaded[s] & field_valid[owner[s]];
+    assign field = field_addr[owner[s]];
+    assign value = field_data[owner[s]];
+    assign tap_write = field_write & ~complete[s] & (field < 5'(TAPS));
+
+    assign load_slot[s] = slot_load & (slot_load_slot == 1'(s)) & ~loaded[s];
+    assign live_distance = 13'(live_last_index - end_index[s]);
+    assign sub_distance = 13'(sub_index - end_index[s]);
+    assign release_slot[s] = restart | (owner_retire & loaded[s] & (owner[s] == owner_retire_context)) | (loaded[s] & end_set[s] & live_passed[s] & sub_passed[s]);
+    assign boundary = index_add(generator_index, 8'(reference_words_left));
+    assign activate[s] = usable[s] & ~active[s] & has_next[s] & (warm_left == 3'd0) & (reference_words_left > 7'(WARM_STEPS));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loaded[s] <= 1'b0;
+        owner[s] <= 2'd0;
+      end else if (release_slot[s]) begin
+        loaded[s] <= 1'b0;
+      end else if (load_slot[s]) begin
+        loaded[s] <= 1'b1;
+        owner[s] <= slot_load_owner;
+      end
+    end
+
+    // Fields from the owner
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        complete[s] <= 1'b0;
+        phase_pending[s] <= 1'b0;
+        refresh[s] <= 1'b0;
+        end_set[s] <= 1'b0;
+      end else if (load_slot[s] || release_slot[s]) begin
+        complete[s] <= 1'b0;
+        phase_pending[s] <= 1'b0;
+        refresh[s] <= 1'b0;
+        end_set[s] <= 1'b0;
+      end else if (field_write) begin
+        if (field == 5'd18) begin
+          phase_pending[s] <= complete[s];
+        end
+        if (field == 5'd19) begin
+          complete[s] <= 1'b1;
+          phase_pending[s] <= 1'b0;
+          refresh[s] <= complete[s];
+        end
+        if (field == 5'd20) begin
+          end_set[s] <= 1'b1;
+        end
+      end else if (job_start && job_refresh && job_slot == 1'(s)) begin
+        refresh[s] <= 1'b0;
+      end
+    end
+
+    // Field values, one clock gate each
+    logic [4:0] field_clk;
+
+    for (genvar f = 0; f < 5; f++) begin : g_field_gate
+      clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (field_write & (field == 5'(16 + f))),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk[f])
+      );
+    end
+
+    logic [30:0] code_positive_q;
+    logic [30:0] code_negative_q;
+    logic [15:0] phase_ref_q;
+    logic [15:0] phase_step_q;
+    logic [15:0] symbol_ref_q;
+    logic [31:0] end_index_q;
+
+    always_ff @(posedge field_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        code_positive_q <= 31'd0;
+      end else begin
+        code_positive_q <= value[30:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        code_negative_q <= 31'd0;
+      end else begin
+        code_negative_q <= value[30:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_ref_q <= 16'd0;
+        phase_step_q <= 16'd0;
+      end else begin
+        phase_ref_q <= value[31:16];
+        phase_step_q <= value[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[3] or negedge rst_n) begin
+      if (!rst_n) begin
+        symbol_ref_q <= 16'd0;
+      end else begin
+        symbol_ref_q <= value[15:0];
+      end
+    end
+
+    always_ff @(posedge field_clk[4] or negedge rst_n) begin
+      if (!rst_n) begin
+        end_index_q <= 32'd0;
+      end else begin
+        end_index_q <= value;
+      end
+    end
+
+    assign code_positive[s] = code_positive_q;
+    assign code_negative[s] = code_negative_q;
+    assign phase_ref[s] = phase_ref_q;
+    assign phase_step[s] = phase_step_q;
+    assign symbol_ref[s] = symbol_ref_q;
+    assign end_index[s] = end_index_q;
+
+    // Taps, written once after the load
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      logic tap_enable;
+      logic tap_clk;
+
+      assign tap_enable = load_slot[s] | (tap_write & (field[3:0] == 4'(t)));
+
+      clock_gate u_tap_gate (
+        .clk         (clk),
+        .enable      (tap_enable),
+        .test_enable (scan_en),
+        .gated_clk   (tap_clk)
+      );
+
+      logic       present_q;
+      logic [7:0] i_q;
+      logic [7:0] q_q;
+      logic [8:0] lag_q;
+
+      always_ff @(posedge tap_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          present_q <= 1'b0;
+          i_q <= 8'd0;
+          q_q <= 8'd0;
+          lag_q <= 9'd0;
+        end else begin
+          present_q <= ~load_slot[s];
+          i_q <= value[15:8];
+          q_q <= value[7:0];
+          lag_q <= value[24:16];
+        end
+      end
+
+      assign tap_present[s][t] = present_q;
+      assign tap_i[s][t] = i_q;
+      assign tap_q[s][t] = q_q;
+      assign tap_lag[s][t] = lag_q;
+    end
+
+    // A slot joins at the first symbol boundary after its taps are rotated
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active[s] <= 1'b0;
+        first_index[s] <= 32'd0;
+      end else if (release_slot[s] || load_slot[s]) begin
+        active[s] <= 1'b0;
+      end else if (activate[s]) begin
+        active[s] <= 1'b1;
+        first_index[s] <= boundary;
+      end
+    end
+
+    // Release once both streams are 1024 words past the end index
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        live_passed[s] <= 1'b0;
+        sub_passed[s] <= 1'b0;
+      end else if (load_slot[s] || !end_set[s]) begin
+        live_passed[s] <= 1'b0;
+        sub_passed[s] <= 1'b0;
+      end else begin
+        live_passed[s] <= live_passed[s] | (~live_distance[12] & (live_distance >= 13'(PASS_WORDS)));
+        sub_passed[s] <= sub_passed[s] | (~sub_distance[12] & (sub_distance >= 13'(PASS_WORDS)));
+      end
+    end
+
+    // Rotated taps, two symbols per slot
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      for (genvar t = 0; t < TAPS; t++) begin : g_rotated
+        logic rotated_enable;
+        logic rotated_clk;
+
+        assign rotated_enable = engine_write & (engine_slot == 1'(s)) & (engine_buffer == 1'(b)) & (engine_write_tap == 4'(t));
+
+        clock_gate u_rotated_gate (
+          .clk         (clk),
+          .enable      (rotated_enable),
+          .test_enable (scan_en),
+          .gated_clk   (rotated_clk)
+        );
+
+        logic [8:0] i_q;
+        logic [8:0] q_q;
+
+        always_ff @(posedge rotated_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            i_q <= 9'd0;
+            q_q <= 9'd0;
+          end else begin
+            i_q <= engine_write_i;
+            q_q <= engine_write_q;
+          end
+        end
+
+        assign rotated_i[s][b][t] = i_q;
+        assign rotated_q[s][b][t] = q_q;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          tag_valid[s][b] <= 1'b0;
+          tag_symbol[s][b] <= 16'd0;
+        end else if (release_slot[s] || load_slot[s] || replay_start) begin
+          tag_valid[s][b] <= 1'b0;
+        end else if (job_start && job_slot == 1'(s) && job_buffer == 1'(b)) begin
+          tag_valid[s][b] <= 1'b0;
+        end else if (engine_abort && engine_slot == 1'(s) && engine_buffer == 1'(b)) begin
+          tag_valid[s][b] <= 1'b0;
+        end else if (engine_done && engine_slot == 1'(s) && engine_buffer == 1'(b)) begin
+          tag_valid[s][b] <= 1'b1;
+          tag_symbol[s][b] <= engine_symbol;
+        end
+      end
+    end
+  end
+
+  assign slot_loaded = loaded;
+  assign slot_owner = owner;
+  assign slot_end_set = end_set;
+
+  // JOB SELECTION
+  // A phase update starts only when it can finish before its buffer is used
+  logic [1:0] need_current;
+  logic [1:0] need_next;
+  logic [1:0] want_refresh;
+  logic [1:0] free_buffer;
+  logic [1:0] next_buffer;
+
+  for (genvar s = 0; s < 2; s++) begin : g_need
+    assign need_current[s] = usable[s] & active[s] & ~has_current[s];
+    assign need_next[s] = usable[s] & ~has_next[s];
+    assign want_refresh[s] = usable[s] & refresh[s] & has_next[s] & (reference_words_left > 7'(ENGINE_CYCLES + 2 * WARM_STEPS));
+    assign free_buffer[s] = ~(hold_current[s][0] | hold_next[s][0]) ? 1'b0 : 1'b1;
+    assign next_buffer[s] = hold_next[s][1];
+  end
+
+  always_comb begin
+    job_start = 1'b0;
+    job_slot = 1'b0;
+    job_buffer = 1'b0;
+    job_refresh = 1'b0;
+    job_symbol = reference_symbol;
+    if (!engine_busy && !restart && !replay_start) begin
+      if (need_current[0]) begin
+        job_start = 1'b1;
+        job_buffer = free_buffer[0];
+      end else if (need_current[1]) begin
+        job_start = 1'b1;
+        job_slot = 1'b1;
+        job_buffer = free_buffer[1];
+      end else if (need_next[0]) begin
+        job_start = 1'b1;
+        job_buffer = free_buffer[0];
+        job_symbol = reference_next_symbol;
+      end else if (need_next[1]) begin
+        job_start = 1'b1;
+        job_slot = 1'b1;
+        job_buffer = free_buffer[1];
+        job_symbol = reference_next_symbol;
+      end else if (want_refresh[0]) begin
+        job_start = 1'b1;
+        job_buffer = next_buffer[0];
+        job_refresh = 1'b1;
+        job_symbol = reference_next_symbol;
+      end else if (want_refresh[1]) begin
+        job_start = 1'b1;
+        job_slot = 1'b1;
+        job_buffer = next_buffer[1];
+        job_refresh = 1'b1;
+        job_symbol = reference_next_symbol;
+      end
+    end
+  end
+
+  // ROTATION ENGINE
+  // Four-step phase multiply, then one tap a cycle
+  logic [4:0]  engine_count;
+  logic [15:0] multiply_x;
+  logic [15:0] multiply_step;
+  logic [15:0] multiply_sum;
+  logic [15:0] engine_base;
+  logic signed [8:0] table_cosine;
+  logic signed [8:0] table_sine;
+  logic signed [8:0] cosine_q;
+  logic signed [8:0] sine_q;
+  logic signed [7:0] source_i_q;
+  logic signed [7:0] source_q_q;
+  logic [3:0]  rotate_tap;
+  logic        rotate_load;
+  logic        rotate_write;
+  logic signed [17:0] rotate_i_sum;
+  logic signed [17:0] rotate_q_sum;
+
+  localparam logic [4:0] MULTIPLY_STEPS = 5'd4;
+  localparam logic [4:0] TABLE_STEP = 5'd4;
+
+  // The next symbol of the slot just rotated continues from its phase, which
+  // saves the multiply after a replay start, when both symbols are due at once.
+  logic        last_valid;
+  logic        last_slot;
+  logic [15:0] last_symbol;
+  logic [15:0] last_phase;
+  logic        job_continues;
+
+  assign job_continues = last_valid & (last_slot == job_slot) & (job_symbol == last_symbol + 16'd1) & ~job_refresh;
+  assign engine_abort = engine_busy & (restart | replay_start | release_slot[engine_slot]);
+  assign engine_phase = engine_base + multiply_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_slot <= 1'b0;
+      last_symbol <= 16'd0;
+      last_phase <= 16'd0;
+    end else if (restart || replay_start || (|release_slot) || (|refresh) || (|phase_pending) || (|load_slot)) begin
+      last_valid <= 1'b0;
+    end else if (engine_done) begin
+      last_valid <= 1'b1;
+      last_slot <= engine_slot;
+      last_symbol <= engine_symbol;
+      last_phase <= engine_phase;
+    end
+  end
+
+  trig_table u_trig_table (
+    .phase  (engine_phase[15:8]),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+      engine_slot <= 1'b0;
+      engine_buffer <= 1'b0;
+      engine_symbol <= 16'd0;
+      engine_count <= 5'd0;
+      engine_base <= 16'd0;
+      multiply_x <= 16'd0;
+      multiply_step <= 16'd0;
+      multiply_sum <= 16'd0;
+      cosine_q <= 9'sd0;
+      sine_q <= 9'sd0;
+    end else if (engine_abort) begin
+      engine_busy <= 1'b0;
+    end else if (job_start) begin
+      engine_busy <= 1'b1;
+      engine_slot <= job_slot;
+      engine_buffer <= job_buffer;
+      engine_symbol <= job_symbol;
+      engine_count <= job_continues ? MULTIPLY_STEPS : 5'd0;
+      engine_base <= job_continues ? last_phase + phase_step[job_slot] : phase_ref[job_slot];
+      multiply_x <= job_symbol - symbol_ref[job_slot];
+      multiply_step <= phase_step[job_slot];
+      multiply_sum <= 16'd0;
+    end else if (engine_busy) begin
+      engine_count <= engine_count + 5'd1;
+      if (engine_count < MULTIPLY_STEPS) begin
+        multiply_sum <= multiply_sum + multiply_step * multiply_x[3:0];
+        multiply_step <= multiply_step << 4;
+        multiply_x <= multiply_x >> 4;
+      end
+      if (engine_count == MULTIPLY_STEPS) begin
+        cosine_q <= table_cosine;
+        sine_q <= table_sine;
+      end
+      if (engine_done) begin
+        engine_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Tap fetch one cycle ahead of the multipliers
+  assign rotate_load = engine_busy & (engine_count >= TABLE_STEP) & (engine_count < TABLE_STEP + 5'(TAPS));
+  assign rotate_write = engine_busy & (engine_count > TABLE_STEP) & (engine_count <= TABLE_STEP + 5'(TAPS));
+  assign engine_done = engine_busy & (engine_count == TABLE_STEP + 5'(TAPS) + 5'd1);
+
+  logic [3:0]           fetch_tap;
+  logic [TAPS-1:0][7:0] slot_tap_i;
+  logic [TAPS-1:0][7:0] slot_tap_q;
+
+  assign fetch_tap = 4'(engine_count - TABLE_STEP);
+  assign slot_tap_i = tap_i[engine_slot];
+  assign slot_tap_q = tap_q[engine_slot];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_i_q <= 8'sd0;
+      source_q_q <= 8'sd0;
+      rotate_tap <= 4'd0;
+    end else if (rotate_load) begin
+      source_i_q <= slot_tap_i[fetch_tap];
+      source_q_q <= slot_tap_q[fetch_tap];
+      rotate_tap <= fetch_tap;
+    end
+  end
+
+  logic signed [16:0] product_i_cosine;
+  logic signed [16:0] product_q_sine;
+  logic signed [16:0] product_i_sine;
+  logic signed [16:0] product_q_cosine;
+
+  logic               product_valid;
+  logic [3:0]         product_tap;
+
+  // Registered products
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_i_cosine <= 17'sd0;
+      product_q_sine <= 17'sd0;
+      product_i_sine <= 17'sd0;
+      product_q_cosine <= 17'sd0;
+      product_valid <= 1'b0;
+      product_tap <= 4'd0;
+    end else begin
+      product_i_cosine <= source_i_q * cosine_q;
+      product_q_sine <= source_q_q * sine_q;
+      product_i_sine <= source_i_q * sine_q;
+      product_q_cosine <= source_q_q * cosine_q;
+      product_valid <= rotate_write & ~engine_abort;
+      product_tap <= rotate_tap;
+    end
+  end
+
+  assign rotate_i_sum = 18'(product_i_cosine) - 18'(product_q_sine) + 18'sd64;
+  assign rotate_q_sum = 18'(product_i_sine) + 18'(product_q_cosine) + 18'sd64;
+  assign engine_write = product_valid & ~engine_abort;
+  assign engine_write_tap = product_tap;
+  assign engine_write_i = 9'(rotate_i_sum >>> 7);
+  assign engine_write_q = 9'(rotate_q_sum >>> 7);
+
+  // TAP PROCESSORS
+  // Every tap adds to one word and one lane in each chip period of four words.
+  // In word step u of the generator, processor k takes tap 4k + u, forms its
+  // chip-signed rotated value, and adds it to the accumulator of its lag class
+  // (lag mod 16) for the next word that reads that class.
+  logic [1:0]                generator_in_range;
+  logic [1:0][3:0][9:0]      generator_term_i;
+  logic [1:0][3:0][9:0]      generator_term_q;
+  logic [1:0][3:0][3:0]      generator_class;
+  logic [1:0][3:0]           generator_use;
+  logic [1:0][3:0]           generator_stall;
+  logic                      stall;
+
+  for (genvar s = 0; s < 2; s++) begin : g_processor_slot
+    assign generator_in_range[s] = active[s] & at_or_after(generator_index, first_index[s]) & ~(end_set[s] & at_or_after(generator_index, end_index[s]));
+
+    for (genvar k = 0; k < 4; k++) begin : g_processor
+      logic [3:0]        tap;
+      logic [8:0]        lag;
+      logic [1:0]        group;
+      logic              next_period;
+      logic [5:0]        target_chip;
+      logic              next_symbol;
+      logic [4:0]        chip_period;
+      logic signed [5:0] chip_difference;
+      logic [4:0]        chip_index;
+      logic              chip_nonzero;
+      logic              chip_negative;
+      logic [2:0]        distance;
+      logic              buffer_hit0;
+      logic              buffer_hit1;
+      logic signed [8:0] value_i;
+      logic signed [8:0] value_q;
+      logic              use_tap;
+
+      assign tap = {2'(k), generator_step};
+      assign lag = tap_lag[s][tap];
+      assign group = lag[3:2];
+      assign next_period = group <= generator_step;
+      assign target_chip = 6'(generator_chip) + 6'(next_period);
+      assign next_symbol = target_chip == 6'd31;
+      assign chip_period = next_symbol ? 5'd0 : 5'(target_chip);
+      assign chip_difference = $signed({1'b0, chip_period}) - $signed({1'b0, lag[8:4]});
+      assign chip_index = (chip_difference < 0) ? 5'(chip_difference + 6'sd31) : 5'(chip_difference);
+      assign chip_nonzero = code_positive[s][chip_index] ^ code_negative[s][chip_index];
+      assign chip_negative = code_negative[s][chip_index] & ~code_positive[s][chip_index];
+      assign distance = next_period ? 3'd4 - 3'(generator_step - group) : 3'(group - generator_step);
+      assign buffer_hit0 = next_symbol ? hold_generator_next[s][0] : hold_generator[s][0];
+      assign buffer_hit1 = next_symbol ? hold_generator_next[s][1] : hold_generator[s][1];
+      assign value_i = buffer_hit1 ? rotated_i[s][1][tap] : rotated_i[s][0][tap];
+      assign value_q = buffer_hit1 ? rotated_q[s][1][tap] : rotated_q[s][0][tap];
+      assign use_tap = tap_present[s][tap] & chip_nonzero & (buffer_hit0 | buffer_hit1);
+
+      // A missing symbol holds the generator while it serves an output word;
+      // during the fill only words before the first output may go without.
+      assign generator_stall[s][k] = generator_in_range[s] & tap_present[s][tap] & chip_nonzero & ~(buffer_hit0 | buffer_hit1) & ((warm_left == 3'd0) | (distance >= warm_left));
+      assign generator_term_i[s][k] = use_tap ? (chip_negative ? -10'(value_i) : 10'(value_i)) : 10'd0;
+      assign generator_term_q[s][k] = use_tap ? (chip_negative ? -10'(value_q) : 10'(value_q)) : 10'd0;
+      assign generator_class[s][k] = lag[3:0];
+      assign generator_use[s][k] = use_tap;
+    end
+  end
+
+  assign stall = |generator_stall;
+
+  // PIPELINE CONTROL
+  logic                 prepare_valid;
+  logic [31:0]          prepare_index;
+  logic [1:0]           prepare_step;
+  logic                 prepare_output;
+  logic [1:0]           prepare_apply;
+  logic [1:0][3:0][9:0] prepare_term_i;
+  logic [1:0][3:0][9:0] prepare_term_q;
+  logic [1:0][3:0][3:0] prepare_class;
+  logic [1:0][3:0]      prepare_use;
+  logic                 stage2_valid;
+  logic [31:0]          stage2_index;
+  logic                 consume;
+  logic                 advance2;
+  logic                 step_fire;
+  logic                 load2;
+  logic                 load1;
+  logic [31:0]          oldest_index;
+  logic [11:0]          behind_distance;
+  logic                 behind;
+  logic                 resync;
+  logic [31:0]          resync_index;
+  logic [6:0]           resync_position;
+  logic [15:0]          resync_symbol;
+  logic [31:0]          warm_index;
+  logic [6:0]           warm_position;
+  logic [15:0]          warm_symbol;
+  logic                 ready_live;
+
+  // Both index compares run beside the source selection, not after it
+  assign replica_ready = stage2_valid & (stage2_index == replay_due_index);
+  assign ready_live = stage2_valid & (stage2_index == live_last_index);
+  assign consume = source_strobe & (source_live ? ready_live : replica_ready);
+  assign advance2 = consume | ~stage2_valid;
+  assign step_fire = prepare_valid & (~prepare_output | advance2);
+  assign load2 = step_fire & prepare_output;
+  assign load1 = (step_fire | ~prepare_valid) & ~stall;
+
+  // A live word that the pipeline does not hold, and that is not one of the
+  // few words still ahead of a fresh start, restarts it a few words ahead.
+  assign oldest_index = stage2_valid ? stage2_index : (prepare_valid ? prepare_index : generator_index);
+  assign behind_distance = 12'(oldest_index - source_index);
+  assign behind = (behind_distance != 12'd0) & (behind_distance < 12'd8);
+  assign resync = source_strobe & source_live & ~consume & ~behind;
+  assign resync_index = index_add(source_index, 8'(RESYNC_AHEAD));
+  assign resync_position = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_position - 7'(SYMBOL_WORDS - RESYNC_AHEAD) : live_position + 7'(RESYNC_AHEAD);
+  assign resync_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd1 : live_symbol;
+
+  // A replay starts its fill one chip period before its first word
+  assign warm_index = (replay_first_index >= 32'(WARM_STEPS)) ? replay_first_index - 32'(WARM_STEPS) : replay_first_index + (WRAP - 32'(WARM_STEPS));
+  assign warm_position = (replay_first_position >= 7'(WARM_STEPS)) ? replay_first_position - 7'(WARM_STEPS) : replay_first_position + 7'(SYMBOL_WORDS - WARM_STEPS);
+  assign warm_symbol = (replay_first_position >= 7'(WARM_STEPS)) ? replay_first_symbol : replay_first_symbol - 16'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      generator_index <= 32'd0;
+      generator_position <= 7'd0;
+      generator_symbol <= 16'd0;
+      warm_left <= 3'd0;
+      prepare_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else if (replay_start) begin
+      generator_index <= warm_index;
+      generator_position <= warm_position;
+      generator_symbol <= warm_symbol;
+      warm_left <= WARM_STEPS;
+      prepare_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else if (resync) begin
+      generator_index <= resync_index;
+      generator_position <= resync_position;
+      generator_symbol <= resync_symbol;
+      warm_left <= 3'd0;
+      prepare_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      if (load1) begin
+        generator_index <= index_add(generator_index, 8'd1);
+        generator_position <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : generator_position + 7'd1;
+        generator_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_symbol + 16'd1 : generator_symbol;
+        warm_left <= (warm_left != 3'd0) ? warm_left - 3'd1 : warm_left;
+      end
+      prepare_valid <= load1 | (prepare_valid & ~step_fire);
+      stage2_valid <= load2 | (stage2_valid & ~consume);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_index <= 32'd0;
+      prepare_step <= 2'd0;
+      prepare_output <= 1'b0;
+      prepare_apply <= 2'd0;
+      prepare_term_i <= '0;
+      prepare_term_q <= '0;
+      prepare_class <= '0;
+      prepare_use <= '0;
+    end else if (load1) begin
+      prepare_index <= generator_index;
+      prepare_step <= generator_step;
+      prepare_output <= warm_left == 3'd0;
+      prepare_apply <= generator_in_range;
+      prepare_term_i <= generator_term_i;
+      prepare_term_q <= generator_term_q;
+      prepare_class <= generator_class;
+      prepare_use <= generator_use;
+    end
+  end
+
+  // CLASS ACCUMULATORS
+  // A class read in a step starts again in that step for the next chip period
+  logic [1:0][3:0][12:0]  stage2_sum_i;
+  logic [1:0][3:0][12:0]  stage2_sum_q;
+  logic [1:0][15:0][12:0] class_i;
+  logic [1:0][15:0][12:0] class_q;
+
+  for (genvar s = 0; s < 2; s++) begin : g_accumulate
+    logic [3:0][12:0]  total_i;
+    logic [3:0][12:0]  total_q;
+    logic [3:0][12:0]  update_i;
+    logic [3:0][12:0]  update_q;
+    logic [3:0]        writer;
+
+    // Combine terms of one class, the lowest processor writes
+    for (genvar k = 0; k < 4; k++) begin : g_combine
+      logic [3:0] earlier_same;
+
+      for (genvar e = 0; e < 4; e++) begin : g_earlier
+        if (e < k) begin : g_yes
+          assign earlier_same[e] = prepare_use[s][e] & (prepare_class[s][e] == prepare_class[s][k]);
+        end else begin : g_no
+          assign earlier_same[e] = 1'b0;
+        end
+      end
+
+      assign writer[k] = prepare_use[s][k] & ~(|earlier_same);
+
+      always_comb begin
+        total_i[k] = 13'($signed(prepare_term_i[s][k]));
+        total_q[k] = 13'($signed(prepare_term_q[s][k]));
+        for (int e = k + 1; e < 4; e++) begin
+          if (prepare_use[s][e] && prepare_class[s][e] == prepare_class[s][k]) begin
+            total_i[k] = total_i[k] + 13'($signed(prepare_term_i[s][e]));
+            total_q[k] = total_q[k] + 13'($signed(prepare_term_q[s][e]));
+          end
+        end
+      end
+
+      // A class read in this step starts from zero
+      assign update_i[k] = total_i[k] + ((prepare_class[s][k][3:2] == prepare_step) ? 13'd0 : class_i[s][prepare_class[s][k]]);
+      assign update_q[k] = total_q[k] + ((prepare_class[s][k][3:2] == prepare_step) ? 13'd0 : class_q[s][prepare_class[s][k]]);
+    end
+
+    for (genvar c = 0; c < 16; c++) begin : g_class
+      logic [3:0] hit;
+
+      for (genvar k = 0; k < 4; k++) begin : g_hit
+        assign hit[k] = writer[k] & (prepare_class[s][k] == 4'(c));
+      end
+
+      logic [12:0] delivered_i;
+      logic [12:0] delivered_q;
+      logic        read_now;
+
+      // The writers of one class are exclusive
+      always_comb begin
+        delivered_i = 13'd0;
+        delivered_q = 13'd0;
+        for (int k = 0; k < 4; k++) begin
+          delivered_i = delivered_i | (hit[k] ? update_i[k] : 13'd0);
+          delivered_q = delivered_q | (hit[k] ? update_q[k] : 13'd0);
+        end
+      end
+
+      assign read_now = (c / 4) == int'(prepare_step);
+
+      logic        class_clk;
+      logic [12:0] class_i_q;
+      logic [12:0] class_q_q;
+
+      clock_gate u_class_gate (
+        .clk         (clk),
+        .enable      (step_fire & ((hit != 4'd0) | read_now)),
+        .test_enable (scan_en),
+        .gated_clk   (class_clk)
+      );
+
+      always_ff @(posedge class_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          class_i_q <= 13'd0;
+          class_q_q <= 13'd0;
+        end else begin
+          class_i_q <= delivered_i;
+          class_q_q <= delivered_q;
+        end
+      end
+
+      assign class_i[s][c] = class_i_q;
+      assign class_q[s][c] = class_q_q;
+    end
+
+    // The lanes of the word read the classes of its step
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage2_sum_i[s] <= '0;
+        stage2_sum_q[s] <= '0;
+      end else if (load2) begin
+        for (int j = 0; j < 4; j++) begin
+          stage2_sum_i[s][j] <= prepare_apply[s] ? class_i[s][{prepare_step, 2'(j)}] : 13'd0;
+          stage2_sum_q[s][j] <= prepare_apply[s] ? class_q[s][{prepare_step, 2'(j)}] : 13'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_index <= 32'd0;
+    end else if (load2) begin
+      stage2_index <= prepare_index;
+    end
+  end
+
+  // REPLICA TOTAL
+  // Both slots are added a cycle ahead of the word, as far as the result can
+  // still change a 6-bit sample: beyond +-64 the output saturates whatever the
+  // sample. A slot released while a word waits here is taken out again, so a
+  // release acts at once.
+  logic [1:0]      loaded_next;
+  logic            total_update;
+  logic [3:0][7:0] total_small_i;
+  logic [3:0][7:0] total_small_q;
+  logic [3:0]      total_high_i;
+  logic [3:0]      total_high_q;
+  logic [3:0]      total_low_i;
+  logic [3:0]      total_low_q;
+
+  assign loaded_next = loaded & ~release_slot;
+  assign total_update = load2 | (stage2_valid & (|release_slot));
+
+  for (genvar j = 0; j < 4; j++) begin : g_total
+    logic signed [12:0] part0_i;
+    logic signed [12:0] part0_q;
+    logic signed [12:0] part1_i;
+    logic signed [12:0] part1_q;
+    logic signed [13:0] total_i;
+    logic signed [13:0] total_q;
+
+    assign part0_i = load2 ? (prepare_apply[0] ? class_i[0][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_i[0][j];
+    assign part0_q = load2 ? (prepare_apply[0] ? class_q[0][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_q[0][j];
+    assign part1_i = load2 ? (prepare_apply[1] ? class_i[1][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_i[1][j];
+    assign part1_q = load2 ? (prepare_apply[1] ? class_q[1][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_q[1][j];
+    assign total_i = (loaded_next[0] ? 14'(part0_i) : 14'sd0) + (loaded_next[1] ? 14'(part1_i) : 14'sd0);
+    assign total_q = (loaded_next[0] ? 14'(part0_q) : 14'sd0) + (loaded_next[1] ? 14'(part1_q) : 14'sd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        total_small_i[j] <= 8'd0;
+        total_small_q[j] <= 8'd0;
+        total_high_i[j] <= 1'b0;
+        total_high_q[j] <= 1'b0;
+        total_low_i[j] <= 1'b0;
+        total_low_q[j] <= 1'b0;
+      end else if (total_update) begin
+        total_small_i[j] <= total_i[7:0];
+        total_small_q[j] <= total_q[7:0];
+        total_high_i[j] <= total_i >= 14'sd64;
+        total_high_q[j] <= total_q >= 14'sd64;
+        total_low_i[j] <= total_i <= -14'sd64;
+        total_low_q[j] <= total_q <= -14'sd64;
+      end
+    end
+  end
+
+  // SUBTRACTION
+  logic [47:0] difference_data;
+
+  function automatic logic [5:0] saturate6(input logic signed [8:0] x);
+    if (x > 9'sd31) begin
+      return 6'd31;
+    end else if (x < -9'sd32) begin
+      return 6'b100000;
+    end
+    return x[5:0];
+  endfunction
+
+  function automatic logic [5:0] subtract_sample(input logic [5:0] sample, input logic [7:0] replica, input logic replica_high, input logic replica_low);
+    if (replica_high) begin
+      return 6'b100000;
+    end else if (replica_low) begin
+      return 6'd31;
+    end
+    return saturate6(9'($signed(sample)) - 9'($signed(replica)));
+  endfunction
+
+  // A word without its replica passes as it is; that choice comes last
+  for (genvar j = 0; j < 4; j++) begin : g_subtract
+    assign difference_data[12*j+6 +: 6] = consume ? subtract_sample(source_data[12*j+6 +: 6], total_small_i[j], total_high_i[j], total_low_i[j]) : source_data[12*j+6 +: 6];
+    assign difference_data[12*j +: 6] = consume ? subtract_sample(source_data[12*j +: 6], total_small_q[j], total_high_q[j], total_low_q[j]) : source_data[12*j +: 6];
+  end
+
+  assign sub_strobe_next = source_strobe;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_valid <= 1'b0;
+      sub_data <= 48'd0;
+      sub_index <= 32'd0;
+    end else if (source_strobe) begin
+      sub_valid <= source_valid;
+      sub_data <= difference_data;
+      sub_index <= source_index;
+    end
+  end
+
+  // CHECKS
+  replayed_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n) !(source_strobe && !source_live) || (consume));
+  live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n) !(source_strobe && source_live && (active != 2'd0)) || (consume));
+
+endmodule

@@ -1,0 +1,490 @@
+// Context scheduler, report arbiter and clock gate enables.
+module scheduler (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             command_valid,
+  input  logic [1:0]       command_context,
+  input  logic [1:0]       command_code,
+  input  logic             auto_sub,
+  input  logic [3:0]       sub_contexts,
+  input  logic [16:0]      strong_threshold,
+  input  logic             code_write,
+  input  logic [1:0]       code_write_context,
+  input  logic             code_write_negative,
+  input  logic [30:0]      code_write_value,
+  input  logic [3:0]       config_busy,
+  input  logic             stream_break,
+  input  logic [1:0]       slot_loaded,
+  input  logic             replay_running,
+  input  logic             replay_start,
+  input  logic             replay_first_word,
+  input  logic [3:0]       sts_busy,
+  input  logic [3:0][2:0]  sts_state,
+  input  logic [3:0]       sts_stream,
+  input  logic [3:0][8:0]  sts_lag,
+  input  logic [3:0][16:0] sts_peak,
+  input  logic [3:0]       sts_detect,
+  input  logic [3:0]       sts_retired,
+  input  logic [3:0]       ctx_rpt_valid,
+  input  logic [3:0][63:0] ctx_rpt_data,
+  input  logic [3:0]       ctx_rpt_last,
+  output logic [3:0]       ctx_rpt_ready,
+  output logic [3:0]       ctl_start,
+  output logic [3:0]       ctl_stream,
+  output logic [3:0]       ctl_retire,
+  output logic [3:0]       ctl_abort,
+  output logic [3:0]       ctl_load,
+  output logic [3:0]       ctl_slot,
+  output logic [3:0][2:0]  ctl_excl_valid,
+  output logic [3:0][26:0] ctl_excl_lag,
+  output logic             slot_load,
+  output logic             slot_load_slot,
+  output logic [1:0]       slot_load_owner,
+  output logic             owner_retire,
+  output logic [1:0]       owner_retire_context,
+  output logic             replay_request,
+  output logic             report_valid,
+  output logic [63:0]      report_data,
+  input  logic             report_ready,
+  output logic             datapath_enable,
+  output logic             datapath_start,
+  output logic [3:0]       partition_enable,
+  output logic [7:0]       epoch,
+  output logic [3:0][2:0]  context_state,
+  output logic [3:0]       context_stream,
+  output logic [3:0]       context_busy
+);
+
+  localparam logic [1:0] COMMAND_LIVE = 2'd1;
+  localparam logic [1:0] COMMAND_SUB = 2'd2;
+  localparam logic [1:0] COMMAND_RETIRE = 2'd3;
+  localparam logic [2:0] STATE_ACCUMULATE = 3'd2;
+  localparam logic [2:0] STATE_TRACK = 3'd5;
+
+  // STATUS FROM THE PARTITIONS
+  logic [3:0]       busy_q;
+  logic [3:0][2:0]  state_q;
+  logic [3:0]       stream_q;
+  logic [3:0][8:0]  lag_q;
+  logic [3:0][16:0] peak_q;
+  logic [3:0]       detect_q;
+  logic [3:0]       retired_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_q <= 4'd0;
+      state_q <= '0;
+      stream_q <= 4'd0;
+      lag_q <= '0;
+      peak_q <= '0;
+      detect_q <= 4'd0;
+      retired_q <= 4'd0;
+    end else begin
+      busy_q <= sts_busy;
+      state_q <= sts_state;
+      stream_q <= sts_stream;
+      lag_q <= sts_lag;
+      peak_q <= sts_peak;
+      detect_q <= sts_detect;
+      retired_q <= sts_retired;
+    end
+  end
+
+  assign context_state = state_q;
+  assign context_stream = stream_q;
+  assign context_busy = busy_q;
+
+  // COMMANDS
+  // Assigned from the start until the retire or abort is acknowledged
+  logic [3:0] assigned;
+  logic [3:0] retiring;
+  logic [3:0] software_start;
+  logic [3:0] software_retire;
+  logic [3:0] abort_now;
+
+  for (genvar c = 0; c < 4; c++) begin : g_command
+    assign software_start[c] = command_valid & (command_context == 2'(c)) & ((command_code == COMMAND_LIVE) | (command_code == COMMAND_SUB)) & ~assigned[c];
+    assign software_retire[c] = command_valid & (command_context == 2'(c)) & (command_code == COMMAND_RETIRE) & assigned[c] & ~retiring[c];
+    assign abort_now[c] = stream_break & assigned[c];
+  end
+
+  // STRONG DETECTIONS
+  // One detection served a cycle
+  logic [3:0] detect_pending;
+  logic [3:0] detect_eligible;
+  logic [1:0] detect_context;
+  logic       detect_serve;
+  logic       detect_strong;
+  logic [1:0] slot_free;
+  logic       load_now;
+  logic       load_slot_number;
+  logic [3:0] scheduler_candidates;
+  logic [3:0] scheduler_start;
+
+  for (genvar c = 0; c < 4; c++) begin : g_detect
+    assign detect_eligible[c] = detect_pending[c] & assigned[c] & ~retiring[c] & ~software_retire[c] & ~stream_break;
+  end
+
+  always_comb begin
+    detect_context = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (detect_eligible[c]) begin
+        detect_context = 2'(c);
+      end
+    end
+  end
+
+  assign detect_serve = |detect_eligible;
+  assign detect_strong = auto_sub & (peak_q[detect_context] >= strong_threshold);
+  assign slot_free = ~slot_loaded;
+  assign load_now = detect_serve & detect_strong & (|slot_free);
+  assign load_slot_number = ~slot_free[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      detect_pending <= 4'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (detect_q[c]) begin
+          detect_pending[c] <= 1'b1;
+        end else if (detect_serve && detect_context == 2'(c)) begin
+          detect_pending[c] <= 1'b0;
+        end else if (!assigned[c] || stream_break) begin
+          detect_pending[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The lowest idle context of sub_contexts follows a slot load, unless
+  // software starts it in the same cycle. When the load starts a replay, that
+  // start waits for the replay's first word: both reach the partition pins in
+  // the same cycle, so this word is the first the context takes.
+  logic start_pending;
+  logic replay_refused;
+  logic scheduler_trigger;
+
+  assign replay_refused = replay_request & ~replay_start;
+  assign scheduler_trigger = (load_now & (replay_running | replay_request)) | (start_pending & (replay_first_word | replay_refused));
+  assign scheduler_candidates = sub_contexts & ~assigned & ~software_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (stream_break) begin
+      start_pending <= 1'b0;
+    end else if (load_now && !replay_running && !replay_request) begin
+      start_pending <= 1'b1;
+    end else if (replay_first_word || replay_refused) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    scheduler_start = 4'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (scheduler_trigger && scheduler_candidates[c]) begin
+        scheduler_start = 4'd1 << c;
+      end
+    end
+  end
+
+  // CONTEXT STATE
+  logic [3:0]      start_now;
+  logic [3:0]      start_stream;
+  logic [3:0][7:0] run_epoch;
+  logic [7:0]      epoch_next;
+
+  assign epoch_next = stream_break ? epoch + 8'd1 : epoch;
+
+  for (genvar c = 0; c < 4; c++) begin : g_context
+    assign start_now[c] = software_start[c] | scheduler_start[c];
+    assign start_stream[c] = software_start[c] ? (command_code == COMMAND_SUB) : 1'b1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        assigned[c] <= 1'b0;
+        retiring[c] <= 1'b0;
+        run_epoch[c] <= 8'd0;
+      end else if (start_now[c]) begin
+        assigned[c] <= 1'b1;
+        retiring[c] <= 1'b0;
+        run_epoch[c] <= epoch_next;
+      end else if (retired_q[c]) begin
+        assigned[c] <= 1'b0;
+        retiring[c] <= 1'b0;
+      end else if (software_retire[c] || abort_now[c]) begin
+        retiring[c] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch <= 8'd0;
+    end else begin
+      epoch <= epoch_next;
+    end
+  end
+
+  // SLOT AND REPLAY REQUESTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_load <= 1'b0;
+      slot_load_slot <= 1'b0;
+      slot_load_owner <= 2'd0;
+      owner_retire <= 1'b0;
+      owner_retire_context <= 2'd0;
+      replay_request <= 1'b0;
+    end else begin
+      slot_load <= load_now;
+      slot_load_slot <= load_slot_number;
+      slot_load_owner <= detect_context;
+      owner_retire <= |software_retire;
+      owner_retire_context <= command_context;
+      replay_request <= load_now & ~replay_running & ~replay_request;
+    end
+  end
+
+  // SAME CODE
+  // Lags are excluded only between contexts running the same code
+  logic [3:0][30:0] written_positive;
+  logic [3:0][30:0] written_negative;
+  logic [3:0][30:0] running_positive;
+  logic [3:0][30:0] running_negative;
+  logic [3:0][3:0]  same_code;
+
+  // A chip with both bits set is zero, as a chip with neither
+  for (genvar c = 0; c < 4; c++) begin : g_running_code
+    logic        positive_clk;
+    logic        negative_clk;
+    logic        running_clk;
+    logic [30:0] positive_q;
+    logic [30:0] negative_q;
+    logic [30:0] running_positive_q;
+    logic [30:0] running_negative_q;
+
+    clock_gate u_positive_gate (
+      .clk         (clk),
+      .enable      (code_write & (code_write_context == 2'(c)) & ~code_write_negative),
+      .test_enable (scan_en),
+      .gated_clk   (positive_clk)
+    );
+
+    clock_gate u_negative_gate (
+      .clk         (clk),
+      .enable      (code_write & (code_write_context == 2'(c)) & code_write_negative),
+      .test_enable (scan_en),
+      .gated_clk   (negative_clk)
+    );
+
+    always_ff @(posedge positive_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        positive_q <= 31'd0;
+      end else begin
+        positive_q <= code_write_value;
+      end
+    end
+
+    always_ff @(posedge negative_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        negative_q <= 31'd0;
+      end else begin
+        negative_q <= code_write_value;
+      end
+    end
+
+    clock_gate u_running_gate (
+      .clk         (clk),
+      .enable      (start_now[c]),
+      .test_enable (scan_en),
+      .gated_clk   (running_clk)
+    );
+
+    always_ff @(posedge running_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running_positive_q <= 31'd0;
+        running_negative_q <= 31'd0;
+      end else begin
+        running_positive_q <= written_positive[c] & ~written_negative[c];
+        running_negative_q <= written_negative[c] & ~written_positive[c];
+      end
+    end
+
+    assign written_positive[c] = positive_q;
+    assign written_negative[c] = negative_q;
+    assign running_positive[c] = running_positive_q;
+    assign running_negative[c] = running_negative_q;
+
+    for (genvar d = 0; d < 4; d++) begin : g_pair
+      assign same_code[c][d] = (running_positive[c] == running_positive[d]) & (running_negative[c] == running_negative[d]);
+    end
+  end
+
+  // EXCLUDED LAGS
+  logic [3:0]       holds_lag;
+  logic [3:0][2:0]  excl_valid;
+  logic [3:0][26:0] excl_lag;
+
+  for (genvar c = 0; c < 4; c++) begin : g_holds
+    assign holds_lag[c] = assigned[c] & (state_q[c] >= STATE_ACCUMULATE) & (state_q[c] <= STATE_TRACK);
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_exclude
+    for (genvar k = 0; k < 3; k++) begin : g_other
+      localparam int OTHER = (k < c) ? k : k + 1;
+
+      assign excl_valid[c][k] = holds_lag[OTHER] & same_code[c][OTHER];
+      assign excl_lag[c][9*k +: 9] = lag_q[OTHER];
+    end
+  end
+
+  // CONTROL TO THE PARTITIONS
+  // Two register stages: one here and one in the band below each partition
+  logic [3:0]       start_a;
+  logic [3:0]       stream_a;
+  logic [3:0]       retire_a;
+  logic [3:0]       abort_a;
+  logic [3:0]       load_a;
+  logic [3:0]       slot_a;
+  logic [3:0][2:0]  excl_valid_a;
+  logic [3:0][26:0] excl_lag_a;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_a <= 4'd0;
+      stream_a <= 4'd0;
+      retire_a <= 4'd0;
+      abort_a <= 4'd0;
+      load_a <= 4'd0;
+      slot_a <= 4'd0;
+      excl_valid_a <= '0;
+      excl_lag_a <= '0;
+      ctl_start <= 4'd0;
+      ctl_stream <= 4'd0;
+      ctl_retire <= 4'd0;
+      ctl_abort <= 4'd0;
+      ctl_load <= 4'd0;
+      ctl_slot <= 4'd0;
+      ctl_excl_valid <= '0;
+      ctl_excl_lag <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        start_a[c] <= start_now[c];
+        stream_a[c] <= start_now[c] ? start_stream[c] : stream_a[c];
+        retire_a[c] <= software_retire[c];
+        abort_a[c] <= abort_now[c];
+        load_a[c] <= load_now & (detect_context == 2'(c));
+        slot_a[c] <= (load_now && detect_context == 2'(c)) ? load_slot_number : slot_a[c];
+      end
+      excl_valid_a <= excl_valid;
+      excl_lag_a <= excl_lag;
+      ctl_start <= start_a;
+      ctl_stream <= stream_a;
+      ctl_retire <= retire_a;
+      ctl_abort <= abort_a;
+      ctl_load <= load_a;
+      ctl_slot <= slot_a;
+      ctl_excl_valid <= excl_valid_a;
+      ctl_excl_lag <= excl_lag_a;
+    end
+  end
+
+  // CLOCK GATE ENABLES
+  // The gates stay open while the core is held in reset, so that every gated
+  // register sees clock edges during reset, in simulation as on silicon.
+  logic reset_hold;
+  logic datapath_enable_previous;
+
+  assign datapath_enable = reset_hold | (|assigned) | (|slot_loaded) | replay_running;
+  assign partition_enable = {4{reset_hold}} | assigned | busy_q | config_busy;
+  assign datapath_start = datapath_enable & ~datapath_enable_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+      datapath_enable_previous <= 1'b0;
+    end else begin
+      reset_hold <= 1'b0;
+      datapath_enable_previous <= datapath_enable;
+    end
+  end
+
+  // REPORT SLICES
+  // One word per context in the band, so that rpt_ready into a far partition
+  // comes from a flip-flop.
+  logic [3:0]       slice_valid;
+  logic [3:0][63:0] slice_data;
+  logic [3:0]       slice_last;
+  logic [3:0]       slice_take;
+
+  assign ctx_rpt_ready = ~slice_valid;
+
+  for (genvar c = 0; c < 4; c++) begin : g_slice
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slice_valid[c] <= 1'b0;
+        slice_data[c] <= 64'd0;
+        slice_last[c] <= 1'b0;
+      end else if (!slice_valid[c]) begin
+        slice_valid[c] <= ctx_rpt_valid[c];
+        slice_data[c] <= ctx_rpt_data[c];
+        slice_last[c] <= ctx_rpt_last[c];
+      end else if (slice_take[c]) begin
+        slice_valid[c] <= 1'b0;
+      end
+    end
+  end
+
+  // ARBITER
+  // Round robin, held until rpt_last
+  logic [1:0] last_grant;
+  logic       holding;
+  logic [1:0] pick;
+  logic       pick_valid;
+  logic [1:0] owner_now;
+  logic       word_ready;
+  logic       transfer;
+
+  always_comb begin
+    pick = last_grant;
+    pick_valid = 1'b0;
+    for (int k = 4; k >= 1; k--) begin
+      if (slice_valid[2'(last_grant + 2'(k))]) begin
+        pick = 2'(last_grant + 2'(k));
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  assign owner_now = holding ? last_grant : pick;
+  assign word_ready = holding ? slice_valid[last_grant] : pick_valid;
+  assign transfer = word_ready & report_ready;
+  assign report_valid = word_ready;
+
+  // The partitions are identical and do not know their number, so word 0
+  // gets the context number here together with the epoch.
+  always_comb begin
+    report_data = slice_data[owner_now];
+    if (!holding) begin
+      report_data[59:58] = owner_now;
+      report_data[57:50] = run_epoch[owner_now];
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_take
+    assign slice_take[c] = transfer & (owner_now == 2'(c));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_grant <= 2'd3;
+      holding <= 1'b0;
+    end else if (transfer) begin
+      last_grant <= owner_now;
+      holding <= ~slice_last[owner_now];
+    end
+  end
+
+endmodule

@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,note
+ctx-outline-1,topaz_ctx,3_place,-0.048,-0.104,-0.590,,,577155,39985,uncommitted,first outline 848.16 x 1357.02 um core; rows 56.0% full against 53 +-3
+ctx-outline-2,topaz_ctx,3_place,-1.215,-5.907,-0.598,,,573857,39486,uncommitted,core 869.28 x 1391.04 um; rows 52.7% full; RTL resynthesized in between; weak drivers on long nets unrepaired
+ctx-placed-repair,topaz_ctx,3_place,0.151,0.000,-0.598,,,573935,39491,uncommitted,repair_timing -setup after repair_design; 4 resized and 5 buffers
+rx-repair-all,topaz_rx,3_4_place_resized,-4.137,-9760.3,,,,,,uncommitted,repair_timing on all 4834 violating endpoints stopped after 460 iterations (12 min); logic depth in replica_sub
+rx-place-1,topaz_rx,3_place,-4.062,-8401.9,-0.602,,,1004170,68875,uncommitted,band 653.94 um from the top's own cells at 50%; rows 49.8% full; repair on the worst 5% of endpoints
+ctx-root-gate,topaz_ctx,3_place,0.148,0.000,-0.591,,,574305,39542,uncommitted,bank clock gate fixed beside the core_clk pin; rows 52.8% full; reference for the top's views
+rx-place-2,topaz_rx,3_place,-3.073,-3311.1,-0.742,,,982684,65563,uncommitted,committed rtl/files_rx.f and newer top RTL; rows 48.7% full; replica_sub and scheduler logic depth
+ctx-outline-3,topaz_ctx,3_3_place_gp,-0.434,-2.885,,,,483071,33037,uncommitted,ci-place on the shrunk partition RTL (35009 cells at synthesis); rows 44.4% full; the check failed as it should
+ctx-place-5,topaz_ctx,3_place,0.117,0.000,-0.580,,,482785,33026,uncommitted,core 802.56 x 1285.20 um from the shrunk RTL; rows 53.0% full; gp WNS -0.744 before repair
+rx-place-3,topaz_rx,3_place,-3.562,-2777.0,-0.611,,,922113,59041,uncommitted,partitions 822.72 x 1307.88 um; band 687.96 um; top RTL shrank to 92454 cells; rows 47.0% full at the edge of 50 +-3
