@@ -9,3 +9,11 @@ help:
 	@echo "checks: ci-place check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx"
 	@echo "        check-floorplan-fault"
 	@echo "clean:  clean-ctx clean-rx"
+
+# CONTINUOUS INTEGRATION
+# The landing checks: model self-test, lock, design, bench and mutants of both
+# levels, the partition through global placement with its checks, and the early
+# constraint checks of both levels.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -9,3 +9,4 @@ rx-place-2,topaz_rx,3_place,-3.073,-3311.1,-0.742,,,982684,65563,uncommitted,com
 ctx-outline-3,topaz_ctx,3_3_place_gp,-0.434,-2.885,,,,483071,33037,uncommitted,ci-place on the shrunk partition RTL (35009 cells at synthesis); rows 44.4% full; the check failed as it should
 ctx-place-5,topaz_ctx,3_place,0.117,0.000,-0.580,,,482785,33026,uncommitted,core 802.56 x 1285.20 um from the shrunk RTL; rows 53.0% full; gp WNS -0.744 before repair
 rx-place-3,topaz_rx,3_place,-3.562,-2777.0,-0.611,,,922113,59041,uncommitted,partitions 822.72 x 1307.88 um; band 687.96 um; top RTL shrank to 92454 cells; rows 47.0% full at the edge of 50 +-3
+rx-place-4,topaz_rx,3_place,-3.090,-3245.4,-0.467,,,936762,59675,uncommitted,band 650.16 um from 0.922 mm2 placed; rows 51.1% full; replica_sub 2234 and scheduler 277 violating endpoints

@@ -99,6 +99,47 @@ cell area (um2)   991,063      1,004,170    982,684
 utilization       49.1%        49.8%        48.7%
 ================  ===========  ===========  ===========
 
+Smaller partitions and top
+--------------------------
+
+Both levels then shrank in the RTL. With the partition at 822.72 x 1307.88 um
+the core width is 3381.60 um. A run with a 687.96 um band (from the 0.983 mm2
+of the second run) filled the rows to 47.0%, at the edge of the target, since
+the top had dropped to 92,454 cells at synthesis (48,052 ABC buffers, 8,976
+flip-flops). We sized the band again from that run's 0.922 mm2: 1.844 mm2 of
+rows, 650.16 um (172 rows). The die is 3421.92 x 1995.84 um, 1.71:1.
+
+The lane receivers now sit beside their pins (medians at x = 1354, 1646, 1950
+and 2563 um for lanes 0 to 3), but ``deskew`` (2788 um) and ``stream_bcast``
+(2168 um) still lie east of the middle (1711 um). The worst paths of the last
+run:
+
+==============  ========  ==================================================  ====
+unit            slack ns  path                                                pins
+==============  ========  ==================================================  ====
+replica_sub     -3.09     u_sample_buf.due_gap -> total_high_q                96
+scheduler       -2.59     slice_valid -> slice_valid                          90
+rpt_link        -2.36     u_scheduler.slice_valid -> rpt_data                 104
+deskew          -1.95     lane 1 FIFO entry -> word_data (6.0 ns bound)       38
+reg_port        -1.52     access_addr -> partition_read_data                  22
+sample_buf      -1.17     u_deskew.word_strobe -> last_index                  42
+==============  ========  ==================================================  ====
+
+Violating endpoints: replica_sub 2,234, scheduler 277, sample_buf 252,
+deskew 137, rpt_link 128, stream_bcast 46, reg_port 23.
+
+================  ===========  ===========  ===========
+figure            run 3        run 4 gp     run 4 placed
+================  ===========  ===========  ===========
+band (um)         687.96       650.16       650.16
+setup WNS (ns)    -3.56        -15.24       -3.09
+setup TNS (ns)    -2,777       -18,011      -3,245
+hold WNS (ns)     -0.61        -0.45        -0.47
+cells             59,041       58,991       59,675
+cell area (um2)   922,113      921,982      936,762
+utilization       47.0%        50.3%        51.1%
+================  ===========  ===========  ===========
+
 Timing is with ideal clocks, placement parasitics and the partition's placed
 views. The first run used a file list written for it, since
 ``rtl/files_rx.f`` did not exist yet. Nothing past placement was run.

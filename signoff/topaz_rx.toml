@@ -3,7 +3,7 @@ design = "designs/topaz_rx.json"
 patience = 4
 
 [files]
-synth = "build/topaz_rx/results/1_synth.v"
+synth = "build/topaz_rx/results/1_2_yosys.v"
 odb = "build/topaz_rx/results/6_final.odb"
 gds = "build/topaz_rx/results/6_final.gds"
 
@@ -26,3 +26,21 @@ sdc = ["constraints/topaz_rx.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/topaz_rx.shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan ports are held in functional mode and budgeted like the report link
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["lane*_i", "lane*_q", "lane*_marker", "lane*_valid", "rpt_valid", "rpt_data", "rpt_ready", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
