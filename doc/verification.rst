@@ -45,7 +45,7 @@ At start all resets are low. The lane resets are released in the middle of tick 
 tick 8.33, so that the core never sees a lane reset after its own. The first aligned word is then the first
 marker word (word 32 with the usual marker phase), with index 0 and epoch 0. Every case then writes
 ``INDEX`` halfway between two markers, so that the next marker word takes the written value and the index
-of every later word is known (epoch 1).
+of every later word is known (epoch 1, except in ``registers``).
 
 Register master
 ~~~~~~~~~~~~~~~
@@ -205,15 +205,18 @@ core reset, and that the reserved bits are zero.
      - The break reaches the context some cycles after the reset, so a context at the end of a sweep
        may already accumulate.
 
-Type, context, epoch (unless an alternative is given) and stream are always exact.
+Type, context, epoch (unless an alternative is given) and stream are always exact. A context started on
+sub while no slot is loaded and no replay runs takes the live words, so its reports are compared exactly
+as on live.
 
 Registers
 ~~~~~~~~~
 
 Register reads are exact under a field mask, except ``INDEX`` (within 12 to 16 words, because the word
-popped at the moment of the access depends on the crossing) and ``WINDOWS`` (within one window). After a
-lane reset the index continues from the last value, so the ``INDEX`` read there checks continuity only,
-and the case writes ``INDEX`` again before it compares reports exactly.
+popped at the moment of the access depends on the crossing, and counted back by the largest lane skew)
+and ``WINDOWS`` (within one window). After a lane reset the index continues from the last value, so the
+``INDEX`` read there checks continuity only, and the case writes ``INDEX`` again before it compares
+reports exactly.
 
 Throughput
 ~~~~~~~~~~
@@ -226,6 +229,27 @@ windows that the model shows without a dump (the idle window between sweeps and 
 accumulation). A context on the subtracted stream dumps faster than one per 124 indices while it catches
 up on a replay, which the model's count also gives. Context 3 is retired and restarted in the interval,
 and is counted from its restart.
+
+Mutants
+~~~~~~~
+
+Sign-off inserts single faults into the RTL and requires that some run fails. The runs therefore compare
+every context exactly on both streams, put first paths and peaks on the group and lane edges of the bank,
+hold report words with the link full, align lanes at the largest skew and after expired markers, and
+take the epoch through every bit. A few faults change nothing that the specification lets the ports
+show, and no run catches them:
+
+* A lost reset on a register whose input the core reset holds cleared, since the clock gates stay open
+  while the reset lasts.
+* A read enable on the sample SRAM during a write, whose write-through data is never captured.
+* A lost reset on the broadcast live index, which is used only with its strobe and loaded with it.
+* A missing restart of the sample buffer when the datapath gate opens, since a replay never reaches back
+  to words from before the gate opened.
+* An inverted clock into a correlator bank's gate, which moves dumps and reports by one core cycle, a
+  latency the specification leaves open.
+
+Faults that alter only a loaded slot's replica are compared within the tolerances of the subtracted
+stream above, and show only when they move a report beyond them.
 
 Runs
 ----
@@ -251,12 +275,14 @@ which a command takes effect cannot move the first window.
      - 272 us
    * - ``idle``
      - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
-       between ``FIGURE idle_start_ns`` and ``idle_end_ns``.
-     - idle power
-     - 23 us
+       between ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers
+       in a row, so that the other lanes hold a marker until it expires after W, and the lanes align on
+       the third marker with one break each time.
+     - idle power, DR-04
+     - 27 us
    * - ``carrier``
-     - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 1 (slot 1,
-       owner on sub), and a weak tag 10 dB below the first, found behind both slots.
+     - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
+       owner on sub), and a weak tag 10 dB below the first, found by context 3 behind both slots.
      - DR-01, SR-2
      - 132 us
    * - ``slot_release``
@@ -272,11 +298,15 @@ which a command takes effect cannot move the first window.
      - DR-05
      - 157 us
    * - ``sweep_edges``
-     - Single paths at lags 20 and 490, a first path at lag 494 whose peak lies past lag 495 in the same
-       bank, and ten code phases of one multipath profile (the model's first-path error varies by
-       0.06 samples among them). A context is started every 18 symbols, a window more than a sweep.
+     - A path half a sample after lag 31, so that the last position of one group and the first of the
+       next nearly tie, a single path at lag 381 (position 29 of its group), a first path at lag 494
+       whose peak lies past lag 495 in the same bank, a first path 12 samples before a peak at a lag of
+       3 modulo 4, a faint first path whose fraction depends on every divisor bit, and four code phases
+       of one multipath profile. A context is started every 18 symbols, a window more than a sweep.
+       Each context runs once on live and once on sub, which carries the live words unchanged while no
+       slot is loaded, and every report is compared exactly.
      - DR-07, DR-11
-     - 251 us
+     - 180 us
    * - ``index_wrap``
      - ``INDEX`` preset 36 symbols below 124 x 2^25. A strong packet accumulates across the wrap, and a
        weak one is found on a replay that starts a symbol before the wrap.
@@ -290,28 +320,31 @@ which a command takes effect cannot move the first window.
    * - ``resets``
      - Each lane reset alone and the core reset (1.1 us) alone in mid-traffic, each followed by an
        access in the first cycle after it ends. Abort reports, epochs, break counts, ``INDEX``
-       continuity, reset values after the core reset, and a detection compared exactly afterwards.
+       continuity, reset values after the core reset, and a detection compared exactly afterwards, with
+       ``ACCUMULATE`` written as 0.
      - DR-03, SR-4
      - 98 us
    * - ``deskew``
-     - Lane skews of 2, 0, 6 and 3 cycles, a one-word valid drop on lane 1 and an all-lane gap that ends
-       mid-word in accumulated windows, lane 2 reset released just after a marker, a marker lost on
-       lane 3, a detection after realignment, and lane 1's clock at twice its rate until its buffer
-       overflows.
+     - Lane skews of 5, 0, 5 and 6 cycles, so that lane 3 arrives last, six cycles and its clock phase
+       behind lane 1, a one-word valid drop on lane 1 and an all-lane gap that ends mid-word in
+       accumulated windows, lane 3 reset released just after a marker, a marker lost on lane 3, a
+       detection after realignment, and lane 1's clock at twice its rate until its buffer overflows.
      - DR-04
      - 99 us
    * - ``retire``
-     - A report held under ``rpt_ready`` low while its context is retired, a retire in the middle of an
-       accumulation, a start to a running context and a retire of an idle one, then three contexts
-       restarted together under a 32-bit ready pattern.
+     - The detection reports of contexts 0 and 2 held under ``rpt_ready`` low while both contexts are
+       retired, so that the link's skid register is full while a further word waits, a retire in the
+       middle of an accumulation, a start to a running context and a retire of an idle one, then three
+       contexts restarted together under a 32-bit ready pattern.
      - DR-06
      - 104 us
    * - ``registers``
-     - Reset values, write and read back, read-only, write-only and unused numbers, a ``DETECT`` write to a
-       running context, a software start near the scheduler's start of the same context, and a retire
-       near the slot load of the same context.
+     - Reset values, write and read back, read-only, write-only and unused numbers, 128 ``INDEX`` writes
+       that take the epoch to 0x7F and 0x80 (the reports carry 0x80), one of them above 124 x 2^25, a
+       ``DETECT`` write to a running context, a software start near the scheduler's start of the same
+       context, and a retire near the slot load of the same context.
      - register port
-     - 111 us
+     - 124 us
 
 DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
 ``replay``, which are requested at different phases of the symbol (the generator prints each phase).
@@ -342,7 +375,7 @@ For quick work outside sign-off, from the repository root (the PDK models are re
 
     P=$PDK_ROOT/ihp-sg13g2/libs.ref
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module topaz_tb \
-      -j 4 --build-jobs 4 -Mdir build/bench -o topaz_tb \
+      -j 4 --build-jobs 4 -Mdir build/bench -o topaz_tb -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2" \
       $P/sg13g2_stdcell/verilog/sg13g2_udp.v $P/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
       $P/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
       $P/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -382,3 +415,10 @@ follows the reading given here.
 * Every dropped write into a full buffer can count as an overflow break, so only a nonzero count is
   required after the overflow in ``deskew``.
 * A valid gap during track looks like a preamble end, so valid gaps are placed outside tracking windows.
+* A retired context whose report words still wait inside it is not idle yet, and no state code is given
+  for it, so ``retire`` reads ``CONTEXTS`` only after the held words have left.
+* With six cycles of skew the earliest lane holds about six entries more than the last one, and a
+  search drains the surplus at only 8.2 M words/s, which takes longer than a marker period. A marker
+  held for W on top of that backlog can fill the buffer, and the overflow break that follows is a stated
+  outcome. The lane reset in ``deskew`` therefore releases the last lane four cycles after the marker it
+  missed, and the markers that expire in ``idle`` are lost at zero skew.

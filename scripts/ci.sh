@@ -37,7 +37,7 @@ flow_chain() {
 rm -f "$out"/*.result
 
 # CHECKS
-run_step model python3 -m pytest -q -p no:cacheprovider model/test_model.py &
+run_step model /usr/bin/python3 -m pytest -q -p no:cacheprovider model/test_model.py &
 run_step function_topaz_rx signoff_function topaz_rx &
 run_step function_topaz_ctx signoff_function topaz_ctx &
 flow_chain &

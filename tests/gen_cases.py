@@ -30,6 +30,7 @@ CORE_OFFSET_PS = 1234
 TICKS_PER_US = 1e6 / LANE_PS
 REPLAY_GAIN = LANE_PS / CORE_PS  # replayed words per live word
 ACCESS_TICKS = 14  # one register access (about 12 core cycles), with margin
+BURST_TICKS = 12  # back-to-back accesses
 MARKER_PERIOD = 64
 NUM_CORR = 32
 SYMBOL = 124  # words
@@ -255,6 +256,7 @@ class Case:
         self.commands = []
         self.expects = []
         self.segments = [Segment(self.next_marker(14), 0, 0)]
+        self.index_writes = 0
         self.cursor = 40
         self.words = None
         self.valid = None
@@ -318,7 +320,7 @@ class Case:
         self.cursor += ACCESS_TICKS
 
     def read_index(self, tolerance=12):
-        expected = self.index(self.cursor + 4)
+        expected = self.index(self.cursor + 4 - max(self.skews))
         self.read(INDEX, expected, tolerance=tolerance, modulus=tm.WRAP)
 
     def read_at(self, tick, addr, value, mask=0xFFFFFFFF):
@@ -362,6 +364,7 @@ class Case:
             tick += 1
         self.at(tick)
         self.write(INDEX, value)
+        self.index_writes += breaks
         epoch = self.segments[-1].epoch + breaks
         self.segments.append(Segment(self.next_marker(tick + 8), value % tm.WRAP, epoch))
         self.cursor = self.segments[-1].word + 8
@@ -371,15 +374,15 @@ class Case:
         """Reads the identifier, configures the contexts and sets the word index."""
         self.at(tick)
         self.read(ID, ID_VALUE)
-        self.read(STATUS, 0x1, 0xFF01)
+        self.read(STATUS, 0x1 | ((self.segments[-1].epoch & 0xFF) << 8), 0xFF01)
         configs = {}
         for c, settings in contexts.items():
             configs[c] = self.configure(c, **settings)
         self.write(STRONG, strong)
         self.write(CTRL, ctrl)
         self.set_index(index)
-        self.read(STATUS, 0x101, 0xFF01)
-        self.read(BREAKS, 0x01000000)
+        self.read(STATUS, 0x1 | ((self.segments[-1].epoch & 0xFF) << 8), 0xFF01)
+        self.read(BREAKS, min(self.index_writes, 255) << 24)
         return configs
 
     def ready(self, pattern, bits, tick=None):
@@ -739,7 +742,7 @@ def excluder(owners, live_at):
 # SCENARIOS
 
 def idle():
-    case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned")
+    case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned, then markers lost on two lanes")
     case.gap(0xF, 0, 10**9)
     case.startup(0x1000, {})
     case.read(CONTEXTS, 0)
@@ -754,17 +757,39 @@ def idle():
     case.emit(case.cursor, f"delta 0 1 ffffffff {second - first} 12")
     case.read(STATUS, 0x101, 0xF3FF01)
     case.read(CONTEXTS, 0)
+
+    # Lanes 1 and 2 in turn lose a marker while aligned, which is a mismatch, and the next one,
+    # which the other lanes hold. The held markers expire after W and the lanes align on the third
+    # marker with no further break. Between the two losses every lane holds a marker that expires.
+    for n, lane in enumerate((1, 2)):
+        lost = case.next_marker(case.cursor + 10)
+        case.losses.append((lane, lost))
+        case.losses.append((lane, lost + MARKER_PERIOD))
+        seg = case.break_segment(lost + 2 * MARKER_PERIOD, case.index(lost) + 1, case.segments[-1].epoch + 1)
+        case.at(seg.word + 20)
+        case.read(BREAKS, 0x01000000 | ((n + 1) << 16))
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.read_index(tolerance=16)
     case.end(case.cursor + 20)
     return case
 
 
 SWEEP_PROFILE = ((0.0, 0.6, 0.0), (1.7, 1.0, 0.15), (5.2, 0.5, 0.4), (11.4, 0.35, 0.7), (19.0, 0.25, 0.2),
                  (27.5, 0.2, 0.55), (32.0, 0.15, 0.9))
+SWEEP_PATHS = {
+    "single": ((0.0, 1.0, 0.1),),
+    "half": ((0.5, 1.0, 0.1),),
+    "echo": ((0.0, 0.5, 0.1), (12.0, 1.0, 0.35)),
+    "faint": ((0.0, 0.14, 0.1), (5.0, 1.0, 0.4), (9.3, 0.4, 0.8)),
+    "profile": SWEEP_PROFILE,
+}
 
 
-def sweep_edges(rounds=3):
-    case = Case("sweep_edges", "Sweep edges and circular first path: single paths at lags 20 and 490, a first path at "
-                "lag 494 with its peak past lag 495, and a code-phase sweep with fixed multipath", seed=11)
+def sweep_edges(rounds=2):
+    case = Case("sweep_edges", "Sweep edges and circular first path: a path between two search groups, a single "
+                "path at the 30th position of a group, a first path at lag 494 with its peak past lag 495, a first "
+                "path 12 samples ahead of its peak, a faint first path, and code phases of one multipath profile",
+                seed=11)
     code = 3
     configs = case.startup(0x4000, {c: dict(code=code, detect=70, first_path=24) for c in range(4)})
     seg = case.segments[-1]
@@ -774,10 +799,16 @@ def sweep_edges(rounds=3):
     # a sweep after the previous one, and retired after its preamble end, so that every sweep runs
     # while the other packets on the air are held. The profile at lag 494 puts its first path
     # before the wrap of the bank and its peak after it.
+    #
+    # The half-sample path falls on lags 31 and 32, the last position of one group and the first
+    # of the next, with nearly equal magnitudes. Lag 381 is the 30th position of its group. The
+    # echo has its peak at a lag of 3 modulo 4, so that its first path uses the fourth sample of
+    # every word, and a faint first path puts the threshold on a small rise, where the fraction
+    # depends on every bit of the divisor. The second round runs on the subtracted stream, which
+    # carries the live words unchanged while no slot is loaded.
     plan = [
-        [("single", 20), ("profile", 150), ("profile", 270), ("profile", 390)],
-        [("single", 490), ("profile", 110), ("profile", 230), ("profile", 350)],
-        [("profile", 494), ("profile", 100), ("profile", 220), ("profile", 340)],
+        [("half", 31), ("profile", 150), ("profile", 270), ("single", 381)],
+        [("profile", 494), ("echo", 99), ("profile", 230), ("faint", 351)],
     ][:rounds]
     slot, length = GROUPS + 2, 41
     period = 4 * slot
@@ -787,9 +818,8 @@ def sweep_edges(rounds=3):
         for c, (kind, lag) in enumerate(row):
             start_symbol = origin + SYMBOL * (period * r + slot * c)
             word = case.tick_at_index(start_symbol - SYMBOL, seg)
-            paths = ((0.0, 1.0, 0.1),) if kind == "single" else SWEEP_PROFILE
-            p = case.add(Packet(code, sample_for_lag(case, lag, word), 8.0, paths=paths, phase=0.1 * c + 0.3 * r,
-                                preamble=length, sfd=False, seed=4 * r + c))
+            p = case.add(Packet(code, sample_for_lag(case, lag, word), 8.0, paths=SWEEP_PATHS[kind],
+                                phase=0.1 * c + 0.3 * r, preamble=length, sfd=False, seed=4 * r + c))
             runs.append((r, c, kind, lag, p, case.tick_at_index(start_symbol + 60, seg)))
 
     end = max(tick for *_, tick in runs) + SYMBOL * (length + 6)
@@ -800,7 +830,8 @@ def sweep_edges(rounds=3):
     errors = []
     for r, c, kind, lag, p, tick in runs:
         case.at(max(case.cursor, tick))
-        start = case.command(c, START_LIVE)
+        stream = 1 if r == 1 else 0
+        start = case.command(c, START_SUB if stream else START_LIVE)
         stop = case.tick_at_index(SYMBOL * (case.index(start) // SYMBOL + length + 5), seg)
         held = list(holds)
 
@@ -817,12 +848,13 @@ def sweep_edges(rounds=3):
         t = tm.timestamp(e["first_symbol"], e["base"], e["fp_pos"], e["frac"])
         true = (4 * case.index(p.start // 4) + p.start % 4 + p.paths[0][0]) % 496
         error = (t - true + 248) % 496 - 248
-        case.notes.append(f"context {c} {kind} path at lag {lag}: first path {t % 496:.3f}, error {error:+.3f}")
+        case.notes.append(f"context {c} {kind} path at lag {lag}{' on sub' if stream else ''}: first path "
+                          f"{t % 496:.3f}, error {error:+.3f}")
         if abs(error) > 3:
             raise ValueError(f"sweep_edges: context {c} lag {lag} error {error:.2f}")
         if kind == "profile":
             errors.append(error)
-        expect_context(case, c, events, 0, end, seg)
+        expect_context(case, c, events, stream, end, seg)
         case.emit(stop, f"wr {COMMAND:04x} {(RETIRE << 2) | c:08x}")
     case.notes.append(f"sweep first-path error spread {max(errors) - min(errors):.3f} samples over {len(errors)} phases")
     return case
@@ -977,10 +1009,10 @@ def carrier():
     strong = 1000
     contexts = {
         0: dict(code=3, detect=100, first_path=24),
-        1: dict(code=3, detect=60, first_path=24),
-        2: dict(code=3, detect=35, first_path=24),
+        2: dict(code=3, detect=60, first_path=24),
+        3: dict(code=3, detect=35, first_path=24),
     }
-    configs = case.startup(0x30000, contexts, ctrl=0x61, strong=strong)
+    configs = case.startup(0x30000, contexts, ctrl=0xC1, strong=strong)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     case.add(Packet(3, sample_for_lag(case, 150, t0), 8.0, paths=((0.0, 1.0, 0.0), (2.6, 0.45, 0.35)), ppm=10,
@@ -999,33 +1031,33 @@ def carrier():
     replay = owner0.replay
     last = replay.sub_index(case.index(end))
 
-    # context 1 starts at the replay, finds the second strong tag and owns slot 1 on sub
-    ev1, owner1 = sub_owner(case, seg, configs[1], replay, [owner0.slot], replay.start, last, strong, [owner0])
-    check_lag(case, ev1, 330, "context 1")
+    # context 2 starts at the replay, finds the second strong tag and owns slot 1 on sub
+    ev2, owner2 = sub_owner(case, seg, configs[2], replay, [owner0.slot], replay.start, last, strong, [owner0])
+    check_lag(case, ev2, 330, "context 2")
 
-    # context 2 starts at the load of slot 1, behind both slots
-    sub = case.sub(seg, replay, [owner0.slot, owner1.slot])
-    ev2 = tm.run_context(configs[2], sub, replay.sub_index(owner1.load), last,
-                         excluder([owner0, owner1], replay.live_index))
-    check_lag(case, ev2, 20, "context 2")
-    ev0 = run_live(case, configs[0], start0, end, excluded=excluder([owner1] + holds_of(ev2, replay.live_index),
+    # context 3 starts at the load of slot 1, behind both slots
+    sub = case.sub(seg, replay, [owner0.slot, owner2.slot])
+    ev3 = tm.run_context(configs[3], sub, replay.sub_index(owner2.load), last,
+                         excluder([owner0, owner2], replay.live_index))
+    check_lag(case, ev3, 20, "context 3")
+    ev0 = run_live(case, configs[0], start0, end, excluded=excluder([owner2] + holds_of(ev3, replay.live_index),
                                                                       lambda i: i))
 
     expect_context(case, 0, ev0, 0, end, seg)
     # The owner on sub must keep its packet after the load. When its preamble end comes depends on
     # when each phase update reaches the replica, which the specification leaves open, so the end
     # report may come late or not at all, but never early.
-    expect_context(case, 1, ev1, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
-    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
-    probe = tm.run_context(configs[1], case.sub(seg, replay, [owner0.slot]), replay.start, last,
+    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
+    expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index)
+    probe = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot]), replay.start, last,
                            excluder([owner0], replay.live_index))
     late = 20 * SYMBOL
     true_end = events_of(probe, "end")[0]["end_index"]
-    if not events_of(ev1, "end"):
-        case.expect(1, tm.pack_end(1, seg.epoch, 1, 330, true_end + late), optional=True, lag=4, index=late + 130)
-    case.at(case.tick_at_index(owner1.load, seg) + 300)
-    case.read(SLOTS, 0x0301, 0x0707)
-    case.read(CONTEXTS, 0x0880, 0x0888)
+    if not events_of(ev2, "end"):
+        case.expect(2, tm.pack_end(2, seg.epoch, 1, 330, true_end + late), optional=True, lag=4, index=late + 130)
+    case.at(case.tick_at_index(owner2.load, seg) + 300)
+    case.read(SLOTS, 0x0501, 0x0707)
+    case.read(CONTEXTS, 0x8800, 0x8808)
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
                       f"from {replay.start}")
     return case
@@ -1363,7 +1395,8 @@ def resets():
     case.read(BREAKS, 0)
     case.read(context_register(0, DETECT), 0x100)
     case.read_index(tolerance=16)
-    configs = {0: case.configure(0, **contexts[0])}
+    # ACCUMULATE of 0 is taken as one window
+    configs = {0: case.configure(0, **dict(contexts[0], accumulate=0))}
     seg = case.set_index(0x100000)
     case.at(case.tick_for_phase(case.cursor + 10))
     start = case.command(0, START_LIVE)
@@ -1376,9 +1409,9 @@ def resets():
 
 
 def deskew():
-    case = Case("deskew", "Deskew: lanes skewed up to 6 cycles, valid drops and gaps, lane 2 reset released just "
+    case = Case("deskew", "Deskew: lanes skewed up to 6 cycles, valid drops and gaps, lane 3 reset released just "
                 "after a marker, marker loss on one lane, and a buffer overflow", seed=91, sigma=1.0,
-                skews=(2, 0, 6, 3))
+                skews=(5, 0, 5, 6))
     contexts = {0: dict(code=5, detect=100, first_path=24)}
     configs = case.startup(0xA0000, contexts)
     seg = case.segments[-1]
@@ -1403,18 +1436,20 @@ def deskew():
     check_lag(case, ev, 300, "context 0")
     detect_tick = case.tick_at_index(detect_index(events_of(ev, "detect")[0]), seg)
 
-    # lane 2 reset released just after it would have written a marker
+    # The last lane is reset and released just after it would have written a marker. The release
+    # waits four lane cycles more, so that the earliest lane, six entries ahead, has discarded
+    # that marker by then. Held for W on top of that backlog, the marker would fill its buffer.
     marker = case.next_marker(detect_tick + DETECT_LATENCY + 2 * SYMBOL)
     cycles = 20
-    reset_tick = marker + 1 + case.skews[2] - cycles
+    reset_tick = marker + 1 + case.skews[3] + 4 - cycles
     ev = run_live(case, configs[0], start, reset_tick + 3)
     expect_context(case, 0, ev, 0, reset_tick, seg)
     state = state_at(ev, case.index(reset_tick + 3))
     case.at(reset_tick)
-    case.lane_reset(2, cycles, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
+    case.lane_reset(3, cycles, ("rd", BREAKS, 0x01000001, 0xFFFFFFFF, 0, 0))
     case.expect_abort(0, seg.epoch, 0, state)
     realigned = marker + MARKER_PERIOD
-    seg = case.break_segment(realigned, case.index(reset_tick) + 1, seg.epoch + 1)
+    seg = case.break_segment(realigned, case.index(reset_tick - max(case.skews)) + 1, seg.epoch + 1)
     case.at(realigned + 20)
     case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
     case.read_index(tolerance=16)
@@ -1457,7 +1492,8 @@ def deskew():
 
 
 def retire():
-    case = Case("retire", "Retire with work in flight and report back-pressure", seed=101, sigma=1.0)
+    case = Case("retire", "Retire with work in flight and report back-pressure with two reports queued", seed=101,
+                sigma=1.0)
     contexts = {
         0: dict(code=1, detect=100, first_path=24),
         1: dict(code=3, detect=100, first_path=24),
@@ -1476,9 +1512,15 @@ def retire():
     case.at(case.tick_for_phase(t0))
     start0 = case.command(0, START_LIVE)
     start1 = case.command(1, START_LIVE)
+    start2 = case.command(2, START_LIVE)
     ev0 = run_live(case, configs[0], start0, end)
     d0 = events_of(ev0, "detect")[0]
     detect0 = case.tick_at_index(detect_index(d0), seg)
+    ev2 = run_live(case, configs[2], start2, end)
+    d2 = events_of(ev2, "detect")[0]
+    detect2 = case.tick_at_index(detect_index(d2), seg)
+    if not detect0 - 4 * SYMBOL < detect2 < detect0 + SYMBOL:
+        raise ValueError("retire: contexts 0 and 2 do not detect together")
 
     # context 1 is retired in the middle of its accumulation, so no report may follow
     ev1 = run_live(case, configs[1], start1, end)
@@ -1489,21 +1531,25 @@ def retire():
     case.command(1, RETIRE)
     case.command(3, RETIRE)
     case.command(0, START_SUB)
-    case.read(CONTEXTS, state_at(ev0, case.index(case.cursor)), 0xFFFF)
+    now = case.index(case.cursor)
+    case.read(CONTEXTS, state_at(ev0, now) | (state_at(ev2, now) << 8), 0xFFFF)
 
-    # context 0's report waits under rpt_ready low while the context is retired
+    # The reports of contexts 0 and 2 wait under rpt_ready low while both contexts are retired.
+    # Four words then queue for the link, so its skid register is full while the next word waits.
     case.ready(0, 1, tick=detect0 - 5 * SYMBOL)
     case.at(detect0)
     case.emit(case.cursor, f"waitvalid {2 * DETECT_LATENCY}")
     case.wait(DETECT_LATENCY)
     case.command(0, RETIRE)
+    case.command(2, RETIRE)
     retired0 = case.cursor
-    ev0 = run_live(case, configs[0], start0, retired0)
     case.expect_detect(0, seg.epoch, 0, d0)
+    case.expect_detect(2, seg.epoch, 0, d2)
+    # A retired context stays out of idle until its queued words have left
     case.at(retired0 + 3 * SYMBOL)
-    case.read(CONTEXTS, 0, 0xFFFF)
     case.ready(1, 1)
     case.wait(2 * SYMBOL)
+    case.read(CONTEXTS, 0, 0xFFFF)
 
     # all three contexts restarted together, their reports under a ready pattern
     case.at(case.tick_for_phase(case.cursor + 10, high=50))
@@ -1561,6 +1607,18 @@ def registers():
     case.read(context_register(3, WINDOWS), 0)
     case.command(2, RETIRE)
     case.read(CONTEXTS, 0)
+
+    # 126 index writes back to back and a last one between markers take the epoch to 0x7F, and the
+    # start-up below takes it to 0x80, so that every epoch bit is seen at both levels and the
+    # reports carry 0x80. The last value lies above 124 x 2^25 and is taken modulo the wrap.
+    for k in range(126):
+        case.emit(case.cursor, f"wr {INDEX:04x} {(0x9E3779B9 * (k + 1)) & 0xFFFFFFFF:08x}")
+        case.cursor += BURST_TICKS
+    seg = case.set_index(0xFFFFFF00, breaks=127)
+    case.at(seg.word + 20)
+    case.read(STATUS, 0x7F01, 0xFF01)
+    case.read(BREAKS, 0x7F000000)
+    case.read_index()
 
     strong = 1500
     contexts = {

@@ -167,24 +167,41 @@ module lane_rx (
     end
   end
 
-  // READ POINTER
-  // Cleared while the core sees a lane reset
+  // READ POINTER AND OUTPUT REGISTER
+  // The head entry moves into a core register as soon as it is seen, so that
+  // the lane-clocked entries reach only this register. Both are cleared while
+  // the core sees a lane reset.
+  logic        fifo_ready;
+  logic        out_valid;
+  logic [13:0] out_entry;
+  logic        out_load;
+
+  assign fifo_ready = lane_reset_seen_n && (write_pointer_seen != read_pointer);
+  assign out_load = fifo_ready && (!out_valid || pop);
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_pointer <= 5'd0;
       read_pointer_gray <= 5'd0;
+      out_valid <= 1'b0;
+      out_entry <= 14'd0;
     end else if (!lane_reset_seen_n) begin
       read_pointer <= 5'd0;
       read_pointer_gray <= 5'd0;
-    end else if (pop && entry_ready) begin
-      read_pointer <= read_pointer + 5'd1;
-      read_pointer_gray <= (read_pointer + 5'd1) ^ ((read_pointer + 5'd1) >> 1);
+      out_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        read_pointer <= read_pointer + 5'd1;
+        read_pointer_gray <= (read_pointer + 5'd1) ^ ((read_pointer + 5'd1) >> 1);
+        out_entry <= entries[read_pointer[3:0]];
+      end
+      out_valid <= out_load || (out_valid && !pop);
     end
   end
 
   assign lane_active = lane_reset_seen_n;
-  assign entry_ready = lane_reset_seen_n && (write_pointer_seen != read_pointer);
-  assign entry = entries[read_pointer[3:0]];
+  assign entry_ready = lane_reset_seen_n && out_valid;
+  assign entry = out_entry;
   assign reset_break = lane_active_previous & ~lane_reset_seen_n;
   assign overflow_break = lane_reset_seen_n & (overflow_seen ^ overflow_previous);
 

@@ -50,7 +50,7 @@ module reg_port (
   localparam logic [15:0] ADDRESS_CONTEXTS = 16'h0006;
   localparam logic [15:0] ADDRESS_BREAKS = 16'h0007;
   localparam logic [15:0] ADDRESS_SLOTS = 16'h0008;
-  localparam logic [2:0]  PARTITION_WAIT = 3'd4;   // launch, band stage, partition, capture
+  localparam logic [2:0]  PARTITION_WAIT = 3'd5;   // launch, band stage, partition, capture, select
 
   // REQUEST
   logic request_seen;
@@ -279,11 +279,23 @@ module reg_port (
   end
 
   // Read data capture
+  // Each partition's read data is registered before the select, since the
+  // four partitions lie across the die.
+  logic [3:0][31:0] read_slice;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slice <= '0;
+    end else if (state == PORT_PARTITION && wait_count == 3'd3) begin
+      read_slice <= cfg_rdata;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partition_read_data <= 32'd0;
     end else if (state == PORT_PARTITION && wait_count == 3'd2) begin
-      partition_read_data <= cfg_rdata[partition_number];
+      partition_read_data <= read_slice[partition_number];
     end
   end
 

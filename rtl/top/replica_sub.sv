@@ -39,10 +39,10 @@ module replica_sub (
   localparam logic [31:0] HALF_WRAP = 32'd2080374784;
   localparam int          SYMBOL_WORDS = 124;
   localparam int          TAPS = 16;
-  localparam int          ENGINE_CYCLES = 23;   // one rotation job, start to last write
+  localparam int          ENGINE_CYCLES = 24;   // one rotation job, start to last write
   localparam int          PASS_WORDS = 1024;
   localparam int          RESYNC_AHEAD = 3;
-  localparam logic [2:0]  WARM_STEPS = 3'd4;    // one chip period refills every class
+  localparam int          PERIOD_WORDS = 4;     // words of one chip period
 
   // Modular order of two word indices: a at or after b. With a below b the
   // plain difference is 2^32 - WRAP too large, so the bound moves up by that.
@@ -52,10 +52,13 @@ module replica_sub (
     return difference[32] ? (difference[31:0] < HALF_WRAP + (32'hFFFFFFFF - WRAP + 32'd1)) : (difference[31:0] < HALF_WRAP);
   endfunction
 
+  // The wrapped sum is formed beside the plain one, and its sign selects
   function automatic logic [31:0] index_add(input logic [31:0] a, input logic [7:0] step);
-    logic [32:0] sum;
-    sum = {1'b0, a} + 33'(step);
-    return (sum >= {1'b0, WRAP}) ? 32'(sum - {1'b0, WRAP}) : sum[31:0];
+    logic [31:0] sum;
+    logic [32:0] wrapped;
+    sum = a + 32'(step);
+    wrapped = {1'b0, a} + 33'(step) - {1'b0, WRAP};
+    return wrapped[32] ? sum : wrapped[31:0];
   endfunction
 
   // FIELD WRITES
@@ -78,7 +81,8 @@ module replica_sub (
 
   // GENERATOR
   // Two words ahead of the subtraction, on the index the subtracted stream
-  // carries next. A replay start first runs one chip period without output.
+  // carries next. A replay start first runs four to seven words without
+  // output, from the start of the chip period before its first word.
   logic [31:0] generator_index;
   logic [6:0]  generator_position;
   logic [15:0] generator_symbol;
@@ -124,19 +128,33 @@ module replica_sub (
   logic [1:0][TAPS-1:0][7:0]      tap_i;
   logic [1:0][TAPS-1:0][7:0]      tap_q;
   logic [1:0][TAPS-1:0][8:0]      tap_lag;
-  logic [1:0][1:0][TAPS-1:0][8:0] rotated_i;      // [slot][buffer][tap]
+  logic [1:0][1:0][TAPS-1:0][8:0] rotated_i;      // [slot][buffer][place]
   logic [1:0][1:0][TAPS-1:0][8:0] rotated_q;
   logic [1:0][1:0][15:0]          tag_symbol;
+  logic [1:0][TAPS-1:0]           sorted_present;   // [slot][place in class order]
+  logic [1:0][TAPS-1:0][4:0]      sorted_chip;      // lag bits [8:4]
+  logic [1:0][TAPS-1:0]           sorted_lead;      // class read in the next chip period
+  logic [1:0][TAPS-1:0]           sorted_continue;  // class of the place before
+  logic [1:0][15:0]               class_present;
+  logic [1:0][15:0][3:0]          class_last;       // place of the last tap of the class
   logic [1:0][1:0]                tag_valid;
 
   // ENGINE INTERFACE
   logic        engine_busy;
   logic        engine_slot;
   logic        engine_buffer;
-  logic        engine_write;
-  logic [3:0]  engine_write_tap;
-  logic [8:0]  engine_write_i;
-  logic [8:0]  engine_write_q;
+  logic        engine_dual;                 // the next symbol too, into the other buffer
+  logic [1:0]  engine_lane_write;           // one lane per buffer
+  logic [3:0]  engine_write_place;
+  logic        sort_write;
+  logic [3:0]  sort_place;
+  logic [3:0]  sort_class;
+  logic [3:0]  sort_last;
+  logic [4:0]  sort_chip;
+  logic        sort_lead;
+  logic        sort_continue;
+  logic [1:0][8:0] engine_write_i;
+  logic [1:0][8:0] engine_write_q;
   logic        engine_done;
   logic [15:0] engine_symbol;
   logic [15:0] engine_phase;
@@ -144,6 +162,7 @@ module replica_sub (
   logic        job_start;
   logic        job_slot;
   logic        job_buffer;
+  logic        job_dual;
   logic        job_refresh;
   logic [15:0] job_symbol;
 
@@ -191,8 +210,8 @@ module replica_sub (
     assign live_distance = 13'(live_last_index - end_index[s]);
     assign sub_distance = 13'(sub_index - end_index[s]);
     assign release_slot[s] = restart | (owner_retire & loaded[s] & (owner[s] == owner_retire_context)) | (loaded[s] & end_set[s] & live_passed[s] & sub_passed[s]);
-    assign boundary = index_add(generator_index, 8'(reference_words_left));
-    assign activate[s] = usable[s] & ~active[s] & has_next[s] & (warm_left == 3'd0) & (reference_words_left > 7'(WARM_STEPS));
+    assign boundary = index_add(generator_index, 8'(SYMBOL_WORDS) - 8'(generator_position));
+    assign activate[s] = usable[s] & ~active[s] & has_next[s] & (warm_left == 3'd0) & (reference_words_left > 7'(PERIOD_WORDS));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -342,6 +361,92 @@ module replica_sub (
       assign tap_lag[s][t] = lag_q;
     end
 
+    // Taps in class order, rewritten unchanged by every rotation job. The
+    // present bits are cleared by a load and are not behind the gate.
+    for (genvar x = 0; x < TAPS; x++) begin : g_place
+      logic place_write;
+      logic place_clk;
+
+      assign place_write = sort_write & (engine_slot == 1'(s)) & (sort_place == 4'(x));
+
+      clock_gate u_place_gate (
+        .clk         (clk),
+        .enable      (place_write),
+        .test_enable (scan_en),
+        .gated_clk   (place_clk)
+      );
+
+      logic       present_q;
+      logic [4:0] chip_q;
+      logic       lead_q;
+      logic       continue_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          present_q <= 1'b0;
+        end else if (load_slot[s]) begin
+          present_q <= 1'b0;
+        end else if (place_write) begin
+          present_q <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge place_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          chip_q <= 5'd0;
+          lead_q <= 1'b0;
+          continue_q <= 1'b0;
+        end else begin
+          chip_q <= sort_chip;
+          lead_q <= sort_lead;
+          continue_q <= sort_continue;
+        end
+      end
+
+      assign sorted_present[s][x] = present_q;
+      assign sorted_chip[s][x] = chip_q;
+      assign sorted_lead[s][x] = lead_q;
+      assign sorted_continue[s][x] = continue_q;
+    end
+
+    for (genvar c = 0; c < 16; c++) begin : g_class_place
+      logic class_write;
+      logic class_clk;
+
+      assign class_write = sort_write & (engine_slot == 1'(s)) & (sort_class == 4'(c));
+
+      clock_gate u_class_place_gate (
+        .clk         (clk),
+        .enable      (class_write),
+        .test_enable (scan_en),
+        .gated_clk   (class_clk)
+      );
+
+      logic       present_q;
+      logic [3:0] last_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          present_q <= 1'b0;
+        end else if (load_slot[s]) begin
+          present_q <= 1'b0;
+        end else if (class_write) begin
+          present_q <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge class_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          last_q <= 4'd0;
+        end else begin
+          last_q <= sort_last;
+        end
+      end
+
+      assign class_present[s][c] = present_q;
+      assign class_last[s][c] = last_q;
+    end
+
     // A slot joins at the first symbol boundary after its taps are rotated
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -375,7 +480,7 @@ module replica_sub (
         logic rotated_enable;
         logic rotated_clk;
 
-        assign rotated_enable = engine_write & (engine_slot == 1'(s)) & (engine_buffer == 1'(b)) & (engine_write_tap == 4'(t));
+        assign rotated_enable = engine_lane_write[b] & (engine_slot == 1'(s)) & (engine_write_place == 4'(t));
 
         clock_gate u_rotated_gate (
           .clk         (clk),
@@ -392,8 +497,8 @@ module replica_sub (
             i_q <= 9'd0;
             q_q <= 9'd0;
           end else begin
-            i_q <= engine_write_i;
-            q_q <= engine_write_q;
+            i_q <= engine_write_i[b];
+            q_q <= engine_write_q[b];
           end
         end
 
@@ -407,13 +512,13 @@ module replica_sub (
           tag_symbol[s][b] <= 16'd0;
         end else if (release_slot[s] || load_slot[s] || replay_start) begin
           tag_valid[s][b] <= 1'b0;
-        end else if (job_start && job_slot == 1'(s) && job_buffer == 1'(b)) begin
+        end else if (job_start && job_slot == 1'(s) && (job_buffer == 1'(b) || job_dual)) begin
           tag_valid[s][b] <= 1'b0;
-        end else if (engine_abort && engine_slot == 1'(s) && engine_buffer == 1'(b)) begin
+        end else if (engine_abort && engine_slot == 1'(s) && (engine_buffer == 1'(b) || engine_dual)) begin
           tag_valid[s][b] <= 1'b0;
-        end else if (engine_done && engine_slot == 1'(s) && engine_buffer == 1'(b)) begin
+        end else if (engine_done && engine_slot == 1'(s) && (engine_buffer == 1'(b) || engine_dual)) begin
           tag_valid[s][b] <= 1'b1;
-          tag_symbol[s][b] <= engine_symbol;
+          tag_symbol[s][b] <= (engine_buffer == 1'(b)) ? engine_symbol : engine_symbol + 16'd1;
         end
       end
     end
@@ -424,7 +529,10 @@ module replica_sub (
   assign slot_end_set = end_set;
 
   // JOB SELECTION
-  // A phase update starts only when it can finish before its buffer is used
+  // A slot that has neither symbol, as after a replay start, gets both in one
+  // job. Slots that feed the output come before a slot that waits for its
+  // first boundary. A phase update starts only when it can finish before its
+  // buffer is used.
   logic [1:0] need_current;
   logic [1:0] need_next;
   logic [1:0] want_refresh;
@@ -434,7 +542,7 @@ module replica_sub (
   for (genvar s = 0; s < 2; s++) begin : g_need
     assign need_current[s] = usable[s] & active[s] & ~has_current[s];
     assign need_next[s] = usable[s] & ~has_next[s];
-    assign want_refresh[s] = usable[s] & refresh[s] & has_next[s] & (reference_words_left > 7'(ENGINE_CYCLES + 2 * WARM_STEPS));
+    assign want_refresh[s] = usable[s] & refresh[s] & has_next[s] & (reference_words_left > 7'(ENGINE_CYCLES + 2 * PERIOD_WORDS));
     assign free_buffer[s] = ~(hold_current[s][0] | hold_next[s][0]) ? 1'b0 : 1'b1;
     assign next_buffer[s] = hold_next[s][1];
   end
@@ -443,16 +551,28 @@ module replica_sub (
     job_start = 1'b0;
     job_slot = 1'b0;
     job_buffer = 1'b0;
+    job_dual = 1'b0;
     job_refresh = 1'b0;
     job_symbol = reference_symbol;
     if (!engine_busy && !restart && !replay_start) begin
       if (need_current[0]) begin
         job_start = 1'b1;
         job_buffer = free_buffer[0];
+        job_dual = ~has_next[0];
       end else if (need_current[1]) begin
         job_start = 1'b1;
         job_slot = 1'b1;
         job_buffer = free_buffer[1];
+        job_dual = ~has_next[1];
+      end else if (need_next[0] && active[0]) begin
+        job_start = 1'b1;
+        job_buffer = free_buffer[0];
+        job_symbol = reference_next_symbol;
+      end else if (need_next[1] && active[1]) begin
+        job_start = 1'b1;
+        job_slot = 1'b1;
+        job_buffer = free_buffer[1];
+        job_symbol = reference_next_symbol;
       end else if (need_next[0]) begin
         job_start = 1'b1;
         job_buffer = free_buffer[0];
@@ -478,26 +598,29 @@ module replica_sub (
   end
 
   // ROTATION ENGINE
-  // Four-step phase multiply, then one tap a cycle
+  // Four-step phase multiply, then one tap a cycle through one lane for each
+  // buffer. A dual job rotates the next symbol in the other lane, one phase
+  // step further.
   logic [4:0]  engine_count;
   logic [15:0] multiply_x;
   logic [15:0] multiply_step;
   logic [15:0] multiply_sum;
   logic [15:0] engine_base;
-  logic signed [8:0] table_cosine;
-  logic signed [8:0] table_sine;
-  logic signed [8:0] cosine_q;
-  logic signed [8:0] sine_q;
+  logic [15:0] engine_step;
+  logic [15:0] engine_phase_next;
+  logic [1:0][15:0]       lane_phase;
+  logic [1:0]             lane_on;
+  logic [1:0][8:0]        table_cosine;
+  logic [1:0][8:0]        table_sine;
+  logic [1:0][8:0]        cosine_q;
+  logic [1:0][8:0]        sine_q;
   logic signed [7:0] source_i_q;
   logic signed [7:0] source_q_q;
-  logic [3:0]  rotate_tap;
+  logic [3:0]  rotate_place;
   logic        rotate_load;
   logic        rotate_write;
-  logic signed [17:0] rotate_i_sum;
-  logic signed [17:0] rotate_q_sum;
 
-  localparam logic [4:0] MULTIPLY_STEPS = 5'd4;
-  localparam logic [4:0] TABLE_STEP = 5'd4;
+  localparam logic [4:0] TABLE_STEP = 5'd5;
 
   // The next symbol of the slot just rotated continues from its phase, which
   // saves the multiply after a replay start, when both symbols are due at once.
@@ -505,11 +628,18 @@ module replica_sub (
   logic        last_slot;
   logic [15:0] last_symbol;
   logic [15:0] last_phase;
-  logic        job_continues;
+  logic        engine_refresh;
+  logic [15:0] engine_symbol_ref;
+  logic        engine_continues;
 
-  assign job_continues = last_valid & (last_slot == job_slot) & (job_symbol == last_symbol + 16'd1) & ~job_refresh;
+  assign engine_continues = last_valid & (last_slot == engine_slot) & (engine_symbol == last_symbol + 16'd1) & ~engine_refresh;
   assign engine_abort = engine_busy & (restart | replay_start | release_slot[engine_slot]);
   assign engine_phase = engine_base + multiply_sum;
+  assign engine_phase_next = engine_phase + engine_step;
+  assign lane_on[0] = ~engine_buffer | engine_dual;
+  assign lane_on[1] = engine_buffer | engine_dual;
+  assign lane_phase[0] = engine_buffer ? engine_phase_next : engine_phase;
+  assign lane_phase[1] = engine_buffer ? engine_phase : engine_phase_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -522,50 +652,66 @@ module replica_sub (
     end else if (engine_done) begin
       last_valid <= 1'b1;
       last_slot <= engine_slot;
-      last_symbol <= engine_symbol;
-      last_phase <= engine_phase;
+      last_symbol <= engine_dual ? engine_symbol + 16'd1 : engine_symbol;
+      last_phase <= engine_dual ? engine_phase_next : engine_phase;
     end
   end
 
-  trig_table u_trig_table (
-    .phase  (engine_phase[15:8]),
-    .cosine (table_cosine),
-    .sine   (table_sine)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_table
+    trig_table u_trig_table (
+      .phase  (lane_phase[b][15:8]),
+      .cosine (table_cosine[b]),
+      .sine   (table_sine[b])
+    );
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_busy <= 1'b0;
       engine_slot <= 1'b0;
       engine_buffer <= 1'b0;
+      engine_dual <= 1'b0;
       engine_symbol <= 16'd0;
+      engine_step <= 16'd0;
+      engine_refresh <= 1'b0;
+      engine_symbol_ref <= 16'd0;
       engine_count <= 5'd0;
       engine_base <= 16'd0;
       multiply_x <= 16'd0;
       multiply_step <= 16'd0;
       multiply_sum <= 16'd0;
-      cosine_q <= 9'sd0;
-      sine_q <= 9'sd0;
+      cosine_q <= '0;
+      sine_q <= '0;
     end else if (engine_abort) begin
       engine_busy <= 1'b0;
     end else if (job_start) begin
       engine_busy <= 1'b1;
       engine_slot <= job_slot;
       engine_buffer <= job_buffer;
+      engine_dual <= job_dual;
       engine_symbol <= job_symbol;
-      engine_count <= job_continues ? MULTIPLY_STEPS : 5'd0;
-      engine_base <= job_continues ? last_phase + phase_step[job_slot] : phase_ref[job_slot];
-      multiply_x <= job_symbol - symbol_ref[job_slot];
+      engine_step <= phase_step[job_slot];
+      engine_refresh <= job_refresh;
+      engine_symbol_ref <= symbol_ref[job_slot];
+      engine_count <= 5'd0;
+      engine_base <= phase_ref[job_slot];
       multiply_step <= phase_step[job_slot];
       multiply_sum <= 16'd0;
     end else if (engine_busy) begin
-      engine_count <= engine_count + 5'd1;
-      if (engine_count < MULTIPLY_STEPS) begin
+      // Fields are taken at the start, the arithmetic follows a cycle later
+      if (engine_count == 5'd0) begin
+        engine_count <= engine_continues ? TABLE_STEP : 5'd1;
+        engine_base <= engine_continues ? last_phase + multiply_step : engine_base;
+        multiply_x <= engine_symbol - engine_symbol_ref;
+      end else begin
+        engine_count <= engine_count + 5'd1;
+      end
+      if ((engine_count != 5'd0) && (engine_count < TABLE_STEP)) begin
         multiply_sum <= multiply_sum + multiply_step * multiply_x[3:0];
         multiply_step <= multiply_step << 4;
         multiply_x <= multiply_x >> 4;
       end
-      if (engine_count == MULTIPLY_STEPS) begin
+      if (engine_count == TABLE_STEP) begin
         cosine_q <= table_cosine;
         sine_q <= table_sine;
       end
@@ -588,72 +734,139 @@ module replica_sub (
   assign slot_tap_i = tap_i[engine_slot];
   assign slot_tap_q = tap_q[engine_slot];
 
+  // TAP ORDER
+  // The fetched tap's place when the slot's taps are sorted by lag class (the
+  // tap number breaks ties), and the place of the last tap of its class. Taps
+  // do not change once a slot is complete, so every job writes the same order.
+  logic [TAPS-1:0][8:0] slot_tap_lag;
+  logic [TAPS-1:0]      slot_tap_present;
+  logic [8:0]           fetch_lag;
+  logic                 fetch_present;
+  logic [TAPS-1:0]      sorts_before;
+  logic [TAPS-1:0]      class_up_to;
+  logic [TAPS-1:0]      same_before;
+  logic [4:0]           before_count;
+  logic [4:0]           up_to_count;
+
+  assign slot_tap_lag = tap_lag[engine_slot];
+  assign slot_tap_present = tap_present[engine_slot];
+  assign fetch_lag = slot_tap_lag[fetch_tap];
+  assign fetch_present = slot_tap_present[fetch_tap];
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_order
+    logic lower;
+    logic same;
+
+    assign lower = slot_tap_present[t] & (slot_tap_lag[t][3:0] < fetch_lag[3:0]);
+    assign same = slot_tap_present[t] & (slot_tap_lag[t][3:0] == fetch_lag[3:0]);
+    if (t < TAPS - 1) begin : g_earlier
+      assign same_before[t] = same & (fetch_tap > 4'(t));
+    end else begin : g_last
+      assign same_before[t] = 1'b0;
+    end
+    assign sorts_before[t] = lower | same_before[t];
+    assign class_up_to[t] = lower | same;
+  end
+
+  always_comb begin
+    before_count = 5'd0;
+    up_to_count = 5'd0;
+    for (int t = 0; t < TAPS; t++) begin
+      before_count = before_count + 5'(sorts_before[t]);
+      up_to_count = up_to_count + 5'(class_up_to[t]);
+    end
+  end
+
+  assign sort_write = rotate_load & fetch_present;
+  assign sort_place = before_count[3:0];
+  assign sort_class = fetch_lag[3:0];
+  assign sort_last = 4'(up_to_count - 5'd1);
+  assign sort_chip = fetch_lag[8:4];
+  assign sort_lead = sort_last[3:2] >= fetch_lag[3:2];
+  assign sort_continue = |same_before;
+
+  logic rotate_present;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_i_q <= 8'sd0;
       source_q_q <= 8'sd0;
-      rotate_tap <= 4'd0;
+      rotate_place <= 4'd0;
+      rotate_present <= 1'b0;
     end else if (rotate_load) begin
       source_i_q <= slot_tap_i[fetch_tap];
       source_q_q <= slot_tap_q[fetch_tap];
-      rotate_tap <= fetch_tap;
+      rotate_place <= sort_place;
+      rotate_present <= fetch_present;
     end
   end
 
-  logic signed [16:0] product_i_cosine;
-  logic signed [16:0] product_q_sine;
-  logic signed [16:0] product_i_sine;
-  logic signed [16:0] product_q_cosine;
+  logic       product_valid;
+  logic [3:0] product_place;
 
-  logic               product_valid;
-  logic [3:0]         product_tap;
-
-  // Registered products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_i_cosine <= 17'sd0;
-      product_q_sine <= 17'sd0;
-      product_i_sine <= 17'sd0;
-      product_q_cosine <= 17'sd0;
       product_valid <= 1'b0;
-      product_tap <= 4'd0;
+      product_place <= 4'd0;
     end else begin
-      product_i_cosine <= source_i_q * cosine_q;
-      product_q_sine <= source_q_q * sine_q;
-      product_i_sine <= source_i_q * sine_q;
-      product_q_cosine <= source_q_q * cosine_q;
-      product_valid <= rotate_write & ~engine_abort;
-      product_tap <= rotate_tap;
+      product_valid <= rotate_write & rotate_present & ~engine_abort;
+      product_place <= rotate_place;
     end
   end
 
-  assign rotate_i_sum = 18'(product_i_cosine) - 18'(product_q_sine) + 18'sd64;
-  assign rotate_q_sum = 18'(product_i_sine) + 18'(product_q_cosine) + 18'sd64;
-  assign engine_write = product_valid & ~engine_abort;
-  assign engine_write_tap = product_tap;
-  assign engine_write_i = 9'(rotate_i_sum >>> 7);
-  assign engine_write_q = 9'(rotate_q_sum >>> 7);
+  // Registered products, one set per lane
+  for (genvar b = 0; b < 2; b++) begin : g_lane
+    logic signed [16:0] product_i_cosine;
+    logic signed [16:0] product_q_sine;
+    logic signed [16:0] product_i_sine;
+    logic signed [16:0] product_q_cosine;
+    logic signed [17:0] rotate_i_sum;
+    logic signed [17:0] rotate_q_sum;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_i_cosine <= 17'sd0;
+        product_q_sine <= 17'sd0;
+        product_i_sine <= 17'sd0;
+        product_q_cosine <= 17'sd0;
+      end else if (lane_on[b]) begin
+        product_i_cosine <= source_i_q * $signed(cosine_q[b]);
+        product_q_sine <= source_q_q * $signed(sine_q[b]);
+        product_i_sine <= source_i_q * $signed(sine_q[b]);
+        product_q_cosine <= source_q_q * $signed(cosine_q[b]);
+      end
+    end
+
+    assign rotate_i_sum = 18'(product_i_cosine) - 18'(product_q_sine) + 18'sd64;
+    assign rotate_q_sum = 18'(product_i_sine) + 18'(product_q_cosine) + 18'sd64;
+    assign engine_lane_write[b] = product_valid & lane_on[b] & ~engine_abort;
+    assign engine_write_i[b] = 9'(rotate_i_sum >>> 7);
+    assign engine_write_q[b] = 9'(rotate_q_sum >>> 7);
+  end
+
+  assign engine_write_place = product_place;
 
   // TAP PROCESSORS
   // Every tap adds to one word and one lane in each chip period of four words.
-  // In word step u of the generator, processor k takes tap 4k + u, forms its
-  // chip-signed rotated value, and adds it to the accumulator of its lag class
-  // (lag mod 16) for the next word that reads that class.
-  logic [1:0]                generator_in_range;
-  logic [1:0][3:0][9:0]      generator_term_i;
-  logic [1:0][3:0][9:0]      generator_term_q;
-  logic [1:0][3:0][3:0]      generator_class;
-  logic [1:0][3:0]           generator_use;
-  logic [1:0][3:0]           generator_stall;
-  logic                      stall;
+  // In word step u of the generator, processor k takes the tap at place
+  // 4u + k of the class order and forms its chip-signed rotated value. Taps of
+  // one class sit at neighbouring places, so their sum runs along the
+  // processors and is stored at the class's last place. A class whose last
+  // place comes at or after its read step is made for the next chip period.
+  logic [1:0]           generator_in_range;
+  logic [1:0][3:0][9:0] generator_term_i;
+  logic [1:0][3:0][9:0] generator_term_q;
+  logic [1:0][3:0]      generator_continue;
+  logic [1:0]           generator_stall;
+  logic                 stall;
 
   for (genvar s = 0; s < 2; s++) begin : g_processor_slot
     assign generator_in_range[s] = active[s] & at_or_after(generator_index, first_index[s]) & ~(end_set[s] & at_or_after(generator_index, end_index[s]));
 
     for (genvar k = 0; k < 4; k++) begin : g_processor
-      logic [3:0]        tap;
-      logic [8:0]        lag;
-      logic [1:0]        group;
+      logic [3:0]        place;
+      logic              present;
+      logic [4:0]        chip_offset;
       logic              next_period;
       logic [5:0]        target_chip;
       logic              next_symbol;
@@ -662,39 +875,45 @@ module replica_sub (
       logic [4:0]        chip_index;
       logic              chip_nonzero;
       logic              chip_negative;
-      logic [2:0]        distance;
       logic              buffer_hit0;
       logic              buffer_hit1;
       logic signed [8:0] value_i;
       logic signed [8:0] value_q;
       logic              use_tap;
 
-      assign tap = {2'(k), generator_step};
-      assign lag = tap_lag[s][tap];
-      assign group = lag[3:2];
-      assign next_period = group <= generator_step;
+      assign place = {generator_step, 2'(k)};
+      assign present = sorted_present[s][place];
+      assign chip_offset = sorted_chip[s][place];
+      assign next_period = sorted_lead[s][place];
       assign target_chip = 6'(generator_chip) + 6'(next_period);
       assign next_symbol = target_chip == 6'd31;
       assign chip_period = next_symbol ? 5'd0 : 5'(target_chip);
-      assign chip_difference = $signed({1'b0, chip_period}) - $signed({1'b0, lag[8:4]});
+      assign chip_difference = $signed({1'b0, chip_period}) - $signed({1'b0, chip_offset});
       assign chip_index = (chip_difference < 0) ? 5'(chip_difference + 6'sd31) : 5'(chip_difference);
       assign chip_nonzero = code_positive[s][chip_index] ^ code_negative[s][chip_index];
       assign chip_negative = code_negative[s][chip_index] & ~code_positive[s][chip_index];
-      assign distance = next_period ? 3'd4 - 3'(generator_step - group) : 3'(group - generator_step);
       assign buffer_hit0 = next_symbol ? hold_generator_next[s][0] : hold_generator[s][0];
       assign buffer_hit1 = next_symbol ? hold_generator_next[s][1] : hold_generator[s][1];
-      assign value_i = buffer_hit1 ? rotated_i[s][1][tap] : rotated_i[s][0][tap];
-      assign value_q = buffer_hit1 ? rotated_q[s][1][tap] : rotated_q[s][0][tap];
-      assign use_tap = tap_present[s][tap] & chip_nonzero & (buffer_hit0 | buffer_hit1);
+      assign value_i = buffer_hit1 ? rotated_i[s][1][place] : rotated_i[s][0][place];
+      assign value_q = buffer_hit1 ? rotated_q[s][1][place] : rotated_q[s][0][place];
+      assign use_tap = present & chip_nonzero & (buffer_hit0 | buffer_hit1);
 
-      // A missing symbol holds the generator while it serves an output word;
-      // during the fill only words before the first output may go without.
-      assign generator_stall[s][k] = generator_in_range[s] & tap_present[s][tap] & chip_nonzero & ~(buffer_hit0 | buffer_hit1) & ((warm_left == 3'd0) | (distance >= warm_left));
       assign generator_term_i[s][k] = use_tap ? (chip_negative ? -10'(value_i) : 10'(value_i)) : 10'd0;
       assign generator_term_q[s][k] = use_tap ? (chip_negative ? -10'(value_q) : 10'(value_q)) : 10'd0;
-      assign generator_class[s][k] = lag[3:0];
-      assign generator_use[s][k] = use_tap;
+      assign generator_continue[s][k] = sorted_continue[s][place];
     end
+  end
+
+  // A missing symbol holds the generator while it serves output words: the
+  // generator's own symbol once output has begun there, and the next symbol
+  // for the classes of the last chip period that are read in it. During the
+  // fill, words of an earlier symbol may go without.
+  logic output_symbol;
+
+  assign output_symbol = (warm_left == 3'd0) | ~reference_wrap;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stall
+    assign generator_stall[s] = active[s] & ((generator_in_range[s] & output_symbol & ~(|hold_generator[s])) | ((generator_chip == 5'd30) & ~(|hold_generator_next[s])));
   end
 
   assign stall = |generator_stall;
@@ -707,10 +926,10 @@ module replica_sub (
   logic [1:0]           prepare_apply;
   logic [1:0][3:0][9:0] prepare_term_i;
   logic [1:0][3:0][9:0] prepare_term_q;
-  logic [1:0][3:0][3:0] prepare_class;
-  logic [1:0][3:0]      prepare_use;
-  logic                 stage2_valid;
-  logic [31:0]          stage2_index;
+  logic [1:0][3:0]      prepare_continue;
+  logic [1:0]           queue_count;
+  logic                 queue_head;
+  logic [31:0]          head_index;
   logic                 consume;
   logic                 advance2;
   logic                 step_fire;
@@ -728,18 +947,20 @@ module replica_sub (
   logic [15:0]          warm_symbol;
   logic                 ready_live;
 
-  // Both index compares run beside the source selection, not after it
-  assign replica_ready = stage2_valid & (stage2_index == replay_due_index);
-  assign ready_live = stage2_valid & (stage2_index == live_last_index);
+  // Both index compares run beside the source selection, not after it. The
+  // generator fills the output queue on its count alone, so that the late
+  // consume decision only empties it.
+  assign replica_ready = (queue_count != 2'd0) & (head_index == replay_due_index);
+  assign ready_live = (queue_count != 2'd0) & (head_index == live_last_index);
   assign consume = source_strobe & (source_live ? ready_live : replica_ready);
-  assign advance2 = consume | ~stage2_valid;
+  assign advance2 = queue_count != 2'd2;
   assign step_fire = prepare_valid & (~prepare_output | advance2);
   assign load2 = step_fire & prepare_output;
   assign load1 = (step_fire | ~prepare_valid) & ~stall;
 
   // A live word that the pipeline does not hold, and that is not one of the
   // few words still ahead of a fresh start, restarts it a few words ahead.
-  assign oldest_index = stage2_valid ? stage2_index : (prepare_valid ? prepare_index : generator_index);
+  assign oldest_index = (queue_count != 2'd0) ? head_index : (prepare_valid ? prepare_index : generator_index);
   assign behind_distance = 12'(oldest_index - source_index);
   assign behind = (behind_distance != 12'd0) & (behind_distance < 12'd8);
   assign resync = source_strobe & source_live & ~consume & ~behind;
@@ -747,10 +968,14 @@ module replica_sub (
   assign resync_position = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_position - 7'(SYMBOL_WORDS - RESYNC_AHEAD) : live_position + 7'(RESYNC_AHEAD);
   assign resync_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd1 : live_symbol;
 
-  // A replay starts its fill one chip period before its first word
-  assign warm_index = (replay_first_index >= 32'(WARM_STEPS)) ? replay_first_index - 32'(WARM_STEPS) : replay_first_index + (WRAP - 32'(WARM_STEPS));
-  assign warm_position = (replay_first_position >= 7'(WARM_STEPS)) ? replay_first_position - 7'(WARM_STEPS) : replay_first_position + 7'(SYMBOL_WORDS - WARM_STEPS);
-  assign warm_symbol = (replay_first_position >= 7'(WARM_STEPS)) ? replay_first_symbol : replay_first_symbol - 16'd1;
+  // A replay starts its fill at the start of the chip period before the one
+  // of its first word, where the longest class sum begins
+  logic [2:0] warm_steps;
+
+  assign warm_steps = 3'(PERIOD_WORDS) + 3'(replay_first_position[1:0]);
+  assign warm_index = (replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps));
+  assign warm_position = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_position - 7'(warm_steps) : replay_first_position + 7'(SYMBOL_WORDS) - 7'(warm_steps);
+  assign warm_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol : replay_first_symbol - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -759,21 +984,20 @@ module replica_sub (
       generator_symbol <= 16'd0;
       warm_left <= 3'd0;
       prepare_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+    end else if (restart) begin
+      prepare_valid <= 1'b0;
     end else if (replay_start) begin
       generator_index <= warm_index;
       generator_position <= warm_position;
       generator_symbol <= warm_symbol;
-      warm_left <= WARM_STEPS;
+      warm_left <= warm_steps;
       prepare_valid <= 1'b0;
-      stage2_valid <= 1'b0;
     end else if (resync) begin
       generator_index <= resync_index;
       generator_position <= resync_position;
       generator_symbol <= resync_symbol;
       warm_left <= 3'd0;
       prepare_valid <= 1'b0;
-      stage2_valid <= 1'b0;
     end else begin
       if (load1) begin
         generator_index <= index_add(generator_index, 8'd1);
@@ -782,7 +1006,6 @@ module replica_sub (
         warm_left <= (warm_left != 3'd0) ? warm_left - 3'd1 : warm_left;
       end
       prepare_valid <= load1 | (prepare_valid & ~step_fire);
-      stage2_valid <= load2 | (stage2_valid & ~consume);
     end
   end
 
@@ -794,8 +1017,7 @@ module replica_sub (
       prepare_apply <= 2'd0;
       prepare_term_i <= '0;
       prepare_term_q <= '0;
-      prepare_class <= '0;
-      prepare_use <= '0;
+      prepare_continue <= '0;
     end else if (load1) begin
       prepare_index <= generator_index;
       prepare_step <= generator_step;
@@ -803,85 +1025,60 @@ module replica_sub (
       prepare_apply <= generator_in_range;
       prepare_term_i <= generator_term_i;
       prepare_term_q <= generator_term_q;
-      prepare_class <= generator_class;
-      prepare_use <= generator_use;
+      prepare_continue <= generator_continue;
     end
   end
 
-  // CLASS ACCUMULATORS
-  // A class read in a step starts again in that step for the next chip period
-  logic [1:0][3:0][12:0]  stage2_sum_i;
-  logic [1:0][3:0][12:0]  stage2_sum_q;
+  // CLASS SUMS
+  // The sum of a class runs from its first place to its last, across steps
+  // through a carry register, and is stored at its last place's step.
   logic [1:0][15:0][12:0] class_i;
   logic [1:0][15:0][12:0] class_q;
+  logic [1:0][3:0]        read_present;
 
   for (genvar s = 0; s < 2; s++) begin : g_accumulate
-    logic [3:0][12:0]  total_i;
-    logic [3:0][12:0]  total_q;
-    logic [3:0][12:0]  update_i;
-    logic [3:0][12:0]  update_q;
-    logic [3:0]        writer;
+    logic [3:0][12:0] chain_i;
+    logic [3:0][12:0] chain_q;
+    logic [12:0]      carry_i;
+    logic [12:0]      carry_q;
 
-    // Combine terms of one class, the lowest processor writes
-    for (genvar k = 0; k < 4; k++) begin : g_combine
-      logic [3:0] earlier_same;
+    for (genvar k = 0; k < 4; k++) begin : g_chain
+      logic [12:0] before_i;
+      logic [12:0] before_q;
 
-      for (genvar e = 0; e < 4; e++) begin : g_earlier
-        if (e < k) begin : g_yes
-          assign earlier_same[e] = prepare_use[s][e] & (prepare_class[s][e] == prepare_class[s][k]);
-        end else begin : g_no
-          assign earlier_same[e] = 1'b0;
-        end
+      if (k == 0) begin : g_carry
+        assign before_i = carry_i;
+        assign before_q = carry_q;
+      end else begin : g_previous
+        assign before_i = chain_i[k-1];
+        assign before_q = chain_q[k-1];
       end
 
-      assign writer[k] = prepare_use[s][k] & ~(|earlier_same);
+      assign chain_i[k] = 13'($signed(prepare_term_i[s][k])) + (prepare_continue[s][k] ? before_i : 13'd0);
+      assign chain_q[k] = 13'($signed(prepare_term_q[s][k])) + (prepare_continue[s][k] ? before_q : 13'd0);
+    end
 
-      always_comb begin
-        total_i[k] = 13'($signed(prepare_term_i[s][k]));
-        total_q[k] = 13'($signed(prepare_term_q[s][k]));
-        for (int e = k + 1; e < 4; e++) begin
-          if (prepare_use[s][e] && prepare_class[s][e] == prepare_class[s][k]) begin
-            total_i[k] = total_i[k] + 13'($signed(prepare_term_i[s][e]));
-            total_q[k] = total_q[k] + 13'($signed(prepare_term_q[s][e]));
-          end
-        end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        carry_i <= 13'd0;
+        carry_q <= 13'd0;
+      end else if (step_fire) begin
+        carry_i <= chain_i[3];
+        carry_q <= chain_q[3];
       end
-
-      // A class read in this step starts from zero
-      assign update_i[k] = total_i[k] + ((prepare_class[s][k][3:2] == prepare_step) ? 13'd0 : class_i[s][prepare_class[s][k]]);
-      assign update_q[k] = total_q[k] + ((prepare_class[s][k][3:2] == prepare_step) ? 13'd0 : class_q[s][prepare_class[s][k]]);
     end
 
     for (genvar c = 0; c < 16; c++) begin : g_class
-      logic [3:0] hit;
-
-      for (genvar k = 0; k < 4; k++) begin : g_hit
-        assign hit[k] = writer[k] & (prepare_class[s][k] == 4'(c));
-      end
-
-      logic [12:0] delivered_i;
-      logic [12:0] delivered_q;
-      logic        read_now;
-
-      // The writers of one class are exclusive
-      always_comb begin
-        delivered_i = 13'd0;
-        delivered_q = 13'd0;
-        for (int k = 0; k < 4; k++) begin
-          delivered_i = delivered_i | (hit[k] ? update_i[k] : 13'd0);
-          delivered_q = delivered_q | (hit[k] ? update_q[k] : 13'd0);
-        end
-      end
-
-      assign read_now = (c / 4) == int'(prepare_step);
-
       logic        class_clk;
+      logic [1:0]  last_processor;
       logic [12:0] class_i_q;
       logic [12:0] class_q_q;
 
+      assign last_processor = class_last[s][c][1:0];
+
       clock_gate u_class_gate (
         .clk         (clk),
-        .enable      (step_fire & ((hit != 4'd0) | read_now)),
+        .enable      (step_fire & class_present[s][c] & (class_last[s][c][3:2] == prepare_step)),
         .test_enable (scan_en),
         .gated_clk   (class_clk)
       );
@@ -891,8 +1088,8 @@ module replica_sub (
           class_i_q <= 13'd0;
           class_q_q <= 13'd0;
         end else begin
-          class_i_q <= delivered_i;
-          class_q_q <= delivered_q;
+          class_i_q <= chain_i[last_processor];
+          class_q_q <= chain_q[last_processor];
         end
       end
 
@@ -901,77 +1098,89 @@ module replica_sub (
     end
 
     // The lanes of the word read the classes of its step
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage2_sum_i[s] <= '0;
-        stage2_sum_q[s] <= '0;
-      end else if (load2) begin
-        for (int j = 0; j < 4; j++) begin
-          stage2_sum_i[s][j] <= prepare_apply[s] ? class_i[s][{prepare_step, 2'(j)}] : 13'd0;
-          stage2_sum_q[s][j] <= prepare_apply[s] ? class_q[s][{prepare_step, 2'(j)}] : 13'd0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_index <= 32'd0;
-    end else if (load2) begin
-      stage2_index <= prepare_index;
+    for (genvar j = 0; j < 4; j++) begin : g_read
+      assign read_present[s][j] = prepare_apply[s] & class_present[s][{prepare_step, 2'(j)}];
     end
   end
 
   // REPLICA TOTAL
-  // Both slots are added a cycle ahead of the word, as far as the result can
-  // still change a 6-bit sample: beyond +-64 the output saturates whatever the
-  // sample. A slot released while a word waits here is taken out again, so a
-  // release acts at once.
-  logic [1:0]      loaded_next;
-  logic            total_update;
-  logic [3:0][7:0] total_small_i;
-  logic [3:0][7:0] total_small_q;
-  logic [3:0]      total_high_i;
-  logic [3:0]      total_high_q;
-  logic [3:0]      total_low_i;
-  logic [3:0]      total_low_q;
+  // Both slots are added as a word enters the output queue, as far as the
+  // result can still change a 6-bit sample: beyond +-64 the output saturates
+  // whatever the sample. A slot released by a retire is taken out of the
+  // words that follow the ones already queued.
+  logic [1:0]       loaded_next;
+  logic [3:0][9:0]  total_i;       // 8-bit sum, at or above 64, at or below -64
+  logic [3:0][9:0]  total_q;
 
   assign loaded_next = loaded & ~release_slot;
-  assign total_update = load2 | (stage2_valid & (|release_slot));
 
   for (genvar j = 0; j < 4; j++) begin : g_total
-    logic signed [12:0] part0_i;
-    logic signed [12:0] part0_q;
-    logic signed [12:0] part1_i;
-    logic signed [12:0] part1_q;
-    logic signed [13:0] total_i;
-    logic signed [13:0] total_q;
+    logic signed [13:0] sum_i;
+    logic signed [13:0] sum_q;
 
-    assign part0_i = load2 ? (prepare_apply[0] ? class_i[0][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_i[0][j];
-    assign part0_q = load2 ? (prepare_apply[0] ? class_q[0][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_q[0][j];
-    assign part1_i = load2 ? (prepare_apply[1] ? class_i[1][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_i[1][j];
-    assign part1_q = load2 ? (prepare_apply[1] ? class_q[1][{prepare_step, 2'(j)}] : 13'sd0) : stage2_sum_q[1][j];
-    assign total_i = (loaded_next[0] ? 14'(part0_i) : 14'sd0) + (loaded_next[1] ? 14'(part1_i) : 14'sd0);
-    assign total_q = (loaded_next[0] ? 14'(part0_q) : 14'sd0) + (loaded_next[1] ? 14'(part1_q) : 14'sd0);
+    assign sum_i = ((loaded_next[0] & read_present[0][j]) ? 14'($signed(class_i[0][{prepare_step, 2'(j)}])) : 14'sd0) + ((loaded_next[1] & read_present[1][j]) ? 14'($signed(class_i[1][{prepare_step, 2'(j)}])) : 14'sd0);
+    assign sum_q = ((loaded_next[0] & read_present[0][j]) ? 14'($signed(class_q[0][{prepare_step, 2'(j)}])) : 14'sd0) + ((loaded_next[1] & read_present[1][j]) ? 14'($signed(class_q[1][{prepare_step, 2'(j)}])) : 14'sd0);
+    assign total_i[j] = {sum_i >= 14'sd64, sum_i <= -14'sd64, sum_i[7:0]};
+    assign total_q[j] = {sum_q >= 14'sd64, sum_q <= -14'sd64, sum_q[7:0]};
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+  // OUTPUT QUEUE
+  logic [1:0][31:0]       queue_index;
+  logic [1:0][3:0][9:0]   queue_total_i;
+  logic [1:0][3:0][9:0]   queue_total_q;
+  logic                   queue_tail;
+  logic [3:0][9:0]        head_total_i;
+  logic [3:0][9:0]        head_total_q;
+
+  assign queue_tail = queue_head ^ (queue_count == 2'd1);
+
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (load2 & (queue_tail == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [31:0]     index_q;
+    logic [3:0][9:0] total_i_q;
+    logic [3:0][9:0] total_q_q;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        total_small_i[j] <= 8'd0;
-        total_small_q[j] <= 8'd0;
-        total_high_i[j] <= 1'b0;
-        total_high_q[j] <= 1'b0;
-        total_low_i[j] <= 1'b0;
-        total_low_q[j] <= 1'b0;
-      end else if (total_update) begin
-        total_small_i[j] <= total_i[7:0];
-        total_small_q[j] <= total_q[7:0];
-        total_high_i[j] <= total_i >= 14'sd64;
-        total_high_q[j] <= total_q >= 14'sd64;
-        total_low_i[j] <= total_i <= -14'sd64;
-        total_low_q[j] <= total_q <= -14'sd64;
+        index_q <= 32'd0;
+        total_i_q <= '0;
+        total_q_q <= '0;
+      end else begin
+        index_q <= prepare_index;
+        total_i_q <= total_i;
+        total_q_q <= total_q;
       end
     end
+
+    assign queue_index[e] = index_q;
+    assign queue_total_i[e] = total_i_q;
+    assign queue_total_q[e] = total_q_q;
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_head <= 1'b0;
+    end else if (restart || replay_start || resync) begin
+      queue_count <= 2'd0;
+      queue_head <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(load2) - 2'(consume);
+      queue_head <= queue_head ^ consume;
+    end
+  end
+
+  assign head_index = queue_index[queue_head];
+  assign head_total_i = queue_total_i[queue_head];
+  assign head_total_q = queue_total_q[queue_head];
 
   // SUBTRACTION
   logic [47:0] difference_data;
@@ -996,8 +1205,8 @@ module replica_sub (
 
   // A word without its replica passes as it is; that choice comes last
   for (genvar j = 0; j < 4; j++) begin : g_subtract
-    assign difference_data[12*j+6 +: 6] = consume ? subtract_sample(source_data[12*j+6 +: 6], total_small_i[j], total_high_i[j], total_low_i[j]) : source_data[12*j+6 +: 6];
-    assign difference_data[12*j +: 6] = consume ? subtract_sample(source_data[12*j +: 6], total_small_q[j], total_high_q[j], total_low_q[j]) : source_data[12*j +: 6];
+    assign difference_data[12*j+6 +: 6] = consume ? subtract_sample(source_data[12*j+6 +: 6], head_total_i[j][7:0], head_total_i[j][9], head_total_i[j][8]) : source_data[12*j+6 +: 6];
+    assign difference_data[12*j +: 6] = consume ? subtract_sample(source_data[12*j +: 6], head_total_q[j][7:0], head_total_q[j][9], head_total_q[j][8]) : source_data[12*j +: 6];
   end
 
   assign sub_strobe_next = source_strobe;

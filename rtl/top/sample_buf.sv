@@ -374,10 +374,13 @@ module sample_buf (
   logic                            fifo_match;
   logic                            fifo_stale;
   logic [9:0]                      head_lag;
+  logic [9:0]                      head_row;        // row of the head entry
+  logic [1:0]                      head_next;
+  logic [9:0]                      head_row_next;
 
   assign read_move = read_full_q & (fifo_count != 3'(FIFO_ROWS));
-  assign head_lag = due_row - fifo_row[fifo_head];
-  assign fifo_match = (fifo_count != 3'd0) & (fifo_row[fifo_head] == due_row);
+  assign head_lag = due_row - head_row;
+  assign fifo_match = (fifo_count != 3'd0) & (head_row == due_row);
   assign fifo_stale = replay_active & (fifo_count != 3'd0) & (head_lag != 10'd0) & ~head_lag[9];
 
   for (genvar r = 0; r < FIFO_ROWS; r++) begin : g_fifo_row
@@ -406,19 +409,25 @@ module sample_buf (
     assign fifo_row[r] = row_q;
   end
 
+  // The head row is kept in its own register, off the late pop decision
+  assign head_next = fifo_pop ? fifo_head + 2'd1 : fifo_head;
+  assign head_row_next = (read_move && fifo_tail == head_next) ? read_row_q : fifo_row[head_next];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
       fifo_count <= 3'd0;
+      head_row <= 10'd0;
     end else if (restart || start_replay) begin
       fifo_head <= 2'd0;
       fifo_tail <= 2'd0;
       fifo_count <= 3'd0;
     end else begin
-      fifo_head <= fifo_pop ? fifo_head + 2'd1 : fifo_head;
+      fifo_head <= head_next;
       fifo_tail <= read_move ? fifo_tail + 2'd1 : fifo_tail;
       fifo_count <= fifo_count + 3'(read_move) - 3'(fifo_pop);
+      head_row <= head_row_next;
     end
   end
 

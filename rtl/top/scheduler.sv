@@ -438,13 +438,15 @@ module scheduler (
   end
 
   // ARBITER
-  // Round robin, held until rpt_last
+  // Round robin, held until rpt_last. The grant is registered one cycle
+  // before the words move, so that the take of a slice does not wait for
+  // the choice among the four.
   logic [1:0] last_grant;
-  logic       holding;
+  logic       granted;
+  logic [1:0] grant;
+  logic       grant_first;
   logic [1:0] pick;
   logic       pick_valid;
-  logic [1:0] owner_now;
-  logic       word_ready;
   logic       transfer;
 
   always_comb begin
@@ -458,32 +460,37 @@ module scheduler (
     end
   end
 
-  assign owner_now = holding ? last_grant : pick;
-  assign word_ready = holding ? slice_valid[last_grant] : pick_valid;
-  assign transfer = word_ready & report_ready;
-  assign report_valid = word_ready;
+  assign report_valid = granted & slice_valid[grant];
+  assign transfer = report_valid & report_ready;
 
   // The partitions are identical and do not know their number, so word 0
   // gets the context number here together with the epoch.
   always_comb begin
-    report_data = slice_data[owner_now];
-    if (!holding) begin
-      report_data[59:58] = owner_now;
-      report_data[57:50] = run_epoch[owner_now];
+    report_data = slice_data[grant];
+    if (grant_first) begin
+      report_data[59:58] = grant;
+      report_data[57:50] = run_epoch[grant];
     end
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_take
-    assign slice_take[c] = transfer & (owner_now == 2'(c));
+    assign slice_take[c] = transfer & (grant == 2'(c));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-      holding <= 1'b0;
+      granted <= 1'b0;
+      grant <= 2'd0;
+      grant_first <= 1'b0;
+    end else if (!granted) begin
+      granted <= pick_valid;
+      grant <= pick;
+      grant_first <= 1'b1;
     end else if (transfer) begin
-      last_grant <= owner_now;
-      holding <= ~slice_last[owner_now];
+      granted <= ~slice_last[grant];
+      last_grant <= grant;
+      grant_first <= 1'b0;
     end
   end
 
