@@ -316,6 +316,31 @@ order, each ``sat8((CIR * TAP_GAIN + 32768) >>> 16)`` for I and Q, with the lag 
 Sizes
 -----
 
-``NUM_CORR`` sets the partition's size. It is chosen after the first synthesis so that the partition
-comes nearest 17,000 placed cells. Search takes ``G + 1`` symbols a sweep, which is 12 symbols
-(11.9 us) at NC = 48.
+``NUM_CORR`` sets the partition's size. The first synthesis at NC = 48 gave about 26,500 cells in a
+hierarchical count (41,645 in the flow, with buffers and ties), and each correlator costs about 245
+cells. The placed partition at NC = 32 has 33,026 cells (run ``ctx-place-6``), so every accepted value
+lies above the 17,000-cell estimate and NC = 32 comes nearest. Search then takes ``G + 1`` = 17 symbols
+a sweep (16.9 us). The top's own logic came to 58,027 placed cells (run ``rx-place-5``), against an
+estimate of 14,000. Most of it is ``replica_sub``.
+
+FLOORPLAN
+---------
+
+The outlines follow the placed cell areas of the runs named, at the specification's utilizations.
+
+* Partition. 482,785 um2 of placed cells at 53% needs 0.911 mm2 of rows, and the two SRAMs with their
+  10 um keep-outs take another 0.121 mm2. The core is 802.56 x 1285.20 um (1.60:1) and the die
+  822.72 x 1307.88 um. The SRAMs stand in the north part, the lower in MX and the upper in R0, with 21
+  rows between their pin edges for ``cir_acc``, ``derotator`` and ``first_path``. All pins are on the
+  south edge with ``core_clk`` at its middle, so the input registers and the correlator bank fill the
+  south and the middle.
+* Top. The four partitions and three 30.24 um channels set the core width. The band below them follows
+  the top's own placed cell area at 50% plus the four sample buffer SRAMs and their keep-outs, which
+  gives about 650 um where the plan expected about 300 um. The die is 3421.92 x 1995.84 um, 1.71:1,
+  outside the 2:1 (within 10%) of the plan until the top's logic comes down toward its estimate. The
+  SRAM pairs lie along the south edge west and east of the lane pins, in MX, with their pins facing
+  north.
+* Grids. The partition has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and vertical
+  TopMetal1 straps, which are its supply pins. The top has Metal1 rails, vertical TopMetal1 straps over
+  the band and channels, and horizontal TopMetal2 straps over everything, joined to the partitions'
+  TopMetal1 pins. Each level is allowed 1.5% of static IR drop.

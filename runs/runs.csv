@@ -10,3 +10,5 @@ ctx-outline-3,topaz_ctx,3_3_place_gp,-0.434,-2.885,,,,483071,33037,uncommitted,c
 ctx-place-5,topaz_ctx,3_place,0.117,0.000,-0.580,,,482785,33026,uncommitted,core 802.56 x 1285.20 um from the shrunk RTL; rows 53.0% full; gp WNS -0.744 before repair
 rx-place-3,topaz_rx,3_place,-3.562,-2777.0,-0.611,,,922113,59041,uncommitted,partitions 822.72 x 1307.88 um; band 687.96 um; top RTL shrank to 92454 cells; rows 47.0% full at the edge of 50 +-3
 rx-place-4,topaz_rx,3_place,-3.090,-3245.4,-0.467,,,936762,59675,uncommitted,band 650.16 um from 0.922 mm2 placed; rows 51.1% full; replica_sub 2234 and scheduler 277 violating endpoints
+ctx-place-6,topaz_ctx,3_place,0.120,0.000,,,,482785,33026,89e6a26,clean build of the frozen commit at 8 threads; rows 53.0% full; floorplan check passes
+rx-place-5,topaz_rx,3_place,-2.120,-1176.4,,,,944413,58027,89e6a26,retimed top RTL; die 3421.92 x 1995.84 um; rows 51.5% full; worst endpoint u_replica_sub.g_queue[0].total_q_q; 1669 violating endpoints
