@@ -64,6 +64,9 @@ Open:
   fail on it.
 - The top's mutant score, listed in `signoff/pending`.
 - SR-5 of the second review: the replica stops about one symbol after the preamble ends.
+- Weaknesses that the testbench works around and lists in `doc/verification.rst`: a context can lock
+  onto its own packet's SFD after the preamble ends, a valid gap during track reads as a preamble end,
+  and one overflow can count as several breaks.
 - Scan insertion, clock trees, routing, GDS, the full sign-off and the project's own measuring scripts
   (insertion and skew, Gray-bus spread, power, IR drop, flat timing, scan shift, four-state reset).
 
