@@ -388,8 +388,9 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 25 s on four threads. The twelve runs take about 30 s together on an otherwise idle
-machine and up to 50 s on a loaded one.
+The build takes about 35 s on four threads. The twelve runs take about 40 s together while the machine
+carries four other jobs, and less on an idle one. Without the optimisation flags of ``make`` they take
+about half as long again.
 
 Points the bench had to decide
 ------------------------------

@@ -66,7 +66,8 @@ Open:
 - SR-5 of the second review: the replica stops about one symbol after the preamble ends.
 - Weaknesses that the testbench works around and lists in `doc/verification.rst`: a context can lock
   onto its own packet's SFD after the preamble ends, a valid gap during track reads as a preamble end,
-  and one overflow can count as several breaks.
+  and one overflow can count as several breaks. At the largest lane skew (6 lane cycles), a lane reset
+  released just after a marker can fill the earliest lane's buffer and cause a second, overflow break.
 - Scan insertion, clock trees, routing, GDS, the full sign-off and the project's own measuring scripts
   (insertion and skew, Gray-bus spread, power, IR drop, flat timing, scan shift, four-state reset).
 
