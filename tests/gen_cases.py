@@ -567,7 +567,7 @@ class Case:
         (folder / "lanes.hex").write_text("\n".join(hex_lines) + "\n")
 
 
-# MODEL HELPERS
+# MODEL QUERIES
 
 DETECT_LATENCY = 800  # words from the last accumulated dump to the report, generous
 END_LATENCY = 60
