@@ -35,3 +35,35 @@ The first two kinds get sharper tests. Until the bar is met the item stands in
 The top's run takes about 25 minutes, most of it in the proofs of mutants that
 might change nothing, so it sets the length of CI (27 min 45 s in the first
 full CI run on a clean clone).
+
+Sharper tests
+-------------
+
+The cases were then sharpened for the survivors: every context on the
+subtracted stream with no slot loaded (so that it equals live and is compared
+exactly), single paths at the bank positions and lane phases that survived, a
+faint first path that uses every bit of the fraction's divisor, two missed
+markers so that held markers expire, lane skews of 5, 0, 5 and 6 cycles, two
+contexts' reports held together under back-pressure so that the skid buffer
+fills, 128 ``INDEX`` writes that carry the epoch past 0x7F, and a context that
+owns a slot on the subtracted stream. Each new check was seen to fail with its
+mutant through the per-mutant command.
+
+On commit ``89e6a26`` in CI (clean clone, 21 min 12 s in all):
+
+==========  ===================  ===================  ========
+level       all draw (30)        control draw (20)    time
+==========  ===================  ===================  ========
+topaz_ctx   pass                 pass                 424 s
+topaz_rx    22 caught, 73.3%     pass                 1,272 s
+==========  ===================  ===================  ========
+
+Of the top's eight survivors, four change nothing that the ports can show (a
+register without reset that is loaded with its strobe, the SRAM read enable
+during a write, a sample-buffer restart that no replay can reach, and the
+derotator's valid bit, which clears during reset). One needs two contexts'
+report words to reach the arbiter in one cycle, which the specification does
+not fix. The rest change only the replica, and reports on the subtracted
+stream with a slot loaded are compared within tolerances. An exact check
+there needs an owner whose carrier phase stays within one table step, so that
+the timing of phase updates drops out.

@@ -25,7 +25,7 @@ synthesis dropped; colours: flip-flops by unit).
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
 | Testbench runs | all pass | 12 of 12 pass at both levels | `signoff run --only lock,design,bench` |
 | Mutants, partition | 85% and 70% | pass | `signoff run signoff/topaz_ctx.toml --only mutants` |
-| Mutants, top | 85% and 70% | 60% of the all draw, control pass (open) | `signoff run signoff/topaz_rx.toml --only mutants` |
+| Mutants, top | 85% and 70% | 73.3% of the all draw, control pass (open) | `signoff run signoff/topaz_rx.toml --only mutants` in CI |
 | Setup at the slow corner, partition | 0 ns (placement goal -0.38 ns) | +0.12 ns after placement | `ctx-place-6` |
 | Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | -2.12 ns after placement (open) | `rx-place-5` |
 | Partition utilization | 53% | 53.0% of rows | `ctx-place-6`, floorplan check |
@@ -83,7 +83,7 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels, the partition
 through global placement with the placement and floorplan checks, and `signoff run --early` at both
-levels, and closes with a line `ci: N passed, N failed`. It takes about 28 minutes on 15 cores.
+levels, and closes with a line `ci: N passed, N failed`. It took 21 minutes on a clean clone on 15 cores.
 
 Other targets: `make place-ctx`, `make views-ctx`, `make place-rx`, `make check-floorplan-ctx`,
 `make check-floorplan-rx`, and `make help` for the rest. Builds go to `build/`.
