@@ -49,20 +49,32 @@ synth-rx floorplan-rx place-rx: views-ctx
 
 # PARTITION VIEWS
 # One openroad session per corner, so that each Liberty view carries its own
-# corner's clock-to-output. VIEW_STAGE selects the partition database.
-VIEW_STAGE ?= 3_place
+# corner's clock-to-output. VIEW_STAGE selects the partition database. The
+# views are written to a scratch folder and a file is replaced only when its
+# content differs, since the top's synthesis reads them: the same views
+# written again leave the top's results standing.
+VIEW_STAGE ?= 6_final
 CTX_VIEW_FILES := $(CTX_VIEWS)/topaz_ctx.lef $(foreach corner,slow typ fast,$(CTX_VIEWS)/topaz_ctx_$(corner).lib)
+CTX_VIEW_STAMP := $(CTX_VIEWS)/written.$(VIEW_STAGE)
 
 .PHONY: views-ctx
-views-ctx: $(CTX_VIEW_FILES)
+views-ctx: $(CTX_VIEW_STAMP)
 
-$(CTX_VIEW_FILES) &: $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/topaz_ctx.func.sdc \
+$(CTX_VIEW_STAMP): $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/topaz_ctx.func.sdc \
 		$(TOPAZ_ROOT)/flow/topaz_ctx/budgets.tcl $(TOPAZ_ROOT)/flow/lib/write_views.tcl
-	mkdir -p $(CTX_VIEWS)
+	rm -rf $(CTX_VIEWS)/scratch && mkdir -p $(CTX_VIEWS)/scratch
 	for corner in slow typ fast; do \
 	  $(call orfs,topaz_ctx) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/write_views.tcl \
-	    CORNERS=$$corner VIEW_DB=$< VIEW_DIR=$(CTX_VIEWS) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    CORNERS=$$corner VIEW_DB=$< VIEW_DIR=$(CTX_VIEWS)/scratch RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+	for file in $(notdir $(CTX_VIEW_FILES)); do \
+	  if cmp -s $(CTX_VIEWS)/scratch/$$file $(CTX_VIEWS)/$$file; then \
+	    echo "$$file unchanged"; \
+	  else \
+	    mv $(CTX_VIEWS)/scratch/$$file $(CTX_VIEWS)/$$file && echo "$$file replaced"; \
+	  fi; \
+	done
+	rm -rf $(CTX_VIEWS)/scratch $(CTX_VIEWS)/written.* && touch $@
 
 $(CTX_RESULTS)/$(VIEW_STAGE).odb:
 	$(call orfs,topaz_ctx) $(CTX_RESULTS)/$(VIEW_STAGE).odb

@@ -75,13 +75,17 @@ export PDN_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/pdn.tcl
 # PLACEMENT
 # Chains are stitched by location once the cells are placed
 export POST_GLOBAL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/scan_global_place.tcl
-export POST_RESIZE_TCL = $(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
+export POST_RESIZE_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/repair_placed.tcl
 # Thousands of endpoints miss by several ns on logic depth alone; repair works
 # on the worst 5% so that it ends
 export TNS_END_PERCENT = 5
 export POST_DETAIL_PLACE_TCL = $(TOPAZ_ROOT)/flow/lib/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven global placement spread single multipliers of the subtractor
+# over 1.3 mm of the band (rx-place-6), where wirelength-driven placement of
+# the same netlist keeps them within 30 um; it also spent 35 minutes buffering
+# scan_en and the core reset. Timing is repaired after placement instead.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE

@@ -1,0 +1,7 @@
+source $::env(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
+
+# The first round left a string of 14 rebuffer cells (1.4 ns) on the worst
+# path of rx-place-6, so the strings are taken out and the paths repaired again
+source $::env(TOPAZ_ROOT)/flow/lib/remove_chains.tcl
+remove_rebuffer_chains
+repair_timing_helper -setup
