@@ -18,3 +18,4 @@ ctx-outline-4,topaz_ctx,3_place,-0.020,-0.040,,,,556800,,c57b1e3,outline 874.56 
 rx-place-6,topaz_rx,3_place,-5.600,-385.86,,,,1057419,,bae900b,49843 cells at synthesis; frozen RTL on the enlarged outline; rows 50.0% full; worst path in replica_sub product_common with rebuffer string and weak XORs
 ctx-route-2,topaz_ctx,6_final,-0.027,-0.100,0.052,0,0,,,7af366b,enlarged outline; three ECO rounds against sign-off parasitics; sign-off setup -0.262 to -0.027 ns; 5 u_bank.line_q endpoints left
 rx-grt-1,topaz_rx,5_1_grt,-5.474,,-0.276,2366,,,,dde00e7,global route overflow in the band under the middle partitions; no routed top
+rx-place-7,topaz_rx,3_place,-1.990,-1442.3,,,,1036358,51105,2c8274a,wirelength- and routability-driven global placement; rows 49.0% full; worst path u_sample_buf.fifo_head_select to u_replica_sub.sub_data
