@@ -82,11 +82,14 @@ set_max_delay $budget(reset,func) -ignore_clock_latency -from [get_ports {core_r
 set_false_path -hold -from [get_ports {core_rst_n lane*_rst_n}]
 
 # TEST PORTS
+# The lane chains' budgets count from the mean arrival of their lane's tree,
+# like the core chains' from the core tree
 foreach lane {0 1 2 3} {
-  set_input_delay -clock lane${lane}_clk -max $budget(scan,func,input) [get_ports "scan_in\[$lane\]"]
-  set_input_delay -clock lane${lane}_clk -min 0.0 [get_ports "scan_in\[$lane\]"]
-  set_output_delay -clock lane${lane}_clk -max $budget(scan,func,output) [get_ports "scan_out\[$lane\]"]
-  set_output_delay -clock lane${lane}_clk -min 0.0 [get_ports "scan_out\[$lane\]"]
+  set lane_clock [at_mean_arrival lane${lane}_clk]
+  set_input_delay {*}$lane_clock -max $budget(scan,func,input) [get_ports "scan_in\[$lane\]"]
+  set_input_delay {*}$lane_clock -min 0.0 [get_ports "scan_in\[$lane\]"]
+  set_output_delay {*}$lane_clock -max $budget(scan,func,output) [get_ports "scan_out\[$lane\]"]
+  set_output_delay {*}$lane_clock -min 0.0 [get_ports "scan_out\[$lane\]"]
 }
 set core_scan_in [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
   scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
