@@ -368,6 +368,13 @@ ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 ECO_SPEF_DIR ?=
+# The top's first routed database had 224 nets over the capacitance limit and
+# missed setup at 3,136 endpoints, so its rounds buffer those nets and bound
+# the sizing passes
+ECO_REPAIR_DESIGN ?=
+ECO_SETUP_ITERATIONS ?=
+eco-rx eco-timing-rx: ECO_REPAIR_DESIGN = 1
+eco-rx eco-timing-rx: ECO_SETUP_ITERATIONS = 100
 
 eco_dir = $(TOPAZ_BUILD)/$(1)/eco
 eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
@@ -377,6 +384,7 @@ eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CORNERS="$(ECO_CORNERS)" \
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 	ECO_REPAIR=$(4) ECO_OUTPUT=$(call eco_dir,$(1))/6_1_fill.odb REPORTS_DIR=$(call eco_dir,$(1)) \
 	RUN_LOG_NAME_STEM=$(3)
 

@@ -131,11 +131,23 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# Nets over their capacitance or slew limit get buffer trees where the level
+# asks for it; the new nets are estimated from placement until they are routed
+if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
+  log_cmd repair_design -verbose
+  set slew_pins [eco_slew_pins]
+}
+
 # Setup is repaired by sizing and pin swaps alone. Buffering, cloning and
 # buffer removal build a net's tree from its routed wire and stop on a wire
 # that they cannot follow (RSZ-0074).
+set limit {}
+if {[env_var_exists_and_non_empty ECO_SETUP_ITERATIONS]} {
+  set limit [list -max_iterations $::env(ECO_SETUP_ITERATIONS)]
+}
 if {$setup_misses > 0} {
-  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    {*}$limit -verbose
 }
 if {$hold_misses > 0} {
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
