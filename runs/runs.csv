@@ -19,3 +19,5 @@ rx-place-6,topaz_rx,3_place,-5.600,-385.86,,,,1057419,,bae900b,49843 cells at sy
 ctx-route-2,topaz_ctx,6_final,-0.027,-0.100,0.052,0,0,,,7af366b,enlarged outline; three ECO rounds against sign-off parasitics; sign-off setup -0.262 to -0.027 ns; 5 u_bank.line_q endpoints left
 rx-grt-1,topaz_rx,5_1_grt,-5.474,,-0.276,2366,,,,dde00e7,global route overflow in the band under the middle partitions; no routed top
 rx-place-7,topaz_rx,3_place,-1.990,-1442.3,,,,1036358,51105,2c8274a,wirelength- and routability-driven global placement; rows 49.0% full; worst path u_sample_buf.fifo_head_select to u_replica_sub.sub_data
+rx-grt-2,topaz_rx,5_1_grt,-2.770,-2399.4,-0.430,0,,1362741,64723,2c8274a,tree and global route of rx-place-7; 7896 hold buffers; no overflow after 15 rounds
+rx-route-1,topaz_rx,6_final,-3.871,,-4.141,0,0,1365028,65143,2c8274a,first routed top; sign-off without drc: 24 pass; setup -3.871 func slow; hold -0.460 func and -4.141 shift; electrical clocks sdc fail

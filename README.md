@@ -9,23 +9,28 @@ top `topaz_rx` holds the lane receivers, deskew, sample buffer (four 256x48 SRAM
 scheduler, register port and report link. The partition `topaz_ctx` (one context, two 256x32 SRAMs) is
 placed four times.
 
-![Routed topaz_ctx: the two CIR SRAMs in the north part, the correlator bank and input registers filling
-the south and middle, all pins on the south edge](doc/images/topaz_ctx_route.png)
+![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
+the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route.png)
 
-The picture is the routed partition of run `ctx-route-2` (Metal1 to TopMetal1), drawn by
-`scripts/gds_picture.py` from its GDS.
+The picture shows Metal2 to Metal5 of the routed top of run `rx-route-1`, partitions included, drawn by
+`scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason
 from a report, a review or a failing test. There has been one since: `1d820b6` keeps the break counters
 on the free clock, because the partition's gate-level sign-off runs read random counts from them.
 
-The partition is routed and repaired by three ECO rounds. A full `signoff run` on it
-(`build/signoff/topaz_ctx`) passes 26 checks and fails two. Setup misses by 0.027 ns at five endpoints.
-The gate-level runs failed on the top's break counters and pass after the fix (`signoff run --only
-gatesim`, 24 of 24). The top is placed and its clock tree is built. Its global route overflows in the
-band, so the top has no routed database, GDS or sign-off run yet.
+Both levels are routed to GDS. A full `signoff run` on the partition (`build/signoff/topaz_ctx`) ends
+SIGNOFF OPEN: 28 checks pass, and setup misses by 0.027 ns at five endpoints, which is listed. The top's
+first routed database (`rx-route-1`) passes 24 checks in a `signoff run` without `drc`, among them
+equivalence, RTL match, LVS, routing, antenna, gate-level runs, crossings, power and IR drop. It misses
+setup by 3.87 ns and hold in both modes, and fails the electrical and clock checks (listed in
+`signoff/pending`). It failed the SDC check on the func budgets of the lane scan ports, which now count
+from their lane tree's mean arrival (`signoff run --only sdc,constrained,exceptions` on the same database
+finds nothing else). Its run also fails `record`, since `runs/signoff.csv` holds no figures of the top
+yet, and `levels`, since the partition is not signed off.
 
-The figures below come from the runs named, on commits `bae900b` to `1d820b6`.
+The figures below come from the runs named, on commits `bae900b` to `1d820b6` for the RTL and
+`2c8274a` for the top's flow.
 
 ## Targets and results
 
@@ -33,27 +38,31 @@ The figures below come from the runs named, on commits `bae900b` to `1d820b6`.
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
 | Testbench runs | all pass | 12 of 12 pass at both levels | `signoff run --only lock,design,bench` |
-| Gate-level runs | all pass | partition 24 of 24 on its synthesized and routed netlists; top 12 of 12 on its synthesized netlist, no routed netlist yet | `signoff run --only gatesim` on `1d820b6` |
+| Gate-level runs | all pass | 24 of 24 at each level, on the synthesized and the routed netlists | `build/signoff/topaz_ctx`, `build/signoff/topaz_rx` |
 | Coverage, lines and branches | 90% | partition 99.63% and 98.11%; top 99.66% and 98.41% | `signoff run --only coverage` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | `runs/mutants.rst` |
 | Mutants, top | 85% and 70% | 27 of 30 (90.0%), 15 of 20 (75%) | `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | -0.027 ns at five endpoints after three ECO rounds (open) | `build/signoff/topaz_ctx`, `ctx-route-2` |
 | Hold at slow, typical and fast, partition | 0 ns | +0.052 ns worst (fast corner) | `build/signoff/topaz_ctx` |
-| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | -5.60 ns after placement, -5.47 ns after the tree (open) | `rx-place-6` |
+| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | -1.99 ns after placement, -3.87 ns routed, 3,136 endpoints (open) | `rx-place-7`, `build/signoff/topaz_rx` |
+| Hold, top | 0 ns | func -0.46 ns (slow) to -0.20 ns (fast) at 63 endpoints; shift -4.14 ns on lane-to-core paths (open) | `build/signoff/topaz_rx` |
+| Slew and capacitance, top | within Liberty's limits | 524 pins over the slew limit and 224 over the capacitance limit at slow (open) | `build/signoff/topaz_rx` |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
-| Top utilization | 50% | 50.0% of rows | `rx-place-6`, floorplan check |
+| Top utilization | 50% | 49.0% of rows after placement | `rx-place-7`, floorplan check |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | near 17,000 placed cells | `NUM_CORR` = 32, the smallest accepted value; about 33,000 cells before scan | plan, Sizes |
 | Top size | 42,000 logic cells at synthesis (sign-off's bound) | 41,053 (49,696 cells, 8,641 buffers, 2 ties) | synthesis of `1d820b6` |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | partition alone: 2.787 and 0.428 ns at slow, 1.298 and 0.250 ns at fast; over both levels not measured (open) | `make clock-trees-ctx PHYS_STAGE=6_final` |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | not measured, the top is not routed (open) | not run |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | not measured, the top is not routed (open) | not run |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.836 and 1.328 ns at slow (open), 2.643 and 0.650 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx`, `make clock-trees-ctx` on `6_final` |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.154 and 0.193 ns at slow | `make clock-trees-rx` on `6_final` |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.519 and 0.160 ns at slow | `make gray-buses` on `6_final` |
 | Idle power | at most 15% of full load | 11.8% (10.761 of 90.916 mW, estimate) | `make power-idle` on the synthesized netlists |
 | Static IR drop, partition | 1.5% | sign-off 0.078% (0.94 mV) with the workload's activity; own check 3.29% VDD, 1.05% VSS (open) | `build/signoff/topaz_ctx`, `make ir-current-ctx` |
+| Static IR drop, top | 1.5% | sign-off 0.125% (1.5 mV) with the workload's activity; own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%) | `build/signoff/topaz_rx`, `make ir-current-rx` |
+| Power, top with four partitions | none | 312.7 mW on the workload, 234.4 mW of it in the partitions and SRAMs | `build/signoff/topaz_rx` |
 | Grid current within the LEF's DC limits | within | Metal1 rails at 1.445 mA/um (VDD) and 1.692 mA/um (VSS) against 1 mA/um, vias and upper layers within (open) | `make ir-current-ctx` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains on its placed netlist | `make scan-sim-ctx`, `make scan-sim-rx` |
+| Scan shift | every chain flushes | partition 2 chains and top 16 chains (4,836 cycles) on their routed netlists | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
 
 The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
 with the SRAMs, wire capacitance and clock tree left out, so it is an estimate. The own IR check feeds the
@@ -71,20 +80,34 @@ Closed:
   simulation passing on both levels.
 - The partition from RTL to GDS on an outline sized for its scan flip-flops, three ECO rounds on the
   routed database, its abstract and a timing view per corner, each written in a session of its own.
+- The top from RTL to GDS: wirelength-driven global placement in place of the timing-driven mode that
+  scattered the subtractor (`runs/rx-place-7.rst`), a global route with no overflow
+  (`runs/rx-grt-2.rst`), and a clean detailed route with antenna repair (`runs/rx-route-1.rst`).
 - The project's own checks: four-state reset, stage count, idle power, scan shift, clock trees, Gray
-  buses, flat timing and IR current, each seen to fail once on a bad input (the Gray bus and flat timing
-  fault targets only on test databases, since the top is not routed).
+  buses, flat timing and IR current, each seen to fail once on a bad input.
 - Coverage and mutants in CI at both levels.
 
 Open:
 
 - The partition misses setup by 0.027 ns at five `u_bank.line_q` endpoints after three ECO rounds (`runs/ctx-route-2.rst`).
-- The top misses setup by 5.5 ns in `replica_sub`, whose long paths spread across the band
-  (`runs/rx-place-6.rst`). A fence that leaves the SRAM keep-outs outside it, or a pipeline stage in the
-  tap sums, is the next step.
-- The top's global route overflows 2,366 global cells in the band under the middle partitions (`runs/rx-grt-1.rst`), so the top has no routed database, GDS, hand-off views or sign-off run, and `make signoff` stops there.
-- The top's core clock over both levels, its lane trees, the Gray bus table and flat timing have no
-  figures yet, since they need the routed top.
+- The top misses setup by 3.87 ns at 3,136 endpoints. The paths cross the band: the sample buffer's
+  FIFO select into the subtractor's output register, the register `engine_slot` and the subtractor's
+  accumulator controls driving loads up to 1.9 mm away, and the enables of the root clock gates from
+  flip-flops clocked 5 ns later. They need register stages or copies of their source registers near
+  each group of loads, which is an RTL change (`runs/rx-place-7.rst`, `runs/rx-route-1.rst`).
+- The core clock over both levels reaches 5.836 ns of insertion and 1.328 ns of skew at slow (limits 5.1
+  and 0.8), since the top's registers are balanced against the partitions' 2.8 ns of internal
+  insertion. In shift, where the lane and core registers share the test clock, the lane trees run 4 ns
+  ahead of the core tree, and functional lane-to-core paths miss hold by up to 4.14 ns at their D
+  pins, which the scan multiplexer ignores in shift.
+- The top misses hold in func by up to 0.46 ns at 63 endpoints, and has 524 pins over the slew limit
+  and 224 over the capacitance limit at slow, mostly the stream broadcast nets to the partitions. No
+  repair ran after global route.
+- The report link's pins on the east edge start beside the SRAM `u_sample_buf.g_sram[3]`, where the last
+  global route overflow stood (`runs/rx-grt-2.rst`).
+- The top's DRC run was started and its result is not in this commit. Flat timing over both levels
+  leaves its figures unjudged, since 13 loaded drivers have no parasitics in the combined netlist.
+- `runs/signoff.csv` holds no figures of the top yet, so the top's `record` check fails.
 - The partition's Metal1 rails carry more than the LEF's DC limit near their via stacks, and one VDD rail
   stretch reads 3.29% in the own IR check.
 - Antenna diodes at the partitions' edges were dropped from the top, since 1,668 of them crowded the
