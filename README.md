@@ -130,7 +130,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. On a clean clone of
-`9adf5ae` it passed 8 of 8 steps in 21 minutes 25 seconds on 15 cores, the top's mutants taking 1,285 s.
+`ae0e626`, with an empty `HOME`, it passed 8 of 8 steps in 22 minutes 5 seconds on 15 cores. A clean
+clone of `a38b977` passed 8 of 8 in 33 minutes 53 seconds with 4 flow and 2 sign-off threads
+(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside other runs, the top's bench and mutants step taking 2,033 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, writes
 the hand-off views under `build/handoff`, and runs `signoff` at both levels. It takes hours. The
