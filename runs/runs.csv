@@ -21,3 +21,4 @@ rx-grt-1,topaz_rx,5_1_grt,-5.474,,-0.276,2366,,,,dde00e7,global route overflow i
 rx-place-7,topaz_rx,3_place,-1.990,-1442.3,,,,1036358,51105,2c8274a,wirelength- and routability-driven global placement; rows 49.0% full; worst path u_sample_buf.fifo_head_select to u_replica_sub.sub_data
 rx-grt-2,topaz_rx,5_1_grt,-2.770,-2399.4,-0.430,0,,1362741,64723,2c8274a,tree and global route of rx-place-7; 7896 hold buffers; no overflow after 15 rounds
 rx-route-1,topaz_rx,6_final,-3.871,,-4.141,0,0,1365028,65143,2c8274a,first routed top; sign-off without drc: 24 pass; setup -3.871 func slow; hold -0.460 func and -4.141 shift; electrical clocks sdc fail
+rx-eco-1,topaz_rx,eco,-2.634,-948.7,0.051,,,,,a287e37,ECO round on rx-route-1 with sign-off parasitics: 190 buffers from repair_design, 1184 cells resized; estimates only; routing clean before its second antenna round, not written at the time of the record
