@@ -101,11 +101,14 @@ Open:
   ahead of the core tree, and functional lane-to-core paths miss hold by up to 4.14 ns at their D
   pins, which the scan multiplexer ignores in shift.
 - The top misses hold in func by up to 0.46 ns at 63 endpoints, and has 524 pins over the slew limit
-  and 224 over the capacitance limit at slow, mostly the stream broadcast nets to the partitions. No
-  repair ran after global route.
+  and 224 over the capacitance limit at slow, mostly the stream broadcast nets to the partitions. The
+  first ECO round on it (`runs/rx-eco-1.rst`) estimates setup -2.63 ns and hold +0.05 ns at every corner
+  after buffering 304 nets and resizing 1,184 cells, but it was still in its antenna repair at this
+  commit, so no report or sign-off run has read the repaired top.
 - The report link's pins on the east edge start beside the SRAM `u_sample_buf.g_sram[3]`, where the last
   global route overflow stood (`runs/rx-grt-2.rst`).
-- The top's DRC run was started and its result is not in this commit. Flat timing over both levels
+- The top's DRC run (`signoff run --only drc` on the database of `rx-route-1`) had not ended at this
+  commit. Flat timing over both levels
   leaves its figures unjudged, since 13 loaded drivers have no parasitics in the combined netlist.
 - `runs/signoff.csv` holds no figures of the top yet, so the top's `record` check fails.
 - The partition's Metal1 rails carry more than the LEF's DC limit near their via stacks, and one VDD rail
