@@ -7,6 +7,15 @@ synth = "build/topaz_rx/results/1_2_yosys.v"
 odb = "build/topaz_rx/results/6_final.odb"
 gds = "build/topaz_rx/results/6_final.gds"
 
+# DECKS
+# The kit's extra rules are left out, as a release leaves them out over
+# 10,000 cells. On rx-route-1's GDS the flat extra parts ran one thread each:
+# seven of them ended with no marker, LU.c and LU.c1 took 5 h 3 min, and the
+# largest had not ended after 5 h 30 min (runs/rx-route-1.rst). The main rules
+# run in full.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 

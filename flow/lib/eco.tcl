@@ -139,6 +139,15 @@ if {[env_var_equals ECO_REMOVE_CHAINS 1]} {
   remove_rebuffer_chains
 }
 
+# Root drive buffers that an older flow marked dont_touch are released, so
+# that global_connect joins their supply pins, and reset trees get stronger
+# buffers where the level names one (flow/lib/reset_tree.tcl)
+source $::env(TOPAZ_ROOT)/flow/lib/reset_tree.tcl
+release_drive_buffers
+if {[env_var_exists_and_non_empty ECO_RESET_BUFFER]} {
+  strengthen_reset_trees *reset*.stage2_q* $::env(ECO_RESET_BUFFER)
+}
+
 # Nets over their capacitance or slew limit get buffer trees where the level
 # asks for it; the new nets are estimated from placement until they are routed
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {

@@ -15,6 +15,13 @@ estimate_parasitics -placement
 source $::env(TOPAZ_ROOT)/flow/lib/remove_chains.tcl
 remove_rebuffer_chains
 
+# Reset trees get stronger buffers where the level names one; the design
+# repair next mends the nets whose load grew
+if {[env_var_exists_and_non_empty POST_CTS_RESET_BUFFER]} {
+  source $::env(TOPAZ_ROOT)/flow/lib/reset_tree.tcl
+  strengthen_reset_trees *reset*.stage2_q* $::env(POST_CTS_RESET_BUFFER)
+}
+
 if {[env_var_equals POST_CTS_REPAIR_DESIGN 1]} {
   repair_design_helper
 }

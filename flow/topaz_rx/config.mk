@@ -108,6 +108,11 @@ export POST_CTS_TCL = $(TOPAZ_ROOT)/flow/lib/post_cts.tcl
 # nominal capacitance; rx-route-1 had 524 slew and 224 capacitance misses.
 export POST_CTS_REPAIR_DESIGN = 1
 export POST_CTS_REMOVE_CHAINS = 1
+# The core reset's tree of sg13g2_buf_1 from placement missed recovery by
+# 1.05 ns on rx-route-2; with sg13g2_buf_8 the placed slack on rx-route-3's
+# tree went from +0.62 to +3.43 ns (flow/lib/reset_tree.tcl); sg13g2_buf_4
+# takes a third of the added area of 1,855 buffers
+export POST_CTS_RESET_BUFFER = sg13g2_buf_4
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 # The subtractor's long paths miss by about 5.5 ns, which repair cannot mend:

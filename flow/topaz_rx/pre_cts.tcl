@@ -27,3 +27,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 904 "$moved clock gates moved to their registers"
 detailed_placement
+
+# Placements written before the flow stopped marking the root drive buffers
+# dont_touch still carry the mark
+source $::env(TOPAZ_ROOT)/flow/lib/reset_tree.tcl
+release_drive_buffers
