@@ -132,11 +132,26 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # Strings of rebuffer cells that the flow's last setup repairs left behind
-# come out first: on the worst global-route paths of rx-route-2 and
-# rx-route-3 they added 22 and 60 single-load buffers (up to 8 ns)
+# (on the worst global-route paths of rx-route-2 and rx-route-3, 22 and 60
+# single-load buffers, up to 8 ns) come out first. Their nets lose their
+# wires ahead of the removal, which otherwise stops the incremental global
+# route on the merged net (GRT-0703 on rx-route-3).
 if {[env_var_equals ECO_REMOVE_CHAINS 1]} {
   source $::env(TOPAZ_ROOT)/flow/lib/remove_chains.tcl
-  remove_rebuffer_chains
+  set chained [find_rebuffer_chains]
+  foreach name $chained {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [eco_is_signal $net] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  utl::info FLW 962 "[llength $chained] chained rebuffer cells removed"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+  }
 }
 
 # Root drive buffers that an older flow marked dont_touch are released, so
