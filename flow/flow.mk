@@ -324,6 +324,24 @@ flat-timing-fault:
 	  $(call flat_session,func,slow,FLAT_PATCH=$(TOPAZ_ROOT)/tests/cases/flat_boundary_delayed.tcl \
 	    FLAT_REPORT_DIR=$(TOPAZ_BUILD)/faults/flat_timing))
 
+# DRC MARKERS IN THE KIT'S SRAM
+# Sign-off's drc at the top reads the partition flat, and with it the kit's
+# 256x32 SRAM, whose own GDS has metal1_pin corners off the 5 nm grid. This
+# check passes only if every marker of that rule lies on such a corner of a
+# placed copy of the SRAM; the fault adds one marker in open logic.
+DRC_DIR ?= $(PHYS_BUILD)/signoff/topaz_rx/drc
+PYTHON_EXE ?= python3
+drc_kit_markers = $(PYTHON_EXE) $(TOPAZ_ROOT)/scripts/drc_kit_markers.py --lyrdb $(DRC_DIR)/back.lyrdb \
+	--gds $(DRC_DIR)/checked.gds --rule metal1_pin_Offgrid --cell RM_IHPSG13_1P_256x32_c2_bm_bist --layer 8/2
+
+.PHONY: drc-kit-markers drc-kit-markers-fault
+drc-kit-markers:
+	$(drc_kit_markers)
+drc-kit-markers-fault:
+	@if $(drc_kit_markers) --extra-marker 1500.001,1000.0; then \
+	  echo "drc_kit_markers.py passed a marker outside the SRAM"; exit 1; \
+	else echo "drc_kit_markers.py rejects a marker outside the SRAM"; fi
+
 # IR DROP AND CURRENT DENSITY
 # The partition is fed where the top's TopMetal2 straps cross its pins, and
 # the top carries the partition's power at its copies
