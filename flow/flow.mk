@@ -407,6 +407,10 @@ eco-rx eco-timing-rx: ECO_SHIFT_HOLD_PORTS = scan_out[0]:lane0_clk scan_out[1]:l
 # recovery by 1.05 ns on rx-route-2
 ECO_RESET_BUFFER ?=
 eco-rx: ECO_RESET_BUFFER = sg13g2_buf_4
+# Scan stitching joins the scan_in ports to flip-flops after port buffering,
+# and the flow's port buffering skips inputs under case analysis
+ECO_PORT_BUFFER ?=
+eco-rx: ECO_PORT_BUFFER = sg13g2_buf_4
 
 eco_dir = $(TOPAZ_BUILD)/$(1)/eco
 eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
@@ -418,7 +422,7 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
-	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) \
+	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	ECO_REPAIR=$(4) ECO_OUTPUT=$(call eco_dir,$(1))/6_1_fill.odb REPORTS_DIR=$(call eco_dir,$(1)) \
 	RUN_LOG_NAME_STEM=$(3)
 

@@ -163,6 +163,45 @@ if {[env_var_exists_and_non_empty ECO_RESET_BUFFER]} {
   strengthen_reset_trees *reset*.stage2_q* $::env(ECO_RESET_BUFFER)
 }
 
+# INPUT PORTS
+# The chains are stitched after the flow's port buffering, and the flow
+# skips inputs under case analysis, so scan_in, scan_en and test_mode
+# reached their logic with no buffer between (sign-off's port_buffers on
+# rx-route-4), test_mode with a 5.2 ns slew at slow on its antenna diodes.
+# Each such input gets a buffer at its pin, ahead of the design repair, which
+# then builds the new net's tree.
+set port_buffers 0
+if {[env_var_exists_and_non_empty ECO_PORT_BUFFER]} {
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set db_net [[$block findBTerm $name] getNet]
+    if {$db_net eq "NULL"} continue
+    set net [get_nets -quiet [$db_net getName]]
+    if {[llength $net] != 1} {
+      utl::error FLW 965 "no single net [$db_net getName] for port $name"
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] == 0} continue
+    set bare 0
+    foreach pin $loads {
+      set master [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate|antenna)} $master]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [[$block findBTerm $name] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer eco_port_$port_buffers
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $loads \
+      -location [lmap value $location { ord::dbu_to_microns $value }] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    utl::info FLW 964 "$name: buffer $buffer ahead of [llength $loads] loads"
+    incr port_buffers
+  }
+}
+utl::info FLW 963 "$port_buffers input ports given a buffer ahead of their logic"
+
 # Nets over their capacitance or slew limit get buffer trees where the level
 # asks for it; the new nets are estimated from placement until they are routed
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
