@@ -5,7 +5,12 @@ source $::env(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
 source $::env(TOPAZ_ROOT)/flow/lib/remove_chains.tcl
 remove_rebuffer_chains
 repair_timing_helper -setup
+remove_rebuffer_chains
 
-# The second round strings them again (22 on the worst global-route path of
-# rx-route-2), and they are left out this time
+# A third round on a fifth of the failing endpoints, after the strings of the
+# second are out. On the placement of rx-route-3 (rx-place-8) it took the
+# worst slack from -0.53 to -0.397 ns and TNS from -106.8 to -49.4 ns (-0.40
+# and -52.2 ns once the strings it left were out).
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 300
 remove_rebuffer_chains
