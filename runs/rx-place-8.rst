@@ -49,3 +49,16 @@ After the tree, setup falls to about -2.1 ns in both runs, since the
 enables of the moved clock gates now come from registers that the tuned tree
 clocks about 1 ns after the gates (``u_scheduler.g_running_code[3]`` in
 ``rx-route-3``). That is the next limit after placement.
+
+A third repair round
+--------------------
+
+A further ``repair_timing -setup -setup_margin 0.1 -repair_tns 20
+-max_iterations 300`` on the saved ``3_place.odb`` of ``rx-route-3`` (one
+openroad session on 4 threads, placement parasitics, slow corner) resized 101
+cells, inserted 147 buffers and removed 9, and ended at -0.397 ns (TNS -49.4
+ns, 590 failing endpoints) on ``u_scheduler.slot_a[0]``; with the 112
+rebuffer cells that it strung in runs of three or more taken out again, the
+worst slack read -0.40 ns and TNS -52.2 ns. The round is now the last step of
+the top's placement repair (``flow/topaz_rx/repair_placed.tcl``), but no
+whole placement has run with it, and -0.40 ns still misses the -0.38 ns goal.
