@@ -25,3 +25,5 @@ rx-eco-1,topaz_rx,eco,-2.634,-948.7,0.051,,,,,a287e37,ECO round on rx-route-1 wi
 rx-clock-1,topaz_rx,4_cts,-3.260,,-0.880,,,,,20aefd1,tree experiments on the rx-route-1 placement; core over both levels 5.109 ns insertion and 0.676 ns skew at slow with drive buffers gates at their registers and branch tuning (was 5.709 and 1.206)
 rx-route-3,topaz_rx,6_final,-6.690,-1555.9,,0,0,1060960,52343,dc87c5f,band-path RTL; placed WNS -0.530 TNS -106.8; flow report at 6_final -6.69 on 60 chained rebuffer cells; detailed route and antenna clean; no ECO and no full sign-off
 rx-route-2,topaz_rx,6_final,-3.661,,-0.125,0,0,1049630,51526,08d425f,flow 20aefd1; sign-off without drc: setup -3.661 at 2753 endpoints; recovery -1.045; hold -0.125 func and -0.047 shift; scan_out shift hold -1.798; 122 slew and 66 cap pins; core over both levels 4.803 ns and 0.878 ns at slow
+rx-route-4,topaz_rx,6_final,-5.472,,-1.515,0,0,1419897,67020,dc87c5f,placement of rx-route-3; tree onward with flow 238babb (reset trees in sg13g2_buf_4; 192 rebuffers removed after the last repair cost 1.85 ns); GRT -3.83; full sign-off: 24 pass; drc and lvs clean; hold -1.515 is scan_out shift output hold before the ECO
+rx-grt-5,topaz_rx,5_1_grt,-2.650,-1266.9,,0,,,,dc87c5f,placement of rx-route-3; tree onward with flow 9167f5a (rebuffer removal only for runs of three or more: 66 and 145 cells); no overflow

@@ -18,15 +18,22 @@ topaz_ctx,setup_slack_ns,-0.026548
 topaz_ctx,synth_cells,35007
 topaz_ctx,timed_endpoints,20566
 topaz_ctx,wire_length_um,1.56356e+06
-topaz_rx,cell_area_um2,1.37628e+06
+topaz_rx,bench_idle_end_ns,22806.7
+topaz_rx,bench_idle_start_ns,2584.13
+topaz_rx,bench_load_end_ns,166206
+topaz_rx,bench_load_start_ns,64653.6
+topaz_rx,bench_stream_interval_us,200.806
+topaz_rx,bench_stream_msps,499.249
+topaz_rx,cell_area_um2,1.4199e+06
 topaz_rx,core_area_um2,7.47701e+06
 topaz_rx,die_area_um2,7.69821e+06
-topaz_rx,excepted_endpoints,21432
+topaz_rx,excepted_endpoints,21652
 topaz_rx,exceptions,23
-topaz_rx,hold_slack_ns,-1.79793
+topaz_rx,hold_slack_ns,-1.51526
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,86.8993
-topaz_rx,setup_slack_ns,-3.66077
-topaz_rx,timed_endpoints,65266
-topaz_rx,wire_length_um,6.15863e+06
+topaz_rx,power_mw,317.901
+topaz_rx,setup_slack_ns,-5.4717
+topaz_rx,synth_cells,50638
+topaz_rx,timed_endpoints,65931
+topaz_rx,wire_length_um,6.41243e+06
