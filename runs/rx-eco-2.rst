@@ -56,3 +56,42 @@ The flow's final report gives WNS -4.45 ns and TNS -1,177.6 ns at slow (was
 
 with 137 pins over their slew limit. Standard cells: 67,134 (1,426,202 um2),
 against 67,020 (1,419,897 um2) on ``rx-route-4``.
+
+Sign-off
+--------
+
+A full ``signoff run signoff/topaz_rx.toml --record -j 10`` read the round's
+database, with the partition's run on this RTL beside it, and ended
+**SIGNOFF OPEN** in 39 minutes: 26 checks passed, and slack, clocks,
+electrical and levels were open on their pending rows. Its figures are in
+``runs/signoff.csv``.
+
+- Passed: lock, design, size, bench (19 of 19), coverage, mutants,
+  gatesim (24 of 24), equiv, rtl, structure, crossings, placement, macros,
+  grid, routing, antenna, power (318.1 mW on the workload at typical, each
+  partition with the 56.9 mW of its own run), ir (0.14% on VDD, 0.11% on
+  VSS), drc (main rules, no marker), lvs, corners, parasitics, sdc,
+  constrained, exceptions and goals (499.25 MS/s).
+- slack: setup -5.144 ns at slow at 1,459 of 22,487 endpoints (TNS 1,687 ns),
+  on ``prepare_continue[0]`` to ``g_accumulate[0].g_class[15].class_i_q[12]``,
+  -0.097 ns at typical at 3, met at fast; func hold met at every corner;
+  func output setup of ``scan_out[0]`` -0.006 ns at slow; shift output hold
+  of ``scan_out[3]`` -0.009 ns at typical and -0.050 ns at fast (was -1.515 ns
+  on ``rx-route-4``).
+- electrical: 219 pins over the slew limit at slow, the worst on
+  ``test_mode``'s net (5.27 ns): the round reads ``test_mode`` as a constant
+  (case analysis in the func constraints), so ``repair_design`` left the
+  141 loads on the new port buffer; 38 over the capacitance limit
+  (``u_scheduler.ctl_excl_lag[20]``, 682 fF against 600). ``port_buffers``
+  now passes.
+- clocks: 48 clock pins at typical over 150 ps (201 ps,
+  ``u_replica_sub.g_queue[1]``); shift port skew 3.17 ns at slow against 1.2.
+- levels: the partition's run says FAIL (gate-level runs on the top RTL's
+  assertion, and setup -0.027 ns), listed.
+
+The project's own checks on this database: core insertion over both levels
+4.988 ns and skew 1.031 ns at slow (skew over 0.8), 2.359 and 0.518 ns at
+fast; lane trees at most 1.477 and 0.184 ns; Gray buses at most 0.677 ns of
+delay and 0.289 ns of spread at slow; the scan shift simulation flushes all
+16 chains in 4,892 cycles (``make clock-trees-rx gray-buses scan-sim-rx
+SCAN_STAGE=6_final``).

@@ -10,9 +10,9 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route2.png)
+the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route4.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-route-2`, partitions included, drawn by
+The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-2`, partitions included, drawn by
 `scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason
@@ -21,29 +21,26 @@ on the free clock, because the partition's gate-level sign-off runs read random 
 `dc87c5f` shortens the top's paths across the band without changing any latency, because the placed and
 routed tops missed setup by 1.99 and 3.87 ns (`runs/rx-place-7.rst`, `runs/rx-route-1.rst`).
 
-Both levels are routed to GDS. A full `signoff run` on the partition (`build/signoff/topaz_ctx`) ends
-SIGNOFF OPEN: 28 checks pass, and setup misses by 0.027 ns at five endpoints, which is listed.
+Both levels are routed to GDS from the committed RTL, and a full `signoff run` has read each of them.
 
-The top's second routed database, `rx-route-2`, comes from the RTL of `08d425f` with the flow of `20aefd1`:
-root clock gates driven by buffers, lower gates moved to their registers and branch latency tuned after
-the tree (`runs/rx-clock-1.rst`), and 20% slew and capacitance margins in every repair. Its core tree
-measures 4.803 ns of insertion over both levels at slow (limit 5.1, was 5.836) and 0.878 ns of skew (limit
-0.8, was 1.328). A `signoff run` on it without `drc`, from an export of `8bacb53` with the RTL of `08d425f`,
-passes the function checks (bench, coverage, mutants, size), placement, structure, antenna,
-parasitics, crossings, corners, equivalence, RTL match, macros, routing, the SDC checks, the 24
-gate-level runs and power, and wrote its figures to `runs/signoff.csv`. Its LVS and levels checks failed
-only because the run came from an export without the partition's sign-off folder, and goals because the
-throughput was measured in the other part of the split run. It misses setup by 3.66 ns at 2,753 endpoints, recovery on the core reset's
-buffer tree, hold by up to 0.12 ns at 16 endpoints and the output hold of `scan_out[0..3]` in shift, and
-it fails the electrical, clock and grid checks; each is listed in `signoff/pending`. No ECO round ran on
-it.
+- The partition (`ctx-route-2`, run again on this commit's RTL): SIGNOFF FAIL. Setup misses by 0.027 ns
+  at five endpoints, and its 24 gate-level runs fail on an assertion in the top's RTL
+  (`reference_follows_generator`, added in `dc87c5f`), which fires at the first clock edge when the
+  registers start with random values and the reset synchronizers have seen no reset edge yet. Both are
+  listed in `signoff/pending`. The partition's previous run on the RTL before `dc87c5f` ended SIGNOFF OPEN
+  with 28 checks passing.
+- The top (`rx-route-4`: the placement of `rx-route-3`, the tree step onward with the flow of `238babb`,
+  `runs/rx-route-4.rst`): a full run ended SIGNOFF FAIL with 24 checks passing, drc (main rules) and lvs
+  among them, grid and IR drop passing on every item, 317.9 mW on the workload, and setup -5.47 ns at slow.
+  The ECO round on it, `rx-eco-2` (`runs/rx-eco-2.rst`), buffers the bare scan and test inputs, adds the
+  `scan_out` delay cells and sizes 753 cells; a full run on it ends **SIGNOFF OPEN**: 26 checks pass (drc,
+  lvs, grid, ir, gatesim, equivalence, RTL match, crossings, power 318.1 mW, goals 499.25 MS/s among
+  them), and slack, clocks, electrical and levels are open with their reasons in `signoff/pending`:
+  setup -5.14 ns at slow, func hold met at every corner, 219 slew and 38 capacitance misses at slow, 48
+  clock pins over the slew limit at typical, shift port skew 3.17 ns, and the partition's run.
 
-The committed RTL (`dc87c5f`) was placed with the same flow at -0.53 ns (`runs/rx-place-8.rst`, goal
--0.38 ns) and routed as `rx-route-3` with no routing or antenna violation, but no full sign-off run has
-read it (`runs/rx-route-3.rst`). Its function checks pass: bench, coverage, mutants and size.
-
-The figures below come from the runs named, on commits `bae900b` to `dc87c5f` for the RTL and `20aefd1`
-for the top's flow.
+The figures below come from the runs named, on commits `bae900b` to `dc87c5f` for the RTL and `238babb`
+to `08fe4de` for the top's flow.
 
 ## Targets and results
 
@@ -51,31 +48,31 @@ for the top's flow.
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; 50.0 s of simulation at the top on the loaded build machine (open) | `signoff run --only lock,design,bench` |
-| Gate-level runs | all pass | 24 of 24 at each level, on the synthesized and the routed netlists | `build/signoff/topaz_ctx`, `build/signoff/topaz_rx` |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-2`); partition: 0 of 24 on this RTL, which stop on the top RTL's assertion `reference_follows_generator` (open; 24 of 24 on the RTL before `dc87c5f`) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
 | Coverage, lines and branches | 90% | partition 99.63% and 98.11%; top 99.67% and 98.50% (RTL of `dc87c5f`) | `signoff run --only coverage` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | `runs/mutants.rst` |
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL of `dc87c5f` | `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | -0.027 ns at five endpoints after three ECO rounds (open) | `build/signoff/topaz_ctx`, `ctx-route-2` |
 | Hold at slow, typical and fast, partition | 0 ns | +0.052 ns worst (fast corner) | `build/signoff/topaz_ctx` |
-| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | -0.53 ns after placement on the RTL of `dc87c5f` (open); -3.66 ns routed at 2,753 endpoints on the RTL of `08d425f` (open) | `rx-place-8`, `rx-route-2` sign-off |
-| Hold, top | 0 ns | func -0.11 ns (slow) to -0.12 ns (fast) at up to 16 endpoints; shift -0.05 ns at 8 endpoints and -1.80 ns at `scan_out[0..3]` (open) | `rx-route-2` sign-off |
-| Slew and capacitance, top | within Liberty's limits | 122 pins over the slew limit and 66 over the capacitance limit at slow (open) | `rx-route-2` sign-off |
+| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | placed -0.53 ns on the committed RTL (open; -0.40 ns with a third repair round on the same database); routed -5.14 ns at 1,459 endpoints, -0.10 ns at typical (open) | `rx-place-8`, `rx-eco-2` sign-off |
+| Hold, top | 0 ns | func met at every corner; shift output hold of `scan_out[3]` -0.009 ns (typical) and -0.050 ns (fast) (open) | `rx-eco-2` sign-off |
+| Slew and capacitance, top | within Liberty's limits | 219 pins over the slew limit (worst `test_mode`, 5.27 ns) and 38 over the capacitance limit at slow (open) | `rx-eco-2` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 49.0% of rows after placement (45.6% of the core in standard cells, `rx-route-3`) | `rx-place-7`, floorplan check |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | near 17,000 placed cells | `NUM_CORR` = 32, the smallest accepted value; about 33,000 cells before scan | plan, Sizes |
 | Top size | 42,000 logic cells at synthesis (sign-off's bound) | 41,792 (50,638 cells, 10,485 registers) | synthesis of `dc87c5f`, `signoff run --only size` |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.803 and 0.878 ns at slow (skew open), 2.217 and 0.398 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx` on `rx-route-2`, `make clock-trees-ctx` on `6_final` |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.326 and 0.187 ns at slow | `make clock-trees-rx` on `rx-route-2` |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.641 and 0.283 ns at slow | `make gray-buses` on `rx-route-2` |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.988 and 1.031 ns at slow (skew open), 2.359 and 0.518 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx` on `rx-eco-2`, `make clock-trees-ctx` on `6_final` |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.477 and 0.184 ns at slow | `make clock-trees-rx` on `rx-eco-2` |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.677 and 0.289 ns at slow | `make gray-buses` on `rx-eco-2` |
 | Idle power | at most 15% of full load | 11.8% (10.761 of 90.916 mW, estimate) | `make power-idle` on the synthesized netlists |
 | Static IR drop, partition | 1.5% | sign-off 0.078% (0.94 mV) with the workload's activity; own check 3.29% VDD, 1.05% VSS (open) | `build/signoff/topaz_ctx`, `make ir-current-ctx` |
-| Static IR drop, top | 1.5% | sign-off 0.125% (1.5 mV) with the workload's activity; own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%) | `build/signoff/topaz_rx`, `make ir-current-rx` |
-| Power, top with four partitions | none | 312.7 mW on the workload, 234.4 mW of it in the partitions and SRAMs | `build/signoff/topaz_rx` |
+| Static IR drop, top | 1.5% | sign-off 0.14% VDD (1.73 mV) and 0.11% VSS (1.37 mV) with the workload's activity (`rx-eco-2`); own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%; `rx-route-1`) | `build/signoff/topaz_rx`, `make ir-current-rx` |
+| Power, top with four partitions | none | 318.1 mW on the workload at typical, about 234 mW of it in the partitions (56.9 mW each from their own run) and SRAMs | `rx-eco-2` sign-off |
 | Grid current within the LEF's DC limits | within | Metal1 rails at 1.445 mA/um (VDD) and 1.692 mA/um (VSS) against 1 mA/um, vias and upper layers within (open) | `make ir-current-ctx` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | partition 2 chains and top 16 chains (4,836 cycles) on their routed netlists | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
+| Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-2` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
 
 The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
 with the SRAMs, wire capacitance and clock tree left out, so it is an estimate. The own IR check feeds the
@@ -100,48 +97,61 @@ Closed:
   buses, flat timing and IR current, each seen to fail once on a bad input.
 - Coverage and mutants in CI at both levels; three surviving mutants of the band-path RTL got sharper
   cases, and the four left change nothing the ports can show (`runs/mutants.rst`).
-- The top's core tree within its insertion limit over both levels (4.803 ns at slow), with root drive
-  buffers, clock gates at their registers and branch tuning (`runs/rx-clock-1.rst`, `runs/rx-route-2.rst`).
+- The top's core tree within its insertion limit over both levels (4.803 ns at slow on `rx-route-2`,
+  4.988 ns on `rx-eco-2`), with root drive buffers, clock gates at their registers and branch tuning
+  (`runs/rx-clock-1.rst`, `runs/rx-route-2.rst`).
 - Shift hold on the lane-to-core crossings (-4.14 ns on `rx-route-1`), and flat timing over both levels
   with sign-off's netlist and parasitics, which gives its figures.
+- A full `signoff run` on a routed top of the committed RTL, partitions in place (`rx-route-4`): drc with
+  the main rules and lvs clean, grid and IR drop within limits once the root drive buffers' supplies are
+  joined, recovery met with the reset trees in `sg13g2_buf_4` (was -1.05 ns), and power with the
+  partitions counted (317.9 mW; the 86.9 mW of `rx-route-2` came from a run without the partition's
+  sign-off folder). Every miss is in `signoff/pending`.
 
 Open:
 
-- The partition misses setup by 0.027 ns at five `u_bank.line_q` endpoints after three ECO rounds (`runs/ctx-route-2.rst`).
-- Placed setup of the committed RTL is -0.53 ns against the -0.38 ns goal (`runs/rx-place-8.rst`): the
-  subtractor's class accumulators' continue control reaches 364 registers, and the scheduler's command
-  decode reaches every context's start and epoch registers. A second RTL round with copies and a
-  registered command decode gave -0.564 ns and fewer failing endpoints at 41,961 of the 42,000 logic
-  cells the size check allows, and was not taken.
-- After the tree, setup falls to about -2.1 ns in both recent top runs, since the enables of the clock
-  gates come from registers that the tuned tree clocks about 1 ns after the gates. The routed
-  `rx-route-2` misses setup by 3.66 ns at 2,753 endpoints, partly on strings of up to 60 rebuffer cells
-  that the flow's last setup repairs left; the flow now removes them after its last repair and in the ECO
-  round (`7c37b0b`), after both runs were placed.
-- `rx-route-2` misses recovery by 1.05 ns on the core reset's buffer tree, hold by up to 0.12 ns at 16
-  func endpoints (SRAM data inputs) and 0.05 ns at 8 shift endpoints, and has 122 slew and 66 capacitance
-  misses at slow. The ECO round (`make eco-rx`) was not run on it for lack of time; it now also removes
-  rebuffer strings and adds the `scan_out[0..3]` delay cells that the shift output hold needs (seen on
-  `rx-route-1`: 4 to 6 cells a port, no remaining need at any corner).
-- The core tree's skew over both levels is 0.878 ns at slow against 0.8; 29 branches stay late because
-  their delay is shared with earlier branches.
-- In shift the test clock's port registers spread over about 3.6 ns around their mean, since one clock
-  drives the lane trees (about 1 ns) and the core tree with the partitions (about 4.6 ns). The lane-to-core
+- The partition misses setup by 0.027 ns at five `u_bank.line_q` endpoints after three ECO rounds
+  (`runs/ctx-route-2.rst`).
+- The partition's gate-level runs fail on the top RTL's assertion `reference_follows_generator`, which
+  samples random registers at the first clock edge before any reset edge; the assertion needs to wait
+  for a first reset (an RTL change, which a failing test allows after the freeze). The top's `levels`
+  check fails with it.
+- Placed setup of the committed RTL is -0.53 ns against the -0.38 ns goal (`runs/rx-place-8.rst`); a
+  third repair round, now in the flow but not yet run in a whole placement, took it to -0.40 ns on the
+  same database. The subtractor's class accumulators' continue control reaches 364 registers, and the
+  scheduler's command decode reaches every context's start and epoch registers. A second RTL round with
+  copies and a registered command decode gave -0.564 ns at 41,961 of the 42,000 logic cells the size
+  check allows, and was not taken.
+- Routed setup: -5.14 ns at slow at 1,459 of 22,487 endpoints on `rx-eco-2` (-5.47 ns at 1,781 on
+  `rx-route-4`), -0.10 ns at typical at 3, met at fast. The worst paths are the class accumulators' continue control (about 10 ns of
+  logic behind a launch clock 0.5 ns later than the capture clock) and the scheduler's command decode into
+  the partitions' root clock gates, whose clock arrives about 4 ns before their launching registers. On
+  `rx-route-4` the removal of 192 rebuffer cells after the tree step's last repair cost 1.85 ns; the flow
+  now removes only runs of three or more, and `rx-grt-5` (same placement) read -2.65 ns at global route
+  against -3.83 ns. `rx-route-5` (that build) was routing when these figures were written.
+- Func hold is met at every corner on `rx-eco-2`; the shift output hold of `scan_out[3]` misses by
+  0.009 ns (typical) and 0.050 ns (fast), and the func output setup of `scan_out[0]` by 0.006 ns at slow,
+  beside the ECO's delay cells. 219 pins are over the slew limit at slow, the worst on `test_mode`'s net
+  (5.27 ns): its new port buffer drives the 141 loads alone, since the ECO round reads `test_mode` as a
+  constant and its design repair leaves that net as it is. 38 pins are over the capacitance limit
+  (`u_scheduler.ctl_excl_lag[20]`, 682 fF against 600).
+- 48 clock pins at typical reach 201 ps of slew against 150, on gated branches in `replica_sub` whose leaf
+  buffers drive eight sinks that lie far apart (`rx-eco-2`).
+- In shift the test clock's port registers spread over 3.17 ns around their mean at slow, since one clock
+  drives the lane trees (about 1 ns) and the core tree with the partitions (about 4.1 ns). The lane-to-core
   crossings lose their hold check in shift only, where scan_en selects SI at every flip-flop, which the
   scan shift simulation shows by flushing every chain (`constraints/topaz_rx.shift.sdc`).
-- The 35 drive buffers of `rx-route-2`'s root clock gates were marked dont_touch, so their supply pins
-  are on no net in its database and the grid check fails; the flow no longer marks them (`8bacb53`).
-- `rx-route-3`, the committed RTL, is routed with no routing or antenna violation, but no ECO round and
-  no full sign-off run has read it. Its timing checks alone (`signoff run --only slack,electrical,clocks`) give
-setup -7.55 ns at slow on strings of rebuffer cells, hold -0.17 ns and 175 slew misses.
-- Power of `rx-route-2` reads 86.9 mW on the workload against 312.7 mW on `rx-route-1`, a difference not
-  yet explained.
-- The top's DRC run (`signoff run --only drc` on `rx-route-1`'s GDS) passed every part of the deck that
-  ended (seven of nine, none with a violation), but its two largest parts had not ended after five
-  hours at this commit. No DRC run has read `rx-route-2`'s GDS.
+- The core tree's skew over both levels is 1.031 ns at slow against 0.8 on `rx-eco-2` (0.878 ns on
+  `rx-route-2`), with 4.988 ns of insertion against 5.1 (`make clock-trees-rx`); 33 branches stay late
+  because their delay is shared with earlier branches.
+- The scan_in ports and test_mode get their buffer only in the top's ECO round; the flow's port buffering
+  runs before scan stitching and skips inputs under case analysis.
+- The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false`), as a release leaves
+  them out over 10,000 cells: on `rx-route-1`'s GDS seven of their parts passed and the two largest had not
+  ended after five hours. A top DRC run without the partition's sign-off folder reads the partition flat
+  and marks the kit's 256x32 SRAM's own off-grid metal1_pin corners (`make drc-kit-markers`).
 - The twelve testbench runs take 50 s of simulation at the top on the loaded build machine, against 40 s.
 - The report link's pins on the east edge start beside the SRAM `u_sample_buf.g_sram[3]`.
-- `runs/signoff.csv` holds the top's figures of `rx-route-2` from the layout part of its split run.
 - The partition's Metal1 rails carry more than the LEF's DC limit near their via stacks, and one VDD rail
   stretch reads 3.29% in the own IR check.
 - Antenna diodes at the partitions' edges were dropped from the top, since 1,668 of them crowded the
@@ -165,8 +175,9 @@ It runs the model self-test, `signoff run --only lock,design,bench,mutants` at b
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. On a clean clone of
 `ae0e626`, with an empty `HOME`, it passed 8 of 8 steps in 22 minutes 5 seconds on 15 cores. A clean
-clone of `a38b977` passed 8 of 8 in 33 minutes 53 seconds with 4 flow and 2 sign-off threads
-(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside other runs, the top's bench and mutants step taking 2,033 s.
+clone of `4d7b696` passed 8 of 8 in about 25 minutes with 4 flow and 2 sign-off threads
+(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside a sign-off run and an ECO round, the top's bench and mutants
+step taking 1,620 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, writes
 the hand-off views under `build/handoff`, and runs `signoff` at both levels. It takes hours. The
