@@ -128,7 +128,8 @@ Open:
   the partitions' root clock gates, whose clock arrives about 4 ns before their launching registers. On
   `rx-route-4` the removal of 192 rebuffer cells after the tree step's last repair cost 1.85 ns; the flow
   now removes only runs of three or more, and `rx-grt-5` (same placement) read -2.65 ns at global route
-  against -3.83 ns. `rx-route-5` (that build) was routing when these figures were written.
+  against -3.83 ns. `rx-route-5` (that build) is routed clean and its final report gives -3.14 ns against -4.75 ns
+  on `rx-route-4` before its ECO round; no ECO round or sign-off run has read it (`runs/rx-route-5.rst`).
 - Func hold is met at every corner on `rx-eco-2`; the shift output hold of `scan_out[3]` misses by
   0.009 ns (typical) and 0.050 ns (fast), and the func output setup of `scan_out[0]` by 0.006 ns at slow,
   beside the ECO's delay cells. 219 pins are over the slew limit at slow, the worst on `test_mode`'s net
