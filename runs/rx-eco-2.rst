@@ -95,3 +95,12 @@ fast; lane trees at most 1.477 and 0.184 ns; Gray buses at most 0.677 ns of
 delay and 0.289 ns of spread at slow; the scan shift simulation flushes all
 16 chains in 4,892 cycles (``make clock-trees-rx gray-buses scan-sim-rx
 SCAN_STAGE=6_final``).
+
+Flat timing over both levels (``make flat-timing PHYS_THREADS=4``, on
+sign-off's netlists and parasitics of this database and of the partition's
+run): func at slow setup -5.466 ns (-0.274 ns across a partition boundary),
+hold +0.037 ns; func at fast setup +2.204 ns, hold -0.034 ns (TNS -0.341 ns;
++1.419 ns across a boundary); shift at slow setup +6.254 ns, hold +0.037 ns;
+shift at fast setup +7.045 ns, hold -0.065 ns (TNS -0.438 ns; +0.011 ns
+across a boundary). The fast-corner hold misses are not on paths across a
+partition boundary; which level holds them was not traced, and they are open.

@@ -73,6 +73,7 @@ to `08fe4de` for the top's flow.
 | Grid current within the LEF's DC limits | within | Metal1 rails at 1.445 mA/um (VDD) and 1.692 mA/um (VSS) against 1 mA/um, vias and upper layers within (open) | `make ir-current-ctx` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
 | Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-2` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
+| Flat timing over both levels | 0 ns | func slow setup -5.466 ns (across a partition boundary -0.274 ns), hold +0.037 ns; func fast setup +2.204 ns, hold -0.034 ns (boundary +1.419 ns) (open); shift slow setup +6.254 ns, hold +0.037 ns; shift fast setup +7.045 ns, hold -0.065 ns (boundary +0.011 ns) (open) | `make flat-timing` on the sign-off netlists and parasitics of `rx-eco-2` and the partition |
 
 The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
 with the SRAMs, wire capacitance and clock tree left out, so it is an estimate. The own IR check feeds the
