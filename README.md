@@ -116,7 +116,7 @@ Open:
 - The partition's gate-level runs fail on the top RTL's assertion `reference_follows_generator`, which
   samples random registers at the first clock edge before any reset edge; the assertion needs to wait
   for a first reset (an RTL change, which a failing test allows after the freeze). The top's `levels`
-  check fails with it.
+  check is open with it.
 - Placed setup of the committed RTL is -0.53 ns against the -0.38 ns goal (`runs/rx-place-8.rst`); a
   third repair round, now in the flow but not yet run in a whole placement, took it to -0.40 ns on the
   same database. The subtractor's class accumulators' continue control reaches 364 registers, and the
