@@ -244,11 +244,22 @@ module lane_rx (
   end
 
   // CHECKS
+  // The checks wait for a first reset, since gate-level runs start from
+  // random register values and may hold the reset from time 0. Nothing but
+  // the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [4:0] occupancy;
 
   assign occupancy = write_pointer_seen - read_pointer;
 
   // Skipped while a lane reset is on its way through the synchronizers
-  occupancy_within_depth: assert property (@(posedge core_clk) disable iff (!core_reset_n || !lane_rst_n) !(lane_reset_seen_n && lane_active_previous) || (occupancy <= 5'(DEPTH)));
+  occupancy_within_depth: assert property (@(posedge core_clk) disable iff (!core_reset_n || !lane_rst_n || !checks_armed) !(lane_reset_seen_n && lane_active_previous) || (occupancy <= 5'(DEPTH)));
 
 endmodule

@@ -1743,8 +1743,19 @@ module replica_sub (
   assign sub_data = difference_data;
 
   // CHECKS
-  reference_follows_generator: assert property (@(posedge clk) disable iff (!rst_n) {reference_wrap, reference_position, reference_symbol} == (((8'(generator_position) + 8'(warm_left)) >= 8'(SYMBOL_WORDS)) ? {1'b1, 7'(8'(generator_position) + 8'(warm_left) - 8'(SYMBOL_WORDS)), generator_symbol + 16'd1} : {1'b0, 7'(8'(generator_position) + 8'(warm_left)), generator_symbol}));
-  replayed_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n) !(source_strobe && !source_live) || (consume));
-  live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n) !(source_strobe && source_live && (active != 2'd0)) || (consume));
+  // The checks wait for a first reset, since gate-level runs start from
+  // random register values and may hold the reset from time 0. Nothing but
+  // the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  reference_follows_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) {reference_wrap, reference_position, reference_symbol} == (((8'(generator_position) + 8'(warm_left)) >= 8'(SYMBOL_WORDS)) ? {1'b1, 7'(8'(generator_position) + 8'(warm_left) - 8'(SYMBOL_WORDS)), generator_symbol + 16'd1} : {1'b0, 7'(8'(generator_position) + 8'(warm_left)), generator_symbol}));
+  replayed_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && !source_live) || (consume));
+  live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 
 endmodule

@@ -491,8 +491,19 @@ module sample_buf (
   assign replay_due_index = due_index;
 
   // CHECKS
-  row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
+  // The checks wait for a first reset, since gate-level runs start from
+  // random register values and may hold the reset from time 0. Nothing but
+  // the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
   // The next row to fetch has not been overwritten by the live side
-  fetch_within_ring: assert property (@(posedge clk) disable iff (!rst_n) !(replay_active && !fetch_behind_due) || (rows_behind_current <= 10'(RING_WORDS / 4)));
+  fetch_within_ring: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(replay_active && !fetch_behind_due) || (rows_behind_current <= 10'(RING_WORDS / 4)));
 
 endmodule
