@@ -411,6 +411,10 @@ eco-rx: ECO_RESET_BUFFER = sg13g2_buf_4
 # and the flow's port buffering skips inputs under case analysis
 ECO_PORT_BUFFER ?=
 eco-rx: ECO_PORT_BUFFER = sg13g2_buf_4
+# The functional constraints hold test_mode at 0, and its net is buffered only
+# while that case is lifted
+ECO_FREE_INPUTS ?=
+eco-rx: ECO_FREE_INPUTS = test_mode:0
 
 eco_dir = $(TOPAZ_BUILD)/$(1)/eco
 eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
@@ -422,7 +426,7 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
-	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
+	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_FREE_INPUTS="$(ECO_FREE_INPUTS)" \
 	ECO_REPAIR=$(4) ECO_OUTPUT=$(call eco_dir,$(1))/6_1_fill.odb REPORTS_DIR=$(call eco_dir,$(1)) \
 	RUN_LOG_NAME_STEM=$(3)
 

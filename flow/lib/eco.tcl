@@ -204,8 +204,36 @@ utl::info FLW 963 "$port_buffers input ports given a buffer ahead of their logic
 
 # Nets over their capacitance or slew limit get buffer trees where the level
 # asks for it; the new nets are estimated from placement until they are routed
+# Inputs that the functional constraints hold constant (test_mode) lose
+# their case analysis for the repair alone, since repair_design leaves the net
+# of a constant as it is: on rx-eco-2 the buffer that test_mode got at its pin
+# was left driving its 141 loads and their antenna diodes, 5.27 ns of slew at
+# slow. ECO_FREE_INPUTS lists port:value pairs, and each value is set again
+# after the repair.
 if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
-  log_cmd repair_design -verbose
+  set free_inputs {}
+  if {[env_var_exists_and_non_empty ECO_FREE_INPUTS]} {
+    set free_inputs $::env(ECO_FREE_INPUTS)
+  }
+  foreach entry $free_inputs {
+    lassign [split $entry :] name value
+    unset_case_analysis [get_ports $name]
+    utl::info FLW 966 "$name is free during design repair"
+  }
+  # The level's margins, as in the flow's own design repairs: sign-off
+  # extracts 1.12 times the nominal capacitance, and rx-eco-2, repaired
+  # without them, kept 38 capacitance and 219 slew misses at sign-off
+  set margins {}
+  foreach {option variable} {-slew_margin SLEW_MARGIN -cap_margin CAP_MARGIN} {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend margins $option $::env($variable)
+    }
+  }
+  log_cmd repair_design {*}$margins -verbose
+  foreach entry $free_inputs {
+    lassign [split $entry :] name value
+    set_case_analysis $value [get_ports $name]
+  }
   set slew_pins [eco_slew_pins]
 }
 
