@@ -14,3 +14,14 @@ remove_rebuffer_chains
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 300
 remove_rebuffer_chains
+
+# Gates of the smallest drive that still drive long nets on failing paths get
+# a strong buffer beside them (flow/lib/weak_drivers.tcl), and a short round
+# repairs around the new buffers. On rx-place-8's database after the third
+# round, 76 such buffers took the worst slack from -0.421 to -0.374 ns, the
+# round to -0.219 ns, and legalization left -0.269 ns (TNS -33.7 ns).
+source $::env(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl
+buffer_weak_drivers 0.0 150 sg13g2_buf_8
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 100
+remove_rebuffer_chains
