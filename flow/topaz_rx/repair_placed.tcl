@@ -17,8 +17,8 @@ remove_rebuffer_chains
 
 # Gates of the smallest drive that still drive long nets on failing paths get
 # a strong buffer beside them (flow/lib/weak_drivers.tcl), and a short round
-# repairs around the new buffers. On rx-place-8's database after the third
-# round, 76 such buffers took the worst slack from -0.421 to -0.374 ns, the
+# repairs around the new buffers. On rx-place-8's database, after the third
+# round and legalization (-0.421 ns), 76 such buffers took the worst slack from -0.421 to -0.374 ns, the
 # round to -0.219 ns, and legalization left -0.269 ns (TNS -33.7 ns).
 source $::env(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl
 buffer_weak_drivers 0.0 150 sg13g2_buf_8
