@@ -11,8 +11,10 @@ remove_rebuffer_chains
 # second are out. On the placement of rx-route-3 (rx-place-8) it took the
 # worst slack from -0.53 to -0.397 ns and TNS from -106.8 to -49.4 ns (-0.40
 # and -52.2 ns once the strings it left were out).
+# The stage erases SETUP_SLACK_MARGIN, so the level's margin is named here
+set ::placed_setup_margin 0.10
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 300
+repair_timing -setup -setup_margin $::placed_setup_margin -repair_tns 20 -max_iterations 300
 remove_rebuffer_chains
 
 # Gates of the smallest drive that still drive long nets on failing paths get
@@ -23,5 +25,5 @@ remove_rebuffer_chains
 source $::env(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl
 buffer_weak_drivers 0.0 150 sg13g2_buf_8
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 -max_iterations 100
+repair_timing -setup -setup_margin $::placed_setup_margin -repair_tns 20 -max_iterations 100
 remove_rebuffer_chains
