@@ -29,3 +29,4 @@ rx-route-4,topaz_rx,6_final,-5.472,,-1.515,0,0,1419897,67020,dc87c5f,placement o
 rx-grt-5,topaz_rx,5_1_grt,-2.650,-1266.9,,0,,,,dc87c5f,placement of rx-route-3; tree onward with flow 9167f5a (rebuffer removal only for runs of three or more: 66 and 145 cells); no overflow
 rx-eco-2,topaz_rx,eco,-5.144,-1687.0,-0.050,,0,1426202,67134,dc87c5f,ECO round on rx-route-4 (flow 08fe4de): 7 inputs buffered; 753 sized; full sign-off SIGNOFF OPEN with 26 pass; func hold met; hold -0.050 is scan_out[3] shift output hold at fast
 rx-route-5,topaz_rx,6_final,-3.140,-1485.3,,0,0,,,dc87c5f,placement of rx-route-3; tree onward with flow 9167f5a (rebuffer runs of three or more removed); routed clean with antenna repair; flow report only; no ECO and no sign-off
+rx-place-9,topaz_rx,3_place,-0.346,-45.9,,,,,52466,8581bbc,placement goal met: four setup rounds at resize with 84 weak-driver buffers (sg13g2_buf_8) before the fourth; 305 failing endpoints; rows 50.3% full; worst path prepare_continue to class_i_q

@@ -16,19 +16,21 @@ The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-2`, partitio
 `scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason
-from a report, a review or a failing test. There have been two since: `1d820b6` keeps the break counters
-on the free clock, because the partition's gate-level sign-off runs read random counts from them, and
+from a report, a review or a failing test. There have been three since: `1d820b6` keeps the break counters
+on the free clock, because the partition's gate-level sign-off runs read random counts from them;
 `dc87c5f` shortens the top's paths across the band without changing any latency, because the placed and
-routed tops missed setup by 1.99 and 3.87 ns (`runs/rx-place-7.rst`, `runs/rx-route-1.rst`).
+routed tops missed setup by 1.99 and 3.87 ns (`runs/rx-place-7.rst`, `runs/rx-route-1.rst`); and `0cd031a`
+makes the top RTL's assertions wait for a first reset, because the partition's gate-level runs stopped on
+`reference_follows_generator` at the first clock edge, before any reset edge, with random register
+values. The flag it adds is read only by the assertions, so synthesis leaves it out and the netlists
+stay as they were (sign-off's `equiv` and `rtl` pass on the routed top).
 
 Both levels are routed to GDS from the committed RTL, and a full `signoff run` has read each of them.
 
-- The partition (`ctx-route-2`, run again on this commit's RTL): SIGNOFF FAIL. Setup misses by 0.027 ns
-  at five endpoints, and its 24 gate-level runs fail on an assertion in the top's RTL
-  (`reference_follows_generator`, added in `dc87c5f`), which fires at the first clock edge when the
-  registers start with random values and the reset synchronizers have seen no reset edge yet. Both are
-  listed in `signoff/pending`. The partition's previous run on the RTL before `dc87c5f` ended SIGNOFF OPEN
-  with 28 checks passing.
+- The partition (`ctx-route-2`, run again on the RTL of `0cd031a`): **SIGNOFF OPEN**, 28 checks pass
+  (drc, lvs, gatesim 24 of 24, ir 0.078%, power 56.9 mW among them); setup misses by 0.027 ns at five
+  endpoints, listed in `signoff/pending`. Its run on the RTL of `dc87c5f` had ended SIGNOFF FAIL on the top
+  RTL's assertion that `0cd031a` mends.
 - The top (`rx-route-4`: the placement of `rx-route-3`, the tree step onward with the flow of `238babb`,
   `runs/rx-route-4.rst`): a full run ended SIGNOFF FAIL with 24 checks passing, drc (main rules) and lvs
   among them, grid and IR drop passing on every item, 317.9 mW on the workload, and setup -5.47 ns at slow.
@@ -48,13 +50,13 @@ to `08fe4de` for the top's flow.
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; 50.0 s of simulation at the top on the loaded build machine (open) | `signoff run --only lock,design,bench` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-2`); partition: 0 of 24 on this RTL, which stop on the top RTL's assertion `reference_follows_generator` (open; 24 of 24 on the RTL before `dc87c5f`) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-2`); partition: 24 of 24 on the RTL of `0cd031a` (0 of 24 on `dc87c5f`, stopped by the top RTL's assertion before any reset) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
 | Coverage, lines and branches | 90% | partition 99.63% and 98.11%; top 99.67% and 98.50% (RTL of `dc87c5f`) | `signoff run --only coverage` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | `runs/mutants.rst` |
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL of `dc87c5f` | `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | -0.027 ns at five endpoints after three ECO rounds (open) | `build/signoff/topaz_ctx`, `ctx-route-2` |
 | Hold at slow, typical and fast, partition | 0 ns | +0.052 ns worst (fast corner) | `build/signoff/topaz_ctx` |
-| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | placed -0.53 ns on the committed RTL (open; -0.40 ns with a third repair round on the same database); routed -5.14 ns at 1,459 endpoints, -0.10 ns at typical (open) | `rx-place-8`, `rx-eco-2` sign-off |
+| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | placed -0.346 ns (TNS -45.9 ns) with the flow of `8581bbc` (goal met; -0.53 ns on `rx-place-8`); routed -5.14 ns at 1,459 endpoints, -0.10 ns at typical (open) | `rx-place-9`, `rx-eco-2` sign-off |
 | Hold, top | 0 ns | func met at every corner; shift output hold of `scan_out[3]` -0.009 ns (typical) and -0.050 ns (fast) (open) | `rx-eco-2` sign-off |
 | Slew and capacitance, top | within Liberty's limits | 219 pins over the slew limit (worst `test_mode`, 5.27 ns) and 38 over the capacitance limit at slow (open) | `rx-eco-2` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
@@ -108,21 +110,17 @@ Closed:
   joined, recovery met with the reset trees in `sg13g2_buf_4` (was -1.05 ns), and power with the
   partitions counted (317.9 mW; the 86.9 mW of `rx-route-2` came from a run without the partition's
   sign-off folder). Every miss is in `signoff/pending`.
+- The top's placement goal: `rx-place-9` (`runs/rx-place-9.rst`) places the committed RTL at -0.346 ns
+  (TNS -45.9 ns) at slow against -0.38 ns, with a third setup round and a strong buffer beside each weak
+  gate that drives a long net on a failing path (`flow/lib/weak_drivers.tcl`), 50.3% of the rows full.
+  The partition's placement of its routed build is within the goal too (`ctx-outline-4`, -0.020 ns).
+- The partition's gate-level runs: the top RTL's assertions wait for a first reset (`0cd031a`), and the
+  partition's full run passes gatesim 24 of 24.
 
 Open:
 
 - The partition misses setup by 0.027 ns at five `u_bank.line_q` endpoints after three ECO rounds
-  (`runs/ctx-route-2.rst`).
-- The partition's gate-level runs fail on the top RTL's assertion `reference_follows_generator`, which
-  samples random registers at the first clock edge before any reset edge; the assertion needs to wait
-  for a first reset (an RTL change, which a failing test allows after the freeze). The top's `levels`
-  check is open with it.
-- Placed setup of the committed RTL is -0.53 ns against the -0.38 ns goal (`runs/rx-place-8.rst`); a
-  third repair round, now in the flow but not yet run in a whole placement, took it to -0.40 ns on the
-  same database. The subtractor's class accumulators' continue control reaches 364 registers, and the
-  scheduler's command decode reaches every context's start and epoch registers. A second RTL round with
-  copies and a registered command decode gave -0.564 ns at 41,961 of the 42,000 logic cells the size
-  check allows, and was not taken.
+  (`runs/ctx-route-2.rst`); its sign-off run is otherwise open on nothing else.
 - Routed setup: -5.14 ns at slow at 1,459 of 22,487 endpoints on `rx-eco-2` (-5.47 ns at 1,781 on
   `rx-route-4`), -0.10 ns at typical at 3, met at fast. The worst paths are the class accumulators' continue control (about 10 ns of
   logic behind a launch clock 0.5 ns later than the capture clock) and the scheduler's command decode into
