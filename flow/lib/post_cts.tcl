@@ -20,6 +20,10 @@ remove_rebuffer_chains
 if {[env_var_exists_and_non_empty POST_CTS_RESET_BUFFER]} {
   source $::env(TOPAZ_ROOT)/flow/lib/reset_tree.tcl
   strengthen_reset_trees *reset*.stage2_q* $::env(POST_CTS_RESET_BUFFER)
+  # The swaps go through the database, behind the estimator's back: with no
+  # chain removed in between, the design repair stopped on EST-0104
+  # (rx-route-6's first tree step)
+  estimate_parasitics -placement
 }
 
 if {[env_var_equals POST_CTS_REPAIR_DESIGN 1]} {
