@@ -24,16 +24,16 @@ topaz_rx,bench_load_end_ns,166206
 topaz_rx,bench_load_start_ns,64653.6
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.4262e+06
+topaz_rx,cell_area_um2,1.42796e+06
 topaz_rx,core_area_um2,7.47701e+06
 topaz_rx,die_area_um2,7.69821e+06
 topaz_rx,excepted_endpoints,21652
 topaz_rx,exceptions,23
-topaz_rx,hold_slack_ns,-0.049699
+topaz_rx,hold_slack_ns,-0.076929
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,318.085
-topaz_rx,setup_slack_ns,-5.14412
+topaz_rx,power_mw,318.034
+topaz_rx,setup_slack_ns,-3.23027
 topaz_rx,synth_cells,50638
 topaz_rx,timed_endpoints,65931
-topaz_rx,wire_length_um,6.4231e+06
+topaz_rx,wire_length_um,6.43213e+06
