@@ -53,3 +53,39 @@ The final database, timed by the round's check on the flow's SPEF::
     ECO start          fast   setup   2.157 ns,    0 below 0.050  hold   0.019 ns,   11 below 0.050
 
 against -4.45 ns at slow for ``rx-eco-2``. No pin is over its slew limit.
+
+Sign-off
+--------
+
+A full ``signoff run`` on the RTL of ``0cd031a``, with the partition's run
+of ``ctx-route-2`` on the same RTL (SIGNOFF OPEN, 28 checks pass) in
+``build/signoff/topaz_ctx``, ends SIGNOFF OPEN: 27 checks pass, among them
+drc with the main rules, lvs, grid, ir (0.14% VDD, 1.67 mV; 0.10% VSS), gatesim 24 of 24,
+equiv, rtl, crossings, power (318.0 mW), goals (499.25 MS/s), mutants (28 of
+30, 18 of 20) and record. Open, with their rows in ``signoff/pending``:
+
+- slack: setup -3.230 ns at slow at 1,319 of 22,487 endpoints, all five
+  reported paths from ``u_replica_sub.prepare_continue[0]`` to
+  ``class_q_q``; setup met at typical (+0.994 ns) and fast (+2.218 ns);
+  func hold -0.017 ns at fast at three scan data pins of ``replica_sub``'s
+  rotated buffers (``prepare_term_i[75]`` to ``g_rotated[13].i_q[3]/SCD``);
+  shift output hold of ``scan_out[2]`` -0.055 ns (typical) and -0.077 ns
+  (fast);
+- electrical: slew met at every corner; capacitance 23 pins at slow
+  (``u_scheduler.ctl_excl_lag[30]``, 657 fF against 600) and 4 at typical
+  (``output823``, 311.5 fF against 300; ``u_sample_buf.g_sram[1]``
+  ``A_DOUT[6]``, 69.2 fF against 64);
+- clocks: 44 clock pins at typical over 150 ps (197 ps at
+  ``u_replica_sub.g_queue[1].total_i_q[32]``), shift port skew 3.18 ns at
+  slow (structural);
+- levels: the partition's run is open on its 0.027 ns setup miss.
+
+The first run on these files ended SIGNOFF FAIL on ``record`` alone, since
+``runs/signoff.csv`` still held ``rx-eco-2``'s setup slack; the run after the
+record was brought up to date gives the verdict above.
+
+Own checks on the same database: ``make clock-trees-rx`` core insertion over
+both levels 4.949 ns and skew 1.000 ns at slow (skew fails against 0.8),
+2.336 and 0.491 ns at fast, lanes at most 1.471 and 0.180 ns; ``make
+gray-buses`` at most 0.697 ns and a spread of 0.315 ns at slow; ``make
+scan-sim-rx SCAN_STAGE=6_final`` 16 chains in 4,892 shift cycles, PASS.

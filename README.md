@@ -10,9 +10,9 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route4.png)
+the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_eco3.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-2`, partitions included, drawn by
+The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-3`, partitions included, drawn by
 `scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason
@@ -31,18 +31,19 @@ Both levels are routed to GDS from the committed RTL, and a full `signoff run` h
   (drc, lvs, gatesim 24 of 24, ir 0.078%, power 56.9 mW among them); setup misses by 0.027 ns at five
   endpoints, listed in `signoff/pending`. Its run on the RTL of `dc87c5f` had ended SIGNOFF FAIL on the top
   RTL's assertion that `0cd031a` mends.
-- The top (`rx-route-4`: the placement of `rx-route-3`, the tree step onward with the flow of `238babb`,
-  `runs/rx-route-4.rst`): a full run ended SIGNOFF FAIL with 24 checks passing, drc (main rules) and lvs
-  among them, grid and IR drop passing on every item, 317.9 mW on the workload, and setup -5.47 ns at slow.
-  The ECO round on it, `rx-eco-2` (`runs/rx-eco-2.rst`), buffers the bare scan and test inputs, adds the
-  `scan_out` delay cells and sizes 753 cells; a full run on it ends **SIGNOFF OPEN**: 26 checks pass (drc,
-  lvs, grid, ir, gatesim, equivalence, RTL match, crossings, power 318.1 mW, goals 499.25 MS/s among
-  them), and slack, clocks, electrical and levels are open with their reasons in `signoff/pending`:
-  setup -5.14 ns at slow, func hold met at every corner, 219 slew and 38 capacitance misses at slow, 48
-  clock pins over the slew limit at typical, shift port skew 3.17 ns, and the partition's run.
+- The top (`rx-eco-3`: the placement of `rx-route-3`, the tree step onward with the flow of `9167f5a` as
+  `rx-route-5`, then an ECO round with the flow of `d52736e`; `runs/rx-route-5.rst`, `runs/rx-eco-3.rst`):
+  a full run on the RTL of `0cd031a` ends **SIGNOFF OPEN**: 27 checks pass (drc with the main rules, lvs,
+  grid, ir 0.14%, gatesim 24 of 24, equivalence, RTL match, crossings, power 318.0 mW, goals 499.25 MS/s
+  and the record among them), and slack, clocks, electrical and levels are open with their reasons in
+  `signoff/pending`: setup -3.23 ns at slow (met at typical and fast), func hold -0.017 ns at fast at
+  three scan data pins, shift output hold of `scan_out[2]` -0.077 ns at fast, slew met, 23 capacitance
+  misses at slow, 44 clock pins over the slew limit at typical, shift port skew 3.18 ns, and the
+  partition's run. The earlier top `rx-eco-2` (`runs/rx-eco-2.rst`) ended SIGNOFF OPEN with setup
+  -5.14 ns and 219 slew misses.
 
-The figures below come from the runs named, on commits `bae900b` to `dc87c5f` for the RTL and `238babb`
-to `08fe4de` for the top's flow.
+The figures below come from the runs named, on commits `bae900b` to `0cd031a` for the RTL and `238babb`
+to `cbd5542` for the flow.
 
 ## Targets and results
 
@@ -50,31 +51,31 @@ to `08fe4de` for the top's flow.
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; 50.0 s of simulation at the top on the loaded build machine (open) | `signoff run --only lock,design,bench` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-2`); partition: 24 of 24 on the RTL of `0cd031a` (0 of 24 on `dc87c5f`, stopped by the top RTL's assertion before any reset) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: 24 of 24 on the RTL of `0cd031a` (0 of 24 on `dc87c5f`, stopped by the top RTL's assertion before any reset) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
 | Coverage, lines and branches | 90% | partition 99.63% and 98.11%; top 99.67% and 98.50% (RTL of `dc87c5f`) | `signoff run --only coverage` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | `runs/mutants.rst` |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL of `dc87c5f` | `runs/mutants.rst` |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) on the RTL of `0cd031a` | `runs/mutants.rst`, `rx-eco-3` sign-off |
 | Setup at the slow corner, partition | 0 ns | -0.027 ns at five endpoints after three ECO rounds (open) | `build/signoff/topaz_ctx`, `ctx-route-2` |
 | Hold at slow, typical and fast, partition | 0 ns | +0.052 ns worst (fast corner) | `build/signoff/topaz_ctx` |
-| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | placed -0.346 ns (TNS -45.9 ns) with the flow of `8581bbc` (goal met; -0.53 ns on `rx-place-8`); routed -5.14 ns at 1,459 endpoints, -0.10 ns at typical (open) | `rx-place-9`, `rx-eco-2` sign-off |
-| Hold, top | 0 ns | func met at every corner; shift output hold of `scan_out[3]` -0.009 ns (typical) and -0.050 ns (fast) (open) | `rx-eco-2` sign-off |
-| Slew and capacitance, top | within Liberty's limits | 219 pins over the slew limit (worst `test_mode`, 5.27 ns) and 38 over the capacitance limit at slow (open) | `rx-eco-2` sign-off |
+| Setup at the slow corner, top | 0 ns (placement goal -0.38 ns) | placed -0.346 ns (TNS -45.9 ns) with the flow of `8581bbc` (goal met; -0.53 ns on `rx-place-8`); routed -3.23 ns at 1,319 endpoints, met at typical and fast (open) | `rx-place-9`, `rx-eco-3` sign-off |
+| Hold, top | 0 ns | func met at slow and typical, -0.017 ns at fast at three scan data pins; shift output hold of `scan_out[2]` -0.055 ns (typical) and -0.077 ns (fast) (open) | `rx-eco-3` sign-off |
+| Slew and capacitance, top | within Liberty's limits | slew met at every corner (219 misses on `rx-eco-2`); 23 pins over the capacitance limit at slow (worst 657 fF against 600) and 4 at typical (open) | `rx-eco-3` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
-| Top utilization | 50% | 49.0% of rows after placement (45.6% of the core in standard cells, `rx-route-3`) | `rx-place-7`, floorplan check |
+| Top utilization | 50% | 50.3% of rows after placement | `rx-place-9`, floorplan check |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | near 17,000 placed cells | `NUM_CORR` = 32, the smallest accepted value; about 33,000 cells before scan | plan, Sizes |
 | Top size | 42,000 logic cells at synthesis (sign-off's bound) | 41,792 (50,638 cells, 10,485 registers) | synthesis of `dc87c5f`, `signoff run --only size` |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.988 and 1.031 ns at slow (skew open), 2.359 and 0.518 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx` on `rx-eco-2`, `make clock-trees-ctx` on `6_final` |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.477 and 0.184 ns at slow | `make clock-trees-rx` on `rx-eco-2` |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.677 and 0.289 ns at slow | `make gray-buses` on `rx-eco-2` |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.949 and 1.000 ns at slow (skew open), 2.336 and 0.491 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx` on `rx-eco-3`, `make clock-trees-ctx` on `6_final` |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.471 and 0.180 ns at slow | `make clock-trees-rx` on `rx-eco-3` |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.697 and 0.315 ns at slow | `make gray-buses` on `rx-eco-3` |
 | Idle power | at most 15% of full load | 11.8% (10.761 of 90.916 mW, estimate) | `make power-idle` on the synthesized netlists |
 | Static IR drop, partition | 1.5% | sign-off 0.078% (0.94 mV) with the workload's activity; own check 3.29% VDD, 1.05% VSS (open) | `build/signoff/topaz_ctx`, `make ir-current-ctx` |
-| Static IR drop, top | 1.5% | sign-off 0.14% VDD (1.73 mV) and 0.11% VSS (1.37 mV) with the workload's activity (`rx-eco-2`); own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%; `rx-route-1`) | `build/signoff/topaz_rx`, `make ir-current-rx` |
-| Power, top with four partitions | none | 318.1 mW on the workload at typical, about 234 mW of it in the partitions (56.9 mW each from their own run) and SRAMs | `rx-eco-2` sign-off |
+| Static IR drop, top | 1.5% | sign-off 0.14% VDD (1.67 mV) and 0.10% VSS (1.22 mV) with the workload's activity (`rx-eco-3`); own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%; `rx-route-1`) | `build/signoff/topaz_rx`, `make ir-current-rx` |
+| Power, top with four partitions | none | 318.0 mW on the workload at typical, about 234 mW of it in the partitions (56.9 mW each from their own run) and SRAMs | `rx-eco-3` sign-off |
 | Grid current within the LEF's DC limits | within | Metal1 rails at 1.445 mA/um (VDD) and 1.692 mA/um (VSS) against 1 mA/um, vias and upper layers within (open) | `make ir-current-ctx` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-2` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
+| Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-3` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
 | Flat timing over both levels | 0 ns | func slow setup -5.466 ns (across a partition boundary -0.274 ns), hold +0.037 ns; func fast setup +2.204 ns, hold -0.034 ns (boundary +1.419 ns) (open); shift slow setup +6.254 ns, hold +0.037 ns; shift fast setup +7.045 ns, hold -0.065 ns (boundary +0.011 ns) (open) | `make flat-timing` on the sign-off netlists and parasitics of `rx-eco-2` and the partition |
 
 The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
@@ -101,7 +102,7 @@ Closed:
 - Coverage and mutants in CI at both levels; three surviving mutants of the band-path RTL got sharper
   cases, and the four left change nothing the ports can show (`runs/mutants.rst`).
 - The top's core tree within its insertion limit over both levels (4.803 ns at slow on `rx-route-2`,
-  4.988 ns on `rx-eco-2`), with root drive buffers, clock gates at their registers and branch tuning
+  4.949 ns on `rx-eco-3`), with root drive buffers, clock gates at their registers and branch tuning
   (`runs/rx-clock-1.rst`, `runs/rx-route-2.rst`).
 - Shift hold on the lane-to-core crossings (-4.14 ns on `rx-route-1`), and flat timing over both levels
   with sign-off's netlist and parasitics, which gives its figures.
@@ -120,29 +121,29 @@ Closed:
 Open:
 
 - The partition misses setup by 0.027 ns at five `u_bank.line_q` endpoints after three ECO rounds
-  (`runs/ctx-route-2.rst`); its sign-off run is otherwise open on nothing else.
-- Routed setup: -5.14 ns at slow at 1,459 of 22,487 endpoints on `rx-eco-2` (-5.47 ns at 1,781 on
-  `rx-route-4`), -0.10 ns at typical at 3, met at fast. The worst paths are the class accumulators' continue control (about 10 ns of
-  logic behind a launch clock 0.5 ns later than the capture clock) and the scheduler's command decode into
-  the partitions' root clock gates, whose clock arrives about 4 ns before their launching registers. On
-  `rx-route-4` the removal of 192 rebuffer cells after the tree step's last repair cost 1.85 ns; the flow
-  now removes only runs of three or more, and `rx-grt-5` (same placement) read -2.65 ns at global route
-  against -3.83 ns. `rx-route-5` (that build) is routed clean and its final report gives -3.14 ns against -4.75 ns
-  on `rx-route-4` before its ECO round; no ECO round or sign-off run has read it (`runs/rx-route-5.rst`).
-- Func hold is met at every corner on `rx-eco-2`; the shift output hold of `scan_out[3]` misses by
-  0.009 ns (typical) and 0.050 ns (fast), and the func output setup of `scan_out[0]` by 0.006 ns at slow,
-  beside the ECO's delay cells. 219 pins are over the slew limit at slow, the worst on `test_mode`'s net
-  (5.27 ns): its new port buffer drives the 141 loads alone, since the ECO round reads `test_mode` as a
-  constant and its design repair leaves that net as it is. 38 pins are over the capacitance limit
-  (`u_scheduler.ctl_excl_lag[20]`, 682 fF against 600).
-- 48 clock pins at typical reach 201 ps of slew against 150, on gated branches in `replica_sub` whose leaf
-  buffers drive eight sinks that lie far apart (`rx-eco-2`).
-- In shift the test clock's port registers spread over 3.17 ns around their mean at slow, since one clock
+  (`runs/ctx-route-2.rst`); nothing else is open in its sign-off run.
+- Routed setup: -3.23 ns at slow at 1,319 of 22,487 endpoints on `rx-eco-3`, met at typical and fast
+  (-5.14 ns on `rx-eco-2`). The report's worst paths all run from the class accumulators' continue
+  control (`prepare_continue[0]` to `class_q_q`, about 40 gates of carry logic), which the ECO round's
+  sizing took from -3.75 to -2.20 ns on the flow's extraction but cannot close. `rx-place-9`'s placement
+  (-0.346 ns) reached global route at -2.36 ns with no overflow (`rx-grt-6`, against -2.65 ns for
+  `rx-grt-5`); its detailed route, ECO round and sign-off run are not part of these figures.
+- Hold on `rx-eco-3`: func hold misses by 0.017 ns at fast at three scan data pins of `replica_sub`'s
+  rotated buffers, which the ECO round (0.05 ns margin on the flow's nominal extraction) left at
+  +0.019 ns; the shift output hold of `scan_out[2]` misses by 0.055 ns (typical) and 0.077 ns (fast)
+  beside the round's delay cells.
+- Capacitance on `rx-eco-3`: 23 pins at slow on long band nets (`u_scheduler.ctl_excl_lag[30]`, 657 fF
+  against 600), and at typical an output port buffer (311.5 fF against 300) and one SRAM data output
+  (69.2 fF against 64). Slew is met at every corner since the ECO round frees `test_mode` for its design
+  repair and repairs with the level's margins.
+- 44 clock pins at typical reach 197 ps of slew against 150, on gated branches in `replica_sub` whose leaf
+  buffers drive eight sinks that lie far apart (`rx-eco-3`).
+- In shift the test clock's port registers spread over 3.18 ns around their mean at slow, since one clock
   drives the lane trees (about 1 ns) and the core tree with the partitions (about 4.1 ns). The lane-to-core
   crossings lose their hold check in shift only, where scan_en selects SI at every flip-flop, which the
   scan shift simulation shows by flushing every chain (`constraints/topaz_rx.shift.sdc`).
-- The core tree's skew over both levels is 1.031 ns at slow against 0.8 on `rx-eco-2` (0.878 ns on
-  `rx-route-2`), with 4.988 ns of insertion against 5.1 (`make clock-trees-rx`); 33 branches stay late
+- The core tree's skew over both levels is 1.000 ns at slow against 0.8 on `rx-eco-3` (0.878 ns on
+  `rx-route-2`), with 4.949 ns of insertion against 5.1 (`make clock-trees-rx`); 33 branches stay late
   because their delay is shared with earlier branches.
 - The scan_in ports and test_mode get their buffer only in the top's ECO round; the flow's port buffering
   runs before scan stitching and skips inputs under case analysis.
