@@ -89,3 +89,19 @@ both levels 4.949 ns and skew 1.000 ns at slow (skew fails against 0.8),
 2.336 and 0.491 ns at fast, lanes at most 1.471 and 0.180 ns; ``make
 gray-buses`` at most 0.697 ns and a spread of 0.315 ns at slow; ``make
 scan-sim-rx SCAN_STAGE=6_final`` 16 chains in 4,892 shift cycles, PASS.
+
+Flat timing over both levels (``make flat-timing`` on the sign-off netlists
+and parasitics of this run and of the partition)::
+
+    FAIL: func setup at slow: WNS -3.540 ns, TNS -1561.748 ns, worst across a partition boundary -0.267 ns
+    PASS: func hold at slow: WNS 0.066 ns, TNS 0.000 ns, worst across a partition boundary 4.120 ns
+    PASS: func setup at fast: WNS 2.221 ns, TNS 0.000 ns, worst across a partition boundary 4.276 ns
+    FAIL: func hold at fast: WNS -0.056 ns, TNS -0.880 ns, worst across a partition boundary 1.432 ns
+    PASS: shift setup at slow: WNS 6.069 ns, TNS 0.000 ns, worst across a partition boundary 6.069 ns
+    PASS: shift hold at slow: WNS 0.058 ns, TNS 0.000 ns, worst across a partition boundary 0.190 ns
+    PASS: shift setup at fast: WNS 7.027 ns, TNS 0.000 ns, worst across a partition boundary 11.778 ns
+    FAIL: shift hold at fast: WNS -0.089 ns, TNS -0.964 ns, worst across a partition boundary 0.019 ns
+
+The fast-corner hold misses lie inside the top (paths across a partition
+boundary keep +1.432 and +0.019 ns). The level's own sign-off run reads
+-0.017 ns there in func and -0.077 ns at ``scan_out[2]`` in shift.

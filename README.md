@@ -76,7 +76,7 @@ to `cbd5542` for the flow.
 | Grid current within the LEF's DC limits | within | Metal1 rails at 1.445 mA/um (VDD) and 1.692 mA/um (VSS) against 1 mA/um, vias and upper layers within (open) | `make ir-current-ctx` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
 | Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-3` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
-| Flat timing over both levels | 0 ns | func slow setup -5.466 ns (across a partition boundary -0.274 ns), hold +0.037 ns; func fast setup +2.204 ns, hold -0.034 ns (boundary +1.419 ns) (open); shift slow setup +6.254 ns, hold +0.037 ns; shift fast setup +7.045 ns, hold -0.065 ns (boundary +0.011 ns) (open) | `make flat-timing` on the sign-off netlists and parasitics of `rx-eco-2` and the partition |
+| Flat timing over both levels | 0 ns | func slow setup -3.540 ns (across a partition boundary -0.267 ns), hold +0.066 ns; func fast setup +2.221 ns, hold -0.056 ns (boundary +1.432 ns) (open); shift slow setup +6.069 ns, hold +0.058 ns; shift fast setup +7.027 ns, hold -0.089 ns (boundary +0.019 ns) (open) | `make flat-timing` on the sign-off netlists and parasitics of `rx-eco-3` and the partition |
 
 The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
 with the SRAMs, wire capacitance and clock tree left out, so it is an estimate. The own IR check feeds the
@@ -174,11 +174,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
-`signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. On a clean clone of
-`ae0e626`, with an empty `HOME`, it passed 8 of 8 steps in 22 minutes 5 seconds on 15 cores. A clean
-clone of `4d7b696` passed 8 of 8 in about 25 minutes with 4 flow and 2 sign-off threads
-(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside a sign-off run and an ECO round, the top's bench and mutants
-step taking 1,620 s.
+`signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
+`b956ad1`, with an empty `HOME`, passed 8 of 8 steps in 19 minutes 49 seconds with 4 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside a detailed route and the flat timing check.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, writes
 the hand-off views under `build/handoff`, and runs `signoff` at both levels. It takes hours. The
