@@ -117,6 +117,9 @@ Closed:
   The partition's placement of its routed build is within the goal too (`ctx-outline-4`, -0.020 ns).
 - The partition's gate-level runs: the top RTL's assertions wait for a first reset (`0cd031a`), and the
   partition's full run passes gatesim 24 of 24.
+- Slew at the top: the ECO round repairs with the level's 20% margins and frees `test_mode` for its design
+  repair, and `rx-eco-3` meets every slew limit (219 pins over on `rx-eco-2`). Typical-corner setup is met
+  there too.
 
 Open:
 
