@@ -50,7 +50,7 @@ to `cbd5542` for the flow.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `signoff run --only bench` |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; 50.0 s of simulation at the top on the loaded build machine (open) | `signoff run --only lock,design,bench` |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; 44.3 s of simulation for the twelve runs one after another on a nearly idle machine, 50 s in the sign-off run beside other jobs (open) | `signoff run --only lock,design,bench` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: 24 of 24 on the RTL of `0cd031a` (0 of 24 on `dc87c5f`, stopped by the top RTL's assertion before any reset) | `build/signoff/topaz_rx`, `build/signoff/topaz_ctx` |
 | Coverage, lines and branches | 90% | partition 99.63% and 98.11%; top 99.67% and 98.50% (RTL of `dc87c5f`) | `signoff run --only coverage` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | `runs/mutants.rst` |
@@ -154,7 +154,9 @@ Open:
   them out over 10,000 cells: on `rx-route-1`'s GDS seven of their parts passed and the two largest had not
   ended after five hours. A top DRC run without the partition's sign-off folder reads the partition flat
   and marks the kit's 256x32 SRAM's own off-grid metal1_pin corners (`make drc-kit-markers`).
-- The twelve testbench runs take 50 s of simulation at the top on the loaded build machine, against 40 s.
+- The twelve testbench runs take 44.3 s of simulation together on a nearly idle machine (the sign-off
+  bench build of `rx-eco-3`, run one after another), against 40 s. Most runs wait for reports on packets
+  of several hundred symbols, so a shorter bench needs shorter cases from the generator.
 - The report link's pins on the east edge start beside the SRAM `u_sample_buf.g_sram[3]`.
 - The partition's Metal1 rails carry more than the LEF's DC limit near their via stacks, and one VDD rail
   stretch reads 3.29% in the own IR check.
