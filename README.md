@@ -155,8 +155,8 @@ Open:
   ended after five hours. A top DRC run without the partition's sign-off folder reads the partition flat
   and marks the kit's 256x32 SRAM's own off-grid metal1_pin corners (`make drc-kit-markers`).
 - The twelve testbench runs take 44.3 s of simulation together on a nearly idle machine (the sign-off
-  bench build of `rx-eco-3`, run one after another), against 40 s. Most runs wait for the reports of packets
-  100 to 300 symbols long, so a shorter bench needs shorter cases from the generator.
+  bench build of `rx-eco-3`, run one after another), against 40 s. The runs wait for the reports of packets
+  of 41 to 1,032 symbols, so a shorter bench needs shorter cases from the generator.
 - The report link's pins on the east edge start beside the SRAM `u_sample_buf.g_sram[3]`.
 - The partition's Metal1 rails carry more than the LEF's DC limit near their via stacks, and one VDD rail
   stretch reads 3.29% in the own IR check.
