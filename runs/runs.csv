@@ -31,4 +31,5 @@ rx-eco-2,topaz_rx,eco,-5.144,-1687.0,-0.050,,0,1426202,67134,dc87c5f,ECO round o
 rx-route-5,topaz_rx,6_final,-3.140,-1485.3,,0,0,,,dc87c5f,placement of rx-route-3; tree onward with flow 9167f5a (rebuffer runs of three or more removed); routed clean with antenna repair; flow report only; no ECO and no sign-off
 rx-place-9,topaz_rx,3_place,-0.346,-45.9,,,,,52466,8581bbc,placement goal met: four setup rounds at resize with 84 weak-driver buffers (sg13g2_buf_8) before the fourth; 305 failing endpoints; rows 50.3% full; worst path prepare_continue to class_i_q
 rx-eco-3,topaz_rx,eco,-3.230,-1171,-0.077,,0,1427960,67159,d52736e,ECO round on rx-route-5 with slew and capacitance margins and test_mode free for the design repair; full sign-off SIGNOFF OPEN with 27 pass; slew met; hold -0.077 is scan_out[2] shift output hold at fast; func hold -0.017 at fast
-rx-grt-6,topaz_rx,5_1_grt,-2.360,-1105.9,,0,,,,cbd5542,tree and global route of rx-place-9; no overflow; detailed route running when recorded
+rx-grt-6,topaz_rx,5_1_grt,-2.360,-1105.9,,0,,,,cbd5542,tree and global route of rx-place-9; no overflow
+rx-route-6,topaz_rx,6_final,-2.460,-1066.0,-0.380,0,0,,,cbd5542,placement of rx-place-9; flow final report before any ECO round; router clean; 141 slew and 13 capacitance misses in the flow report; no ECO and no sign-off

@@ -62,5 +62,5 @@ The worst paths left are the class accumulators' continue control in
 about 40 gates of carry logic, -0.35 to -0.29 ns), then the scheduler's
 epoch registers. The placement picture is ``doc/images/topaz_rx_place9.png``.
 
-The tree step onward runs in the same build; its result was not part of
-this record when it was written.
+The tree step onward ran in the same build as ``rx-route-6``
+(``runs/rx-route-6.rst``).

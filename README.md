@@ -129,8 +129,9 @@ Open:
   (-5.14 ns on `rx-eco-2`). The report's worst paths all run from the class accumulators' continue
   control (`prepare_continue[0]` to `class_q_q`, about 40 gates of carry logic), which the ECO round's
   sizing took from -3.75 to -2.20 ns on the flow's extraction but cannot close. `rx-place-9`'s placement
-  (-0.346 ns) reached global route at -2.36 ns with no overflow (`rx-grt-6`, against -2.65 ns for
-  `rx-grt-5`); its detailed route, ECO round and sign-off run are not part of these figures.
+  (-0.346 ns) is routed clean as `rx-route-6` (`runs/rx-route-6.rst`): -2.36 ns at global route with no
+  overflow and -2.46 ns in the flow's final report, against -2.65 and -3.14 ns for `rx-route-5`. No ECO
+  round or sign-off run has read it yet.
 - Hold on `rx-eco-3`: func hold misses by 0.017 ns at fast at three scan data pins of `replica_sub`'s
   rotated buffers, which the ECO round (0.05 ns margin on the flow's nominal extraction) left at
   +0.019 ns; the shift output hold of `scan_out[2]` misses by 0.055 ns (typical) and 0.077 ns (fast)
