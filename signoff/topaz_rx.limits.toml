@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 28000
+cells = 84000
 
 [limits]
 ir_drop_pct = 1.5
@@ -45,3 +45,7 @@ output_ns = [0.0, 3.4]
 [[goal]]
 figure = "bench_stream_msps"
 min = 499.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7740000
