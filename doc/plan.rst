@@ -334,6 +334,23 @@ lies above the 17,000-cell estimate and NC = 32 comes nearest. Search then takes
 a sweep (16.9 us). The top's own logic came to 58,027 placed cells (run ``rx-place-5``), against an
 estimate of 14,000. Most of it is ``replica_sub``.
 
+The planned sizes are therefore corrected as follows. The locked ``cells`` setting is 34,000 for the
+partition and 84,000 for the top, twice the top's own logic, which leaves room for timing changes. The
+design is neither padded nor cut to meet them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned size
+     - Source
+   * - ``topaz_ctx`` at ``NUM_CORR`` = 32
+     - about 35,000 synthesized cells (35,007, of which 26,881 logic cells)
+     - ``signoff run --only size`` on the RTL of ``0cd031a`` (``ctx-route-2``)
+   * - ``topaz_rx``, its own logic
+     - about 42,000 logic cells (41,792, 50,638 synthesized cells with buffers and ties)
+     - ``signoff run --only size`` on the RTL of ``0cd031a`` (``rx-eco-3``)
+
 FLOORPLAN
 ---------
 
