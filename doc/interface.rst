@@ -105,6 +105,14 @@ skewed against each other by up to 6 lane cycles.
 A word is valid when all four of its entries are valid. Invalid words keep their place in time: they
 are counted by the word index and correlate as zero.
 
+The core aligns the lanes on the marker. After a stream break (below) each lane discards entries until
+the head of its buffer holds a marker, and then holds that entry. The lanes are aligned, and the marker
+word becomes the first aligned word, in the core cycle in which all four heads hold a marker. A held
+marker that has waited W = 8 core cycles without the other three is dropped, and that lane searches for
+the next marker. While any lane is in reset no marker is held and every lane discards its entries. Once
+aligned, the core pops one entry from every lane in each cycle in which all four buffers have one, so
+that the aligned words follow each other at the lane rate.
+
 Word index
 ----------
 
@@ -119,6 +127,12 @@ Report link
 Reports are one or two 64-bit words. The words of one report leave back to back in order, with no word of
 another report between them. The receiver may hold ``rpt_ready`` low for any time. ``rpt_valid`` stays
 high and ``rpt_data`` stays unchanged until the word is taken. Every report word leaves exactly once.
+
+A context's reports leave in the order in which it queued them, and its abort report comes after every
+report it had queued before the break. When reports of several contexts wait, the link serves them
+round robin. After a report of context c it takes the next report from the first of c+1, c+2, c+3 and c
+that has one waiting, and after a core reset it starts with context 0. The exception to the rules above
+is the core reset, which withdraws a word on offer at once (``rpt_valid`` falls).
 
 Word 0 of every report:
 
@@ -186,7 +200,7 @@ Abort report (type 2): w0 [48:46] holds the context state at the abort (``sts_st
 rest of [48:0] is zero.
 
 Preamble end report (type 3): w0 [48:40] holds the tracked peak lag, w0 [31:0] the end index E (the
-first word index after the preamble).
+first word index after the preamble), and w0 [39:32] is zero.
 
 Register port
 -------------
@@ -202,7 +216,14 @@ Accesses are one at a time, so two register accesses never meet. A read returns 
 earlier write. A write to a read-only register, and a read of a write-only register or of an unused
 number, is accepted, has no effect and returns zero. While ``core_rst_n`` is low or its release has not
 yet passed the synchronizer, the port does not answer (``reg_ack`` stays low) and a request waits. A
-request raised in the first cycle after the reset is released completes normally.
+request raised in the first cycle after the reset is released completes normally. An access that a
+core reset cuts short is lost. If ``reg_req`` is still high once the reset is released, the port takes
+it as a new request and performs it.
+
+Numbers 0x0000 to 0x0008 are the top registers, and 0x0100 to 0x01FF the context registers, with the
+context in bits [7:6] of the number and the register r in bits [5:0]. Every other number is unused, and
+so is every r without a row in the context table. Bits that a table does not list read as zero and
+ignore writes. Context registers can be read and written whether the context runs or not.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -231,13 +252,15 @@ Top registers
      - ``STATUS``
      - RO
      - 0
-     - [0] aligned, [15:8] epoch, [17:16] slot loaded, [18] replay running, [23:20] context busy
+     - [0] aligned, [15:8] epoch, [16 + s] slot s loaded, [18] replay running, [20 + c] context c busy
+       (its ``sts_busy``, see Partition ports)
    * - 0x0003
      - ``INDEX``
      - RW
      - 0
-     - Read: index of the latest aligned word. Write: the next aligned word gets this index
-       (values of 124 x 2^25 and above are taken modulo 124 x 2^25). A write is a stream break.
+     - Read: index of the latest aligned word, held while the lanes are not aligned (0 after a core
+       reset until the first word). Write: the next aligned word gets this index (values of 124 x 2^25
+       and above are taken modulo 124 x 2^25). A write is a stream break.
    * - 0x0004
      - ``STRONG``
      - RW
@@ -247,18 +270,23 @@ Top registers
      - ``COMMAND``
      - WO
      -
-     - [1:0] context, [3:2] command: 1 start on live, 2 start on subtracted, 3 retire
+     - [1:0] context, [3:2] command: 1 start on live, 2 start on subtracted, 3 retire (0 has no
+       effect)
    * - 0x0006
      - ``CONTEXTS``
      - RO
      - 0
-     - Context c in [4c+3:4c]: [4c+2:4c] state code, [4c+3] stream
+     - Context c in [4c+3:4c]: [4c+2:4c] state code, [4c+3] stream of its latest start (0 after a
+       core reset)
    * - 0x0007
      - ``BREAKS``
      - RO
      - 0
      - Saturating counts of stream breaks: [7:0] lane reset, [15:8] overflow, [23:16] marker mismatch,
-       [31:24] index write
+       [31:24] index write. Each count stops at 255, and only a core reset clears them. A break with
+       several causes counts once in each of their counts, and lane resets that the core sees in one
+       cycle count once. A marker mismatch that a lane reset follows within six core cycles counts as a
+       lane reset only. Each write dropped at a full buffer may count as an overflow.
    * - 0x0008
      - ``SLOTS``
      - RO
@@ -270,7 +298,9 @@ Context registers
 
 Context c has registers at ``0x0100 + 0x40 * c + r``. Writes change the stored value only. A context
 copies registers 0 to 6 (``CODE_POS`` to ``LOOP``) when it is started and uses these copies until it is idle again, so a
-write to a running context takes effect at its next start. Reads return the stored value.
+write to a running context takes effect at its next start. Reads return the stored value. A write that
+reaches the context in the cycle of its start is not used by that start. A scheduler start cannot be
+timed from the ports, so a write near one takes effect either at that start or at the next.
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +350,8 @@ write to a running context takes effect at its next start. Reads return the stor
      - ``STATE``
      - RO
      - 0
-     - [2:0] state code, [3] stream, [12:4] held peak lag, [29:13] held peak magnitude
+     - [2:0] state code, [3] stream, [12:4] held peak lag (0 unless the state code is 2 to 5),
+       [29:13] ``peak_mag`` of the latest detection since the start (0 before it)
    * - 9
      - ``WINDOWS``
      - RO
@@ -335,7 +366,9 @@ Contexts and slots
 A start command puts an idle context into search on the stream named. A start to a context that is not
 idle is ignored. A retire command ends the context: it stops its correlators, abandons a detection in
 progress, sends any report words already queued, and returns to idle once nothing is in flight. A retire
-to an idle context has no effect. Retiring a context that owns a slot releases the slot at once.
+to an idle context has no effect. Retiring a context that owns a slot releases the slot at once. Until
+a retired or aborted context is idle, ``STATE`` and ``CONTEXTS`` show the state code it had when the
+retire or abort reached it, and a start or a further retire to it is ignored.
 
 When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
 ``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
@@ -343,11 +376,20 @@ becomes the slot's owner, tracks the packet and sets the slot's end index when t
 replay is running, the scheduler starts one. It then starts the lowest idle context of
 ``sub_contexts``, if any, on the subtracted stream. When a replay starts with it, that start reaches the
 context together with the replay's first word, so that this word is the first the context takes. With both slots loaded, a further strong detection
-loads nothing and is reported as usual.
+loads nothing and is reported as usual. The scheduler reads ``auto_sub`` and ``STRONG`` when it takes a
+detection, so a write to them applies from the next detection. It reads ``sub_contexts`` when it starts
+the context, which is at the replay's first word when the load starts a replay. If no context of
+``sub_contexts`` is idle then, none is started for that load.
 
 A software start and a scheduler start of the same idle context in the same cycle: the software command
 wins and the scheduler takes the next idle context of ``sub_contexts``. A software retire and a slot
 load of the same context in the same cycle: the retire wins and no slot is loaded.
+
+A stream break wins over a retire in the same cycle, so the context sends an abort report. A start in
+the cycle of a break takes effect in the new epoch, and that context gets no abort report. A detection
+taken in the cycle of a break loads no slot. A break during a retire also gives an abort report, with the
+state code of the retire, unless the retire has completed. Near the end of a retire the ports cannot
+tell which comes first, so either outcome can be seen.
 
 A slot is released when its end index is set and both streams have passed the end index by 1024
 words, when its owner is retired, or at a stream break.
@@ -371,7 +413,8 @@ A stream break is any of: a lane reset, a core reset, a write into a full elasti
 markers on some lanes but not all, or a write to ``INDEX``. At a break the block increments the epoch,
 sends an abort report for every context that is not idle and makes it idle, releases both slots, ends a
 running replay, treats the sample buffer as empty, and realigns the lanes. The index continues from
-the last value after realignment, or from the value written to ``INDEX``.
+the last value after realignment, or from the value written to ``INDEX``. The epoch increments once per
+break whatever the number of causes, and wraps from 255 to 0.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +431,15 @@ the last value after realignment, or from the value written to ``INDEX``.
      - Lane N's write side is held empty and its samples are dropped. The core sees the reset through a
        synchronizer and makes a stream break, so abort reports follow. The other lanes keep writing. After
        release all four lanes realign on the next common marker.
+
+       Lane N writes again once its reset synchronizer has passed the release, so the first sample it
+       takes is that of the third rising edge of ``laneN_clk`` after a release in the middle of a lane
+       cycle. The core counts one lane reset break for each assertion that it sees. A lane reset that is
+       still asserted when a core reset ends gives no break, and the lanes align once it is released.
+       Registers, the register port and the report link are not affected.
+   * - Register port
+     - The port has no reset of its own. ``core_rst_n`` holds it, as described under Register port, and
+       a lane reset does not reach it.
 
 While ``test_mode`` is high every domain takes its reset straight from its port.
 
@@ -554,3 +606,90 @@ Slot fields
 After ``ctl_load`` the context writes fields 0 to 19 on consecutive cycles. While it tracks it writes
 fields 18 and 19 after each window. It writes field 20 once, when the preamble ends. Writing field 19
 makes the new phase take effect from the next symbol boundary of the subtracted stream.
+
+Rules and runs
+--------------
+
+Each rule above is checked by the testbench runs named here (``doc/verification.rst`` describes them).
+Every run also checks the link protocol, the reserved bits of every report word and each report of
+every context in order. A rule marked "none" is not checked by any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Rule
+     - Runs
+   * - An entry at every lane edge, invalid words keep their place and their index
+     - ``valid_gap``, ``deskew``, ``replay``
+   * - Alignment on the marker at up to 6 lane cycles of skew, held markers dropped after W
+     - ``deskew``, ``idle``
+   * - Word index order and its wrap at 124 x 2^25
+     - ``index_wrap``
+   * - Report words back to back, held until taken, each exactly once
+     - ``retire``, every run
+   * - Detection, abort and preamble end report fields
+     - ``sweep_edges``, ``workload``, ``resets``, ``slot_release``, ``carrier``
+   * - An abort report after the reports that its context had queued
+     - none
+   * - Round robin between contexts
+     - none (the bench takes the order between contexts as free)
+   * - A word on offer withdrawn by a core reset
+     - none on purpose (``resets`` checks that ``rpt_valid`` is low during the reset)
+   * - Handshake, read after write, address map
+     - ``registers``, every run
+   * - Read-only, write-only and unused numbers
+     - ``registers``
+   * - Unlisted bits read as zero and ignore writes
+     - ``registers`` at reset values only; no run writes ones to them and reads them back unmasked
+   * - Reset values of every register
+     - ``registers``, ``resets``
+   * - A write to a running context applies at its next start
+     - ``registers``
+   * - A write near a scheduler start of the same context
+     - none
+   * - ``INDEX`` write modulo 124 x 2^25, a stream break
+     - ``registers``, every run
+   * - ``INDEX`` read held while the lanes are not aligned
+     - none
+   * - ``COMMAND`` code 0 has no effect
+     - none
+   * - ``CONTEXTS`` stream bit of an idle context
+     - none
+   * - ``BREAKS`` counts by cause
+     - ``resets`` (lane reset), ``deskew`` (overflow, nonzero), ``idle`` (mismatch), ``registers``
+       (index write)
+   * - ``BREAKS`` saturation, several causes in one cycle, a mismatch followed by a lane reset
+     - none
+   * - Start to a context that is not idle, retire of an idle context
+     - ``retire``, ``registers``
+   * - State code held until a retired or aborted context is idle
+     - none (``retire`` reads ``CONTEXTS`` only after the held words have left)
+   * - Retire of a slot owner releases the slot
+     - ``registers`` (a retire near the slot load)
+   * - Slot load into the lower free slot, scheduler start on the subtracted stream
+     - ``carrier``, ``workload``, ``replay``, ``slot_release``
+   * - ``auto_sub`` read when a detection is taken
+     - ``index_wrap``
+   * - No load with both slots loaded
+     - none
+   * - No context of ``sub_contexts`` idle at the start
+     - none
+   * - Software start against a scheduler start, retire against a slot load
+     - ``registers`` (either stated outcome)
+   * - A stream break in the cycle of a start, a retire or a detection, or during a retire
+     - none
+   * - Stream break outcomes (epoch, abort reports, slots released, realignment, index continuity)
+     - ``resets``, ``valid_gap``, ``deskew``, ``idle``
+   * - Epoch through every bit
+     - ``registers`` (0x7F to 0x80); the wrap from 255 to 0 is not reached
+   * - Core reset alone in mid-traffic, an access in the first cycle after it
+     - ``resets``
+   * - Each lane reset alone in mid-traffic, an access in the first cycle after it
+     - ``resets`` (``valid_gap`` and ``deskew`` reset a lane without that access)
+   * - A lane reset still asserted when the core reset ends
+     - none (the bench releases the lane resets first)
+   * - An access cut short by a core reset
+     - none
+   * - Resets straight from the ports while ``test_mode`` is high
+     - none of the bench runs (``make scan-sim-rx`` checks it on the routed netlist)

@@ -281,9 +281,23 @@ clock-trees-fault:
 	    CHECK_PATCH=$(TOPAZ_ROOT)/tests/cases/clock_cut_buffer.tcl RUN_LOG_NAME_STEM=clock_trees_fault \
 	    REPORTS_DIR=$(TOPAZ_BUILD)/faults/clock_trees))
 
-.PHONY: gray-buses gray-buses-fault
+.PHONY: gray-buses gray-buses-table gray-buses-fault
 gray-buses:
 	$(call phys_corners,topaz_rx,$(PHYS_STAGE),gray_buses)
+
+# GRAY-BUS TABLE
+# Old figures are removed first, so that a session that stops leaves none
+# behind. The table is written even when a bus misses, and the target still
+# fails then. GRAY_RUN names the run whose database PHYS_BUILD holds.
+GRAY_TABLE ?= $(TOPAZ_ROOT)/doc/gray_buses.rst
+GRAY_RUN ?=
+GRAY_FIELDS = $(call phys_reports,topaz_rx,$(PHYS_STAGE))
+gray-buses-table:
+	rm -f $(foreach corner,$(PHYS_CORNERS),$(GRAY_FIELDS)/gray_buses_$(corner).tsv)
+	status=0; $(MAKE) --no-print-directory gray-buses || status=$$?; \
+	/usr/bin/python3 $(TOPAZ_ROOT)/scripts/gray_buses_table.py $(GRAY_FIELDS) --corners "$(PHYS_CORNERS)" \
+	  --run "$(GRAY_RUN)" --output $(GRAY_TABLE) || exit 2; \
+	exit $$status
 
 # Bit 2 of lane 0's write pointer runs through three delay cells
 gray-buses-fault:
