@@ -9,7 +9,7 @@ help:
 	@echo "        finish-all handoff signoff"
 	@echo "checks: ci-place check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx"
 	@echo "        check-reset-4state check-stage-count power-idle scan-sim-ctx scan-sim-rx"
-	@echo "        clock-trees gray-buses flat-timing ir-current"
+	@echo "        clock-trees gray-buses gray-buses-table flat-timing ir-current"
 	@echo "faults: check-floorplan-fault check-scan-fault scan-sim-fault own-checks-fault phys-checks-fault"
 	@echo "clean:  clean-ctx clean-rx"
 
