@@ -29,13 +29,29 @@ set_load $budget(pin_load) [all_outputs]
 source /opt/signoff/sdc.tcl
 set test [at_mean_arrival test_clk]
 
-# SCAN AND FUNCTIONAL PORTS
-set inputs [get_ports {lane*_i* lane*_q* lane*_marker lane*_valid rpt_ready scan_in*}]
-set_input_delay {*}$test -max $budget(scan,shift,input) $inputs
-set_input_delay {*}$test -min $budget(scan,shift,min) $inputs
-set outputs [get_ports {rpt_valid rpt_data* scan_out*}]
-set_output_delay {*}$test -max $budget(scan,shift,output) $outputs
-set_output_delay {*}$test -min 0.0 $outputs
+# SCAN PORTS
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$test -max $budget(scan,shift,input) $scan_inputs
+set_input_delay {*}$test -min $budget(scan,shift,min) $scan_inputs
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$test -max $budget(scan,shift,output) $scan_outputs
+set_output_delay {*}$test -min 0.0 $scan_outputs
+
+# FUNCTIONAL PORTS
+# Their delays stay at the shift budgets, and their paths are cut below
+set held_inputs [get_ports {lane*_i* lane*_q* lane*_marker lane*_valid rpt_ready}]
+set_input_delay {*}$test -max $budget(scan,shift,input) $held_inputs
+set_input_delay {*}$test -min $budget(scan,shift,min) $held_inputs
+set unobserved_outputs [get_ports {rpt_valid rpt_data*}]
+set_output_delay {*}$test -max $budget(scan,shift,output) $unobserved_outputs
+set_output_delay {*}$test -min 0.0 $unobserved_outputs
+# The tester holds the lane inputs and rpt_ready steady while the chains
+# shift, and every register that they reach takes its scan input then, so
+# nothing is launched from them
+set_false_path -from $held_inputs
+# The tester does not observe rpt_valid and rpt_data in shift. The report
+# registers that drive them are observed through their chains.
+set_false_path -to $unobserved_outputs
 
 # LANE CROSSINGS
 # On the paths from the lane registers into the core the core register clocks

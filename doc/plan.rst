@@ -351,6 +351,67 @@ design is neither padded nor cut to meet them.
      - about 42,000 logic cells (41,792, 50,638 synthesized cells with buffers and ties)
      - ``signoff run --only size`` on the RTL of ``0cd031a`` (``rx-eco-3``)
 
+DFT
+---
+
+Every flip-flop is a scan flip-flop. Flip-flops are swapped for their scan twins after the floorplan
+(``flow/lib/scan_swap.tcl``) and the chains are stitched by location after global placement
+(``flow/lib/scan_stitch.tcl``) from each level's plan in ``flow/LEVEL/scan.tcl``. Chains stay inside
+one level. The partition has two chains of its own flip-flops, and the top has 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Contents
+     - Length
+   * - 0 to 3
+     - a core head, the flip-flops of lane 0 to 3, a lockup latch on that lane's clock, a core tail
+     - 250 flip-flops each
+   * - 4 to 7
+     - the rest of the top's core flip-flops, in four strips from west to east
+     - 2,371 to 2,372 flip-flops
+   * - 8 to 15
+     - the two chains of ``u_ctx0`` to ``u_ctx3``, each on its own top ports
+     - the partition's
+
+Lengths are from the stitched top of ``1_2_yosys.v`` at global placement. Chains 0 to 3 and chains 4
+to 7 are each held within 10% of each other's length, and no chain ends on a synchronizer's first
+stage.
+
+In ``shift`` one test clock drives all five clock ports. The lane trees have about 1 ns of insertion
+at slow and the core tree about 4.1 ns with the partitions, and sign-off holds the registers on port
+paths within 1.2 ns (3% of the period) of the clock's mean arrival, which the core tree sets. Every
+scan port of the top's own chains therefore meets a core flip-flop:
+
+* A lane chain starts at the core flip-flop nearest its ``scan_in`` pin and ends at the one nearest its
+  ``scan_out`` pin that is not a synchronizer's first stage. These eight flip-flops are taken out of the
+  core pool before chains 4 to 7 are cut from it.
+* From the core head into the lane segment the capture clock comes about 3 ns before the launch. This
+  costs only setup slack, of which the 40 ns period leaves plenty.
+* From the lane segment into the core tail the capture comes about 3 ns after the launch, so the
+  segment's last bit is held by an ``sg13g2_dllrq_1`` clocked from the lane clock, with ``RESET_B``
+  tied high. It is transparent only while the lane clock is low, so the core tail captures the old bit
+  on the rising edge and the new bit passes in the low half. The latch adds no shift cycle.
+
+Taken at the clock arrivals of ``rx-eco-3``'s tree, whose netlist has the same register names, the 16
+port registers of chains 0 to 7 lie 0.19 to 0.42 ns after the test clock's mean at slow (4.10 ns).
+This is an estimate until the tree is built on the new chains.
+
+``flow/check_scan.tcl`` follows every chain through its latches. Where a chain passes from a flip-flop
+of another clock to one of its end domain it must pass exactly one lockup latch on the first
+flip-flop's clock, and a latch anywhere else fails. The case ``tests/cases/scan_no_lockup.tcl``
+removes chain 0's latch, and the check rejects it.
+
+In ``shift`` the tester holds the lane inputs and ``rpt_ready`` and does not observe ``rpt_valid``
+and ``rpt_data``. Only the scan ports are timed there, against the test clock's mean arrival with
+10 ns outside. The functional ports keep their delays and are cut by false paths. The register port
+and the resets are bounded as in ``func``. In test mode each domain takes its reset from its port,
+every clock gate is open and the SRAMs have ``MEN`` held low.
+
+``make scan-sim-rx`` writes the placed netlists of both levels and shifts a pattern through every
+chain in Verilator, with the cells' zero-delay models.
+
 FLOORPLAN
 ---------
 

@@ -101,9 +101,9 @@ def chain_report(level, build):
     chains = []
     for line in report.read_text().splitlines()[1:]:
         fields = line.split()
-        if len(fields) != 6:
+        if len(fields) != 7:
             raise ScanError(f"{report}: unreadable line '{line}'")
-        scan_in, scan_out, domain, length, first, last = fields
+        scan_in, scan_out, domain, length, first, last, lockup = fields
         bit = int(re.fullmatch(r"scan_in\[(\d+)\]", scan_in).group(1))
         if int(re.fullmatch(r"scan_out\[(\d+)\]", scan_out).group(1)) != bit:
             raise ScanError(f"{report}: {scan_in} ends at {scan_out}")

@@ -55,6 +55,12 @@ input_ns = [1.0, 10.0]
 output_ns = [0.0, 10.0]
 
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of scan chains 0 to 3 (sg13g2_dllrq_1, RESET_B tied high), transparent while the lane clock is low, which hold each lane segment's last bit in shift until the core-tree tail of its chain has captured it"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

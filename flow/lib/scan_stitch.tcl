@@ -53,6 +53,23 @@ proc scan_drive_output {name net} {
   $bterm connect $port_net
 }
 
+# Flop nearest to a port. A chain's tail is never a synchronizer's first
+# stage, since crossings fails it on scan_out.
+proc scan_nearest {flops name tail} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  set best ""
+  foreach inst $flops {
+    if {$tail && [scan_is_first_stage [$inst getName]]} continue
+    set location [$inst getLocation]
+    set distance [expr {abs([lindex $location 0] - [$box xMin]) + abs([lindex $location 1] - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # DOMAINS
 set domains [dict create]
 foreach inst [scan_flops] {
@@ -68,9 +85,34 @@ dict for {port flops} $domains {
   }
 }
 
+# CHAIN ENDS
+# A chain named in scan_ends takes its head and tail from that domain's pool
+# before the domain's own chains are cut from it
+set heads [dict create]
+set tails [dict create]
+if {[info exists ::scan_ends]} {
+  foreach {bit port} $::scan_ends {
+    if {![dict exists $domains $port]} {
+      utl::error FLW 946 "chain $bit ends on $port, which clocks no scan flip-flop"
+    }
+    set pool [dict get $domains $port]
+    set head [scan_nearest $pool "scan_in\[$bit\]" 0]
+    set pool [lsearch -all -inline -not -exact $pool $head]
+    set tail [scan_nearest $pool "scan_out\[$bit\]" 1]
+    if {$head eq "" || $tail eq ""} {
+      utl::error FLW 947 "$port has too few flip-flops for the ends of chain $bit"
+    }
+    dict set domains $port [lsearch -all -inline -not -exact $pool $tail]
+    dict set heads $bit $head
+    dict set tails $bit $tail
+  }
+}
+
 # CHAINS
+set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $report [format "%-12s %-12s %-10s %7s  %s" scan_in scan_out domain length "first and last flip-flop"]
+puts $report [format "%-12s %-12s %-10s %7s  %s" scan_in scan_out clock length "first and last flip-flop, lockup latch"]
 dict for {port bits} $planned {
   if {![dict exists $domains $port]} {
     utl::error FLW 934 "no scan flip-flop is clocked from $port"
@@ -93,8 +135,9 @@ dict for {port bits} $planned {
     set order [concat [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1 $row_height] \
       [scan_serpentine [lrange $strip $half end] 0 $row_height]]
 
-    # A synchronizer's first stage on scan_out fails the crossing check, so
-    # the last flop that is not one changes place with it
+    # A synchronizer's first stage on scan_out or ahead of a lockup latch
+    # fails the crossing check, so the last flop that is not one changes
+    # place with it
     set last [expr {[llength $order] - 1}]
     if {[scan_is_first_stage [[lindex $order $last] getName]]} {
       for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
@@ -107,18 +150,54 @@ dict for {port bits} $planned {
     }
 
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    set lockup "-"
+    if {[dict exists $heads $bit]} {
+      set order [concat [list [dict get $heads $bit]] $order]
+    }
     foreach inst $order {
       set data [$inst findITerm SCD]
       $data disconnect
       $data connect $net
       set net [[$inst findITerm Q] getNet]
     }
+
+    # LOCKUP LATCH
+    # The latch is transparent while the lane clock is low, so it holds the
+    # segment's last bit through the high phase, in which the core tree's
+    # later edge captures it. Its reset is tied off.
+    if {[dict exists $tails $bit]} {
+      set segment_end [lindex $order end]
+      set location [$segment_end getLocation]
+      set lockup "scan_lockup_$bit"
+      set latch [odb::dbInst_create $block $lockup_master $lockup]
+      set tie [odb::dbInst_create $block $tie_master "${lockup}_tie"]
+      set high [odb::dbNet_create $block "${lockup}_high"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      [$latch findITerm GATE_N] connect [[$segment_end findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "${lockup}_q"]
+      [$latch findITerm Q] connect $net
+      foreach inst [list $latch $tie] {
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+      }
+
+      set tail [dict get $tails $bit]
+      set data [$tail findITerm SCD]
+      $data disconnect
+      $data connect $net
+      set net [[$tail findITerm Q] getNet]
+      lappend order $tail
+    }
     scan_drive_output "scan_out\[$bit\]" $net
 
     set first [[lindex $order 0] getName]
     set last [[lindex $order end] getName]
-    utl::info FLW 936 "chain scan_in\[$bit\] to scan_out\[$bit\]: $port, [llength $order] flip-flops, first $first, last $last"
-    puts $report [format "%-12s %-12s %-10s %7d  %s %s" "scan_in\[$bit\]" "scan_out\[$bit\]" $port [llength $order] $first $last]
+    utl::info FLW 936 "chain scan_in\[$bit\] to scan_out\[$bit\]: $port, [llength $order] flip-flops,\
+      first $first, last $last, lockup latch $lockup"
+    puts $report [format "%-12s %-12s %-10s %7d  %s %s %s" "scan_in\[$bit\]" "scan_out\[$bit\]" $port [llength $order] \
+      $first $last $lockup]
     incr index
   }
 }
@@ -141,8 +220,8 @@ foreach {name bits} $::scan_partitions {
     }
     scan_drive_output "scan_out\[$bit\]" [$output getNet]
     utl::info FLW 939 "chain scan_in\[$bit\] to scan_out\[$bit\]: $port, through $name chain $pin"
-    puts $report [format "%-12s %-12s %-10s %7s  %s %s" "scan_in\[$bit\]" "scan_out\[$bit\]" $port - \
-      "$name/scan_in\[$pin\]" "$name/scan_out\[$pin\]"]
+    puts $report [format "%-12s %-12s %-10s %7s  %s %s %s" "scan_in\[$bit\]" "scan_out\[$bit\]" $port - \
+      "$name/scan_in\[$pin\]" "$name/scan_out\[$pin\]" -]
   }
 }
 close $report

@@ -10,6 +10,17 @@ set scan_chains {
   7 core_clk
 }
 
+# Chains whose head and tail are flip-flops of another clock port. In shift
+# the test clock reaches the lane trees about 3 ns before the core tree, and
+# the port registers must lie on the core tree, so each lane segment runs
+# between two core flip-flops and ends on a lockup latch of its lane clock.
+set scan_ends {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+}
+
 # Partition chains on the top's scan ports, partition bit 0 then bit 1
 set scan_partitions {
   u_ctx0 {8 9}
