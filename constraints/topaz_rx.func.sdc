@@ -82,23 +82,12 @@ set_max_delay $budget(reset,func) -ignore_clock_latency -from [get_ports {core_r
 set_false_path -hold -from [get_ports {core_rst_n lane*_rst_n}]
 
 # TEST PORTS
-# The lane chains' budgets count from the mean arrival of their lane's tree,
-# like the core chains' from the core tree
-foreach lane {0 1 2 3} {
-  set lane_clock [at_mean_arrival lane${lane}_clk]
-  set_input_delay {*}$lane_clock -max $budget(scan,func,input) [get_ports "scan_in\[$lane\]"]
-  set_input_delay {*}$lane_clock -min 0.0 [get_ports "scan_in\[$lane\]"]
-  set_output_delay {*}$lane_clock -max $budget(scan,func,output) [get_ports "scan_out\[$lane\]"]
-  set_output_delay {*}$lane_clock -min 0.0 [get_ports "scan_out\[$lane\]"]
-}
-set core_scan_in [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
-  scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set core_scan_out [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
-  scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max $budget(scan,func,input) $core_scan_in
-set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max $budget(scan,func,output) $core_scan_out
-set_output_delay {*}$core -min 0.0 $core_scan_out
+# Every chain starts and ends on a core-tree flip-flop, so all scan ports count
+# from the core tree's mean arrival
+set_input_delay {*}$core -max $budget(scan,func,input) [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max $budget(scan,func,output) [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 # PARTITION OUTPUTS
 # The partition drives these outputs low (a report type bit, the context field

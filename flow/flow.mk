@@ -112,6 +112,18 @@ check-scan-fault:
 	grep -q "FAIL: chain scan_in.* then stops at net" $$log || { echo "check_scan.tcl failed without naming the chain"; exit 1; }; \
 	echo "check_scan.tcl rejects a cut chain"
 
+# The chain check must reject a lane segment that enters a core flip-flop
+# without a lockup latch, on a placed top
+.PHONY: check-lockup-fault
+check-lockup-fault:
+	log=$(TOPAZ_BUILD)/topaz_rx/logs/check_lockup_fault.log; \
+	if $(call check_floorplan,topaz_rx,3_3_place_gp,CHECK_PATCH=$(TOPAZ_ROOT)/tests/cases/scan_no_lockup.tcl \
+	  RUN_LOG_NAME_STEM=check_lockup_fault) > $$log 2>&1; then \
+	  echo "check_scan.tcl passed a chain without its lockup latch"; exit 1; \
+	fi; \
+	grep -q "FAIL: chain scan_in.* through one lockup latch" $$log || { echo "check_scan.tcl failed without naming the chain"; exit 1; }; \
+	echo "check_scan.tcl rejects a chain without its lockup latch"
+
 check_place = for mode in func shift; do \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/check_place.tcl CHECK_MODE=$$mode \
 	    CHECK_DB=$(TOPAZ_BUILD)/$(1)/results/$(2).odb RUN_LOG_NAME_STEM=check_place_$(2)_$$mode || exit 1; \
@@ -412,10 +424,9 @@ eco-rx eco-timing-rx: ECO_REPAIR_DESIGN = 1
 eco-rx eco-timing-rx: ECO_SETUP_ITERATIONS = 100
 ECO_REMOVE_CHAINS ?=
 eco-rx: ECO_REMOVE_CHAINS = 1
-# Chains 0 to 3 end on lane registers and leave the top by these ports, whose
-# shift budgets count from the core tree's mean arrival
+# Every chain ends on a core-tree flip-flop, so no scan output needs the
+# shift hold repair against a lane clock
 ECO_SHIFT_HOLD_PORTS ?=
-eco-rx eco-timing-rx: ECO_SHIFT_HOLD_PORTS = scan_out[0]:lane0_clk scan_out[1]:lane1_clk scan_out[2]:lane2_clk scan_out[3]:lane3_clk
 
 # The core reset's buffer tree, from placement in sg13g2_buf_1, missed
 # recovery by 1.05 ns on rx-route-2
