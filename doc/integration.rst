@@ -163,15 +163,19 @@ an ``sg13g2_buf_4`` as driver and outputs with a load of 20 fF (``flow/topaz_rx/
    * - ``scan_in``, ``scan_out``
      - func
      - Input and output delay 3.4 ns max, 0.0 ns min
-     - Clock of the chain (``laneN_clk`` for chains 0 to 3, ``core_clk`` for the others)
-   * - Lane inputs, ``rpt_ready``, ``scan_in``
+     - ``core_clk``, mean arrival (every chain starts and ends on the core tree)
+   * - ``scan_in``
      - shift
      - Input delay 1.0 ns min, 10.0 ns max
      - Test clock, mean arrival
-   * - ``rpt_valid``, ``rpt_data``, ``scan_out``
+   * - ``scan_out``
      - shift
      - Output delay 0.0 ns min, 10.0 ns max
      - Test clock, mean arrival
+   * - Lane inputs, ``rpt_ready``, ``rpt_valid``, ``rpt_data``
+     - shift
+     - Not timed: the tester holds the inputs and does not observe the outputs
+     - None
 
 The converter must launch each lane's data with its clock, so that the 0.4 to 2.8 ns window holds at
 the pins. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be stable two core cycles (15.0 ns) before
@@ -213,22 +217,25 @@ the block has 16 chains on its own ports.
      - Length
      - Run
    * - 0 to 3
-     - Lane 0 to 3 (``laneN_clk``)
-     - 248 each
-     - ``rx-eco-3``
+     - A core flip-flop, the 248 flip-flops of lane 0 to 3 (``laneN_clk``), a lockup latch on the
+       lane clock, and a core flip-flop
+     - 250 each
+     - placed top of the current flow (``b-dft`` trial)
    * - 4 to 7
      - Top core logic
-     - 2,373, 2,373, 2,373, 2,374
-     - ``rx-eco-3``
+     - 2,371, 2,371, 2,371, 2,372
+     - placed top of the current flow (``b-dft`` trial)
    * - 8 to 15
      - ``u_ctx0`` to ``u_ctx3``, two each (the partition's chain 0 on the even one)
      - 2,263 and 2,264
      - ``ctx-scan-1``
 
-A full load therefore takes 2,374 shift cycles (95 us at 25 MHz). ``make scan-sim-rx SCAN_STAGE=6_final``
-flushed all 16 chains of ``rx-eco-3``'s routed netlist in 4,892 shift cycles. The lane chains run on the
-lane trees, about 1 ns deep at slow, while the core chains run on the core tree with the partitions,
-about 4.1 ns, so ``scan_out[0]`` to ``scan_out[3]`` change about 3 ns before the other outputs.
+A full load therefore takes 2,372 shift cycles (95 us at 25 MHz). Every chain starts and ends on a
+core-tree flip-flop, so all scan outputs change together with the core tree's arrival, about 4.1 ns at
+slow. The lockup latch behind each lane segment holds its last bit through the lane clock's high phase,
+since the lane trees are about 3 ns earlier than the core tree. ``make scan-sim-rx`` flushed all 16
+chains of a placed top with this structure in 4,888 shift cycles; the routed top of ``rx-eco-3``, with the
+earlier lane-only chains, flushed in 4,892.
 
 The SRAMs have no test access. Their wrappers (``rtl/lib/sram_256x48.sv``, ``rtl/lib/sram_256x32.sv``)
 tie every BIST pin of the kit's macro inactive (``A_BIST_EN`` and the other ``A_BIST_*`` inputs to 0),

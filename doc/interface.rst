@@ -447,7 +447,8 @@ Scan
 ----
 
 Every flip-flop is on one of 16 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the lane 0 to 3
-chains, ``[7:4]`` the top's core chains, and ``[9:8]``, ``[11:10]``, ``[13:12]``, ``[15:14]`` the two
+chains, each a lane's flip-flops between two core flip-flops with a lockup latch before the second,
+``[7:4]`` the top's core chains, and ``[9:8]``, ``[11:10]``, ``[13:12]``, ``[15:14]`` the two
 chains of ``u_ctx0`` to ``u_ctx3``. A chain shifts on the rising edge of the test clock, which drives all
 five clock ports in shift mode, while ``scan_en`` and ``test_mode`` are high.
 
