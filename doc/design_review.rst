@@ -154,5 +154,6 @@ Second review
      - The end index is known one symbol after the preamble ends, so for that symbol the subtracted
        stream carries an inverted copy of the strong packet.
      - medium
-     - Open. A fix needs the subtracted stream to be replayed from the end index, or delayed by a symbol.
-     - ``slot_release`` (listed)
+     - An end restart: once the stream has carried word E - 8, E starts a replay seven symbols back
+       with E in force, and every context on sub that is not in track restarts its search.
+     - ``slot_release``

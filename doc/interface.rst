@@ -352,17 +352,89 @@ load of the same context in the same cycle: the retire wins and no slot is loade
 A slot is released when its end index is set and both streams have passed the end index by 1024
 words, when its owner is retired, or at a stream break.
 
+The owner sets the end index once its end window has been correlated. E reaches the slot at most 181
+words of the owner's own stream after word E - 1 (161 words while no slot export of that owner runs),
+so by then the subtracted stream has normally carried words at and after E with the slot's replica.
+An end restart (below) keeps these words from every context that could still use them.
+
 Replays
 -------
 
-Only one replay runs at a time. It starts 992 words before the live index at the request, rounded down
-to a multiple of 4, within 16 core cycles of the request. The subtracted stream then carries the
-replayed words, one per core cycle while they are available, each with its original index, and returns
-to the live words with no index skipped or repeated. Words from before the latest stream break, or
-before the sample buffer was last started, are replayed as invalid. A slot loaded while a replay runs
-starts no second replay. It subtracts from the first symbol boundary of the subtracted stream after its
-load. A context started on the subtracted stream takes the first word offered after its start, and after
-that only words whose index is newer than the last one it took.
+Only one replay runs at a time. It starts 992 words before the live index at the request (868 words for
+an end restart, below), rounded down to a multiple of 4, within 16 core cycles of the request. The
+subtracted stream then carries the replayed words, one per core cycle while they are available, each
+with its original index, and returns to the live words with no index skipped or repeated. Words from
+before the latest stream break, or before the sample buffer was last started, are replayed as invalid.
+A slot loaded while a replay runs starts no second replay. It subtracts from the first symbol boundary
+of the subtracted stream after its load. A context started on the subtracted stream takes the first
+word offered after its start, and after that only words whose index is newer than the last one it took.
+
+End restart
+~~~~~~~~~~~
+
+When E is written into a slot and the subtracted stream has carried a word with index E - 8 or later
+since the last stream break, the block makes an end restart:
+
+* A replay starts 868 words (seven symbols) before the live index, rounded down to a multiple of 4,
+  within 16 core cycles of the write. A running replay ends and the new one takes its place. The
+  subtracted stream carries the replayed words and returns to the live words as after any replay.
+  The start lies a symbol later than for a slot load, because both slots may need their taps rotated
+  before the first word (about 60 cycles), and an eight-symbol start leaves only 32 words of slack in
+  the ring.
+* From the restart on, every word is formed with E in force, so the slot's replica is zero at and
+  after E. Replayed words before E carry the slot's replica as formed from its fields at the replay.
+* Every context that follows the subtracted stream and is in search, accumulate, detect or report
+  restarts. It stops its correlators, drops dumps in flight and abandons its search, accumulation or
+  detection without a report, as a retire does. Report words already queued still leave. Once nothing
+  is in flight it starts a new search on the subtracted stream with the register copies of its last
+  start, and takes the first word offered after that. This happens at most 16 core cycles after the
+  restart reaches the context, normally before the replay's first word, which it then takes. The
+  context keeps its epoch, ``WINDOWS`` counts on, and its state code is 1 (search) from the restart
+  on. A context that queues its detection report in the cycle the restart reaches it goes on to
+  track instead, so that a slot load for that detection finds it in track.
+* A context in track on the subtracted stream goes on. It takes only words newer than its last one,
+  so it pauses until the replay has passed that word. Contexts on the live stream see no change.
+* No report type or field changes. A restarted context reports its next detection later than it
+  would have without the restart.
+
+If the subtracted stream has not yet carried word E - 8 (a replay still far behind E), nothing
+restarts and the slot's replica ends exactly at E. From the restart on, the subtracted stream is thus
+word for word the stream of a slot that stops exactly at E. The one exception is an E more than 868
+words before the live index at the write, which needs an owner on the subtracted stream while that
+stream runs far behind live. The words from E to the replay's first word are then not carried again,
+and no restarted context takes them.
+
+Where an end restart meets another event:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Outcome
+   * - Replay
+     - The restart replay replaces a running replay. A replay for a slot load that is requested in the
+       same cycle, or replaced before its first word, is served by the restart replay, and the context
+       that the scheduler starts behind that slot takes the restart replay's first word. A slot loaded
+       while the restart replay runs subtracts from the first symbol boundary of the subtracted stream
+       after its load, as during any replay.
+   * - Second end restart
+     - Each end index write is judged on its own. A restart while the restart replay runs replaces it,
+       and the contexts on the subtracted stream restart again.
+   * - Retire
+     - A retire to a restarting context wins. The context returns to idle once nothing is in flight and
+       starts no search. Retiring a slot's owner releases the slot at once, and no word carried after
+       that, replayed or not, has its replica.
+   * - Stream break
+     - The restart replay ends and both slots are released. A restarting context is aborted with an
+       abort report whose state code is 1.
+   * - Second slot
+     - The restart replay carries the other slot's replica as any replay does. The other slot's owner
+       is in track and is not restarted. A slot with E set is released once both streams have passed E
+       by 1024 words, which the subtracted stream reaches about 1,800 core cycles after an end restart.
+
+After an end restart the subtracted stream runs up to 871 words behind live, for about 106 us. The
+live stream's latency does not change.
 
 Resets and stream breaks
 ------------------------
@@ -443,7 +515,9 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
    * - ``ctl_start``
      - in
      - 1
-     - One-cycle pulse: start a search on the stream given by ``ctl_stream`` (0 live, 1 subtracted)
+     - One-cycle pulse: start a search on the stream given by ``ctl_stream`` (0 live, 1 subtracted).
+       With ``ctl_stream`` = 1 it restarts a running context that follows the subtracted stream and
+       is not in track (End restart), and it has no effect on any other running context.
    * - ``ctl_stream``
      - in
      - 1

@@ -141,6 +141,11 @@ write register.
 The ring holds 1024 words and a replay starts 992 words back, so the replay must start within 32 words
 of its request (less the row rounding), which the 16-cycle start bound keeps.
 
+An end restart (below) starts a replay 868 words back, also while a replay runs, and the new replay
+takes the place of the old one. Both slots may then need a rotation job before the first replayed word
+(26 cycles each, about 60 cycles with the fill), which an eight-symbol start would not leave room for.
+No row read is issued in the cycle of such a start, because the read would land in the emptied FIFO.
+
 Replica subtractor
 ~~~~~~~~~~~~~~~~~~
 
@@ -170,6 +175,12 @@ WRAP`` is below WRAP / 2 once E is set. The output sample is ``sat6(x - r_0 - r_
 
 The table values are 9-bit signed (-128 to 128), so that a phase of 0 leaves a value unchanged.
 ``>>>`` is an arithmetic shift right.
+
+The end index comes late (see the track state), so the subtractor also keeps the newest index that
+the subtracted stream has carried since the last break. In the cycle after an end index write, which is
+the first cycle with E in force, it requests an end restart when that index is at or after E - 8. The
+generator is at most six words ahead of the newest index carried (four pipeline places, and one cycle
+for the register), so without a restart no word at or after E has had the replica formed.
 
 Stream broadcast and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -210,6 +221,10 @@ every context at a stream break, and arbitrates reports round-robin onto the rep
 grants context c, the next grant goes to the first of c+1, c+2, c+3, c that has a word waiting, and a
 grant is held until the word with ``rpt_last`` has left. The epoch is written into each word 0 as it
 leaves.
+
+When an end restart starts its replay, the scheduler sends a start pulse to every assigned context whose
+last start was on the subtracted stream. The partition knows its own state, so it decides whether the
+pulse restarts it (not in track) or is ignored.
 
 Register port and report link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,7 +275,19 @@ The context runs through these states:
   ended the preamble. The window after the end window still runs, and the one after that is cancelled
   before it dumps, because a position whose base wrapped takes samples up to word 124n + 259.
 
-A retire or abort in any state stops the bank. Dumps in flight are dropped.
+A retire or abort in any state stops the bank. Dumps in flight are dropped. An end restart stops the
+bank in the same way and starts a new search once the bank, derotator, CIR and first-path unit are idle,
+which takes 10 cycles after the pulse (the bank's flush of 9 shifts). Queued report words and slot
+field writes go on meanwhile.
+
+The end index reaches the slot late. Word E + 120 holds the last sample of position kP in the end
+window. From the aligned word register that word takes 6 cycles to the correlator input, 1 to the
+shadow stage, kP = 24 stages to position 0, 6 through the derotator and the end test, 2 through the
+context control, and 1 into the subtractor's field register, 40 cycles in all. At most one word passes
+a cycle, and E - 1 to E + 120 are 121 words, so E is in force at most 161 words after word E - 1 has
+passed. A 20-field slot export that runs when the end is found delays the write of E by up to 20
+cycles, which gives a bound of 181 words. The runs ``slot_release`` (owner on live) and ``carrier``
+(owner on sub) show 160 and 161 words.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -376,3 +403,5 @@ failing test, and is listed here.
   registered sort results. ``engine_slot``, ``generator_position``, the loaded flags and ``queue_head``
   have copies by their loads. ``engine_done``, the tap number and the reference point are registered, and
   the scheduler's command register and the register port's configuration bus register are kept apart.
+* End restart (design review item SR-5): ``replica_sub`` requests it, ``sample_buf`` starts the replay,
+  ``scheduler`` sends the start pulses and ``ctx_ctrl`` restarts a context on sub that is not in track.

@@ -163,9 +163,13 @@ module ctx_ctrl (
   logic       end_pending_q;
   logic       abort_pending_q;
   logic       abort_taken_q;
+  logic       restarting_q;
   logic       idle;
   logic       start_request;
   logic       stop_request;
+  logic       restart_request;
+  logic       restart_done;
+  logic       datapath_settled;
   logic       abort_request;
   logic       detection_queued;
   logic       report_busy;
@@ -178,6 +182,10 @@ module ctx_ctrl (
   assign start_request = ctl_start_q && idle && !ctl_retire_q && !ctl_abort_q;
   assign stop_request = running_q && (ctl_retire_q || ctl_abort_q);
   assign abort_request = ctl_abort_q && (running_q || (retiring_q && !abort_taken_q));
+  // A start on sub while running there is an end restart. Track ignores it, and so does the cycle
+  // that queues a detection, since the slot load that may follow needs the context in track.
+  assign restart_request = ctl_start_q && ctl_stream_q && running_q && stream_q && !ctl_retire_q && !ctl_abort_q
+                        && state_code != STATE_TRACK && !(detection_waiting_q && !detection_pending_q);
   assign detection_queued = !accumulating_q && !drain_q && !first_path_busy && !detection_waiting_q;
 
   always_comb begin
@@ -197,8 +205,12 @@ module ctx_ctrl (
   end
 
   // The context returns to idle once every dump, CIR access, report word and slot write is gone
-  assign settled = !bank_busy && !schedule_busy && !derotator_busy && !cir_busy && !first_path_busy && !report_busy && !tap_busy;
-  assign retire_done = retiring_q && !stop_request && !abort_request && settled;
+  assign datapath_settled = !bank_busy && !schedule_busy && !derotator_busy && !cir_busy && !first_path_busy;
+  assign settled = datapath_settled && !report_busy && !tap_busy;
+  assign retire_done = retiring_q && !restarting_q && !stop_request && !abort_request && settled;
+
+  // A restart waits for the datapath only, queued report words go on
+  assign restart_done = restarting_q && !ctl_retire_q && !ctl_abort_q && datapath_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,6 +219,7 @@ module ctx_ctrl (
       stream_q <= 1'b0;
       frozen_state_q <= STATE_IDLE;
       abort_taken_q <= 1'b0;
+      restarting_q <= 1'b0;
     end else if (start_request) begin
       running_q <= 1'b1;
       stream_q <= ctl_stream_q;
@@ -216,8 +229,21 @@ module ctx_ctrl (
       retiring_q <= 1'b1;
       frozen_state_q <= state_code;
       abort_taken_q <= ctl_abort_q;
+    end else if (restart_request) begin
+      running_q <= 1'b0;
+      retiring_q <= 1'b1;
+      restarting_q <= 1'b1;
+      frozen_state_q <= STATE_SEARCH;
+      abort_taken_q <= 1'b0;
     end else if (abort_request) begin
       abort_taken_q <= 1'b1;
+      restarting_q <= 1'b0;
+    end else if (restarting_q && ctl_retire_q) begin
+      restarting_q <= 1'b0;
+    end else if (restart_done) begin
+      running_q <= 1'b1;
+      retiring_q <= 1'b0;
+      restarting_q <= 1'b0;
     end else if (retire_done) begin
       retiring_q <= 1'b0;
     end
@@ -284,11 +310,11 @@ module ctx_ctrl (
       drain_q <= 1'b0;
       detection_waiting_q <= 1'b0;
       end_waiting_q <= 1'b0;
-    end else if (start_request || stop_request) begin
+    end else if (start_request || stop_request || restart_request) begin
       accumulating_q <= 1'b0;
       drain_q <= 1'b0;
       detection_waiting_q <= 1'b0;
-      end_waiting_q <= 1'b0;
+      end_waiting_q <= end_waiting_q && restart_request;
     end else begin
       if (detect) begin
         accumulating_q <= 1'b1;
@@ -596,11 +622,11 @@ module ctx_ctrl (
   assign cfg_rdata = cfg_rdata_q;
 
   // UNIT CONTROLS
-  assign start = start_request;
-  assign stop = stop_request;
-  assign taking = running_q || start_request;
+  assign start = start_request || restart_done;
+  assign stop = stop_request || restart_request;
+  assign taking = running_q || start_request || restart_done;
   assign stream = start_request ? ctl_stream_q : stream_q;
-  assign bank_enable = running_q || bank_busy || stop_request;
+  assign bank_enable = running_q || bank_busy || stop_request || restart_request;
   assign addback_enable = owner_q && stream_q;
   assign code_positive = code_positive_copy_q;
   assign code_negative = code_negative_copy_q;

@@ -32,7 +32,8 @@ module replica_sub (
   output logic [31:0]      sub_index,
   output logic [1:0]       slot_loaded,
   output logic [1:0][1:0]  slot_owner,
-  output logic [1:0]       slot_end_set
+  output logic [1:0]       slot_end_set,
+  output logic             end_rewind
 );
 
   localparam logic [31:0] WRAP = 32'd4160749568;
@@ -96,6 +97,7 @@ module replica_sub (
   logic [1:0]                     phase_pending;
   logic [1:0]                     refresh;
   logic [1:0]                     end_set;
+  logic [1:0]                     end_arrival;      // field 20 in the field register
   logic [1:0]                     live_passed;
   logic [1:0]                     sub_passed;
   logic [1:0][31:0]               first_index;
@@ -230,6 +232,7 @@ module replica_sub (
     assign field_write = loaded[s] & field_valid;
     assign field = field_addr;
     assign value = field_data;
+    assign end_arrival[s] = field_write & (field == 5'd20) & ~end_set[s] & ~release_slot[s] & ~load_slot[s];
 
     assign load_slot[s] = slot_load & (slot_load_slot == 1'(s)) & ~loaded[s];
     assign live_distance = 13'(live_last_index - end_index[s]);
@@ -592,6 +595,48 @@ module replica_sub (
   assign slot_loaded = loaded;
   assign slot_owner = owner;
   assign slot_end_set = end_set;
+
+  // END RESTART
+  // An end index that comes after the subtracted stream has carried words at
+  // or after it restarts that stream with a replay, since those words carry
+  // the slot's replica. The generator runs at most six words ahead of the
+  // newest index carried, which the margin of eight words covers.
+  localparam logic [7:0] END_MARGIN = 8'd8;
+
+  logic [1:0]  end_written;     // E in force from this cycle
+  logic [1:0]  end_reached;
+  logic        carried;
+  logic        newest_valid;
+  logic [31:0] newest_index;
+
+  for (genvar s = 0; s < 2; s++) begin : g_end_reached
+    assign end_reached[s] = newest_valid & at_or_after(index_add(newest_index, END_MARGIN), end_index[s]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_written <= 2'd0;
+      carried <= 1'b0;
+      newest_valid <= 1'b0;
+      newest_index <= 32'd0;
+      end_rewind <= 1'b0;
+    end else if (restart) begin
+      end_written <= 2'd0;
+      carried <= 1'b0;
+      newest_valid <= 1'b0;
+      end_rewind <= 1'b0;
+    end else begin
+      end_written <= end_arrival;
+      carried <= source_strobe;
+      end_rewind <= |(end_written & end_reached & loaded);
+      if (carried) begin
+        newest_valid <= 1'b1;
+        if (!newest_valid || at_or_after(sub_index, newest_index)) begin
+          newest_index <= sub_index;
+        end
+      end
+    end
+  end
 
   // JOB SELECTION
   // A slot that has neither symbol, as after a replay start, gets both in one
@@ -1756,6 +1801,10 @@ module replica_sub (
 
   reference_follows_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) {reference_wrap, reference_position, reference_symbol} == (((8'(generator_position) + 8'(warm_left)) >= 8'(SYMBOL_WORDS)) ? {1'b1, 7'(8'(generator_position) + 8'(warm_left) - 8'(SYMBOL_WORDS)), generator_symbol + 16'd1} : {1'b0, 7'(8'(generator_position) + 8'(warm_left)), generator_symbol}));
   replayed_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && !source_live) || (consume));
+  // Without a restart no word at or after E has had the replica formed
+  for (genvar s = 0; s < 2; s++) begin : g_end_check
+    end_before_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(end_written[s] && loaded[s] && !end_reached[s]) || !at_or_after(generator_index, index_add(end_index[s], 8'd1)));
+  end
   live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 
 endmodule

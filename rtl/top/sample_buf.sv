@@ -13,6 +13,7 @@ module sample_buf (
   input  logic [6:0]  live_position,
   input  logic [15:0] live_symbol,
   input  logic        replay_request,
+  input  logic        rewind_request,
   input  logic        replica_ready,
   output logic        source_strobe,
   output logic        source_valid,
@@ -22,6 +23,7 @@ module sample_buf (
   output logic [31:0] replay_due_index,
   output logic        replay_running,
   output logic        replay_start,
+  output logic        replay_rewind,
   output logic        replay_first_word,
   output logic [31:0] replay_first_index,
   output logic [6:0]  replay_first_position,
@@ -30,6 +32,7 @@ module sample_buf (
 
   localparam logic [31:0] WRAP = 32'd4160749568;
   localparam int          REPLAY_WORDS = 992;     // eight symbols
+  localparam int          REWIND_WORDS = 868;     // seven symbols, for an end restart
   localparam int          RING_WORDS = 1024;
   localparam int          FIFO_ROWS = 4;
   localparam int          ROWS_IN_FLIGHT = 5;     // the read register and the FIFO
@@ -186,10 +189,14 @@ module sample_buf (
   logic        fifo_pop;
 
   assign start_lane = last_index[1:0];
-  assign start_offset = 32'(REPLAY_WORDS) + 32'(start_lane);
+  // An end restart goes back one symbol less. Both slots then wait for a
+  // rotation job before the first word, about 60 cycles in all, which the
+  // 32 words of slack left by an eight-symbol start would not cover.
+  assign start_offset = (rewind_request ? 32'(REWIND_WORDS) : 32'(REPLAY_WORDS)) + 32'(start_lane);
   assign start_index = (last_index >= start_offset) ? last_index - start_offset : last_index + (WRAP - start_offset);
-  assign start_words = 11'(REPLAY_WORDS + 1) + 11'(start_lane);
-  assign start_replay = replay_request & ~replay_active & (words_written != 11'd0) & ~restart;
+  assign start_words = 11'(start_offset) + 11'd1;
+  // An end restart replaces a running replay
+  assign start_replay = ((replay_request & ~replay_active) | rewind_request) & (words_written != 11'd0) & ~restart;
   assign caught_up = replay_active & live_strobe & (due_gap == 12'hFFF);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,9 +245,10 @@ module sample_buf (
   assign replay_first_word = first_word_due & emit_replay;
   assign replay_running = replay_active;
   assign replay_start = start_replay;
+  assign replay_rewind = start_replay & rewind_request;
   assign replay_first_index = start_index;
   assign replay_first_position = last_position - 7'(start_lane);
-  assign replay_first_symbol = last_symbol - 16'd8;
+  assign replay_first_symbol = last_symbol - (rewind_request ? 16'd7 : 16'd8);
 
   // ROW FETCH
   // A row is read once the write row has moved past it
@@ -257,7 +265,8 @@ module sample_buf (
   assign fetch_lag = due_row - fetch_row;
   assign fetch_committed = (rows_behind_current != 10'd0) & ~rows_behind_current[9];
   assign fetch_behind_due = (fetch_lag != 10'd0) & ~fetch_lag[9];
-  assign fetch_issue = replay_active & ~restart & ~write_request & fetch_committed & ~fetch_behind_due & (rows_outstanding < 3'(ROWS_IN_FLIGHT));
+  // A read issued as an end restart starts would land in the emptied FIFO
+  assign fetch_issue = replay_active & ~restart & ~start_replay & ~write_request & fetch_committed & ~fetch_behind_due & (rows_outstanding < 3'(ROWS_IN_FLIGHT));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

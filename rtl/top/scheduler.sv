@@ -19,6 +19,7 @@ module scheduler (
   input  logic             replay_running,
   input  logic             replay_start,
   input  logic             replay_first_word,
+  input  logic             replay_rewind,
   input  logic [3:0]       sts_busy,
   input  logic [3:0][2:0]  sts_state,
   input  logic [3:0]       sts_stream,
@@ -384,6 +385,15 @@ module scheduler (
   logic [3:0][2:0]  excl_valid_a;
   logic [3:0][26:0] excl_lag_a;
 
+  // END RESTART
+  // Every context last started on sub gets a start pulse, and the context
+  // itself restarts only if it runs there and is not in track.
+  logic [3:0] restart_now;
+
+  for (genvar c = 0; c < 4; c++) begin : g_restart
+    assign restart_now[c] = replay_rewind & assigned[c] & ~retiring[c] & stream_a[c];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_a <= 4'd0;
@@ -404,7 +414,7 @@ module scheduler (
       ctl_excl_lag <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        start_a[c] <= start_now[c];
+        start_a[c] <= start_now[c] | restart_now[c];
         stream_a[c] <= start_now[c] ? start_stream[c] : stream_a[c];
         retire_a[c] <= software_retire[c];
         abort_a[c] <= abort_now[c];

@@ -156,6 +156,7 @@ module topaz_rx (
   // SAMPLE BUFFER
   logic        datapath_restart;
   logic        replay_request;
+  logic        end_rewind;
   logic        replica_ready;
   logic        source_strobe;
   logic        source_valid;
@@ -165,6 +166,7 @@ module topaz_rx (
   logic [31:0] replay_due_index;
   logic        replay_running;
   logic        replay_start;
+  logic        replay_rewind;
   logic        replay_first_word;
   logic [31:0] replay_first_index;
   logic [6:0]  replay_first_position;
@@ -184,6 +186,7 @@ module topaz_rx (
     .live_position         (word_position),
     .live_symbol           (word_symbol),
     .replay_request        (replay_request),
+    .rewind_request        (end_rewind),
     .replica_ready         (replica_ready),
     .source_strobe         (source_strobe),
     .source_valid          (source_valid),
@@ -193,6 +196,7 @@ module topaz_rx (
     .replay_due_index      (replay_due_index),
     .replay_running        (replay_running),
     .replay_start          (replay_start),
+    .replay_rewind         (replay_rewind),
     .replay_first_word     (replay_first_word),
     .replay_first_index    (replay_first_index),
     .replay_first_position (replay_first_position),
@@ -249,7 +253,8 @@ module topaz_rx (
     .sub_index             (sub_index),
     .slot_loaded           (slot_loaded),
     .slot_owner            (slot_owner),
-    .slot_end_set          (slot_end_set)
+    .slot_end_set          (slot_end_set),
+    .end_rewind            (end_rewind)
   );
 
   // STREAM BROADCAST
@@ -394,6 +399,7 @@ module topaz_rx (
     .replay_running       (replay_running),
     .replay_start         (replay_start),
     .replay_first_word    (replay_first_word),
+    .replay_rewind        (replay_rewind),
     .sts_busy             (sts_busy),
     .sts_state            (sts_state),
     .sts_stream           (sts_stream),
