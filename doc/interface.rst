@@ -335,7 +335,8 @@ Contexts and slots
 A start command puts an idle context into search on the stream named. A start to a context that is not
 idle is ignored. A retire command ends the context: it stops its correlators, abandons a detection in
 progress, sends any report words already queued, and returns to idle once nothing is in flight. A retire
-to an idle context has no effect. Retiring a context that owns a slot releases the slot at once.
+to an idle context has no effect. Retiring a context that owns a slot releases the slot at once, unless
+the slot's end index is already set (below).
 
 When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
 ``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
@@ -350,7 +351,9 @@ wins and the scheduler takes the next idle context of ``sub_contexts``. A softwa
 load of the same context in the same cycle: the retire wins and no slot is loaded.
 
 A slot is released when its end index is set and both streams have passed the end index by 1024
-words, when its owner is retired, or at a stream break.
+words, when its owner is retired before it has set the end index, or at a stream break. Once the end
+index is set, a retire of the former owner leaves the slot loaded, because a replay may still need its
+replica for the words before E. The slot then takes no further field writes.
 
 The owner sets the end index once its end window has been correlated. E reaches the slot at most 181
 words of the owner's own stream after word E - 1 (161 words while no slot export of that owner runs),
@@ -360,49 +363,72 @@ An end restart (below) keeps these words from every context that could still use
 Replays
 -------
 
-Only one replay runs at a time. It starts 992 words before the live index at the request (868 words for
-an end restart, below), rounded down to a multiple of 4, within 16 core cycles of the request. The
-subtracted stream then carries the replayed words, one per core cycle while they are available, each
-with its original index, and returns to the live words with no index skipped or repeated. Words from
-before the latest stream break, or before the sample buffer was last started, are replayed as invalid.
-A slot loaded while a replay runs starts no second replay. It subtracts from the first symbol boundary
-of the subtracted stream after its load. A context started on the subtracted stream takes the first
-word offered after its start, and after that only words whose index is newer than the last one it took.
+Only one replay runs at a time. A replay for a slot load starts 992 words before the live index at the
+request, rounded down to a multiple of 4, within 16 core cycles of the request. An end restart starts
+its own replay (below). The subtracted stream then carries the replayed words, one per core cycle while
+they are available, each with its original index, and returns to the live words with no index skipped
+or repeated. Words from before the latest stream break, or before the sample buffer was last started,
+are replayed as invalid. A slot loaded while a replay runs starts no second replay. It subtracts from
+the first symbol boundary of the subtracted stream after its load. A context started on the subtracted
+stream takes the first word offered after its start, and after that only words whose index is newer
+than the last one it took.
 
 End restart
 ~~~~~~~~~~~
 
-When E is written into a slot and the subtracted stream has carried a word with index E - 8 or later
-since the last stream break, the block makes an end restart:
+The block keeps the newest index that the subtracted stream has carried. A stream break clears this
+record, and the start of an end restart replay sets it to the replay's first index minus 1. When E is
+written into a slot and the record is at or after E - 8, the block makes an end restart:
 
-* A replay starts 868 words (seven symbols) before the live index, rounded down to a multiple of 4,
-  within 16 core cycles of the write. A running replay ends and the new one takes its place. The
-  subtracted stream carries the replayed words and returns to the live words as after any replay.
-  The start lies a symbol later than for a slot load, because both slots may need their taps rotated
-  before the first word (about 60 cycles), and an eight-symbol start leaves only 32 words of slack in
-  the ring.
+* A replay starts within 16 core cycles of the write, at the older of two words, both rounded down to
+  a multiple of 4: 868 words (seven symbols) before the live index, and the next word that a running
+  replay owes the subtracted stream. It never starts more than 952 words plus (live index mod 4)
+  before the live index. A running replay ends and the new one takes its place. The subtracted stream
+  carries no word in the start cycle, then the replayed words, and returns to the live words as after
+  any replay.
 * From the restart on, every word is formed with E in force, so the slot's replica is zero at and
   after E. Replayed words before E carry the slot's replica as formed from its fields at the replay.
-* Every context that follows the subtracted stream and is in search, accumulate, detect or report
-  restarts. It stops its correlators, drops dumps in flight and abandons its search, accumulation or
-  detection without a report, as a retire does. Report words already queued still leave. Once nothing
-  is in flight it starts a new search on the subtracted stream with the register copies of its last
-  start, and takes the first word offered after that. This happens at most 16 core cycles after the
-  restart reaches the context, normally before the replay's first word, which it then takes. The
-  context keeps its epoch, ``WINDOWS`` counts on, and its state code is 1 (search) from the restart
-  on. A context that queues its detection report in the cycle the restart reaches it goes on to
-  track instead, so that a slot load for that detection finds it in track.
-* A context in track on the subtracted stream goes on. It takes only words newer than its last one,
-  so it pauses until the replay has passed that word. Contexts on the live stream see no change.
+* A context that follows the subtracted stream restarts if it has taken a word with index E - 8 or
+  later since its last start or restart. The words that count depend on the state that the scheduler
+  sees, 3 core cycles after the replay start, when the last word of the old stream has reached the
+  partitions:
+
+  - search or accumulate: every word taken.
+  - detect or report: the words taken before the state became detect. A context whose CIR ended
+    before E - 8 therefore reports as usual. These words may run up to about 40 words past the last
+    word of the CIR (dump chain, derotator and status registers), so a CIR that ends in the 40 words
+    before E - 8 can also restart.
+  - track: none, the context goes on (below).
+
+* A restarting context stops its correlators, drops dumps in flight and abandons its search,
+  accumulation or detection without a report, as a retire does. Report words already queued still
+  leave. Once nothing is in flight it starts a new search on the subtracted stream with the register
+  copies of its last start, and takes the first word offered after that. Its ``ctl_start`` pulse
+  arrives 5 core cycles after the replay start, and the new search starts at most 16 core cycles after
+  that pulse, normally before the replay's first word, which it then takes. The context keeps its
+  epoch, ``WINDOWS`` counts on, and its state code is 1 (search) from the restart on. It dumps no
+  window until its first whole window on the replayed words, and the indices it takes go back by up to
+  955 words, so a count of one dump per 124 indices starts again there, as after any start. A context
+  that queues its detection report in the cycle the pulse takes effect goes on to track instead, so
+  that a slot load for that detection finds it in track.
+* A context in track on the subtracted stream goes on. The words at and after E that it took before
+  the restart, with the slot's replica still subtracted, stay in its windows, its phase export and its
+  end test. It takes only words newer than its last one, so it pauses until the replay has passed that
+  word. Contexts on the live stream see no change.
 * No report type or field changes. A restarted context reports its next detection later than it
   would have without the restart.
 
-If the subtracted stream has not yet carried word E - 8 (a replay still far behind E), nothing
-restarts and the slot's replica ends exactly at E. From the restart on, the subtracted stream is thus
-word for word the stream of a slot that stops exactly at E. The one exception is an E more than 868
-words before the live index at the write, which needs an owner on the subtracted stream while that
-stream runs far behind live. The words from E to the replay's first word are then not carried again,
-and no restarted context takes them.
+If the record is before E - 8 (a replay still far behind E), nothing restarts and the slot's replica
+ends exactly at E. From the restart on, the subtracted stream is thus word for word the stream of a
+slot that stops exactly at E. Only the contexts in track keep words that differ.
+
+The 952-word limit keeps the replay inside the ring, whose first five rows are read at once while
+the sixth is read after the first four words leave. The replay's first word must therefore come
+within 85 core cycles of its start at the limit, and within 170 at 868 words. Both slots may need a
+rotation job first (about 60 cycles). A running replay lags by more than 955 words only early in a
+slot load's replay, for at most about 1,500 core cycles. An end restart in that time skips the words
+from the old replay's next word to the new first word. A context in search or accumulate whose
+next word would be skipped restarts, so only a context in track can see the index jump.
 
 Where an end restart meets another event:
 
@@ -415,26 +441,35 @@ Where an end restart meets another event:
    * - Replay
      - The restart replay replaces a running replay. A replay for a slot load that is requested in the
        same cycle, or replaced before its first word, is served by the restart replay, and the context
-       that the scheduler starts behind that slot takes the restart replay's first word. A slot loaded
-       while the restart replay runs subtracts from the first symbol boundary of the subtracted stream
-       after its load, as during any replay.
+       that the scheduler starts behind that slot takes the restart replay's first word. That context,
+       and one restarted soon after its load, gets 868 to 955 words of look-back before the restart
+       instead of 992 words before the load. With the write 181 words after the load, that leaves
+       about 5.5 symbols before the load. A slot loaded while the restart replay runs subtracts from
+       the first symbol boundary of the subtracted stream after its load, as during any replay.
    * - Second end restart
-     - Each end index write is judged on its own. A restart while the restart replay runs replaces it,
-       and the contexts on the subtracted stream restart again.
+     - Each end index write is judged on its own, against the record as the first restart set it.
+       Writes whose replays start within 2 core cycles of each other are judged once, against the
+       older end index. A context restarts again only if it has taken a word at or after the second
+       E - 8 since its first restart.
    * - Retire
      - A retire to a restarting context wins. The context returns to idle once nothing is in flight and
-       starts no search. Retiring a slot's owner releases the slot at once, and no word carried after
-       that, replayed or not, has its replica.
+       starts no search. Retiring the former owner of a slot with E set leaves the slot loaded.
    * - Stream break
-     - The restart replay ends and both slots are released. A restarting context is aborted with an
+     - The restart replay ends and both slots are released. A break seen by the scheduler up to 3
+       core cycles after the replay start sends no restart pulse, and every running context gets its
+       abort report with its own state code. After that, a restarting context is aborted with an
        abort report whose state code is 1.
    * - Second slot
      - The restart replay carries the other slot's replica as any replay does. The other slot's owner
-       is in track and is not restarted. A slot with E set is released once both streams have passed E
-       by 1024 words, which the subtracted stream reaches about 1,800 core cycles after an end restart.
+       is restarted by the same rule as any context on the subtracted stream, so in track it goes on,
+       and after its own end it is in search and can restart. A slot with E set is released once both
+       streams have passed E by 1024 words, which the subtracted stream reaches about 1,800 core
+       cycles after an end restart.
 
-After an end restart the subtracted stream runs up to 871 words behind live, for about 106 us. The
-live stream's latency does not change.
+After an end restart at 868 words the subtracted stream runs up to about 927 words behind live (the
+start, its row rounding and about 56 words of live input during the fill), and catches up after about
+113 us. At the 952-word limit it is about 1,010 words and 123 us. The live stream's latency does not
+change.
 
 Resets and stream breaks
 ------------------------
@@ -517,7 +552,9 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
      - 1
      - One-cycle pulse: start a search on the stream given by ``ctl_stream`` (0 live, 1 subtracted).
        With ``ctl_stream`` = 1 it restarts a running context that follows the subtracted stream and
-       is not in track (End restart), and it has no effect on any other running context.
+       is not in track (End restart), except in the cycle in which the context queues a detection
+       report. It has no effect on any other running context. The scheduler sends it to a running
+       context only for an end restart.
    * - ``ctl_stream``
      - in
      - 1

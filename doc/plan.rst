@@ -144,7 +144,19 @@ of its request (less the row rounding), which the 16-cycle start bound keeps.
 An end restart (below) starts a replay 868 words back, also while a replay runs, and the new replay
 takes the place of the old one. Both slots may then need a rotation job before the first replayed word
 (26 cycles each, about 60 cycles with the fill), which an eight-symbol start would not leave room for.
-No row read is issued in the cycle of such a start, because the read would land in the emptied FIFO.
+No row read is issued in the cycle of such a start, because the read would land in the emptied FIFO,
+and no word is offered in it, so that a context started in that cycle meets the new replay's first word.
+
+Behind a running replay that lags more, the restart replay starts at the row of the word that replay
+owes next, so that the subtracted stream skips nothing. We take that offset from ``due_gap`` a cycle
+ahead and round it up by one word to a whole row, which covers the one live word that can arrive in
+between. The start is held to 952 words plus the lane. The first five rows are read at once and row 6
+only after the first four words have left, and row 6 is overwritten once the live index has moved
+1047 - X words past a start X words back. At the limit (X = 955) the fill must therefore end within 85
+cycles, against about 60 for two rotation jobs. A slot load's replay lags by more than 955 words only
+early on (995 words and its fill at the start, falling by 0.06 words a cycle), and a restart then skips
+the words up to the new start. The scheduler restarts every context in search or accumulate that would
+meet that gap.
 
 Replica subtractor
 ~~~~~~~~~~~~~~~~~~
@@ -180,7 +192,15 @@ The end index comes late (see the track state), so the subtractor also keeps the
 the subtracted stream has carried since the last break. In the cycle after an end index write, which is
 the first cycle with E in force, it requests an end restart when that index is at or after E - 8. The
 generator is at most six words ahead of the newest index carried (four pipeline places, and one cycle
-for the register), so without a restart no word at or after E has had the replica formed.
+for the register), so without a restart no word at or after E has had the replica formed. When the
+restart replay starts, the record is set to its first index minus 1, since every word from there on is
+formed again with E in force. A later E on the other slot then restarts only once the new replay has
+reached it. The subtractor hands the scheduler the E of the restart, the older one if both slots ask
+in the same cycle.
+
+Once E is set, a slot ignores a retire of its former owner and takes no more field writes. The former
+owner writes nothing after E anyway, and the replay that an end restart starts still needs the
+replica for the words before E, for about 1,800 cycles.
 
 Stream broadcast and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,9 +242,20 @@ grants context c, the next grant goes to the first of c+1, c+2, c+3, c that has 
 grant is held until the word with ``rpt_last`` has left. The epoch is written into each word 0 as it
 leaves.
 
-When an end restart starts its replay, the scheduler sends a start pulse to every assigned context whose
-last start was on the subtracted stream. The partition knows its own state, so it decides whether the
-pulse restarts it (not in track) or is ignored.
+For the end restart the scheduler keeps, for each context on the subtracted stream, the newest index
+that the stream has carried since the context's start or restart. It follows the broadcast register,
+so a word counts in the cycle the partition takes it. The words of a start pulse's own cycle and the
+two after it are left out, because they reach the partition before the pulse. The record stands still
+while the context's status shows detect or report. The status lags the state by two registers, and the
+state follows the last accumulated word by the dump chain (up to 32 stages), the derotator and the
+drain, so the frozen record runs up to about 40 words past the end of the CIR. That errs toward a
+restart.
+
+Three cycles after the replay start the last word of the old stream is in every record. The scheduler
+then sends a start pulse to each context whose record is at or after E - 8, and to each context in
+search or accumulate whose next word lies before the replay's first index. The partition still
+ignores the pulse in track and in the cycle that queues a detection report. A break seen by then
+cancels the pulses, so a pulse and an abort never reach a partition in the same cycle.
 
 Register port and report link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,3 +436,8 @@ failing test, and is listed here.
   the scheduler's command register and the register port's configuration bus register are kept apart.
 * End restart (design review item SR-5): ``replica_sub`` requests it, ``sample_buf`` starts the replay,
   ``scheduler`` sends the start pulses and ``ctx_ctrl`` restarts a context on sub that is not in track.
+  The scheduler pulses only the contexts that took a word at or after E - 8, or that would meet a gap,
+  judged three cycles after the replay start. The replay starts no later than the next word a running
+  replay owes, within 952 words, and offers no word in its start cycle. A slot with E set outlives a
+  retire of its former owner, and the record of the newest carried index is reset by each restart
+  replay.

@@ -33,7 +33,8 @@ module replica_sub (
   output logic [1:0]       slot_loaded,
   output logic [1:0][1:0]  slot_owner,
   output logic [1:0]       slot_end_set,
-  output logic             end_rewind
+  output logic             end_rewind,
+  output logic [31:0]      rewind_end
 );
 
   localparam logic [31:0] WRAP = 32'd4160749568;
@@ -208,7 +209,9 @@ module replica_sub (
     logic [4:0]      value_select;     // one-hot field 16 to 20
 
     assign owner_next = load_slot[s] ? slot_load_owner : owner[s];
-    assign owner_valid = tap_valid[owner_next];
+    // A slot with E set takes no more fields, since its former owner may be
+    // retired and export another packet while the slot stays loaded
+    assign owner_valid = tap_valid[owner_next] & ~end_set[s];
     assign owner_addr = tap_addr[owner_next];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -237,7 +240,9 @@ module replica_sub (
     assign load_slot[s] = slot_load & (slot_load_slot == 1'(s)) & ~loaded[s];
     assign live_distance = 13'(live_last_index - end_index[s]);
     assign sub_distance = 13'(sub_index - end_index[s]);
-    assign release_slot[s] = restart | (owner_retire & loaded[s] & (owner[s] == owner_retire_context)) | (loaded[s] & end_set[s] & live_passed[s] & sub_passed[s]);
+    // Once E is set the slot outlives its owner, because a restart replay
+    // still needs its replica for the words before E
+    assign release_slot[s] = restart | (owner_retire & loaded[s] & ~end_set[s] & (owner[s] == owner_retire_context)) | (loaded[s] & end_set[s] & live_passed[s] & sub_passed[s]);
     assign boundary = index_add(generator_index, 8'(SYMBOL_WORDS) - 8'(generator_position));
     assign activate[s] = usable[s] & ~active[s] & has_next[s] & (warm_left == 3'd0) & (reference_words_left > 7'(PERIOD_WORDS));
 
@@ -605,13 +610,21 @@ module replica_sub (
 
   logic [1:0]  end_written;     // E in force from this cycle
   logic [1:0]  end_reached;
+  logic [1:0]  end_trigger;
   logic        carried;
   logic        newest_valid;
   logic [31:0] newest_index;
+  logic [31:0] rebase_index;
 
   for (genvar s = 0; s < 2; s++) begin : g_end_reached
     assign end_reached[s] = newest_valid & at_or_after(index_add(newest_index, END_MARGIN), end_index[s]);
   end
+
+  assign end_trigger = end_written & end_reached & loaded;
+
+  // A restart replay carries every word from its first one again, so the
+  // record starts over just before that word
+  assign rebase_index = (replay_first_index == 32'd0) ? WRAP - 32'd1 : replay_first_index - 32'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -620,6 +633,7 @@ module replica_sub (
       newest_valid <= 1'b0;
       newest_index <= 32'd0;
       end_rewind <= 1'b0;
+      rewind_end <= 32'd0;
     end else if (restart) begin
       end_written <= 2'd0;
       carried <= 1'b0;
@@ -628,8 +642,13 @@ module replica_sub (
     end else begin
       end_written <= end_arrival;
       carried <= source_strobe;
-      end_rewind <= |(end_written & end_reached & loaded);
-      if (carried) begin
+      end_rewind <= |end_trigger;
+      // Both slots at once: the older end index
+      rewind_end <= (end_trigger[0] && !(end_trigger[1] && at_or_after(end_index[0], end_index[1]))) ? end_index[0] : end_index[1];
+      if (end_rewind) begin
+        newest_valid <= 1'b1;
+        newest_index <= rebase_index;
+      end else if (carried) begin
         newest_valid <= 1'b1;
         if (!newest_valid || at_or_after(sub_index, newest_index)) begin
           newest_index <= sub_index;

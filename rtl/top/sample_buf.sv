@@ -33,7 +33,9 @@ module sample_buf (
   localparam logic [31:0] WRAP = 32'd4160749568;
   localparam int          REPLAY_WORDS = 992;     // eight symbols
   localparam int          REWIND_WORDS = 868;     // seven symbols, for an end restart
+  localparam int          REWIND_LIMIT = 952;     // farthest end restart start, lane aside
   localparam int          RING_WORDS = 1024;
+  localparam int          SYMBOL_WORDS = 124;
   localparam int          FIFO_ROWS = 4;
   localparam int          ROWS_IN_FLIGHT = 5;     // the read register and the FIFO
   localparam logic [5:0]  INVALID_CODE = 6'b100000;
@@ -184,15 +186,60 @@ module sample_buf (
   logic [31:0] start_index;
   logic [10:0] start_words;
   logic        emit_replay;
+  logic        rewind_start;
   logic        caught_up;
   logic        fetch_issue;
   logic        fifo_pop;
 
-  assign start_lane = last_index[1:0];
+  // END RESTART START
   // An end restart goes back one symbol less. Both slots then wait for a
   // rotation job before the first word, about 60 cycles in all, which the
-  // 32 words of slack left by an eight-symbol start would not cover.
-  assign start_offset = (rewind_request ? 32'(REWIND_WORDS) : 32'(REPLAY_WORDS)) + 32'(start_lane);
+  // 32 words of slack left by an eight-symbol start would not cover. Behind a
+  // running replay that lags more, it starts at the row of the word that
+  // replay owes next, so that no index is skipped. The limit keeps row 6 of
+  // the replay in the ring for a fill of up to 85 cycles.
+  logic [8:0]  lag_rows;             // due_gap in whole rows
+  logic [11:0] due_rows;             // one word more, rounded up to whole rows
+  logic [9:0]  rewind_words;         // start offset of an end restart, lane aside
+  logic [10:0] rewind_offset;
+
+  always_comb begin
+    if (start_replay) begin
+      lag_rows = start_offset[10:2];
+    end else if (!replay_active || due_gap[11]) begin
+      lag_rows = 9'd0;
+    end else begin
+      lag_rows = due_gap[10:2];
+    end
+  end
+
+  assign due_rows = {10'(lag_rows) + 10'd1, 2'b00};
+
+  // Taken a cycle ahead, off the start path. The live index moves by one word
+  // at most in that cycle, and a replay start in it gives its own offset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_words <= 10'(REWIND_WORDS);
+    end else if (due_rows >= 12'(REWIND_LIMIT)) begin
+      rewind_words <= 10'(REWIND_LIMIT);
+    end else if (due_rows >= 12'(REWIND_WORDS)) begin
+      rewind_words <= due_rows[9:0];
+    end else begin
+      rewind_words <= 10'(REWIND_WORDS);
+    end
+  end
+
+  assign rewind_offset = 11'(rewind_words) + 11'(start_lane);
+
+  assign start_lane = last_index[1:0];
+  assign start_offset = rewind_request ? 32'(rewind_offset) : 32'(REPLAY_WORDS) + 32'(start_lane);
+
+  // Both offsets are whole symbols plus a remainder below one symbol
+  logic [6:0] start_remainder;
+  logic [4:0] start_symbols;
+
+  assign start_remainder = rewind_request ? 7'(rewind_words - 10'(REWIND_WORDS)) + 7'(start_lane) : 7'(start_lane);
+  assign start_symbols = (rewind_request ? 5'd7 : 5'd8) + 5'(last_position < start_remainder);
   assign start_index = (last_index >= start_offset) ? last_index - start_offset : last_index + (WRAP - start_offset);
   assign start_words = 11'(start_offset) + 11'd1;
   // An end restart replaces a running replay
@@ -242,13 +289,16 @@ module sample_buf (
     end
   end
 
-  assign replay_first_word = first_word_due & emit_replay;
+  // An end restart offers no word in its start cycle, so that a context
+  // started then takes the new replay's first word and not the old stream's.
+  assign rewind_start = start_replay & rewind_request;
+  assign replay_first_word = first_word_due & emit_replay & ~rewind_start;
   assign replay_running = replay_active;
   assign replay_start = start_replay;
-  assign replay_rewind = start_replay & rewind_request;
+  assign replay_rewind = rewind_start;
   assign replay_first_index = start_index;
-  assign replay_first_position = last_position - 7'(start_lane);
-  assign replay_first_symbol = last_symbol - (rewind_request ? 16'd7 : 16'd8);
+  assign replay_first_position = (last_position >= start_remainder) ? last_position - start_remainder : last_position + 7'(SYMBOL_WORDS) - start_remainder;
+  assign replay_first_symbol = last_symbol - 16'(start_symbols);
 
   // ROW FETCH
   // A row is read once the write row has moved past it
@@ -493,7 +543,7 @@ module sample_buf (
   assign replay_invalid = (replay_word[11:6] == INVALID_CODE) | (invalid_remaining != 11'd0);
 
   assign source_live = from_live;
-  assign source_strobe = from_live ? live_strobe : emit_replay;
+  assign source_strobe = (from_live ? live_strobe : emit_replay) & ~rewind_start;
   assign source_valid = from_live ? live_valid : ~replay_invalid;
   assign source_data = from_live ? live_data : (replay_invalid ? 48'd0 : replay_word);
   assign source_index = from_live ? live_index : due_index;

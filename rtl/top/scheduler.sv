@@ -20,6 +20,10 @@ module scheduler (
   input  logic             replay_start,
   input  logic             replay_first_word,
   input  logic             replay_rewind,
+  input  logic [31:0]      rewind_end,
+  input  logic [31:0]      replay_due_index,
+  input  logic             str_sub_strobe,
+  input  logic [31:0]      str_sub_index,
   input  logic [3:0]       sts_busy,
   input  logic [3:0][2:0]  sts_state,
   input  logic [3:0]       sts_stream,
@@ -60,8 +64,25 @@ module scheduler (
   localparam logic [1:0] COMMAND_LIVE = 2'd1;
   localparam logic [1:0] COMMAND_SUB = 2'd2;
   localparam logic [1:0] COMMAND_RETIRE = 2'd3;
+  localparam logic [2:0] STATE_SEARCH = 3'd1;
   localparam logic [2:0] STATE_ACCUMULATE = 3'd2;
+  localparam logic [2:0] STATE_DETECT = 3'd3;
+  localparam logic [2:0] STATE_REPORT = 3'd4;
   localparam logic [2:0] STATE_TRACK = 3'd5;
+  localparam logic [31:0] WRAP = 32'd4160749568;
+  localparam logic [31:0] HALF_WRAP = 32'd2080374784;
+  localparam logic [7:0]  END_MARGIN = 8'd8;
+
+  // Modular order of two word indices: a at or after b
+  function automatic logic at_or_after(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[32] ? (difference[31:0] < HALF_WRAP + (32'hFFFFFFFF - WRAP + 32'd1)) : (difference[31:0] < HALF_WRAP);
+  endfunction
+
+  function automatic logic [31:0] index_back(input logic [31:0] a, input logic [7:0] step);
+    return (a >= 32'(step)) ? a - 32'(step) : a + (WRAP - 32'(step));
+  endfunction
 
   // STATUS FROM THE PARTITIONS
   logic [3:0]       busy_q;
@@ -386,12 +407,90 @@ module scheduler (
   logic [3:0][26:0] excl_lag_a;
 
   // END RESTART
-  // Every context last started on sub gets a start pulse, and the context
-  // itself restarts only if it runs there and is not in track.
-  logic [3:0] restart_now;
+  // A context on sub gets a start pulse if it has taken a word at or after
+  // E - 8, and the partition ignores the pulse in track. Each record follows
+  // the broadcast sub stream from the first word that a start meets at the
+  // partition. It stands still in detect and report, so that it keeps the
+  // newest word of the finished CIR, up to about 40 words late.
+  logic             sub_seen;
+  logic [31:0]      sub_seen_index;
+  logic [3:0]       taken_valid;
+  logic [3:0][31:0] taken_index;
+  logic [3:0]       record_clear;
+  logic [3:0]       record_follow;
+  logic [1:0]       rewind_wait;
+  logic [31:0]      rewind_threshold;    // E - 8
+  logic [31:0]      rewind_threshold_q;
+  logic [31:0]      rewind_before_q;     // index before the replay's first word
+  logic [3:0]       gap_ahead;
+  logic             rewind_judge;
+  logic [3:0]       restart_now;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_seen <= 1'b0;
+      sub_seen_index <= 32'd0;
+    end else begin
+      sub_seen <= str_sub_strobe;
+      sub_seen_index <= str_sub_index;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_record
+    assign record_clear[c] = start_now[c] | restart_now[c] | start_a[c] | ctl_start[c];
+    assign record_follow[c] = sub_seen & assigned[c] & stream_a[c] & (state_q[c] != STATE_DETECT) & (state_q[c] != STATE_REPORT);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken_valid[c] <= 1'b0;
+        taken_index[c] <= 32'd0;
+      end else if (record_clear[c]) begin
+        taken_valid[c] <= 1'b0;
+      end else if (record_follow[c]) begin
+        taken_valid[c] <= 1'b1;
+        if (!taken_valid[c] || at_or_after(sub_seen_index, taken_index[c])) begin
+          taken_index[c] <= sub_seen_index;
+        end
+      end
+    end
+  end
+
+  // The judgement waits three cycles after the replay start, until the last
+  // word of the old stream is in the records. A second start within them
+  // judges once, against the older end index. The replay's first index is
+  // its due index in the cycle after the start.
+  assign rewind_threshold = index_back(rewind_end, END_MARGIN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewind_wait <= 2'd0;
+      rewind_threshold_q <= 32'd0;
+      rewind_before_q <= 32'd0;
+    end else if (break_seen) begin
+      rewind_wait <= 2'd0;
+    end else if (replay_rewind) begin
+      rewind_wait <= 2'd3;
+      if (rewind_wait == 2'd0 || !at_or_after(rewind_threshold, rewind_threshold_q)) begin
+        rewind_threshold_q <= rewind_threshold;
+      end
+    end else if (rewind_wait != 2'd0) begin
+      rewind_wait <= rewind_wait - 2'd1;
+      if (rewind_wait == 2'd3) begin
+        rewind_before_q <= index_back(replay_due_index, 8'd1);
+      end
+    end
+  end
+
+  assign rewind_judge = (rewind_wait == 2'd1) & ~break_seen;
+
+  // A replay held at the ring limit can start after the word that a context
+  // needs next. A context in search or accumulate then restarts too, rather
+  // than take a stream with a gap.
   for (genvar c = 0; c < 4; c++) begin : g_restart
-    assign restart_now[c] = replay_rewind & assigned[c] & ~retiring[c] & stream_a[c];
+    assign gap_ahead[c] = !at_or_after(taken_index[c], rewind_before_q)
+                        & ((state_q[c] == STATE_SEARCH) | (state_q[c] == STATE_ACCUMULATE));
+    assign restart_now[c] = rewind_judge & assigned[c] & ~retiring[c] & stream_a[c] & taken_valid[c]
+                          & (at_or_after(taken_index[c], rewind_threshold_q) | gap_ahead[c]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -157,6 +157,7 @@ module topaz_rx (
   logic        datapath_restart;
   logic        replay_request;
   logic        end_rewind;
+  logic [31:0] rewind_end;
   logic        replica_ready;
   logic        source_strobe;
   logic        source_valid;
@@ -254,7 +255,8 @@ module topaz_rx (
     .slot_loaded           (slot_loaded),
     .slot_owner            (slot_owner),
     .slot_end_set          (slot_end_set),
-    .end_rewind            (end_rewind)
+    .end_rewind            (end_rewind),
+    .rewind_end            (rewind_end)
   );
 
   // STREAM BROADCAST
@@ -400,6 +402,10 @@ module topaz_rx (
     .replay_start         (replay_start),
     .replay_first_word    (replay_first_word),
     .replay_rewind        (replay_rewind),
+    .rewind_end           (rewind_end),
+    .replay_due_index     (replay_due_index),
+    .str_sub_strobe       (str_sub_strobe),
+    .str_sub_index        (str_sub_index),
     .sts_busy             (sts_busy),
     .sts_state            (sts_state),
     .sts_stream           (sts_stream),
