@@ -156,6 +156,8 @@ module topaz_rx (
   // SAMPLE BUFFER
   logic        datapath_restart;
   logic        replay_request;
+  logic        end_rewind;
+  logic [31:0] rewind_end;
   logic        replica_ready;
   logic        source_strobe;
   logic        source_valid;
@@ -165,6 +167,7 @@ module topaz_rx (
   logic [31:0] replay_due_index;
   logic        replay_running;
   logic        replay_start;
+  logic        replay_rewind;
   logic        replay_first_word;
   logic [31:0] replay_first_index;
   logic [6:0]  replay_first_position;
@@ -184,6 +187,7 @@ module topaz_rx (
     .live_position         (word_position),
     .live_symbol           (word_symbol),
     .replay_request        (replay_request),
+    .rewind_request        (end_rewind),
     .replica_ready         (replica_ready),
     .source_strobe         (source_strobe),
     .source_valid          (source_valid),
@@ -193,6 +197,7 @@ module topaz_rx (
     .replay_due_index      (replay_due_index),
     .replay_running        (replay_running),
     .replay_start          (replay_start),
+    .replay_rewind         (replay_rewind),
     .replay_first_word     (replay_first_word),
     .replay_first_index    (replay_first_index),
     .replay_first_position (replay_first_position),
@@ -249,7 +254,9 @@ module topaz_rx (
     .sub_index             (sub_index),
     .slot_loaded           (slot_loaded),
     .slot_owner            (slot_owner),
-    .slot_end_set          (slot_end_set)
+    .slot_end_set          (slot_end_set),
+    .end_rewind            (end_rewind),
+    .rewind_end            (rewind_end)
   );
 
   // STREAM BROADCAST
@@ -394,6 +401,11 @@ module topaz_rx (
     .replay_running       (replay_running),
     .replay_start         (replay_start),
     .replay_first_word    (replay_first_word),
+    .replay_rewind        (replay_rewind),
+    .rewind_end           (rewind_end),
+    .replay_due_index     (replay_due_index),
+    .str_sub_strobe       (str_sub_strobe),
+    .str_sub_index        (str_sub_index),
     .sts_busy             (sts_busy),
     .sts_state            (sts_state),
     .sts_stream           (sts_stream),
