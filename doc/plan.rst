@@ -376,3 +376,8 @@ failing test, and is listed here.
   registered sort results. ``engine_slot``, ``generator_position``, the loaded flags and ``queue_head``
   have copies by their loads. ``engine_done``, the tap number and the reference point are registered, and
   the scheduler's command register and the register port's configuration bus register are kept apart.
+* The class sums in ``replica_sub`` no longer run through a chain of four adders along the tap
+  processors, which held all five worst paths of the routed top (-3.23 ns at slow,
+  ``runs/rx-eco-3.rst``). Each processor's sum is formed afresh from the registered terms and the carry
+  register, in a carry-save tree of at most three levels and one adder, so every register takes the
+  same value in every cycle as before.

@@ -1476,26 +1476,86 @@ module replica_sub (
   logic [1:0][15:0][12:0] class_q;
   logic [1:0][3:0]        read_present;
 
+  // Carry-save step, with the LSB of the carry vector free for a one
+  function automatic logic [25:0] compress(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c, input logic lsb);
+    logic [12:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, majority[11:0], lsb};
+  endfunction
+
   for (genvar s = 0; s < 2; s++) begin : g_accumulate
     logic [3:0][12:0] chain_i;
     logic [3:0][12:0] chain_q;
     logic [12:0]      carry_i;
     logic [12:0]      carry_q;
+    logic [3:0][3:0]  joined;          // [place][earlier place], same class
+    logic [3:0]       carried;         // the carry register joins the place
 
-    for (genvar k = 0; k < 4; k++) begin : g_chain
-      logic [12:0] before_i;
-      logic [12:0] before_q;
+    // Every place sums its own terms and the carry register afresh, in a
+    // carry-save tree and one adder, rather than adding to the sum of the
+    // place before. The tree is written bit by bit, since synthesis would
+    // otherwise fold it back into a chain of adders.
+    for (genvar k = 0; k < 4; k++) begin : g_join
+      for (genvar j = 0; j < 4; j++) begin : g_earlier
+        if (j < k) begin : g_run
+          assign joined[k][j] = &prepare_continue[s][k:j+1];
+        end else begin : g_none
+          assign joined[k][j] = j == k;
+        end
+      end
+      assign carried[k] = &prepare_continue[s][k:0];
+    end
 
-      if (k == 0) begin : g_carry
-        assign before_i = carry_i;
-        assign before_q = carry_q;
-      end else begin : g_previous
-        assign before_i = chain_i[k-1];
-        assign before_q = chain_q[k-1];
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      logic [3:0][9:0]  term;
+      logic [12:0]      carry;
+      logic [3:0][12:0] chain;
+
+      assign term = (part == 0) ? prepare_term_i[s] : prepare_term_q[s];
+      assign carry = (part == 0) ? carry_i : carry_q;
+
+      for (genvar k = 0; k < 4; k++) begin : g_place
+        logic [3:0][12:0] operand;
+        logic [3:0]       negate;
+        logic [12:0]      carry_operand;
+        logic [12:0]      sum_bits;
+        logic [12:0]      carry_bits;
+        logic [13:0]      total;
+
+        for (genvar j = 0; j < 4; j++) begin : g_operand
+          assign operand[j] = 13'($signed(term[j])) & {13{joined[k][j]}};
+          assign negate[j] = prepare_negate[s][j] & joined[k][j];
+        end
+        assign carry_operand = carry & {13{carried[k]}};
+
+        if (k == 0) begin : g_tree0
+          assign {sum_bits, carry_bits} = {operand[0], carry_operand};
+        end else if (k == 1) begin : g_tree1
+          assign {sum_bits, carry_bits} = compress(operand[1], operand[0], carry_operand, negate[1]);
+        end else if (k == 2) begin : g_tree2
+          logic [25:0] level1;
+
+          assign level1 = compress(operand[2], operand[1], operand[0], negate[2]);
+          assign {sum_bits, carry_bits} = compress(level1[25:13], level1[12:0], carry_operand, negate[1]);
+        end else begin : g_tree3
+          logic [25:0] level1;
+          logic [25:0] level2;
+
+          assign level1 = compress(operand[3], operand[2], operand[1], negate[3]);
+          assign level2 = compress(level1[25:13], level1[12:0], operand[0], negate[2]);
+          assign {sum_bits, carry_bits} = compress(level2[25:13], level2[12:0], carry_operand, negate[1]);
+        end
+
+        // The first negate enters as the carry-in, doubled below the LSB
+        assign total = {sum_bits, negate[0]} + {carry_bits, negate[0]};
+        assign chain[k] = total[13:1];
       end
 
-      assign chain_i[k] = 13'($signed(prepare_term_i[s][k])) + (prepare_continue[s][k] ? before_i : 13'd0) + 13'(prepare_negate[s][k]);
-      assign chain_q[k] = 13'($signed(prepare_term_q[s][k])) + (prepare_continue[s][k] ? before_q : 13'd0) + 13'(prepare_negate[s][k]);
+      if (part == 0) begin : g_i
+        assign chain_i = chain;
+      end else begin : g_q
+        assign chain_q = chain;
+      end
     end
 
     logic carry_clk;
