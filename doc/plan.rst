@@ -519,3 +519,8 @@ failing test, and is listed here.
   replay owes, within 952 words, and offers no word in its start cycle. A slot with E set outlives a
   retire of its former owner, and the record of the newest carried index is reset by each restart
   replay.
+* The class sums in ``replica_sub`` no longer run through a chain of four adders along the tap
+  processors, which held all five worst paths of the routed top (-3.23 ns at slow,
+  ``runs/rx-eco-3.rst``). Each processor's sum is formed afresh from the registered terms and the carry
+  register, in a carry-save tree of at most three levels and one adder, so every register takes the
+  same value in every cycle as before.
