@@ -155,5 +155,86 @@ Second review
        stream carries an inverted copy of the strong packet.
      - medium
      - An end restart: once the stream has carried word E - 8, E starts a replay seven symbols back
-       with E in force, and every context on sub that is not in track restarts its search.
+       with E in force, and every context on sub that took a word at or after E - 8 and is not in
+       track restarts its search (review of the change below).
      - ``slot_release``
+
+Review of the SR-5 change
+-------------------------
+
+The end restart changes the replay rules, so it was given one independent reading from the
+specification, the change and the requirements alone, before any run covered it. The reading gave
+nine items. They are listed with what was done about each. None of them has a testbench run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - A context on sub in detect or report whose CIR ended before E is restarted, so a clean
+       detection is lost when less than about 30 symbols of its preamble remain.
+     - high
+     - The scheduler keeps, for each context on sub, the newest index carried since its last start,
+       frozen in detect and report, and restarts only contexts whose record is at or after E - 8.
+     - no run yet (listed)
+   * - R5-2
+     - With E more than 868 words back, the restart replay starts at live - 868, and the words between
+       the newest carried index and that start never reach sub.
+     - medium
+     - The restart replay starts at the older of live - 868 and the next word a running replay owes,
+       within 952 words. Beyond that a gap remains, and every context in search or accumulate that
+       would see it is restarted; only a context in track can see an index jump (stated).
+     - no run yet (listed)
+   * - R5-3
+     - Retiring the former owner during the restart replay releases its slot, so replayed words before
+       E reach the restarted contexts unsubtracted.
+     - medium
+     - A slot whose end index is set outlives a retire of its owner and takes no further field writes.
+     - no run yet (listed)
+   * - R5-4
+     - The newest carried index is cleared only by a break, so an E on the other slot shortly after a
+       restart triggers a second restart that nothing needs.
+     - low
+     - The record is re-based to the replay's first index at each end-restart replay.
+     - no run yet (listed)
+   * - R5-5
+     - An end restart that replaces a slot load's replay shortens that load's look-back to about 5.5
+       symbols.
+     - low
+     - Stated in the specification (868 to 955 words).
+     - no run yet (listed)
+   * - R5-6
+     - A slot load in the cycle of a replacing restart lets the new sub context take the old replay's
+       word of that cycle and skip about 370 words of the restart replay.
+     - low
+     - No word is offered on sub in the start cycle of an end restart.
+     - no run yet (listed)
+   * - R5-7
+     - The stated lag of sub behind live leaves out the rotation fill; a fill over about 180 cycles
+       would replay overwritten rows.
+     - low
+     - Stated: about 927 words and 113 us, with the fill bound. The fill with phase exports running is
+       not measured.
+     - no run yet (listed)
+   * - R5-8
+     - A context in track on sub keeps the words it took before the restart, with the replica still
+       subtracted after E.
+     - low
+     - Stated in the specification.
+     - no run yet (listed)
+   * - R5-9
+     - The ``ctl_start`` row, a break one cycle before the restart, the dump count of a restarted
+       context and the port of the restart pulse were not stated.
+     - low
+     - Stated in the specification.
+     - no run yet (listed)
+
+One case is still open after the fixes: a second E older than the first, written within about 40
+cycles of the first restart, can leave a context in detect whose CIR ended between the two thresholds
+unrestarted. The reading also found that a slot load whose owner's preamble has ended before the load
+arrives never gets an end index, so the slot stays loaded until a retire or a break.
