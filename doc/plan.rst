@@ -376,3 +376,11 @@ failing test, and is listed here.
   registered sort results. ``engine_slot``, ``generator_position``, the loaded flags and ``queue_head``
   have copies by their loads. ``engine_done``, the tap number and the reference point are registered, and
   the scheduler's command register and the register port's configuration bus register are kept apart.
+* The window schedule forms the code line's head from bit fields of the window base instead of a 12-bit
+  difference. A word at position ``4r + s`` holds a chip sample only when ``s`` equals ``B[3:2]``, in
+  lane ``B[1:0]``, and the chip is ``r - B[8:4]`` (``r + 31 - B[8:4]`` for the window before). The head
+  is unchanged in every cycle. The routed partition missed setup by 0.027 ns at ``u_bank.line_q`` behind
+  about 40 gates of the old arithmetic (``runs/ctx-route-2.rst``). With that path shortened, the
+  newer-index test in ``ctx_input`` came next, so each stream's index is now compared with the last one
+  taken and the stream select, which comes late from the start request, picks the result instead of the
+  operand.

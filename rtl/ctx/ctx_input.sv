@@ -65,7 +65,8 @@ module ctx_input #(
   logic                offered_valid;
   logic [47:0]         offered_data;
   logic [31:0]         offered_index;
-  logic signed [32:0]  index_difference;
+  logic                live_newer;
+  logic                sub_newer;
   logic                index_newer;
   logic                take;
   logic                record_valid_q;
@@ -77,8 +78,17 @@ module ctx_input #(
   assign offered_index = stream ? sub_index_q : live_index_q;
 
   // Newer means ahead by less than half the index wrap, counted modulo the wrap
-  assign index_difference = $signed({1'b0, offered_index}) - $signed({1'b0, last_index_q});
-  assign index_newer = (index_difference > 33'sd0 && index_difference < HALF_WRAP) || index_difference < -HALF_WRAP;
+  function automatic logic is_newer(input logic [31:0] index, input logic [31:0] last);
+    logic signed [32:0] difference;
+    difference = $signed({1'b0, index}) - $signed({1'b0, last});
+    return (difference > 33'sd0 && difference < HALF_WRAP) || difference < -HALF_WRAP;
+  endfunction
+
+  // Each stream is compared on its own, since the select comes late from the start request
+  assign live_newer = is_newer(live_index_q, last_index_q);
+  assign sub_newer = is_newer(sub_index_q, last_index_q);
+  assign index_newer = stream ? sub_newer : live_newer;
+
   // A start comes with the word it takes first, so the record counts as empty in its cycle
   assign take = taking && offered_strobe && (!record_valid_q || restart || index_newer);
 

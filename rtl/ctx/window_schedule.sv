@@ -242,13 +242,13 @@ module window_schedule
   // BASE CODES
   // Codes are those of position 0; the line delays them by k samples for position k.
   // Within a window, sample d = 4t + lane - B carries chip d / 16 when d is a multiple of
-  // 16 from 0 to 480. With d0 = 4t - B, a word holds such a sample only if d0 mod 16 is 0
-  // or 13 to 15, and then in lane (-d0) mod 4.
+  // 16 from 0 to 480. With t = 4r + s, only lane B[1:0] of a word with s = B[3:2] holds
+  // such a sample, and its chip is r - B[8:4], or r + 31 - B[8:4] in the window before.
+  // Bit fields of the base thus replace a wide subtraction on the word's own cycle.
   logic             window_active [2];
   logic [8:0]       window_base [2];
-  logic [9:0]       window_start [2];
-  logic signed [11:0] window_distance [2];
-  logic [1:0]       window_lane [2];
+  logic [4:0]       word_chip;
+  logic [1:0]       word_step;
   logic [1:0]       window_hit;
   logic [4:0]       window_chip [2];
   logic [4:0]       chip_index;
@@ -261,23 +261,24 @@ module window_schedule
   assign window_base[0] = advance ? next_window.base : current_base_q;
   assign window_active[1] = advance ? current_active_q : previous_active_q;
   assign window_base[1] = advance ? current_base_q : previous_base_q;
-  assign window_start[0] = {1'b0, word_position, 2'b00};
-  assign window_start[1] = {1'b0, word_position, 2'b00} + 10'd496;
+  assign word_chip = word_position[6:2];
+  assign word_step = word_position[1:0];
 
-  always_comb begin
-    for (int window = 0; window < 2; window++) begin
-      window_distance[window] = $signed({2'b00, window_start[window]}) - $signed({3'b000, window_base[window]});
-      window_lane[window] = 2'd0 - window_distance[window][1:0];
-      window_hit[window] = window_active[window]
-                        && (window_distance[window][3:0] == 4'd0 || (window_distance[window][3:2] == 2'b11 && window_distance[window][1:0] != 2'd0))
-                        && window_distance[window] >= -12'sd3
-                        && window_distance[window] <= 12'sd480;
-      window_chip[window] = 5'((window_distance[window] + 12'sd3) >>> 4);
-    end
-  end
+  // Current window
+  assign window_chip[0] = word_chip - window_base[0][8:4];
+  assign window_hit[0] = window_active[0]
+                      && word_step == window_base[0][3:2]
+                      && word_chip >= window_base[0][8:4]
+                      && window_chip[0] != 5'd31;
+
+  // Window before, 31 chips further on
+  assign window_chip[1] = word_chip + ~window_base[1][8:4];
+  assign window_hit[1] = window_active[1]
+                      && word_step == window_base[1][3:2]
+                      && word_chip < window_base[1][8:4];
 
   assign chip_index = window_hit[1] ? window_chip[1] : window_chip[0];
-  assign hit_lane = window_hit[1] ? window_lane[1] : window_lane[0];
+  assign hit_lane = window_hit[1] ? window_base[1][1:0] : window_base[0][1:0];
   assign chip_positive = code_positive[chip_index] & ~code_negative[chip_index];
   assign chip_negative = code_negative[chip_index] & ~code_positive[chip_index];
   assign kind = (chip_index == 5'd0) ? CODE_FIRST : (chip_index == 5'd30) ? CODE_LAST : CODE_MIDDLE;
