@@ -6,11 +6,12 @@ include flow/flow.mk
 help:
 	@echo "flow:   synth-ctx floorplan-ctx place-ctx cts-ctx route-ctx finish-ctx views-ctx eco-ctx"
 	@echo "        synth-rx  floorplan-rx  place-rx  cts-rx  route-rx  finish-rx  eco-rx"
-	@echo "        finish-all handoff signoff"
+	@echo "        finish-all handoff handoff-views signoff"
 	@echo "checks: ci-place check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx"
 	@echo "        check-reset-4state check-stage-count power-idle scan-sim-ctx scan-sim-rx"
-	@echo "        clock-trees gray-buses gray-buses-table flat-timing ir-current"
+	@echo "        clock-trees gray-buses gray-buses-table flat-timing ir-current handoff-readback"
 	@echo "faults: check-floorplan-fault check-scan-fault scan-sim-fault own-checks-fault phys-checks-fault"
+	@echo "        handoff-readback-fault power-idle-routed-fault"
 	@echo "clean:  clean-ctx clean-rx"
 
 # CONTINUOUS INTEGRATION

@@ -162,7 +162,8 @@ scan-sim-fault:
 # Both levels from RTL to GDS: the partition first with its ECO round, its
 # views from the repaired database, then the top on them and its own round.
 # scripts/signoff.sh then runs the sign-off command at both levels and the
-# project's own checks.
+# project's own checks, and the hand-off views are written last, since they
+# take sign-off's parasitics.
 .PHONY: finish-all handoff signoff
 finish-all:
 	$(call orfs,topaz_ctx) finish
@@ -172,21 +173,88 @@ finish-all:
 	$(MAKE) --no-print-directory eco-rx
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics and constraints of each level, and the partition's
-# abstract and timing views, collected under build/handoff
+# Each level's GDS, netlist with and without supplies, abstract with antenna
+# areas, Liberty and SPEF at slow, typ and fast, and constraints per mode that
+# read no other file, under build/handoff/LEVEL. The platform's extraction
+# rules hold one nominal corner, so the SPEF of each corner is sign-off's own
+# (HANDOFF_SIGNOFF/LEVEL/parasitics), and sign-off must have run first. One
+# openroad session per mode and corner, so that each Liberty view carries its
+# own corner's clock-to-output. handoff-views writes from the routed databases
+# that HANDOFF_BUILD holds, with no flow step rerun.
 HANDOFF := $(TOPAZ_BUILD)/handoff
-handoff: finish-all
-	for level in topaz_ctx topaz_rx; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  for file in 6_final.gds 6_final.v 6_final.spef 6_final.sdc; do \
-	    cp $(TOPAZ_BUILD)/$$level/results/$$file $(HANDOFF)/$$level/$$level$${file#6_final} || exit 1; \
-	  done; \
-	  cp $(TOPAZ_ROOT)/constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	cp $(CTX_VIEWS)/* $(HANDOFF)/topaz_ctx/
+HANDOFF_BUILD ?= $(TOPAZ_BUILD)
+HANDOFF_SIGNOFF ?= $(HANDOFF_BUILD)/signoff
+HANDOFF_SPEF_topaz_ctx ?= $(HANDOFF_SIGNOFF)/topaz_ctx/parasitics
+HANDOFF_SPEF_topaz_rx ?= $(HANDOFF_SIGNOFF)/topaz_rx/parasitics
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_THREADS ?= $(NUM_CORES)
 
-signoff: handoff
-	bash $(TOPAZ_ROOT)/scripts/signoff.sh
+# handoff_session = level, step, corners, further variables
+handoff_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/handoff_views.tcl \
+	HANDOFF_STEP=$(2) CORNERS="$(3)" HANDOFF_DB=$(HANDOFF_BUILD)/$(1)/results/6_final.odb \
+	HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) PARTITION_VIEWS=$(HANDOFF)/topaz_ctx \
+	NUM_CORES=$(HANDOFF_THREADS) $(4)
+
+# The SPEF files keep sign-off's net names, which the netlists share
+handoff_level = rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1) && \
+	cp $(HANDOFF_BUILD)/$(1)/results/6_final.gds $(HANDOFF)/$(1)/$(1).gds && \
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$$(echo $(HANDOFF_SPEF_$(1))/$${corner}_*.spef); \
+	  [ -f "$$spef" ] || { echo "handoff: no $${corner}_*.spef in $(HANDOFF_SPEF_$(1))"; exit 1; }; \
+	  cp $$spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
+	  for mode in func shift; do \
+	    $(call handoff_session,$(1),corner,$$corner,HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner) \
+	      || exit 1; \
+	  done; \
+	done && \
+	for mode in func shift; do \
+	  $(call handoff_session,$(1),sdc,slow fast,HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_sdc_$$mode) || exit 1; \
+	done && \
+	ls -l $(HANDOFF)/$(1)
+
+.PHONY: handoff handoff-views handoff-views-ctx handoff-views-rx
+handoff: finish-all
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views: handoff-views-ctx
+	$(MAKE) --no-print-directory handoff-views-rx
+handoff-views-ctx:
+	$(call handoff_level,topaz_ctx)
+handoff-views-rx:
+	$(call handoff_level,topaz_rx)
+
+# READ-BACK
+# The top's netlist, SPEF and constraints from the hand-off, timed in sta
+# against the partition's Liberty of each mode and corner, and compared with
+# flat timing (FLAT_DIR, as make flat-timing writes it). A partition view from
+# another corner or an older database moves the boundary figures. The
+# tolerance covers what a Liberty model cannot hold: write_timing_model leaves
+# the 5% derates out of the partition's arcs, and one value of an arc serves
+# both early and late paths.
+READBACK_TOLERANCE ?= 0.1
+FLAT_DIR ?= $(TOPAZ_BUILD)/flat_timing
+readback_session = HANDOFF_DIR=$(HANDOFF) READBACK_MODE=$(1) READBACK_CORNER=$(2) FLAT_DIR=$(FLAT_DIR) \
+	READBACK_TOLERANCE=$(READBACK_TOLERANCE) READBACK_THREADS=$(PHYS_THREADS) $(3) \
+	sta -no_init -no_splash -exit $(TOPAZ_ROOT)/scripts/handoff_readback.tcl
+
+.PHONY: handoff-readback handoff-readback-fault
+handoff-readback:
+	mkdir -p $(HANDOFF)/readback; status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(PHYS_CORNERS); do \
+	  log=$(HANDOFF)/readback/readback_$${mode}_$$corner.log; \
+	  $(call readback_session,$$mode,$$corner) > $$log 2>&1 || status=1; \
+	  cat $$log; \
+	done; done; exit $$status
+
+# The slow corner read against the partition's fast view, whose clock-to-output
+# arcs are too short for the top's hold
+handoff-readback-fault:
+	@$(call phys_fault,handoff_readback_fault,^FAIL: func hold at slow across the partition boundary,\
+	  $(call readback_session,func,slow,READBACK_PARTITION_LIB=$(HANDOFF)/topaz_ctx/topaz_ctx_fast.lib))
+
+signoff: finish-all
+	status=0; bash $(TOPAZ_ROOT)/scripts/signoff.sh || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; exit $$status
 
 # OWN CHECKS
 # Each prints one result line and exits 1 on a miss and 2 when it cannot judge.
@@ -195,11 +263,21 @@ signoff: handoff
 CHECK_BUILD ?= $(TOPAZ_BUILD)/checks
 CHECK_THREADS ?= 2
 PYTHON_CHECK = /usr/bin/python3 $(TOPAZ_ROOT)/scripts
-# Netlists for power, for example 6_final once both levels are routed
+# Netlists for power, for example 6_final once both levels are routed. Routed
+# netlists are simulated themselves, clock trees included, and read with their
+# SPEF. Their table is written to doc/power.rst, where POWER_RUN names the run
+# whose databases POWER_BUILD holds.
 POWER_STAGE ?= 1_2_yosys
+POWER_BUILD ?= $(TOPAZ_BUILD)
+POWER_RUN ?=
+POWER_DOC ?= $(TOPAZ_ROOT)/doc/power.rst
+POWER_TOP_NETLIST ?= $(POWER_BUILD)/topaz_rx/results/$(POWER_STAGE).v
+power_routed = $(filter 6_final,$(POWER_STAGE))
 POWER_CHECK = $(PYTHON_CHECK)/check_idle_power.py --threads $(CHECK_THREADS) \
-	--top-netlist $(TOPAZ_BUILD)/topaz_rx/results/$(POWER_STAGE).v \
-	--ctx-netlist $(TOPAZ_BUILD)/topaz_ctx/results/$(POWER_STAGE).v
+	--top-netlist $(POWER_TOP_NETLIST) \
+	--ctx-netlist $(POWER_BUILD)/topaz_ctx/results/$(POWER_STAGE).v \
+	$(if $(power_routed),--top-spef $(POWER_BUILD)/topaz_rx/results/6_final.spef \
+	  --ctx-spef $(POWER_BUILD)/topaz_ctx/results/6_final.spef)
 
 .PHONY: check-reset-4state check-stage-count power-idle own-checks
 check-reset-4state:
@@ -207,7 +285,7 @@ check-reset-4state:
 check-stage-count:
 	$(PYTHON_CHECK)/check_stage_count.py --build $(CHECK_BUILD)/stage_count
 power-idle:
-	$(POWER_CHECK) --build $(CHECK_BUILD)/idle_power
+	$(POWER_CHECK) --build $(CHECK_BUILD)/idle_power$(if $(power_routed),_routed --doc $(POWER_DOC) --run "$(POWER_RUN)")
 own-checks: check-reset-4state check-stage-count power-idle
 
 # fault_check = name, patch, command
@@ -227,6 +305,23 @@ check-stage-count-fault:
 power-idle-fault:
 	@$(call fault_check,idle_power_fault,open_partition_gates.patch,$(POWER_CHECK))
 own-checks-fault: check-reset-4state-fault check-stage-count-fault power-idle-fault
+
+# The routed top with its partitions' root clock gates held open
+POWER_FAULT_BUILD = $(CHECK_BUILD)/idle_power_open_gates
+.PHONY: power-idle-routed-fault
+power-idle-routed-fault:
+	@mkdir -p $(POWER_FAULT_BUILD)
+	@sed -E "s/^( sg13g2_slgcp_1 \\\\g_partition_gate\[[0-3]\]\.u_gate\.u_cell +\(\.GATE\()[^)]*\)/\11'b1)/" \
+	  $(POWER_BUILD)/topaz_rx/results/6_final.v > $(POWER_FAULT_BUILD)/topaz_rx.v
+	@[ "$$(grep -c "GATE(1'b1)" $(POWER_FAULT_BUILD)/topaz_rx.v)" -eq 4 ] || \
+	  { echo "power-idle-routed-fault: the four gates were not found"; exit 1; }
+	@$(MAKE) --no-print-directory power-idle POWER_STAGE=6_final POWER_DOC=$(POWER_FAULT_BUILD)/power.rst \
+	  CHECK_BUILD=$(POWER_FAULT_BUILD) POWER_TOP_NETLIST=$(POWER_FAULT_BUILD)/topaz_rx.v \
+	  > $(POWER_FAULT_BUILD).log 2>&1; \
+	status=$$?; tail -n 3 $(POWER_FAULT_BUILD).log; \
+	if grep -q "^power-idle: .*: FAIL$$" $(POWER_FAULT_BUILD).log; then \
+	  echo "power-idle-routed-fault: the check rejects open partition gates"; \
+	else echo "power-idle-routed-fault: the check did not reject open partition gates (exit $$status)"; exit 1; fi
 
 # PHYSICAL CHECKS
 # Clock trees, Gray buses and IR drop read PHYS_STAGE of each level from

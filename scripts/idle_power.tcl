@@ -7,6 +7,17 @@ foreach netlist $::env(POWER_NETLISTS) {
 }
 link_design $::env(POWER_TOP)
 
+# PARASITICS
+# Top nets, then each partition copy under its own path
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  lassign $::env(POWER_SPEF) top_spef partition_spef
+  read_spef $top_spef
+  foreach partition [get_cells -filter "ref_name == topaz_ctx" *] {
+    read_spef -path [get_full_name $partition] $partition_spef
+  }
+  report_parasitic_annotation
+}
+
 # CLOCKS AND MODE
 foreach {port period} $::env(POWER_CLOCKS) {
   create_clock -name $port -period $period [get_ports $port]

@@ -69,7 +69,7 @@ to `cbd5542` for the flow.
 | Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.949 and 1.000 ns at slow (skew open), 2.336 and 0.491 ns at fast; partition alone 2.787 and 0.428 ns at slow | `make clock-trees-rx` on `rx-eco-3`, `make clock-trees-ctx` on `6_final` |
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.471 and 0.180 ns at slow | `make clock-trees-rx` on `rx-eco-3` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.697 and 0.315 ns at slow | `make gray-buses` on `rx-eco-3` |
-| Idle power | at most 15% of full load | 11.8% (10.761 of 90.916 mW, estimate) | `make power-idle` on the synthesized netlists |
+| Idle power | at most 15% of full load | 8.3% in standard cells (27.047 of 324.223 mW; SRAMs 0.001 and 10.573 mW beside them) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-3`, `doc/power.rst` |
 | Static IR drop, partition | 1.5% | sign-off 0.078% (0.94 mV) with the workload's activity; own check 3.29% VDD, 1.05% VSS (open) | `build/signoff/topaz_ctx`, `make ir-current-ctx` |
 | Static IR drop, top | 1.5% | sign-off 0.14% VDD (1.67 mV) and 0.10% VSS (1.22 mV) with the workload's activity (`rx-eco-3`); own check 0.92% VDD, 0.36% VSS, and 3.39% VDD over both levels against 3.0% (open, the partition's 3.29%; `rx-route-1`) | `build/signoff/topaz_rx`, `make ir-current-rx` |
 | Power, top with four partitions | none | 318.0 mW on the workload at typical, about 234 mW of it in the partitions (56.9 mW each from their own run) and SRAMs | `rx-eco-3` sign-off |
@@ -78,10 +78,11 @@ to `cbd5542` for the flow.
 | Scan shift | every chain flushes | partition 2 chains on its routed netlist; top 16 chains (4,892 cycles) on the routed netlist of `rx-eco-3` | `make scan-sim-ctx`, `make scan-sim-rx SCAN_STAGE=6_final` |
 | Flat timing over both levels | 0 ns | func slow setup -3.540 ns (across a partition boundary -0.267 ns), hold +0.066 ns; func fast setup +2.221 ns, hold -0.056 ns (boundary +1.432 ns) (open); shift slow setup +6.069 ns, hold +0.058 ns; shift fast setup +7.027 ns, hold -0.089 ns (boundary +0.019 ns) (open) | `make flat-timing` on the sign-off netlists and parasitics of `rx-eco-3` and the partition |
 
-The idle power figure rests on RTL activity mapped onto the synthesized netlists at the typical corner,
-with the SRAMs, wire capacitance and clock tree left out, so it is an estimate. The own IR check feeds the
-partition where the top's TopMetal2 straps cross its pins and uses the tool's default activity, about 2.5
-times the workload's power, while sign-off feeds it over its 16 pin shapes with the workload's activity.
+The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
+read at typical with their extracted parasitics. The earlier 11.8% rested on RTL activity on the
+synthesized netlists without SRAMs, wires or trees. The own IR check feeds the partition where the top's
+TopMetal2 straps cross its pins and uses the tool's default activity, about 2.5 times the workload's
+power, while sign-off feeds it over its 16 pin shapes with the workload's activity.
 
 ## Closed and open
 
@@ -166,6 +167,10 @@ Open:
   has no antenna areas, so these nets are not checked by the router.
 - The top's outline is 1.71:1 against the plan's 2:1, since its own logic is about four times the
   estimate.
+- The partition's Liberty views carry no OCV derate, since `write_timing_model` leaves the 5% derates
+  out of its arcs. Read back on `rx-eco-3`, the top on these views meets the flat figures within 0.1 ns
+  except at slow setup: the reset recovery into the partitions reads -0.050 ns on the views and
+  -0.270 ns flat, and a scan path 26.25 ns against 25.92 ns (`make handoff-readback`).
 - SR-5 of the second review and the testbench's listed weaknesses (`doc/verification.rst`).
 
 ## Using the repository
@@ -184,10 +189,13 @@ the partition through global placement with the placement, floorplan and scan ch
 `b956ad1`, with an empty `HOME`, passed 8 of 8 steps in 19 minutes 49 seconds with 4 flow and 3 sign-off
 threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside a detailed route and the flat timing check.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, writes
-the hand-off views under `build/handoff`, and runs `signoff` at both levels. It takes hours. The
-project's own checks are named in `SIGNOFF_CHECKS` (for example `SIGNOFF_CHECKS="own-checks clock-trees
-gray-buses flat-timing ir-current scan-sim-ctx scan-sim-rx"`). Other targets: `make help`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, runs
+`signoff` at both levels, and then writes the hand-off views under `build/handoff`, since their SPEF per
+corner is sign-off's own. It takes hours. The project's own checks are named in `SIGNOFF_CHECKS` (for
+example `SIGNOFF_CHECKS="own-checks clock-trees gray-buses flat-timing ir-current scan-sim-ctx
+scan-sim-rx"`). `make handoff-views` writes the views again from the routed databases, and `make
+handoff-readback` times the top on the partition's views and compares the result with `make
+flat-timing`. Other targets: `make help`.
 
 | Folder | Contents |
 |---|---|
