@@ -192,7 +192,12 @@ guarded {
     set worst [worst_slack -$side]
     set total [total_negative_slack -$side]
     set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-    set crossing [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : ""}]
+    # One path comes back per path group, so the worst is the least of them
+    set crossing ""
+    foreach end $ends {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$crossing eq "" || $slack < $crossing} { set crossing $slack }
+    }
     set text [format "%s %s at %s: WNS %.3f ns, TNS %.3f ns" $mode $check $corner $worst $total]
     if {$crossing ne ""} {
       append text [format ", worst across a partition boundary %.3f ns" $crossing]
