@@ -1,3 +1,145 @@
+# TREE AT PLACEMENT
+# Placement timed ideal clocks and passed rx-place-9 at -0.346 ns, while the
+# same placement read -2.36 ns after the tree step and global route
+# (runs/rx-grt-6.rst). The setup rounds below therefore time the tree that the
+# tree step will build: registers, clock gates, partition pins and SRAMs get
+# its latencies, the setup uncertainty grows by the skew and derate that it
+# leaves between registers, and the wire estimate is scaled to global route.
+# The figures are rx-grt-6's at the slow corner.
+
+# Mean late arrival at each clock's registers. An ideal latency set on a gate
+# passes to the registers below it, so every register pin is given its own.
+set tree_latency {core_clk 4.87 lane0_clk 1.06 lane1_clk 1.10 lane2_clk 1.05 lane3_clk 1.44}
+foreach {clock latency} $tree_latency {
+  set_clock_latency $latency [get_clocks $clock]
+  set_clock_latency $latency [all_registers -clock [get_clocks $clock] -clock_pins]
+}
+
+# Registers below a clock net, through buffers and inverters, and the number
+# of clock gates met on the way
+proc tree_sinks {net} {
+  set sinks {}
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+      incr gates
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        lassign [tree_sinks [$output getNet]] below nested
+        lappend sinks {*}$below
+        incr gates $nested
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return [list $sinks $gates]
+}
+
+# The clock port above a clock net
+proc tree_port {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} break
+  }
+  return ""
+}
+
+# Clock gates. Below a gate the tree takes 0.35 ns plus 1.82 ns per mm of its
+# registers' mean distance from their centre, and a gate fixed at the root
+# adds 0.38 ns per mm from itself to that centre (fit over the 329 gates of
+# rx-grt-6 that drive registers, 0.11 ns rms). The root gate above the others
+# and the partition gates take their own latencies. The tree step moves
+# the other gates to the centre of their registers (pre_cts.tcl).
+set tree_root_gate 0.47
+set tree_partition_gate 1.36
+set gates_timed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [tree_port $clock_net]
+  if {![dict exists $tree_latency $port]} continue
+  lassign [tree_sinks [[$inst findITerm GCLK] getNet]] sinks nested
+  if {![llength $sinks]} continue
+
+  set x_sum 0
+  set y_sum 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set count [llength $sinks]
+  set x_centre [expr {$x_sum / $count}]
+  set y_centre [expr {$y_sum / $count}]
+  set spread 0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    incr spread [expr {abs($x - $x_centre) + abs($y - $y_centre)}]
+  }
+  set spread_mm [expr {[ord::dbu_to_microns [expr {$spread / $count}]] / 1000.0}]
+  set distance_mm 0.0
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    lassign [$inst getLocation] x y
+    set distance_mm [expr {[ord::dbu_to_microns [expr {abs($x - $x_centre) + abs($y - $y_centre)}]] / 1000.0}]
+  }
+
+  if {$nested} {
+    set latency $tree_root_gate
+  } elseif {$count == 1 && [[[lindex $sinks 0] getMaster] isBlock]} {
+    set latency $tree_partition_gate
+  } else {
+    set latency [expr {[dict get $tree_latency $port] - 0.35 - 1.82 * $spread_mm - 0.38 * $distance_mm}]
+  }
+  set_clock_latency $latency [get_pins [$inst getName]/CLK]
+  incr gates_timed
+}
+utl::info FLW 981 "$gates_timed clock gates given their latency in the built tree"
+
+# Partition clock pins and SRAMs, as the tree placed them (1.84 to 2.16 ns and
+# 4.85 to 5.09 ns). The partition's own tree (2.21 ns late and 2.01 ns early
+# in its model) counts only with propagated clocks, so it is added here.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "topaz_ctx"} {
+    set_clock_latency 4.11 [get_pins [$inst getName]/core_clk]
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    set_clock_latency 4.99 [get_pins [$inst getName]/A_CLK]
+  }
+}
+
+# Skew and derate between registers: on the 1,316 register paths that failed
+# at rx-grt-6, late launch less early capture and reconvergence came to
+# 0.30 ns on average (0.26 median, 0.60 at the 90th percentile)
+set_clock_uncertainty -setup [expr {0.23 + 0.30}] [all_clocks]
+
+# Wire estimate scaled to global route: on the failing endpoints of rx-grt-6
+# placement's slack was 0.31 ns above global route's at the kit's values and
+# 0.09 ns below at 1.15 times them
+set_wire_rc -signal -resistance [expr {2.07259e-03 * 1.12}] -capacitance [expr {1.73072e-04 * 1.12}]
+estimate_parasitics -placement
+
+# A timing session that sets ::placed_judgement_only reads a placement with
+# this judgement and stops here
+if {[info exists ::placed_judgement_only]} {
+  return
+}
+
 source $::env(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
 
 # The first round left a string of 14 rebuffer cells (1.4 ns) on the worst
