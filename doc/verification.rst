@@ -37,9 +37,16 @@ Time base
 ~~~~~~~~~
 
 Case times are in ticks, the nominal lane period of 8.012 ns, counted from 100 ns. Stream word ``k`` of
-the case is written into every lane buffer by the lane edges of tick ``k + 1 + skew`` (the converter
-changes its outputs 1.5 ns after its edge). All four lane clocks run at the same period, so they are
-mesochronous, and the core clock runs freely beside them.
+the case is written into every lane buffer by the lane edges of tick ``k + 1 + skew``. All four lane
+clocks run at the same period, so they are mesochronous, and the core clock runs freely beside them.
+
+Each lane clock rises at its own phase, and all four fall together, halfway between the latest rising
+edge and the next lane period. With the usual phases (0, 1.4, 2.9 and 5.1 ns) that is 6.56 ns after
+lane 0's edge, so lane 0 is high for 6.56 ns and lane 3 for 1.46 ns. The converter changes its outputs
+at that falling edge. Every separate event time costs the simulator a full evaluation of the design,
+so the bench keeps to about seven event times per lane period (four rising lane edges, the common
+falling edge and the two core edges). For the same reason the report receiver samples the link on the
+falling edge of the core clock.
 
 At start all resets are low. The lane resets are released in the middle of tick 4 and the core reset at
 tick 8.33, so that the core never sees a lane reset after its own. The first aligned word is then the first
@@ -263,9 +270,12 @@ Runs
 ----
 
 The case timings are set for ``NUM_CORR`` = 32, where a sweep takes 17 symbols and a detection is
-reported about 42 symbols after a start on a packet that is already on the air. Start commands are
-placed 40 to 84 words into a symbol, except the deliberate race in ``registers``, so that the cycle in
-which a command takes effect cannot move the first window.
+reported about 42 symbols after a start on a packet that is already on the air, or 30 symbols with
+``ACCUMULATE`` at 4. Contexts whose check does not need 16 windows run with 4, to keep the runs short.
+A slot owner with 4 windows gets a ``TAP_GAIN`` four times as large, and the case's ``STRONG`` is a
+quarter as large, so that the replica keeps the packet's scale. Start commands are placed 40 to 84
+words into a symbol, except the deliberate race in ``registers``, so that the cycle in which a command
+takes effect cannot move the first window.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +290,7 @@ which a command takes effect cannot move the first window.
        slots loaded, one replay, contexts 2 and 3 on sub, context 3 retired and restarted. Throughput,
        window rate, and the activity for power between ``FIGURE load_start_ns`` and ``load_end_ns``.
      - DR-13
-     - 272 us
+     - 257 us
    * - ``idle``
      - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
        between ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers
@@ -292,19 +302,21 @@ which a command takes effect cannot move the first window.
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 3 behind both slots.
      - DR-01, SR-2
-     - 132 us
+     - 124 us
    * - ``slot_release``
-     - Strong packet (175-symbol preamble), a weak one 30 symbols later, a second strong packet holding
-       slot 1, and a third strong packet detected after slot 0's release. The weak context accumulates
-       across the strong preamble end, where the slot still subtracts for about a symbol after the end
-       index.
+     - Strong packet (170-symbol preamble), a weak one 30 symbols later whose first path lies 5 samples
+       ahead of its main path, a second strong packet holding slot 1, and a third strong packet detected
+       after slot 0's release. The weak context accumulates across the strong preamble end and is
+       compared with a slot that stops exactly at the end index. A slot that stops only when the end index
+       is written puts the strong packet, inverted, on the weak context's noise positions, which lifts the
+       threshold above the early path (the first path moves 3.2 samples late in the model).
      - DR-02, SR-5
-     - 207 us
+     - 202 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
        whole symbols), then a lane 1 reset in the middle of an accumulation.
      - DR-05
-     - 157 us
+     - 123 us
    * - ``sweep_edges``
      - A path half a sample after lag 31, so that the last position of one group and the first of the
        next nearly tie, a single path at lag 381 (position 29 of its group), a first path at lag 494
@@ -316,12 +328,12 @@ which a command takes effect cannot move the first window.
      - DR-07, DR-11
      - 180 us
    * - ``index_wrap``
-     - ``INDEX`` preset 36 symbols below 124 x 2^25. A strong packet accumulates across the wrap, and a
+     - ``INDEX`` preset 24 symbols below 124 x 2^25. A strong packet accumulates across the wrap, and a
        weak one is found on a replay that starts a symbol before the wrap. Once slot 0 is released,
        context 2 runs on the unsubtracted replay across its return to live words, with its path on a
        lag that lane 0 feeds, and is compared exactly.
      - DR-08
-     - 181 us
+     - 169 us
    * - ``replay``
      - A context sent to sub at the replay start (with a deadline), a 12-word valid gap inside the
        replayed range, and slot 1 loaded while that context accumulates behind slot 0. Each slot's main
@@ -335,7 +347,7 @@ which a command takes effect cannot move the first window.
        continuity, reset values after the core reset, and a detection compared exactly afterwards, with
        ``ACCUMULATE`` written as 0.
      - DR-03, SR-4
-     - 98 us
+     - 71 us
    * - ``deskew``
      - Lane skews of 5, 0, 5 and 6 cycles, so that lane 3 arrives last, six cycles and its clock phase
        behind lane 1, a one-word valid drop on lane 1 and an all-lane gap that ends mid-word in
@@ -344,7 +356,7 @@ which a command takes effect cannot move the first window.
        Then a strong packet at 0 ppm whose owner runs a slow carrier loop, so that every phase update
        keeps its table step, and a context on sub behind it that is compared exactly.
      - DR-04
-     - 186 us
+     - 164 us
    * - ``retire``
      - The detection reports of contexts 0 and 2 held under ``rpt_ready`` low while both contexts are
        retired, so that the link's skid register is full while a further word waits, a retire in the
@@ -358,7 +370,15 @@ which a command takes effect cannot move the first window.
        ``DETECT`` write to a running context, a software start near the scheduler's start of the same
        context, and a retire near the slot load of the same context.
      - register port
-     - 124 us
+     - 100 us
+
+``slot_release`` fails on the current RTL, whose slot stops subtracting only when its end index is
+written (SR-5)::
+
+    ERROR report does not match expectation 3 (first-path time): expected 1806064d8bc00000 0000900246000afb
+
+The weak report puts its first path at 1394283.98 samples against 1394280.73 expected, 3.25 samples
+late. The run stays failing until the RTL fix lands.
 
 DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
 ``replay``, which are requested at different phases of the symbol (the generator prints each phase).
@@ -402,9 +422,10 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 35 s on four threads. The twelve runs take about 40 s together while the machine
-carries four other jobs, and less on an idle one. Without the optimisation flags of ``make`` they take
-about half as long again.
+The build takes about 35 s on four threads. The twelve runs simulate 1653 us together. Run one after
+another on a machine shared with other jobs, they took 35.5 s and 36.3 s, where the previous cases and
+bench (1800 us, converter outputs 1.5 ns after each lane edge) took 51.9 s and 47.7 s in the same two
+passes. Without the optimisation flags of ``make`` they take about half as long again.
 
 Own checks
 ----------
@@ -472,10 +493,14 @@ follows the reading given here.
   seen at the ports. A context that skips the replayed words starts eight symbols later and fails.
 * A slot that starts a replay subtracts from the start of the replay. The specification states the first
   subtracted boundary only for a slot loaded while a replay runs.
-* The end index is written about a symbol after the preamble has ended, and the words the slot has
-  subtracted by then stay subtracted (SR-5). The weak context of ``slot_release`` is compared with the
-  model of that slot, and the generator prints the first path it would have with a slot that stops
-  exactly at the end index.
+* The weak context of ``slot_release`` is expected with a slot that stops subtracting exactly at its end
+  index E. The specification may let the subtracted stream restart or hold back when E is written, so
+  its report has no deadline and the case runs on for about 28 symbols after E, as before. The reads
+  of ``SLOTS`` and the third slot load are placed after the latest release that a full replay
+  restarted at the write of E would give (about 15 symbols after E). The expectation assumes that the
+  weak context keeps its accumulation windows. A design that makes the contexts on sub search again
+  when E is written reports a later detection from new windows, which this run does not model and
+  would fail.
 * The stream bit of an idle context is not specified, so a read of ``CONTEXTS`` after a retire checks
   only the state of that context.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody

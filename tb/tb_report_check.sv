@@ -339,10 +339,13 @@ module tb_report_check (
     have_first = 1'b0;
     received = 0;
     wait (loaded);
+    // Sampled on the falling edge, half a cycle after the link's outputs change. A word taken
+    // on the rising edge just before a core reset is taken here before the reset is handled.
     forever begin
-      @(posedge core_clk);
-      #1;
+      @(negedge core_clk);
       if (!core_rst_n) begin
+        if (armed && held_valid && held_ready)
+          take(held_data);
         if (armed && rpt_valid !== 1'b0) begin
           errors++;
           $display("ERROR rpt_valid is not low during core reset");

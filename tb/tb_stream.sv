@@ -8,7 +8,6 @@ module tb_stream (
 
   localparam int SYMBOL = 496;
   localparam int MARKER_PERIOD = 64;
-  localparam int OUTPUT_DELAY_PS = 1500;  // converter clock-to-output, inside the 0.4 to 2.8 ns input window
   localparam int RING = 64;
   localparam int MAX_ITEMS = 64;
 
@@ -17,6 +16,7 @@ module tb_stream (
   longint         start_ps;
   longint         lane_ps;
   longint         phase_ps [4];
+  longint         fall_ps;  // common falling edge, from each lane period's start
   int             skew [4];
   int             marker_phase;
   int unsigned    noise_seed;
@@ -155,6 +155,11 @@ module tb_stream (
       path = {"tests/cases/", test, "/lanes.hex"};
       $readmemh(path, table_data);
     end
+    fall_ps = 0;
+    for (int n = 0; n < 4; n++)
+      if (phase_ps[n] > fall_ps)
+        fall_ps = phase_ps[n];
+    fall_ps = (fall_ps + lane_ps) / 2;
     loaded = 1'b1;
   end
 
@@ -281,8 +286,11 @@ module tb_stream (
     assign lane_marker[n] = marker;
     assign lane_valid[n] = valid;
 
-    // A lane clock in a burst gives two edges per sample period, so the lane writes
-    // every sample twice while its data keeps the converter's timing.
+    // All four lane clocks fall, and all lane outputs change, at one common time in each lane
+    // period, halfway between the latest rising edge and the next period. Every separate event
+    // time costs the simulator a full evaluation of the design, and the rising edges alone set
+    // what the lanes capture. A lane clock in a burst gives two rising edges per sample period,
+    // so the lane writes every sample twice, and its outputs then change between the two edges.
     initial begin
       clk = 1'b0;
       wait (loaded);
@@ -297,7 +305,7 @@ module tb_stream (
           wait_until(start_ps + phase_ps[n] + k * lane_ps + 3 * lane_ps / 4);
           clk = 1'b0;
         end else begin
-          wait_until(start_ps + phase_ps[n] + k * lane_ps + lane_ps / 2);
+          wait_until(start_ps + k * lane_ps + fall_ps);
           clk = 1'b0;
         end
       end
@@ -312,7 +320,10 @@ module tb_stream (
       for (longint k = 0; ; k++) begin
         longint word;
         int slot;
-        wait_until(start_ps + phase_ps[n] + k * lane_ps + OUTPUT_DELAY_PS);
+        if (burst(n, k))
+          wait_until(start_ps + phase_ps[n] + k * lane_ps + lane_ps / 4);
+        else
+          wait_until(start_ps + k * lane_ps + fall_ps);
         word = k - skew[n];
         if (word >= 0) begin
           slot = int'(word % RING);

@@ -891,17 +891,16 @@ def workload():
     case.add(Packet(2, sample_for_lag(case, 200, t0), 8.0, paths=two_paths, ppm=-7, phase=0.4, preamble=1024, seed=2))
     case.add(Packet(1, sample_for_lag(case, 300, t0), 4.5, ppm=3, phase=0.7, preamble=1024, seed=3))
     case.add(Packet(2, sample_for_lag(case, 420, t0), 4.5, ppm=-4, phase=0.2, preamble=1024, seed=4))
-    end = t0 + SYMBOL * 268
-    case.end(end)
-    case.synthesize(end + 200)
+    horizon = t0 + SYMBOL * 268
+    case.synthesize(horizon + 200)
 
     case.at(case.tick_for_phase(t0))
     start0 = case.command(0, START_LIVE)
-    case.at(case.tick_for_phase(t0 + 14 * SYMBOL))
+    case.at(case.tick_for_phase(t0 + 4 * SYMBOL))
     start1 = case.command(1, START_LIVE)
 
-    ev0 = run_live(case, configs[0], start0, end)
-    ev1 = run_live(case, configs[1], start1, end)
+    ev0 = run_live(case, configs[0], start0, horizon)
+    ev1 = run_live(case, configs[1], start1, horizon)
     check_lag(case, ev0, 100, "context 0")
     check_lag(case, ev1, 200, "context 1")
     owner0 = Owner(ev0, strong)
@@ -910,7 +909,7 @@ def workload():
     first1 = SYMBOL * -(-replay.sub_index(load1) // SYMBOL)
     owner1 = Owner(ev1, strong, replay=replay, first_index=first1)
     sub = case.sub(seg, replay, [owner0.slot, owner1.slot])
-    last = replay.sub_index(case.index(end))
+    last = replay.sub_index(case.index(horizon))
 
     ev2 = tm.run_context(configs[2], sub, replay.start, last, excluder([owner0], replay.live_index))
     check_lag(case, ev2, 300, "context 2")
@@ -968,6 +967,10 @@ def workload():
     case.read(SLOTS, 0x0301, 0x0F0F)
     case.read_at(case.tick_at_index(replay.caught_up, seg) + 2 * SYMBOL + 7, STATUS, 0x30001 | (seg.epoch << 8),
                  0x07FF01)
+    end = case.cursor + 20
+    if end > horizon:
+        raise ValueError("workload: the measurement runs past the synthesized stream")
+    case.end(end)
 
     expect_context(case, 0, ev0, 0, end, seg)
     expect_context(case, 1, ev1, 0, end, seg)
@@ -1010,7 +1013,7 @@ def carrier():
     contexts = {
         0: dict(code=3, detect=100, first_path=24),
         2: dict(code=3, detect=60, first_path=24),
-        3: dict(code=3, detect=35, first_path=24),
+        3: dict(code=3, detect=35, accumulate=4, first_path=24),
     }
     configs = case.startup(0x30000, contexts, ctrl=0xC1, strong=strong)
     seg = case.segments[-1]
@@ -1019,7 +1022,7 @@ def carrier():
                     preamble=100, seed=1))
     case.add(Packet(3, sample_for_lag(case, 330, t0), 5.5, ppm=-6, phase=0.3, preamble=104, seed=2))
     case.add(Packet(3, sample_for_lag(case, 20, t0), 2.5, ppm=4, phase=0.6, preamble=140, seed=3))
-    end = t0 + SYMBOL * 128
+    end = t0 + SYMBOL * 120
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1063,7 +1066,15 @@ def carrier():
     return case
 
 
-def slot_release():
+def late_release(end):
+    """Live index by which slot 0 is released even if the subtracted stream restarts a full
+    replay behind live when the end index is set."""
+    write, end_index = end
+    restart = Replay(write, ((write - tm.REPLAY_DEPTH) % tm.WRAP) & ~3)
+    return max(end_index + 1024, restart.live_index(end_index + 1024))
+
+
+def slot_release_at(early_gain):
     case = Case("slot_release", "Slot release: a strong packet, a weak one 30 symbols later, a second strong "
                 "packet in slot 1, and a third strong packet that gets the released slot", seed=41, sigma=1.0)
     strong = 1500
@@ -1076,9 +1087,11 @@ def slot_release():
     configs = case.startup(0x50000, contexts, ctrl=0x01, strong=strong)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
-    strong_length = 175
+    strong_length = 170
+    weak_paths = ((0.0, 1.0, 0.0), (-5.0, early_gain, 0.3))
     case.add(Packet(1, sample_for_lag(case, 10, t0), 8.0, ppm=10, preamble=strong_length, seed=1))
-    case.add(Packet(1, sample_for_lag(case, 30, t0 + 30 * SYMBOL), 3.5, ppm=-3, phase=0.5, preamble=200, seed=2))
+    case.add(Packet(1, sample_for_lag(case, 30, t0 + 30 * SYMBOL), 3.5, paths=weak_paths, ppm=-3, phase=0.5,
+                    preamble=200, seed=2))
     case.add(Packet(3, sample_for_lag(case, 250, t0 + 10 * SYMBOL), 8.0, ppm=-5, phase=0.2, preamble=400, seed=3))
     case.add(Packet(8, sample_for_lag(case, 380, t0 + (strong_length - 30) * SYMBOL), 8.0, ppm=2, phase=0.8,
                     preamble=200, seed=4))
@@ -1094,58 +1107,69 @@ def slot_release():
     ev1 = run_live(case, configs[1], start1, end)
     check_lag(case, ev0, 10, "context 0")
     check_lag(case, ev1, 250, "context 1")
-    owner0 = Owner(ev0, strong)
-    owner0_ideal = Owner(ev0, strong, ideal_end=True)
+    owner0 = Owner(ev0, strong, ideal_end=True)
+    owner0_late = Owner(ev0, strong)
     replay = owner0.replay
     load1 = case.index(case.tick_at_index(detect_index(events_of(ev1, "detect")[0]), seg)) + LOAD_LATENCY
     first1 = SYMBOL * -(-replay.sub_index(load1) // SYMBOL)
     owner1 = Owner(ev1, strong, replay=replay, first_index=first1)
     if owner0.end is None:
         raise ValueError("slot_release: strong packet has no preamble end")
-    released = max(owner0.end[1] + 1024, replay.live_index(owner0.end[1] + 1024))
+    if ahead(owner0.end[1], replay.caught_up + 2 * SYMBOL) < 0:
+        raise ValueError("slot_release: the replay has not caught up two symbols before the end index")
+    released = late_release(owner0.end)
 
-    # The weak context is started by software once the replay has caught up, at a time that
-    # makes its last accumulated window the one that holds the end index. With the end index
-    # set a symbol late, that window carries the strong packet inverted. The report is compared
-    # with that slot, since the specification leaves this open. The first path with a slot that
-    # stops exactly at the end index is printed beside it.
+    # The weak context is started on sub at a time that makes its last accumulated window the one
+    # that holds the end index E. It is expected with a slot that stops exactly at E. A slot that
+    # stops only when E is written subtracts the strong packet from the words after E, which
+    # raises the noise floor of the weak CIR, and with it the threshold, above the weak first path.
     last = replay.sub_index(case.index(end))
     end_symbol = owner0.end[1] // SYMBOL
     target = case.tick_at_index(owner0.end[1], seg) - 24 * SYMBOL
     for _ in range(40):
         start2 = case.tick_for_phase(target)
         first2 = replay.sub_index(case.index(start2))
-        ideal = tm.run_context(configs[2], case.sub(seg, replay, [owner0_ideal.slot, owner1.slot]), first2, last,
-                               excluder([owner0, owner1], replay.live_index))
-        check_lag(case, ideal, 30, "context 2")
-        if events_of(ideal, "detect")[0]["window"] >= end_symbol:
+        ev2 = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot, owner1.slot]), first2, last,
+                             excluder([owner0, owner1], replay.live_index))
+        check_lag(case, ev2, 30, "context 2")
+        if events_of(ev2, "detect")[0]["window"] >= end_symbol:
             break
         target += SYMBOL // 2
     case.at(start2)
     case.command(2, START_SUB)
-    ev2 = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot, owner1.slot]), first2, last,
-                         excluder([owner0, owner1], replay.live_index))
-    late, exact = events_of(ev2, "detect")[0], events_of(ideal, "detect")[0]
-    case.notes.append("weak first path with the end index set late: %.3f, set at the end index: %.3f" % (
-        tm.timestamp(late["first_symbol"], late["base"], late["fp_pos"], late["frac"]),
-        tm.timestamp(exact["first_symbol"], exact["base"], exact["fp_pos"], exact["frac"])))
+    stopped_late = tm.run_context(configs[2], case.sub(seg, replay, [owner0_late.slot, owner1.slot]), first2, last,
+                                  excluder([owner0, owner1], replay.live_index))
+    exact, late = events_of(ev2, "detect")[0], events_of(stopped_late, "detect")[0]
+    times = [tm.timestamp(e["first_symbol"], e["base"], e["fp_pos"], e["frac"]) for e in (exact, late)]
+    early = tm.magnitude(exact["cir"][(25 - exact["base"]) % tm.SYMBOL_SAMPLES])
+    case.early = (early, exact["thr"], late["thr"], times[1] - times[0])
+    case.notes.append(f"weak first path {times[0]:.3f} with a slot that stops at E, {times[1]:.3f} with the slot "
+                      f"stopped when E is written; first path magnitude {early} against thresholds "
+                      f"{exact['thr']} and {late['thr']}")
 
-    target = case.tick_at_index(released, seg) - 30 * SYMBOL
+    # context 3 is started so that its slot load comes two symbols after the latest release
+    target = case.tick_at_index(released, seg) - LOAD_SYMBOLS * SYMBOL
     while True:
-        start3 = case.tick_for_phase(max(case.cursor + 10, target))
+        start3 = case.tick_for_phase(target)
+        if abs(start3 - start2) < 2 * ACCESS_TICKS:
+            target += SYMBOL // 2
+            continue
         ev3 = run_live(case, configs[3], start3, end)
         check_lag(case, ev3, 380, "context 3")
         load3 = detect_index(events_of(ev3, "detect")[0]) + LOAD_LATENCY
         if ahead(load3, released + 2 * SYMBOL) >= 0:
             break
-        target += SYMBOL
-    case.at(start3)
-    case.command(3, START_LIVE)
+        target += SYMBOL // 2
+    case.emit(start3, f"wr {COMMAND:04x} {(START_LIVE << 2) | 3:08x}")
+    if case.tick_at_index(load3, seg) + 300 + 2 * ACCESS_TICKS > end:
+        raise ValueError("slot_release: the third load comes too late for the case")
 
     ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ev2, replay.live_index), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg)
     expect_context(case, 1, ev1, 0, end, seg)
-    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    weak = expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    if case.expects[weak[0]].split()[12] != "0":
+        raise ValueError("slot_release: the weak detection is too close to the end to be required")
     expect_context(case, 3, ev3, 0, end, seg)
 
     case.at(case.tick_at_index(owner0.end[0], seg) + 200)
@@ -1154,39 +1178,55 @@ def slot_release():
     case.read(SLOTS, 0x0300, 0x0701)
     case.at(case.tick_at_index(load3, seg) + 300)
     case.read(SLOTS, 0x0307, 0x0707)
-    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}); "
-                      f"slot 0 end index {owner0.end[1]}, released near {released}, loaded again near {load3}")
+    case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
+                      f"caught up near {replay.caught_up}; slot 0 end index {owner0.end[1]}, released by "
+                      f"{released}, loaded again near {load3}")
     return case
+
+
+def slot_release():
+    # The weak packet's first path lies 5 samples ahead of its main path. Its gain is set so that
+    # its CIR magnitude lies midway, on a log scale, between the thresholds with and without the
+    # inverted strong packet, so that a late stop moves the reported first path by 3 samples or
+    # more, twice the tolerance of the subtracted stream.
+    gain = 0.65
+    for _ in range(3):
+        case = slot_release_at(gain)
+        early, low, high, moved = case.early
+        if low * 1.15 <= early <= high / 1.15 and abs(moved) >= 3:
+            return case
+        gain = round(gain * math.sqrt(low * high) / early, 3)
+    raise ValueError(f"slot_release: first path magnitude {early} not between thresholds {low} and {high}")
 
 
 def valid_gap():
     case = Case("valid_gap", "Valid gap of known length between two blinks, then a lane reset in mid-packet",
                 seed=51, sigma=1.0)
-    contexts = {0: dict(code=8, detect=100, first_path=24)}
+    contexts = {0: dict(code=8, detect=100, accumulate=4, first_path=24)}
     configs = case.startup(0x60000, contexts)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     paths = ((0.0, 1.0, 0.0), (4.4, 0.5, 0.6))
-    first = case.add(Packet(8, sample_for_lag(case, 250, t0), 7.0, paths=paths, ppm=1, preamble=48, sfd=False,
+    first = case.add(Packet(8, sample_for_lag(case, 250, t0), 7.0, paths=paths, ppm=1, preamble=36, sfd=False,
                             seed=1))
-    gap_first, gap_last = t0 + 52 * SYMBOL + 17, t0 + 62 * SYMBOL + 90
+    gap_first, gap_last = t0 + 40 * SYMBOL + 17, t0 + 50 * SYMBOL + 90
     case.gap(0xF, gap_first, gap_last)
-    elapsed = 64 * tm.SYMBOL_SAMPLES + 37
-    second = case.add(Packet(8, first.start + elapsed, 7.0, paths=paths, ppm=1, phase=0.25, preamble=48, sfd=False,
+    elapsed = 52 * tm.SYMBOL_SAMPLES + 37
+    second = case.add(Packet(8, first.start + elapsed, 7.0, paths=paths, ppm=1, phase=0.25, preamble=36, sfd=False,
                              seed=2))
-    third = case.add(Packet(8, second.start + 50 * tm.SYMBOL_SAMPLES + 101, 7.0, paths=paths, ppm=1, phase=0.5,
+    third = case.add(Packet(8, second.start + 38 * tm.SYMBOL_SAMPLES + 101, 7.0, paths=paths, ppm=1, phase=0.5,
                             preamble=64, seed=3))
-    end = third.start // 4 + 40 * SYMBOL
+    end = third.start // 4 + 30 * SYMBOL
     case.end(end)
     case.synthesize(end + 200)
 
     case.at(case.tick_for_phase(t0))
     start0 = case.command(0, START_LIVE)
     full = run_live(case, configs[0], start0, end)
-    third_detect = [d for d in events_of(full, "detect") if d["peak_mag"] > 500][2]
-    reset_tick = case.tick_at_index(SYMBOL * (third_detect["window"] - 8) + 60, seg)
+    third_detect = [d for d in events_of(full, "detect") if d["peak_mag"] > 125][2]
+    reset_tick = case.tick_at_index(SYMBOL * (third_detect["window"] - 3) + 60, seg)
     ev0 = run_live(case, configs[0], start0, reset_tick)
-    detects = [d for d in events_of(ev0, "detect") if d["peak_mag"] > 500]
+    detects = [d for d in events_of(ev0, "detect") if d["peak_mag"] > 125]
     if len(detects) != 2:
         raise ValueError(f"valid_gap: {len(detects)} blink detections before the reset")
     t1, t2 = (tm.timestamp(d["first_symbol"], d["base"], d["fp_pos"], d["frac"]) for d in detects)
@@ -1223,12 +1263,12 @@ CATCH_UP_LAG = 289
 def index_wrap():
     case = Case("index_wrap", "Word index across its wrap at 124 x 2^25 with a strong and a weak packet in flight, "
                 "then a context on an unsubtracted replay across its return to live words", seed=61, sigma=1.0)
-    strong = 1400
+    strong = 350
     contexts = {
-        0: dict(code=4, detect=100, first_path=24),
-        1: dict(code=4, detect=35, first_path=24),
+        0: dict(code=4, detect=100, accumulate=4, first_path=24, tap_gain=1024),
+        1: dict(code=4, detect=35, accumulate=4, first_path=24),
     }
-    configs = case.startup(tm.WRAP - SYMBOL * 36 - 70, contexts, ctrl=0x21, strong=strong)
+    configs = case.startup(tm.WRAP - SYMBOL * 24 - 70, contexts, ctrl=0x21, strong=strong)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     case.add(Packet(4, sample_for_lag(case, 400, t0), 8.0, paths=((0.0, 1.0, 0.0), (6.1, 0.4, 0.8)), ppm=-8,
@@ -1422,7 +1462,7 @@ def resets():
     for lane, cycles in ((0, 20), (1, 23), (2, 17), (3, 31)):
         case.at(case.tick_for_phase(case.cursor + 10))
         start = case.command(0, START_LIVE)
-        reset_tick = case.next_marker(start + 9 * SYMBOL) + 20 - cycles
+        reset_tick = case.next_marker(start + 5 * SYMBOL) + 20 - cycles
         ev = run_live(case, configs[0], start, reset_tick + 3)
         state = state_at(ev, case.index(reset_tick + 3))
         expect_context(case, 0, ev, 0, reset_tick, seg, last_tick=reset_tick - 300)
@@ -1444,7 +1484,7 @@ def resets():
     # core reset: nothing is reported for the running context, every register returns to reset
     case.at(case.tick_for_phase(case.cursor + 10))
     start = case.command(0, START_LIVE)
-    reset_tick = case.next_marker(start + 9 * SYMBOL) + 4
+    reset_tick = case.next_marker(start + 5 * SYMBOL) + 4
     ev = run_live(case, configs[0], start, reset_tick + 3)
     expect_context(case, 0, ev, 0, reset_tick, seg, last_tick=reset_tick - 300)
     case.at(reset_tick)
@@ -1461,7 +1501,7 @@ def resets():
     seg = case.set_index(0x100000)
     case.at(case.tick_for_phase(case.cursor + 10))
     start = case.command(0, START_LIVE)
-    end = start + 38 * SYMBOL
+    end = start + 32 * SYMBOL
     case.end(end)
     ev = run_live(case, configs[0], start, end)
     check_lag(case, ev, lag_in(case, packet, seg), "context 0 after the core reset")
@@ -1476,7 +1516,7 @@ def deskew_at(phase):
     case = Case("deskew", "Deskew: lanes skewed up to 6 cycles, valid drops and gaps, lane 3 reset released just "
                 "after a marker, marker loss on one lane, and a buffer overflow, then a slot with a steady carrier "
                 "phase", seed=91, sigma=0.2, skews=(5, 0, 5, 6))
-    contexts = {0: dict(code=5, detect=100, first_path=24)}
+    contexts = {0: dict(code=5, detect=100, accumulate=4, first_path=24)}
     configs = case.startup(0xA0000, contexts)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
@@ -1490,9 +1530,9 @@ def deskew_at(phase):
     accumulating = [e["window"] for e in ev if e["kind"] == "window" and e["state"] == tm.ACCUMULATE]
 
     # a one-word valid drop on lane 1 and an all-lane gap that ends mid-word, both in accumulated windows
-    drop = case.tick_at_index(SYMBOL * accumulating[5] + 37, seg)
+    drop = case.tick_at_index(SYMBOL * accumulating[2] + 37, seg)
     case.gap(0x2, drop, drop + 1)
-    gap = case.tick_at_index(SYMBOL * accumulating[9] + 11, seg)
+    gap = case.tick_at_index(SYMBOL * accumulating[4] + 11, seg)
     case.gap(0x3, gap, gap + 20)
     case.gap(0xC, gap, gap + 21)
     case.synthesize(end_estimate)
@@ -1758,10 +1798,10 @@ def registers():
     case.read(BREAKS, 0x7F000000)
     case.read_index()
 
-    strong = 1500
+    strong = 375
     contexts = {
-        0: dict(code=1, detect=100, first_path=24),
-        1: dict(code=3, detect=100, first_path=24),
+        0: dict(code=1, detect=100, accumulate=4, first_path=24),
+        1: dict(code=3, detect=100, accumulate=4, first_path=24),
         2: dict(code=1, detect=0x1FFFF, first_path=24),
         3: dict(code=1, detect=0x1FFFF, first_path=24),
     }
@@ -1770,7 +1810,7 @@ def registers():
     t0 = seg.word + SYMBOL
     case.add(Packet(1, sample_for_lag(case, 260, t0), 8.0, ppm=3, preamble=300, seed=1))
     case.add(Packet(3, sample_for_lag(case, 40, t0), 8.0, ppm=-4, phase=0.5, preamble=300, seed=2))
-    end = t0 + 90 * SYMBOL
+    end = t0 + 66 * SYMBOL
     case.end(end)
     case.synthesize(end + 200)
 
