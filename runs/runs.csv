@@ -33,3 +33,5 @@ rx-place-9,topaz_rx,3_place,-0.346,-45.9,,,,,52466,8581bbc,placement goal met: f
 rx-eco-3,topaz_rx,eco,-3.230,-1171,-0.077,,0,1427960,67159,d52736e,ECO round on rx-route-5 with slew and capacitance margins and test_mode free for the design repair; full sign-off SIGNOFF OPEN with 27 pass; slew met; hold -0.077 is scan_out[2] shift output hold at fast; func hold -0.017 at fast
 rx-grt-6,topaz_rx,5_1_grt,-2.360,-1105.9,,0,,,,cbd5542,tree and global route of rx-place-9; no overflow
 rx-route-6,topaz_rx,6_final,-2.460,-1066.0,-0.380,0,0,,,cbd5542,placement of rx-place-9; flow final report before any ECO round; router clean; 141 slew and 13 capacitance misses in the flow report; no ECO and no sign-off
+ctx-bank-1,topaz_ctx,5_1_grt,-0.131,-1.18,0.192,0,,,,daf18e2,window schedule on bit fields and per-stream newer-index test; line_q +0.997 at global route (was -0.366 on the committed RTL in the same flow); scratch build
+rx-grt-6b,topaz_rx,5_1_grt,-2.318,-1001.9,,0,,,,c6131fa,rerun of rx-place-9's global placement with placement judged against the tree's latencies; judged placed WNS -2.270 (ideal clocks -0.782); 4355 hold buffers
