@@ -354,10 +354,38 @@ die areas below (partition 1.217 mm2, top 7.698 mm2) are the figures for the loc
   3630.24 x 2120.58 um, 7.698 mm2 and 1.71:1, outside the 2:1 (within 10%) of the plan because the
   top's own logic is about four times its estimate. The SRAM pairs lie along the south edge west and
   east of the lane pins, in MX, with their pins facing north.
-* Grids. The partition has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and vertical
-  TopMetal1 straps, which are its supply pins. The top has Metal1 rails, vertical TopMetal1 straps over
-  the band and channels, and horizontal TopMetal2 straps over everything, joined to the partitions'
-  TopMetal1 pins. Each level is allowed 1.5% of static IR drop.
+
+Power grid
+~~~~~~~~~~
+
+The top has Metal1 rails, vertical TopMetal1 straps over the band and channels, and horizontal TopMetal2
+straps (5.0 um at 60 um) over everything, which are its supply pins and join the partitions' TopMetal1
+pins by vias where they cross them. Each level is allowed 1.5% of static IR drop, 3.0% over both.
+
+The partition has:
+
+* Metal1 rails along the rows (0.44 um, the cells' own rail width).
+* Vertical TopMetal1 straps, 3.2 um wide, 25.2 um apart for each net, VDD and VSS alternating every
+  12.6 um (34 straps a net). They are the partition's supply pins.
+* A via stack from every rail to every strap of its net, two cuts wide on Via1 to Via4 and TopVia1.
+* Over the SRAMs, horizontal Metal5 straps (2.5 um at 12 um) across their upright Metal4 supply pins,
+  joined to the TopMetal1 straps above.
+
+The sizes follow from the full load and the LEF's DC limits. The workload's activity gives 64.1 mW at
+the typical corner, so each net carries about 53 mA, spread over about 5,500 stacks (10 uA each on
+average). A rail carries at most 0.44 mA (1 mA/um), a two-cut stack 0.8 mA (0.4 mA a cut on Via1 to
+Via4), and the strap spacing leaves at most 12.6 um of rail on either side of a stack. The routed
+partition reads at most 0.175 mA/um on a rail, 85 uA in a stack and 0.11% of drop (run ``ctx-grid-1``).
+
+Straps on TopMetal1 cost no signal tracks, since the partition routes on Metal2 to Metal5, but the
+stacks do. A two-cut stack blocks about two vertical tracks (0.48 um) on Metal2 and Metal4 under each
+strap, 136 of 1,780 tracks in all. A stack across the whole strap width would block seven under each
+strap, and the former grid of 34 straps lost 238 tracks that way.
+
+The grid is checked by ``make ir-current-ctx`` with ``IR_ACTIVITY`` set to the idle power check's
+``load_activity.tcl`` and ``IR_SCOPE=u_ctx0``. The tool's default input activity is no basis for this
+check. It reads about three times the workload's power, and single XOR cells in idle arithmetic at
+0.2 mW each, which put 0.64 mA on one rail.
 
 RTL FREEZE
 ----------

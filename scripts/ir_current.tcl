@@ -7,8 +7,55 @@ guarded {
   file mkdir $report_dir
 
   # ACTIVITY
-  # A workload's activity replaces the default input activity when it is given
-  if {[env_var_exists_and_non_empty IR_ACTIVITY]} {
+  # A workload's activity replaces the default input activity when it is given:
+  # a VCD, or the register annotations that the idle power check writes for the
+  # top (load_activity.tcl), of which a partition takes its copy IR_SCOPE. The
+  # default input activity runs through the adder trees to many toggles a
+  # cycle, about three times the workload's power and far more in some rows.
+  if {[env_var_exists_and_non_empty IR_ACTIVITY] && [file extension $::env(IR_ACTIVITY)] eq ".tcl"} {
+    if {![file exists $::env(IR_ACTIVITY)]} {
+      error "$::env(IR_ACTIVITY) is missing: run make power-idle first"
+    }
+    set ::activity_prefix [expr {$level eq "topaz_rx" ? "" : "$::env(IR_SCOPE)/"}]
+    set ::annotated 0
+    proc annotate {path activities} {
+      if {$::activity_prefix eq ""} {
+        if {[string match u_ctx* $path]} return
+      } elseif {[string first $::activity_prefix $path] == 0} {
+        set path [string range $path [string length $::activity_prefix] end]
+      } else {
+        return
+      }
+      set cell [get_cells -quiet $path]
+      if {[llength $cell] != 1} return
+      foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        if {[dict exists $activities $port]} {
+          lassign [dict get $activities $port] density duty
+          set_power_activity -pins $pin -density $density -duty $duty
+        }
+      }
+      incr ::annotated
+    }
+    proc annotate_input {port density duty} {
+      if {$::activity_prefix eq ""} {
+        set_power_activity -input_ports [get_ports $port] -density $density -duty $duty
+      }
+    }
+    source $::env(IR_ACTIVITY)
+
+    # Registers renamed since synthesis keep the default activity
+    set registers 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$::annotated < 0.9 * $registers} {
+      error "$::annotated cells annotated from $::env(IR_ACTIVITY) for $registers registers"
+    }
+    set activity [string trim "workload [file tail $::env(IR_ACTIVITY)] [string trimright $::activity_prefix /]"]
+  } elseif {[env_var_exists_and_non_empty IR_ACTIVITY]} {
     read_vcd -scope $::env(IR_SCOPE) $::env(IR_ACTIVITY)
     set activity [file tail $::env(IR_ACTIVITY)]
   } else {

@@ -29,6 +29,82 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 set liberty $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# ANTENNA AREAS
+# The abstract carries no antenna areas, so the top's router would check no
+# net that enters the partition. Each signal pin gets the gate and diffusion
+# areas of the cell pins on its net inside, from the libraries' LEF.
+proc read_antenna_areas {file} {
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      MACRO { set macro [lindex $words 1] }
+      PIN { set pin [lindex $words 1] }
+      ANTENNAGATEAREA - ANTENNADIFFAREA {
+        set key [list $macro $pin [lindex $words 0]]
+        if {![info exists ::antenna_area($key)]} { set ::antenna_area($key) 0.0 }
+        set ::antenna_area($key) [expr {$::antenna_area($key) + [lindex $words 1]}]
+      }
+    }
+  }
+  close $stream
+}
+
+# The abstract is written once, in the slow corner's session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_antenna_areas $file
+  }
+
+  set areas {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+      set macro [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      foreach {kind key} {gate ANTENNAGATEAREA diffusion ANTENNADIFFAREA} {
+        if {[info exists ::antenna_area([list $macro $pin $key])]} {
+          set $kind [expr {[set $kind] + $::antenna_area([list $macro $pin $key])}]
+        }
+      }
+    }
+    dict set areas [$bterm getName] [list $gate $diffusion]
+  }
+
+  set stream [open $lef]
+  set text [split [string trimright [read $stream] "\n"] "\n"]
+  close $stream
+  set stream [open $lef w]
+  set pin ""
+  set annotated 0
+  foreach line $text {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin $name
+    }
+    puts $stream $line
+    if {$pin ne "" && [regexp {^    USE (SIGNAL|CLOCK) ;$} $line] && [dict exists $areas $pin]} {
+      lassign [dict get $areas $pin] gate diffusion
+      if {$diffusion > 0.0} {
+        puts $stream [format "    ANTENNADIFFAREA %.4f ;" $diffusion]
+      }
+      if {$gate > 0.0} {
+        puts $stream "    ANTENNAMODEL OXIDE1 ;"
+        puts $stream [format "    ANTENNAGATEAREA %.4f ;" $gate]
+      }
+      incr annotated
+      set pin ""
+    }
+  }
+  close $stream
+  if {$annotated != [dict size $areas]} {
+    error "write_views: antenna areas written for $annotated of [dict size $areas] signal pins"
+  }
+  utl::info FLW 947 "antenna areas written for $annotated pins"
 }

@@ -86,4 +86,6 @@ export TOPAZ_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(TOPAZ_ROOT)/flow/lib/post_cts.tcl
 
 # ROUTING AND FILL
+# A diode goes on every input net ahead of global routing, beside its pin
+export PRE_GLOBAL_ROUTE_TCL = $(TOPAZ_ROOT)/flow/lib/input_diodes.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -15,8 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins. The top reaches them from its own TopMetal2 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 25.2 -offset 6.3
+
+# Each via stack from a rail to a strap is two cuts wide, so that it blocks
+# about two Metal2 and Metal4 tracks where a full stack under the strap blocks
+# seven. Two cuts carry 0.8 mA, against under 0.1 mA that a stack takes at
+# full load.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM GRID
 # The SRAM supply pins run upright on Metal4; horizontal Metal5 straps cross
