@@ -347,6 +347,11 @@ PHYS_THREADS ?= 2
 # The partition stage whose clock table and IR summary the top reads
 CTX_PHYS_STAGE ?= $(PHYS_STAGE)
 IR_CORNER ?= typ
+# The workload's activity from the routed power run (make power-idle
+# POWER_STAGE=6_final); the tool's default activity draws about three times
+# the workload's power (runs/ctx-grid-1.rst). The partition takes u_ctx0's.
+IR_ACTIVITY ?= $(CHECK_BUILD)/idle_power/load_activity.tcl
+IR_SCOPE ?= u_ctx0
 # The top database whose TopMetal2 straps feed the partition grid
 IR_TOP_DB ?= $(PHYS_BUILD)/topaz_rx/results/$(PHYS_STAGE).odb
 TECH_LEF_FILE ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -466,7 +471,7 @@ drc-kit-markers-fault:
 # IR DROP AND CURRENT DENSITY
 # The partition is fed where the top's TopMetal2 straps cross its pins, and
 # the top carries the partition's power at its copies
-ir_session = $(call phys_session,$(1),$(PHYS_STAGE),ir_current,$(IR_CORNER),$(2)) && \
+ir_session = $(call phys_session,$(1),$(PHYS_STAGE),ir_current,$(IR_CORNER),IR_ACTIVITY=$(IR_ACTIVITY) IR_SCOPE=$(IR_SCOPE) $(2)) && \
 	/usr/bin/python3 $(TOPAZ_ROOT)/scripts/ir_current.py \
 	  $(call phys_reports,$(1),$(PHYS_STAGE))/ir_current_$(IR_CORNER) --lef $(TECH_LEF_FILE) $(3)
 
