@@ -381,3 +381,10 @@ failing test, and is listed here.
   ``runs/rx-eco-3.rst``). Each processor's sum is formed afresh from the registered terms and the carry
   register, in a carry-save tree of at most three levels and one adder, so every register takes the
   same value in every cycle as before.
+* Increments that synthesis builds as ripple chains still held four path groups of the synthesized
+  top above 80% of the period at slow (6.2 to 6.5 ns of logic). ``replica_sub`` now keeps
+  ``generator_symbol`` and ``reference_symbol`` plus one in registers beside them for the stall and job
+  compares, and registers the sum of each rotation lane's tap halves beside the halves. ``deskew``
+  counts ``next_index`` a byte at a time, with the byte carries and the wrap registered from the value
+  before. The worst of these groups is now 4.4 ns, and every output takes the same value in every
+  cycle as before.

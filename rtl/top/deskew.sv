@@ -180,11 +180,22 @@ module deskew (
   logic [6:0]  divider_remainder;
   logic [14:0] divider_quotient;
   logic        divider_subtract;
+  logic [3:1]  index_carry;        // bytes below all ones
+  logic        index_last;         // index is WRAP - 1
+  logic [31:0] index_increment;
 
   assign written_index = (index_value >= WRAP) ? index_value - WRAP : index_value;
   assign divider_busy = divider_count != 6'd0;
   assign divider_partial = {divider_remainder, divider_dividend[31]};
   assign divider_subtract = divider_partial >= 8'(SYMBOL_WORDS);
+
+  // The index counts a byte at a time. Each byte's carry in and the wrap are
+  // registered beside the index from the value before, because a 32-bit
+  // increment as synthesized does not fit the cycle.
+  assign index_increment[7:0] = next_index[7:0] + 8'd1;
+  for (genvar k = 1; k < 4; k++) begin : g_index_byte
+    assign index_increment[8*k +: 8] = next_index[8*k +: 8] + 8'(index_carry[k]);
+  end
 
   logic divider_clk;
   logic next_clk;
@@ -227,13 +238,19 @@ module deskew (
       next_index <= 32'd0;
       next_position <= 7'd0;
       next_symbol <= 16'd0;
+      index_carry <= 3'd0;
+      index_last <= 1'b0;
     end else if (index_write) begin
       next_index <= written_index;
+      index_carry <= {&written_index[23:0], &written_index[15:0], &written_index[7:0]};
+      index_last <= written_index == WRAP - 32'd1;
     end else if (divider_count == 6'd1) begin
       next_position <= divider_subtract ? 7'(divider_partial - 8'(SYMBOL_WORDS)) : divider_partial[6:0];
       next_symbol <= {divider_quotient[14:0], divider_subtract};
     end else begin
-      next_index <= (next_index == WRAP - 32'd1) ? 32'd0 : next_index + 32'd1;
+      next_index <= index_last ? 32'd0 : index_increment;
+      index_carry <= {next_index[23:0] == 24'hFFFFFE, next_index[15:0] == 16'hFFFE, next_index[7:0] == 8'hFE};
+      index_last <= next_index == WRAP - 32'd2;
       next_position <= (next_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : next_position + 7'd1;
       next_symbol <= (next_position == 7'(SYMBOL_WORDS - 1)) ? next_symbol + 16'd1 : next_symbol;
     end

@@ -68,6 +68,7 @@ module replica_sub (
   logic [31:0] generator_index;
   logic [6:0]  generator_position;
   logic [15:0] generator_symbol;
+  logic [15:0] generator_next_symbol;  // generator symbol plus one
   logic [2:0]  warm_left;
   logic [1:0]  generator_step;         // word of the chip period
   logic [4:0]  generator_chip;         // chip period of the symbol
@@ -75,7 +76,7 @@ module replica_sub (
   logic        reference_wrap;         // the fill ends in the next symbol
   logic [6:0]  reference_position;
   logic [15:0] reference_symbol;
-  logic [15:0] reference_next_symbol;
+  logic [15:0] reference_next_symbol;  // reference symbol plus one
   logic [6:0]  reference_words_left;
 
   assign generator_step = generator_position[1:0];
@@ -84,7 +85,6 @@ module replica_sub (
   // Rotation jobs and slot starts follow the first word with output, the
   // generator's position plus the fill words left. That reference point is
   // registered beside the generator (REFERENCE POINT below).
-  assign reference_next_symbol = reference_symbol + 16'd1;
   assign reference_words_left = 7'(SYMBOL_WORDS) - reference_position;
 
   // SLOT STATE
@@ -171,7 +171,7 @@ module replica_sub (
       assign hold_current[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == reference_symbol);
       assign hold_next[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == reference_next_symbol);
       assign hold_generator[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == generator_symbol);
-      assign hold_generator_next[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == generator_symbol + 16'd1);
+      assign hold_generator_next[s][b] = tag_valid[s][b] & (tag_symbol[s][b] == generator_next_symbol);
     end
     assign has_current[s] = |hold_current[s];
     assign has_next[s] = |hold_next[s];
@@ -1087,7 +1087,7 @@ module replica_sub (
   for (genvar b = 0; b < 2; b++) begin : g_lane
     logic signed [7:0]  source_i_q;
     logic signed [7:0]  source_q_q;
-    logic signed [8:0]  source_sum;
+    logic signed [8:0]  source_sum_q;      // their sum, for the common product
     logic signed [17:0] product_common;
     logic signed [17:0] product_q_sum;
     logic signed [17:0] product_i_difference;
@@ -1107,13 +1107,13 @@ module replica_sub (
       if (!rst_n) begin
         source_i_q <= 8'sd0;
         source_q_q <= 8'sd0;
+        source_sum_q <= 9'sd0;
       end else begin
         source_i_q <= slot_tap_i[fetch_tap];
         source_q_q <= slot_tap_q[fetch_tap];
+        source_sum_q <= 9'($signed(slot_tap_i[fetch_tap])) + 9'($signed(slot_tap_q[fetch_tap]));
       end
     end
-
-    assign source_sum = source_i_q + source_q_q;
 
     clock_gate u_product_gate (
       .clk         (clk),
@@ -1128,7 +1128,7 @@ module replica_sub (
         product_q_sum <= 18'sd0;
         product_i_difference <= 18'sd0;
       end else begin
-        product_common <= source_sum * $signed(cosine_q[b]);
+        product_common <= source_sum_q * $signed(cosine_q[b]);
         product_q_sum <= source_q_q * $signed(sum_q[b]);
         product_i_difference <= source_i_q * $signed(difference_q[b]);
       end
@@ -1255,9 +1255,11 @@ module replica_sub (
   logic [31:0]          resync_index;
   logic [6:0]           resync_position;
   logic [15:0]          resync_symbol;
+  logic [15:0]          resync_next_symbol;
   logic [31:0]          warm_index;
   logic [6:0]           warm_position;
   logic [15:0]          warm_symbol;
+  logic [15:0]          warm_next_symbol;
   logic                 ready_live;
 
   // The generator fills the output queue on its count alone, so that the late
@@ -1280,6 +1282,7 @@ module replica_sub (
   assign resync_index = index_add(live_last_index, 8'(RESYNC_AHEAD));
   assign resync_position = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_position - 7'(SYMBOL_WORDS - RESYNC_AHEAD) : live_position + 7'(RESYNC_AHEAD);
   assign resync_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd1 : live_symbol;
+  assign resync_next_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd2 : live_symbol + 16'd1;
 
   // A replay starts its fill at the start of the chip period before the one
   // of its first word, where the longest class sum begins
@@ -1289,12 +1292,17 @@ module replica_sub (
   assign warm_index = (replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps));
   assign warm_position = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_position - 7'(warm_steps) : replay_first_position + 7'(SYMBOL_WORDS) - 7'(warm_steps);
   assign warm_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol : replay_first_symbol - 16'd1;
+  assign warm_next_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol + 16'd1 : replay_first_symbol;
 
+  // Each symbol has its successor in a register beside it, because the
+  // compares against the successor decide the stall and the next job. The
+  // successor follows its symbol in every branch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       generator_index <= 32'd0;
       generator_position <= 7'd0;
       generator_symbol <= 16'd0;
+      generator_next_symbol <= 16'd1;
       warm_left <= 3'd0;
       select_valid <= 1'b0;
       prepare_valid <= 1'b0;
@@ -1305,6 +1313,7 @@ module replica_sub (
       generator_index <= warm_index;
       generator_position <= warm_position;
       generator_symbol <= warm_symbol;
+      generator_next_symbol <= warm_next_symbol;
       warm_left <= warm_steps;
       select_valid <= 1'b0;
       prepare_valid <= 1'b0;
@@ -1312,6 +1321,7 @@ module replica_sub (
       generator_index <= resync_index;
       generator_position <= resync_position;
       generator_symbol <= resync_symbol;
+      generator_next_symbol <= resync_next_symbol;
       warm_left <= 3'd0;
       select_valid <= 1'b0;
       prepare_valid <= 1'b0;
@@ -1319,7 +1329,8 @@ module replica_sub (
       if (load_select) begin
         generator_index <= (generator_index == WRAP - 32'd1) ? 32'd0 : generator_index + 32'd1;
         generator_position <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : generator_position + 7'd1;
-        generator_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_symbol + 16'd1 : generator_symbol;
+        generator_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_next_symbol : generator_symbol;
+        generator_next_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_next_symbol + 16'd1 : generator_next_symbol;
         warm_left <= (warm_left != 3'd0) ? warm_left - 3'd1 : warm_left;
       end
       select_valid <= load_select | (select_valid & ~load_prepare);
@@ -1349,20 +1360,24 @@ module replica_sub (
     if (!rst_n) begin
       reference_position <= 7'd0;
       reference_symbol <= 16'd0;
+      reference_next_symbol <= 16'd1;
       reference_wrap <= 1'b0;
     end else if (!restart) begin
       if (replay_start) begin
         reference_position <= replay_first_position;
         reference_symbol <= replay_first_symbol;
+        reference_next_symbol <= replay_first_symbol + 16'd1;
         reference_wrap <= replay_first_position < 7'(PERIOD_WORDS);
       end else if (resync) begin
         reference_position <= resync_position;
         reference_symbol <= resync_symbol;
+        reference_next_symbol <= resync_next_symbol;
         reference_wrap <= 1'b0;
       end else if (load_select) begin
         if (warm_left == 3'd0) begin
           reference_position <= (reference_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : reference_position + 7'd1;
-          reference_symbol <= (reference_position == 7'(SYMBOL_WORDS - 1)) ? reference_symbol + 16'd1 : reference_symbol;
+          reference_symbol <= (reference_position == 7'(SYMBOL_WORDS - 1)) ? reference_next_symbol : reference_symbol;
+          reference_next_symbol <= (reference_position == 7'(SYMBOL_WORDS - 1)) ? reference_next_symbol + 16'd1 : reference_next_symbol;
         end
         reference_wrap <= reference_wrap & (generator_position != 7'(SYMBOL_WORDS - 1));
       end
