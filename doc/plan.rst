@@ -560,3 +560,10 @@ failing test, and is listed here.
   newer-index test in ``ctx_input`` came next, so each stream's index is now compared with the last one
   taken and the stream select, which comes late from the start request, picks the result instead of the
   operand.
+* Increments that synthesis builds as ripple chains still held four path groups of the synthesized
+  top above 80% of the period at slow (6.2 to 6.5 ns of logic). ``replica_sub`` now keeps
+  ``generator_symbol`` and ``reference_symbol`` plus one in registers beside them for the stall and job
+  compares, and registers the sum of each rotation lane's tap halves beside the halves. ``deskew``
+  counts ``next_index`` a byte at a time, with the byte carries and the wrap registered from the value
+  before. The worst of these groups is now 4.4 ns, and every output takes the same value in every
+  cycle as before.
