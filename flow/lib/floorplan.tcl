@@ -82,16 +82,29 @@ proc macros_of {master_name} {
 # Fixes the clock gates that hang directly on a clock port in one row just
 # inside the core, centred on the port's pin, so that every gated branch starts
 # at the tree root
-proc place_root_gates {port master} {
+# Gates of one master on a clock port's net whose names match one of the
+# patterns, by name
+proc root_gates {port master patterns} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend roots $inst
+        break
+      }
+    }
+  }
+  if {![llength $roots]} { error "no $master matching $patterns on $port" }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+}
+
+proc place_root_gates {port master {patterns *}} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  set roots {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $master} { lappend roots $inst }
-  }
-  if {![llength $roots]} { error "no $master on $port" }
-  set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+  set roots [root_gates $port $master $patterns]
 
   set pin_x [microns [lindex [$bterm getFirstPinLocation] 1]]
   set spacing [expr {[microns [[[lindex $roots 0] getMaster] getWidth]] + 0.96}]
@@ -118,16 +131,10 @@ proc place_root_gates {port master} {
 # (up to 1.5 mm) and put about 1 ns and a 0.9 ns slew ahead of each tree.
 # The buffers are fixed in place but not marked dont_touch, since
 # global_connect leaves a dont_touch cell's supply pins on no net (rx-route-2).
-proc buffer_root_gates {port master buffer} {
+proc buffer_root_gates {port master buffer {patterns *}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer]
-  set net [[$block findBTerm $port] getNet]
-  set roots {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $master} { lappend roots $inst }
-  }
-  set roots [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots]
+  set roots [root_gates $port $master $patterns]
 
   set row_height [[[lindex $roots 0] getMaster] getHeight]
   set index 0
