@@ -237,6 +237,26 @@ accumulation). A context on the subtracted stream dumps faster than one per 124 
 up on a replay, which the model's count also gives. Context 3 is retired and restarted in the interval,
 and is counted from its restart.
 
+End restart
+~~~~~~~~~~~
+
+The generator models the end restart from ``doc/interface.rst``. The context model is unchanged. The
+restart only decides which words a context takes and from which stream.
+
+* At an E write, the newest index carried on sub comes from the running replay. At E - 8 or later a
+  restart replay starts at the older of live - 868 and the word that the running replay owes, rounded
+  down to a multiple of 4, and at most 952 words plus (live mod 4) back.
+* E is written at the generator's estimate and at most 181 words after E - 1, and the replay starts
+  up to 16 cycles later. A case is not generated when the two ends of that range disagree on the
+  restart or move a restarted context's first window.
+* A context on sub restarts when it is in search or accumulate, or in detect or report with a CIR
+  that took E - 8 or later. A CIR that ends in the 40 words before E - 8 may go either way, so such a
+  case is not generated. A context in track goes on.
+* A restarted context is run again from the restart replay's first word, on words formed with the
+  slot fields at the restart and E in force. A detection it abandons is not expected.
+* A slot with E set is released when sub passes E + 1024 on the restart replay. The reads allow 170
+  cycles to the first replayed word and the latest E write.
+
 Mutants
 ~~~~~~~
 
@@ -301,17 +321,24 @@ takes effect cannot move the first window.
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 3 behind both slots.
-     - DR-01, SR-2
-     - 124 us
+       Slot 0's end index is written while sub is far behind it, so nothing restarts. Slot 1's end
+       makes an end restart, which replaces the load replay while sub is still 450 words behind live.
+       Context 2, in search after its own end, restarts, and context 3, whose CIR ended 196 words
+       before E - 8, reports as usual. ``SLOTS`` shows each slot still loaded after its E + 1024 and
+       free once the restart replay has passed that word.
+     - DR-01, SR-2, SR-5, R5-1
+     - 128 us
    * - ``slot_release``
-     - Strong packet (170-symbol preamble), a weak one 30 symbols later whose first path lies 5 samples
-       ahead of its main path, a second strong packet holding slot 1, and a third strong packet detected
-       after slot 0's release. The weak context accumulates across the strong preamble end and is
-       compared with a slot that stops exactly at the end index. A slot that stops only when the end index
-       is written puts the strong packet, inverted, on the weak context's noise positions, which lifts the
-       threshold above the early path (the first path moves 3.2 samples late in the model).
+     - Strong packet at lag 180 (170-symbol preamble), a weak one at lag 200, 30 symbols later, whose
+       first path lies 5 samples ahead of its main path, a second strong packet holding slot 1, and a
+       third strong packet detected after slot 0's release. The weak context accumulates across the
+       strong preamble end, so the end restart restarts it. It reports 18 symbols later from new windows,
+       with the first path of a slot that stops exactly at E. Without the restart a slot that stops only
+       when E is written puts the strong packet, inverted, on the weak context's noise positions, and
+       the first path moves 4.7 samples late. ``SLOTS`` shows slot 0 loaded with E set after E + 1024,
+       then free, then loaded again by the third packet's owner.
      - DR-02, SR-5
-     - 202 us
+     - 208 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
        whole symbols), then a lane 1 reset in the middle of an accumulation.
@@ -372,13 +399,31 @@ takes effect cannot move the first window.
      - register port
      - 100 us
 
-``slot_release`` fails on the current RTL, whose slot stops subtracting only when its end index is
-written (SR-5)::
+Both runs that cover the end restart fail on the RTL from before it (commit 63dcba7, built with this
+bench). In ``slot_release`` the weak context keeps its windows and reports at symbol 2811 with its
+first path at 1394455.39 samples, the model's figure for a slot stopped when E is written, and slot 0
+is released at E + 1024::
 
-    ERROR report does not match expectation 3 (first-path time): expected 1806064d8bc00000 0000900246000afb
+    ERROR report does not match expectation 3 (first-path time): expected 1806b04d87000000 00003c019c000b0d
+    ERROR register 0x0008 read 00000300 at tick 23250, expected 00000309 or 00000309 (mask 0000070f, tolerance 0 modulo 0)
 
-The weak report puts its first path at 1394283.98 samples against 1394280.73 expected, 3.25 samples
-late. The run stays failing until the RTL fix lands.
+In ``carrier`` both slots are released without waiting for a restart replay::
+
+    ERROR register 0x0008 read 00000d00 at tick 14738, expected 00000009 or 00000009 (mask 0000000f, tolerance 0 modulo 0)
+    ERROR register 0x0008 read 00000400 at tick 15129, expected 00000d00 or 00000d00 (mask 00000f00, tolerance 0 modulo 0)
+
+The first end restart RTL (commit 3257a13) also restarted a context in detect whose CIR ended before
+E - 8 (R5-1). It fails ``carrier``, because context 3 is restarted and its detection is lost::
+
+    ERROR expected report 3 from context 3 never arrived: 1c07ec6186000000 000034015e000694
+
+No run makes a second end restart (R5-4), an end restart that starts at the word a running replay
+owes or skips words (R5-2), one that replaces a slot load's replay before its first word (R5-5,
+R5-6), a retire or a stream break during a restart, or an end index write after a stream break that
+would meet a stale record. Coverage misses the abort and retire branches of a
+restarting context in ``ctx_ctrl``, and two mutants survive there: the rewind threshold update of the
+scheduler (two end index writes judged together) and the clear of the carried record at a sample
+buffer restart in ``replica_sub``.
 
 DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
 ``replay``, which are requested at different phases of the symbol (the generator prints each phase).
@@ -422,10 +467,14 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 35 s on four threads. The twelve runs simulate 1653 us together. Run one after
-another on a machine shared with other jobs, they took 35.5 s and 36.3 s, where the previous cases and
-bench (1800 us, converter outputs 1.5 ns after each lane edge) took 51.9 s and 47.7 s in the same two
-passes. Without the optimisation flags of ``make`` they take about half as long again.
+The build takes about 35 s on four threads. The twelve runs simulate 1663 us together. The end
+restart added 10 us to ``carrier`` (128 us) and ``slot_release`` (208 us). In the sign-off bench check,
+three at a time, the twelve runs' own times added up to 33.4 s, with ``carrier`` at 2.3 s and
+``slot_release`` at 4.2 s. Run one after another on a machine shared with other jobs, the earlier cases
+took 35.5 s and 36.3 s. With a load average near 6, the current cases took 41.1 s, run in turn with the
+earlier ones, which took 39.0 s, and ``carrier`` and ``slot_release`` took 2.5 s and 5.2 s against
+2.5 s and 5.7 s before. The load sets these figures more than the cases do. Without the optimisation
+flags of ``make`` they take about half as long again.
 
 Own checks
 ----------
@@ -493,14 +542,15 @@ follows the reading given here.
   seen at the ports. A context that skips the replayed words starts eight symbols later and fails.
 * A slot that starts a replay subtracts from the start of the replay. The specification states the first
   subtracted boundary only for a slot loaded while a replay runs.
-* The weak context of ``slot_release`` is expected with a slot that stops subtracting exactly at its end
-  index E. The specification may let the subtracted stream restart or hold back when E is written, so
-  its report has no deadline and the case runs on for about 28 symbols after E, as before. The reads
-  of ``SLOTS`` and the third slot load are placed after the latest release that a full replay
-  restarted at the write of E would give (about 15 symbols after E). The expectation assumes that the
-  weak context keeps its accumulation windows. A design that makes the contexts on sub search again
-  when E is written reports a later detection from new windows, which this run does not model and
-  would fail.
+* The restarted weak context of ``slot_release`` can only accumulate after slot 0's release, because its
+  sweep alone takes 16 windows, so its CIR is on the clean stream. The replica with E in force reaches
+  only its sweep, and the first path is compared within the usual sub tolerances. Its report has no
+  deadline, and the case runs on for 34 symbols after E.
+* In ``carrier`` the owner of slot 1 is on sub, where its own slot and the phase update times decide
+  when it sees its preamble end, so its end report is optional. For the end restart the generator
+  takes E at the packet's preamble end as context 2 sees it without its own slot (index 209642, where
+  the current RTL writes it). A design that writes E later restarts later, and the ``SLOTS`` reads
+  after the release would fail.
 * The stream bit of an idle context is not specified, so a read of ``CONTEXTS`` after a retire checks
   only the state of that context.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody

@@ -739,6 +739,131 @@ def excluder(owners, live_at):
     return excluded
 
 
+# END RESTART
+
+RESTART_DEPTH = 868  # words behind live
+RESTART_LIMIT = 952
+END_WRITE_LATE = 181  # latest E write, words of the owner's stream after E - 1
+CIR_TAIL = 40  # words a context in detect may take past its CIR
+
+
+class Restart(Replay):
+    """Replay of an end restart. Every word it carries is formed with the slot fields of the restart,
+    the partial first symbol included."""
+
+    def live_index(self, sub):
+        if -SYMBOL <= ahead(sub, self.start) < 0:
+            return self.request
+        return super().live_index(sub)
+
+
+def restart_at(replay, write, end_index):
+    """End restart made by an E written at a live index, or None while sub has not carried E - 8."""
+    carried = replay.sub_index(write) if replay else write
+    if ahead(carried, end_index - 8) < 0:
+        return None
+    start = (write - RESTART_DEPTH) & ~3
+    owed = (carried + 1) & ~3
+    if ahead(carried, write) < 0 and ahead(owed, start) < 0:
+        start = owed
+    limit = write - RESTART_LIMIT - write % 4
+    if ahead(start, limit) < 0:
+        start = limit
+    return Restart(write, start % tm.WRAP)
+
+
+def end_restart(owner, replay, live_at=None):
+    """End restart at an owner's E write. The write may come up to 181 words after E - 1, and both
+    ends of that range must agree on whether a restart happens."""
+    live_at = live_at or (lambda i: i)
+    write, end_index = owner.end
+    restart = restart_at(replay, write, end_index)
+    latest = restart_at(replay, live_at(end_index - 1) + END_WRITE_LATE, end_index)
+    if (restart is None) != (latest is None):
+        raise ValueError(f"end index {end_index}: sub reaches E - 8 within the E write latency")
+    return restart
+
+
+def restarts(events, replay, restart, end_index):
+    """Whether a context on sub restarts, from its events and what sub carried at the restart."""
+    carried = replay.sub_index(restart.request) if replay else restart.request
+    held = None
+    for e in events:
+        if e["kind"] == "detect" and ahead(detect_index(e), carried) <= 0:
+            held = e
+        elif e["kind"] == "end" and held is not None and ahead(end_index_written(e, held["base"]), carried) <= 0:
+            held = None
+    if held is None:
+        return ahead(carried, end_index - 8) >= 0
+    cir_end = detect_index(held)
+    if ahead(carried, cir_end) >= DETECT_LATENCY:
+        return False
+    if ahead(cir_end, end_index - 8) >= 0:
+        return True
+    if ahead(cir_end, end_index - 8 - CIR_TAIL) >= 0:
+        raise ValueError(f"end index {end_index}: a CIR ends within {CIR_TAIL} words before E - 8")
+    return False
+
+
+def before_restart(events, replay, restart, end_index):
+    """Events of a restarted context that complete before the restart. A detection whose CIR took
+    E - 8 or later is abandoned."""
+    carried = replay.sub_index(restart.request) if replay else restart.request
+    out = []
+    base = None
+    for e in events:
+        if e["kind"] == "detect":
+            base = e["base"]
+            done = detect_index(e)
+            if ahead(done, end_index - 8) >= 0:
+                break
+        elif e["kind"] == "end":
+            done = end_index_written(e, base)
+        elif "window" in e:
+            done = window_done(e) if e["kind"] == "window" else SYMBOL * e["window"]
+        else:
+            done = None
+        if done is not None and ahead(done, carried) > 0:
+            break
+        out.append(e)
+    return out
+
+
+def restart_variants(restart, replay, end_index, live_at=None):
+    """End restarts at the earliest E write and at the latest one plus the 16 cycles to the replay
+    start, when their first replayed windows differ from the estimate's."""
+    live_at = live_at or (lambda i: i)
+    first = -(-restart.start // SYMBOL)
+    out = []
+    for write in (restart.request - UPDATE_LATENCY, live_at(end_index - 1) + END_WRITE_LATE + 15):
+        other = restart_at(replay, write, end_index)
+        if other is None:
+            raise ValueError(f"end index {end_index}: no end restart at the E write latency")
+        if -(-other.start // SYMBOL) != first:
+            out.append(other)
+    return out
+
+
+def release_span(end_index, replay, restart):
+    """Live indices of a slot release without the restart, and the earliest and latest with it. The
+    restart replay's first word may come up to 170 core cycles after the request."""
+    done = (end_index + 1024) % tm.WRAP
+    before = replay.live_index(done) if replay else done
+    if restart is None or ahead(before, restart.request) < 0:
+        return before, before, before
+    early = restart.live_index(done) - 16
+    return before, early, early + 16 + 170 + END_WRITE_LATE
+
+
+def holds_across(before, after, replay, restart):
+    """Lags held by a context that restarts, before and after the restart, in live indices."""
+    out = holds_of(before, replay.live_index if replay else None)
+    for hold in out:
+        if hold.last is None:
+            hold.last = restart.request
+    return out + holds_of(after, restart.live_index)
+
+
 # SCENARIOS
 
 def idle():
@@ -1022,7 +1147,7 @@ def carrier():
                     preamble=100, seed=1))
     case.add(Packet(3, sample_for_lag(case, 330, t0), 5.5, ppm=-6, phase=0.3, preamble=104, seed=2))
     case.add(Packet(3, sample_for_lag(case, 20, t0), 2.5, ppm=4, phase=0.6, preamble=140, seed=3))
-    end = t0 + SYMBOL * 120
+    end = t0 + SYMBOL * 124
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1043,35 +1168,80 @@ def carrier():
     ev3 = tm.run_context(configs[3], sub, replay.sub_index(owner2.load), last,
                          excluder([owner0, owner2], replay.live_index))
     check_lag(case, ev3, 20, "context 3")
-    ev0 = run_live(case, configs[0], start0, end, excluded=excluder([owner2] + holds_of(ev3, replay.live_index),
-                                                                      lambda i: i))
 
+    # END RESTART
+    # Slot 0's E comes while the load replay is still far behind it, so nothing restarts. Slot 1's
+    # owner is on sub, so its E restarts the replay. Context 2 is in search after its own end and
+    # restarts. Context 3's CIR ended before E - 8, so it reports as usual.
+    if end_restart(owner0, replay) is not None:
+        raise ValueError("carrier: slot 0's end index makes an end restart")
+    probe = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot]), replay.start, last,
+                           excluder([owner0], replay.live_index))
+    probe_end = events_of(probe, "end")[0]
+    ended2 = ev2
+    if owner2.end is None:
+        # The owner's track with its own slot subtracted can miss the end in the model, because the
+        # replica's phase there rests on estimated update times. E is then taken at the packet's
+        # preamble end, as context 2 sees it without its own slot.
+        write = replay.live_index(end_index_written(probe_end, owner2.detect["base"])) + UPDATE_LATENCY
+        owner2.end = owner2.slot.end = (write, probe_end["end_index"])
+        owner2.hold = (owner2.hold[0], write)
+        ended2 = ev2 + [dict(probe_end)]
+    end1 = owner2.end[1]
+    restart = end_restart(owner2, replay, replay.live_index)
+    if restart is None or not restarts(ended2, replay, restart, end1):
+        raise ValueError("carrier: context 2 is not restarted at slot 1's end index")
+    if restarts(ev3, replay, restart, end1):
+        raise ValueError("carrier: context 3 is restarted at slot 1's end index")
+    before2 = before_restart(ev2, replay, restart, end1)
+    held3 = holds_of(ev3, replay.live_index)
+    after2 = tm.run_context(configs[2], case.sub(seg, restart, [owner0.slot, owner2.slot]), restart.start,
+                            restart.sub_index(case.index(end)), excluder([owner0] + held3, restart.live_index))
+    cir3 = detect_index(events_of(ev3, "detect")[0])
+    case.notes.append(f"slot 1 end index {end1}, end restart at live index {restart.request} from {restart.start}; "
+                      f"context 3's CIR ended {ahead(end1 - 8, cir3)} words before E - 8")
+
+    ev0 = run_live(case, configs[0], start0, end,
+                   excluded=excluder([owner2] + held3 + holds_of(after2, restart.live_index), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg)
     # The owner on sub must keep its packet after the load. When its preamble end comes depends on
     # when each phase update reaches the replica, which the specification leaves open, so the end
     # report may come late or not at all, but never early.
-    expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
+    expect_context(case, 2, before2, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
+    expect_context(case, 2, after2, 1, end, seg, loose=True, live_at=restart.live_index)
     expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index)
-    probe = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot]), replay.start, last,
-                           excluder([owner0], replay.live_index))
     late = 20 * SYMBOL
-    true_end = events_of(probe, "end")[0]["end_index"]
-    if not events_of(ev2, "end"):
+    true_end = probe_end["end_index"]
+    if not events_of(before2, "end"):
         case.expect(2, tm.pack_end(2, seg.epoch, 1, 330, true_end + late), optional=True, lag=4, index=late + 130)
+
+    # SLOT READS
+    # Both slots stay loaded past E + 1024 until the restart replay has carried that word.
     case.at(case.tick_at_index(owner2.load, seg) + 300)
     case.read(SLOTS, 0x0501, 0x0707)
     case.read(CONTEXTS, 0x8800, 0x8808)
+    unchanged0, early0, late0 = release_span(owner0.end[1], replay, restart)
+    unchanged1, early1, late1 = release_span(end1, replay, restart)
+    if ahead(early0, unchanged0) < 100 or ahead(early1, unchanged1) < 100:
+        raise ValueError("carrier: the restart delays a slot release by less than 100 words")
+    case.at(case.tick_at_index((unchanged0 + early0) // 2, seg))
+    case.read(SLOTS, 0x0009, 0x000F)
+    case.at(case.tick_at_index((unchanged1 + early1) // 2, seg))
+    case.read(SLOTS, 0x0D00, 0x0F00)
+    case.at(case.tick_at_index(max(late0, late1), seg) + 100)
+    case.read(SLOTS, 0x0000, 0x0101)
+    if case.cursor > end - 100:
+        raise ValueError("carrier: the slot reads run past the end of the case")
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
-                      f"from {replay.start}")
+                      f"from {replay.start}; slot 0 released at {unchanged0} without the restart and from {early0} "
+                      f"to {late0} with it, slot 1 at {unchanged1}, and from {early1} to {late1}")
     return case
 
 
-def late_release(end):
-    """Live index by which slot 0 is released even if the subtracted stream restarts a full
-    replay behind live when the end index is set."""
-    write, end_index = end
-    restart = Replay(write, ((write - tm.REPLAY_DEPTH) % tm.WRAP) & ~3)
-    return max(end_index + 1024, restart.live_index(end_index + 1024))
+# The strong packet's lag sets where E lies in its symbol. At lag 180 the end restart's first word
+# stays inside one symbol for every allowed E write time, and the strong packet's group in the
+# restarted sweep comes after E, where no residual of it is left.
+STRONG_LAG = 180
 
 
 def slot_release_at(early_gain):
@@ -1089,13 +1259,13 @@ def slot_release_at(early_gain):
     t0 = seg.word + SYMBOL
     strong_length = 170
     weak_paths = ((0.0, 1.0, 0.0), (-5.0, early_gain, 0.3))
-    case.add(Packet(1, sample_for_lag(case, 10, t0), 8.0, ppm=10, preamble=strong_length, seed=1))
-    case.add(Packet(1, sample_for_lag(case, 30, t0 + 30 * SYMBOL), 3.5, paths=weak_paths, ppm=-3, phase=0.5,
-                    preamble=200, seed=2))
+    case.add(Packet(1, sample_for_lag(case, STRONG_LAG, t0), 8.0, ppm=10, preamble=strong_length, seed=1))
+    case.add(Packet(1, sample_for_lag(case, STRONG_LAG + 20, t0 + 30 * SYMBOL), 3.5, paths=weak_paths,
+                    ppm=-3, phase=0.5, preamble=200, seed=2))
     case.add(Packet(3, sample_for_lag(case, 250, t0 + 10 * SYMBOL), 8.0, ppm=-5, phase=0.2, preamble=400, seed=3))
     case.add(Packet(8, sample_for_lag(case, 380, t0 + (strong_length - 30) * SYMBOL), 8.0, ppm=2, phase=0.8,
                     preamble=200, seed=4))
-    end = t0 + SYMBOL * (strong_length + 28)
+    end = t0 + SYMBOL * (strong_length + 34)
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1105,7 +1275,7 @@ def slot_release_at(early_gain):
     start1 = case.command(1, START_LIVE)
     ev0 = run_live(case, configs[0], start0, end)
     ev1 = run_live(case, configs[1], start1, end)
-    check_lag(case, ev0, 10, "context 0")
+    check_lag(case, ev0, STRONG_LAG, "context 0")
     check_lag(case, ev1, 250, "context 1")
     owner0 = Owner(ev0, strong, ideal_end=True)
     owner0_late = Owner(ev0, strong)
@@ -1117,12 +1287,15 @@ def slot_release_at(early_gain):
         raise ValueError("slot_release: strong packet has no preamble end")
     if ahead(owner0.end[1], replay.caught_up + 2 * SYMBOL) < 0:
         raise ValueError("slot_release: the replay has not caught up two symbols before the end index")
-    released = late_release(owner0.end)
+    restart = end_restart(owner0, replay)
+    if restart is None:
+        raise ValueError("slot_release: the end index makes no end restart")
+    unchanged, released_early, released = release_span(owner0.end[1], replay, restart)
 
-    # The weak context is started on sub at a time that makes its last accumulated window the one
-    # that holds the end index E. It is expected with a slot that stops exactly at E. A slot that
-    # stops only when E is written subtracts the strong packet from the words after E, which
-    # raises the noise floor of the weak CIR, and with it the threshold, above the weak first path.
+    # WEAK CONTEXT BEFORE THE RESTART
+    # Started on sub so that its last accumulated window holds the end index E, so the end restart
+    # finds it in accumulate. Without the restart it would report from that CIR, with the strong
+    # packet inverted on its noise positions where the slot stops only when E is written.
     last = replay.sub_index(case.index(end))
     end_symbol = owner0.end[1] // SYMBOL
     target = case.tick_at_index(owner0.end[1], seg) - 24 * SYMBOL
@@ -1131,23 +1304,26 @@ def slot_release_at(early_gain):
         first2 = replay.sub_index(case.index(start2))
         ev2 = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot, owner1.slot]), first2, last,
                              excluder([owner0, owner1], replay.live_index))
-        check_lag(case, ev2, 30, "context 2")
+        check_lag(case, ev2, STRONG_LAG + 20, "context 2")
         if events_of(ev2, "detect")[0]["window"] >= end_symbol:
             break
         target += SYMBOL // 2
     case.at(start2)
     case.command(2, START_SUB)
+    if not restarts(ev2, replay, restart, owner0.end[1]):
+        raise ValueError("slot_release: the weak context is not restarted")
     stopped_late = tm.run_context(configs[2], case.sub(seg, replay, [owner0_late.slot, owner1.slot]), first2, last,
                                   excluder([owner0, owner1], replay.live_index))
     exact, late = events_of(ev2, "detect")[0], events_of(stopped_late, "detect")[0]
     times = [tm.timestamp(e["first_symbol"], e["base"], e["fp_pos"], e["frac"]) for e in (exact, late)]
-    early = tm.magnitude(exact["cir"][(25 - exact["base"]) % tm.SYMBOL_SAMPLES])
+    early = tm.magnitude(exact["cir"][(STRONG_LAG + 15 - exact["base"]) % tm.SYMBOL_SAMPLES])
     case.early = (early, exact["thr"], late["thr"], times[1] - times[0])
-    case.notes.append(f"weak first path {times[0]:.3f} with a slot that stops at E, {times[1]:.3f} with the slot "
-                      f"stopped when E is written; first path magnitude {early} against thresholds "
-                      f"{exact['thr']} and {late['thr']}")
+    case.notes.append(f"without the end restart the weak first path is {times[0]:.3f} with a slot that stops at "
+                      f"E and {times[1]:.3f} with a slot stopped when E is written (symbol {late['first_symbol']}); "
+                      f"first path magnitude {early} against thresholds {exact['thr']} and {late['thr']}")
 
-    # context 3 is started so that its slot load comes two symbols after the latest release
+    # CONTEXT 3
+    # Its slot load comes two symbols after the latest release that the restart gives.
     target = case.tick_at_index(released, seg) - LOAD_SYMBOLS * SYMBOL
     while True:
         start3 = case.tick_for_phase(target)
@@ -1163,24 +1339,69 @@ def slot_release_at(early_gain):
     case.emit(start3, f"wr {COMMAND:04x} {(START_LIVE << 2) | 3:08x}")
     if case.tick_at_index(load3, seg) + 300 + 2 * ACCESS_TICKS > end:
         raise ValueError("slot_release: the third load comes too late for the case")
+    if ahead(restart.caught_up, load3) < 0:
+        raise ValueError("slot_release: the restart replay has caught up before the third load")
+    first3 = SYMBOL * -(-restart.sub_index(load3) // SYMBOL)
+    owner3 = Owner(ev3, strong, replay=restart, first_index=first3)
 
-    ev0 = run_live(case, configs[0], start0, end, excluded=excluder(holds_of(ev2, replay.live_index), lambda i: i))
+    # WEAK CONTEXT AFTER THE RESTART
+    # It searches again from the restart replay's first word. The replica of slot 0 is zero from E on,
+    # and its new CIR lies after the release, on the clean stream, so its first path must be the
+    # exact-stop one.
+    slots = [owner0.slot, owner1.slot, owner3.slot]
+    after2 = tm.run_context(configs[2], case.sub(seg, restart, slots), restart.start,
+                            restart.sub_index(case.index(end)), excluder([owner0, owner1], restart.live_index))
+    check_lag(case, after2, STRONG_LAG + 20, "restarted context 2")
+    before2 = before_restart(ev2, replay, restart, owner0.end[1])
+    redo = events_of(after2, "detect")[0]
+    redo_time = tm.timestamp(redo["first_symbol"], redo["base"], redo["fp_pos"], redo["frac"])
+
+    # The restart replay may start on either side of a symbol boundary, so the restarted context's
+    # windows move by one. Both outcomes must lie within the tolerances of its expectation.
+    for other in restart_variants(restart, replay, owner0.end[1]):
+        moved = tm.run_context(configs[2], case.sub(seg, other, slots), other.start,
+                               other.sub_index(case.index(end)), excluder([owner0, owner1], other.live_index))
+        check_lag(case, moved, STRONG_LAG + 20, "restarted context 2, other window")
+        alt = events_of(moved, "detect")[0]
+        alt_time = tm.timestamp(alt["first_symbol"], alt["base"], alt["fp_pos"], alt["frac"])
+        case.notes.append(f"restart from {other.start}: weak first path {alt_time:.3f}, peak_mag {alt['peak_mag']}, "
+                          f"noise {alt['noise']}")
+        if abs(alt_time - tm.SYMBOL_SAMPLES * (alt["first_symbol"] - redo["first_symbol"]) - redo_time) > 1.0 \
+                or abs(alt["peak_mag"] - redo["peak_mag"]) > 0.1 * redo["peak_mag"]:
+            raise ValueError("slot_release: the restarted weak report depends on the restart's first window")
+    inside = [t - tm.SYMBOL_SAMPLES * e["first_symbol"] for t, e in ((redo_time, redo), (times[0], exact))]
+    if abs(inside[0] - inside[1]) > 1.0:
+        raise ValueError(f"slot_release: restarted first path {inside[0]:.3f} is not the exact-stop one "
+                         f"{inside[1]:.3f}")
+    case.notes.append(f"end restart at live index {restart.request} from {restart.start}; weak context restarted, "
+                      f"first path {redo_time:.3f} at symbol {redo['first_symbol']} ({inside[0]:.3f} in its symbol "
+                      f"against {inside[1]:.3f} with the exact stop), "
+                      f"{redo['first_symbol'] - late['first_symbol']} symbols after the report without restart")
+
+    ev0 = run_live(case, configs[0], start0, end,
+                   excluded=excluder(holds_across(before2, after2, replay, restart), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg)
     expect_context(case, 1, ev1, 0, end, seg)
-    weak = expect_context(case, 2, ev2, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 2, before2, 1, end, seg, loose=True, live_at=replay.live_index)
+    weak = expect_context(case, 2, after2, 1, end, seg, loose=True, live_at=restart.live_index)
     if case.expects[weak[0]].split()[12] != "0":
         raise ValueError("slot_release: the weak detection is too close to the end to be required")
     expect_context(case, 3, ev3, 0, end, seg)
 
+    # SLOT READS
+    # Slot 0 stays loaded past E + 1024 until the restart replay has carried that word.
     case.at(case.tick_at_index(owner0.end[0], seg) + 200)
     case.read(SLOTS, 0x0309, 0x070F)
-    case.at(case.tick_at_index(released, seg) + 300)
+    case.at(case.tick_at_index((unchanged + released_early) // 2, seg))
+    case.read(SLOTS, 0x0309, 0x070F)
+    case.at(case.tick_at_index(released, seg) + 100)
     case.read(SLOTS, 0x0300, 0x0701)
     case.at(case.tick_at_index(load3, seg) + 300)
     case.read(SLOTS, 0x0307, 0x0707)
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
-                      f"caught up near {replay.caught_up}; slot 0 end index {owner0.end[1]}, released by "
-                      f"{released}, loaded again near {load3}")
+                      f"caught up near {replay.caught_up}; slot 0 end index {owner0.end[1]}, released at "
+                      f"{unchanged} without the restart and from {released_early} to {released} with it, "
+                      f"loaded again near {load3}")
     return case
 
 
@@ -1287,6 +1508,8 @@ def index_wrap():
     check_lag(case, ev0, 400, "context 0")
     owner0 = Owner(ev0, strong)
     replay = owner0.replay
+    if end_restart(owner0, replay) is not None:
+        raise ValueError("index_wrap: slot 0's end index makes an end restart")
     last = replay.sub_index(case.index(end))
     sub = case.sub(seg, replay, [owner0.slot])
     ev1 = tm.run_context(configs[1], sub, replay.start, last, excluder([owner0], replay.live_index))
