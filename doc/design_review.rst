@@ -157,14 +157,14 @@ Second review
      - An end restart: once the stream has carried word E - 8, E starts a replay seven symbols back
        with E in force, and every context on sub that took a word at or after E - 8 and is not in
        track restarts its search (review of the change below).
-     - ``slot_release``
+     - ``slot_release``, ``carrier``
 
 Review of the SR-5 change
 -------------------------
 
 The end restart changes the replay rules, so it was given one independent reading from the
 specification, the change and the requirements alone, before any run covered it. The reading gave
-nine items. They are listed with what was done about each. None of them has a testbench run yet.
+nine items. They are listed with what was done about each. Only R5-1 has a testbench run so far.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ nine items. They are listed with what was done about each. None of them has a te
      - high
      - The scheduler keeps, for each context on sub, the newest index carried since its last start,
        frozen in detect and report, and restarts only contexts whose record is at or after E - 8.
-     - no run yet (listed)
+     - ``carrier`` (context 3 is not restarted)
    * - R5-2
      - With E more than 868 words back, the restart replay starts at live - 868, and the words between
        the newest carried index and that start never reach sub.
