@@ -10,7 +10,7 @@ help:
 	@echo "checks: ci-place check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx"
 	@echo "        check-reset-4state check-stage-count power-idle scan-sim-ctx scan-sim-rx"
 	@echo "        clock-trees gray-buses gray-buses-table flat-timing ir-current handoff-readback"
-	@echo "faults: check-floorplan-fault check-scan-fault check-lockup-fault scan-sim-fault own-checks-fault"
+	@echo "faults: check-floorplan-fault check-floorplan-rx-fault check-scan-fault check-lockup-fault scan-sim-fault own-checks-fault"
 	@echo "        phys-checks-fault handoff-readback-fault power-idle-routed-fault"
 	@echo "clean:  clean-ctx clean-rx"
 

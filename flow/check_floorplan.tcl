@@ -21,20 +21,42 @@ proc check {condition message} {
 
 # TARGETS
 # utilization: percent of the rows' area; keepout: cell-free ring around each
-# macro kind, in um (x y); layers: signal routing range
+# macro kind, in um (x y); layers: signal routing range; aspect: long side of
+# the die over its short side
 switch $level {
   topaz_ctx {
     set utilization 53.0
     set keepout {RM_IHPSG13_1P_256x32_c2_bm_bist {10.0 10.0}}
     set layers {Metal2 Metal5}
+    set aspect 1.5
   }
   topaz_rx {
     set utilization 50.0
     set keepout {RM_IHPSG13_1P_256x48_c2_bm_bist {10.0 10.0} topaz_ctx {15.0 10.0}}
     set layers {Metal2 TopMetal1}
+    set aspect 2.0
   }
   default { error "no floorplan targets for $level" }
 }
+
+# The die area goal is the one in the level's limits
+set limits_file $::env(TOPAZ_ROOT)/signoff/$level.limits.toml
+set limits [open $limits_file]
+set limits_text [read $limits]
+close $limits
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> area_goal]} {
+  error "no die_area_um2 goal in $limits_file"
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set ratio [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+check {abs($ratio / $aspect - 1.0) <= 0.10} \
+  [format "aspect %.2f:1 of the %.2f x %.2f um die (target %.1f:1 +-10%%)" $ratio $die_width $die_height $aspect]
+set die_area [expr {$die_width * $die_height}]
+check {$die_area <= $area_goal} [format "die area %.0f um2 (goal at most %.0f)" $die_area $area_goal]
 
 # UTILIZATION
 # Standard cells over the rows, which the floorplan cut away under macros,
@@ -121,7 +143,6 @@ proc pin_x {name} {
   set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
-set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -139,10 +160,37 @@ foreach bterm [$block getBTerms] {
   set side [pin_side $bterm]
   if {$side ne $expected} { check 0 "pin $name on the $expected edge (is $side)" }
 }
-check {abs([pin_x core_clk] - $middle) <= [dbu 5.0]} "core_clk at the middle of the south edge"
-if {$level eq "topaz_rx"} {
+if {$level eq "topaz_ctx"} {
+  check {abs([pin_x core_clk] - $middle) <= [dbu 5.0]} "core_clk at the middle of the south edge"
+} else {
+  set row_middle [expr {([[[lindex $partitions 0] getBBox] xMin] + [[[lindex $partitions end] getBBox] xMax]) / 2}]
+  check {abs([pin_x core_clk] - $row_middle) <= [dbu 5.0]} "core_clk under the middle of the partition row"
   set order [list [pin_x lane0_clk] [pin_x lane1_clk] [pin_x core_clk] [pin_x lane2_clk] [pin_x lane3_clk]]
   check {$order eq [lsort -integer $order]} "south edge order lane 0, lane 1, core_clk, lane 2, lane 3"
+
+  # Report and register pins beside the column east of the partition row, and
+  # no pin within 60 um of an SRAM's keep-out, whose routing it would block
+  set row_bottom [[[lindex $partitions 0] getBBox] yMin]
+  set low {}
+  set blocked {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set name [$bterm getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {([string match rpt_* $name] || [string match reg_* $name]) && [$box yMin] < $row_bottom} { lappend low $name }
+    set reach [dbu 60.0]
+    set x1 [expr {[$box xMin] - $reach}]
+    set y1 [expr {[$box yMin] - $reach}]
+    set x2 [expr {[$box xMax] + $reach}]
+    set y2 [expr {[$box yMax] + $reach}]
+    foreach sram $srams {
+      set sbox [$sram getBBox]
+      if {[$sbox xMin] - [dbu 10.0] < $x2 && $x1 < [$sbox xMax] + [dbu 10.0] &&
+          [$sbox yMin] - [dbu 10.0] < $y2 && $y1 < [$sbox yMax] + [dbu 10.0]} { lappend blocked $name }
+    }
+  }
+  check {![llength $low]} "report and register pins beside the column ([llength $low] below the partition row)"
+  check {![llength $blocked]} "no pin beside an SRAM ([llength $blocked] pins: [lrange $blocked 0 3])"
 }
 
 # ROUTING LAYERS

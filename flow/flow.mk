@@ -124,6 +124,17 @@ check-lockup-fault:
 	grep -q "FAIL: chain scan_in.* through one lockup latch" $$log || { echo "check_scan.tcl failed without naming the chain"; exit 1; }; \
 	echo "check_scan.tcl rejects a chain without its lockup latch"
 
+# The floorplan check must reject the top on a 1.71:1 outline
+.PHONY: check-floorplan-rx-fault
+check-floorplan-rx-fault:
+	log=$(TOPAZ_BUILD)/topaz_rx/logs/check_floorplan_rx_fault.log; \
+	if $(call check_floorplan,topaz_rx,$(FLOORPLAN_STAGE),CHECK_PATCH=$(TOPAZ_ROOT)/tests/cases/wide_outline.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_rx_fault) > $$log 2>&1; then \
+	  echo "check_floorplan.tcl passed a 1.71:1 outline"; exit 1; \
+	fi; \
+	grep -q "FAIL: aspect 1.71:1" $$log || { echo "check_floorplan.tcl failed without naming the aspect"; exit 1; }; \
+	echo "check_floorplan.tcl rejects a 1.71:1 outline"
+
 check_place = for mode in func shift; do \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/check_place.tcl CHECK_MODE=$$mode \
 	    CHECK_DB=$(TOPAZ_BUILD)/$(1)/results/$(2).odb RUN_LOG_NAME_STEM=check_place_$(2)_$$mode || exit 1; \
@@ -131,15 +142,19 @@ check_place = for mode in func shift; do \
 check_floorplan = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/check_floorplan.tcl \
 	CHECK_DB=$(TOPAZ_BUILD)/$(1)/results/$(2).odb RUN_LOG_NAME_STEM=check_floorplan_$(2) $(3)
 
+# FLOORPLAN_STAGE selects the database of the floorplan checks, for example
+# 4_cts once the tree is built
+FLOORPLAN_STAGE ?= 3_place
+
 .PHONY: check-place-ctx check-place-rx check-floorplan-ctx check-floorplan-rx
 check-place-ctx:
 	$(call check_place,topaz_ctx,3_place)
 check-place-rx:
 	$(call check_place,topaz_rx,3_place)
 check-floorplan-ctx:
-	$(call check_floorplan,topaz_ctx,3_place)
+	$(call check_floorplan,topaz_ctx,$(FLOORPLAN_STAGE))
 check-floorplan-rx:
-	$(call check_floorplan,topaz_rx,3_place)
+	$(call check_floorplan,topaz_rx,$(FLOORPLAN_STAGE))
 
 .PHONY: clean-ctx clean-rx
 clean-ctx:

@@ -35,3 +35,4 @@ rx-grt-6,topaz_rx,5_1_grt,-2.360,-1105.9,,0,,,,cbd5542,tree and global route of 
 rx-route-6,topaz_rx,6_final,-2.460,-1066.0,-0.380,0,0,,,cbd5542,placement of rx-place-9; flow final report before any ECO round; router clean; 141 slew and 13 capacitance misses in the flow report; no ECO and no sign-off
 ctx-bank-1,topaz_ctx,5_1_grt,-0.131,-1.18,0.192,0,,,,daf18e2,window schedule on bit fields and per-stream newer-index test; line_q +0.997 at global route (was -0.366 on the committed RTL in the same flow); scratch build
 rx-grt-6b,topaz_rx,5_1_grt,-2.318,-1001.9,,0,,,,c6131fa,rerun of rx-place-9's global placement with placement judged against the tree's latencies; judged placed WNS -2.270 (ideal clocks -0.782); 4355 hold buffers
+rx-outline-1,topaz_rx,5_1_grt,-5.340,-2659,,271526,,7739432,,03ea879,2:1 outline 3937.44 x 1965.60 um with an east column and regions on a scratch build; placed -1.86 (ideal clocks); global route stopped at overflow 271526; kept off main
