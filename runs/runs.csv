@@ -36,3 +36,5 @@ rx-route-6,topaz_rx,6_final,-2.460,-1066.0,-0.380,0,0,,,cbd5542,placement of rx-
 ctx-bank-1,topaz_ctx,5_1_grt,-0.131,-1.18,0.192,0,,,,daf18e2,window schedule on bit fields and per-stream newer-index test; line_q +0.997 at global route (was -0.366 on the committed RTL in the same flow); scratch build
 rx-grt-6b,topaz_rx,5_1_grt,-2.318,-1001.9,,0,,,,c6131fa,rerun of rx-place-9's global placement with placement judged against the tree's latencies; judged placed WNS -2.270 (ideal clocks -0.782); 4355 hold buffers
 rx-outline-1,topaz_rx,5_1_grt,-5.340,-2659,,271526,,7739432,,03ea879,2:1 outline 3937.44 x 1965.60 um with an east column and regions on a scratch build; placed -1.86 (ideal clocks); global route stopped at overflow 271526; kept off main
+ctx-route-3,topaz_ctx,6_final,0.142,0,-0.007,0,0,1216548,,0f876b6,this round's partition RTL with the 25.2 um TopMetal1 grid and input diodes; flow report WNS 0.00; full sign-off without an ECO round: 27 pass; hold -0.007 at fast at two endpoints; A_WEN slew; record figures updated after the run
+rx-place-10,topaz_rx,3_place,-1.840,-126.8,,,,,,1e5d777,this round's RTL on the 1.71:1 outline with placement judged against the tree; judged -2.145 at the end of the setup rounds (worst u_scheduler.rewind_before_q of the end restart); flow report -1.84 with ideal clocks; old partition views
