@@ -566,3 +566,28 @@ follows the reading given here.
   held for W on top of that backlog can fill the buffer, and the overflow break that follows is a stated
   outcome. The lane reset in ``deskew`` therefore releases the last lane four cycles after the marker it
   missed, and the markers that expire in ``idle`` are lost at zero skew.
+
+Rules without a run
+-------------------
+
+A reading of ``doc/interface.rst`` against the runs found these rules with no run that checks them:
+
+* an abort report after a context's queued reports, and the round-robin order between contexts
+* a report word waiting at a core reset, and a register access cut short by a core reset
+* a register write close to a scheduler start, ``INDEX`` held while unaligned, ``COMMAND`` code 0, and
+  the stream bit of an idle context in ``CONTEXTS``
+* ``BREAKS`` saturation, several break causes in one cycle, and a marker mismatch followed by a lane reset
+* the state code held while a context retires, and no slot load when both slots are full
+* no idle context in ``sub_contexts`` at a scheduler start
+* a stream break that meets a start, retire or detection, or comes during a retire
+* the epoch wrapping from 255 to 0, and a lane reset still asserted when the core reset ends
+* unlisted register bits after a write of ones (only their reset values are read)
+
+The same reading found two places where the text and the RTL differ, and neither was changed. The
+interface says that an access takes effect in the cycle in which the synchronized request is first seen,
+while ``reg_port`` samples it then and acts one to five or more cycles later. The partition's
+``sts_busy`` description leaves out first-path work and slot field writes, which the RTL counts.
+
+A slot loaded from a context whose preamble has already ended before the load arrives gets no end index
+in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
+stays loaded until a retire or a break. This was found by reading and has no run.

@@ -43,13 +43,13 @@ stays at 6 cycles.
 The routed and signed-off figures of the top below are from `rx-eco-3` (RTL of `0cd031a`), the last top
 read by a full `signoff run`; the RTL of this round has been placed but not yet routed at the top.
 
-{CTX_STATUS}
+- The partition on this round's RTL, grid and input diodes (`ctx-route-3`, `runs/ctx-route-3.rst`, commit `0f876b6`, no ECO round yet): a full `signoff run` ends **SIGNOFF FAIL** with 27 checks passing (setup +0.142 ns at slow, gatesim 24 of 24, drc, lvs, antenna, ir, power 56.9 mW among them). It fails on hold (-0.007 ns at fast at two endpoints), on the slew of one SRAM write enable (0.681 ns against 0.595) and on `record`, whose figures were updated from this run afterwards. The partition's previous run (`ctx-route-2`, three ECO rounds) ended SIGNOFF OPEN on a 0.027 ns setup miss, which this RTL closes.
 
 - The top (`rx-eco-3`, `runs/rx-eco-3.rst`, RTL of `0cd031a`): **SIGNOFF OPEN**, 27 checks pass (drc
   with the main rules, lvs, grid, ir 0.14%, gatesim 24 of 24, equivalence, RTL match, crossings, power
   318.0 mW, goals 499.25 MS/s and the record among them); slack, clocks, electrical and levels are open
   with their reasons in `signoff/pending`.
-- The top on this round's RTL and flow: {RX_STATUS}
+- The top on this round's RTL and flow: placed as `rx-place-10` (flow of `1e5d777`, the partition's old views) at -2.145 ns judged against the tree and -1.84 ns in the flow's report with ideal clocks; the worst paths are now the end restart's 33-bit compares in the scheduler (`rewind_before_q`), which were not timed before. Not routed.
 
 ## Targets and results
 
@@ -59,13 +59,13 @@ Each figure names the run and, where it matters, the commit that gave it.
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, CI run of `1e5d777` |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels (CI run of `1e5d777`); the twelve runs took 35.5 and 36.3 s one after another in two paired runs before the end-restart cases (51.9 and 47.7 s with the old cases), 33.4 s summed in a sign-off run at three jobs and 41.1 s one after another at a load of about 6 after them (open: under 40 s is not shown on a loaded machine) | `signoff run --only lock,design,bench`, `doc/verification.rst` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: {CTX_GATESIM} | sign-off runs |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: 24 of 24 on this round's RTL (`ctx-route-3`) | sign-off runs |
 | Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.57% and 98.42% | CI run of `1e5d777` |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%) | CI run of `1e5d777` |
 | Mutants, top | 85% and 70% | 27 of 30 (90%), 15 of 20 (75%); survivors 91, 94, 96, 106 and 108 of the control draw still need sharper cases (open) | CI run of `1e5d777`, `runs/mutants.rst` |
-| Setup at the slow corner, partition | 0 ns | {CTX_SETUP} | {CTX_RUN} |
-| Hold at slow, typical and fast, partition | 0 ns | {CTX_HOLD} | {CTX_RUN} |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -3.23 ns at 1,319 endpoints on `rx-eco-3` (RTL of `0cd031a`), met at typical and fast (open); this round's RTL placed {RX_PLACE} | `rx-eco-3` sign-off, {RX_PLACE_RUN} |
+| Setup at the slow corner, partition | 0 ns | +0.142 ns on this round's RTL without an ECO round (was -0.027 ns after three ECO rounds on `ctx-route-2`) | `ctx-route-3` sign-off |
+| Hold at slow, typical and fast, partition | 0 ns | -0.007 ns at fast at two endpoints before the ECO round (open; +0.052 ns on `ctx-route-2`) | `ctx-route-3` sign-off |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -3.23 ns at 1,319 endpoints on `rx-eco-3` (RTL of `0cd031a`), met at typical and fast (open); this round's RTL placed at -2.145 ns judged against the tree (-1.84 ns with ideal clocks), worst at the end restart's scheduler compares (open) | `rx-eco-3` sign-off, `rx-place-10` |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -2.270 ns against -2.318 ns at global route on the rerun of `rx-place-9` (`rx-grt-6b`; TNS -489 against -1,002 ns, open) | `runs/rx-grt-6.rst` |
 | Hold, top | 0 ns | func met at slow and typical, -0.017 ns at fast at three scan data pins; shift output hold of `scan_out[2]` -0.077 ns at fast (open; the chains now end on core-tree flip-flops, not yet routed) | `rx-eco-3` sign-off |
 | Slew and capacitance, top | within Liberty's limits | slew met at every corner; 23 pins over the capacitance limit at slow (worst 657 fF against 600) and 4 at typical (open) | `rx-eco-3` sign-off |
@@ -81,7 +81,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.471 and 0.180 ns at slow | `make clock-trees-rx` on `rx-eco-3` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.697 and 0.315 ns at slow (bus `lane2_read`), every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-3` |
 | Idle power | at most 15% of full load | 8.3% in standard cells (27.047 of 324.223 mW; SRAMs 0.001 and 10.573 mW beside them) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-3`, `doc/power.rst` |
-| Static IR drop, partition | 1.5% | own check 0.11% VDD and 0.08% VSS with the workload's activity on the new grid; sign-off {CTX_IR} | `runs/ctx-grid-1.rst`, {CTX_RUN} |
+| Static IR drop, partition | 1.5% | own check 0.11% VDD and 0.08% VSS with the workload's activity on the new grid; sign-off passes on `ctx-route-3` | `runs/ctx-grid-1.rst`, `ctx-route-3` sign-off |
 | Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.14% VDD and 0.10% VSS (`rx-eco-3`); own check over both levels 0.14% VDD and 0.12% VSS with the partition's new grid on `rx-eco-3`'s top | `rx-eco-3` sign-off, `runs/ctx-grid-1.rst` |
 | Grid current within the LEF's DC limits | within | partition Metal1 rails 0.175 mA/um (VDD) and 0.135 mA/um (VSS) against 1 mA/um with the workload's activity (1.445 and 1.692 on the old grid) | `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 334.8 mW at typical on the workload (324.2 mW standard cells, 10.6 mW SRAMs) | `doc/power.rst` on `rx-eco-3` |
@@ -108,7 +108,7 @@ Closed:
   ends on a core-tree flip-flop with a lockup latch behind each lane segment, and shift times only the scan
   ports, since the tester holds the functional inputs (`constraints/topaz_rx.shift.sdc`); the chain check
   rejects a chain without its latch (`make check-lockup-fault`).
-- The partition from RTL to GDS on this round's RTL, grid and input diodes ({CTX_ROUTE_RUN}).
+- The partition from RTL to GDS on this round's RTL, grid and input diodes (`ctx-route-3`, setup met at sign-off; its ECO round for a 0.007 ns hold miss and one SRAM slew is next).
 - The partition's grid: TopMetal1 straps every 25.2 um with narrow via stacks keep the Metal1 rails at
   0.175 mA/um with the workload's activity (1.445 on the old grid), and the own check's 40 times gap to
   sign-off is explained by the default activity (`runs/ctx-grid-1.rst`).
@@ -132,7 +132,7 @@ Closed:
 
 Open:
 
-- The top has not been routed on this round's RTL and flow; {RX_OPEN}
+- The top has not been routed on this round's RTL and flow; `rx-place-10` placed it at -2.145 ns judged, with the end restart's new scheduler compares (`rewind_before_q`) now worst, so they need shortening before the tree.
 - Routed top setup -3.23 ns at slow on `rx-eco-3`; the placement judged against the tree and this
   round's RTL are meant to close it. TNS still doubles from placement to global route because the tree
   step's buffers displace placed cells (`runs/rx-grt-6.rst`).
