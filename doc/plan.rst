@@ -540,19 +540,20 @@ failing test, and is listed here.
   registered sort results. ``engine_slot``, ``generator_position``, the loaded flags and ``queue_head``
   have copies by their loads. ``engine_done``, the tap number and the reference point are registered, and
   the scheduler's command register and the register port's configuration bus register are kept apart.
-* End restart (design review item SR-5): ``replica_sub`` requests it, ``sample_buf`` starts the replay,
+* ``3257a13`` and ``05924b4``, end restart (design review item SR-5, and the review of the change in
+  ``doc/design_review.rst``): ``replica_sub`` requests it, ``sample_buf`` starts the replay,
   ``scheduler`` sends the start pulses and ``ctx_ctrl`` restarts a context on sub that is not in track.
   The scheduler pulses only the contexts that took a word at or after E - 8, or that would meet a gap,
   judged three cycles after the replay start. The replay starts no later than the next word a running
   replay owes, within 952 words, and offers no word in its start cycle. A slot with E set outlives a
   retire of its former owner, and the record of the newest carried index is reset by each restart
   replay.
-* The class sums in ``replica_sub`` no longer run through a chain of four adders along the tap
+* ``129aaef``: the class sums in ``replica_sub`` no longer run through a chain of four adders along the tap
   processors, which held all five worst paths of the routed top (-3.23 ns at slow,
   ``runs/rx-eco-3.rst``). Each processor's sum is formed afresh from the registered terms and the carry
   register, in a carry-save tree of at most three levels and one adder, so every register takes the
   same value in every cycle as before.
-* The window schedule forms the code line's head from bit fields of the window base instead of a 12-bit
+* ``76bbe3e``: the window schedule forms the code line's head from bit fields of the window base instead of a 12-bit
   difference. A word at position ``4r + s`` holds a chip sample only when ``s`` equals ``B[3:2]``, in
   lane ``B[1:0]``, and the chip is ``r - B[8:4]`` (``r + 31 - B[8:4]`` for the window before). The head
   is unchanged in every cycle. The routed partition missed setup by 0.027 ns at ``u_bank.line_q`` behind
@@ -560,7 +561,7 @@ failing test, and is listed here.
   newer-index test in ``ctx_input`` came next, so each stream's index is now compared with the last one
   taken and the stream select, which comes late from the start request, picks the result instead of the
   operand.
-* Increments that synthesis builds as ripple chains still held four path groups of the synthesized
+* ``5b564f2``: increments that synthesis builds as ripple chains still held four path groups of the synthesized
   top above 80% of the period at slow (6.2 to 6.5 ns of logic). ``replica_sub`` now keeps
   ``generator_symbol`` and ``reference_symbol`` plus one in registers beside them for the stall and job
   compares, and registers the sum of each rotation lane's tap halves beside the halves. ``deskew``
