@@ -177,8 +177,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`1e5d777`, with an empty `HOME`, passed 8 of 8 steps in 26 minutes 52 seconds with 3 flow and 2 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) beside a partition route, a top placement and other jobs.
+`c42c0bd`, with an empty `HOME`, passed 8 of 8 steps in 14 minutes 45 seconds with 6 flow and 4 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, runs
 `signoff` at both levels, and then writes the hand-off views under `build/handoff`, since their SPEF per
