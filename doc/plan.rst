@@ -568,3 +568,12 @@ failing test, and is listed here.
   counts ``next_index`` a byte at a time, with the byte carries and the wrap registered from the value
   before. The worst of these groups is now 4.4 ns, and every output takes the same value in every
   cycle as before.
+* The scheduler's end-restart bookkeeping came out as the worst paths of the placed top
+  (``rx-place-10``, -2.145 ns judged against the tree, at ``u_scheduler.rewind_before_q`` and the
+  index records). In a synthesis of the scheduler alone at slow, three chains stood above the period:
+  the second end index compared after its E - 8 subtraction, the records' clear reaching the 32 enables
+  of each index register, and a detection's strength compared after the priority choice of the
+  context. The end indices are now compared themselves (both thresholds lie 8 words behind them), a
+  clear leaves the index register alone since no judgement reads it while the record is empty, and
+  each context's strength is compared before the choice. The worst unbuffered path of the scheduler
+  alone went from -0.86 to +0.07 ns, and every output takes the same value in every cycle as before.

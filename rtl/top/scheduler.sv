@@ -190,8 +190,18 @@ module scheduler (
     end
   end
 
+  // Each context's strength is compared ahead of the choice, so that the
+  // compare does not follow the priority encoder
+  logic [3:0] peak_strong;
+  logic [3:0] detect_first;
+
+  for (genvar c = 0; c < 4; c++) begin : g_strong
+    assign peak_strong[c] = peak_q[c] >= strong_threshold;
+    assign detect_first[c] = detect_eligible[c] & ~|(detect_eligible & ((4'd1 << c) - 4'd1));
+  end
+
   assign detect_serve = |detect_eligible;
-  assign detect_strong = auto_sub & (peak_q[detect_context] >= strong_threshold);
+  assign detect_strong = auto_sub & |(detect_first & peak_strong);
   assign slot_free = ~slot_loaded;
   assign load_now = detect_serve & detect_strong & (|slot_free);
   assign load_slot_number = ~slot_free[0];
@@ -421,6 +431,7 @@ module scheduler (
   logic [1:0]       rewind_wait;
   logic [31:0]      rewind_threshold;    // E - 8
   logic [31:0]      rewind_threshold_q;
+  logic [31:0]      rewind_end_q;        // end index behind rewind_threshold_q
   logic [31:0]      rewind_before_q;     // index before the replay's first word
   logic [3:0]       gap_ahead;
   logic             rewind_judge;
@@ -440,17 +451,23 @@ module scheduler (
     assign record_clear[c] = start_now[c] | restart_now[c] | start_a[c] | ctl_start[c];
     assign record_follow[c] = sub_seen & assigned[c] & stream_a[c] & (state_q[c] != STATE_DETECT) & (state_q[c] != STATE_REPORT);
 
+    // A clear leaves the index as it is, since no judgement reads it before
+    // the next word sets it again. The clear then stays off the index enables.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         taken_valid[c] <= 1'b0;
-        taken_index[c] <= 32'd0;
       end else if (record_clear[c]) begin
         taken_valid[c] <= 1'b0;
       end else if (record_follow[c]) begin
         taken_valid[c] <= 1'b1;
-        if (!taken_valid[c] || at_or_after(sub_seen_index, taken_index[c])) begin
-          taken_index[c] <= sub_seen_index;
-        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken_index[c] <= 32'd0;
+      end else if (record_follow[c] && (!taken_valid[c] || at_or_after(sub_seen_index, taken_index[c]))) begin
+        taken_index[c] <= sub_seen_index;
       end
     end
   end
@@ -458,20 +475,24 @@ module scheduler (
   // The judgement waits three cycles after the replay start, until the last
   // word of the old stream is in the records. A second start within them
   // judges once, against the older end index. The replay's first index is
-  // its due index in the cycle after the start.
+  // its due index in the cycle after the start. Both thresholds lie the same
+  // distance behind their end indices, so the end indices are compared
+  // instead, beside the subtraction rather than after it.
   assign rewind_threshold = index_back(rewind_end, END_MARGIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rewind_wait <= 2'd0;
       rewind_threshold_q <= 32'd0;
+      rewind_end_q <= 32'(END_MARGIN);
       rewind_before_q <= 32'd0;
     end else if (break_seen) begin
       rewind_wait <= 2'd0;
     end else if (replay_rewind) begin
       rewind_wait <= 2'd3;
-      if (rewind_wait == 2'd0 || !at_or_after(rewind_threshold, rewind_threshold_q)) begin
+      if (rewind_wait == 2'd0 || !at_or_after(rewind_end, rewind_end_q)) begin
         rewind_threshold_q <= rewind_threshold;
+        rewind_end_q <= rewind_end;
       end
     end else if (rewind_wait != 2'd0) begin
       rewind_wait <= rewind_wait - 2'd1;
