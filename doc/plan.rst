@@ -568,7 +568,7 @@ failing test, and is listed here.
   counts ``next_index`` a byte at a time, with the byte carries and the wrap registered from the value
   before. The worst of these groups is now 4.4 ns, and every output takes the same value in every
   cycle as before.
-* The scheduler's end-restart bookkeeping came out as the worst paths of the placed top
+* ``3e025fe``: the scheduler's end-restart bookkeeping came out as the worst paths of the placed top
   (``rx-place-10``, -2.145 ns judged against the tree, at ``u_scheduler.rewind_before_q`` and the
   index records). In a synthesis of the scheduler alone at slow, three chains stood above the period:
   the second end index compared after its E - 8 subtraction, the records' clear reaching the 32 enables

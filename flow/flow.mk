@@ -537,6 +537,9 @@ ECO_REPAIR_DESIGN ?=
 ECO_SETUP_ITERATIONS ?=
 eco-rx eco-timing-rx: ECO_REPAIR_DESIGN = 1
 eco-rx eco-timing-rx: ECO_SETUP_ITERATIONS = 100
+# The placement's longest segment (flow/topaz_rx/repair_placed.tcl)
+ECO_MAX_WIRE_LENGTH ?=
+eco-rx eco-timing-rx: ECO_MAX_WIRE_LENGTH = 1500
 ECO_REMOVE_CHAINS ?=
 eco-rx: ECO_REMOVE_CHAINS = 1
 # Every chain ends on a core-tree flip-flop, so no scan output needs the
@@ -564,7 +567,7 @@ eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CORNERS="$(ECO_CORNERS)" \
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
 	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_FREE_INPUTS="$(ECO_FREE_INPUTS)" \
 	ECO_REPAIR=$(4) ECO_OUTPUT=$(call eco_dir,$(1))/6_1_fill.odb REPORTS_DIR=$(call eco_dir,$(1)) \

@@ -229,6 +229,9 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
       lappend margins $option $::env($variable)
     }
   }
+  if {[env_var_exists_and_non_empty ECO_MAX_WIRE_LENGTH]} {
+    lappend margins -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+  }
   log_cmd repair_design {*}$margins -verbose
   foreach entry $free_inputs {
     lassign [split $entry :] name value

@@ -140,6 +140,16 @@ if {[info exists ::placed_judgement_only]} {
   return
 }
 
+# LONG NETS
+# Band nets from the scheduler to the far partitions stayed one wire of about
+# 3 mm, and 23 of them ended over the 600 fF limit at sign-off (657 fF on
+# u_scheduler.ctl_excl_lag[30], rx-eco-3), beyond what the 20% margin on the
+# estimate covered. At 0.19 fF/um a 1.5 mm segment carries about 290 fF, so
+# no segment comes near the limit whatever the route's detour.
+set ::placed_max_wire_length 1500
+repair_design -max_wire_length $::placed_max_wire_length -slew_margin $::env(SLEW_MARGIN) \
+  -cap_margin $::env(CAP_MARGIN)
+
 source $::env(TOPAZ_ROOT)/flow/lib/repair_placed.tcl
 
 # The first round left a string of 14 rebuffer cells (1.4 ns) on the worst
