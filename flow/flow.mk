@@ -279,9 +279,28 @@ handoff-readback-fault:
 	@$(call phys_fault,handoff_readback_fault,^FAIL: func hold at slow across the partition boundary,\
 	  $(call readback_session,func,slow,READBACK_PARTITION_LIB=$(HANDOFF)/topaz_ctx/topaz_ctx_fast.lib))
 
-signoff: finish-all
-	status=0; bash $(TOPAZ_ROOT)/scripts/signoff.sh || status=1; \
-	$(MAKE) --no-print-directory handoff-views || status=1; exit $$status
+# The partition's sign-off runs beside the top's flow, since both take hours
+# and the top reads only the partition's views. Stage and check times are
+# written to build/signoff/times.log.
+SIGNOFF_FLOW_CORES ?= 6
+SIGNOFF_JOBS ?= 6
+signoff:
+	mkdir -p $(TOPAZ_BUILD)/signoff; times=$(TOPAZ_BUILD)/signoff/times.log; \
+	stamp() { echo "$$(date -u +%H:%M:%S) $$1" | tee -a $$times; }; \
+	stamp "start $$(git -C $(TOPAZ_ROOT) rev-parse --short HEAD)"; \
+	$(call orfs,topaz_ctx) finish NUM_CORES=$(SIGNOFF_FLOW_CORES) || exit 1; stamp "topaz_ctx finish"; \
+	$(MAKE) --no-print-directory eco-ctx NUM_CORES=$(SIGNOFF_FLOW_CORES) || exit 1; stamp "topaz_ctx eco"; \
+	$(MAKE) --no-print-directory views-ctx VIEW_STAGE=6_final || exit 1; stamp "topaz_ctx views"; \
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash $(TOPAZ_ROOT)/scripts/signoff.sh topaz_ctx > $(TOPAZ_BUILD)/signoff/topaz_ctx.out 2>&1 & \
+	ctx=$$!; status=0; \
+	$(call orfs,topaz_rx) finish NUM_CORES=$(SIGNOFF_FLOW_CORES) || status=1; stamp "topaz_rx finish"; \
+	[ $$status -ne 0 ] || $(MAKE) --no-print-directory eco-rx NUM_CORES=$(SIGNOFF_FLOW_CORES) || status=1; stamp "topaz_rx eco"; \
+	wait $$ctx || status=1; cat $(TOPAZ_BUILD)/signoff/topaz_ctx.out | tee -a $$times; \
+	[ $$status -ne 0 ] || SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash $(TOPAZ_ROOT)/scripts/signoff.sh topaz_rx | tee -a $$times || status=1; \
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash $(TOPAZ_ROOT)/scripts/signoff.sh --checks | tee -a $$times || status=1; \
+	$(MAKE) --no-print-directory handoff-views || status=1; stamp "handoff views"; \
+	$(MAKE) --no-print-directory handoff-readback || status=1; stamp "handoff read-back"; \
+	stamp "end, status $$status"; exit $$status
 
 # OWN CHECKS
 # Each prints one result line and exits 1 on a miss and 2 when it cannot judge.
