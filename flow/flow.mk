@@ -74,6 +74,8 @@ $(CTX_VIEW_STAMP): $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/to
 	    mv $(CTX_VIEWS)/scratch/$$file $(CTX_VIEWS)/$$file && echo "$$file replaced"; \
 	  fi; \
 	done
+	$(MAKE) --no-print-directory clock-trees-ctx PHYS_STAGE=$(VIEW_STAGE) PHYS_CORNERS=slow || \
+	  [ -s $(call phys_reports,topaz_ctx,$(VIEW_STAGE))/clock_trees_slow.tsv ]
 	rm -rf $(CTX_VIEWS)/scratch $(CTX_VIEWS)/written.* && touch $@
 
 $(CTX_RESULTS)/$(VIEW_STAGE).odb:

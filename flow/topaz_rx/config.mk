@@ -25,6 +25,8 @@ export SYNTH_HDL_FRONTEND = slang
 
 # CORNERS AND MACROS
 export CORNERS = slow fast
+# The partition's clock table at slow, written with its views
+export CTX_CLOCK_TABLE = $(TOPAZ_BUILD)/topaz_ctx/reports/phys_6_final/clock_trees_slow.tsv
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(PARTITION_VIEWS)/topaz_ctx.lef
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
 	$(TOPAZ_BUILD)/topaz_ctx/results/6_final.gds

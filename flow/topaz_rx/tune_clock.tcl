@@ -7,7 +7,24 @@
 # buffers that the tree builder put above a group of branches that are all
 # late come out, and an early branch gets buffers at its head. A partition's
 # pin counts with the mean late latency inside the partition.
-set ::tune_partition_ns 2.644          ;# topaz_ctx at slow, clock-trees-ctx on ctx-route-2
+# The partition's mean late latency at slow comes from its own clock table
+# (make clock-trees-ctx, written beside its views)
+proc tune_partition_latency {table} {
+  set file [open $table]
+  set sum 0.0
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line "\t"] pin early late
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  close $file
+  if {!$count} { error "no clock pins in $table" }
+  return [expr {$sum / $count}]
+}
+set ::tune_partition_ns [tune_partition_latency $::env(CTX_CLOCK_TABLE)]
+utl::info FLW 985 [format "partition core_clk mean late latency %.3f ns from %s" $::tune_partition_ns $::env(CTX_CLOCK_TABLE)]
 set ::tune_step_ns 0.11                ;# one sg13g2_buf_16 in a delay chain at slow
 set ::tune_tolerance_ns 0.12
 # The target sits a little below the mean, so that delay shared by every
