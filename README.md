@@ -180,13 +180,15 @@ the partition through global placement with the placement, floorplan and scan ch
 `c42c0bd`, with an empty `HOME`, passed 8 of 8 steps in 14 minutes 45 seconds with 6 flow and 4 sign-off
 threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents only.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level, runs
-`signoff` at both levels, and then writes the hand-off views under `build/handoff`, since their SPEF per
-corner is sign-off's own. It takes hours. The project's own checks are named in `SIGNOFF_CHECKS` (for
-example `SIGNOFF_CHECKS="own-checks clock-trees gray-buses flat-timing ir-current scan-sim-ctx
-scan-sim-rx"`). `make handoff-views` writes the views again from the routed databases, and `make
-handoff-readback` times the top on the partition's views and compares the result with `make
-flat-timing`. Other targets: `make help`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level. The
+partition's `signoff` run starts once its views are written and runs beside the top's flow; the top's
+run follows its ECO round. The project's own checks come next (routed power, grid current and IR, clock
+trees over both levels, Gray buses, flat timing, scan shift on the routed netlists, floorplan checks; the
+list can be replaced with `SIGNOFF_CHECKS`), then the hand-off views under `build/handoff` (their SPEF per
+corner is sign-off's own) and their read-back. Stage and check times go to `build/signoff/times.log`.
+It takes hours; `SIGNOFF_FLOW_CORES` and `SIGNOFF_JOBS` pin the thread counts (6 each by default).
+`make handoff-views` writes the views again from the routed databases, and `make handoff-readback` times
+the top on the partition's views and compares the result with `make flat-timing`. Other targets: `make help`.
 
 | Folder | Contents |
 |---|---|
