@@ -577,3 +577,12 @@ failing test, and is listed here.
   clear leaves the index register alone since no judgement reads it while the record is empty, and
   each context's strength is compared before the choice. The worst unbuffered path of the scheduler
   alone went from -0.86 to +0.07 ns, and every output takes the same value in every cycle as before.
+* The next placement (``rx-place-11``, -1.745 ns judged against the tree) showed two 32-bit ripple chains
+  that synthesis builds for a small step: the index before the replay's first word in the scheduler
+  (``rewind_before_q``, -1.92 ns) and the resync index of ``replica_sub``, formed by adding 5 to the live
+  index across the band (``generator_index``, -1.27 ns). The scheduler now keeps the first index itself
+  and compares against the index before it with shifted bounds, which is exact over the whole index
+  range. ``deskew`` counts the resync index beside the word index, a byte at a time like the index, and
+  forms it afresh from a written index while the divider runs, when no word is sent. An assertion in
+  ``replica_sub`` holds the two indices 5 apart at every resync, and fails every bench run when the
+  lead is 4 or the written index is taken one too far.

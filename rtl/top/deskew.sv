@@ -15,6 +15,7 @@ module deskew (
   output logic             word_valid,
   output logic [47:0]      word_data,
   output logic [31:0]      word_index,
+  output logic [31:0]      word_ahead_index,   // word_index + RESYNC_AHEAD, wrapped
   output logic [6:0]       word_position,
   output logic [15:0]      word_symbol,
   output logic             aligned,
@@ -25,6 +26,7 @@ module deskew (
   localparam logic [31:0] WRAP = 32'd4160749568;   // 124 x 2^25 words
   localparam int          WINDOW = 8;              // core cycles a held marker waits
   localparam int          SYMBOL_WORDS = 124;
+  localparam int          RESYNC_AHEAD = 5;        // words a resync of replica_sub lands ahead
 
   // HEADS
   logic [3:0] head_valid;
@@ -160,12 +162,14 @@ module deskew (
       word_valid <= 1'b0;
       word_data <= 48'd0;
       word_index <= 32'd0;
+      word_ahead_index <= 32'(RESYNC_AHEAD);
       word_position <= 7'd0;
       word_symbol <= 16'd0;
     end else begin
       word_valid <= &head_valid;
       word_data <= {entry[3][11:0], entry[2][11:0], entry[1][11:0], entry[0][11:0]};
       word_index <= next_index;
+      word_ahead_index <= next_ahead;
       word_position <= next_position;
       word_symbol <= next_symbol;
     end
@@ -183,6 +187,10 @@ module deskew (
   logic [3:1]  index_carry;        // bytes below all ones
   logic        index_last;         // index is WRAP - 1
   logic [31:0] index_increment;
+  logic [31:0] next_ahead;         // next_index + RESYNC_AHEAD, wrapped
+  logic [3:1]  ahead_carry;
+  logic        ahead_last;
+  logic [31:0] ahead_increment;
 
   assign written_index = (index_value >= WRAP) ? index_value - WRAP : index_value;
   assign divider_busy = divider_count != 6'd0;
@@ -195,6 +203,14 @@ module deskew (
   assign index_increment[7:0] = next_index[7:0] + 8'd1;
   for (genvar k = 1; k < 4; k++) begin : g_index_byte
     assign index_increment[8*k +: 8] = next_index[8*k +: 8] + 8'(index_carry[k]);
+  end
+
+  // The resync index of replica_sub counts beside the index in the same way.
+  // After an index write it is formed from the new index while the divider
+  // runs, when no word is sent, and its carries one cycle later.
+  assign ahead_increment[7:0] = next_ahead[7:0] + 8'd1;
+  for (genvar k = 1; k < 4; k++) begin : g_ahead_byte
+    assign ahead_increment[8*k +: 8] = next_ahead[8*k +: 8] + 8'(ahead_carry[k]);
   end
 
   logic divider_clk;
@@ -228,7 +244,7 @@ module deskew (
 
   clock_gate u_next_gate (
     .clk         (clk),
-    .enable      (index_write | (divider_count == 6'd1) | word_out),
+    .enable      (index_write | (divider_count == 6'd2) | (divider_count == 6'd1) | word_out),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
@@ -240,17 +256,27 @@ module deskew (
       next_symbol <= 16'd0;
       index_carry <= 3'd0;
       index_last <= 1'b0;
+      next_ahead <= 32'(RESYNC_AHEAD);
+      ahead_carry <= 3'd0;
+      ahead_last <= 1'b0;
     end else if (index_write) begin
       next_index <= written_index;
       index_carry <= {&written_index[23:0], &written_index[15:0], &written_index[7:0]};
       index_last <= written_index == WRAP - 32'd1;
+    end else if (divider_count == 6'd2) begin
+      next_ahead <= (next_index >= WRAP - 32'(RESYNC_AHEAD)) ? next_index - (WRAP - 32'(RESYNC_AHEAD)) : next_index + 32'(RESYNC_AHEAD);
     end else if (divider_count == 6'd1) begin
       next_position <= divider_subtract ? 7'(divider_partial - 8'(SYMBOL_WORDS)) : divider_partial[6:0];
       next_symbol <= {divider_quotient[14:0], divider_subtract};
+      ahead_carry <= {&next_ahead[23:0], &next_ahead[15:0], &next_ahead[7:0]};
+      ahead_last <= next_ahead == WRAP - 32'd1;
     end else begin
       next_index <= index_last ? 32'd0 : index_increment;
       index_carry <= {next_index[23:0] == 24'hFFFFFE, next_index[15:0] == 16'hFFFE, next_index[7:0] == 8'hFE};
       index_last <= next_index == WRAP - 32'd2;
+      next_ahead <= ahead_last ? 32'd0 : ahead_increment;
+      ahead_carry <= {next_ahead[23:0] == 24'hFFFFFE, next_ahead[15:0] == 16'hFFFE, next_ahead[7:0] == 8'hFE};
+      ahead_last <= next_ahead == WRAP - 32'd2;
       next_position <= (next_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : next_position + 7'd1;
       next_symbol <= (next_position == 7'(SYMBOL_WORDS - 1)) ? next_symbol + 16'd1 : next_symbol;
     end

@@ -20,6 +20,7 @@ module replica_sub (
   input  logic [6:0]       live_position,
   input  logic [15:0]      live_symbol,
   input  logic [31:0]      live_last_index,
+  input  logic [31:0]      live_ahead_index,    // live_last_index + RESYNC_AHEAD, wrapped
   input  logic [31:0]      replay_due_index,
   input  logic             replay_start,
   input  logic [31:0]      replay_first_index,
@@ -1343,7 +1344,7 @@ module replica_sub (
   assign behind_distance = 12'(oldest_index - live_last_index);
   assign behind = (behind_distance != 12'd0) & (behind_distance < 12'd8);
   assign resync = source_strobe & source_live & ~consume & ~behind;
-  assign resync_index = index_add(live_last_index, 8'(RESYNC_AHEAD));
+  assign resync_index = live_ahead_index;
   assign resync_position = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_position - 7'(SYMBOL_WORDS - RESYNC_AHEAD) : live_position + 7'(RESYNC_AHEAD);
   assign resync_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd1 : live_symbol;
   assign resync_next_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd2 : live_symbol + 16'd1;
@@ -1899,6 +1900,7 @@ module replica_sub (
   for (genvar s = 0; s < 2; s++) begin : g_end_check
     end_before_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(end_written[s] && loaded[s] && !end_reached[s]) || !at_or_after(generator_index, index_add(end_index[s], 8'd1)));
   end
+  resync_index_ahead: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !resync || (live_ahead_index == index_add(live_last_index, 8'(RESYNC_AHEAD))));
   live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 
 endmodule

@@ -80,6 +80,15 @@ module scheduler (
     return difference[32] ? (difference[31:0] < HALF_WRAP + (32'hFFFFFFFF - WRAP + 32'd1)) : (difference[31:0] < HALF_WRAP);
   endfunction
 
+  // at_or_after(a, b - 1) without the decrement: a is at or after the index
+  // before b when a - b is below HALF_WRAP - 1, or is exactly one index back
+  function automatic logic at_or_after_previous(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] difference;
+    difference = {1'b0, a} - {1'b0, b};
+    return difference[32] ? ((difference[31:0] < HALF_WRAP - 32'd1 + (32'hFFFFFFFF - WRAP + 32'd1)) | (difference[31:0] == 32'hFFFFFFFF))
+                          : ((difference[31:0] < HALF_WRAP - 32'd1) | (difference[31:0] == WRAP - 32'd1));
+  endfunction
+
   function automatic logic [31:0] index_back(input logic [31:0] a, input logic [7:0] step);
     return (a >= 32'(step)) ? a - 32'(step) : a + (WRAP - 32'(step));
   endfunction
@@ -432,7 +441,7 @@ module scheduler (
   logic [31:0]      rewind_threshold;    // E - 8
   logic [31:0]      rewind_threshold_q;
   logic [31:0]      rewind_end_q;        // end index behind rewind_threshold_q
-  logic [31:0]      rewind_before_q;     // index before the replay's first word
+  logic [31:0]      rewind_first_q;      // the replay's first index
   logic [3:0]       gap_ahead;
   logic             rewind_judge;
   logic [3:0]       restart_now;
@@ -485,7 +494,7 @@ module scheduler (
       rewind_wait <= 2'd0;
       rewind_threshold_q <= 32'd0;
       rewind_end_q <= 32'(END_MARGIN);
-      rewind_before_q <= 32'd0;
+      rewind_first_q <= 32'd1;
     end else if (break_seen) begin
       rewind_wait <= 2'd0;
     end else if (replay_rewind) begin
@@ -497,7 +506,7 @@ module scheduler (
     end else if (rewind_wait != 2'd0) begin
       rewind_wait <= rewind_wait - 2'd1;
       if (rewind_wait == 2'd3) begin
-        rewind_before_q <= index_back(replay_due_index, 8'd1);
+        rewind_first_q <= replay_due_index;
       end
     end
   end
@@ -508,7 +517,7 @@ module scheduler (
   // needs next. A context in search or accumulate then restarts too, rather
   // than take a stream with a gap.
   for (genvar c = 0; c < 4; c++) begin : g_restart
-    assign gap_ahead[c] = !at_or_after(taken_index[c], rewind_before_q)
+    assign gap_ahead[c] = !at_or_after_previous(taken_index[c], rewind_first_q)
                         & ((state_q[c] == STATE_SEARCH) | (state_q[c] == STATE_ACCUMULATE));
     assign restart_now[c] = rewind_judge & assigned[c] & ~retiring[c] & stream_a[c] & taken_valid[c]
                           & (at_or_after(taken_index[c], rewind_threshold_q) | gap_ahead[c]);

@@ -122,6 +122,7 @@ module topaz_rx (
   logic        word_valid;
   logic [47:0] word_data;
   logic [31:0] word_index;
+  logic [31:0] word_ahead_index;
   logic [6:0]  word_position;
   logic [15:0] word_symbol;
   logic        aligned;
@@ -146,6 +147,7 @@ module topaz_rx (
     .word_valid        (word_valid),
     .word_data         (word_data),
     .word_index        (word_index),
+    .word_ahead_index  (word_ahead_index),
     .word_position     (word_position),
     .word_symbol       (word_symbol),
     .aligned           (aligned),
@@ -242,6 +244,7 @@ module topaz_rx (
     .live_position         (word_position),
     .live_symbol           (word_symbol),
     .live_last_index       (word_index),
+    .live_ahead_index      (word_ahead_index),
     .replay_due_index      (replay_due_index),
     .replay_start          (replay_start),
     .replay_first_index    (replay_first_index),
