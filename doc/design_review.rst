@@ -164,7 +164,8 @@ Review of the SR-5 change
 
 The end restart changes the replay rules, so it was given one independent reading from the
 specification, the change and the requirements alone, before any run covered it. The reading gave
-nine items. They are listed with what was done about each. Only R5-1 has a testbench run so far.
+nine items. They are listed with what was done about each, and with the run that covers each one
+where the ports can show it.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ nine items. They are listed with what was done about each. Only R5-1 has a testb
      - high
      - The scheduler keeps, for each context on sub, the newest index carried since its last start,
        frozen in detect and report, and restarts only contexts whose record is at or after E - 8.
-     - ``carrier`` (context 3 is not restarted)
+     - ``carrier`` (the weak context, context 1, is not restarted)
    * - R5-2
      - With E more than 868 words back, the restart replay starts at live - 868, and the words between
        the newest carried index and that start never reach sub.
@@ -189,50 +190,64 @@ nine items. They are listed with what was done about each. Only R5-1 has a testb
      - The restart replay starts at the older of live - 868 and the next word a running replay owes,
        within 952 words. Beyond that a gap remains, and every context in search or accumulate that
        would see it is restarted; only a context in track can see an index jump (stated).
-     - no run yet (listed)
+     - The start at live - 868 is covered by ``carrier`` and ``slot_release`` (restarted contexts'
+       windows and the ``SLOTS`` reads). The start at an owed word, and the gap beyond 952 words, need
+       an E write within about 1,500 core cycles of a slot load's replay request, and the time from a
+       detection to its slot load is not bounded, so the ports cannot place it.
    * - R5-3
      - Retiring the former owner during the restart replay releases its slot, so replayed words before
        E reach the restarted contexts unsubtracted.
      - medium
      - A slot whose end index is set outlives a retire of its owner and takes no further field writes.
-     - no run yet (listed)
+     - ``slot_release`` (the former owner is retired after the latest E write, and ``SLOTS`` still
+       shows the slot loaded with E set)
    * - R5-4
      - The newest carried index is cleared only by a break, so an E on the other slot shortly after a
        restart triggers a second restart that nothing needs.
      - low
      - The record is re-based to the replay's first index at each end-restart replay.
-     - no run yet (listed)
+     - Not visible at the ports. A second restart that nothing needs starts at the word that the first
+       replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
+       word at or after the second E - 8 since the first restart, because a context in track waits
+       until the replay passes its last word.
    * - R5-5
      - An end restart that replaces a slot load's replay shortens that load's look-back to about 5.5
        symbols.
      - low
      - Stated in the specification (868 to 955 words).
-     - no run yet (listed)
+     - Not placeable from the ports. The restart must come within about 170 core cycles of a load's
+       replay request, and the time from a detection to its slot load is not bounded. ``carrier``
+       replaces a load replay that is already running.
    * - R5-6
      - A slot load in the cycle of a replacing restart lets the new sub context take the old replay's
        word of that cycle and skip about 370 words of the restart replay.
      - low
      - No word is offered on sub in the start cycle of an end restart.
-     - no run yet (listed)
+     - Not placeable from the ports. A slot load in the start cycle of a restart needs the cycle of the
+       scheduler's load, which the ports do not show in advance.
    * - R5-7
      - The stated lag of sub behind live leaves out the rotation fill; a fill over about 180 cycles
        would replay overwritten rows.
      - low
      - Stated: about 927 words and 113 us, with the fill bound. The fill with phase exports running is
        not measured.
-     - no run yet (listed)
+     - ``slot_release``, ``carrier`` (the ``SLOTS`` reads after E + 1024 bound when the restart replay
+       reaches that word, with 170 core cycles of fill). The lag itself is not read at the ports.
    * - R5-8
      - A context in track on sub keeps the words it took before the restart, with the replica still
        subtracted after E.
      - low
      - Stated in the specification.
-     - no run yet (listed)
+     - ``carrier`` (context 3 tracks a code 5 packet on sub across the restart and reports its
+       preamble end from the restart replay's words)
    * - R5-9
      - The ``ctl_start`` row, a break one cycle before the restart, the dump count of a restarted
        context and the port of the restart pulse were not stated.
      - low
      - Stated in the specification.
-     - no run yet (listed)
+     - ``slot_release`` (the restarted context reads state 1 on sub, and ``WINDOWS`` goes on from its
+       count before the restart). The break one cycle before the restart cannot be placed from the
+       ports, and ``ctl_start`` is a partition port.
 
 One case is still open after the fixes: a second E older than the first, written within about 40
 cycles of the first restart, can leave a context in detect whose CIR ended between the two thresholds

@@ -254,8 +254,14 @@ restart only decides which words a context takes and from which stream.
   case is not generated. A context in track goes on.
 * A restarted context is run again from the restart replay's first word, on words formed with the
   slot fields at the restart and E in force. A detection it abandons is not expected.
+* A context in track keeps the words it took from the old replay and takes only newer words from
+  the restart replay. Its stream in the model is the old replay up to the last word carried at the
+  restart and the restart replay after it.
 * A slot with E set is released when sub passes E + 1024 on the restart replay. The reads allow 170
   cycles to the first replayed word and the latest E write.
+* A restarted context reads state 1 on sub, and ``WINDOWS`` holds the windows it dumped before the
+  restart until its first window on the replayed words, which ends at least 190 cycles after the
+  restart. The read allows one window either way of the model's count at both ends of the E write range.
 
 Mutants
 ~~~~~~~
@@ -277,6 +283,13 @@ show, and no run catches them:
 * A lost reset on the register port's write flag, which its gate loads at every sample before any use.
 * A wrong constant in the sweep's ``start || flush`` clear of its found flag, which the first
   candidate of every sweep masks before any comparison.
+* Changes that act only in one core cycle that the ports cannot place: two end index writes whose
+  replays start within three cycles of each other, a stream break in the cycle in which a restarting
+  context settles, and a replay start in the cycle of a sample buffer restart.
+* Changes to the partition's internal order that no input can move, such as the end window's symbol
+  taken one cycle early in the derotator, or a bank clock gate held open.
+
+``runs/mutants.rst`` gives each survivor of the latest draws with its reason or its case.
 
 The ``deskew`` case now runs at a noise sigma of 0.2 throughout (1.0 before), and its exact check on
 the subtracted stream assumes that a phase update reaches the replica within two symbols, which the
@@ -320,13 +333,15 @@ takes effect cannot move the first window.
      - 27 us
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
-       owner on sub), and a weak tag 10 dB below the first, found by context 3 behind both slots.
-       Slot 0's end index is written while sub is far behind it, so nothing restarts. Slot 1's end
-       makes an end restart, which replaces the load replay while sub is still 450 words behind live.
-       Context 2, in search after its own end, restarts, and context 3, whose CIR ended 196 words
-       before E - 8, reports as usual. ``SLOTS`` shows each slot still loaded after its E + 1024 and
-       free once the restart replay has passed that word.
-     - DR-01, SR-2, SR-5, R5-1
+       owner on sub), and a weak tag 10 dB below the first, found by context 1, which a register
+       command starts on sub at slot 1's load. Slot 0's end index is written while sub is far behind
+       it, so nothing restarts. Slot 1's end makes an end restart, which replaces the load replay while
+       sub is still 450 words behind live. Context 2, in search after its own end, restarts, and
+       context 1, whose CIR ended 196 words before E - 8, reports as usual. Context 3 tracks a code 5
+       packet on sub across the restart and reports its preamble end from the restart replay's words.
+       ``SLOTS`` shows each slot still loaded after its E + 1024 and free once the restart replay has
+       passed that word.
+     - DR-01, SR-2, SR-5, R5-1, R5-7, R5-8
      - 128 us
    * - ``slot_release``
      - Strong packet at lag 180 (170-symbol preamble), a weak one at lag 200, 30 symbols later, whose
@@ -335,32 +350,39 @@ takes effect cannot move the first window.
        strong preamble end, so the end restart restarts it. It reports 18 symbols later from new windows,
        with the first path of a slot that stops exactly at E. Without the restart a slot that stops only
        when E is written puts the strong packet, inverted, on the weak context's noise positions, and
-       the first path moves 4.7 samples late. ``SLOTS`` shows slot 0 loaded with E set after E + 1024,
-       then free, then loaded again by the third packet's owner.
-     - DR-02, SR-5
+       the first path moves 4.7 samples late. Right after the restart the weak context reads state 1
+       on sub with its window count kept, and the former owner of slot 0 is retired. ``SLOTS`` shows
+       slot 0 loaded with E set after the retire and after E + 1024, then free, then loaded again by
+       the third packet's owner.
+     - DR-02, SR-5, R5-3, R5-7, R5-9
      - 208 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
        whole symbols), then a lane 1 reset in the middle of an accumulation.
      - DR-05
-     - 123 us
+     - 117 us
    * - ``sweep_edges``
      - A path half a sample after lag 31, so that the last position of one group and the first of the
        next nearly tie, a single path at lag 381 (position 29 of its group), a first path at lag 494
        whose peak lies past lag 495 in the same bank, a first path 12 samples before a peak at a lag of
        3 modulo 4, a faint first path whose fraction depends on every divisor bit, and four code phases
-       of one multipath profile. A context is started every 18 symbols, a window more than a sweep.
+       of one multipath profile. A stronger packet 5 lags after the path at lag 381 comes on after its
+       sweep and leaves before the next one, so that context 3's CIR peak lies at bank position 29.
+       A context is started every 18 symbols, a window more than a sweep.
        Each context runs once on live and once on sub, which carries the live words unchanged while no
        slot is loaded, and every report is compared exactly.
      - DR-07, DR-11
      - 180 us
    * - ``index_wrap``
-     - ``INDEX`` preset 24 symbols below 124 x 2^25. A strong packet accumulates across the wrap, and a
-       weak one is found on a replay that starts a symbol before the wrap. Once slot 0 is released,
+     - ``INDEX`` preset 24 symbols below 124 x 2^25, after an epoch whose subtracted words lie about
+       10^6 indices ahead, so that only the break's clear of the carried record keeps slot 0's E from
+       an end restart (``SLOTS`` free right after E + 1024). A strong packet accumulates across the
+       wrap, and a weak one is found on a replay that starts a symbol before the wrap. Once slot 0 is
+       released,
        context 2 runs on the unsubtracted replay across its return to live words, with its path on a
        lag that lane 0 feeds, and is compared exactly.
      - DR-08
-     - 169 us
+     - 171 us
    * - ``replay``
      - A context sent to sub at the replay start (with a deadline), a 12-word valid gap inside the
        replayed range, and slot 1 loaded while that context accumulates behind slot 0. Each slot's main
@@ -407,23 +429,61 @@ is released at E + 1024::
     ERROR report does not match expectation 3 (first-path time): expected 1806b04d87000000 00003c019c000b0d
     ERROR register 0x0008 read 00000300 at tick 23250, expected 00000309 or 00000309 (mask 0000070f, tolerance 0 modulo 0)
 
-In ``carrier`` both slots are released without waiting for a restart replay::
+In ``carrier`` both slots are released without waiting for a restart replay (the case then had slot 1's
+owner on context 2 and the weak tag on context 3)::
 
     ERROR register 0x0008 read 00000d00 at tick 14738, expected 00000009 or 00000009 (mask 0000000f, tolerance 0 modulo 0)
     ERROR register 0x0008 read 00000400 at tick 15129, expected 00000d00 or 00000d00 (mask 00000f00, tolerance 0 modulo 0)
 
 The first end restart RTL (commit 3257a13) also restarted a context in detect whose CIR ended before
-E - 8 (R5-1). It fails ``carrier``, because context 3 is restarted and its detection is lost::
+E - 8 (R5-1). It fails ``carrier``, because the weak context (then context 3) is restarted and its
+detection is lost::
 
     ERROR expected report 3 from context 3 never arrived: 1c07ec6186000000 000034015e000694
 
-No run makes a second end restart (R5-4), an end restart that starts at the word a running replay
-owes or skips words (R5-2), one that replaces a slot load's replay before its first word (R5-5,
-R5-6), a retire or a stream break during a restart, or an end index write after a stream break that
-would meet a stale record. Coverage misses the abort and retire branches of a
-restarting context in ``ctx_ctrl``, and two mutants survive there: the rewind threshold update of the
-scheduler (two end index writes judged together) and the clear of the carried record at a sample
-buffer restart in ``replica_sub``.
+The later items of the review are checked as follows. Each new check was seen to fail on a copy of the
+RTL with the fault named, built with this bench, and to pass on the RTL as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 36 36
+
+   * - Item
+     - Run
+     - Check
+     - Fault and result
+   * - R5-3
+     - ``slot_release``
+     - Context 0, the owner of slot 0, is retired after the latest E write. ``SLOTS`` reads slot 0
+       loaded with E set after the retire and half way to its release.
+     - Slot released by a retire whatever its end index: ``register 0x0008 read 00000300 at tick
+       23250, expected 00000309``.
+   * - R5-8
+     - ``carrier``
+     - Context 3 tracks a code 5 packet on sub across slot 1's end restart and reports its preamble
+       end at index 210450.
+     - Restart also in track: ``expected report 1 from context 3 never arrived: 3c065a0000033612``.
+   * - R5-9
+     - ``slot_release``
+     - Right after the restart the weak context reads ``STATE`` 0x9 (search on sub) and ``WINDOWS``
+       21 within 2, its count before the restart.
+     - Window count cleared at a restart: ``register 0x0189 read 00000000 at tick 22092, expected
+       00000015``.
+   * - Stale record
+     - ``index_wrap``
+     - The record of the newest word carried on sub is cleared by a stream break, so slot 0's E makes
+       no end restart and ``SLOTS`` reads the slot free 40 words after E + 1024.
+     - Mutant 108 of the top (record kept over the break): ``register 0x0008 read 00000009 at tick
+       10399, expected 00000000``.
+
+The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
+first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
+word at or after the second E - 8 since the first restart. R5-2 beyond the start at live - 868, R5-5
+and R5-6 need an end index write placed within a few hundred core cycles of a slot load's replay
+request, or in its cycle, and the time from a detection to its slot load is not bounded. No run makes
+a retire or a stream break during a restart, which must land in the 16 cycles in which the context
+settles. Coverage misses the abort and retire branches of a restarting context in ``ctx_ctrl`` for
+that reason.
 
 DR-10 is covered by the replays of ``workload``, ``carrier``, ``slot_release``, ``index_wrap`` and
 ``replay``, which are requested at different phases of the symbol (the generator prints each phase).
@@ -467,14 +527,20 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 35 s on four threads. The twelve runs simulate 1663 us together. The end
-restart added 10 us to ``carrier`` (128 us) and ``slot_release`` (208 us). In the sign-off bench check,
-three at a time, the twelve runs' own times added up to 33.4 s, with ``carrier`` at 2.3 s and
-``slot_release`` at 4.2 s. Run one after another on a machine shared with other jobs, the earlier cases
-took 35.5 s and 36.3 s. With a load average near 6, the current cases took 41.1 s, run in turn with the
-earlier ones, which took 39.0 s, and ``carrier`` and ``slot_release`` took 2.5 s and 5.2 s against
-2.5 s and 5.7 s before. The load sets these figures more than the cases do. Without the optimisation
-flags of ``make`` they take about half as long again.
+The build takes about 20 s on four threads. The twelve runs simulate 1659 us together. Sign-off gives
+their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
+bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
+took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
+21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
+one after another on a loaded machine, and the load set them more than the cases did. Without the
+optimisation flags of ``make`` the runs take about half as long again.
+
+The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
+interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
+takes about 121 us after a load. ``valid_gap`` now ends two symbols after its index read behind the
+realignment (117 us, 123 before). A ``slot_release`` whose strong owner accumulates 4 windows would
+be 12 symbols shorter, but the restarted weak context then no longer reports the exact-stop first
+path, so the case stays as it is.
 
 Own checks
 ----------

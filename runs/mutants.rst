@@ -124,3 +124,100 @@ candidate of every sweep masks. With the new cases (``signoff run
 signoff/topaz_rx.toml --only mutants -j 3`` on ``d3aa433`` with the cases of
 the next commit, 1,187 s) the top catches 28 of 30 (93.3%) and 18 of 20 (90%),
 and exactly those four survive.
+
+End restart round
+-----------------
+
+On the RTL of ``3e025fe`` the mutant check passed at both levels, with eight survivors at the top
+and six in the partition's own draw (``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants -j 4``, runs ``rx-mut-before`` and ``ctx-mut-before``). We read each
+survivor's change in ``mutants/mutants.csv`` and ran it against the cases through its
+``runs/NUMBER.log.cmd``, with ``+test`` set to the case in question. The same RTL with the cases of
+this round gave the second pair of runs (``rx-mut-after``, ``ctx-mut-after``):
+
+==========  ======  ===================  ===================  ==========================  ========
+level       cases   all draw (30)        control draw (20)    survivors                   mutants
+==========  ======  ===================  ===================  ==========================  ========
+topaz_rx    before  27 caught, 90.0%     15 caught, 75%       10 16 22 91 94 96 97 108    823 s
+topaz_rx    after   28 caught, 93.3%     17 caught, 85%       10 22 94 96 97              610 s
+topaz_ctx   before  28 caught, 93.3%     16 caught, 80%       15 26 91 96 100 102         217 s
+topaz_ctx   after   28 caught, 93.3%     16 caught, 80%       15 26 91 96 100 102         209 s
+==========  ======  ===================  ===================  ==========================  ========
+
+At the top one mutant was proved to change nothing and replaced in both draws.
+
+Three of the top's survivors change what the ports show, and each got a sharper case. Each case
+fails with its mutant and passes without it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Case
+   * - 16
+     - ``u_ctx3`` bank position 29 takes a sample in every cycle without a word, so its dump gains
+       the held sample about twice a window on the live stream.
+     - ``sweep_edges``: a stronger packet 5 lags after context 3's path at lag 381 comes on after its
+       sweep and leaves before the next one, so the CIR peak of context 3 lies at position 29 and its
+       ``peak_mag`` is compared exactly (``report does not match expectation 6 (word 1 fields)``).
+   * - 91
+     - ``u_ctx3`` takes words on sub that are not newer than its last one, so a rewind of sub repeats
+       them.
+     - ``carrier``: context 3 tracks a code 5 packet on sub across slot 1's end restart. With the
+       mutant it takes the rewound words again and reports its preamble end late
+       (``report does not match expectation 1 (end index)``).
+   * - 108
+     - The record of the newest word carried on sub survives a stream break.
+     - ``index_wrap``: an epoch with sub words about 10^6 indices ahead comes before the break to the
+       case's index, so the kept record passes slot 0's E at once and makes an end restart. ``SLOTS``
+       then still shows the slot loaded 40 words after E + 1024 (``register 0x0008 read 00000009``).
+
+The other five change nothing that the ports can show:
+
+* 10, the derotator's multiply valid without reset, and 94, the register port's write flag without
+  reset, are loaded before any use.
+* 22, the sample SRAM's read enable during a write, gives write-through data that is never captured.
+* 96, the scheduler's rewind threshold also taken during the three judgement cycles, differs only when
+  a second end index write starts its replay within those cycles, which the ports cannot place.
+* 97, the replica's reference point taken from a replay start in the cycle of a sample buffer restart,
+  is rewritten by the next replay start before any slot uses it, because the restart releases both
+  slots and no slot is loaded while the datapath gate is closed.
+
+Mutant 106 of the earlier CI draw (a term of ``held_ready`` in ``sample_buf``) is caught in this
+draw by ``workload``, whose ``STATUS`` read after the replay has caught up finds the replay still
+running.
+
+The first version of the new ``carrier`` moved the owner of slot 1 from context 2 to context 1, so
+that the scheduler would start the weak context behind it. Mutant 93 (the add-back tap of
+``u_ctx2.u_first_path``) then survived, because only an owner on sub uses the add-back. The owner is
+back on context 2, the weak context 1 is started by a register command at the slot load, and 93 is
+caught again (``report does not match expectation 6 (end index)``).
+
+None of the partition's six survivors can be shown from the ports:
+
+* 15, the bank clock gate's test enable inverted, keeps the bank clock running. The flush at every
+  stop clears the code line, so an idle bank takes nothing and dumps nothing. Only power changes.
+* 26, the loop's symbol taken in the cycles around the peak position's dump instead of in it, is
+  equivalent. The reader's symbol changes only after a window's last position, so the cycles on
+  either side of position 24 hold the same window's symbol.
+* 91, the drain that ignores the derotator pipeline, leaves the order unchanged. A window's dumps
+  leave the bank one per cycle, so the CIR is still busy with the earlier ones while the last passes
+  the derotator. That spacing is set by the bank, not by any input.
+* 96, a detection counted as queued while it waits, matters only while the detection waits, which
+  lasts more than one cycle only behind an earlier detection of the same context. That context's
+  preamble end report is then already queued, so the end found meanwhile changes nothing. A trial
+  case with two detections of one context and their ends under ``rpt_ready`` low for 70 symbols gave
+  the same four reports in order with and without the mutant. It is not kept, since the bench has its
+  twelve runs.
+* 100, a correlator's shadow valid without reset, loads 0 at the first bank clock edge in reset,
+  because the reset holds its inputs at 0, and a 1 from power-up keeps the bank gate open for that
+  edge.
+* 102, a restart that completes in the cycle of a stream break, needs the break in the single cycle in
+  which the restarting context settles, which the ports cannot place.
+
+The runs with coverage on the same sources (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 4``) gave the same survivors and figures at both levels, with
+line and branch coverage of 99.57% and 98.50% at the top and 99.36% and 97.96% in the partition.
+Both passed every check they ran.

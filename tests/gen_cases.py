@@ -910,6 +910,10 @@ SWEEP_PATHS = {
 }
 
 
+LATE_PEAK_FROM = 13  # windows after the first window of the sweep
+LATE_PEAK_SYMBOLS = 17
+
+
 def sweep_edges(rounds=2):
     case = Case("sweep_edges", "Sweep edges and circular first path: a path between two search groups, a single "
                 "path at the 30th position of a group, a first path at lag 494 with its peak past lag 495, a first "
@@ -946,6 +950,14 @@ def sweep_edges(rounds=2):
             p = case.add(Packet(code, sample_for_lag(case, lag, word), 8.0, paths=SWEEP_PATHS[kind],
                                 phase=0.1 * c + 0.3 * r, preamble=length, sfd=False, seed=4 * r + c))
             runs.append((r, c, kind, lag, p, case.tick_at_index(start_symbol + 60, seg)))
+            if (r, c) == (0, 3):
+                # A stronger packet 5 lags later comes on after this sweep has passed its group and
+                # leaves before the next context sweeps there, so the CIR peak of context 3 lies at
+                # bank position 29, five places after the searched peak.
+                first = start_symbol // SYMBOL + 1 + LATE_PEAK_FROM
+                word = case.tick_at_index(SYMBOL * first, seg)
+                case.add(Packet(code, sample_for_lag(case, lag + 5, word), 16.0, phase=0.6,
+                                preamble=LATE_PEAK_SYMBOLS, sfd=False, seed=9))
 
     end = max(tick for *_, tick in runs) + SYMBOL * (length + 6)
     case.end(end)
@@ -1131,28 +1143,37 @@ def sub_owner(case, seg, cfg, replay, slots, first_index, last, strong, owners, 
     return events, Owner(events, strong, replay=replay, first_index=own.slot.first_index, live_at=live_at)
 
 
+TRACK_LAG = 90
+TRACK_FIRST = 60
+TRACK_LENGTH = 50
+TRACK_SYMBOLS_BEFORE = 34
+
+
 def carrier():
     case = Case("carrier", "Carrier offset with overlapping packets: a strong tag at +10 ppm, a second strong "
                 "tag found on the subtracted stream, and a weak tag 10 dB below", seed=31, sigma=1.0)
     strong = 1000
     contexts = {
         0: dict(code=3, detect=100, first_path=24),
+        1: dict(code=3, detect=35, accumulate=4, first_path=24),
         2: dict(code=3, detect=60, first_path=24),
-        3: dict(code=3, detect=35, accumulate=4, first_path=24),
     }
-    configs = case.startup(0x30000, contexts, ctrl=0xC1, strong=strong)
+    configs = case.startup(0x30000, contexts, ctrl=0x41, strong=strong)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     case.add(Packet(3, sample_for_lag(case, 150, t0), 8.0, paths=((0.0, 1.0, 0.0), (2.6, 0.45, 0.35)), ppm=10,
                     preamble=100, seed=1))
     case.add(Packet(3, sample_for_lag(case, 330, t0), 5.5, ppm=-6, phase=0.3, preamble=104, seed=2))
     case.add(Packet(3, sample_for_lag(case, 20, t0), 2.5, ppm=4, phase=0.6, preamble=140, seed=3))
+    case.add(Packet(5, sample_for_lag(case, TRACK_LAG, t0 + TRACK_FIRST * SYMBOL), 5.0, ppm=-2, phase=0.9,
+                    preamble=TRACK_LENGTH, seed=4))
     end = t0 + SYMBOL * 124
     case.end(end)
     case.synthesize(end + 200)
 
     case.at(case.tick_for_phase(t0))
     start0 = case.command(0, START_LIVE)
+    config3 = case.configure(3, code=5, detect=50, accumulate=4, first_path=48)
     ev0 = run_live(case, configs[0], start0, end)
     check_lag(case, ev0, 150, "context 0")
     owner0 = Owner(ev0, strong)
@@ -1163,16 +1184,20 @@ def carrier():
     ev2, owner2 = sub_owner(case, seg, configs[2], replay, [owner0.slot], replay.start, last, strong, [owner0])
     check_lag(case, ev2, 330, "context 2")
 
-    # context 3 starts at the load of slot 1, behind both slots
+    # context 1 is started on sub at the load of slot 1, behind both slots
     sub = case.sub(seg, replay, [owner0.slot, owner2.slot])
-    ev3 = tm.run_context(configs[3], sub, replay.sub_index(owner2.load), last,
+    start1 = case.tick_at_index(owner2.load, seg)
+    while not 40 <= replay.sub_index(case.index(start1)) % SYMBOL <= 84:
+        start1 += 1
+    case.emit(start1, f"wr {COMMAND:04x} {(START_SUB << 2) | 1:08x}")
+    ev1 = tm.run_context(configs[1], sub, replay.sub_index(case.index(start1)), last,
                          excluder([owner0, owner2], replay.live_index))
-    check_lag(case, ev3, 20, "context 3")
+    check_lag(case, ev1, 20, "context 1")
 
     # END RESTART
     # Slot 0's E comes while the load replay is still far behind it, so nothing restarts. Slot 1's
     # owner is on sub, so its E restarts the replay. Context 2 is in search after its own end and
-    # restarts. Context 3's CIR ended before E - 8, so it reports as usual.
+    # restarts. Context 1's CIR ended before E - 8, so it reports as usual.
     if end_restart(owner0, replay) is not None:
         raise ValueError("carrier: slot 0's end index makes an end restart")
     probe = tm.run_context(configs[2], case.sub(seg, replay, [owner0.slot]), replay.start, last,
@@ -1191,25 +1216,61 @@ def carrier():
     restart = end_restart(owner2, replay, replay.live_index)
     if restart is None or not restarts(ended2, replay, restart, end1):
         raise ValueError("carrier: context 2 is not restarted at slot 1's end index")
-    if restarts(ev3, replay, restart, end1):
-        raise ValueError("carrier: context 3 is restarted at slot 1's end index")
+    if restarts(ev1, replay, restart, end1):
+        raise ValueError("carrier: context 1 is restarted at slot 1's end index")
     before2 = before_restart(ev2, replay, restart, end1)
-    held3 = holds_of(ev3, replay.live_index)
+    held1 = holds_of(ev1, replay.live_index)
     after2 = tm.run_context(configs[2], case.sub(seg, restart, [owner0.slot, owner2.slot]), restart.start,
-                            restart.sub_index(case.index(end)), excluder([owner0] + held3, restart.live_index))
-    cir3 = detect_index(events_of(ev3, "detect")[0])
+                            restart.sub_index(case.index(end)), excluder([owner0] + held1, restart.live_index))
+    cir1 = detect_index(events_of(ev1, "detect")[0])
     case.notes.append(f"slot 1 end index {end1}, end restart at live index {restart.request} from {restart.start}; "
-                      f"context 3's CIR ended {ahead(end1 - 8, cir3)} words before E - 8")
+                      f"context 1's CIR ended {ahead(end1 - 8, cir1)} words before E - 8")
+
+    # CONTEXT IN TRACK
+    # Context 3 follows a code 5 packet on sub and tracks it across the end restart, so it goes on.
+    # It takes the old replay's words up to the last one carried at the restart, then only newer
+    # words from the restart replay, and ends its preamble on those.
+    carried = replay.sub_index(restart.request)
+    target3 = SYMBOL * (restart.start // SYMBOL - TRACK_SYMBOLS_BEFORE)
+    start3 = start0 + ACCESS_TICKS * 8
+    while not (ahead(replay.sub_index(case.index(start3)), target3) >= 0
+               and 40 <= replay.sub_index(case.index(start3)) % SYMBOL <= 84):
+        start3 += 1
+    first3 = replay.sub_index(case.index(start3))
+    old_sub = case.sub(seg, replay, [owner0.slot, owner2.slot])
+    new_sub = case.sub(seg, restart, [owner0.slot, owner2.slot])
+
+    def tracked(index):
+        return old_sub.word(index) if ahead(index, carried) <= 0 else new_sub.word(index)
+
+    ev3 = tm.run_context(config3, tm.Stream(tracked), first3, restart.sub_index(case.index(end)))
+    check_lag(case, ev3, TRACK_LAG, "context 3")
+    ends3 = events_of(ev3, "end")
+    if restarts(ev3, replay, restart, end1) or not ends3 or ahead(ends3[0]["end_index"], carried + 2 * SYMBOL) < 0:
+        raise ValueError("carrier: context 3 does not track across the end restart")
+    if events_of(ev3, "detect")[0]["peak_mag"] >= strong:
+        raise ValueError("carrier: context 3's detection would load a slot")
+    case.emit(start3, f"wr {COMMAND:04x} {(START_SUB << 2) | 3:08x}")
+
+    def live_at3(index):
+        return replay.live_index(index) if ahead(index, carried) <= 0 else restart.live_index(index)
+
+    tracking = expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=live_at3)
+    if len(tracking) != 2 or case.expects[tracking[1]].split()[12] != "0":
+        raise ValueError("carrier: context 3's preamble end is not required")
+    case.notes.append(f"context 3 on sub from index {first3} (tick {start3}), tracks across the restart and ends "
+                      f"its preamble at {ends3[0]['end_index']}, {ahead(ends3[0]['end_index'], carried)} words after "
+                      f"the last word carried at the restart")
 
     ev0 = run_live(case, configs[0], start0, end,
-                   excluded=excluder([owner2] + held3 + holds_of(after2, restart.live_index), lambda i: i))
+                   excluded=excluder([owner2] + held1 + holds_of(after2, restart.live_index), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg)
     # The owner on sub must keep its packet after the load. When its preamble end comes depends on
     # when each phase update reaches the replica, which the specification leaves open, so the end
     # report may come late or not at all, but never early.
     expect_context(case, 2, before2, 1, end, seg, loose=True, live_at=replay.live_index, optional_ends=True)
     expect_context(case, 2, after2, 1, end, seg, loose=True, live_at=restart.live_index)
-    expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 1, ev1, 1, end, seg, loose=True, live_at=replay.live_index)
     late = 20 * SYMBOL
     true_end = probe_end["end_index"]
     if not events_of(before2, "end"):
@@ -1219,7 +1280,7 @@ def carrier():
     # Both slots stay loaded past E + 1024 until the restart replay has carried that word.
     case.at(case.tick_at_index(owner2.load, seg) + 300)
     case.read(SLOTS, 0x0501, 0x0707)
-    case.read(CONTEXTS, 0x8800, 0x8808)
+    case.read(CONTEXTS, 0x0880, 0x0888)
     unchanged0, early0, late0 = release_span(owner0.end[1], replay, restart)
     unchanged1, early1, late1 = release_span(end1, replay, restart)
     if ahead(early0, unchanged0) < 100 or ahead(early1, unchanged1) < 100:
@@ -1378,9 +1439,14 @@ def slot_release_at(early_gain):
                       f"against {inside[1]:.3f} with the exact stop), "
                       f"{redo['first_symbol'] - late['first_symbol']} symbols after the report without restart")
 
+    # RETIRE OF THE FORMER OWNER
+    # Context 0 is retired after the latest E write that the specification allows, while the
+    # restart replay still needs slot 0's replica for the words before E, so the slot must stay.
+    latest_write = owner0.end[1] - 1 + END_WRITE_LATE
+    retire0 = case.tick_at_index(latest_write, seg) + 25
     ev0 = run_live(case, configs[0], start0, end,
                    excluded=excluder(holds_across(before2, after2, replay, restart), lambda i: i))
-    expect_context(case, 0, ev0, 0, end, seg)
+    expect_context(case, 0, ev0, 0, end, seg, last_tick=retire0)
     expect_context(case, 1, ev1, 0, end, seg)
     expect_context(case, 2, before2, 1, end, seg, loose=True, live_at=replay.live_index)
     weak = expect_context(case, 2, after2, 1, end, seg, loose=True, live_at=restart.live_index)
@@ -1388,10 +1454,26 @@ def slot_release_at(early_gain):
         raise ValueError("slot_release: the weak detection is too close to the end to be required")
     expect_context(case, 3, ev3, 0, end, seg)
 
+    # RESTARTED CONTEXT
+    # It searches on sub from the restart on, and its window count goes on from the windows it
+    # dumped before. Its first window on the replayed words ends at least 190 cycles after the
+    # restart, later than these reads.
+    case.at(retire0)
+    case.command(0, RETIRE)
+    earliest = restart.request - UPDATE_LATENCY
+    counts = [window_count(ev2, first2, replay.sub_index(live)) for live in (earliest, latest_write + 16)]
+    if ahead(restart.sub_index(case.index(case.cursor + 2 * ACCESS_TICKS)), restart.start + 190) >= 0:
+        raise ValueError("slot_release: the window count is read after the restarted context's first window")
+    case.read(context_register(2, STATE), 0x9, 0xF)
+    case.read(context_register(2, WINDOWS), (counts[0] + counts[1]) // 2, 0xFFFF,
+              tolerance=(counts[1] - counts[0] + 1) // 2 + 1)
+
     # SLOT READS
-    # Slot 0 stays loaded past E + 1024 until the restart replay has carried that word.
-    case.at(case.tick_at_index(owner0.end[0], seg) + 200)
+    # Slot 0 stays loaded after its owner's retire and past E + 1024, until the restart replay has
+    # carried that word.
     case.read(SLOTS, 0x0309, 0x070F)
+    case.notes.append(f"context 0 retired at tick {retire0}; context 2 dumped {counts[0]} to {counts[1]} windows "
+                      f"before the restart")
     case.at(case.tick_at_index((unchanged + released_early) // 2, seg))
     case.read(SLOTS, 0x0309, 0x070F)
     case.at(case.tick_at_index(released, seg) + 100)
@@ -1438,7 +1520,6 @@ def valid_gap():
     third = case.add(Packet(8, second.start + 38 * tm.SYMBOL_SAMPLES + 101, 7.0, paths=paths, ppm=1, phase=0.5,
                             preamble=64, seed=3))
     end = third.start // 4 + 30 * SYMBOL
-    case.end(end)
     case.synthesize(end + 200)
 
     case.at(case.tick_for_phase(t0))
@@ -1473,12 +1554,14 @@ def valid_gap():
     case.read(STATUS, 0x1 | (after.epoch << 8), 0xFF01)
     case.read_index(tolerance=16)
     case.read(CONTEXTS, 0, 0xFFFF)
-    case.at(end - 20)
+    case.wait(2 * SYMBOL)
     case.read_index(tolerance=16)
+    case.end(case.cursor + 20)
     return case
 
 
 CATCH_UP_LAG = 289
+STALE_INDEX = 0x100000
 
 
 def index_wrap():
@@ -1489,7 +1572,16 @@ def index_wrap():
         0: dict(code=4, detect=100, accumulate=4, first_path=24, tap_gain=1024),
         1: dict(code=4, detect=35, accumulate=4, first_path=24),
     }
-    configs = case.startup(tm.WRAP - SYMBOL * 24 - 70, contexts, ctrl=0x21, strong=strong)
+    # STALE RECORD
+    # The subtracted stream first carries words far ahead of the indices that follow the break
+    # below. The break must clear the block's record of the newest word carried, or slot 0's E
+    # would find it passed and make an end restart.
+    case.at(40)
+    case.set_index(STALE_INDEX)
+    case.command(3, START_LIVE)
+    case.at(case.cursor + 2 * MARKER_PERIOD)
+    case.command(3, RETIRE)
+    configs = case.startup(tm.WRAP - SYMBOL * 24 - 70, contexts, ctrl=0x21, strong=strong, tick=case.cursor + 10)
     seg = case.segments[-1]
     t0 = seg.word + SYMBOL
     case.add(Packet(4, sample_for_lag(case, 400, t0), 8.0, paths=((0.0, 1.0, 0.0), (6.1, 0.4, 0.8)), ppm=-8,
@@ -1523,6 +1615,17 @@ def index_wrap():
     case.read_index()
     case.at(wrap_tick + 300)
     case.read_index()
+
+    # Slot 0 is free once sub passes E + 1024. An end restart at E would have moved sub back by
+    # the difference between its start and the replay's lag, so the slot would still be loaded.
+    write, end0 = owner0.end
+    rewind = ahead(replay.sub_index(write), (write - RESTART_DEPTH) & ~3)
+    if rewind < 100:
+        raise ValueError(f"index_wrap: an end restart at slot 0's E moves sub back by {rewind} words only")
+    free = replay.live_index(end0 + 1024)
+    case.at(case.tick_at_index(free, seg) + 40)
+    case.read(SLOTS, 0, 0x0101)
+    case.notes.append(f"slot 0 end index {end0}, free at {free}; an end restart would move sub back {rewind} words")
 
     # Context 2 starts on sub once slot 0 is released, so that nothing subtracts from the words it
     # takes, and is compared exactly. Its accumulation runs across the end of the replay, where the
