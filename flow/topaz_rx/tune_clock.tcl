@@ -170,6 +170,46 @@ proc tune_trim {inst} {
   return $removed
 }
 
+# PARTITION CLOCKS FROM THE PORT
+# The partitions' registers lie 2.2 to 2.9 ns below their pins, the latest of
+# the core tree. The tree builder put five root levels and up to seven delay
+# buffers above the partition gates (3.1 ns to the pins at slow) and then
+# balanced the top's registers to the partitions' with 25 delay buffers below
+# the datapath gate, so the insertion over both levels came to 6.49 ns
+# against 5.1 (rx-grt-7). Each partition gate, which sits beside the core_clk
+# pin, therefore takes the port's own net, the buffers left without a load
+# come out, and the top's branches are tuned to the partitions' registers.
+proc tune_drop_unloaded {net} {
+  set removed 0
+  while {$net ne "NULL" && ![llength [tune_loads $net]] && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match "*buf*" [[$inst getMaster] getName]]} break
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $input_net
+  }
+  return $removed
+}
+
+set port_net [[$::tune_block findBTerm core_clk] getNet]
+set bypassed 0
+set dropped 0
+foreach inst [$::tune_block getInsts] {
+  if {![tune_is_gate $inst] || ![string match "g_partition_gate*" [$inst getName]]} continue
+  set clock_input [$inst findITerm CLK]
+  set feed [$clock_input getNet]
+  if {$feed eq $port_net} continue
+  $clock_input disconnect
+  $clock_input connect $port_net
+  incr dropped [tune_drop_unloaded $feed]
+  incr bypassed
+}
+utl::info FLW 986 "$bypassed partition gates on the core_clk port net, $dropped tree buffers above them removed"
+
 set ::tune_serial 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
@@ -182,6 +222,8 @@ for {set round 1} {$round <= 3} {incr round} {
   array unset ::tune_below
   set total 0.0
   set weight 0
+  set partition_total 0.0
+  set partition_weight 0
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[tune_is_gate $inst]} continue
@@ -191,6 +233,8 @@ for {set round 1} {$round <= 3} {incr round} {
       set own 0
       if {[[$inst getMaster] getName] eq "topaz_ctx"} {
         set arrival [expr {$arrival + $::tune_partition_ns}]
+        set partition_total [expr {$partition_total + $arrival}]
+        incr partition_weight
       }
     }
     set head [tune_head $inst]
@@ -209,7 +253,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   if {$round == 1} {
-    set target [expr {$total / $weight - $::tune_bias_ns}]
+    if {!$partition_weight} { error "no partition clock pin on core_clk" }
+    set target [expr {$partition_total / $partition_weight - $::tune_bias_ns}]
   }
   foreach key [array names branch_count] {
     set ::tune_offset($key) [expr {$branch_sum($key) / $branch_count($key) - $target}]
