@@ -38,3 +38,6 @@ rx-grt-6b,topaz_rx,5_1_grt,-2.318,-1001.9,,0,,,,c6131fa,rerun of rx-place-9's gl
 rx-outline-1,topaz_rx,5_1_grt,-5.340,-2659,,271526,,7739432,,03ea879,2:1 outline 3937.44 x 1965.60 um with an east column and regions on a scratch build; placed -1.86 (ideal clocks); global route stopped at overflow 271526; kept off main
 ctx-route-3,topaz_ctx,6_final,0.142,0,-0.007,0,0,1216548,,0f876b6,this round's partition RTL with the 25.2 um TopMetal1 grid and input diodes; flow report WNS 0.00; full sign-off without an ECO round: 27 pass; hold -0.007 at fast at two endpoints; A_WEN slew; record figures updated after the run
 rx-place-10,topaz_rx,3_place,-1.840,-126.8,,,,,,1e5d777,this round's RTL on the 1.71:1 outline with placement judged against the tree; judged -2.145 at the end of the setup rounds (worst u_scheduler.rewind_before_q of the end restart); flow report -1.84 with ideal clocks; old partition views
+ctx-route-4,topaz_ctx,6_final,0.136,0,0.018,0,0,1216548,38997,b2f7aad,empty build; finish 25 min and ECO 8 min at 6 threads; one ECO round (7 hold buffers and one driver upsized); full sign-off SIGNOFF PASS with 30 checks after the two pending rows were removed
+rx-place-11,topaz_rx,3_place,-1.510,-17.5,,,,6282311,,690c06a,scheduler compares shortened; judged against the tree -1.745 (worst u_scheduler.rewind_before_q, a 32-bit decrement ripple) then -1.92 in a separate session; place 30 min at 6 threads
+rx-grt-7,topaz_rx,5_1_grt,-2.430,-382.6,,0,,6665269,,690c06a,tree and global route of rx-place-11; no overflow; core insertion 6.485 ns and skew 0.992 ns over both levels at slow (placement estimate); partition pins 3.1 ns behind five root levels and delay buffers; CTS 9 min and GRT 10 min
