@@ -94,7 +94,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/pre_cts.tcl
 # The kit's fanout limit of 8 binds the tree too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# A buffer every 100 um strung up to 30 sg13g2_buf_16 between the port and a
+# register of replica_sub, since each gated branch crosses the band from its
+# gate's row to its tree's root and back (rx-place-12 tree). At 200 um the core
+# insertion over both levels went from 5.71 to 4.91 ns at slow.
+export CTS_BUF_DISTANCE = 200
 # Sign-off extracts with 1.12 and 0.88 times the nominal capacitance, and the
 # gated and free branches of the tree shift apart by corner; the first routed
 # partition missed hold by 0.13 ns and setup by 0.10 ns against a 0.05 margin
