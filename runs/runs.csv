@@ -41,3 +41,5 @@ rx-place-10,topaz_rx,3_place,-1.840,-126.8,,,,,,1e5d777,this round's RTL on the 
 ctx-route-4,topaz_ctx,6_final,0.136,0,0.018,0,0,1216548,38997,b2f7aad,empty build; finish 25 min and ECO 8 min at 6 threads; one ECO round (7 hold buffers and one driver upsized); full sign-off SIGNOFF PASS with 30 checks after the two pending rows were removed
 rx-place-11,topaz_rx,3_place,-1.510,-17.5,,,,6282311,,690c06a,scheduler compares shortened; judged against the tree -1.745 (worst u_scheduler.rewind_before_q, a 32-bit decrement ripple) then -1.92 in a separate session; place 30 min at 6 threads
 rx-grt-7,topaz_rx,5_1_grt,-2.430,-382.6,,0,,6665269,,690c06a,tree and global route of rx-place-11; no overflow; core insertion 6.485 ns and skew 0.992 ns over both levels at slow (placement estimate); partition pins 3.1 ns behind five root levels and delay buffers; CTS 9 min and GRT 10 min
+rx-place-12,topaz_rx,3_place,-0.230,-5.05,,,,,,fb77601,decrement and resync ripples removed; judged against the tree -0.683 (worst u_replica_sub.generator_symbol, 44 stages); flow report -0.23 with ideal clocks; place 34 min at 6 threads
+rx-grt-8,topaz_rx,5_1_grt,-2.040,-898.4,,0,,,,18da181,tree of rx-place-12 with the partition gates on the port net (100 um buffer distance); no overflow; core insertion 5.708 and skew 2.044 ns (placement estimate); not routed
