@@ -11,10 +11,11 @@ The block is **not signed off**. Its known misses are listed at the end.
 Outline and pins
 ----------------
 
-The outline in ``flow/topaz_rx/config.mk`` is 3630.24 x 2120.58 um (7.698 mm2, 1.71:1), with the core
-inset by 20.16 um east and west and 18.90 um north and south. It is being redrawn near 2:1 at about
-the same area, so we give the pins by edge, order and layer. Their coordinates follow from
-``flow/topaz_rx/pins.tcl`` on whatever outline is built, and are not repeated here.
+The outline in ``flow/topaz_rx/config.mk`` is 3733.44 x 2071.44 um (7.734 mm2, 1.80:1), with the core
+inset by 7.68 um east and west, 7.56 um south and 3.78 um north. The partition row fills the north part
+of the core from its west end, and the east edge from 676.62 um up lies beside the column east of the
+row. We give the pins by edge, order and layer. Their coordinates follow from ``flow/topaz_rx/pins.tcl``
+and are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +29,22 @@ the same area, so we give the pins by edge, order and layer. Their coordinates f
      - Metal2
      - 4.80 um
      - West to east: the lane 0 group, the lane 1 group, ``core_clk``, ``core_rst_n``, the lane 2 group
-       and the lane 3 group. ``core_clk`` sits at the middle of the edge, and the groups are 19.20 um
-       apart. Each lane group holds, west to east, ``laneN_i[0]`` to ``laneN_i[5]``, ``laneN_q[0]``,
-       ``laneN_clk``, ``laneN_rst_n``, ``laneN_q[1]`` to ``laneN_q[5]``, ``laneN_marker`` and
-       ``laneN_valid`` (66 pins).
+       and the lane 3 group. ``core_clk`` sits under the middle of the partition row, and the groups
+       are 19.20 um apart. Each lane group holds, west to east, ``laneN_i[0]`` to ``laneN_i[5]``,
+       ``laneN_q[0]``, ``laneN_clk``, ``laneN_rst_n``, ``laneN_q[1]`` to ``laneN_q[5]``,
+       ``laneN_marker`` and ``laneN_valid`` (66 pins).
    * - East
      - Metal3
      - 1.68 um
-     - South to north from 10.08 um above the core's lower edge: ``rpt_valid``, ``rpt_ready``,
+     - South to north from 10.08 um above the partition row's lower edge: ``rpt_valid``, ``rpt_ready``,
        ``rpt_data[0]`` to ``rpt_data[63]``, a gap of 10.08 um, then ``reg_req``, ``reg_ack``,
        ``reg_write``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]`` and ``reg_rdata[0]`` to
        ``[31]`` (149 pins).
    * - West
      - Metal3
      - 3.36 um
-     - South to north from 40.32 um above the core's lower edge: ``scan_en``, ``test_mode``,
-       ``scan_in[0]`` to ``[15]`` and ``scan_out[0]`` to ``[15]`` (34 pins).
+     - South to north, centred on the height of the band below the partition row: ``scan_en``,
+       ``test_mode``, ``scan_in[0]`` to ``[15]`` and ``scan_out[0]`` to ``[15]`` (34 pins).
    * - North
      -
      -

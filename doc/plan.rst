@@ -474,7 +474,7 @@ FLOORPLAN
 ---------
 
 The outlines follow the placed cell areas of the runs named, at the specification's utilizations. The
-die areas below (partition 1.217 mm2, top 7.698 mm2) are the figures for the locked limits.
+die areas below (partition 1.217 mm2, top 7.734 mm2) are the figures for the locked limits.
 
 * Partition. The scan flip-flops raised the placed cell area to 556,800 um2 (run ``ctx-outline-4``).
   At 53% that needs 1.048 mm2 of rows, and the two SRAMs with their 10 um keep-outs take another
@@ -483,13 +483,38 @@ die areas below (partition 1.217 mm2, top 7.698 mm2) are the figures for the loc
   pin edges for ``cir_acc``, ``derotator`` and ``first_path``. All pins are on the south edge with
   ``core_clk`` at its middle, so the input registers and the correlator bank fill the south and the
   middle.
-* Top. The four partitions and three 30.24 um channels set the core width of 3589.92 um. The band below
-  them holds the top's own placed cell area with scan flip-flops (1.057 mm2 at 50%, 2.115 mm2 of rows),
-  the four sample buffer SRAMs with their keep-outs (0.323 mm2) and the keep-out under the partitions
-  (0.046 mm2), which gives 691.74 um (183 rows) where the plan expected about 300 um. The die is
-  3630.24 x 2120.58 um, 7.698 mm2 and 1.71:1, outside the 2:1 (within 10%) of the plan because the
-  top's own logic is about four times its estimate. The SRAM pairs lie along the south edge west and
-  east of the lane pins, in MX, with their pins facing north.
+* Top. The four partitions and three 30.24 um channels make a row 3588.96 um wide along the north
+  edge, from the core's west end. The first outline let the row fill the core width and sized the band
+  below it from the top's own placed cell area at 50%, which gave 691.74 um of band and a die of
+  3630.24 x 2120.58 um (1.71:1), outside 2:1 within 10%, because the top's own logic is about four
+  times its estimate. We keep the locked area and widen the die to 1.8:1, the lower edge of that range.
+
+  - At 1.8:1 the die area of 7,740,000 um2 allows a height of 2073.66 um at most. On the row grid
+    (3.78 um) and the site grid (0.48 um) the die is 3733.44 x 2071.44 um (7,733,597 um2, 1.80:1).
+  - The north edge has no pins, so the core keeps a margin of one row there (3.78 um). The other
+    edges keep 7.56 um (south) and 7.68 um (east and west) for the pins. The core is
+    3718.08 x 2060.10 um.
+  - Below the row lies a band of 669.06 um (177 rows), and east of it a column of 129.12 um. Rows stop
+    15.12 um from the partitions, so the column carries 114.00 um of rows over its full height.
+  - The rows total 2.275 mm2. The top's placed cell area with scan flip-flops and the placement's
+    repair buffers is 1.157 mm2 (run ``rx-outline-2``), which fills 50.8% of them.
+  - At 2:1 the same area leaves a band of 536.76 um, and global routing overflowed there
+    (``runs/rx-outline-1.rst``). The partitions block Metal3 and Metal5, so the band carries nearly
+    all of the top's horizontal wiring. At 1.8:1 the band is 3% thinner than on the first outline,
+    where 2:1 made it 22% thinner.
+
+  The SRAM pairs lie along the south edge in MX with their pins facing north, mirror images about the
+  middle of the row, where the lane pins and ``core_clk`` enter. The report and register pins start
+  10.08 um above the row's lower edge on the east edge, at the foot of the column, and the test pins
+  are centred on the band's height on the west edge, clear of the SRAMs. No placement region is used.
+  OpenROAD keeps every other cell out of a region, whatever its type, and the global placer judges
+  routability on the mean overflow over regions. The report link and parts of the register port and
+  scheduler follow their pins into the column unfenced. A soft blockage keeps global placement out of
+  the column above its lowest 500 um. Without it, logic spread up the whole column, over 1 mm from
+  the band, and the tree builder set a clock buffer for it north of the core, where no row could take
+  it. Every wire between the column and the band turns through the column's foot, so global route
+  holds back half of Metal2 there and everywhere else (0.65 before), which removed its last 13
+  overflows (``runs/rx-outline-2.rst``).
 
 Power grid
 ~~~~~~~~~~

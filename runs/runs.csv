@@ -38,3 +38,6 @@ rx-grt-6b,topaz_rx,5_1_grt,-2.318,-1001.9,,0,,,,c6131fa,rerun of rx-place-9's gl
 rx-outline-1,topaz_rx,5_1_grt,-5.340,-2659,,271526,,7739432,,03ea879,2:1 outline 3937.44 x 1965.60 um with an east column and regions on a scratch build; placed -1.86 (ideal clocks); global route stopped at overflow 271526; kept off main
 ctx-route-3,topaz_ctx,6_final,0.142,0,-0.007,0,0,1216548,,0f876b6,this round's partition RTL with the 25.2 um TopMetal1 grid and input diodes; flow report WNS 0.00; full sign-off without an ECO round: 27 pass; hold -0.007 at fast at two endpoints; A_WEN slew; record figures updated after the run
 rx-place-10,topaz_rx,3_place,-1.840,-126.8,,,,,,1e5d777,this round's RTL on the 1.71:1 outline with placement judged against the tree; judged -2.145 at the end of the setup rounds (worst u_scheduler.rewind_before_q of the end restart); flow report -1.84 with ideal clocks; old partition views
+rx-outline-2a,topaz_rx,3_place,-1.637,-63.6,,,,1156589,60267,uncommitted,1.8:1 outline 3733.44 x 2071.44 um with the former core margins and no column blockage on a scratch build; WNS judged against the tree after legalization (ideal clocks -1.235 TNS -9.1); rows 54.4% full against 50 +-3; placer estimate 62% of routing tiles over capacity; tree step stopped on DPL-0036 for a clock buffer set north of the core above u_ctx3
+rx-outline-2,topaz_rx,5_1_grt,-2.037,-363.7,-0.454,0,,1536481,75316,uncommitted,1.8:1 outline 3733.44 x 2071.44 um with core margins 7.68/7.56/3.78 um and a soft blockage over the column above its lowest 500 um; placed judged -1.677 TNS -85.2 (ideal clocks -1.260 TNS -14.8); rows 50.8% full (check-floorplan-rx pass); first global route overflowed by 13 at the column foot with Metal2 at 0.65 and none at 0.5; hold is at u_sample_buf SRAM data inputs
+rx-outline-2b,topaz_rx,5_1_grt,-2.397,-386.7,-0.477,0,,1510190,74486,uncommitted,reference for rx-outline-2: the committed 1.71:1 outline and flow on the same netlist and views; placed judged -1.932 TNS -183.8 (ideal clocks -1.527 TNS -18.2); rows 54.4% full; 7616 hold buffers in the tree step

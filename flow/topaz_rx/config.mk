@@ -47,13 +47,13 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
 # FLOORPLAN
-# Four partitions of 874.56 x 1391.04 um with 30.24 um channels fill the core
-# width of 3589.92 um. Below them the band holds the top's own cells at 50%
-# (1.057 mm2 placed with scan flip-flops, 2.115 mm2 of rows), the four SRAMs
-# with their keep-outs (0.323 mm2) and the keep-out under the partitions
-# (0.046 mm2): 691.74 um, 183 rows. The margins hold the edge pins.
-export DIE_AREA = 0 0 3630.24 2120.58
-export CORE_AREA = 20.16 18.90 3610.08 2101.68
+# Four partitions of 874.56 x 1391.04 um with 30.24 um channels stand along the
+# north edge from the core's west end. At the locked die area of 7.74 mm2 a
+# 1.8:1 die is 2071.44 um tall. The north edge has no pins and keeps a margin
+# of one row; the others keep about two. That leaves a band of 669.06 um (177
+# rows) below the partition row and a column of 129.12 um east of it.
+export DIE_AREA = 0 0 3733.44 2071.44
+export CORE_AREA = 7.68 7.56 3725.76 2067.66
 export MAKE_TRACKS = $(TOPAZ_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -11,9 +11,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails and vertical TopMetal1 straps cover the band and the channels
-# (the partitions block TopMetal1 with their own supply pins); horizontal
-# TopMetal2 straps run over everything and are the top's supply pins.
+# Metal1 rails and vertical TopMetal1 straps cover the band, the column and the
+# channels (the partitions block TopMetal1 with their own supply pins);
+# horizontal TopMetal2 straps run over everything and are the top's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 50.4 -offset 12.6

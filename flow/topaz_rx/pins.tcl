@@ -1,13 +1,23 @@
 source $::env(TOPAZ_ROOT)/flow/lib/floorplan.tcl
 
 set block [ord::get_db_block]
-set middle [snap [expr {[microns [[$block getDieArea] dx]] / 2.0}] 0.48]
-set band_bottom [microns [[$block getCoreArea] yMin]]
+set core [$block getCoreArea]
+set band_bottom [microns [$core yMin]]
+
+# PARTITION ROW
+# Pins are placed ahead of the partitions, so the row's middle and lower edge
+# follow from the partition's size. The row starts at the core's west end
+# with 30.24 um channels.
+set partition [[ord::get_db] findMaster topaz_ctx]
+set count [llength [macros_of topaz_ctx]]
+set row_width [expr {$count * [microns [$partition getWidth]] + ($count - 1) * 30.24}]
+set middle [snap [expr {[microns [$core xMin]] + $row_width / 2.0}] 0.48]
+set row_bottom [expr {[microns [$core yMax]] - [microns [$partition getHeight]]}]
 
 # SOUTH EDGE
-# Lanes enter at the middle, lane 0 west to lane 3 east, with core_clk and
-# core_rst_n between lanes 1 and 2. Each lane's clock sits in the middle of its
-# own group.
+# Lanes enter under the middle of the row, lane 0 west to lane 3 east, with
+# core_clk and core_rst_n between lanes 1 and 2. Each lane's clock sits in the
+# middle of its own group.
 set pitch 4.80
 set gap 19.20
 proc lane_pins {lane} {
@@ -23,15 +33,17 @@ set position [place_pin_row [lane_pins 2] south [expr {$middle + $pitch + $gap}]
 place_pin_row [lane_pins 3] south [expr {$position + $gap}] $pitch
 
 # EAST EDGE
-# Report link and register port face the packet processor, beside the
-# scheduler, register port and report link at the east end of the band
+# Report link and register port face the packet processor from the foot of
+# the column, just above the band
 set pitch 1.68
 set position [place_pin_row [concat [port_bits rpt_valid] [port_bits rpt_ready] [port_bits rpt_data*]] \
-  east [expr {$band_bottom + 10.08}] $pitch]
+  east [expr {$row_bottom + 10.08}] $pitch]
 place_pin_row [concat [port_bits reg_req] [port_bits reg_ack] [port_bits reg_write] [port_bits reg_addr*] \
   [port_bits reg_wdata*] [port_bits reg_rdata*]] east [expr {$position + 10.08}] $pitch
 
 # WEST EDGE
+# Centred on the band, well above the west SRAM pair
 set pitch 3.36
-place_pin_row [concat [port_bits scan_en] [port_bits test_mode] [port_bits scan_in*] [port_bits scan_out*]] \
-  west [expr {$band_bottom + 40.32}] $pitch
+set names [concat [port_bits scan_en] [port_bits test_mode] [port_bits scan_in*] [port_bits scan_out*]]
+set start [expr {($band_bottom + $row_bottom - ([llength $names] - 1) * $pitch) / 2.0}]
+place_pin_row $names west [expr {$band_bottom + [snap [expr {$start - $band_bottom}] 0.42]}] $pitch

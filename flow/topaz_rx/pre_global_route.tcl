@@ -10,3 +10,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 945 "non-default rule taken off $cleared nets"
+
+# COLUMN FOOT
+# Every wire between the column and the band turns through the column's foot
+# beside the east partition. The first global route of the 1.8:1 outline
+# overflowed there by 13 on the vertical layers with 0.65 of Metal2 held back
+# (route_layers.tcl, rx-outline-2), so global route holds back half.
+set_global_routing_layer_adjustment Metal2 0.5
