@@ -43,6 +43,6 @@ rx-place-11,topaz_rx,3_place,-1.510,-17.5,,,,6282311,,690c06a,scheduler compares
 rx-grt-7,topaz_rx,5_1_grt,-2.430,-382.6,,0,,6665269,,690c06a,tree and global route of rx-place-11; no overflow; core insertion 6.485 ns and skew 0.992 ns over both levels at slow (placement estimate); partition pins 3.1 ns behind five root levels and delay buffers; CTS 9 min and GRT 10 min
 rx-place-12,topaz_rx,3_place,-0.230,-5.05,,,,,,fb77601,decrement and resync ripples removed; judged against the tree -0.683 (worst u_replica_sub.generator_symbol, 44 stages); flow report -0.23 with ideal clocks; place 34 min at 6 threads
 rx-grt-8,topaz_rx,5_1_grt,-2.040,-898.4,,0,,,,18da181,tree of rx-place-12 with the partition gates on the port net (100 um buffer distance); no overflow; core insertion 5.708 and skew 2.044 ns (placement estimate); not routed
-rx-outline-2a,topaz_rx,3_place,-1.637,-63.6,,,,1156589,60267,uncommitted,1.8:1 outline 3733.44 x 2071.44 um with the former core margins and no column blockage on a scratch build; WNS judged against the tree after legalization (ideal clocks -1.235 TNS -9.1); rows 54.4% full against 50 +-3; placer estimate 62% of routing tiles over capacity; tree step stopped on DPL-0036 for a clock buffer set north of the core above u_ctx3
-rx-outline-2,topaz_rx,5_1_grt,-2.037,-363.7,-0.454,0,,1536481,75316,uncommitted,1.8:1 outline 3733.44 x 2071.44 um with core margins 7.68/7.56/3.78 um and a soft blockage over the column above its lowest 500 um; placed judged -1.677 TNS -85.2 (ideal clocks -1.260 TNS -14.8); rows 50.8% full (check-floorplan-rx pass); first global route overflowed by 13 at the column foot with Metal2 at 0.65 and none at 0.5; hold is at u_sample_buf SRAM data inputs
-rx-outline-2b,topaz_rx,5_1_grt,-2.397,-386.7,-0.477,0,,1510190,74486,uncommitted,reference for rx-outline-2: the committed 1.71:1 outline and flow on the same netlist and views; placed judged -1.932 TNS -183.8 (ideal clocks -1.527 TNS -18.2); rows 54.4% full; 7616 hold buffers in the tree step
+rx-outline-2a,topaz_rx,3_place,-1.637,-63.6,,,,1156589,60267,261d6ff,1.8:1 outline 3733.44 x 2071.44 um with the former core margins and no column blockage on a scratch build; WNS judged against the tree after legalization (ideal clocks -1.235 TNS -9.1); rows 54.4% full against 50 +-3; placer estimate 62% of routing tiles over capacity; tree step stopped on DPL-0036 for a clock buffer set north of the core above u_ctx3
+rx-outline-2,topaz_rx,5_1_grt,-2.037,-363.7,-0.454,0,,1536481,75316,261d6ff,1.8:1 outline 3733.44 x 2071.44 um with core margins 7.68/7.56/3.78 um and a soft blockage over the column above its lowest 500 um; placed judged -1.677 TNS -85.2 (ideal clocks -1.260 TNS -14.8); rows 50.8% full (check-floorplan-rx pass); first global route overflowed by 13 at the column foot with Metal2 at 0.65 and none at 0.5; hold is at u_sample_buf SRAM data inputs
+rx-outline-2b,topaz_rx,5_1_grt,-2.397,-386.7,-0.477,0,,1510190,74486,261d6ff,reference for rx-outline-2: the committed 1.71:1 outline and flow on the same netlist and views; placed judged -1.932 TNS -183.8 (ideal clocks -1.527 TNS -18.2); rows 54.4% full; 7616 hold buffers in the tree step
