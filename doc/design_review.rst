@@ -182,7 +182,8 @@ where the ports can show it.
      - high
      - The scheduler keeps, for each context on sub, the newest index carried since its last start,
        frozen in detect and report, and restarts only contexts whose record is at or after E - 8.
-     - ``carrier`` (the weak context, context 1, is not restarted)
+     - ``carrier`` (the weak context, context 1, is not restarted at slot 1's end), ``slot_release``
+       (context 3, in detect at slot 0's end while slot 1 holds no end index, is not restarted)
    * - R5-2
      - With E more than 868 words back, the restart replay starts at live - 868, and the words between
        the newest carried index and that start never reach sub.

@@ -283,9 +283,11 @@ show, and no run catches them:
 * A lost reset on the register port's write flag, which its gate loads at every sample before any use.
 * A wrong constant in the sweep's ``start || flush`` clear of its found flag, which the first
   candidate of every sweep masks before any comparison.
-* Changes that act only in one core cycle that the ports cannot place: two end index writes whose
-  replays start within three cycles of each other, a stream break in the cycle in which a restarting
-  context settles, and a replay start in the cycle of a sample buffer restart.
+* Changes that act only in one core cycle that the ports cannot place, such as a stream break in the
+  cycle in which a restarting context settles.
+* A replica reference symbol that moves in the cycle of a sample buffer restart. The next symbol step,
+  resync or replay start writes the same value with or without the fault, and no slot is loaded
+  before then.
 * Changes to the partition's internal order that no input can move, such as the end window's symbol
   taken one cycle early in the derotator, or a bank clock gate held open.
 
@@ -353,9 +355,11 @@ takes effect cannot move the first window.
        the first path moves 4.7 samples late. Right after the restart the weak context reads state 1
        on sub with its window count kept, and the former owner of slot 0 is retired. ``SLOTS`` shows
        slot 0 loaded with E set after the retire and after E + 1024, then free, then loaded again by
-       the third packet's owner.
-     - DR-02, SR-5, R5-3, R5-7, R5-9
-     - 208 us
+       the third packet's owner, context 0 on code 8 after its retire. Context 3 follows a code 2
+       packet at lag 460 on sub, and its CIR ends 173 words before E - 8, so it is still in detect at
+       slot 0's end restart while slot 1 holds no end index. It must report as usual.
+     - DR-02, SR-5, R5-1, R5-3, R5-7, R5-9
+     - 224 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
        whole symbols), then a lane 1 reset in the middle of an accumulation.
@@ -469,6 +473,12 @@ RTL with the fault named, built with this bench, and to pass on the RTL as it is
        21 within 2, its count before the restart.
      - Window count cleared at a restart: ``register 0x0189 read 00000000 at tick 22092, expected
        00000015``.
+   * - R5-1
+     - ``slot_release``
+     - Context 3 is in detect on sub at slot 0's end restart, with a CIR that ended 173 words before
+       E - 8 while slot 1 holds no end index, and reports as usual.
+     - Mutant 96 of the top (threshold taken from slot 1's end index during the judgement): ``report
+       does not match expectation 4 (first-path time): expected 1c07b46189000000 00005c01c2000af8``.
    * - Stale record
      - ``index_wrap``
      - The record of the newest word carried on sub is cleared by a stream break, so slot 0's E makes
@@ -527,13 +537,15 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1659 us together. Sign-off gives
+The build takes about 20 s on four threads. The twelve runs simulate 1675 us together. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
 21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
-one after another on a loaded machine, and the load set them more than the cases did. Without the
-optimisation flags of ``make`` the runs take about half as long again.
+one after another on a loaded machine, and the load set them more than the cases did. With the longer
+``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
+``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
+about half as long again.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
@@ -611,7 +623,7 @@ follows the reading given here.
 * The restarted weak context of ``slot_release`` can only accumulate after slot 0's release, because its
   sweep alone takes 16 windows, so its CIR is on the clean stream. The replica with E in force reaches
   only its sweep, and the first path is compared within the usual sub tolerances. Its report has no
-  deadline, and the case runs on for 34 symbols after E.
+  deadline, and the case runs on for 50 symbols after E.
 * In ``carrier`` the owner of slot 1 is on sub, where its own slot and the phase update times decide
   when it sees its preamble end, so its end report is optional. For the end restart the generator
   takes E at the packet's preamble end as context 2 sees it without its own slot (index 209642, where

@@ -221,3 +221,79 @@ The runs with coverage on the same sources (``signoff run signoff/NAME.toml --on
 lock,design,bench,coverage,mutants -j 4``) gave the same survivors and figures at both levels, with
 line and branch coverage of 99.57% and 98.50% at the top and 99.36% and 97.96% in the partition.
 Both passed every check they ran.
+
+Judgement threshold round
+-------------------------
+
+The RTL of ``fb77601`` changed the scheduler's gap compare and the replica's resync index. On it the
+top's check (run ``so-rx-func1``) passed at 28 of 30 and 17 of 20, with five survivors: 10, 22, 94,
+96 and 97. The partition's full sign-off run ``so-ctx-7`` had the same six survivors as the end
+restart round. We read each of the top's survivors in ``mutants/mutants.csv`` and in the mutated
+netlist, and ran it with the run's own bench binary against the cases.
+
+96 is a change to the scheduler's ``rewind_threshold_q`` alone. Its load condition is held at 1, so
+outside a break the register takes E - 8 of the ``rewind_end`` input in every cycle in which the
+wait counter is zero or that end index is older than the one held. The wait counter and the held
+end index do not change. The ``rewind_end`` register in ``replica_sub`` holds the triggering end
+index for one cycle and otherwise shows slot 1's end index field. After an end restart made by
+slot 0, the threshold therefore drops to slot 1's E - 8 in the three judgement cycles whenever that
+field is older. A slot 1 that has had no end index since reset holds 0, which sets the threshold 8
+words before the wrap, so at the indices of the cases every context on sub with a record restarts.
+The interface requires that a context in detect whose CIR ended before E - 8 reports as usual, so the
+ports show the fault. The earlier reason in this file (two end index writes within three cycles) was
+wrong.
+
+``slot_release`` had exactly this restart, made by slot 0 while slot 1's owner still tracked a
+400-symbol preamble, but no context in detect on sub at the time. The case now has one:
+
+- Context 3 follows a code 2 packet at lag 460 on sub (amplitude 3.0, ``DETECT`` 45, 4 windows). Its
+  CIR ends 173 words before E - 8, so its first-path search is still running at the judgement, and
+  it must report as usual. Code 2 was chosen for its low cross-correlation with code 1 (4 of 16),
+  and lag 460 lies in the last groups of the weak context's code 1 sweep.
+- The third strong packet, which context 3 found before, is now found by context 0 on code 8 after
+  its retire. It comes on 8 symbols after the first strong preamble, since its cross-correlation
+  with codes 1 and 2 passes both thresholds while either search runs. The case runs 16 symbols
+  longer (224 us, 208 before), and the last ``SLOTS`` read expects owner 0 (``0x0301``).
+
+Unmutated the case passes, and with mutant 96 context 3 is restarted and reports its packet again
+from the restart replay's words::
+
+    ERROR report does not match expectation 4 (first-path time): expected 1c07b46189000000 00005c01c2000af8
+    ERROR unexpected report from context 3
+
+The other survivors change nothing that the ports can show:
+
+* 10, the derotator's multiply valid without reset, 22, the sample SRAM's read enable during a
+  write, and 94, the register port's write flag without reset. Their RTL is unchanged since the end
+  restart round, and the reasons given there still hold.
+* 97 frees ``replica_sub``'s ``reference_symbol`` from the sample buffer restart, and nothing else.
+  A replay cannot start in a restart cycle, because the sample buffer gates its start with the
+  restart, so the mutant acts only through the resync and symbol step branches. In a restart cycle
+  the register can take the resync symbol or its successor register while the reference position,
+  the successor and the generator hold. The next symbol step, resync or replay start writes the same
+  value with or without the mutant. Until then no slot is loaded: a restart from a break releases
+  both slots, one at the gate's opening comes while none is loaded, and a slot load needs a
+  detection, at least a sweep after a start. The earlier reason (a replay start in the cycle of a
+  restart) named a case that cannot occur.
+
+Both levels were then run on the new cases (``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 3``, runs ``rx-func-after`` and ``ctx-func-after``):
+
+==========  ===================  ===================  ===================  =================  ========
+level       run                  all draw (30)        control draw (20)    survivors          mutants
+==========  ===================  ===================  ===================  =================  ========
+topaz_rx    so-rx-func1          28 caught, 93.3%     17 caught, 85%       10 22 94 96 97     805 s
+topaz_rx    rx-func-after        28 caught, 93.3%     18 caught, 90%       10 22 94 97        753 s
+topaz_ctx   so-ctx-7             28 caught, 93.3%     16 caught, 80%       15 26 91 96 100    1,862 s
+                                                                           102
+topaz_ctx   ctx-func-after       28 caught, 93.3%     16 caught, 80%       15 26 91 96 100    299 s
+                                                                           102
+==========  ===================  ===================  ===================  =================  ========
+
+The time of ``so-ctx-7`` is counted from the start of a whole sign-off run, whose other checks ran
+beside the mutants. Only mutant 96 of the top changed its verdict. The partition's RTL is unchanged since the end restart
+round, so its six survivors keep the reasons given there. Line and branch coverage stayed at 99.58%
+and 98.43% at the top and 99.36% and 97.96% in the partition. Both runs passed every check they ran,
+with the lock check not applicable (nothing to compare from the checkout they ran in). The runs' own
+time (``rtl_simulation_s``) was 24.2 s at the top and 26.6 s in the partition's run of the same bench,
+on a machine that was busy with other work.

@@ -1304,16 +1304,24 @@ def carrier():
 # restarted sweep comes after E, where no residual of it is left.
 STRONG_LAG = 180
 
+# A code 2 packet at lag 460 lies in the last groups of a code 1 sweep, and its cross-correlation
+# stays below the weak context's threshold. The third strong packet comes on 8 symbols after the
+# first one's preamble, because its cross-correlation with codes 1 and 2 passes both thresholds
+# while context 3 or the restarted weak context is still searching.
+DETECTING_LAG = 460
+THIRD_DELAY = 8
+
 
 def slot_release_at(early_gain):
     case = Case("slot_release", "Slot release: a strong packet, a weak one 30 symbols later, a second strong "
-                "packet in slot 1, and a third strong packet that gets the released slot", seed=41, sigma=1.0)
+                "packet in slot 1, a context in detect on sub at slot 0's end restart, and a third strong packet "
+                "that gets the released slot", seed=41, sigma=1.0)
     strong = 1500
     contexts = {
         0: dict(code=1, detect=100, first_path=24),
         1: dict(code=3, detect=100, first_path=24),
         2: dict(code=1, detect=50, accumulate=4, first_path=12),
-        3: dict(code=8, detect=100, first_path=24),
+        3: dict(code=2, detect=45, accumulate=4, first_path=24),
     }
     configs = case.startup(0x50000, contexts, ctrl=0x01, strong=strong)
     seg = case.segments[-1]
@@ -1324,9 +1332,11 @@ def slot_release_at(early_gain):
     case.add(Packet(1, sample_for_lag(case, STRONG_LAG + 20, t0 + 30 * SYMBOL), 3.5, paths=weak_paths,
                     ppm=-3, phase=0.5, preamble=200, seed=2))
     case.add(Packet(3, sample_for_lag(case, 250, t0 + 10 * SYMBOL), 8.0, ppm=-5, phase=0.2, preamble=400, seed=3))
-    case.add(Packet(8, sample_for_lag(case, 380, t0 + (strong_length - 30) * SYMBOL), 8.0, ppm=2, phase=0.8,
-                    preamble=200, seed=4))
-    end = t0 + SYMBOL * (strong_length + 34)
+    case.add(Packet(8, sample_for_lag(case, 380, t0 + (strong_length + THIRD_DELAY) * SYMBOL), 8.0, ppm=2,
+                    phase=0.8, preamble=200, seed=4))
+    case.add(Packet(2, sample_for_lag(case, DETECTING_LAG, t0 + (strong_length - 60) * SYMBOL), 3.0, ppm=-4,
+                    phase=0.1, preamble=200, seed=5))
+    end = t0 + SYMBOL * (strong_length + 50)
     case.end(end)
     case.synthesize(end + 200)
 
@@ -1383,27 +1393,53 @@ def slot_release_at(early_gain):
                       f"E and {times[1]:.3f} with a slot stopped when E is written (symbol {late['first_symbol']}); "
                       f"first path magnitude {early} against thresholds {exact['thr']} and {late['thr']}")
 
-    # CONTEXT 3
-    # Its slot load comes two symbols after the latest release that the restart gives.
-    target = case.tick_at_index(released, seg) - LOAD_SYMBOLS * SYMBOL
-    while True:
+    # CONTEXT IN DETECT AT THE RESTART
+    # Context 3 follows a code 2 packet on sub, and its CIR ends 100 to 250 words before E - 8, so
+    # it must report as usual. Its first-path search then still runs at slot 0's end restart,
+    # while slot 1 holds no end index.
+    threshold = owner0.end[1] - 8
+    target = case.tick_at_index(owner0.end[1], seg) - 28 * SYMBOL
+    cir3 = None
+    for _ in range(40):
         start3 = case.tick_for_phase(target)
-        if abs(start3 - start2) < 2 * ACCESS_TICKS:
-            target += SYMBOL // 2
-            continue
-        ev3 = run_live(case, configs[3], start3, end)
-        check_lag(case, ev3, 380, "context 3")
-        load3 = detect_index(events_of(ev3, "detect")[0]) + LOAD_LATENCY
-        if ahead(load3, released + 2 * SYMBOL) >= 0:
-            break
-        target += SYMBOL // 2
-    case.emit(start3, f"wr {COMMAND:04x} {(START_LIVE << 2) | 3:08x}")
+        if abs(start3 - start2) >= 2 * ACCESS_TICKS:
+            first3 = replay.sub_index(case.index(start3))
+            ev3 = tm.run_context(configs[3], case.sub(seg, replay, [owner0.slot, owner1.slot]), first3, last)
+            check_lag(case, ev3, DETECTING_LAG, "context 3")
+            cir3 = detect_index(events_of(ev3, "detect")[0])
+            if ahead(threshold, cir3) <= 250:
+                break
+        target += SYMBOL // 4
+    if cir3 is None or not 100 <= ahead(threshold, cir3) <= 250:
+        raise ValueError(f"slot_release: context 3's CIR ends {ahead(threshold, cir3)} words before E - 8")
+    for write in (restart.request - UPDATE_LATENCY, owner0.end[1] - 1 + END_WRITE_LATE + 15):
+        if restarts(ev3, replay, restart_at(replay, write, owner0.end[1]), owner0.end[1]):
+            raise ValueError("slot_release: context 3 is restarted at slot 0's end index")
+    if events_of(ev3, "end") or events_of(ev3, "detect")[0]["peak_mag"] >= strong:
+        raise ValueError("slot_release: context 3's packet ends or loads a slot within the case")
+    case.emit(start3, f"wr {COMMAND:04x} {(START_SUB << 2) | 3:08x}")
+    case.notes.append(f"context 3 on sub from index {first3} (tick {start3}), CIR ended "
+                      f"{ahead(threshold, cir3)} words before E - 8")
+
+    # THIRD STRONG PACKET
+    # Context 0 takes it once retired, on code 8. Its slot load comes at least two symbols after the
+    # latest release that the restart gives.
+    latest_write = owner0.end[1] - 1 + END_WRITE_LATE
+    retire0 = case.tick_at_index(latest_write, seg) + 25
+    pos8, neg8 = code_masks(8)
+    config8 = tm.ContextConfig.from_registers(pos8, neg8, 100, 16, 24, 256, 0x31, NUM_CORR)
+    start8 = case.tick_for_phase(retire0 + 6 * ACCESS_TICKS)
+    ev8 = run_live(case, config8, start8, end)
+    check_lag(case, ev8, 380, "context 0 on code 8")
+    load3 = detect_index(events_of(ev8, "detect")[0]) + LOAD_LATENCY
+    if ahead(load3, released + 2 * SYMBOL) < 0:
+        raise ValueError("slot_release: the third load comes before slot 0's release")
     if case.tick_at_index(load3, seg) + 300 + 2 * ACCESS_TICKS > end:
         raise ValueError("slot_release: the third load comes too late for the case")
     if ahead(restart.caught_up, load3) < 0:
         raise ValueError("slot_release: the restart replay has caught up before the third load")
-    first3 = SYMBOL * -(-restart.sub_index(load3) // SYMBOL)
-    owner3 = Owner(ev3, strong, replay=restart, first_index=first3)
+    first8 = SYMBOL * -(-restart.sub_index(load3) // SYMBOL)
+    owner3 = Owner(ev8, strong, replay=restart, first_index=first8)
 
     # WEAK CONTEXT AFTER THE RESTART
     # It searches again from the restart replay's first word. The replica of slot 0 is zero from E on,
@@ -1442,8 +1478,6 @@ def slot_release_at(early_gain):
     # RETIRE OF THE FORMER OWNER
     # Context 0 is retired after the latest E write that the specification allows, while the
     # restart replay still needs slot 0's replica for the words before E, so the slot must stay.
-    latest_write = owner0.end[1] - 1 + END_WRITE_LATE
-    retire0 = case.tick_at_index(latest_write, seg) + 25
     ev0 = run_live(case, configs[0], start0, end,
                    excluded=excluder(holds_across(before2, after2, replay, restart), lambda i: i))
     expect_context(case, 0, ev0, 0, end, seg, last_tick=retire0)
@@ -1452,7 +1486,8 @@ def slot_release_at(early_gain):
     weak = expect_context(case, 2, after2, 1, end, seg, loose=True, live_at=restart.live_index)
     if case.expects[weak[0]].split()[12] != "0":
         raise ValueError("slot_release: the weak detection is too close to the end to be required")
-    expect_context(case, 3, ev3, 0, end, seg)
+    expect_context(case, 3, ev3, 1, end, seg, loose=True, live_at=replay.live_index)
+    expect_context(case, 0, ev8, 0, end, seg)
 
     # RESTARTED CONTEXT
     # It searches on sub from the restart on, and its window count goes on from the windows it
@@ -1474,12 +1509,16 @@ def slot_release_at(early_gain):
     case.read(SLOTS, 0x0309, 0x070F)
     case.notes.append(f"context 0 retired at tick {retire0}; context 2 dumped {counts[0]} to {counts[1]} windows "
                       f"before the restart")
+    case.write(context_register(0, CODE_POS), pos8)
+    case.write(context_register(0, CODE_NEG), neg8)
+    case.at(start8)
+    case.command(0, START_LIVE)
     case.at(case.tick_at_index((unchanged + released_early) // 2, seg))
     case.read(SLOTS, 0x0309, 0x070F)
     case.at(case.tick_at_index(released, seg) + 100)
     case.read(SLOTS, 0x0300, 0x0701)
     case.at(case.tick_at_index(load3, seg) + 300)
-    case.read(SLOTS, 0x0307, 0x0707)
+    case.read(SLOTS, 0x0301, 0x0707)
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
                       f"caught up near {replay.caught_up}; slot 0 end index {owner0.end[1]}, released at "
                       f"{unchanged} without the restart and from {released_early} to {released} with it, "

@@ -34,8 +34,8 @@ part with its reason:
   has passed it restarts the replay about seven symbols back with the end in force, and restarts each
   context on that stream that took a word at or after E - 8. The change had one independent reading from
   the specification alone (nine items, `doc/design_review.rst`), whose fixes are in. `slot_release`
-  asserts the exact-stop first path and fails on the RTL before the fix; `carrier` checks that a context
-  whose CIR ended before E is not restarted.
+  asserts the exact-stop first path and fails on the RTL before the fix; `carrier` and `slot_release`
+  check, at an end of either slot, that a context whose CIR ended before E is not restarted.
 
 Every change above keeps each port's cycle-level behaviour apart from the SR-5 fix, and the stage count
 stays at 6 cycles.
@@ -58,11 +58,11 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, CI run of `1e5d777` |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 21.8 s at the top and 20.3 to 21.2 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 54 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 24.2 s at the top and 20.3 to 26.6 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 69 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: 24 of 24 on this round's RTL (`ctx-route-3`) | sign-off runs |
-| Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.57% and 98.50% | sign-off runs with the end restart cases |
-| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `runs/mutants.rst` (end restart round) |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 17 of 20 (85%) with the end restart cases; the five survivors change nothing the ports can show | `runs/mutants.rst` (end restart round) |
+| Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.43% | `rx-func-after`, `ctx-func-after` (`runs/mutants.rst`) |
+| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `ctx-func-after`, `runs/mutants.rst` (judgement threshold round) |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); `slot_release` now catches the judgement threshold fault (96), and the four survivors change nothing the ports can show | `rx-func-after`, `runs/mutants.rst` (judgement threshold round) |
 | Setup at the slow corner, partition | 0 ns | +0.142 ns on this round's RTL without an ECO round (was -0.027 ns after three ECO rounds on `ctx-route-2`) | `ctx-route-3` sign-off |
 | Hold at slow, typical and fast, partition | 0 ns | -0.007 ns at fast at two endpoints before the ECO round (open; +0.052 ns on `ctx-route-2`) | `ctx-route-3` sign-off |
 | Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -3.23 ns at 1,319 endpoints on `rx-eco-3` (RTL of `0cd031a`), met at typical and fast (open); this round's RTL placed at -2.145 ns judged against the tree (-1.84 ns with ideal clocks), worst at the end restart's scheduler compares (open) | `rx-eco-3` sign-off, `rx-place-10` |
