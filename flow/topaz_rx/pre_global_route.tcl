@@ -17,3 +17,10 @@ utl::info FLW 945 "non-default rule taken off $cleared nets"
 # overflowed there by 13 on the vertical layers with 0.65 of Metal2 held back
 # (route_layers.tcl, rx-outline-2), so global route holds back half.
 set_global_routing_layer_adjustment Metal2 0.5
+
+# BAND WEST END
+# On this RTL the 1.8:1 outline overflowed by 50, 40 of it on Metal5 in a few
+# horizontal tiles above the west SRAM pair (x 165 to 225 um), with the other
+# layers under 64% of their capacity. The router asked for 9% instead of 15%
+# of Metal5 held back (GRT-0704).
+set_global_routing_layer_adjustment Metal5 0.09
