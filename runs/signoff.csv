@@ -20,20 +20,20 @@ topaz_ctx,timed_endpoints,20574
 topaz_ctx,wire_length_um,1.51604e+06
 topaz_rx,bench_idle_end_ns,22806.7
 topaz_rx,bench_idle_start_ns,2584.13
-topaz_rx,bench_load_end_ns,166206
-topaz_rx,bench_load_start_ns,64653.6
+topaz_rx,bench_load_end_ns,166205
+topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.42796e+06
+topaz_rx,cell_area_um2,1.49554e+06
 topaz_rx,core_area_um2,7.47701e+06
 topaz_rx,die_area_um2,7.69821e+06
-topaz_rx,excepted_endpoints,21652
-topaz_rx,exceptions,23
-topaz_rx,hold_slack_ns,-0.076929
+topaz_rx,excepted_endpoints,23547
+topaz_rx,exceptions,25
+topaz_rx,hold_slack_ns,-0.145505
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,318.034
-topaz_rx,setup_slack_ns,-3.23027
-topaz_rx,synth_cells,50638
-topaz_rx,timed_endpoints,65931
-topaz_rx,wire_length_um,6.43213e+06
+topaz_rx,power_mw,314.365
+topaz_rx,setup_slack_ns,-2.02828
+topaz_rx,synth_cells,101066
+topaz_rx,timed_endpoints,67720
+topaz_rx,wire_length_um,6.79109e+06
