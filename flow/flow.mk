@@ -48,6 +48,9 @@ rx-%:
 synth-rx floorplan-rx place-rx: views-ctx
 
 # PARTITION VIEWS
+# The routed partition's clock table at slow is written beside its views,
+# since the top's tree tuning reads its mean latency; an earlier stage has no
+# tree, and views from it (CI's synthesis of the top) go without the table.
 # One openroad session per corner, so that each Liberty view carries its own
 # corner's clock-to-output. VIEW_STAGE selects the partition database. The
 # views are written to a scratch folder and a file is replaced only when its
@@ -74,8 +77,8 @@ $(CTX_VIEW_STAMP): $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/to
 	    mv $(CTX_VIEWS)/scratch/$$file $(CTX_VIEWS)/$$file && echo "$$file replaced"; \
 	  fi; \
 	done
-	$(MAKE) --no-print-directory clock-trees-ctx PHYS_STAGE=$(VIEW_STAGE) PHYS_CORNERS=slow || \
-	  [ -s $(call phys_reports,topaz_ctx,$(VIEW_STAGE))/clock_trees_slow.tsv ]
+	$(if $(filter 6_final,$(VIEW_STAGE)),$(MAKE) --no-print-directory clock-trees-ctx PHYS_STAGE=6_final PHYS_CORNERS=slow || \
+	  [ -s $(call phys_reports,topaz_ctx,6_final)/clock_trees_slow.tsv ])
 	rm -rf $(CTX_VIEWS)/scratch $(CTX_VIEWS)/written.* && touch $@
 
 $(CTX_RESULTS)/$(VIEW_STAGE).odb:
