@@ -10,46 +10,34 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_eco3.png)
+the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route7.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-3`, partitions included, drawn by
+The picture shows Metal2 to Metal5 of the routed top of run `rx-route-7`, partitions included, drawn by
 `scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
-**Status: not signed off.** RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason
-from a report, a review or a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its reason.
-Before this round there were three (`1d820b6`, `dc87c5f`, `0cd031a`). This round adds one batch, each
-part with its reason:
+**Status: not signed off.** The partition `topaz_ctx` is signed off: a full `signoff run` on commit
+`3cba106` gave **SIGNOFF PASS topaz_ctx** with 30 checks (`ctx-route-4`, `runs/ctx-route-4.rst`). The top
+`topaz_rx` is routed on this session's RTL (`rx-route-7`, `runs/rx-route-7.rst`) and a full run gave
+**SIGNOFF OPEN** with 27 checks passing and slack, clocks and electrical open (`signoff/pending`). No ECO
+round has run on it, and one clean `make signoff` from a single commit has not been run.
 
-- The class sums in `replica_sub` are formed in a carry-save tree and one adder per place instead of four
-  adders in series, since all five worst paths of the routed top ran through them (-3.23 ns at slow on
-  `rx-eco-3`). Their logic went from 6.95 to 5.31 ns at slow on the synthesized top, and a SAT proof shows
-  the new sums equal to the old chain.
-- Successor registers beside the generator and reference symbols, the tap sum registered before the
-  rotation multiply, and a byte-wise word index in `deskew` take every other group of the synthesized top
-  under 80% of the period (worst 5.19 ns of logic at slow, was 6.54 ns).
-- In the partition the window schedule tests chip positions on bit fields of the window base, and the
-  input compares each stream's index on its own, since `u_bank.line_q` missed setup by 0.027 ns after
-  three ECO rounds (`runs/ctx-bank-1.rst`).
-- SR-5 of the second review is fixed by an end restart: an end index written after the subtracted stream
-  has passed it restarts the replay about seven symbols back with the end in force, and restarts each
-  context on that stream that took a word at or after E - 8. The change had one independent reading from
-  the specification alone (nine items, `doc/design_review.rst`), whose fixes are in. `slot_release`
-  asserts the exact-stop first path and fails on the RTL before the fix; `carrier` and `slot_release`
-  check, at an end of either slot, that a context whose CIR ended before E is not restarted.
+RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
+a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. This session
+added two, both from the placed top's worst paths and both with the same value at every port in every
+cycle:
 
-Every change above keeps each port's cycle-level behaviour apart from the SR-5 fix, and the stage count
-stays at 6 cycles.
+- `3e025fe`: the scheduler's end-restart bookkeeping compares the end indices themselves, keeps the
+  records' clear off the index enables and compares each context's strength before the priority choice.
+- `fb77601`: no decrement before the scheduler's gap compare, and the resync index of `replica_sub` is
+  counted in `deskew` beside the word index. An assertion holds the two indices 5 apart at every resync
+  and fails every bench run on two faulted copies.
 
-The routed and signed-off figures of the top below are from `rx-eco-3` (RTL of `0cd031a`), the last top
-read by a full `signoff run`; the RTL of this round has been placed but not yet routed at the top.
-
-- The partition on this round's RTL, grid and input diodes (`ctx-route-3`, `runs/ctx-route-3.rst`, commit `0f876b6`, no ECO round yet): a full `signoff run` ends **SIGNOFF FAIL** with 27 checks passing (setup +0.142 ns at slow, gatesim 24 of 24, drc, lvs, antenna, ir, power 56.9 mW among them). It fails on hold (-0.007 ns at fast at two endpoints), on the slew of one SRAM write enable (0.681 ns against 0.595) and on `record`, whose figures were updated from this run afterwards. The partition's previous run (`ctx-route-2`, three ECO rounds) ended SIGNOFF OPEN on a 0.027 ns setup miss, which this RTL closes.
-
-- The top (`rx-eco-3`, `runs/rx-eco-3.rst`, RTL of `0cd031a`): **SIGNOFF OPEN**, 27 checks pass (drc
-  with the main rules, lvs, grid, ir 0.14%, gatesim 24 of 24, equivalence, RTL match, crossings, power
-  318.0 mW, goals 499.25 MS/s and the record among them); slack, clocks, electrical and levels are open
-  with their reasons in `signoff/pending`.
-- The top on this round's RTL and flow: placed as `rx-place-10` (flow of `1e5d777`, the partition's old views) at -2.145 ns judged against the tree and -1.84 ns in the flow's report with ideal clocks; the worst paths are now the end restart's 33-bit compares in the scheduler (`rewind_before_q`), which were not timed before. Not routed.
+With them the placed top went from -1.745 to -0.683 ns judged against the tree (`rx-place-11`,
+`rx-place-12`). The flow changed too: long nets are split at 1.5 mm, the partition gates take the clock
+from the port and the top's branches are tuned to the partitions' registers, and the tree places a
+buffer every 200 um (core insertion over both levels 6.49 to 4.53 ns, `runs/rx-clock-2.rst`). The top's
+outline is now 1.8:1 (`runs/rx-outline-2.rst`); `rx-route-7` was placed before that change and keeps the
+1.71:1 outline.
 
 ## Targets and results
 
@@ -57,32 +45,32 @@ Each figure names the run and, where it matters, the commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, CI run of `1e5d777` |
+| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-route-7` sign-off (goals) |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 24.2 s at the top and 20.3 to 26.6 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 69 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-3`); partition: 24 of 24 on this round's RTL (`ctx-route-3`) | sign-off runs |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-route-7`); partition: 24 of 24 (`ctx-route-4`) | sign-off runs |
 | Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.43% | `rx-func-after`, `ctx-func-after` (`runs/mutants.rst`) |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `ctx-func-after`, `runs/mutants.rst` (judgement threshold round) |
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); `slot_release` now catches the judgement threshold fault (96), and the four survivors change nothing the ports can show | `rx-func-after`, `runs/mutants.rst` (judgement threshold round) |
-| Setup at the slow corner, partition | 0 ns | +0.142 ns on this round's RTL without an ECO round (was -0.027 ns after three ECO rounds on `ctx-route-2`) | `ctx-route-3` sign-off |
-| Hold at slow, typical and fast, partition | 0 ns | -0.007 ns at fast at two endpoints before the ECO round (open; +0.052 ns on `ctx-route-2`) | `ctx-route-3` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -3.23 ns at 1,319 endpoints on `rx-eco-3` (RTL of `0cd031a`), met at typical and fast (open); this round's RTL placed at -2.145 ns judged against the tree (-1.84 ns with ideal clocks), worst at the end restart's scheduler compares (open) | `rx-eco-3` sign-off, `rx-place-10` |
-| Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -2.270 ns against -2.318 ns at global route on the rerun of `rx-place-9` (`rx-grt-6b`; TNS -489 against -1,002 ns, open) | `runs/rx-grt-6.rst` |
-| Hold, top | 0 ns | func met at slow and typical, -0.017 ns at fast at three scan data pins; shift output hold of `scan_out[2]` -0.077 ns at fast (open; the chains now end on core-tree flip-flops, not yet routed) | `rx-eco-3` sign-off |
-| Slew and capacitance, top | within Liberty's limits | slew met at every corner; 23 pins over the capacitance limit at slow (worst 657 fF against 600) and 4 at typical (open) | `rx-eco-3` sign-off |
+| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-4` sign-off (SIGNOFF PASS) |
+| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast, +0.145 at typical, +0.313 at slow | `ctx-route-4` sign-off |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -2.03 ns at 1,102 endpoints without an ECO round, met at typical (+1.78) and fast (+2.56) (open); placed -0.683 ns judged against the tree (open) | `rx-route-7` sign-off, `rx-place-12` |
+| Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.683 ns at placement against -1.08 ns in the flow's report at global route and -2.03 ns at sign-off after routing (open) | `rx-place-12`, `rx-route-7` |
+| Hold, top | 0 ns | -0.145 ns at slow, -0.105 at typical, -0.064 at fast at 10 to 15 scan data pins behind `u_sample_buf.first_word_due`, no ECO round (open) | `rx-route-7` sign-off |
+| Slew and capacitance, top | within Liberty's limits | 44 slew misses at slow on the scan enable's tree, 22 capacitance misses at slow, 7 clock buffers at fanout 16 against 8, no ECO round (open) | `rx-route-7` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
-| Top utilization | 50% | 50.3% of rows after placement | `rx-place-9`, floorplan check |
-| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.71:1, 7,698,214 um2 (aspect open: a 2:1 outline at the locked area overflowed global routing by 271,526, `runs/rx-outline-1.rst`) | `make check-floorplan-rx` |
+| Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
+| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; placed, tree and global route with no overflow, `make check-floorplan-rx` passes; not yet routed on it | `rx-outline-2` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
-| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,007 cells, 26,881 logic cells on the RTL of `0cd031a` | `signoff run --only size` |
-| Top size | about 42,000 logic cells (`cells` 84,000) | 41,792 on the RTL of `0cd031a`; 53,258 synthesized cells on this round's RTL (50,638 before) | `signoff run --only size`, synthesis of `da90137` |
+| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
+| Top size | about 42,000 logic cells (`cells` 84,000) | 49,683 logic cells (buffers and ties aside) | `rx-route-7` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.949 and 1.000 ns at slow (skew open), 2.336 and 0.491 ns at fast | `make clock-trees-rx` on `rx-eco-3` |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.471 and 0.180 ns at slow | `make clock-trees-rx` on `rx-eco-3` |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.528 and 1.118 ns at slow (skew open); fast not judged | `make clock-trees-rx` on `rx-route-7` |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.236 and 0.145 ns at slow | `make clock-trees-rx` on `rx-route-7` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.697 and 0.315 ns at slow (bus `lane2_read`), every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-3` |
 | Idle power | at most 15% of full load | 8.3% in standard cells (27.047 of 324.223 mW; SRAMs 0.001 and 10.573 mW beside them) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-3`, `doc/power.rst` |
-| Static IR drop, partition | 1.5% | own check 0.11% VDD and 0.08% VSS with the workload's activity on the new grid; sign-off passes on `ctx-route-3` | `runs/ctx-grid-1.rst`, `ctx-route-3` sign-off |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.14% VDD and 0.10% VSS (`rx-eco-3`); own check over both levels 0.14% VDD and 0.12% VSS with the partition's new grid on `rx-eco-3`'s top | `rx-eco-3` sign-off, `runs/ctx-grid-1.rst` |
+| Static IR drop, partition | 1.5% | sign-off 0.105%; own check 0.11% VDD and 0.08% VSS with the workload's activity | `ctx-route-4` sign-off, `runs/ctx-grid-1.rst` |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.089% VDD and 0.075% VSS (`rx-route-7`); own check over both levels 0.14% VDD and 0.12% VSS on `rx-eco-3`'s top | `rx-route-7` sign-off, `runs/ctx-grid-1.rst` |
 | Grid current within the LEF's DC limits | within | partition Metal1 rails 0.175 mA/um (VDD) and 0.135 mA/um (VSS) against 1 mA/um with the workload's activity (1.445 and 1.692 on the old grid) | `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 334.8 mW at typical on the workload (324.2 mW standard cells, 10.6 mW SRAMs) | `doc/power.rst` on `rx-eco-3` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
@@ -100,66 +88,54 @@ partition grid still reads 1.047 and 1.379 mA/um on a few rail segments (`runs/c
 Closed:
 
 - Specification, interface and review tables, reference model, full RTL of both levels and the
-  self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed above.
-- `doc/interface.rst` read as a verification engineer would: registers, report words, colliding
-  requests, each reset alone and the first access after it, each rule with the run that covers it.
+  self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
+  `doc/plan.rst`.
+- The partition: **SIGNOFF PASS** on commit `3cba106` (`ctx-route-4`), built from an empty folder with
+  the steps of `make signoff` in 34 minutes at 6 threads.
+- `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it;
   `doc/integration.rst` gives what chip integration needs.
-- Scan: flip-flops swapped before the grid and chains stitched by location. Every top chain now starts and
-  ends on a core-tree flip-flop with a lockup latch behind each lane segment, and shift times only the scan
-  ports, since the tester holds the functional inputs (`constraints/topaz_rx.shift.sdc`); the chain check
-  rejects a chain without its latch (`make check-lockup-fault`).
-- The partition from RTL to GDS on this round's RTL, grid and input diodes (`ctx-route-3`, setup met at sign-off; its ECO round for a 0.007 ns hold miss and one SRAM slew is next).
-- The partition's grid: TopMetal1 straps every 25.2 um with narrow via stacks keep the Metal1 rails at
-  0.175 mA/um with the workload's activity (1.445 on the old grid), and the own check's 40 times gap to
-  sign-off is explained by the default activity (`runs/ctx-grid-1.rst`).
-- Antenna protection at the partition boundary: a diode on every partition input inside the partition
-  and antenna gate and diffusion areas on every pin of its LEF.
-- The class-sum path of the top and every other path group over 80% of the period at synthesis.
-- SR-5 by the end restart, with its review and two runs.
-- The floorplan check holds the aspect, the die area goal and the top's pin sides, and rejects a 1.71:1
-  outline (`make check-floorplan-rx-fault`).
-- Placement judged against the tree it will get (`flow/topaz_rx/repair_placed.tcl`): on `rx-place-9`'s
-  global placement it read -2.270 ns where global route gave -2.318 ns (`runs/rx-grt-6.rst`).
-- Only the datapath and partition gates are fixed at the root; the other core_clk gates sit at their
-  registers, since a root gate's early clock cost the scheduler's running gate about 1.5 ns.
-- Hand-off views (`make handoff-views`): GDS, LEF with antenna areas, Liberty per corner and mode, netlists
-  with and without supplies, SPEF per corner, stand-alone SDC per mode, with a read-back check.
-- Idle and full-load power on the routed netlists (`doc/power.rst`, 8.3%) and the Gray-bus table
-  (`doc/gray_buses.rst`).
-- The project's own checks: four-state reset, stage count, idle power, scan shift, clock trees, Gray
-  buses, flat timing, IR current, floorplan and chains, hand-off read-back, each seen to fail once on a
-  bad input.
+- The end restart (SR-5) with its review: R5-1, R5-3 and R5-7 to R5-9 have runs, and the items the ports
+  cannot show say why (`doc/design_review.rst`). Mutants at the top 28 of 30 and 18 of 20, with a
+  written reason for each survivor at both levels (`runs/mutants.rst`).
+- Scan: every top chain starts and ends on a core-tree flip-flop with a lockup latch behind each lane
+  segment; shift times only the scan ports, and the shift port skew is 0.462 ns against 1.2 on
+  `rx-route-7` (was 3.18 ns).
+- The partition's grid within the LEF's DC limits with the workload's activity, and antenna protection
+  at the partition boundary (diodes inside, antenna areas in its LEF).
+- The top's outline at 1.8:1 within the locked area, with `make check-floorplan-rx` passing
+  (`rx-outline-2`), and the check rejecting a 1.71:1 outline.
+- Core insertion over both levels within 5.1 ns (4.528 ns on `rx-route-7`), with the partition gates on
+  the port net (`runs/rx-clock-2.rst`); the partition's latency for the tuning comes from its own clock
+  table.
+- Hand-off views, idle and full-load power (`doc/power.rst`) and the Gray-bus table (`doc/gray_buses.rst`)
+  on `rx-eco-3`; the project's own checks, each seen to fail once on a bad input.
 
 Open:
 
-- The top has not been routed on this round's RTL and flow; `rx-place-10` placed it at -2.145 ns judged, with the end restart's new scheduler compares (`rewind_before_q`) now worst, so they need shortening before the tree.
-- Routed top setup -3.23 ns at slow on `rx-eco-3`; the placement judged against the tree and this
-  round's RTL are meant to close it. TNS still doubles from placement to global route because the tree
-  step's buffers displace placed cells (`runs/rx-grt-6.rst`).
-- Top aspect 1.71:1 against 2:1 within 10%: the 2:1 outline at the locked area overflowed global routing
-  (`runs/rx-outline-1.rst`), and an outline near 1.8:1 is the next attempt. `make check-floorplan-rx`
-  fails on it and on the east pins beside the SRAMs.
-- Hold on `rx-eco-3`: func -0.017 ns at fast at three scan data pins and the `scan_out[2]` shift output
-  hold (the new chains end on core-tree flip-flops); flat fast hold -0.056 ns (func) and -0.089 ns
-  (shift) inside the top.
-- Capacitance on `rx-eco-3`: 23 pins at slow on long band nets (`u_scheduler.ctl_excl_lag`), an output
-  port buffer and an SRAM data output at typical.
-- Clock tree: 44 clock pins at typical over the slew limit behind `replica_sub`'s gated leaf buffers, core
-  skew 1.000 ns at slow against 0.8 with 33 branches late (`rx-eco-3`), and the partition latency that the
-  top's tree tuning takes as a fixed figure (`tune_partition_ns`).
-- Shift port skew 3.18 ns on `rx-eco-3` with lane-only chains; the new chains are estimated at 0.42 ns
-  from `rx-eco-3`'s arrivals, not yet measured on a routed top.
+- Top setup -2.03 ns at slow at 1,102 endpoints on `rx-route-7`, without an ECO round. The worst paths are
+  35 to 44 stages of `replica_sub` logic (symbol, index and class-sum updates) and the sample buffer's SRAM
+  read path, and placement judges them 1.3 ns better than sign-off reads them after routing.
+- Top hold -0.145 ns at 10 to 15 scan data pins, 44 slew misses on the scan enable's tree (held constant
+  in func, so design repair leaves it), 22 capacitance misses and 7 clock root buffers at fanout 16: the
+  ECO round has not run on `rx-route-7`.
+- Core skew over both levels 1.118 ns against 0.8: the partitions' earliest registers against
+  `replica_sub` registers below deep gated trees; 2 clock pins at 282 ps of slew at typical.
+- The 1.8:1 outline has been placed and globally routed but not yet routed in detail on this RTL; a run of
+  the committed flow was in global route when these figures were written.
+- Flat timing, Gray buses, idle power, scan shift and the hand-off read-back were last run on `rx-eco-3`,
+  not on `rx-route-7`.
 - The partition's Liberty views carry no OCV derate, so the top on them reads the reset recovery into the
   partitions 0.22 ns optimistic at slow (`make handoff-readback`).
-- R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot
-  show or place them (`doc/design_review.rst`). Rules of `doc/interface.rst` that no run covers are
-  listed in `doc/verification.rst`.
+- R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
+  or place them. Rules of `doc/interface.rst` that no run covers are listed in `doc/verification.rst`.
 - The partition's `sts_busy` description and the register port's access timing differ between
   `doc/interface.rst` and the RTL (listed in `doc/verification.rst`).
 - A slot whose owner's preamble ends before the load arrives gets no end index and stays loaded until a
   retire or a break (found by reading, no run).
-- One clean `make signoff` from a single commit has not been run; the top's flow takes about five hours
-  to route with its ECO round.
+- One clean `make signoff` from a single commit has not been run. This session's stage times (partition
+  34 minutes to its views, top 3 + 34 + 9 + 10 + 43 + 5 minutes to GDS, partition sign-off 27 minutes and
+  top sign-off about 40 minutes) come to about three hours without the top's ECO round, whose last run
+  took 95 minutes on a loaded machine; whether the whole run fits in five hours is not shown.
 - The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false`), as a release leaves
   them out over 10,000 cells.
 
