@@ -47,3 +47,5 @@ rx-outline-2a,topaz_rx,3_place,-1.637,-63.6,,,,1156589,60267,261d6ff,1.8:1 outli
 rx-outline-2,topaz_rx,5_1_grt,-2.037,-363.7,-0.454,0,,1536481,75316,261d6ff,1.8:1 outline 3733.44 x 2071.44 um with core margins 7.68/7.56/3.78 um and a soft blockage over the column above its lowest 500 um; placed judged -1.677 TNS -85.2 (ideal clocks -1.260 TNS -14.8); rows 50.8% full (check-floorplan-rx pass); first global route overflowed by 13 at the column foot with Metal2 at 0.65 and none at 0.5; hold is at u_sample_buf SRAM data inputs
 rx-outline-2b,topaz_rx,5_1_grt,-2.397,-386.7,-0.477,0,,1510190,74486,261d6ff,reference for rx-outline-2: the committed 1.71:1 outline and flow on the same netlist and views; placed judged -1.932 TNS -183.8 (ideal clocks -1.527 TNS -18.2); rows 54.4% full; 7616 hold buffers in the tree step
 rx-route-7,topaz_rx,6_final,-2.028,-567.5,-0.145,0,0,7698214,75040,1b31720,placement of rx-place-12 (RTL fb77601; 1.71:1 outline) with the port-fed partition tree at 200 um; route 53 min at 8 threads; no ECO; full sign-off SIGNOFF OPEN 27 pass; open slack (setup -2.03 at 1102 endpoints; hold -0.145 at 10) clocks (2 clock pins 282 ps) electrical (44 slew on scan enable; 22 cap; 7 clock fanout)
+rx-place-13,topaz_rx,3_place,-0.250,-5.35,,,,6298450,,1b31720,the committed flow on the 1.8:1 outline with this session's RTL and tree; judged against the tree -0.734 (worst u_replica_sub.generator_symbol); place 28 min at 6 threads
+rx-grt-9,topaz_rx,5_1_grt,,,,23,,,,e5b2d62,tree of rx-place-13 (late branches up to 1.70 ns; post-tree repair -1.862 ns); global route stopped on GRT-0116 with overflow 50 (40 on Metal5 above the west SRAM pair) and 23 with 9% of Metal5 held back (Metal5 16; Metal3 7); not routed
