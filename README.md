@@ -59,7 +59,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Slew and capacitance, top | within Liberty's limits | 44 slew misses at slow on the scan enable's tree, 22 capacitance misses at slow, 7 clock buffers at fanout 16 against 8, no ECO round (open) | `rx-route-7` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
-| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; placed, tree and global route with no overflow, `make check-floorplan-rx` passes; not yet routed on it | `rx-outline-2` |
+| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; global route with no overflow on the RTL of `3e025fe`, overflow 23 with this session's RTL and tree (open) | `rx-outline-2`, `rx-grt-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
@@ -120,8 +120,10 @@ Open:
   ECO round has not run on `rx-route-7`.
 - Core skew over both levels 1.118 ns against 0.8: the partitions' earliest registers against
   `replica_sub` registers below deep gated trees; 2 clock pins at 282 ps of slew at typical.
-- The 1.8:1 outline has been placed and globally routed but not yet routed in detail on this RTL; a run of
-  the committed flow was in global route when these figures were written.
+- The 1.8:1 outline routed globally with no overflow on the RTL of `3e025fe` (`rx-outline-2`), but the
+  committed flow on this session's RTL and tree stopped at global route with an overflow of 50, and of 23
+  with less of Metal5 held back, in a few tiles above the west SRAM pair (`rx-grt-9`). The top has not
+  been routed in detail on the 1.8:1 outline.
 - Flat timing, Gray buses, idle power, scan shift and the hand-off read-back were last run on `rx-eco-3`,
   not on `rx-route-7`.
 - The partition's Liberty views carry no OCV derate, so the top on them reads the reset recovery into the
