@@ -578,10 +578,11 @@ eco-rx: ECO_RESET_BUFFER = sg13g2_buf_4
 # and the flow's port buffering skips inputs under case analysis
 ECO_PORT_BUFFER ?=
 eco-rx: ECO_PORT_BUFFER = sg13g2_buf_4
-# The functional constraints hold test_mode at 0, and its net is buffered only
-# while that case is lifted
+# The functional constraints hold test_mode and scan_en at 0, and their nets
+# are buffered only while that case is lifted. rx-route-7 left the scan
+# enable's tree with 44 pins over the slew limit (4.68 ns against 2.51).
 ECO_FREE_INPUTS ?=
-eco-rx: ECO_FREE_INPUTS = test_mode:0
+eco-rx: ECO_FREE_INPUTS = test_mode:0 scan_en:0
 
 eco_dir = $(TOPAZ_BUILD)/$(1)/eco
 eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
