@@ -49,3 +49,4 @@ rx-outline-2b,topaz_rx,5_1_grt,-2.397,-386.7,-0.477,0,,1510190,74486,261d6ff,ref
 rx-route-7,topaz_rx,6_final,-2.028,-567.5,-0.145,0,0,7698214,75040,1b31720,placement of rx-place-12 (RTL fb77601; 1.71:1 outline) with the port-fed partition tree at 200 um; route 53 min at 8 threads; no ECO; full sign-off SIGNOFF OPEN 27 pass; open slack (setup -2.03 at 1102 endpoints; hold -0.145 at 10) clocks (2 clock pins 282 ps) electrical (44 slew on scan enable; 22 cap; 7 clock fanout)
 rx-place-13,topaz_rx,3_place,-0.250,-5.35,,,,6298450,,1b31720,the committed flow on the 1.8:1 outline with this session's RTL and tree; judged against the tree -0.734 (worst u_replica_sub.generator_symbol); place 28 min at 6 threads
 rx-grt-9,topaz_rx,5_1_grt,,,,23,,,,e5b2d62,tree of rx-place-13 (late branches up to 1.70 ns; post-tree repair -1.862 ns); global route stopped on GRT-0116 with overflow 50 (40 on Metal5 above the west SRAM pair) and 23 with 9% of Metal5 held back (Metal5 16; Metal3 7); not routed
+rx-eco-4,topaz_rx,eco,-0.989,-266.8,0.038,0,0,,,e44c211,ECO round on rx-route-7 with sign-off's parasitics (28 min at 8 threads; 116 buffers for design repair with scan_en free; 544 cells upsized; 110 hold buffers); sign-off of slack clocks and electrical only: setup -0.989 at 761 endpoints; hold met; 3 output port caps; 7 clock root fanouts; 2 clock slew pins

@@ -58,3 +58,25 @@ functional constraints hold ``scan_en`` constant; the ECO round frees ``test_mod
 ``scan_en`` needs the same. The setup misses are deep logic in ``replica_sub`` (35 to 44 stages on the
 placed paths) and the sample buffer's SRAM read path; placement judged them at -0.683 ns against the
 tree, and the routed figure is 1.3 ns worse. The fanout misses are root buffers of small gated trees.
+
+ECO round (rx-eco-4)
+--------------------
+
+``make eco-rx`` (flow of ``e44c211``, with ``scan_en`` now freed for the design repair beside
+``test_mode``) read sign-off's parasitics of this run, whose slack it matched exactly at its start
+(-2.028 ns setup, -0.146 ns hold at slow). It buffered 186 nets for slew, capacitance and fanout, upsized
+544 cells for setup and added 110 hold buffers; the detailed route after it was clean, and the round took
+28 minutes at 8 threads. A sign-off run of slack, clocks and electrical alone read the result (13
+minutes at 10 jobs); the other checks were not run on it.
+
+.. code-block:: text
+
+   setup/func/slow   -0.98934 ns, u_replica_sub.end_rewind/Q to u_replica_sub.generator_symbol[12]/D;
+                     761 of 23405 endpoints miss
+   hold              met at every corner (+0.038 ns at fast)
+   clocks slew/typ   275.57 ps (at most 150), u_replica_sub.fetch_slot/CLK; 2 of 10946 pins over
+   electrical cap    3 pins over at slow; worst output857/X 311.6 fF (at most 300)
+   electrical fanout 7 clock buffers at 16 (at most 8), clkbuf_0_u_rpt_link.output_clk first
+
+The slew misses of the scan enable are gone. The clock root buffers at fanout 16 are the tree's own
+and the round does not touch clock nets; the output port buffers need a stronger cell.
