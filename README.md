@@ -18,8 +18,10 @@ The picture shows Metal2 to Metal5 of the routed top of run `rx-route-7`, partit
 **Status: not signed off.** The partition `topaz_ctx` is signed off: a full `signoff run` on commit
 `3cba106` gave **SIGNOFF PASS topaz_ctx** with 30 checks (`ctx-route-4`, `runs/ctx-route-4.rst`). The top
 `topaz_rx` is routed on this session's RTL (`rx-route-7`, `runs/rx-route-7.rst`) and a full run gave
-**SIGNOFF OPEN** with 27 checks passing and slack, clocks and electrical open (`signoff/pending`). No ECO
-round has run on it, and one clean `make signoff` from a single commit has not been run.
+**SIGNOFF OPEN** with 27 checks passing and slack, clocks and electrical open. One ECO round on it
+(`rx-eco-4`) took setup at slow from -2.03 to -0.989 ns and met hold at every corner, read by a sign-off
+run of slack, clocks and electrical alone (`signoff/pending`). One clean `make signoff` from a single
+commit has not been run.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
 a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. This session
@@ -53,10 +55,10 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); `slot_release` now catches the judgement threshold fault (96), and the four survivors change nothing the ports can show | `rx-func-after`, `runs/mutants.rst` (judgement threshold round) |
 | Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-4` sign-off (SIGNOFF PASS) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast, +0.145 at typical, +0.313 at slow | `ctx-route-4` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | routed -2.03 ns at 1,102 endpoints without an ECO round, met at typical (+1.78) and fast (+2.56) (open); placed -0.683 ns judged against the tree (open) | `rx-route-7` sign-off, `rx-place-12` |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.989 ns at 761 endpoints after one ECO round (-2.03 ns routed before it), met at typical (+1.81) and fast (+2.56) (open); placed -0.683 ns judged against the tree (open) | `rx-eco-4` sign-off of slack, `rx-route-7`, `rx-place-12` |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.683 ns at placement against -1.08 ns in the flow's report at global route and -2.03 ns at sign-off after routing (open) | `rx-place-12`, `rx-route-7` |
-| Hold, top | 0 ns | -0.145 ns at slow, -0.105 at typical, -0.064 at fast at 10 to 15 scan data pins behind `u_sample_buf.first_word_due`, no ECO round (open) | `rx-route-7` sign-off |
-| Slew and capacitance, top | within Liberty's limits | 44 slew misses at slow on the scan enable's tree, 22 capacitance misses at slow, 7 clock buffers at fanout 16 against 8, no ECO round (open) | `rx-route-7` sign-off |
+| Hold, top | 0 ns | met at every corner after the ECO round (+0.038 ns at fast; -0.145 ns before it) | `rx-eco-4` sign-off of slack |
+| Slew and capacitance, top | within Liberty's limits | slew met after the ECO round; 3 output port buffers over the capacitance limit at slow (311.6 fF against 300); 7 clock root buffers at fanout 16 against 8 (open) | `rx-eco-4` sign-off of electrical |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
 | Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; global route with no overflow on the RTL of `3e025fe`, overflow 23 with this session's RTL and tree (open) | `rx-outline-2`, `rx-grt-9` |
@@ -112,12 +114,12 @@ Closed:
 
 Open:
 
-- Top setup -2.03 ns at slow at 1,102 endpoints on `rx-route-7`, without an ECO round. The worst paths are
-  35 to 44 stages of `replica_sub` logic (symbol, index and class-sum updates) and the sample buffer's SRAM
-  read path, and placement judges them 1.3 ns better than sign-off reads them after routing.
-- Top hold -0.145 ns at 10 to 15 scan data pins, 44 slew misses on the scan enable's tree (held constant
-  in func, so design repair leaves it), 22 capacitance misses and 7 clock root buffers at fanout 16: the
-  ECO round has not run on `rx-route-7`.
+- Top setup -0.989 ns at slow at 761 endpoints after one ECO round (`rx-eco-4`). The worst paths are 35
+  to 44 stages of `replica_sub` logic (symbol, index and class-sum updates) and the sample buffer's SRAM
+  read path, and placement judges them about 1.3 ns better than sign-off reads them after routing.
+- Three output port buffers over the capacitance limit and 7 clock root buffers at fanout 16 on
+  `rx-eco-4`. Only slack, clocks and electrical of sign-off read `rx-eco-4`; the full run is of
+  `rx-route-7`.
 - Core skew over both levels 1.118 ns against 0.8: the partitions' earliest registers against
   `replica_sub` registers below deep gated trees; 2 clock pins at 282 ps of slew at typical.
 - The 1.8:1 outline routed globally with no overflow on the RTL of `3e025fe` (`rx-outline-2`), but the
@@ -154,8 +156,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`c42c0bd`, with an empty `HOME`, passed 8 of 8 steps in 14 minutes 45 seconds with 6 flow and 4 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents only.
+`e5b2d62`, with an empty `HOME`, passed 8 of 8 steps in 11 minutes 38 seconds with 4 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents, run records and the top's
+ECO settings only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level. The
 partition's `signoff` run starts once its views are written and runs beside the top's flow; the top's
