@@ -156,9 +156,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`e5b2d62`, with an empty `HOME`, passed 8 of 8 steps in 11 minutes 38 seconds with 4 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents, run records and the top's
-ECO settings only.
+`1935cde`, with an empty `HOME`, passed 8 of 8 steps in 9 minutes 10 seconds with 6 flow and 4 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level. The
 partition's `signoff` run starts once its views are written and runs beside the top's flow; the top's
