@@ -548,11 +548,15 @@ phys-checks-fault: clock-trees-fault gray-buses-fault flat-timing-fault ir-curre
 # sign-off read them. A round in which no endpoint is below the margins leaves
 # the results as they are. ECO_SPEF_DIR names a sign-off run's parasitics
 # folder (CORNER.spef or CORNER_*.spef), read in place of the flow's nominal
-# SPEF.
+# SPEF. The round records the digest of the database it leaves, and a later
+# call on that same database does nothing, so that make signoff on a built
+# level does not stack rounds.
 ECO_CORNERS ?= slow typ fast
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
+# Register clock pins over this slew at slow (ns) get their leaf net split
+ECO_CLOCK_SLEW ?= 0.2
 ECO_SPEF_DIR ?=
 # The top's first routed database had 224 nets over the capacitance limit and
 # missed setup at 3,136 endpoints, so its rounds buffer those nets and bound
@@ -592,6 +596,7 @@ eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CORNERS="$(ECO_CORNERS)" \
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
 	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_FREE_INPUTS="$(ECO_FREE_INPUTS)" \
@@ -599,6 +604,9 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	RUN_LOG_NAME_STEM=$(3)
 
 eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); \
+	if [ -f $$eco/applied.sha256 ] && sha256sum --status -c $$eco/applied.sha256; then \
+	  echo "$(1): the ECO round was already applied to this routed database"; exit 0; \
+	fi; \
 	rm -rf $$eco && mkdir -p $$eco && \
 	cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$eco/ && \
 	$(call eco_session,$(1),$$eco,eco,1,$(eco_spef_dir)) && \
@@ -606,7 +614,8 @@ eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); \
 	  cp $$eco/6_1_fill.odb $$results/6_1_fill.odb && cp $$eco/6_final.sdc $$results/6_1_fill.sdc && \
 	  $(call orfs,$(1)) do-6_report do-gds && \
 	  $(call eco_session,$(1),$$results,eco_result,0); \
-	fi
+	fi && \
+	sha256sum $$results/6_final.odb > $$eco/applied.sha256
 
 .PHONY: eco-ctx eco-rx eco-timing-ctx eco-timing-rx
 eco-ctx:

@@ -88,16 +88,85 @@ proc eco_slew_pins {} {
   return [lsort -unique $pins]
 }
 
+# Driver pins over their capacitance limit at any corner
+proc eco_capacitance_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Clock nets whose buffer drives more loads than the kit's fanout limit.
+# Antenna diodes count as capacitance and not as fanout.
+set clock_fanout_limit 8
+proc eco_clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc eco_wide_clock_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [eco_clock_loads $net]] > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Clock nets whose buffer leaves a register's clock pin over the slew that
+# ECO_CLOCK_SLEW gives at the slowest corner loaded. Sign-off holds clock
+# pins to 150 ps at typical; on rx-eco-4 the two pins over it read 276 ps at
+# typical and 338 ps at slow.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+proc eco_slow_clock_nets {limit} {
+  set nets {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match *lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    if {[llength [eco_clock_loads $net]] < 2} continue
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+
 set start [clock seconds]
 eco_figures start
 set setup_misses [llength [eco_ends max $setup_margin]]
 set hold_misses [llength [eco_ends min $hold_margin]]
 set slew_pins [eco_slew_pins]
-utl::info FLW 951 "$setup_misses setup and $hold_misses hold endpoints below the margins, [llength $slew_pins] pins over their slew limit"
+set capacitance_pins [eco_capacitance_pins]
+set wide_clock_nets [eco_wide_clock_nets $clock_fanout_limit]
+set slow_clock_nets [eco_slow_clock_nets $clock_slew_limit]
+utl::info FLW 951 "$setup_misses setup and $hold_misses hold endpoints below the margins, [llength $slew_pins] pins over\
+  their slew limit, [llength $capacitance_pins] over their capacitance limit, [llength $wide_clock_nets] clock nets over\
+  fanout $clock_fanout_limit, [llength $slow_clock_nets] with clock pins over [format %.3f $clock_slew_limit] ns of slew"
 if {!$::env(ECO_REPAIR)} {
   exit
 }
-if {$setup_misses == 0 && $hold_misses == 0 && [llength $slew_pins] == 0} {
+if {$setup_misses == 0 && $hold_misses == 0 && [llength $slew_pins] == 0 && [llength $capacitance_pins] == 0 &&
+    [llength $wide_clock_nets] == 0 && [llength $slow_clock_nets] == 0} {
   utl::info FLW 952 "no endpoint misses, $level is passed through unchanged"
   exit
 }
@@ -333,12 +402,83 @@ if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD_PORTS]} {
   }
 }
 
-# SLEW
+# CLOCK FANOUT AND SLEW
+# The tree builder left the root buffers of seven small gated trees with 16
+# registers each against the kit's limit of 8, and a leaf buffer of
+# replica_sub's job tree with its eight registers far apart, 276 ps of slew at
+# typical against 150 (rx-eco-4). Such a buffer gets twins of its own cell on
+# its input net, each at the middle of its share of the loads, shared out by
+# position, so every register keeps the same number of stages.
+proc eco_twin_clock_net {net groups} {
+  set block [ord::get_db_block]
+  set buffer [[$net getFirstOutput] getInst]
+  set master [$buffer getMaster]
+  set input_net NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "NULL"} {
+    utl::error FLW 967 "clock buffer [$buffer getName] has no input net"
+  }
+  set loads [lsort -command { apply {{a b} {
+    lassign [$a getAvgXY] - ax ay
+    lassign [$b getAvgXY] - bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by))}
+  }} } [eco_clock_loads $net]]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set added 0
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    set name [$buffer getName]_twin$group
+    set twin [odb::dbInst_create $block $master $name]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin$group]
+    $twin_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    $twin setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $twin setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+set twins 0
+foreach net $wide_clock_nets {
+  set loads [llength [eco_clock_loads $net]]
+  incr twins [eco_twin_clock_net $net [expr {($loads + $clock_fanout_limit - 1) / $clock_fanout_limit}]]
+}
+foreach net $slow_clock_nets {
+  if {[lsearch -exact $wide_clock_nets $net] < 0} {
+    incr twins [eco_twin_clock_net $net 2]
+  }
+}
+utl::info FLW 968 "$twins clock buffer twins for [llength $wide_clock_nets] clock nets over fanout $clock_fanout_limit\
+  and [llength $slow_clock_nets] with register clock pins over [format %.3f $clock_slew_limit] ns of slew"
+
+# SLEW AND CAPACITANCE
 # A pin over its slew limit, such as an SRAM input at the end of a long net,
-# gets the next stronger driver of the same cell family. A new buffer would
-# need the net's tree, which the routed wire does not give (RSZ-0074).
+# and a driver over its capacitance limit (an output port's sg13g2_buf_1 on
+# rx-eco-4) get the next stronger driver of the same cell family. A new buffer
+# would need the net's tree, which the routed wire does not give (RSZ-0074).
 set upsized 0
-foreach name $slew_pins {
+foreach name [concat $slew_pins $capacitance_pins] {
   set net [get_nets -of_objects [get_pins $name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     set inst [sta::sta_to_db_inst [$driver instance]]
@@ -355,7 +495,8 @@ foreach name $slew_pins {
     }
   }
 }
-utl::info FLW 948 "$upsized drivers upsized for [llength $slew_pins] pins over their slew limit"
+utl::info FLW 948 "$upsized drivers upsized for [llength $slew_pins] pins over their slew limit and\
+  [llength $capacitance_pins] over their capacitance limit"
 eco_figures repaired
 
 # LEGALIZATION

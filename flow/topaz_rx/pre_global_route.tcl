@@ -21,6 +21,12 @@ set_global_routing_layer_adjustment Metal2 0.5
 # BAND WEST END
 # On this RTL the 1.8:1 outline overflowed by 50, 40 of it on Metal5 in a few
 # horizontal tiles above the west SRAM pair (x 165 to 225 um), with the other
-# layers under 64% of their capacity. The router asked for 9% instead of 15%
-# of Metal5 held back (GRT-0704).
-set_global_routing_layer_adjustment Metal5 0.09
+# layers under 64% of their capacity. With 9% of Metal5 held back the overflow
+# fell to 23, all of it horizontal in one column of global cells (x 194.4 to
+# 201.6 um, y 122 to 245 um) just north of the west SRAM pair, where a
+# TopMetal1 supply strap drops its via stacks to every VDD rail and 26 to 27
+# wires crossed a capacity of 25 (rx-grt-9). The band's west end is a dead end
+# west of that strap. Metal5 (44% used there) is now held back nowhere and
+# Metal3 (62% used) by a fifth, over the whole core.
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal5 0.0
