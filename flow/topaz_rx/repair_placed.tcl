@@ -5,11 +5,12 @@
 # tree step will build: registers, clock gates, partition pins and SRAMs get
 # its latencies, the setup uncertainty grows by the skew and derate that it
 # leaves between registers, and the wire estimate is scaled to global route.
-# The figures are rx-grt-6's at the slow corner.
+# Latencies are rx-eco-4's at the slow corner, from sign-off's parasitics
+# (the tree of rx-clock-2), and the fits are rx-grt-6's.
 
 # Mean late arrival at each clock's registers. An ideal latency set on a gate
 # passes to the registers below it, so every register pin is given its own.
-set tree_latency {core_clk 4.87 lane0_clk 1.06 lane1_clk 1.10 lane2_clk 1.05 lane3_clk 1.44}
+set tree_latency {core_clk 3.98 lane0_clk 1.04 lane1_clk 1.07 lane2_clk 1.07 lane3_clk 1.19}
 foreach {clock latency} $tree_latency {
   set_clock_latency $latency [get_clocks $clock]
   set_clock_latency $latency [all_registers -clock [get_clocks $clock] -clock_pins]
@@ -111,15 +112,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 981 "$gates_timed clock gates given their latency in the built tree"
 
-# Partition clock pins and SRAMs, as the tree placed them (1.84 to 2.16 ns and
-# 4.85 to 5.09 ns). The partition's own tree (2.21 ns late and 2.01 ns early
+# Partition clock pins and SRAMs, as the tree placed them (1.03 to 1.26 ns and
+# 3.81 to 4.22 ns). The partition's own tree (2.63 ns late and 2.05 ns early
 # in its model) counts only with propagated clocks, so it is added here.
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "topaz_ctx"} {
-    set_clock_latency 4.11 [get_pins [$inst getName]/core_clk]
+    set_clock_latency 3.75 [get_pins [$inst getName]/core_clk]
   } elseif {[string match RM_IHPSG13_* $master]} {
-    set_clock_latency 4.99 [get_pins [$inst getName]/A_CLK]
+    set_clock_latency 4.00 [get_pins [$inst getName]/A_CLK]
   }
 }
 
