@@ -130,6 +130,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # ROUTING AND FILL
 export PRE_GLOBAL_ROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/pre_global_route.tcl
+# Antenna repair after global route runs in the hook, where it may leave
+# overflow to the detailed router
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOPAZ_ROOT)/flow/topaz_rx/post_global_route.tcl
 # With the stock 30 rounds of rip-up the router spent over 25 minutes on the
 # last few overflowing global cells of the band
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -25,8 +25,9 @@ set_global_routing_layer_adjustment Metal2 0.5
 # fell to 23, all of it horizontal in one column of global cells (x 194.4 to
 # 201.6 um, y 122 to 245 um) just north of the west SRAM pair, where a
 # TopMetal1 supply strap drops its via stacks to every VDD rail and 26 to 27
-# wires crossed a capacity of 25 (rx-grt-9). The band's west end is a dead end
-# west of that strap. Metal5 (44% used there) is now held back nowhere and
-# Metal3 (62% used) by a fifth, over the whole core.
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal5 0.0
+# wires crossed a capacity of 25 (rx-grt-9). With nothing of Metal5 held back
+# the route had no overflow, but the antenna repair's jumpers then found no
+# room on Metal5 there (GRT-0232, rx-grt-10). Metal5 keeps its 9% for the
+# jumpers, and Metal3 (62% used) is held back by a tenth instead of a quarter.
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal5 0.09
