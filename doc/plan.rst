@@ -611,3 +611,62 @@ failing test, and is listed here.
   forms it afresh from a written index while the divider runs, when no word is sent. An assertion in
   ``replica_sub`` holds the two indices 5 apart at every resync, and fails every bench run when the
   lead is 4 or the written index is taken one too far.
+* The routed top after one ECO round (``rx-eco-4``, slow corner) missed setup by up to 0.989 ns at 761
+  endpoints, nearly all of them in ``replica_sub`` behind 35 to 46 cells. We synthesized ``replica_sub``
+  alone in area mode at slow and timed it with ideal clocks and no wires. Only the end restart record
+  stood above 6.0 ns of logic (80% of the period) there. The generator's replay start also passed
+  6.0 ns once ``sample_buf`` was synthesized with it, because the first word's index and symbol are
+  formed there from the rewind request and the generator adds its fill words behind them. The changes
+  below keep every output the same in every cycle:
+
+  - ``replica_sub`` takes the end margin off E as E is written (``end_threshold``) and registers the
+    order of the two end indices from their next values, so the end restart compares registers only.
+  - The class runs (``joined``, ``carried``) are formed from the select stage's continue bits and
+    registered beside the terms, so the class cycle holds only the carry-save tree, the adder and the
+    select.
+  - ``sample_buf`` keeps the live symbol minus 6 to 10 beside the last symbol and picks the replay's
+    first symbol and the symbols before and after it from these. The generator and the reference
+    point load them without an increment or a decrement.
+  - The fill start index is split. The late position reaches only its three low bits, and the upper
+    bits take the first index, its decrement or the wrap. Decrements behind the replay start are
+    written as prefix trees.
+
+  An assertion holds each early value equal to the form it replaces (``end_threshold_exact``,
+  ``end_order_exact``, ``class_runs_exact``, ``warm_index_exact``, ``rebase_exact`` and
+  ``first_symbol_chosen``). Each of them fired in bench runs on a copy of the RTL with its early value
+  broken, for example the threshold one word high or one symbol difference one off. The class sums
+  stood at 5.4 ns of logic before the change, so most of their 0.96 ns in the routed top comes from
+  wires and gated clocks across the band rather than from depth. A prefix adder for their last add gave no gain
+  in this synthesis and was left out. The table gives each family's worst routed slack in ``rx-eco-4``
+  and its arrival time at the register inputs in the two syntheses, in ns:
+
+  =========================  ========  ===================  ===============
+  endpoint family            rx-eco-4  alone, before/after  with sample_buf
+  =========================  ========  ===================  ===============
+  ``class_i_q``              -0.96     5.42 / 5.26          5.62 / 5.03
+  ``class_q_q``              -0.93     5.36 / 5.04          5.38 / 5.01
+  ``generator_symbol``       -0.99     4.83 / 4.80          6.24 / 5.23
+  ``generator_next_symbol``  -0.62     4.83 / 4.76          6.02 / 5.23
+  ``generator_index``        -0.67     6.06 / 5.32          6.16 / 5.77
+  ``reference_symbol``       -0.78     5.04 / 5.13          5.36 / 5.18
+  ``reference_next_symbol``  -0.75     5.04 / 5.13          5.98 / 5.17
+  ``reference_position``     -0.15     4.89 / 4.90          4.85 / 4.95
+  ``total_i_q``              -0.79     4.91 / 4.97          5.22 / 4.78
+  ``total_q_q``              -0.57     4.79 / 5.09          5.21 / 4.86
+  ``rewind_end``             -0.72     6.55 / 4.30          6.51 / 4.41
+  ``order_lead``             -0.79     4.84 / 4.49          4.89 / 4.61
+  ``order_place``            -0.76     4.96 / 4.64          5.10 / 4.83
+  ``order_last``             -0.49     4.62 / 4.24          4.64 / 4.38
+  ``carry_q``                -0.76     5.12 / 4.91          5.13 / 4.53
+  ``carry_i``                -0.63     4.98 / 4.68          5.50 / 4.70
+  ``source_sum_q``           -0.62     4.26 / 4.15          4.25 / 4.12
+  ``g_part[].term``          -0.53     2.81 / 2.86          2.88 / 2.90
+  ``tap_select``             -0.46     2.35 / 2.69          2.36 / 2.56
+  ``value_select``           -0.44     2.29 / 2.69          2.30 / 2.50
+  ``select_chip_index``      -0.44     4.40 / 4.34          4.43 / 4.43
+  ``newest_index``           -0.29     5.69 / 5.17          6.27 / 6.10
+  =========================  ========  ===================  ===============
+
+  The cell area of ``replica_sub`` alone grew from 550,665 to 562,099 um2 (2.1%).
+* ``deskew`` declares ``next_ahead`` ahead of its first use. Icarus rejected the later declaration,
+  so ``make check-stage-count`` could not compile the top since ``fb77601``.

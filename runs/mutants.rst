@@ -297,3 +297,26 @@ and 98.43% at the top and 99.36% and 97.96% in the partition. Both runs passed e
 with the lock check not applicable (nothing to compare from the checkout they ran in). The runs' own
 time (``rtl_simulation_s``) was 24.2 s at the top and 26.6 s in the partition's run of the same bench,
 on a machine that was busy with other work.
+
+Replica path round
+------------------
+
+The shortened replica paths (``doc/plan.rst``, RTL freeze) changed ``replica_sub``, ``sample_buf``
+and one declaration in ``deskew``. The top's check ran twice on that RTL (``signoff run
+signoff/topaz_rx.toml --only lock,design,bench,coverage,mutants -j 3``, runs ``func-rx`` and
+``func-rx2``, the second after comment changes and the ``deskew`` declaration alone):
+
+==========  ===========  ===================  ===================  =================  ========
+level       run          all draw (30)        control draw (20)    survivors          mutants
+==========  ===========  ===================  ===================  =================  ========
+topaz_rx    func-rx      27 caught, 90.0%     18 caught, 90%       9 10 22 94 97      894 s
+topaz_rx    func-rx2     27 caught, 90.0%     18 caught, 90%       9 10 22 94 97      786 s
+==========  ===========  ===================  ===================  =================  ========
+
+The draw is the same as in ``so-rx-func1``, mutant for mutant. 96 is caught by ``slot_release`` as in
+``rx-func-after``. Mutant 9 (``remaining_q`` of the threshold multiplier in ``u_ctx0.u_first_path``
+without reset) was proved to change no output in ``so-rx-func1``, which replaced it in the all draw.
+Its proof now ends at the check's CPU limit with no verdict, on the same partition RTL, so it counts
+as a survivor. It needs no new case, since it changes nothing that the ports can show. The other
+four keep the reasons given above. Line and branch coverage stand at 99.58% and 98.36%
+(98.43% before), and the runs' own time was 23.2 s.

@@ -135,6 +135,7 @@ module deskew (
 
   // ALIGNED WORD
   logic [31:0] next_index;
+  logic [31:0] next_ahead;         // next_index + RESYNC_AHEAD, wrapped
   logic [6:0]  next_position;
   logic [15:0] next_symbol;
 
@@ -187,7 +188,6 @@ module deskew (
   logic [3:1]  index_carry;        // bytes below all ones
   logic        index_last;         // index is WRAP - 1
   logic [31:0] index_increment;
-  logic [31:0] next_ahead;         // next_index + RESYNC_AHEAD, wrapped
   logic [3:1]  ahead_carry;
   logic        ahead_last;
   logic [31:0] ahead_increment;

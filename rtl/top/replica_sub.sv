@@ -26,6 +26,8 @@ module replica_sub (
   input  logic [31:0]      replay_first_index,
   input  logic [6:0]       replay_first_position,
   input  logic [15:0]      replay_first_symbol,
+  input  logic [15:0]      replay_next_symbol,
+  input  logic [15:0]      replay_prior_symbol,
   output logic             replica_ready,
   output logic             sub_strobe_next,
   output logic             sub_valid,
@@ -46,6 +48,7 @@ module replica_sub (
   localparam int          PASS_WORDS = 1024;
   localparam int          RESYNC_AHEAD = 5;
   localparam int          PERIOD_WORDS = 4;     // words of one chip period
+  localparam logic [7:0]  END_MARGIN = 8'd8;
 
   // Modular order of two word indices: a at or after b. With a below b the
   // plain difference is 2^32 - WRAP too large, so the bound moves up by that.
@@ -62,6 +65,21 @@ module replica_sub (
     sum = a + 32'(step);
     wrapped = {1'b0, a} + 33'(step) - {1'b0, WRAP};
     return wrapped[32] ? sum : wrapped[31:0];
+  endfunction
+
+  // Carries in a prefix tree, for operands that arrive late from the sample
+  // buffer. Synthesis builds a ripple chain from + and -.
+  function automatic logic [31:0] increment(input logic [31:0] x);
+    logic [31:0] all_ones;   // x[i:0] all ones
+    all_ones = x;
+    for (int d = 1; d < 32; d = d * 2) begin
+      all_ones = all_ones & ((all_ones << d) | ((32'd1 << d) - 32'd1));
+    end
+    return x ^ {all_ones[30:0], 1'b1};
+  endfunction
+
+  function automatic logic [31:0] decrement(input logic [31:0] x);
+    return ~increment(~x);
   endfunction
 
   // GENERATOR
@@ -104,6 +122,8 @@ module replica_sub (
   logic [1:0]                     sub_passed;
   logic [1:0][31:0]               first_index;
   logic [1:0][31:0]               end_index;
+  logic [1:0][31:0]               end_index_next;
+  logic [1:0][31:0]               end_threshold;    // E - END_MARGIN, wrapped
   logic [1:0][15:0]               phase_ref;
   logic [1:0][15:0]               phase_step;
   logic [1:0][15:0]               symbol_ref;
@@ -319,6 +339,7 @@ module replica_sub (
     logic [15:0] phase_step_q;
     logic [15:0] symbol_ref_q;
     logic [31:0] end_index_q;
+    logic [31:0] end_threshold_q;
 
     always_ff @(posedge field_clk[0] or negedge rst_n) begin
       if (!rst_n) begin
@@ -357,8 +378,10 @@ module replica_sub (
     always_ff @(posedge field_clk[4] or negedge rst_n) begin
       if (!rst_n) begin
         end_index_q <= 32'd0;
+        end_threshold_q <= WRAP - 32'(END_MARGIN);
       end else begin
         end_index_q <= value;
+        end_threshold_q <= (value >= 32'(END_MARGIN)) ? value - 32'(END_MARGIN) : value + (WRAP - 32'(END_MARGIN));
       end
     end
 
@@ -368,6 +391,8 @@ module replica_sub (
     assign phase_step[s] = phase_step_q;
     assign symbol_ref[s] = symbol_ref_q;
     assign end_index[s] = end_index_q;
+    assign end_threshold[s] = end_threshold_q;
+    assign end_index_next[s] = (loaded[s] & value_select[4]) ? value : end_index_q;
 
     // Taps, written once after the load
     for (genvar t = 0; t < TAPS; t++) begin : g_tap
@@ -606,8 +631,10 @@ module replica_sub (
   // An end index that comes after the subtracted stream has carried words at
   // or after it restarts that stream with a replay, since those words carry
   // the slot's replica. The generator runs at most six words ahead of the
-  // newest index carried, which the margin of eight words covers.
-  localparam logic [7:0] END_MARGIN = 8'd8;
+  // newest index carried, which the margin of eight words covers. The margin
+  // is taken off E as E is written, and the order of the two end indices is
+  // registered from their next values, so that both compares start at
+  // registers.
 
   logic [1:0]  end_written;     // E in force from this cycle
   logic [1:0]  end_reached;
@@ -616,16 +643,25 @@ module replica_sub (
   logic        newest_valid;
   logic [31:0] newest_index;
   logic [31:0] rebase_index;
+  logic        end_order;       // E of slot 0 at or after E of slot 1
 
   for (genvar s = 0; s < 2; s++) begin : g_end_reached
-    assign end_reached[s] = newest_valid & at_or_after(index_add(newest_index, END_MARGIN), end_index[s]);
+    assign end_reached[s] = newest_valid & at_or_after(newest_index, end_threshold[s]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_order <= 1'b1;
+    end else begin
+      end_order <= at_or_after(end_index_next[0], end_index_next[1]);
+    end
   end
 
   assign end_trigger = end_written & end_reached & loaded;
 
   // A restart replay carries every word from its first one again, so the
   // record starts over just before that word
-  assign rebase_index = (replay_first_index == 32'd0) ? WRAP - 32'd1 : replay_first_index - 32'd1;
+  assign rebase_index = (replay_first_index == 32'd0) ? WRAP - 32'd1 : decrement(replay_first_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -645,7 +681,7 @@ module replica_sub (
       carried <= source_strobe;
       end_rewind <= |end_trigger;
       // Both slots at once: the older end index
-      rewind_end <= (end_trigger[0] && !(end_trigger[1] && at_or_after(end_index[0], end_index[1]))) ? end_index[0] : end_index[1];
+      rewind_end <= (end_trigger[0] && !(end_trigger[1] && end_order)) ? end_index[0] : end_index[1];
       if (end_rewind) begin
         newest_valid <= 1'b1;
         newest_index <= rebase_index;
@@ -1305,6 +1341,10 @@ module replica_sub (
   logic [1:0][3:0][9:0] prepare_term_q;
   logic [1:0][3:0]      prepare_negate;
   logic [1:0][3:0]      prepare_continue;
+  logic [1:0][3:0][3:0] select_joined;        // [slot][place][earlier place], same class
+  logic [1:0][3:0]      select_carried;       // the carry register joins the place
+  logic [1:0][3:0][3:0] prepare_joined;
+  logic [1:0][3:0]      prepare_carried;
   logic [1:0]           queue_count;
   logic                 queue_head;
   logic [31:0]          head_index;
@@ -1351,13 +1391,19 @@ module replica_sub (
 
   // A replay starts its fill at the start of the chip period before the one
   // of its first word, where the longest class sum begins
-  logic [2:0] warm_steps;
+  logic [2:0]  warm_steps;
+  logic [3:0]  warm_low;        // borrow and low bits of the index
+  logic [28:0] warm_high;
 
+  // The position arrives late, so it reaches only the three low bits of the
+  // index. The upper bits take the index, its decrement or the wrap.
   assign warm_steps = 3'(PERIOD_WORDS) + 3'(replay_first_position[1:0]);
-  assign warm_index = (replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps));
+  assign warm_low = {1'b0, replay_first_index[2:0]} - {1'b0, warm_steps};
+  assign warm_high = !warm_low[3] ? replay_first_index[31:3] : ((replay_first_index[31:3] == 29'd0) ? 29'(WRAP >> 3) - 29'd1 : 29'(decrement(32'(replay_first_index[31:3]))));
+  assign warm_index = {warm_high, warm_low[2:0]};
   assign warm_position = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_position - 7'(warm_steps) : replay_first_position + 7'(SYMBOL_WORDS) - 7'(warm_steps);
-  assign warm_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol : replay_first_symbol - 16'd1;
-  assign warm_next_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol + 16'd1 : replay_first_symbol;
+  assign warm_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_first_symbol : replay_prior_symbol;
+  assign warm_next_symbol = (replay_first_position >= 7'(PERIOD_WORDS)) ? replay_next_symbol : replay_first_symbol;
 
   // Each symbol has its successor in a register beside it, because the
   // compares against the successor decide the stall and the next job. The
@@ -1431,7 +1477,7 @@ module replica_sub (
       if (replay_start) begin
         reference_position <= replay_first_position;
         reference_symbol <= replay_first_symbol;
-        reference_next_symbol <= replay_first_symbol + 16'd1;
+        reference_next_symbol <= replay_next_symbol;
         reference_wrap <= replay_first_position < 7'(PERIOD_WORDS);
       end else if (resync) begin
         reference_position <= resync_position;
@@ -1516,6 +1562,21 @@ module replica_sub (
     end
   end
 
+  // Class runs, one stage ahead of the class sums. The bits on and above the
+  // diagonal are constants there.
+  for (genvar s = 0; s < 2; s++) begin : g_run_slot
+    for (genvar k = 0; k < 4; k++) begin : g_join
+      for (genvar j = 0; j < 4; j++) begin : g_earlier
+        if (j < k) begin : g_run
+          assign select_joined[s][k][j] = &select_continue[s][k:j+1];
+        end else begin : g_none
+          assign select_joined[s][k][j] = 1'b0;
+        end
+      end
+      assign select_carried[s][k] = &select_continue[s][k:0];
+    end
+  end
+
   logic prepare_clk;
 
   clock_gate u_prepare_gate (
@@ -1536,6 +1597,8 @@ module replica_sub (
       prepare_term_q <= '0;
       prepare_negate <= '0;
       prepare_continue <= '0;
+      prepare_joined <= '0;
+      prepare_carried <= '0;
     end else begin
       prepare_index <= select_index;
       prepare_step <= select_step;
@@ -1546,6 +1609,8 @@ module replica_sub (
       prepare_term_q <= select_term_q;
       prepare_negate <= select_negate;
       prepare_continue <= select_continue;
+      prepare_joined <= select_joined;
+      prepare_carried <= select_carried;
     end
   end
 
@@ -1568,8 +1633,8 @@ module replica_sub (
     logic [3:0][12:0] chain_q;
     logic [12:0]      carry_i;
     logic [12:0]      carry_q;
-    logic [3:0][3:0]  joined;          // [place][earlier place], same class
-    logic [3:0]       carried;         // the carry register joins the place
+    logic [3:0][3:0]  joined;
+    logic [3:0]       carried;
 
     // Every place sums its own terms and the carry register afresh, in a
     // carry-save tree and one adder, rather than adding to the sum of the
@@ -1578,13 +1643,13 @@ module replica_sub (
     for (genvar k = 0; k < 4; k++) begin : g_join
       for (genvar j = 0; j < 4; j++) begin : g_earlier
         if (j < k) begin : g_run
-          assign joined[k][j] = &prepare_continue[s][k:j+1];
+          assign joined[k][j] = prepare_joined[s][k][j];
         end else begin : g_none
           assign joined[k][j] = j == k;
         end
       end
-      assign carried[k] = &prepare_continue[s][k:0];
     end
+    assign carried = prepare_carried[s];
 
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [3:0][9:0]  term;
@@ -1901,6 +1966,16 @@ module replica_sub (
     end_before_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(end_written[s] && loaded[s] && !end_reached[s]) || !at_or_after(generator_index, index_add(end_index[s], 8'd1)));
   end
   resync_index_ahead: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !resync || (live_ahead_index == index_add(live_last_index, 8'(RESYNC_AHEAD))));
+  // Values formed a stage early or in parts equal the plain forms. The end
+  // threshold is read only once E is written, and a simulation that starts in
+  // reset leaves it at zero until then, since its gate stays closed.
+  for (genvar s = 0; s < 2; s++) begin : g_ahead_check
+    end_threshold_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !end_set[s] || at_or_after(newest_index, end_threshold[s]) == at_or_after(index_add(newest_index, END_MARGIN), end_index[s]));
+    class_runs_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) prepare_carried[s] == {&prepare_continue[s][3:0], &prepare_continue[s][2:0], &prepare_continue[s][1:0], prepare_continue[s][0]} && prepare_joined[s] == {1'b0, prepare_continue[s][3], &prepare_continue[s][3:2], &prepare_continue[s][3:1], 2'b00, prepare_continue[s][2], &prepare_continue[s][2:1], 3'b000, prepare_continue[s][1], 4'b0000});
+  end
+  end_order_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) end_order == at_or_after(end_index[0], end_index[1]));
+  warm_index_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) warm_index == ((replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps))));
+  rebase_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rebase_index == ((replay_first_index == 32'd0) ? WRAP - 32'd1 : replay_first_index - 32'd1));
   live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 
 endmodule

@@ -27,7 +27,9 @@ module sample_buf (
   output logic        replay_first_word,
   output logic [31:0] replay_first_index,
   output logic [6:0]  replay_first_position,
-  output logic [15:0] replay_first_symbol
+  output logic [15:0] replay_first_symbol,
+  output logic [15:0] replay_next_symbol,    // replay_first_symbol plus one
+  output logic [15:0] replay_prior_symbol    // replay_first_symbol minus one
 );
 
   localparam logic [31:0] WRAP = 32'd4160749568;
@@ -62,6 +64,7 @@ module sample_buf (
   logic [31:0]      last_index;
   logic [6:0]       last_position;
   logic [15:0]      last_symbol;
+  logic [4:0][15:0] last_symbol_back;   // last_symbol minus 6 to 10
   logic [10:0]      words_written;
   logic [10:0]      invalid_run;
   logic             row_writable;
@@ -118,11 +121,17 @@ module sample_buf (
       last_index <= 32'd0;
       last_position <= 7'd0;
       last_symbol <= 16'd0;
+      for (int k = 0; k < 5; k++) begin
+        last_symbol_back[k] <= 16'd0 - 16'(6 + k);
+      end
       row_writable <= 1'b0;
     end else begin
       last_index <= live_index;
       last_position <= live_position;
       last_symbol <= live_symbol;
+      for (int k = 0; k < 5; k++) begin
+        last_symbol_back[k] <= live_symbol - 16'(6 + k);
+      end
       row_writable <= row_writable_next;
     end
   end
@@ -298,7 +307,13 @@ module sample_buf (
   assign replay_rewind = rewind_start;
   assign replay_first_index = start_index;
   assign replay_first_position = (last_position >= start_remainder) ? last_position - start_remainder : last_position + 7'(SYMBOL_WORDS) - start_remainder;
-  assign replay_first_symbol = last_symbol - 16'(start_symbols);
+
+  // The first symbol and its neighbours are chosen from differences formed
+  // as the live word is taken, since the choice comes late from the rewind
+  // request and the replica generator still adds its fill words behind it
+  assign replay_next_symbol = last_symbol_back[start_symbols - 5'd7];
+  assign replay_first_symbol = last_symbol_back[start_symbols - 5'd6];
+  assign replay_prior_symbol = last_symbol_back[start_symbols - 5'd5];
 
   // ROW FETCH
   // A row is read once the write row has moved past it
@@ -562,6 +577,8 @@ module sample_buf (
   end
 
   row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
+  // The chosen symbols equal the differences they replace
+  first_symbol_chosen: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_replay || (replay_first_symbol == last_symbol - 16'(start_symbols) && replay_next_symbol == replay_first_symbol + 16'd1 && replay_prior_symbol == replay_first_symbol - 16'd1));
   // The next row to fetch has not been overwritten by the live side
   fetch_within_ring: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(replay_active && !fetch_behind_due) || (rows_behind_current <= 10'(RING_WORDS / 4)));
 

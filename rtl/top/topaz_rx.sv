@@ -174,6 +174,8 @@ module topaz_rx (
   logic [31:0] replay_first_index;
   logic [6:0]  replay_first_position;
   logic [15:0] replay_first_symbol;
+  logic [15:0] replay_next_symbol;
+  logic [15:0] replay_prior_symbol;
 
   sample_buf u_sample_buf (
     .clk                   (datapath_clk),
@@ -203,7 +205,9 @@ module topaz_rx (
     .replay_first_word     (replay_first_word),
     .replay_first_index    (replay_first_index),
     .replay_first_position (replay_first_position),
-    .replay_first_symbol   (replay_first_symbol)
+    .replay_first_symbol   (replay_first_symbol),
+    .replay_next_symbol    (replay_next_symbol),
+    .replay_prior_symbol   (replay_prior_symbol)
   );
 
   // REPLICA SUBTRACTOR
@@ -250,6 +254,8 @@ module topaz_rx (
     .replay_first_index    (replay_first_index),
     .replay_first_position (replay_first_position),
     .replay_first_symbol   (replay_first_symbol),
+    .replay_next_symbol    (replay_next_symbol),
+    .replay_prior_symbol   (replay_prior_symbol),
     .replica_ready         (replica_ready),
     .sub_strobe_next       (sub_strobe_next),
     .sub_valid             (sub_valid),
