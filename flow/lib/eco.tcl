@@ -151,6 +151,32 @@ proc eco_slow_clock_nets {limit} {
   return [lsort -unique $nets]
 }
 
+# Clock gates whose output runs far to their tree. The tree builder put the
+# roots of replica_sub's job and prepare trees 550 um from their gates, and the
+# gate's own cell then took 0.69 ns into 121 fF with 0.77 ns of slew, which
+# made its registers launch 1.34 ns after the class registers they feed
+# (rx-eco-4, -0.96 ns at 390 class sum endpoints).
+set gate_reach_limit 100.0
+proc eco_far_gates {limit} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$output getAvgXY] - gate_x gate_y
+    set reach 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] - x y
+      set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+    if {[ord::dbu_to_microns $reach] > $limit} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 set start [clock seconds]
 eco_figures start
 set setup_misses [llength [eco_ends max $setup_margin]]
@@ -159,14 +185,16 @@ set slew_pins [eco_slew_pins]
 set capacitance_pins [eco_capacitance_pins]
 set wide_clock_nets [eco_wide_clock_nets $clock_fanout_limit]
 set slow_clock_nets [eco_slow_clock_nets $clock_slew_limit]
+set far_gates [eco_far_gates $gate_reach_limit]
 utl::info FLW 951 "$setup_misses setup and $hold_misses hold endpoints below the margins, [llength $slew_pins] pins over\
   their slew limit, [llength $capacitance_pins] over their capacitance limit, [llength $wide_clock_nets] clock nets over\
-  fanout $clock_fanout_limit, [llength $slow_clock_nets] with clock pins over [format %.3f $clock_slew_limit] ns of slew"
+  fanout $clock_fanout_limit, [llength $slow_clock_nets] with clock pins over [format %.3f $clock_slew_limit] ns of slew,\
+  [llength $far_gates] clock gates over $gate_reach_limit um from their loads"
 if {!$::env(ECO_REPAIR)} {
   exit
 }
 if {$setup_misses == 0 && $hold_misses == 0 && [llength $slew_pins] == 0 && [llength $capacitance_pins] == 0 &&
-    [llength $wide_clock_nets] == 0 && [llength $slow_clock_nets] == 0} {
+    [llength $wide_clock_nets] == 0 && [llength $slow_clock_nets] == 0 && [llength $far_gates] == 0} {
   utl::info FLW 952 "no endpoint misses, $level is passed through unchanged"
   exit
 }
@@ -471,6 +499,34 @@ foreach net $slow_clock_nets {
 }
 utl::info FLW 968 "$twins clock buffer twins for [llength $wide_clock_nets] clock nets over fanout $clock_fanout_limit\
   and [llength $slow_clock_nets] with register clock pins over [format %.3f $clock_slew_limit] ns of slew"
+
+# CLOCK GATE DRIVE
+# Each such gate gets an sg13g2_buf_16 beside it, which takes the long net
+set gate_drives 0
+foreach gate $far_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_gate_drive_$gate_drives -net_name eco_gate_drive_${gate_drives}_net
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          [$output getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  incr gate_drives
+}
+utl::info FLW 969 "$gate_drives clock gates given a drive buffer"
 
 # SLEW AND CAPACITANCE
 # A pin over its slew limit, such as an SRAM input at the end of a long net,
