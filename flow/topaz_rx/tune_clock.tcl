@@ -210,6 +210,40 @@ foreach inst [$::tune_block getInsts] {
 }
 utl::info FLW 986 "$bypassed partition gates on the core_clk port net, $dropped tree buffers above them removed"
 
+# GATE DRIVE
+# The tree builder put the roots of replica_sub's job and prepare trees 550 um
+# from their gates, and the gate's own cell then took 0.69 ns into 121 fF
+# with 0.77 ns of slew, so those registers launched 1.34 ns after the class
+# registers they feed (rx-eco-4). A gate whose loads lie over 100 um away
+# drives them through an sg13g2_buf_16 beside it.
+set driven 0
+foreach inst [$::tune_block getInsts] {
+  if {![tune_is_gate $inst]} continue
+  set output [tune_output $inst]
+  if {$output eq "NULL"} continue
+  set net [$output getNet]
+  lassign [$output getAvgXY] - gate_x gate_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {[ord::dbu_to_microns $reach] <= 100.0} continue
+  set name "gatedrive_[incr driven]"
+  set feed [odb::dbNet_create $::tune_block "${name}_clk"]
+  $feed setSigType CLOCK
+  set buffer [odb::dbInst_create $::tune_block $::tune_buffer $name]
+  $output disconnect
+  $output connect $feed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 987 "$driven clock gates drive their tree through a buffer beside them"
+
 set ::tune_serial 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement

@@ -50,9 +50,9 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-route-7` sign-off (goals) |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 24.2 s at the top and 20.3 to 26.6 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 69 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-route-7`); partition: 24 of 24 (`ctx-route-4`) | sign-off runs |
-| Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.43% | `rx-func-after`, `ctx-func-after` (`runs/mutants.rst`) |
+| Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.36% | `func-rx2`, `ctx-func-after` (`runs/mutants.rst`) |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `ctx-func-after`, `runs/mutants.rst` (judgement threshold round) |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); `slot_release` now catches the judgement threshold fault (96), and the four survivors change nothing the ports can show | `rx-func-after`, `runs/mutants.rst` (judgement threshold round) |
+| Mutants, top | 85% and 70% | 27 of 30 (90.0%), 18 of 20 (90%) on the RTL of `9fea753`; survivors 9, 10, 22, 94 and 97 change nothing the ports can show (9 was proved so on the same partition RTL before, and its proof now stops at the check's CPU limit) | `func-rx2`, `runs/mutants.rst` (replica path round) |
 | Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-4` sign-off (SIGNOFF PASS) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast, +0.145 at typical, +0.313 at slow | `ctx-route-4` sign-off |
 | Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.989 ns at 761 endpoints after one ECO round (-2.03 ns routed before it), met at typical (+1.81) and fast (+2.56) (open); placed -0.683 ns judged against the tree (open) | `rx-eco-4` sign-off of slack, `rx-route-7`, `rx-place-12` |
