@@ -557,6 +557,9 @@ ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 # Register clock pins over this slew at slow (ns) get their leaf net split
 ECO_CLOCK_SLEW ?= 0.2
+# Clock gates over this distance (um) from their loads get a drive buffer
+ECO_GATE_REACH ?=
+eco-rx: ECO_GATE_REACH = 100
 ECO_SPEF_DIR ?=
 # The top's first routed database had 224 nets over the capacitance limit and
 # missed setup at 3,136 endpoints, so its rounds buffer those nets and bound
@@ -596,7 +599,7 @@ eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CORNERS="$(ECO_CORNERS)" \
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_REACH=$(ECO_GATE_REACH) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
 	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_FREE_INPUTS="$(ECO_FREE_INPUTS)" \

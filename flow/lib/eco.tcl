@@ -155,8 +155,10 @@ proc eco_slow_clock_nets {limit} {
 # roots of replica_sub's job and prepare trees 550 um from their gates, and the
 # gate's own cell then took 0.69 ns into 121 fF with 0.77 ns of slew, which
 # made its registers launch 1.34 ns after the class registers they feed
-# (rx-eco-4, -0.96 ns at 390 class sum endpoints).
-set gate_reach_limit 100.0
+# (rx-eco-4, -0.96 ns at 390 class sum endpoints). ECO_GATE_REACH gives the
+# distance in um where a level asks for it. In the partition, whose tree is
+# balanced with its one such gate as it is, the buffer took setup from +0.352
+# to +0.034 ns and hold at fast from +0.028 to -0.048 ns after routing.
 proc eco_far_gates {limit} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -185,7 +187,12 @@ set slew_pins [eco_slew_pins]
 set capacitance_pins [eco_capacitance_pins]
 set wide_clock_nets [eco_wide_clock_nets $clock_fanout_limit]
 set slow_clock_nets [eco_slow_clock_nets $clock_slew_limit]
-set far_gates [eco_far_gates $gate_reach_limit]
+set far_gates {}
+set gate_reach_limit none
+if {[env_var_exists_and_non_empty ECO_GATE_REACH]} {
+  set gate_reach_limit $::env(ECO_GATE_REACH)
+  set far_gates [eco_far_gates $gate_reach_limit]
+}
 utl::info FLW 951 "$setup_misses setup and $hold_misses hold endpoints below the margins, [llength $slew_pins] pins over\
   their slew limit, [llength $capacitance_pins] over their capacitance limit, [llength $wide_clock_nets] clock nets over\
   fanout $clock_fanout_limit, [llength $slow_clock_nets] with clock pins over [format %.3f $clock_slew_limit] ns of slew,\
@@ -221,6 +228,114 @@ foreach net [$block getNets] {
   if {[eco_is_signal $net]} {
     dict set pins_before [$net getName] [eco_net_pins $net]
   }
+}
+
+# CLOCK FANOUT AND SLEW
+# These clock edits come first, so that the timing repairs below see the
+# arrivals they give. The tree builder left the root buffers of seven small gated trees with 16
+# registers each against the kit's limit of 8, and a leaf buffer of
+# replica_sub's job tree with its eight registers far apart, 276 ps of slew at
+# typical against 150 (rx-eco-4). Such a buffer gets twins of its own cell on
+# its input net, each at the middle of its share of the loads, shared out by
+# position, so every register keeps the same number of stages.
+proc eco_twin_clock_net {net groups} {
+  set block [ord::get_db_block]
+  set buffer [[$net getFirstOutput] getInst]
+  set master [$buffer getMaster]
+  set input_net NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "NULL"} {
+    utl::error FLW 967 "clock buffer [$buffer getName] has no input net"
+  }
+  set loads [lsort -command { apply {{a b} {
+    lassign [$a getAvgXY] - ax ay
+    lassign [$b getAvgXY] - bx by
+    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by))}
+  }} } [eco_clock_loads $net]]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set added 0
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    set name [$buffer getName]_twin$group
+    set twin [odb::dbInst_create $block $master $name]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin$group]
+    $twin_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    foreach iterm [$twin getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $twin_net
+      }
+    }
+    $twin setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $twin setPlacementStatus PLACED
+    incr added
+  }
+  return $added
+}
+
+set twins 0
+foreach net $wide_clock_nets {
+  set loads [llength [eco_clock_loads $net]]
+  incr twins [eco_twin_clock_net $net [expr {($loads + $clock_fanout_limit - 1) / $clock_fanout_limit}]]
+}
+foreach net $slow_clock_nets {
+  if {[lsearch -exact $wide_clock_nets $net] < 0} {
+    incr twins [eco_twin_clock_net $net 2]
+  }
+}
+utl::info FLW 968 "$twins clock buffer twins for [llength $wide_clock_nets] clock nets over fanout $clock_fanout_limit\
+  and [llength $slow_clock_nets] with register clock pins over [format %.3f $clock_slew_limit] ns of slew"
+
+# CLOCK GATE DRIVE
+# Each such gate gets an sg13g2_buf_16 beside it, which takes the long net
+set gate_drives 0
+foreach gate $far_gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [$iterm getName]]
+    }
+  }
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_gate_drive_$gate_drives -net_name eco_gate_drive_${gate_drives}_net
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          [$output getNet] setSigType CLOCK
+        }
+      }
+    }
+  }
+  incr gate_drives
+}
+utl::info FLW 969 "$gate_drives clock gates given a drive buffer"
+
+# The misses are counted again on the edited trees. On the first partition
+# round with the gate drive after the repairs, hold went from +0.028 to
+# -0.093 ns with no repair left to mend it (make signoff of 536961c).
+if {$twins > 0 || $gate_drives > 0} {
+  eco_figures clocks
+  set setup_misses [llength [eco_ends max $setup_margin]]
+  set hold_misses [llength [eco_ends min $hold_margin]]
 }
 
 # REPAIR
@@ -429,104 +544,6 @@ if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD_PORTS]} {
     utl::info FLW 958 [format "%s: shift output hold needs %.3f ns more after %d delay cells" $name [expr {max($need, 0)}] $step]
   }
 }
-
-# CLOCK FANOUT AND SLEW
-# The tree builder left the root buffers of seven small gated trees with 16
-# registers each against the kit's limit of 8, and a leaf buffer of
-# replica_sub's job tree with its eight registers far apart, 276 ps of slew at
-# typical against 150 (rx-eco-4). Such a buffer gets twins of its own cell on
-# its input net, each at the middle of its share of the loads, shared out by
-# position, so every register keeps the same number of stages.
-proc eco_twin_clock_net {net groups} {
-  set block [ord::get_db_block]
-  set buffer [[$net getFirstOutput] getInst]
-  set master [$buffer getMaster]
-  set input_net NULL
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
-    }
-  }
-  if {$input_net eq "NULL"} {
-    utl::error FLW 967 "clock buffer [$buffer getName] has no input net"
-  }
-  set loads [lsort -command { apply {{a b} {
-    lassign [$a getAvgXY] - ax ay
-    lassign [$b getAvgXY] - bx by
-    expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by))}
-  }} } [eco_clock_loads $net]]
-  set size [expr {([llength $loads] + $groups - 1) / $groups}]
-  set added 0
-  for {set group 1} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    if {[llength $members] == 0} continue
-    set name [$buffer getName]_twin$group
-    set twin [odb::dbInst_create $block $master $name]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin$group]
-    $twin_net setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] - load_x load_y
-      incr x $load_x
-      incr y $load_y
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    foreach iterm [$twin getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $input_net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $twin_net
-      }
-    }
-    $twin setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $twin setPlacementStatus PLACED
-    incr added
-  }
-  return $added
-}
-
-set twins 0
-foreach net $wide_clock_nets {
-  set loads [llength [eco_clock_loads $net]]
-  incr twins [eco_twin_clock_net $net [expr {($loads + $clock_fanout_limit - 1) / $clock_fanout_limit}]]
-}
-foreach net $slow_clock_nets {
-  if {[lsearch -exact $wide_clock_nets $net] < 0} {
-    incr twins [eco_twin_clock_net $net 2]
-  }
-}
-utl::info FLW 968 "$twins clock buffer twins for [llength $wide_clock_nets] clock nets over fanout $clock_fanout_limit\
-  and [llength $slow_clock_nets] with register clock pins over [format %.3f $clock_slew_limit] ns of slew"
-
-# CLOCK GATE DRIVE
-# Each such gate gets an sg13g2_buf_16 beside it, which takes the long net
-set gate_drives 0
-foreach gate $far_gates {
-  set net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [get_pins [$iterm getName]]
-    }
-  }
-  lassign [$gate getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_gate_drive_$gate_drives -net_name eco_gate_drive_${gate_drives}_net
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          [$output getNet] setSigType CLOCK
-        }
-      }
-    }
-  }
-  incr gate_drives
-}
-utl::info FLW 969 "$gate_drives clock gates given a drive buffer"
 
 # SLEW AND CAPACITANCE
 # A pin over its slew limit, such as an SRAM input at the end of a long net,
