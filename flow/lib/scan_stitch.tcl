@@ -26,6 +26,36 @@ proc scan_serpentine {points upward row_height} {
   return [lmap point $keyed { lindex $point 2 }]
 }
 
+# Orders flops (x y inst) by clock net first: the nets are visited in
+# serpentine order of their flops' centres, and each net's flops in serpentine
+# order among themselves. A shift path between two gated branches pays their
+# skew in hold buffers. On rx-grt-10, with flops ordered by place alone, the
+# tree step inserted 8,783 hold buffers, most of them on scan data pins, and
+# they filled the band's west end to 98% of its rows.
+proc scan_grouped {points upward row_height} {
+  set groups [dict create]
+  foreach point $points {
+    lassign $point x y inst
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $point
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      incr x_sum [lindex $member 0]
+      incr y_sum [lindex $member 1]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}] $net]
+  }
+  set order {}
+  foreach net [scan_serpentine $centres $upward $row_height] {
+    lappend order {*}[scan_serpentine [dict get $groups $net] $upward $row_height]
+  }
+  return $order
+}
+
 # Connects an output port to net. The tie cell that held the port low in the
 # RTL is removed with its net.
 proc scan_drive_output {name net} {
@@ -132,8 +162,8 @@ dict for {port bits} $planned {
   foreach bit $bits {
     set strip [lrange $points [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [scan_serpentine [lrange $strip 0 [expr {$half - 1}]] 1 $row_height] \
-      [scan_serpentine [lrange $strip $half end] 0 $row_height]]
+    set order [concat [scan_grouped [lrange $strip 0 [expr {$half - 1}]] 1 $row_height] \
+      [scan_grouped [lrange $strip $half end] 0 $row_height]]
 
     # A synchronizer's first stage on scan_out or ahead of a lockup latch
     # fails the crossing check, so the last flop that is not one changes

@@ -99,10 +99,12 @@ export CTS_CLUSTER_SIZE = 8
 # gate's row to its tree's root and back (rx-place-12 tree). At 200 um the core
 # insertion over both levels went from 5.71 to 4.91 ns at slow.
 export CTS_BUF_DISTANCE = 200
-# Sign-off extracts with 1.12 and 0.88 times the nominal capacitance, and the
-# gated and free branches of the tree shift apart by corner; the first routed
-# partition missed hold by 0.13 ns and setup by 0.10 ns against a 0.05 margin
-export HOLD_SLACK_MARGIN = 0.20
+# Hold is repaired with a small margin here and mended against sign-off's
+# parasitics in the ECO round. With 0.20 the tree step of rx-grt-10 inserted
+# 8,783 hold buffers at 11,725 endpoints, most on scan data pins, which filled
+# the band's west end to 98% of its rows, and detailed routing stalled there
+# at 2,570 violations; with 0.05 the same placement took 1,777.
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.10
 # Timing is repaired by the hook, after the constraints are read against the
 # built tree
