@@ -415,7 +415,10 @@ DFT
 Every flip-flop is a scan flip-flop. Flip-flops are swapped for their scan twins after the floorplan
 (``flow/lib/scan_swap.tcl``) and the chains are stitched by location after global placement
 (``flow/lib/scan_stitch.tcl``) from each level's plan in ``flow/LEVEL/scan.tcl``. Chains stay inside
-one level. The partition has two chains of its own flip-flops, and the top has 16 chains.
+one level. The partition has two chains of its own flip-flops, and the top has 16 chains. Within a
+chain's strip the flip-flops of one clock net follow each other, so that few shift paths cross
+between two gated branches. Ordered by location alone, 7,605 of the top's 10,930 shift pairs crossed
+clock nets and their skew cost thousands of hold buffers; grouped, 380 do.
 
 .. list-table::
    :header-rows: 1

@@ -50,3 +50,6 @@ rx-route-7,topaz_rx,6_final,-2.028,-567.5,-0.145,0,0,7698214,75040,1b31720,place
 rx-place-13,topaz_rx,3_place,-0.250,-5.35,,,,6298450,,1b31720,the committed flow on the 1.8:1 outline with this session's RTL and tree; judged against the tree -0.734 (worst u_replica_sub.generator_symbol); place 28 min at 6 threads
 rx-grt-9,topaz_rx,5_1_grt,,,,23,,,,e5b2d62,tree of rx-place-13 (late branches up to 1.70 ns; post-tree repair -1.862 ns); global route stopped on GRT-0116 with overflow 50 (40 on Metal5 above the west SRAM pair) and 23 with 9% of Metal5 held back (Metal5 16; Metal3 7); not routed
 rx-eco-4,topaz_rx,eco,-0.989,-266.8,0.038,0,0,,,e44c211,ECO round on rx-route-7 with sign-off's parasitics (28 min at 8 threads; 116 buffers for design repair with scan_en free; 544 cells upsized; 110 hold buffers); sign-off of slack clocks and electrical only: setup -0.989 at 761 endpoints; hold met; 3 output port caps; 7 clock root fanouts; 2 clock slew pins
+rx-grt-10,topaz_rx,5_1_grt,,,,0,,,,22faa98,tree of rx-place-13 (RTL fb77601; 1.8:1); Metal3 0.1 and Metal5 0.09 held back; route without overflow; two earlier settings stopped on GRT-0232 in the stock antenna repair; repair in the hook with -allow_congestion left 18 antenna violations; 9 min at 8 threads
+rx-route-8,topaz_rx,5_2_route,,,,,2570,,,22faa98,detailed route of rx-grt-10 stopped by hand after iteration 5 (61550 22559 21168 3414 2776 2570 violations; 55 min at 8 threads); every violation at x 0-400 y 100-400 where the band's west end held 98% of its rows in cells (1304 hold cells; 10028 in the top; 8783 from the tree step at 0.20 ns hold margin)
+rx-tree-margin,topaz_rx,4_1_cts,-1.388,-502.0,,,,,,a732654,tree step on rx-grt-10's placement with hold margin 0.05 and the gate drive (26 gates): 2809 hold endpoints and 1777 hold buffers (11725 and 8783 at 0.20); WNS after repair -1.388 at 1024 endpoints (was -1.862 at 1349)
