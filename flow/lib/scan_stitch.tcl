@@ -26,12 +26,14 @@ proc scan_serpentine {points upward row_height} {
   return [lmap point $keyed { lindex $point 2 }]
 }
 
-# Orders flops (x y inst) by clock net first: the nets are visited in
+# Orders flops (x y inst) by clock net first, where a level's plan sets
+# scan_group_clocks: the nets are visited in
 # serpentine order of their flops' centres, and each net's flops in serpentine
 # order among themselves. A shift path between two gated branches pays their
 # skew in hold buffers. On rx-grt-10, with flops ordered by place alone, the
 # tree step inserted 8,783 hold buffers, most of them on scan data pins, and
-# they filled the band's west end to 98% of its rows.
+# they filled the band's west end to 98% of its rows. The partition, signed
+# off with its chains ordered by place, keeps them so.
 proc scan_grouped {points upward row_height} {
   set groups [dict create]
   foreach point $points {
@@ -162,8 +164,12 @@ dict for {port bits} $planned {
   foreach bit $bits {
     set strip [lrange $points [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [scan_grouped [lrange $strip 0 [expr {$half - 1}]] 1 $row_height] \
-      [scan_grouped [lrange $strip $half end] 0 $row_height]]
+    set order_proc scan_serpentine
+    if {[info exists ::scan_group_clocks] && $::scan_group_clocks} {
+      set order_proc scan_grouped
+    }
+    set order [concat [$order_proc [lrange $strip 0 [expr {$half - 1}]] 1 $row_height] \
+      [$order_proc [lrange $strip $half end] 0 $row_height]]
 
     # A synchronizer's first stage on scan_out or ahead of a lockup latch
     # fails the crossing check, so the last flop that is not one changes

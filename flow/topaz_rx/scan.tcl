@@ -34,3 +34,6 @@ set scan_balance {
   {0 1 2 3}
   {4 5 6 7}
 }
+
+# A chain visits each clock net's flip-flops together (flow/lib/scan_stitch.tcl)
+set scan_group_clocks 1
