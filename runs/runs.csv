@@ -53,3 +53,5 @@ rx-eco-4,topaz_rx,eco,-0.989,-266.8,0.038,0,0,,,e44c211,ECO round on rx-route-7 
 rx-grt-10,topaz_rx,5_1_grt,,,,0,,,,22faa98,tree of rx-place-13 (RTL fb77601; 1.8:1); Metal3 0.1 and Metal5 0.09 held back; route without overflow; two earlier settings stopped on GRT-0232 in the stock antenna repair; repair in the hook with -allow_congestion left 18 antenna violations; 9 min at 8 threads
 rx-route-8,topaz_rx,5_2_route,,,,,2570,,,22faa98,detailed route of rx-grt-10 stopped by hand after iteration 5 (61550 22559 21168 3414 2776 2570 violations; 55 min at 8 threads); every violation at x 0-400 y 100-400 where the band's west end held 98% of its rows in cells (1304 hold cells; 10028 in the top; 8783 from the tree step at 0.20 ns hold margin)
 rx-tree-margin,topaz_rx,4_1_cts,-1.388,-502.0,,,,,,a732654,tree step on rx-grt-10's placement with hold margin 0.05 and the gate drive (26 gates): 2809 hold endpoints and 1777 hold buffers (11725 and 8783 at 0.20); WNS after repair -1.388 at 1024 endpoints (was -1.862 at 1349)
+ctx-route-5,topaz_ctx,6_final,0.136,,0.018,0,0,,35133,be70a27,make signoff from a clean clone of be70a27 in an empty build folder (8 flow threads; the top's part stopped by hand): finish 22 min; ECO round 7 min (no gate drive; 6 hold endpoints mended); views 1 min; sign-off 20 min at 5 jobs: SIGNOFF PASS topaz_ctx 29 passed (lock not applicable in a clone outside the workspace); setup +0.136 hold +0.018 power 56.9 mW; the same figures as ctx-route-4
+rx-place-14,topaz_rx,3_place,-0.525,-35.2,,,,,,bd36d8e,RTL of 9fea753 on the 1.8:1 outline; judged against the tree of rx-clock-2 (repair_placed.tcl latencies of b11b156); worst u_replica_sub.reference_symbol; place 33 min at 8 threads

@@ -27,7 +27,7 @@ log_cmd global_route -start_incremental
 # One SPEF a corner from sign-off when ECO_SPEF_DIR is given, else the flow's
 # nominal extraction for every corner. The placement estimate goes first, so
 # that the nets which the repair changes are estimated from placement.
-estimate_parasitics -placement
+set spef_files {}
 foreach corner $::env(CORNERS) {
   if {[env_var_exists_and_non_empty ECO_SPEF_DIR]} {
     # Sign-off names its files by the full corner, such as slow_1p08V_125C.spef
@@ -42,8 +42,16 @@ foreach corner $::env(CORNERS) {
   if {![file exists $spef]} {
     utl::error FLW 950 "$spef is missing"
   }
-  log_cmd read_spef -corner $corner $spef
+  lappend spef_files $corner $spef
 }
+
+proc eco_read_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner spef} $::spef_files {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+eco_read_parasitics
 
 # MARGINS
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -297,6 +305,13 @@ foreach net $slow_clock_nets {
   if {[lsearch -exact $wide_clock_nets $net] < 0} {
     incr twins [eco_twin_clock_net $net 2]
   }
+}
+# The twins went in through the database, behind the estimator's back, and
+# the next repair stopped on EST-0104 (rx-eco-5's first round), so the
+# parasitics are read afresh: the estimate for the new nets, the SPEF for the
+# rest
+if {$twins > 0} {
+  eco_read_parasitics
 }
 utl::info FLW 968 "$twins clock buffer twins for [llength $wide_clock_nets] clock nets over fanout $clock_fanout_limit\
   and [llength $slow_clock_nets] with register clock pins over [format %.3f $clock_slew_limit] ns of slew"
