@@ -15,31 +15,41 @@ the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route7.pn
 The picture shows Metal2 to Metal5 of the routed top of run `rx-route-7`, partitions included, drawn by
 `scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
 
-**Status: not signed off.** The partition `topaz_ctx` is signed off: a full `signoff run` on commit
-`3cba106` gave **SIGNOFF PASS topaz_ctx** with 30 checks (`ctx-route-4`, `runs/ctx-route-4.rst`). The top
-`topaz_rx` is routed on this session's RTL (`rx-route-7`, `runs/rx-route-7.rst`) and a full run gave
-**SIGNOFF OPEN** with 27 checks passing and slack, clocks and electrical open. One ECO round on it
-(`rx-eco-4`) took setup at slow from -2.03 to -0.989 ns and met hold at every corner, read by a sign-off
-run of slack, clocks and electrical alone (`signoff/pending`). One clean `make signoff` from a single
-commit has not been run.
+**Status: not signed off.** The partition `topaz_ctx` is signed off from a clean checkout: `make signoff`
+on a clean clone of `be70a27` in an empty build folder rebuilt it bit for bit as `ctx-route-4` and gave
+**SIGNOFF PASS topaz_ctx** with 29 checks passing and the lock check not applicable in a clone outside
+the workspace (`ctx-route-5`; finish 22 minutes, ECO round 7, views 1 and sign-off 20 minutes at 8 flow
+threads and 5 sign-off jobs). The top part of that run was stopped by hand once the partition's part
+had finished, since it could not end within the session, so one `make signoff` of both levels has still
+not run to its end. The top `topaz_rx` is routed on the 1.8:1 outline with this session's RTL and flow
+(`rx-route-9`, `runs/rx-route-9.rst`) and one ECO round (`rx-eco-5`); its sign-off is given below and in
+`signoff/pending`.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
-a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. This session
-added two, both from the placed top's worst paths and both with the same value at every port in every
-cycle:
+a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The last three
+came from the routed top's worst paths, and each keeps the same value at every port in every cycle:
 
 - `3e025fe`: the scheduler's end-restart bookkeeping compares the end indices themselves, keeps the
   records' clear off the index enables and compares each context's strength before the priority choice.
 - `fb77601`: no decrement before the scheduler's gap compare, and the resync index of `replica_sub` is
   counted in `deskew` beside the word index. An assertion holds the two indices 5 apart at every resync
   and fails every bench run on two faulted copies.
+- `9fea753`: `replica_sub`'s end restart compares registers only, the class runs are registered a
+  stage early, `sample_buf` keeps the replay symbols beside the live symbol, and the fill start index
+  is split with prefix-tree decrements. Logic alone at slow went from 6.55 to 4.30 ns on the end restart
+  and from 6.24 to 5.23 ns on the generator symbol with `sample_buf`. Six assertions hold each early
+  value equal to what it replaces, and each fired on a broken copy. The same commit declares a `deskew`
+  signal ahead of its first use, which Icarus (and so `make check-stage-count`) had rejected since
+  `fb77601`.
 
-With them the placed top went from -1.745 to -0.683 ns judged against the tree (`rx-place-11`,
-`rx-place-12`). The flow changed too: long nets are split at 1.5 mm, the partition gates take the clock
-from the port and the top's branches are tuned to the partitions' registers, and the tree places a
-buffer every 200 um (core insertion over both levels 6.49 to 4.53 ns, `runs/rx-clock-2.rst`). The top's
-outline is now 1.8:1 (`runs/rx-outline-2.rst`); `rx-route-7` was placed before that change and keeps the
-1.71:1 outline.
+The flow changed this session as well (`runs/rx-route-8.rst`). Global route holds back a tenth of Metal3
+and 9% of Metal5, and its antenna repair may leave overflow to the detailed router. The tree step gives a
+clock gate whose loads lie over 100 um away a drive buffer beside it. The top's hold margin in the flow
+is 0.05 ns, and its scan chains visit each clock net's flip-flops together: on the old placement the
+tree step's hold buffers fell from 8,783 to 1,777, and the band's west end, which they had filled to 98%,
+no longer stalls detailed routing. The ECO round now splits clock buffers over fanout 8 or over 0.2 ns
+of clock slew at slow, upsizes drivers over their capacitance limit, makes these clock edits before its
+timing repairs, and does not stack a second round on a database it has already repaired.
 
 ## Targets and results
 
