@@ -55,3 +55,6 @@ rx-route-8,topaz_rx,5_2_route,,,,,2570,,,22faa98,detailed route of rx-grt-10 sto
 rx-tree-margin,topaz_rx,4_1_cts,-1.388,-502.0,,,,,,a732654,tree step on rx-grt-10's placement with hold margin 0.05 and the gate drive (26 gates): 2809 hold endpoints and 1777 hold buffers (11725 and 8783 at 0.20); WNS after repair -1.388 at 1024 endpoints (was -1.862 at 1349)
 ctx-route-5,topaz_ctx,6_final,0.136,,0.018,0,0,,35133,be70a27,make signoff from a clean clone of be70a27 in an empty build folder (8 flow threads; the top's part stopped by hand): finish 22 min; ECO round 7 min (no gate drive; 6 hold endpoints mended); views 1 min; sign-off 20 min at 5 jobs: SIGNOFF PASS topaz_ctx 29 passed (lock not applicable in a clone outside the workspace); setup +0.136 hold +0.018 power 56.9 mW; the same figures as ctx-route-4
 rx-place-14,topaz_rx,3_place,-0.525,-35.2,,,,,,bd36d8e,RTL of 9fea753 on the 1.8:1 outline; judged against the tree of rx-clock-2 (repair_placed.tcl latencies of b11b156); worst u_replica_sub.reference_symbol; place 33 min at 8 threads
+rx-grt-11,topaz_rx,5_1_grt,,,,0,,,,bd36d8e,tree of rx-place-14 (26 gate drive buffers; 171 hold buffers at 0.05 ns margin; WNS after the tree -0.578 at 573 endpoints); 5 min at 8 threads; 37.5% of resources used
+rx-route-9,topaz_rx,6_final,-1.25,-196.3,,0,0,,,bd36d8e,detailed route of rx-grt-11: 52237 17517 16196 558 14 2 2 0 violations then three antenna rounds (55 min at 8 threads); 2018 hold cells in the top (10028 on rx-route-8); flow report WNS -1.25 TNS -196 with 29 slew and 7 cap misses; synthesis to GDS 104 min
+rx-eco-5,topaz_rx,eco,-0.983,-253.5,0.015,0,0,1404600,,df050f5,ECO round on rx-route-9 at 12 threads (26 min; the first round stopped on EST-0104 after the clock twins): 9 clock twins; 7 drivers upsized; 241 cells added; 227 resized; full sign-off: setup -0.983 at 927 endpoints; hold +0.015; open slack clocks (port skew 0.844; 5 clock pins 229 ps) electrical (7 cap; 1 SRAM output; 3 slew); power 317.1 mW; core skew over both levels 1.548 slow 0.913 fast (make clock-trees)

@@ -41,3 +41,50 @@ round twinned 9 clock buffers (5 over fanout 8, 4 with clock pins over 0.2 ns of
 drivers for 11 pins over their capacitance limit, added 241 cells and resized 227, and rerouted 1,141
 nets clean. Its estimate after repair was setup -0.408 ns at 161 endpoints at slow and hold met at
 every corner.
+
+Sign-off
+--------
+
+The flow's extraction after the round read setup -0.603 ns at slow (442 endpoints below the 0.05 ns
+margin) and hold +0.025 ns at fast. A full ``signoff run`` on the round's database, 12 jobs, 17 minutes:
+
+.. code-block:: text
+
+   setup/func/slow   -0.98349 ns, u_replica_sub.g_accumulate[1].carried[0]/Q to
+                     g_class[1].class_q_q[7]/D; 927 of 23668 endpoints miss, by 253.5 ns in all
+   hold              +0.015 ns, met at every corner
+   clocks port_skew  func slow 0.8444 ns (at most 0.5), u_sample_buf.read_data_q[24]/CLK at 4.743,
+                     mean 3.899; 4 of 82 port registers over (typical 0.548 ns, 2 over)
+   clocks slew/typ   228.97 ps (at most 150), u_replica_sub.prepare_negate[0]/CLK; 5 of 11077 pins
+   electrical cap    7 pins over at slow, worst fanout15114/X 343.1 fF (at most 300); at typical
+                     u_sample_buf.g_sram[1] A_DOUT[15] 68.85 fF (at most 64)
+   electrical slew   3 pins at 2.518 ns (at most 2.507) at slow
+   power             317.13 mW; IR, grid, drc, lvs, antenna, gatesim 24 of 24, mutants pass
+
+That first run wrote to a folder beside older sign-off runs, and its ``levels`` check took the
+partition's report from ``so-ctx-7`` (RTL before ``9fea753``) and failed, while its ``record`` check
+failed on the figures that moved since ``rx-route-7``. The run was repeated into ``build/signoff``,
+where the partition's report of ``ctx-route-5`` stands, with ``--record``.
+
+=================================  ==========================  ==========================
+figure                             ``rx-eco-4`` (1.71:1)       ``rx-eco-5`` (1.8:1)
+=================================  ==========================  ==========================
+setup, slow                        -0.989 ns, 761 endpoints    -0.983 ns, 927 endpoints
+hold, worst corner                 +0.038 ns                   +0.015 ns
+clock root buffers at fanout 16    7                           0
+clock pins over 150 ps, typical    2                           5
+func port skew, slow               within 0.5 ns               0.844 ns
+capacitance misses, slow           3                           7
+core insertion / skew, slow        4.528 / 1.118 ns            5.019 / 1.548 ns
+cell area                          1,495,540 um2 (rx-route-7)  1,404,600 um2
+=================================  ==========================  ==========================
+
+Core insertion and skew over both levels are from ``make clock-trees`` at slow and fast on this
+database (flow extraction); ``rx-eco-4``'s are those of ``rx-route-7``. The Gray buses pass at both
+corners (``doc/gray_buses.rst``). Flat timing, idle power, scan shift and the hand-off views were not
+run on this database.
+
+The setup miss stands where it was, with fewer hold cells and 6% less cell area. The class paths need
+the prepare registers' tree shortened or the class branches delayed to meet it, which the tree step's
+tuning does not do when it sees no early branch, and the port skew and the prepare tree's clock slew
+are new on this database.

@@ -10,10 +10,11 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge](doc/images/topaz_rx_route7.png)
+the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_route9.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-route-7`, partitions included, drawn by
-`scripts/gds_picture.py` from its GDS. The routed partition alone is in `doc/images/topaz_ctx_route.png`.
+The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-5` (1.8:1 outline), partitions
+included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone is in
+`doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** The partition `topaz_ctx` is signed off from a clean checkout: `make signoff`
 on a clean clone of `be70a27` in an empty build folder rebuilt it bit for bit as `ctx-route-4` and gave
@@ -22,8 +23,14 @@ the workspace (`ctx-route-5`; finish 22 minutes, ECO round 7, views 1 and sign-o
 threads and 5 sign-off jobs). The top part of that run was stopped by hand once the partition's part
 had finished, since it could not end within the session, so one `make signoff` of both levels has still
 not run to its end. The top `topaz_rx` is routed on the 1.8:1 outline with this session's RTL and flow
-(`rx-route-9`, `runs/rx-route-9.rst`) and one ECO round (`rx-eco-5`); its sign-off is given below and in
-`signoff/pending`.
+(`rx-route-9`, `runs/rx-route-9.rst`) and one ECO round (`rx-eco-5`). A full `signoff run` on it
+ended **SIGNOFF FAIL topaz_rx** with 25 checks passing: slack (setup -0.983 ns), clocks and electrical
+open (`signoff/pending`), and `levels` and `record` failed. `levels` took the partition's report from an
+older run beside it, whose RTL predates `9fea753`, and `record` compares with `runs/signoff.csv`, which
+still holds `rx-route-7`'s figures. A second run into `build/signoff`, beside the partition's report of
+`ctx-route-5`, with `--record`, reported LVS unable to judge the partition (its report does not cover the
+partition GDS of that build) and had not ended when this README was written, so `runs/signoff.csv` is
+not renewed.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
 a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The last three
@@ -57,32 +64,32 @@ Each figure names the run and, where it matters, the commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-route-7` sign-off (goals) |
+| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-eco-5` sign-off (goals) |
 | Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 24.2 s at the top and 20.3 to 26.6 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 69 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-route-7`); partition: 24 of 24 (`ctx-route-4`) | sign-off runs |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-5`); partition: 24 of 24 (`ctx-route-5`) | sign-off runs |
 | Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.36% | `func-rx2`, `ctx-func-after` (`runs/mutants.rst`) |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `ctx-func-after`, `runs/mutants.rst` (judgement threshold round) |
 | Mutants, top | 85% and 70% | 27 of 30 (90.0%), 18 of 20 (90%) on the RTL of `9fea753`; survivors 9, 10, 22, 94 and 97 change nothing the ports can show (9 was proved so on the same partition RTL before, and its proof now stops at the check's CPU limit) | `func-rx2`, `runs/mutants.rst` (replica path round) |
-| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-4` sign-off (SIGNOFF PASS) |
-| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast, +0.145 at typical, +0.313 at slow | `ctx-route-4` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.989 ns at 761 endpoints after one ECO round (-2.03 ns routed before it), met at typical (+1.81) and fast (+2.56) (open); placed -0.683 ns judged against the tree (open) | `rx-eco-4` sign-off of slack, `rx-route-7`, `rx-place-12` |
-| Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.683 ns at placement against -1.08 ns in the flow's report at global route and -2.03 ns at sign-off after routing (open) | `rx-place-12`, `rx-route-7` |
-| Hold, top | 0 ns | met at every corner after the ECO round (+0.038 ns at fast; -0.145 ns before it) | `rx-eco-4` sign-off of slack |
-| Slew and capacitance, top | within Liberty's limits | slew met after the ECO round; 3 output port buffers over the capacitance limit at slow (311.6 fF against 300); 7 clock root buffers at fanout 16 against 8 (open) | `rx-eco-4` sign-off of electrical |
+| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-5` sign-off (SIGNOFF PASS, `make signoff` on a clean clone of `be70a27`) |
+| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast | `ctx-route-5` sign-off |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.983 ns at 927 endpoints after one ECO round, met at typical and fast (open); placed -0.525 ns judged against the tree (open) | `rx-eco-5` sign-off, `rx-place-14` |
+| Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
+| Hold, top | 0 ns | met at every corner after the ECO round | `rx-eco-5` sign-off |
+| Slew, capacitance and fanout, top | within Liberty's limits | fanout met (the clock root buffers at 16 are twinned); 7 repair buffers over the capacitance limit at slow (343.1 fF against 300), one SRAM output at 68.85 fF against 64 at typical, 3 pins at 2.518 ns of slew against 2.507 (open) | `rx-eco-5` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
-| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; global route with no overflow on the RTL of `3e025fe`, overflow 23 with this session's RTL and tree (open) | `rx-outline-2`, `rx-grt-9` |
+| Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; routed with no overflow and no violation | `rx-outline-2`, `rx-route-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
-| Top size | about 42,000 logic cells (`cells` 84,000) | 49,683 logic cells (buffers and ties aside) | `rx-route-7` sign-off |
+| Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside) | `rx-eco-5` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.528 and 1.118 ns at slow (skew open); fast not judged | `make clock-trees-rx` on `rx-route-7` |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.236 and 0.145 ns at slow | `make clock-trees-rx` on `rx-route-7` |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.697 and 0.315 ns at slow (bus `lane2_read`), every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-3` |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.019 and 1.548 ns at slow, 2.490 and 0.913 ns at fast (skew open) | `make clock-trees` on `rx-eco-5` |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.296 and 0.168 ns at slow, 0.571 and 0.073 ns at fast | `make clock-trees` on `rx-eco-5` |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane1_write`, `lane3_read`) and 0.207 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-5` |
 | Idle power | at most 15% of full load | 8.3% in standard cells (27.047 of 324.223 mW; SRAMs 0.001 and 10.573 mW beside them) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-3`, `doc/power.rst` |
 | Static IR drop, partition | 1.5% | sign-off 0.105%; own check 0.11% VDD and 0.08% VSS with the workload's activity | `ctx-route-4` sign-off, `runs/ctx-grid-1.rst` |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.089% VDD and 0.075% VSS (`rx-route-7`); own check over both levels 0.14% VDD and 0.12% VSS on `rx-eco-3`'s top | `rx-route-7` sign-off, `runs/ctx-grid-1.rst` |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.089% VDD and 0.118% VSS (`rx-eco-5`); own check over both levels 0.14% VDD and 0.12% VSS on `rx-eco-3`'s top | `rx-eco-5` sign-off, `runs/ctx-grid-1.rst` |
 | Grid current within the LEF's DC limits | within | partition Metal1 rails 0.175 mA/um (VDD) and 0.135 mA/um (VSS) against 1 mA/um with the workload's activity (1.445 and 1.692 on the old grid) | `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 334.8 mW at typical on the workload (324.2 mW standard cells, 10.6 mW SRAMs) | `doc/power.rst` on `rx-eco-3` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
@@ -102,42 +109,47 @@ Closed:
 - Specification, interface and review tables, reference model, full RTL of both levels and the
   self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
   `doc/plan.rst`.
-- The partition: **SIGNOFF PASS** on commit `3cba106` (`ctx-route-4`), built from an empty folder with
-  the steps of `make signoff` in 34 minutes at 6 threads.
+- The partition: **SIGNOFF PASS** from `make signoff` on a clean clone of `be70a27` in an empty build
+  folder (`ctx-route-5`), which rebuilt the database of `ctx-route-4` bit for bit.
 - `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it;
   `doc/integration.rst` gives what chip integration needs.
 - The end restart (SR-5) with its review: R5-1, R5-3 and R5-7 to R5-9 have runs, and the items the ports
-  cannot show say why (`doc/design_review.rst`). Mutants at the top 28 of 30 and 18 of 20, with a
+  cannot show say why (`doc/design_review.rst`). Mutants at the top 27 of 30 and 18 of 20, with a
   written reason for each survivor at both levels (`runs/mutants.rst`).
 - Scan: every top chain starts and ends on a core-tree flip-flop with a lockup latch behind each lane
-  segment; shift times only the scan ports, and the shift port skew is 0.462 ns against 1.2 on
-  `rx-route-7` (was 3.18 ns).
+  segment, and shift times only the scan ports. The top's chains visit each clock net's flip-flops
+  together, and with the flow's hold margin at 0.05 ns the hold cells' loads on scan data pins fell
+  from 7,564 to 85.
 - The partition's grid within the LEF's DC limits with the workload's activity, and antenna protection
   at the partition boundary (diodes inside, antenna areas in its LEF).
-- The top's outline at 1.8:1 within the locked area, with `make check-floorplan-rx` passing
-  (`rx-outline-2`), and the check rejecting a 1.71:1 outline.
-- Core insertion over both levels within 5.1 ns (4.528 ns on `rx-route-7`), with the partition gates on
-  the port net (`runs/rx-clock-2.rst`); the partition's latency for the tuning comes from its own clock
-  table.
-- Hand-off views, idle and full-load power (`doc/power.rst`) and the Gray-bus table (`doc/gray_buses.rst`)
-  on `rx-eco-3`; the project's own checks, each seen to fail once on a bad input.
+- The top on the 1.8:1 outline within the locked area, placed, routed with no overflow and no violation
+  (`rx-route-9`), with `make check-floorplan-rx` passing and the check rejecting a 1.71:1 outline.
+- Core insertion over both levels within 5.1 ns (5.019 ns at slow on `rx-eco-5`), and the clock root
+  buffers at fanout 16, twinned in the ECO round.
+- Hand-off views and idle and full-load power (`doc/power.rst`) on `rx-eco-3`, the Gray-bus table
+  (`doc/gray_buses.rst`) on `rx-eco-5`; the project's own checks, each seen to fail once on a bad input.
 
 Open:
 
-- Top setup -0.989 ns at slow at 761 endpoints after one ECO round (`rx-eco-4`). The worst paths are 35
-  to 44 stages of `replica_sub` logic (symbol, index and class-sum updates) and the sample buffer's SRAM
-  read path, and placement judges them about 1.3 ns better than sign-off reads them after routing.
-- Three output port buffers over the capacitance limit and 7 clock root buffers at fanout 16 on
-  `rx-eco-4`. Only slack, clocks and electrical of sign-off read `rx-eco-4`; the full run is of
-  `rx-route-7`.
-- Core skew over both levels 1.118 ns against 0.8: the partitions' earliest registers against
-  `replica_sub` registers below deep gated trees; 2 clock pins at 282 ps of slew at typical.
-- The 1.8:1 outline routed globally with no overflow on the RTL of `3e025fe` (`rx-outline-2`), but the
-  committed flow on this session's RTL and tree stopped at global route with an overflow of 50, and of 23
-  with less of Metal5 held back, in a few tiles above the west SRAM pair (`rx-grt-9`). The top has not
-  been routed in detail on the 1.8:1 outline.
-- Flat timing, Gray buses, idle power, scan shift and the hand-off read-back were last run on `rx-eco-3`,
-  not on `rx-route-7`.
+- Top setup -0.983 ns at slow at 927 endpoints after one ECO round (`rx-eco-5`). The worst group is the
+  class sums, whose logic alone is 5.0 to 5.3 ns: the `prepare` registers launch on a tree 0.84 ns deep
+  below its root, 1.17 ns after the class registers capture, and the tree step's tuning saw no early
+  branch to delay. Next come `generator_index`, the totals and the terms of `replica_sub`, and the
+  scheduler's `run_epoch` and running-gate enables, which the RTL changes did not touch.
+- Core skew over both levels 1.548 ns at slow and 0.913 ns at fast against 0.8 (`rx-eco-5`; 1.118 ns
+  on `rx-route-7`). The func port skew (0.844 ns at slow against 0.5 at 4 of 82 port registers, worst
+  `u_sample_buf.read_data_q[24]`) and 5 clock pins of the prepare tree at 229 ps of slew at typical are
+  new on this database; their cause has not been traced.
+- 7 repair buffers over the capacitance limit, one SRAM output at 68.85 fF against 64 and 3 pins
+  marginally over the slew limit (`rx-eco-5`).
+- `levels` and `record` of the top's sign-off failed on `rx-eco-5`: the partition's report must be one
+  that covers the same RTL and partition GDS as the top's build, and `runs/signoff.csv` must be renewed
+  with `--record` from a passing-shape run. A `make signoff` from one clean checkout provides both.
+- One `make signoff` of both levels has not run to its end. The partition's part ran from a clean clone
+  in 50 minutes; the top's flow took 104 minutes at 8 threads to GDS and its ECO round 26 minutes at 12,
+  so with its sign-off (about 40 minutes) and the own checks the whole run needs about four hours.
+- Flat timing, idle power, scan shift and the hand-off read-back were last run on `rx-eco-3`, not on
+  `rx-eco-5` (the Gray buses and clock trees were).
 - The partition's Liberty views carry no OCV derate, so the top on them reads the reset recovery into the
   partitions 0.22 ns optimistic at slow (`make handoff-readback`).
 - R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
@@ -146,10 +158,9 @@ Open:
   `doc/interface.rst` and the RTL (listed in `doc/verification.rst`).
 - A slot whose owner's preamble ends before the load arrives gets no end index and stays loaded until a
   retire or a break (found by reading, no run).
-- One clean `make signoff` from a single commit has not been run. This session's stage times (partition
-  34 minutes to its views, top 3 + 34 + 9 + 10 + 43 + 5 minutes to GDS, partition sign-off 27 minutes and
-  top sign-off about 40 minutes) come to about three hours without the top's ECO round, whose last run
-  took 95 minutes on a loaded machine; whether the whole run fits in five hours is not shown.
+- One new branch of `replica_sub` (the end threshold's wrap for an end index below 8) is never reached
+  by the bench, and top mutant 9 now survives because its equivalence proof stops at the check's CPU
+  limit (it was proved equivalent on the same partition RTL before).
 - The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false`), as a release leaves
   them out over 10,000 cells.
 
@@ -166,8 +177,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`1935cde`, with an empty `HOME`, passed 8 of 8 steps in 9 minutes 10 seconds with 6 flow and 4 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents only.
+`a7b751c`, with an empty `HOME`, passed 8 of 8 steps in 13 minutes 24 seconds with 3 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) on a machine busy with a sign-off run; later commits change
+documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with an ECO round at each level. The
 partition's `signoff` run starts once its views are written and runs beside the top's flow; the top's
