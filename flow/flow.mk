@@ -548,19 +548,49 @@ phys-checks-fault: clock-trees-fault gray-buses-fault flat-timing-fault ir-curre
 # sign-off read them. A round in which no endpoint is below the margins leaves
 # the results as they are. ECO_SPEF_DIR names a sign-off run's parasitics
 # folder (CORNER.spef or CORNER_*.spef), read in place of the flow's nominal
-# SPEF. The round records the digest of the database it leaves, and a later
-# call on that same database does nothing, so that make signoff on a built
-# level does not stack rounds.
+# SPEF. The round records the digest of the database it leaves and its key
+# (below), and a later call on that same database with the same key does
+# nothing, so that make signoff on a built level does not stack rounds.
 ECO_CORNERS ?= slow typ fast
+# Rounds a level's ECO takes, each from the routed result of the one before
+ECO_ROUNDS ?= 1
+eco-rx: ECO_ROUNDS = 2
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
+# The buffer that takes the net of a driver over its capacitance limit which
+# has no stronger twin (an SRAM output)
+ECO_DRIVE_BUFFER ?= sg13g2_buf_4
 # Register clock pins over this slew at slow (ns) get their leaf net split
 ECO_CLOCK_SLEW ?= 0.2
 # Clock gates over this distance (um) from their loads get a drive buffer
 ECO_GATE_REACH ?=
 eco-rx: ECO_GATE_REACH = 100
 ECO_SPEF_DIR ?=
+# Capacitance factors of the corners whose parasitics the flow's nominal SPEF
+# stands for (flow/lib/eco.tcl, CORNER CAPACITANCE). The partition was signed
+# off from rounds on the nominal SPEF, and keeps them.
+ECO_CORNER_CAP ?=
+eco-rx eco-timing-rx: ECO_CORNER_CAP = slow:1.12 fast:0.88
+# Delay cells that clock a gated branch later where its captures miss setup
+# and its launches have room (flow/lib/eco.tcl, BRANCH SKEW), at most
+# ECO_SKEW_MAX_CELLS a branch, none where its capture hold at fast would fall
+# under ECO_SKEW_HOLD_FLOOR ns
+ECO_SKEW_CELLS ?=
+eco-rx: ECO_SKEW_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+ECO_SKEW_MAX_CELLS ?= 4
+ECO_SKEW_PASSES ?= 2
+ECO_SKEW_HOLD_FLOOR ?= -0.1
+# How far past its clock's mean arrival at slow a register on a port path may be moved (ns)
+ECO_SKEW_PORT_LIMIT ?= 0.35
+# Ports whose registers do not limit the branch skew: the chains' ends
+ECO_SKEW_FREE_PORTS ?= scan_in* scan_out*
+# Weak drivers on paths below the setup margin whose nets span more than
+# ECO_WEAK_SPAN um get a strong buffer beside them (flow/lib/eco.tcl)
+ECO_WEAK_SPAN ?=
+ECO_WEAK_BUFFER ?= sg13g2_buf_8
+ECO_WEAK_PATHS ?= 10
+eco-rx: ECO_WEAK_SPAN = 100
 # The top's first routed database had 224 nets over the capacitance limit and
 # missed setup at 3,136 endpoints, so its rounds buffer those nets and bound
 # the sizing passes
@@ -598,27 +628,60 @@ eco_spef_dir = $(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 # parasitics folder or empty for the flow's SPEF
 eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CORNERS="$(ECO_CORNERS)" \
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) \
-	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_REACH=$(ECO_GATE_REACH) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DRIVE_BUFFER=$(ECO_DRIVE_BUFFER) \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_REACH=$(ECO_GATE_REACH) ECO_CORNER_CAP="$(ECO_CORNER_CAP)" \
+	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_MAX_CELLS=$(ECO_SKEW_MAX_CELLS) ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) ECO_SKEW_PORT_LIMIT=$(ECO_SKEW_PORT_LIMIT) ECO_SKEW_FREE_PORTS="$(ECO_SKEW_FREE_PORTS)" \
+	ECO_WEAK_SPAN=$(ECO_WEAK_SPAN) ECO_WEAK_BUFFER=$(ECO_WEAK_BUFFER) ECO_WEAK_PATHS=$(ECO_WEAK_PATHS) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
 	ECO_RESET_BUFFER=$(ECO_RESET_BUFFER) ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_FREE_INPUTS="$(ECO_FREE_INPUTS)" \
-	ECO_REPAIR=$(4) ECO_OUTPUT=$(call eco_dir,$(1))/6_1_fill.odb REPORTS_DIR=$(call eco_dir,$(1)) \
+	ECO_REPAIR=$(4) ECO_OUTPUT=$(or $(6),$(call eco_dir,$(1)))/6_1_fill.odb REPORTS_DIR=$(or $(6),$(call eco_dir,$(1))) \
 	RUN_LOG_NAME_STEM=$(3)
 
-eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); \
+# The round's key: its scripts, the level's constraints and its settings. A
+# round already applied to the routed database is repeated from the database
+# it started from (kept under eco/) when its key has changed, so that make
+# redoes it when its inputs' content changes and not their dates.
+eco_key = { cat $(TOPAZ_ROOT)/flow/lib/eco.tcl $(TOPAZ_ROOT)/flow/lib/remove_chains.tcl \
+	  $(TOPAZ_ROOT)/flow/lib/reset_tree.tcl $(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl \
+	  $(TOPAZ_ROOT)/constraints/$(1).func.sdc; \
+	  echo '$(call eco_session,$(1),ECO,eco,1,$(eco_spef_dir)) rounds $(ECO_ROUNDS)'; } | sha256sum | cut -d ' ' -f 1
+
+# A further round starts from the routed and extracted result of the one
+# before, under eco/roundN
+eco_further = for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  dir=$$eco/round$$round; rm -rf $$dir && mkdir -p $$dir && \
+	  cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$dir/ && \
+	  $(call eco_session,$(1),$$dir,eco_round$$round,1,,$$dir) || exit 1; \
+	  if [ -f $$dir/6_1_fill.odb ]; then \
+	    cp $$dir/6_1_fill.odb $$results/6_1_fill.odb && cp $$dir/6_final.sdc $$results/6_1_fill.sdc && \
+	    $(call orfs,$(1)) do-6_report do-gds && \
+	    $(call eco_session,$(1),$$results,eco_result$$round,0,,$$dir) || exit 1; \
+	  fi; \
+	done
+
+eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); key=$$($(call eco_key,$(1))); \
+	rm -rf $$eco.start && mkdir -p $$eco.start && \
 	if [ -f $$eco/applied.sha256 ] && sha256sum --status -c $$eco/applied.sha256; then \
-	  echo "$(1): the ECO round was already applied to this routed database"; exit 0; \
+	  if [ "$$(cat $$eco/key 2>/dev/null)" = "$$key" ]; then \
+	    echo "$(1): the ECO round was already applied to this routed database"; rm -rf $$eco.start; exit 0; \
+	  fi; \
+	  echo "$(1): the ECO round changed since it was applied; it starts again from the routed database it started from"; \
+	  mv $$eco/6_final.odb $$eco/6_final.spef $$eco/6_final.sdc $$eco.start/ || exit 1; \
+	else \
+	  cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$eco.start/ || exit 1; \
 	fi; \
-	rm -rf $$eco && mkdir -p $$eco && \
-	cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$eco/ && \
+	rm -rf $$eco && mv $$eco.start $$eco && \
 	$(call eco_session,$(1),$$eco,eco,1,$(eco_spef_dir)) && \
 	if [ -f $$eco/6_1_fill.odb ]; then \
 	  cp $$eco/6_1_fill.odb $$results/6_1_fill.odb && cp $$eco/6_final.sdc $$results/6_1_fill.sdc && \
 	  $(call orfs,$(1)) do-6_report do-gds && \
 	  $(call eco_session,$(1),$$results,eco_result,0); \
+	else \
+	  cp $$eco/6_final.odb $$eco/6_final.spef $$eco/6_final.sdc $$results/; \
 	fi && \
-	sha256sum $$results/6_final.odb > $$eco/applied.sha256
+	$(eco_further) && \
+	sha256sum $$results/6_final.odb > $$eco/applied.sha256 && echo $$key > $$eco/key
 
 .PHONY: eco-ctx eco-rx eco-timing-ctx eco-timing-rx
 eco-ctx:

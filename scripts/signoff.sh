@@ -25,7 +25,10 @@ fi
 # SIGN-OFF COMMAND
 for level in "${levels[@]}"; do
   start=$(date +%s)
-  signoff run "signoff/$level.toml" -j "$jobs" --out "$out/$level" > "$out/$level.log" 2>&1
+  # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run (--record)
+  record=()
+  [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+  signoff run "signoff/$level.toml" -j "$jobs" "${record[@]}" --out "$out/$level" > "$out/$level.log" 2>&1
   status=$?
   verdict=$(grep -h '^SIGNOFF' "$out/$level.log" | tail -n 1)
   echo "$level: ${verdict:-no verdict} (exit $status, $(( ($(date +%s) - start) / 60 )) min)"

@@ -45,6 +45,54 @@ foreach corner $::env(CORNERS) {
   lappend spef_files $corner $spef
 }
 
+# CORNER CAPACITANCE
+# The kit's extraction rules are nominal, and the flow's SPEF serves every
+# corner. Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC: its parasitics of rx-eco-5 (so-rx-b1) carry the nominal values
+# under a capacitance unit of 1.12 pF at slow and 0.88 pF at fast. Read with
+# the nominal SPEF at slow, the worst class sum of rx-eco-5 read -0.573 ns
+# against sign-off's -0.983 ns, its 2.26 ns slew on one xnor2 output stayed
+# inside the repair margin while sign-off read 2.51 ns against 2.507, and the
+# round ended at -0.408 ns. ECO_CORNER_CAP gives corner:factor pairs; each such
+# corner reads a copy of the flow's SPEF with its capacitance unit scaled, and
+# the placement estimate for new nets scales the layers' capacitance alike.
+# A sign-off SPEF (ECO_SPEF_DIR) is already scaled and is read as it is.
+set corner_cap [dict create]
+if {[env_var_exists_and_non_empty ECO_CORNER_CAP] && ![env_var_exists_and_non_empty ECO_SPEF_DIR]} {
+  foreach entry $::env(ECO_CORNER_CAP) {
+    lassign [split $entry :] corner factor
+    if {[lsearch -exact $::env(CORNERS) $corner] < 0 || ![string is double -strict $factor]} {
+      utl::error FLW 945 "ECO_CORNER_CAP entry $entry names no loaded corner or no factor"
+    }
+    dict set corner_cap $corner $factor
+  }
+}
+set scaled_files {}
+foreach {corner spef} $spef_files {
+  if {[dict exists $corner_cap $corner]} {
+    set factor [dict get $corner_cap $corner]
+    set copy $::env(REPORTS_DIR)/eco_${corner}.spef
+    exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $spef > $copy
+    set units [exec sed -n {1,40{/^\*C_UNIT /p}} $copy]
+    if {$units ne "*C_UNIT $factor PF"} {
+      utl::error FLW 946 "$spef: capacitance unit not scaled to $factor ($units)"
+    }
+    utl::info FLW 947 "$corner reads $copy, capacitance unit $factor pF"
+    set spef $copy
+    # The same factor on the platform's layer and wire capacitance, for the
+    # placement estimate of new nets
+    set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+    foreach line [split [read $rc] "\n"] {
+      if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)-capacitance\s+(\S+)\s*$} $line -> command options value]} {
+        $command -corner $corner {*}$options -capacitance [expr {$value * $factor}]
+      }
+    }
+    close $rc
+  }
+  lappend scaled_files $corner $spef
+}
+set spef_files $scaled_files
+
 proc eco_read_parasitics {} {
   estimate_parasitics -placement
   foreach {corner spef} $::spef_files {
@@ -344,10 +392,254 @@ foreach gate $far_gates {
 }
 utl::info FLW 969 "$gate_drives clock gates given a drive buffer"
 
+# BRANCH SKEW
+# A gated branch whose registers miss setup as captures while their own
+# launches have room is clocked later: delay cells of ECO_SKEW_CELLS, largest
+# first, go between its gate's clock pin and the tree, at most
+# ECO_SKEW_MAX_CELLS a branch, while the added delay at slow stays within
+# what balances the branch's worst capture and launch setup slack (and within
+# what reaches the setup margin) and its worst capture hold stays above
+# ECO_SKEW_HOLD_FLOOR at every corner, scan data pins included, which the
+# hold repair below then mends. A branch counts every register below its
+# gate, nested gates included, since they move with it. On rx-eco-5 each of replica_sub's 32 class branches
+# missed setup as a capture by 0.46 to 0.98 ns at sign-off, behind the
+# prepare registers that launch into them 1.17 ns later, while their own
+# launches had 2.2 to 2.9 ns to spare and their capture hold at fast 0.22 to
+# 0.47 ns.
+proc eco_branch_registers {net depth} {
+  set registers {}
+  if {$depth > 40} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *antenna* $master]} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || [string match *lgcp* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend registers {*}[eco_branch_registers [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc eco_worst {paths} {
+  set path [lindex $paths 0]
+  if {$path eq ""} {
+    return 1e3
+  }
+  return [expr {[$path slack] * 1e9}]
+}
+
+# Worst setup as capture and as launch at the slowest scene, and worst hold
+# as capture at any scene, over the branch's data and scan data pins
+proc eco_branch_hold {hold_pins} {
+  return [eco_worst [find_timing_paths -to $hold_pins -path_delay min -sort_by_slack]]
+}
+proc eco_branch_slack {data clocks hold_pins} {
+  return [list \
+    [eco_worst [find_timing_paths -to $data -path_delay max -scenes $::skew_slow -sort_by_slack]] \
+    [eco_worst [find_timing_paths -from $clocks -path_delay max -scenes $::skew_slow -sort_by_slack]] \
+    [eco_branch_hold $hold_pins]]
+}
+
+set skew_cells 0
+set skew_branches 0
+if {[env_var_exists_and_non_empty ECO_SKEW_CELLS]} {
+  set ::skew_slow [lindex $::env(CORNERS) 0]
+  set ::skew_fast [lindex $::env(CORNERS) end]
+  set floor $::env(ECO_SKEW_HOLD_FLOOR)
+  # The timer's pins by database instance, read in bulk: a lookup by name
+  # for each register took minutes
+  set clock_pin_of [dict create]
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    dict set clock_pin_of [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+  set data_pin_of [dict create]
+  foreach pin [get_pins -quiet -hierarchical */D] {
+    dict set data_pin_of [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+  set scan_pin_of [dict create]
+  foreach pin [get_pins -quiet -hierarchical */SCD] {
+    dict set scan_pin_of [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+  # Registers on functional port paths (data pins reached from an input,
+  # clock pins that launch to an output). Sign-off holds each within 0.5 ns
+  # of its clock's mean arrival, and their port budgets count from that mean,
+  # so a branch that holds one moves only until that register reaches
+  # ECO_SKEW_PORT_LIMIT ns past the mean at slow. The ports that
+  # ECO_SKEW_FREE_PORTS names (the chains' ends) do not hold a branch back:
+  # the chains' heads and tails sit wherever stitching put them, in
+  # replica_sub's class branches too, and the port skew of rx-eco-5 already
+  # failed on four tails in sample_buf's read tree, which only stitching can
+  # mend; a head in a moved branch gets its hold from the repair below.
+  set inputs [all_inputs -no_clocks]
+  set outputs [all_outputs]
+  set free {}
+  foreach pattern $::env(ECO_SKEW_FREE_PORTS) {
+    lappend free {*}[lmap port [get_ports -quiet $pattern] { get_full_name $port }]
+  }
+  set kept {}
+  foreach port $inputs {
+    if {[get_full_name $port] ni $free} {
+      lappend kept $port
+    }
+  }
+  set inputs $kept
+  set kept {}
+  foreach port $outputs {
+    if {[get_full_name $port] ni $free} {
+      lappend kept $port
+    }
+  }
+  set outputs $kept
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -scenes $::skew_slow \
+      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      dict set port_registers [$iterm getInst] 1
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -scenes $::skew_slow \
+      -group_path_count 1000000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set pin [get_property [lindex [get_property $path points] 0] pin]
+    if {[$pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      dict set port_registers [$iterm getInst] 1
+    }
+  }
+  set branches {}
+  foreach gate [$block getInsts] {
+    if {![string match *lgcp* [[$gate getMaster] getName]]} continue
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![dict exists $clock_pin_of $gate]} continue
+    set data {}
+    set clocks {}
+    set hold_pins {}
+    set port_clocks {}
+    foreach register [eco_branch_registers [$output getNet] 0] {
+      if {[dict exists $data_pin_of $register] && [dict exists $clock_pin_of $register]} {
+        lappend data [dict get $data_pin_of $register]
+        lappend clocks [dict get $clock_pin_of $register]
+        if {[dict exists $port_registers $register]} {
+          lappend port_clocks [dict get $clock_pin_of $register]
+        }
+        lappend hold_pins [dict get $data_pin_of $register]
+        if {[dict exists $scan_pin_of $register]} {
+          lappend hold_pins [dict get $scan_pin_of $register]
+        }
+      }
+    }
+    if {![llength $data]} continue
+    lappend branches [list $gate $data $clocks [dict get $clock_pin_of $gate] $hold_pins $port_clocks]
+  }
+  utl::info FLW 943 "[llength $branches] gated branches read for their skew"
+  # A second pass finds the branches whose launches had no room until the
+  # branches they feed were moved (replica_sub's prepare registers, which
+  # launch into the class sums). Slack is read once a branch and pass; each
+  # cell's delay is read at the gate's clock pin (late arrival at slow, early
+  # at fast), and the branch takes cells while the delay stays within what
+  # balances its capture and launch slack (and reaches the setup margin at
+  # most) and its capture hold at fast stays above the floor.
+  array set added {}
+  for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
+    set moved 0
+    foreach branch $branches {
+      lassign $branch gate data clocks clock_pin hold_pins port_clocks
+      set capture [eco_worst [find_timing_paths -to $data -path_delay max -scenes $::skew_slow -sort_by_slack]]
+      if {$capture >= $setup_margin} continue
+      lassign [eco_branch_slack $data $clocks $hold_pins] capture launch hold
+      set want [expr {min($setup_margin - $capture, ($launch - $capture) / 2.0)}]
+      if {[llength $port_clocks]} {
+        set latest [tcl::mathfunc::max {*}[lmap pin $port_clocks { get_property $pin arrival_max_rise }]]
+        set clock [lindex [get_property [lindex $port_clocks 0] clocks] 0]
+        set mean [mean_clock_arrival [get_full_name $clock] $::skew_slow]
+        set want [expr {min($want, $mean + $::env(ECO_SKEW_PORT_LIMIT) - $latest)}]
+      }
+      if {$want <= 0.05} continue
+      set late [get_property $clock_pin arrival_max_rise]
+      set early [get_property $clock_pin arrival_min_rise]
+      lassign [$gate getLocation] x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set name [$gate getName]
+      if {![info exists added($name)]} {
+        set added($name) 0
+      }
+      set before $added($name)
+      set slow_delay 0.0
+      set fast_delay 0.0
+      set last_hold $hold
+      foreach cell $::env(ECO_SKEW_CELLS) {
+        while {$added($name) < $::env(ECO_SKEW_MAX_CELLS)} {
+          # insert_buffer appends a number to the name it is given
+          set inserted [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $clock_pin \
+            -location $location -buffer_name eco_skew_$skew_cells -net_name eco_skew_${skew_cells}_net]]
+          set cell_name [$inserted getName]
+          foreach iterm [$inserted getITerms] {
+            if {[$iterm isOutputSignal]} {
+              [$iterm getNet] setSigType CLOCK
+            }
+          }
+          set new_slow [expr {[get_property $clock_pin arrival_max_rise] - $late}]
+          set new_fast [expr {[get_property $clock_pin arrival_min_rise] - $early}]
+          set new_hold [eco_branch_hold $hold_pins]
+          if {$new_slow <= $want + 0.05 && $new_hold >= $floor} {
+            set slow_delay $new_slow
+            set fast_delay $new_fast
+            set last_hold $new_hold
+            incr skew_cells
+            incr added($name)
+          } else {
+            # remove_buffers strips every buffer when its list is empty
+            remove_buffers [get_cells $cell_name]
+            break
+          }
+        }
+        if {$added($name) >= $::env(ECO_SKEW_MAX_CELLS)} break
+      }
+      if {$added($name) > $before} {
+        incr moved
+        utl::info FLW 941 [format "pass %d, %s: %d delay cells, %.3f ns later at slow and %.3f at fast; capture\
+          setup %.3f, launch setup %.3f ns before; capture hold %.3f -> %.3f ns" $pass $name \
+          [expr {$added($name) - $before}] $slow_delay $fast_delay $capture $launch $hold $last_hold]
+      }
+    }
+    if {!$moved} break
+  }
+  set skew_branches [llength [array names added]]
+  foreach name [array names added] {
+    if {!$added($name)} {
+      incr skew_branches -1
+    }
+  }
+}
+utl::info FLW 942 "$skew_cells delay cells clock $skew_branches branches later"
+
 # The misses are counted again on the edited trees. On the first partition
 # round with the gate drive after the repairs, hold went from +0.028 to
 # -0.093 ns with no repair left to mend it (make signoff of 536961c).
-if {$twins > 0 || $gate_drives > 0} {
+# The port budgets count from the mean clock arrival, through a reference
+# register that the constraints pick when they are read. After the clock
+# edits the constraints are read again, as sign-off reads them on the result:
+# on the first round with branch skew the reference register of the chain
+# inputs had moved with its branch, and the round met a hold that sign-off
+# then read at -0.168 ns (scan_in[5] into a delayed class branch). The
+# parasitics are read again after them, since the timer keeps each net's
+# reduced model once the constraints have asked for an arrival.
+if {$twins > 0 || $gate_drives > 0 || $skew_cells > 0} {
+  read_sdc $::env(TOPAZ_ROOT)/constraints/$level.func.sdc
+  unset_case_analysis [get_ports scan_en]
+  eco_read_parasitics
   eco_figures clocks
   set setup_misses [llength [eco_ends max $setup_margin]]
   set hold_misses [llength [eco_ends min $hold_margin]]
@@ -464,7 +756,25 @@ if {[env_var_equals ECO_REPAIR_DESIGN 1]} {
     lassign [split $entry :] name value
     set_case_analysis $value [get_ports $name]
   }
+  # Counted again on the repaired nets: rx-eco-5 left 7 of repair_design's
+  # own sg13g2_buf_1 over their capacitance limit at sign-off
   set slew_pins [eco_slew_pins]
+  set capacitance_pins [eco_capacitance_pins]
+}
+
+# WEAK DRIVERS
+# Gates of the smallest drive with no stronger twin (sg13g2_xnor2_1) drove
+# 140 to 180 fF of wire on the worst class sum and queue total paths of the
+# first round on corner capacitance, 1.5 to 1.8 ns each at sign-off, and the
+# sizing below cannot help them. Each such driver on a path below the setup
+# margin whose net spans more than ECO_WEAK_SPAN um gets ECO_WEAK_BUFFER
+# beside it, which takes over the net's loads (flow/lib/weak_drivers.tcl, as
+# at placement), read from the worst ECO_WEAK_PATHS paths to each endpoint:
+# with one path an endpoint, the round left the queue totals' xnor2_1 driving
+# 615 um of wire (166 fF, 1.70 ns at sign-off) on the second worst path.
+if {[env_var_exists_and_non_empty ECO_WEAK_SPAN] && $setup_misses > 0} {
+  source $::env(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl
+  buffer_weak_drivers $setup_margin $::env(ECO_WEAK_SPAN) $::env(ECO_WEAK_BUFFER) $::env(ECO_WEAK_PATHS)
 }
 
 # Setup is repaired by sizing and pin swaps alone. Buffering, cloning and
@@ -566,24 +876,49 @@ if {[env_var_exists_and_non_empty ECO_SHIFT_HOLD_PORTS]} {
 # rx-eco-4) get the next stronger driver of the same cell family. A new buffer
 # would need the net's tree, which the routed wire does not give (RSZ-0074).
 set upsized 0
-foreach name [concat $slew_pins $capacitance_pins] {
+set drive_buffers 0
+set checked {}
+foreach name $slew_pins {
+  lappend checked $name 0
+}
+foreach name $capacitance_pins {
+  lappend checked $name 1
+}
+foreach {name over_capacitance} $checked {
   set net [get_nets -of_objects [get_pins $name]]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
     set inst [sta::sta_to_db_inst [$driver instance]]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} continue
-    foreach stronger {2 4 8 16} {
-      if {$stronger <= $drive} continue
-      set candidate [[ord::get_db] findMaster ${family}_$stronger]
-      if {$candidate ne "NULL"} {
-        $inst swapMaster $candidate
-        incr upsized
-        break
+    set swapped 0
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+      foreach stronger {2 4 8 16} {
+        if {$stronger <= $drive} continue
+        set candidate [[ord::get_db] findMaster ${family}_$stronger]
+        if {$candidate ne "NULL"} {
+          $inst swapMaster $candidate
+          incr upsized
+          set swapped 1
+          break
+        }
       }
+    }
+    # A macro's output, or a cell with no stronger twin, gets a buffer beside
+    # it that takes the net: an SRAM output read 68.85 fF against 64 at
+    # typical on rx-eco-5
+    if {!$swapped && $over_capacitance} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {![llength $loads]} continue
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] - x y
+      set buffer eco_drive_$drive_buffers
+      insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $buffer -net_name ${buffer}_net
+      utl::info FLW 944 "[get_full_name $driver]: buffer $buffer ahead of [llength $loads] loads"
+      incr drive_buffers
     }
   }
 }
-utl::info FLW 948 "$upsized drivers upsized for [llength $slew_pins] pins over their slew limit and\
+utl::info FLW 948 "$upsized drivers upsized and $drive_buffers given a buffer for [llength $slew_pins] pins over their slew limit and\
   [llength $capacitance_pins] over their capacitance limit"
 eco_figures repaired
 

@@ -33,10 +33,10 @@ proc weak_net_span {db_net} {
 # Driver pins of weak drive (a master ending in _1 or _2, buffers and clock
 # gates aside) on the max paths below slack_limit (ns), whose nets span more
 # than min_span microns
-proc find_weak_drivers {slack_limit min_span {max_paths 5000}} {
+proc find_weak_drivers {slack_limit min_span {max_paths 5000} {endpoint_paths 1}} {
   set found [dict create]
   set paths [find_timing_paths -path_delay max -slack_max $slack_limit \
-    -group_path_count $max_paths -endpoint_path_count 1 -unique_paths_to_endpoint]
+    -group_path_count $max_paths -endpoint_path_count $endpoint_paths -unique_paths_to_endpoint]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -58,9 +58,10 @@ proc find_weak_drivers {slack_limit min_span {max_paths 5000}} {
 }
 
 # Puts a buffer of master buffer beside each driver that find_weak_drivers
-# returns; returns the number of buffers
-proc buffer_weak_drivers {slack_limit min_span buffer} {
-  set drivers [find_weak_drivers $slack_limit $min_span]
+# returns, from the worst endpoint_paths paths to each endpoint; returns the
+# number of buffers
+proc buffer_weak_drivers {slack_limit min_span buffer {endpoint_paths 1}} {
+  set drivers [find_weak_drivers $slack_limit $min_span [expr {5000 * $endpoint_paths}] $endpoint_paths]
   set count 0
   dict for {name entry} $drivers {
     lassign $entry inst db_net
