@@ -648,7 +648,9 @@ eco_key = { cat $(TOPAZ_ROOT)/flow/lib/eco.tcl $(TOPAZ_ROOT)/flow/lib/remove_cha
 	  echo '$(call eco_session,$(1),ECO,eco,1,$(eco_spef_dir)) rounds $(ECO_ROUNDS)'; } | sha256sum | cut -d ' ' -f 1
 
 # A further round starts from the routed and extracted result of the one
-# before, under eco/roundN
+# before, under eco/roundN. Each database a round writes is listed in
+# eco/written, so that a call after a round that stopped starts again from
+# the routed database and not from that round's result.
 eco_further = for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  dir=$$eco/round$$round; rm -rf $$dir && mkdir -p $$dir && \
 	  cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$dir/ && \
@@ -656,6 +658,7 @@ eco_further = for round in $$(seq 2 $(ECO_ROUNDS)); do \
 	  if [ -f $$dir/6_1_fill.odb ]; then \
 	    cp $$dir/6_1_fill.odb $$results/6_1_fill.odb && cp $$dir/6_final.sdc $$results/6_1_fill.sdc && \
 	    $(call orfs,$(1)) do-6_report do-gds && \
+	    sha256sum < $$results/6_final.odb | cut -d ' ' -f 1 >> $$eco/written && \
 	    $(call eco_session,$(1),$$results,eco_result$$round,0,,$$dir) || exit 1; \
 	  fi; \
 	done
@@ -668,6 +671,9 @@ eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); key=$
 	  fi; \
 	  echo "$(1): the ECO round changed since it was applied; it starts again from the routed database it started from"; \
 	  mv $$eco/6_final.odb $$eco/6_final.spef $$eco/6_final.sdc $$eco.start/ || exit 1; \
+	elif [ -f $$eco/written ] && grep -qx "$$(sha256sum < $$results/6_final.odb | cut -d ' ' -f 1)" $$eco/written; then \
+	  echo "$(1): a round that did not finish left its database; it starts again from the routed database it started from"; \
+	  mv $$eco/6_final.odb $$eco/6_final.spef $$eco/6_final.sdc $$eco.start/ || exit 1; \
 	else \
 	  cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$eco.start/ || exit 1; \
 	fi; \
@@ -676,6 +682,7 @@ eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); key=$
 	if [ -f $$eco/6_1_fill.odb ]; then \
 	  cp $$eco/6_1_fill.odb $$results/6_1_fill.odb && cp $$eco/6_final.sdc $$results/6_1_fill.sdc && \
 	  $(call orfs,$(1)) do-6_report do-gds && \
+	  sha256sum < $$results/6_final.odb | cut -d ' ' -f 1 >> $$eco/written && \
 	  $(call eco_session,$(1),$$results,eco_result,0); \
 	else \
 	  cp $$eco/6_final.odb $$eco/6_final.spef $$eco/6_final.sdc $$results/; \

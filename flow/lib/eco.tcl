@@ -317,9 +317,17 @@ proc eco_twin_clock_net {net groups} {
   for {set group 1} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     if {[llength $members] == 0} continue
+    # A later round finds the twins of the round before under these names
     set name [$buffer getName]_twin$group
+    set net_name [$net getName]_twin$group
+    set suffix 0
+    while {[$block findInst $name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+      incr suffix
+      set name [$buffer getName]_twin${group}_$suffix
+      set net_name [$net getName]_twin${group}_$suffix
+    }
     set twin [odb::dbInst_create $block $master $name]
-    set twin_net [odb::dbNet_create $block [$net getName]_twin$group]
+    set twin_net [odb::dbNet_create $block $net_name]
     $twin_net setSigType CLOCK
     set x 0
     set y 0
