@@ -58,3 +58,6 @@ rx-place-14,topaz_rx,3_place,-0.525,-35.2,,,,,,bd36d8e,RTL of 9fea753 on the 1.8
 rx-grt-11,topaz_rx,5_1_grt,,,,0,,,,bd36d8e,tree of rx-place-14 (26 gate drive buffers; 171 hold buffers at 0.05 ns margin; WNS after the tree -0.578 at 573 endpoints); 5 min at 8 threads; 37.5% of resources used
 rx-route-9,topaz_rx,6_final,-1.25,-196.3,,0,0,,,bd36d8e,detailed route of rx-grt-11: 52237 17517 16196 558 14 2 2 0 violations then three antenna rounds (55 min at 8 threads); 2018 hold cells in the top (10028 on rx-route-8); flow report WNS -1.25 TNS -196 with 29 slew and 7 cap misses; synthesis to GDS 104 min
 rx-eco-5,topaz_rx,eco,-0.983,-253.5,0.015,0,0,1404600,,df050f5,ECO round on rx-route-9 at 12 threads (26 min; the first round stopped on EST-0104 after the clock twins): 9 clock twins; 7 drivers upsized; 241 cells added; 227 resized; full sign-off: setup -0.983 at 927 endpoints; hold +0.015; open slack clocks (port skew 0.844; 5 clock pins 229 ps) electrical (7 cap; 1 SRAM output; 3 slew); power 317.1 mW; core skew over both levels 1.548 slow 0.913 fast (make clock-trees)
+rx-eco-6,topaz_rx,eco,-0.912,,,0,0,,,uncommitted,test round on rx-route-9's routed database at 6 threads: SPEF capacitance scaled 1.12 at slow and 0.88 at fast; estimate -0.602 at 292 below margin; sign-off slack/clocks/electrical: setup -0.912 at 630; 4 cap pins; script edited while it ran (runs/rx-eco-6.rst)
+rx-eco-7,topaz_rx,eco,-0.766,-60.58,-0.168,0,0,,,uncommitted,test round as rx-eco-6 plus branch skew (79 delay cells at 40 gates) weak drivers (one path an endpoint) and SRAM output buffers; estimate -0.415 at 160; flow extraction after routing -0.766 = sign-off -0.766 at 269; hold -0.168 scan_in[5] into a delayed chain head; 2 cap pins (runs/rx-eco-6.rst)
+rx-eco-8,topaz_rx,eco,-0.682,-47.2,-0.013,0,0,,,uncommitted,test round as rx-eco-7 plus constraints read again after the clock edits; port registers within 0.35 of the mean; weak drivers from 10 paths an endpoint (315 buffers); 46 min at 6 threads; sign-off: setup -0.682 at 260; hold -0.013 at 3; electrical passes; port skew 0.773; 5 clock pins 185.6 ps at typical (runs/rx-eco-6.rst)
