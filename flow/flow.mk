@@ -389,7 +389,9 @@ IR_CORNER ?= typ
 # The workload's activity from the routed power run (make power-idle
 # POWER_STAGE=6_final); the tool's default activity draws about three times
 # the workload's power (runs/ctx-grid-1.rst). The partition takes u_ctx0's.
-IR_ACTIVITY ?= $(CHECK_BUILD)/idle_power/load_activity.tcl
+# make power-idle writes it under idle_power_routed when POWER_STAGE is 6_final,
+# as make signoff runs it; make signoff of 38da18c found it missing there.
+IR_ACTIVITY ?= $(CHECK_BUILD)/idle_power$(if $(power_routed),_routed)/load_activity.tcl
 IR_SCOPE ?= u_ctx0
 # The top database whose TopMetal2 straps feed the partition grid
 IR_TOP_DB ?= $(PHYS_BUILD)/topaz_rx/results/$(PHYS_STAGE).odb
