@@ -61,3 +61,6 @@ rx-eco-5,topaz_rx,eco,-0.983,-253.5,0.015,0,0,1404600,,df050f5,ECO round on rx-r
 rx-eco-6,topaz_rx,eco,-0.912,,,0,0,,,uncommitted,test round on rx-route-9's routed database at 6 threads: SPEF capacitance scaled 1.12 at slow and 0.88 at fast; estimate -0.602 at 292 below margin; sign-off slack/clocks/electrical: setup -0.912 at 630; 4 cap pins; script edited while it ran (runs/rx-eco-6.rst)
 rx-eco-7,topaz_rx,eco,-0.766,-60.58,-0.168,0,0,,,uncommitted,test round as rx-eco-6 plus branch skew (79 delay cells at 40 gates) weak drivers (one path an endpoint) and SRAM output buffers; estimate -0.415 at 160; flow extraction after routing -0.766 = sign-off -0.766 at 269; hold -0.168 scan_in[5] into a delayed chain head; 2 cap pins (runs/rx-eco-6.rst)
 rx-eco-8,topaz_rx,eco,-0.682,-47.2,-0.013,0,0,,,uncommitted,test round as rx-eco-7 plus constraints read again after the clock edits; port registers within 0.35 of the mean; weak drivers from 10 paths an endpoint (315 buffers); 46 min at 6 threads; sign-off: setup -0.682 at 260; hold -0.013 at 3; electrical passes; port skew 0.773; 5 clock pins 185.6 ps at typical (runs/rx-eco-6.rst)
+ctx-route-6,topaz_ctx,eco,0.136,,0.018,0,0,,,97c2105,make signoff R1 (4da2bd8; from an empty build folder) and R3 (checkout moved to 97c2105): partition rebuilt bit for bit as ctx-route-4 (finish 20.5 min; ECO 6 min; views 1); SIGNOFF PASS topaz_ctx 29 passed (R1) and 28 passed with --record (R3) (runs/rx-route-10.rst)
+rx-route-10,topaz_rx,6_final,,,,0,0,,,4da2bd8,make signoff R1 from an empty build folder at 8 threads: synthesis to GDS 111 min; 5_route.odb and 6_final.odb bit for bit those of rx-route-9 (runs/rx-route-10.rst)
+rx-eco-9,topaz_rx,eco,-0.479,-26.99,0.028,0,0,1422355,69682,97c2105,make signoff R3: two ECO rounds on rx-route-10 (36 and 33 min at 8 threads; 87 delay cells at 47 branch moves; 359 weak-driver buffers); SIGNOFF OPEN topaz_rx 27 passed (open slack clocks; levels pass; record written); setup -0.479 at 153; hold +0.028; electrical met; port skew 0.759; 4 clock pins 172.7 ps; power 317.9 mW; IR 0.119%; core insertion 5.108 and skew 1.632 at slow (make clock-trees); flat func setup -0.681 hold -0.048 (runs/rx-route-10.rst)

@@ -24,16 +24,16 @@ topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.49554e+06
-topaz_rx,core_area_um2,7.47701e+06
-topaz_rx,die_area_um2,7.69821e+06
-topaz_rx,excepted_endpoints,23547
+topaz_rx,cell_area_um2,1.42236e+06
+topaz_rx,core_area_um2,7.65962e+06
+topaz_rx,die_area_um2,7.7336e+06
+topaz_rx,excepted_endpoints,23809
 topaz_rx,exceptions,25
-topaz_rx,hold_slack_ns,-0.145505
+topaz_rx,hold_slack_ns,0.028332
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,314.365
-topaz_rx,setup_slack_ns,-2.02828
-topaz_rx,synth_cells,101066
-topaz_rx,timed_endpoints,67720
-topaz_rx,wire_length_um,6.79109e+06
+topaz_rx,power_mw,317.905
+topaz_rx,setup_slack_ns,-0.478978
+topaz_rx,synth_cells,102806
+topaz_rx,timed_endpoints,68508
+topaz_rx,wire_length_um,7.01172e+06
