@@ -109,3 +109,24 @@ Own checks on the same database, run separately in the R3 checkout while the top
 The branch skew costs the core tree: insertion over both levels went from 5.019 ns (``rx-eco-5``) to
 5.108 ns at slow, and skew from 1.548 to 1.632 ns, since the delay cells sit in the latest branches. The
 ECO does not yet bound the latest register's insertion.
+
+R3's own checks (``scripts/signoff.sh --checks`` inside ``make signoff``), as far as they had run when
+this record was written:
+
+.. code-block:: text
+
+   pass own-checks (2 min)     reset four-state, stage count, routed idle power 9.6%
+   pass ir-current (5 min)     top 0.32% VDD, 0.21% VSS; over both levels 0.09% and 0.08%; partition
+                               Metal1 rails 0.138 and 0.134 mA/um against 1; every via within its limit
+   FAIL clock-trees            core insertion 5.108 ns and skew 1.632 ns at slow (as above)
+   pass gray-buses (1 min)
+   FAIL flat-timing            func setup -0.681 ns at slow; hold -0.048 ns at fast in func and shift
+                               (TNS -0.979 and -0.973 ns), +0.054 ns at slow; every path across a
+                               partition boundary meets (worst hold +0.092 ns)
+   pass scan-sim-ctx
+   pass scan-sim-rx (3 min)    16 chains, 5182 cycles
+   pass check-floorplan-ctx, check-floorplan-rx
+   signoff: 2 failed
+
+The hand-off views and their read-back, the last steps of ``make signoff``, had not ended when these
+records were committed; the run was stopped with the landing.

@@ -16,7 +16,8 @@ The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-9` (1.8:1 ou
 included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone is in
 `doc/images/topaz_ctx_route.png`.
 
-**Status: release 1.0 of this commit, not signed off.** One `make signoff` of both levels ran through
+**Status: release 1.0, not signed off.** Release 1.0 is the database of `rx-eco-9`, which `make signoff`
+built at `97c2105`; later commits add records and documents only. One `make signoff` of both levels ran through
 both sign-off runs in one checkout and build folder (`runs/rx-route-10.rst`). It built both levels from
 an empty build folder on a clean clone of `4da2bd8` (R1: the partition bit for bit `ctx-route-4`, the
 routed top bit for bit `rx-route-9`); the same checkout, moved to `97c2105` (changes to the ECO rounds,
@@ -26,9 +27,9 @@ top after two ECO rounds (`rx-eco-9`) gave **SIGNOFF OPEN topaz_rx** (27 passed;
 (-0.983 ns at 927 on `rx-eco-5`), hold met at every corner, electrical met (the repair buffers and the
 SRAM output are closed), and clocks open on the port skew of four scan chain tails (0.759 ns against
 0.5) and 4 clock pins at 172.7 ps of slew at typical against 150; `levels` passes and `record` is
-renewed from this run (`--record`). The stops of that run, and the own checks that were run separately on
-the same database while it went on, are in the run record and in Targets below. Release 1.0 goes out
-from this database with these misses listed; nothing here is signed off at the top.
+renewed from this run (`--record`). The run's stops and checkout moves are in the run record; its own
+checks failed on the core clock tree and on flat timing (Targets below). Release 1.0 goes out
+from this database with these misses listed: the design is not signed off, since the top is not.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
 a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The last three
@@ -88,17 +89,17 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
 | Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,682 placed cells | `rx-eco-9` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.108 and 1.632 ns at slow, 2.563 and 0.981 ns at fast (both open at slow; the branch skew's delay cells add to the latest branches); within the partition 2.890 and 0.505 ns at slow | `make clock-trees` on `rx-eco-9` (run separately in the R3 checkout) |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.108 and 1.632 ns at slow, 2.563 and 0.981 ns at fast (both open at slow; the branch skew's delay cells add to the latest branches); within the partition 2.890 and 0.505 ns at slow | `make clock-trees` on `rx-eco-9` (in `make signoff` R3, and separately in its checkout) |
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.148 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-9` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.523 ns (`lane3_write`) and 0.201 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-9` |
-| Idle power | at most 15% of full load | 9.6% in standard cells (31.061 of 323.694 mW) on the routed netlists with parasitics, clock trees and gate-level activity; SRAMs beside them in `doc/power.rst` | `make power-idle POWER_STAGE=6_final` on `rx-eco-9`, `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.105%; own check 0.11% VDD and 0.08% VSS with the workload's activity | `ctx-route-4` sign-off, `runs/ctx-grid-1.rst` |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.119% (`rx-eco-9`); own check over both levels 0.14% VDD and 0.12% VSS on `rx-eco-3`'s top | `rx-eco-9` sign-off, `runs/ctx-grid-1.rst` |
-| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.175 mA/um (VDD) and 0.135 mA/um (VSS) against 1 mA/um with the workload's activity (1.445 and 1.692 on the old grid) | `runs/ctx-grid-1.rst` |
+| Idle power | at most 15% of full load | 9.6% in standard cells (31.061 of 323.694 mW; SRAMs 0.001 and 10.504 mW beside them, 334.198 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-9`, `doc/power.rst` |
+| Static IR drop, partition | 1.5% | sign-off 0.105% (`ctx-route-4`); own check 0.08% VDD and 0.06% VSS with the workload's activity | `ctx-route-6`, `make ir-current` in `make signoff` R3 |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.119% (`rx-eco-9`); own check with the workload's activity: top 0.32% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-eco-9` sign-off, `make ir-current` in `make signoff` R3 |
+| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS) against 1 mA/um with the workload's activity, every via within its limit (1.445 and 1.692 on the old grid) | `make ir-current` in `make signoff` R3, `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 317.9 mW at typical on the workload (sign-off `power`; clock 43.1, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-9` sign-off, `doc/power.rst` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment: 5,182 cycles on the routed netlist after the first ECO round of `make signoff` (R2); partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R2 |
-| Flat timing over both levels | 0 ns | func slow setup -0.681 ns (across a partition boundary +0.205 ns), hold +0.054 ns (boundary +0.398 ns); func fast setup +2.526 ns, hold -0.048 ns (boundary +0.092 ns) (open); shift not rerun on `rx-eco-9` | `make flat-timing` on `rx-eco-9` |
+| Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment: 5,182 cycles on the routed netlist of `rx-eco-9`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R3 |
+| Flat timing over both levels | 0 ns | func slow setup -0.681 ns (across a partition boundary +0.205 ns), hold +0.054 ns (boundary +0.398 ns); func fast setup +2.526 ns, hold -0.048 ns (boundary +0.092 ns); shift slow setup +6.351 ns, hold +0.054 ns; shift fast setup +7.074 ns, hold -0.048 ns (boundary +0.092 ns) (open) | `make flat-timing` on `rx-eco-9` (in `make signoff` R3) |
 | Hand-off views read back | within 0.1 ns of flat timing | 14 of 16 figures on `rx-eco-3`; at slow the reset recovery into the partitions reads -0.050 ns on the views and -0.270 ns flat, and a scan path 26.25 against 25.92 ns, since the partition's Liberty has no OCV (open); not rerun on `rx-eco-9` before this landing | `make handoff-readback` on `rx-eco-3` |
 
 The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
@@ -152,11 +153,12 @@ Open:
   typical against 150.
 - Flat timing over both levels (`make flat-timing` on `rx-eco-9`): func setup at slow -0.681 ns (the
   level's own run reads -0.479 ns), func hold at fast -0.048 ns (TNS -0.979 ns) while every path across a
-  partition boundary meets hold (+0.092 ns) and the top's own sign-off meets hold; the difference has
-  not been traced. Shift mode and the hand-off read-back were not rerun on `rx-eco-9` before this
-  landing (`runs/rx-route-10.rst`).
-- `make signoff` R3 had not finished its own checks, hand-off views and read-back when this README was
-  written; the checks above were run separately in the same checkout on the same database.
+  partition boundary meets hold (+0.092 ns) and the top's own sign-off meets hold; shift mode reads the
+  same hold at fast. The difference has not been traced. The hand-off read-back was not rerun on
+  `rx-eco-9` before this landing (`runs/rx-route-10.rst`).
+- `make signoff` R3 ran its own checks to their end (2 of 9 failed: `clock-trees` and `flat-timing`, as
+  above); its hand-off views and their read-back had not ended when this landed, so the hand-off views
+  of `rx-eco-9` are not checked here.
 - The partition's Liberty views carry no OCV derate, so the top on them reads the reset recovery into the
   partitions 0.22 ns optimistic at slow (`make handoff-readback` on `rx-eco-3`).
 - R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
