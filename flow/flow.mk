@@ -265,7 +265,7 @@ handoff-views-rx:
 # both early and late paths.
 READBACK_TOLERANCE ?= 0.1
 FLAT_DIR ?= $(TOPAZ_BUILD)/flat_timing
-readback_session = HANDOFF_DIR=$(HANDOFF) READBACK_MODE=$(1) READBACK_CORNER=$(2) FLAT_DIR=$(FLAT_DIR) \
+readback_session = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF) READBACK_MODE=$(1) READBACK_CORNER=$(2) FLAT_DIR=$(FLAT_DIR) \
 	READBACK_TOLERANCE=$(READBACK_TOLERANCE) READBACK_THREADS=$(PHYS_THREADS) $(3) \
 	sta -no_init -no_splash -exit $(TOPAZ_ROOT)/scripts/handoff_readback.tcl
 
@@ -471,7 +471,7 @@ flat_netlist = $(if $(filter signoff,$(FLAT_FROM)),$(PHYS_BUILD)/signoff/$(1)/la
 flat_spef = $(if $(filter signoff,$(FLAT_FROM)),$$(echo $(PHYS_BUILD)/signoff/$(1)/parasitics/$(2)_*.spef),$(PHYS_BUILD)/$(1)/results/6_final.spef)
 
 # flat_session = mode, corner, further variables
-flat_session = TOPAZ_ROOT=$(TOPAZ_ROOT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(PHYS_THREADS) \
+flat_session = TOPAZ_ROOT=$(TOPAZ_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_THREADS=$(PHYS_THREADS) \
 	FLAT_TOP_NETLIST=$(call flat_netlist,topaz_rx) FLAT_CTX_NETLIST=$(call flat_netlist,topaz_ctx) \
 	FLAT_TOP_SPEF=$(call flat_spef,topaz_rx,$(2)) FLAT_CTX_SPEF=$(call flat_spef,topaz_ctx,$(2)) \
 	FLAT_REPORT_DIR=$(TOPAZ_BUILD)/flat_timing $(3) sta -no_init -no_splash -exit $(TOPAZ_ROOT)/scripts/flat_timing.tcl
@@ -565,6 +565,10 @@ ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 ECO_DRIVE_BUFFER ?= sg13g2_buf_4
 # Register clock pins over this slew at slow (ns) get their leaf net split
 ECO_CLOCK_SLEW ?= 0.2
+# Sign-off holds clock pins to 150 ps at typical, about 0.19 ns at slow on the
+# top's leaf nets: deskew's next_symbol pins read 172.7 ps at typical and
+# 0.216 ns at slow on rx-eco-9, 0.17 to 0.18 ns on their neighbours
+eco-rx: ECO_CLOCK_SLEW = 0.17
 # Clock gates over this distance (um) from their loads get a drive buffer
 ECO_GATE_REACH ?=
 eco-rx: ECO_GATE_REACH = 100
@@ -585,6 +589,22 @@ ECO_SKEW_PASSES ?= 2
 ECO_SKEW_HOLD_FLOOR ?= -0.1
 # How far past its clock's mean arrival at slow a register on a port path may be moved (ns)
 ECO_SKEW_PORT_LIMIT ?= 0.35
+# Rounds in which each register that misses setup as a capture takes delay
+# cells at its own clock pin, the worst ECO_SKEW_LEAF_MAX of them
+ECO_SKEW_LEAVES ?=
+eco-rx: ECO_SKEW_LEAVES = 2
+ECO_SKEW_LEAF_MAX ?= 300
+# The latest register of a branch that the skew moves, at slow (ns); the plan
+# holds the core tree's insertion over both levels to 5.1 ns
+ECO_SKEW_MAX_INSERTION ?=
+eco-rx: ECO_SKEW_MAX_INSERTION = 5.05
+# Scan chain ends further than ECO_SCAN_END_LIMIT ns from their clock's mean
+# arrival at slow are replaced by a register of their segment within
+# ECO_SCAN_END_PICK ns of it (flow/lib/scan_ends.tcl); sign-off's port skew
+# allows 0.5 ns
+ECO_SCAN_END_LIMIT ?=
+eco-rx: ECO_SCAN_END_LIMIT = 0.3
+ECO_SCAN_END_PICK ?= 0.15
 # Ports whose registers do not limit the branch skew: the chains' ends
 ECO_SKEW_FREE_PORTS ?= scan_in* scan_out*
 # Weak drivers on paths below the setup margin whose nets span more than
@@ -633,6 +653,8 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DRIVE_BUFFER=$(ECO_DRIVE_BUFFER) \
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_REACH=$(ECO_GATE_REACH) ECO_CORNER_CAP="$(ECO_CORNER_CAP)" \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_MAX_CELLS=$(ECO_SKEW_MAX_CELLS) ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) ECO_SKEW_PORT_LIMIT=$(ECO_SKEW_PORT_LIMIT) ECO_SKEW_FREE_PORTS="$(ECO_SKEW_FREE_PORTS)" \
+	ECO_SKEW_LEAVES="$(ECO_SKEW_LEAVES)" ECO_SKEW_LEAF_MAX=$(ECO_SKEW_LEAF_MAX) ECO_SKEW_MAX_INSERTION=$(ECO_SKEW_MAX_INSERTION) ECO_ROUND=$${round:-1} \
+	ECO_SCAN_END_LIMIT=$(ECO_SCAN_END_LIMIT) ECO_SCAN_END_PICK=$(ECO_SCAN_END_PICK) \
 	ECO_WEAK_SPAN=$(ECO_WEAK_SPAN) ECO_WEAK_BUFFER=$(ECO_WEAK_BUFFER) ECO_WEAK_PATHS=$(ECO_WEAK_PATHS) \
 	ECO_REPAIR_DESIGN=$(ECO_REPAIR_DESIGN) ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
 	ECO_SHIFT_HOLD_PORTS="$(ECO_SHIFT_HOLD_PORTS)" ECO_REMOVE_CHAINS=$(ECO_REMOVE_CHAINS) \
@@ -644,7 +666,7 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 # round already applied to the routed database is repeated from the database
 # it started from (kept under eco/) when its key has changed, so that make
 # redoes it when its inputs' content changes and not their dates.
-eco_key = { cat $(TOPAZ_ROOT)/flow/lib/eco.tcl $(TOPAZ_ROOT)/flow/lib/remove_chains.tcl \
+eco_key = { cat $(TOPAZ_ROOT)/flow/lib/eco.tcl $(TOPAZ_ROOT)/flow/lib/remove_chains.tcl $(TOPAZ_ROOT)/flow/lib/scan_ends.tcl \
 	  $(TOPAZ_ROOT)/flow/lib/reset_tree.tcl $(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl \
 	  $(TOPAZ_ROOT)/constraints/$(1).func.sdc; \
 	  echo '$(call eco_session,$(1),ECO,eco,1,$(eco_spef_dir)) rounds $(ECO_ROUNDS)'; } | sha256sum | cut -d ' ' -f 1

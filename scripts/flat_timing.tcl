@@ -67,8 +67,11 @@ guarded {
     fast { set cells fast_1p32V_m40C; set srams fast_1p32V_m55C }
     default { error "no Liberty known for corner $corner" }
   }
+  # The standard cells are read from the flow's platform, as the flow, its
+  # timing views and sign-off read them: the kit's own copy is a later
+  # revision whose delays differ by a few per cent
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty [require $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib]
   foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
     read_liberty [require $kit/sg13g2_sram/lib/${sram}_$srams.lib]
   }

@@ -84,8 +84,11 @@ if {[catch {
     fast { set cells fast_1p32V_m40C; set srams fast_1p32V_m55C }
     default { error "no Liberty known for corner $corner" }
   }
+  # The standard cells are read from the flow's platform, as the flow, its
+  # timing views and sign-off read them: the kit's own copy is a later
+  # revision whose delays differ by a few per cent
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_liberty [require $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+  read_liberty [require $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cells.lib]
   read_liberty [require $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_$srams.lib]
   set partition_lib $views/topaz_ctx/[expr {$mode eq "func" ? "topaz_ctx_$corner" : "topaz_ctx_${mode}_$corner"}].lib
   if {[info exists ::env(READBACK_PARTITION_LIB)] && $::env(READBACK_PARTITION_LIB) ne ""} {

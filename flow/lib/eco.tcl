@@ -313,8 +313,30 @@ proc eco_twin_clock_net {net groups} {
     expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by))}
   }} } [eco_clock_loads $net]]
   set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  # The buffer keeps the share nearest to it and each other share gets a
+  # twin. Kept by position alone, the share farthest from the buffer stayed
+  # with it: two of deskew's next_symbol registers 950 um from their leaf
+  # buffer read 216 ps of slew at slow after two rounds (rx-eco-9).
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set keep 0
+  set nearest -1
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    if {[llength $members] == 0} continue
+    set distance 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - load_x load_y
+      incr distance [expr {abs($load_x - $buffer_x) + abs($load_y - $buffer_y)}]
+    }
+    set distance [expr {$distance / [llength $members]}]
+    if {$nearest < 0 || $distance < $nearest} {
+      set nearest $distance
+      set keep $group
+    }
+  }
   set added 0
-  for {set group 1} {$group < $groups} {incr group} {
+  for {set group 0} {$group < $groups} {incr group} {
+    if {$group == $keep} continue
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     if {[llength $members] == 0} continue
     # A later round finds the twins of the round before under these names
@@ -552,6 +574,48 @@ if {[env_var_exists_and_non_empty ECO_SKEW_CELLS]} {
     lappend branches [list $gate $data $clocks [dict get $clock_pin_of $gate] $hold_pins $port_clocks]
   }
   utl::info FLW 943 "[llength $branches] gated branches read for their skew"
+  # LEAF REGISTERS
+  # In the rounds that ECO_SKEW_LEAVES lists, each register that misses setup
+  # as a capture is a branch of its own as well, after the gated ones, the
+  # worst ECO_SKEW_LEAF_MAX of them: its delay cells go at its own clock pin.
+  # The first round leaves them out, since its sizing mends most misses. On rx-eco-9, 140 of the 153 endpoints that missed setup at
+  # slow were registers of replica_sub's ungated register tree (the generator
+  # and reference symbols, the indices) or queue entries whose own launches
+  # had 0.2 to 6.3 ns to spare, and which no gate's branch moves alone.
+  set leaves 0
+  if {[env_var_exists_and_non_empty ECO_SKEW_LEAVES] && $::env(ECO_ROUND) in $::env(ECO_SKEW_LEAVES)} {
+    set names {}
+    foreach path [eco_ends max $setup_margin $::skew_slow] {
+      lappend names [list [get_full_name [$path pin]] [expr {[$path slack] * 1e9}]]
+    }
+    set names [lmap entry [lrange [lsort -real -index 1 $names] 0 [expr {$::env(ECO_SKEW_LEAF_MAX) - 1}]] { lindex $entry 0 }]
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [$pin is_top_level_port]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set register [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "D" || [[$register getMaster] isBlock]} continue
+      if {![dict exists $clock_pin_of $register]} continue
+      set clock_pin [dict get $clock_pin_of $register]
+      set hold_pins [list [dict get $data_pin_of $register]]
+      if {[dict exists $scan_pin_of $register]} {
+        lappend hold_pins [dict get $scan_pin_of $register]
+      }
+      set port_clocks {}
+      if {[dict exists $port_registers $register]} {
+        set port_clocks [list $clock_pin]
+      }
+      lappend branches [list $register [list [dict get $data_pin_of $register]] [list $clock_pin] $clock_pin $hold_pins $port_clocks]
+      incr leaves
+    }
+    utl::info FLW 940 "$leaves registers that miss setup as captures read as branches of their own"
+  }
+  # INSERTION
+  # ECO_SKEW_MAX_INSERTION bounds the latest register of a moved branch at
+  # slow (ns from the clock port). The plan holds the core tree's insertion
+  # over both levels to 5.1 ns; on rx-eco-9 replica_sub's class part registers
+  # reached 5.108 ns behind the delay cells of their branches.
+  set max_insertion [expr {[env_var_exists_and_non_empty ECO_SKEW_MAX_INSERTION] ? $::env(ECO_SKEW_MAX_INSERTION) : 1e3}]
   # A second pass finds the branches whose launches had no room until the
   # branches they feed were moved (replica_sub's prepare registers, which
   # launch into the class sums). Slack is read once a branch and pass; each
@@ -574,6 +638,8 @@ if {[env_var_exists_and_non_empty ECO_SKEW_CELLS]} {
         set mean [mean_clock_arrival [get_full_name $clock] $::skew_slow]
         set want [expr {min($want, $mean + $::env(ECO_SKEW_PORT_LIMIT) - $latest)}]
       }
+      set latest_register [tcl::mathfunc::max {*}[lmap pin $clocks { get_property $pin arrival_max_rise }]]
+      set want [expr {min($want, $max_insertion - $latest_register)}]
       if {$want <= 0.05} continue
       set late [get_property $clock_pin arrival_max_rise]
       set early [get_property $clock_pin arrival_min_rise]
@@ -633,6 +699,17 @@ if {[env_var_exists_and_non_empty ECO_SKEW_CELLS]} {
 }
 utl::info FLW 942 "$skew_cells delay cells clock $skew_branches branches later"
 
+# CHAIN ENDS
+# After the clock edits, each scan chain end further than ECO_SCAN_END_LIMIT
+# ns from its clock's mean arrival at slow is replaced by a register of its
+# segment within ECO_SCAN_END_PICK ns of it (flow/lib/scan_ends.tcl)
+set scan_moves 0
+if {[env_var_exists_and_non_empty ECO_SCAN_END_LIMIT]} {
+  source $::env(TOPAZ_ROOT)/flow/lib/scan_ends.tcl
+  set scan_moves [scan_ends_mend $::env(ECO_SCAN_END_LIMIT) $::env(ECO_SCAN_END_PICK)]
+  utl::info FLW 932 "$scan_moves scan chain ends replaced by registers nearer their clock's mean arrival"
+}
+
 # The misses are counted again on the edited trees. On the first partition
 # round with the gate drive after the repairs, hold went from +0.028 to
 # -0.093 ns with no repair left to mend it (make signoff of 536961c).
@@ -644,7 +721,7 @@ utl::info FLW 942 "$skew_cells delay cells clock $skew_branches branches later"
 # then read at -0.168 ns (scan_in[5] into a delayed class branch). The
 # parasitics are read again after them, since the timer keeps each net's
 # reduced model once the constraints have asked for an arrival.
-if {$twins > 0 || $gate_drives > 0 || $skew_cells > 0} {
+if {$twins > 0 || $gate_drives > 0 || $skew_cells > 0 || $scan_moves > 0} {
   read_sdc $::env(TOPAZ_ROOT)/constraints/$level.func.sdc
   unset_case_analysis [get_ports scan_en]
   eco_read_parasitics
