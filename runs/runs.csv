@@ -64,3 +64,5 @@ rx-eco-8,topaz_rx,eco,-0.682,-47.2,-0.013,0,0,,,uncommitted,test round as rx-eco
 ctx-route-6,topaz_ctx,eco,0.136,,0.018,0,0,,,97c2105,make signoff R1 (4da2bd8; from an empty build folder) and R3 (checkout moved to 97c2105): partition rebuilt bit for bit as ctx-route-4 (finish 20.5 min; ECO 6 min; views 1); SIGNOFF PASS topaz_ctx 29 passed (R1) and 28 passed with --record (R3) (runs/rx-route-10.rst)
 rx-route-10,topaz_rx,6_final,,,,0,0,,,4da2bd8,make signoff R1 from an empty build folder at 8 threads: synthesis to GDS 111 min; 5_route.odb and 6_final.odb bit for bit those of rx-route-9 (runs/rx-route-10.rst)
 rx-eco-9,topaz_rx,eco,-0.479,-26.99,0.028,0,0,1422355,69682,97c2105,make signoff R3: two ECO rounds on rx-route-10 (36 and 33 min at 8 threads; 87 delay cells at 47 branch moves; 359 weak-driver buffers); SIGNOFF OPEN topaz_rx 27 passed (open slack clocks; levels pass; record written); setup -0.479 at 153; hold +0.028; electrical met; port skew 0.759; 4 clock pins 172.7 ps; power 317.9 mW; IR 0.119%; core insertion 5.108 and skew 1.632 at slow (make clock-trees); flat func setup -0.681 hold -0.048 (runs/rx-route-10.rst)
+ctx-route-7,topaz_ctx,eco,0.136,,0.018,0,0,,,b9349e1,make signoff R4: partition round repeated with the same database and views; SIGNOFF PASS topaz_ctx 28 passed in 17 min (runs/rx-eco-10.rst)
+rx-eco-10,topaz_rx,eco,-0.748,,-0.079,0,0,,,b9349e1,make signoff R4: round 1 after routing -0.748 at 373 below 0.05 (17 twins; 79 delay cells; 5 chain ends moved); round 2 (225 delay cells incl. leaf registers; estimate -0.075 at 43) stopped on 27 unrouted local nets (FLW-0959); not signed off (runs/rx-eco-10.rst)

@@ -1079,6 +1079,44 @@ utl::info FLW 957 "cells added [dict get $counts added], resized [dict get $coun
   moved [dict get $counts moved], removed [dict get $counts removed], $rerouted nets to reroute"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
+# LOCAL NETS
+# The incremental global route gives no guide to a new net whose pins lie in
+# one routing cell, and the router then leaves it open: in the second round of
+# make signoff R4 (b9349e1), 27 delay cells beside their registers' clock
+# pins ended unrouted. Each such net gets guides over its pins' box, 3 um
+# wider, on Metal1 to Metal3, as a full global route gives a local net.
+proc eco_guide_local_nets {block} {
+  set tech [[ord::get_db] getTech]
+  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2 || [llength [$net getGuides]] > 0} continue
+    set first 1
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {$first} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set first 0
+      } else {
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    if {$first} continue
+    set rect [odb::new_Rect [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach name {Metal1 Metal2 Metal3} {
+      set layer [$tech findLayer $name]
+      set guide [odb::dbGuide_create $net $layer $layer $rect 0]
+      $guide setIsConnectedToTerm 1
+    }
+    incr guided
+  }
+  return $guided
+}
+set local_nets [eco_guide_local_nets $block]
+utl::info FLW 933 "$local_nets nets within one routing cell given guides of their own"
+
 # DETAILED ROUTE
 # The flow's own router settings
 set route_options [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
