@@ -17,7 +17,12 @@ included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition a
 `doc/images/topaz_ctx_route.png`.
 
 **Status: release 1.0, not signed off.** Release 1.0 is the database of `rx-eco-9`, which `make signoff`
-built at `97c2105`; later commits add records and documents only. One `make signoff` of both levels ran through
+built at `97c2105`. Later commits (`b9349e1`, `d729e4d`) change the own flat-timing and read-back
+checks (they now read the flow's Liberty, as sign-off does) and the top's ECO round (leaf-register skew,
+chain ends by clock arrival, clock twins, insertion bound, guides for local nets); `make signoff` R4 at
+`b9349e1` gave **SIGNOFF PASS topaz_ctx** again, but its top round 2 stopped on 27 unrouted local nets
+(fixed in `d729e4d`, not yet rerun), so the top figures below are still those of `rx-eco-9`
+(`runs/rx-eco-10.rst`). One `make signoff` of both levels ran through
 both sign-off runs in one checkout and build folder (`runs/rx-route-10.rst`). It built both levels from
 an empty build folder on a clean clone of `4da2bd8` (R1: the partition bit for bit `ctx-route-4`, the
 routed top bit for bit `rx-route-9`); the same checkout, moved to `97c2105` (changes to the ECO rounds,
@@ -99,7 +104,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Power, top with four partitions | none | 317.9 mW at typical on the workload (sign-off `power`; clock 43.1, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-9` sign-off, `doc/power.rst` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
 | Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment: 5,182 cycles on the routed netlist of `rx-eco-9`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R3 |
-| Flat timing over both levels | 0 ns | func slow setup -0.681 ns (across a partition boundary +0.205 ns), hold +0.054 ns (boundary +0.398 ns); func fast setup +2.526 ns, hold -0.048 ns (boundary +0.092 ns); shift slow setup +6.351 ns, hold +0.054 ns; shift fast setup +7.074 ns, hold -0.048 ns (boundary +0.092 ns) (open) | `make flat-timing` on `rx-eco-9` (in `make signoff` R3) |
+| Flat timing over both levels | 0 ns | func slow setup -0.479 ns, TNS -26.990 ns (as the level's sign-off; boundary +0.342 ns), hold +0.078 ns; func fast setup +2.536 ns, hold -0.003 ns inside each partition copy (boundary +0.152 ns); shift slow setup +6.357 ns, hold +0.111 ns; shift fast setup +7.077 ns, hold -0.003 ns (open) | `make flat-timing` on `rx-eco-9`'s sign-off netlists, in `make signoff` R4 at `b9349e1` (`runs/rx-eco-10.rst`) |
 | Hand-off views read back | within 0.1 ns of flat timing | 14 of 16 figures on `rx-eco-3`; at slow the reset recovery into the partitions reads -0.050 ns on the views and -0.270 ns flat, and a scan path 26.25 against 25.92 ns, since the partition's Liberty has no OCV (open); not rerun on `rx-eco-9` before this landing | `make handoff-readback` on `rx-eco-3` |
 
 The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
@@ -151,11 +156,18 @@ Open:
   row trees, 0.8 to 1.0 ns after the core mean; only a new stitch that picks chain ends by clock arrival,
   and a new placement, moves them. 4 clock pins of `deskew`'s `next_symbol` tree at 172.7 ps of slew at
   typical against 150.
-- Flat timing over both levels (`make flat-timing` on `rx-eco-9`): func setup at slow -0.681 ns (the
-  level's own run reads -0.479 ns), func hold at fast -0.048 ns (TNS -0.979 ns) while every path across a
-  partition boundary meets hold (+0.092 ns) and the top's own sign-off meets hold; shift mode reads the
-  same hold at fast. The difference has not been traced. The hand-off read-back was not rerun on
-  `rx-eco-9` before this landing (`runs/rx-route-10.rst`).
+- Flat timing over both levels: the earlier difference from the level came from the check reading the
+  kit's later Liberty revision; on the flow's Liberty (`b9349e1`) flat setup equals the level's
+  (-0.479 ns). Hold at fast reads -0.003 ns inside each partition copy (`u_derotator.read_sum_q`), where
+  the partition alone reads +0.018 ns: launch and capture part at the partition's clock pin, whose drive
+  in the top differs from the level's. The partition's round with corner capacitance mends it (+0.054
+  ns in a test), but changes its views and so needs a run from the top's synthesis
+  (`runs/rx-eco-10.rst`).
+- The top's ECO round of `d729e4d` (leaf-register skew, chain ends moved toward the mean arrival,
+  clock twins at a 0.17 ns slew bound, guides for local nets) has not run through `make signoff`: R4 at
+  `b9349e1` stopped in its second round on 27 unrouted nets (estimate before routing -0.075 ns at 43
+  endpoints below 0.05). The hand-off read-back of R4 compared round 1's views with `rx-eco-9`'s flat
+  timing and has no figure of one database.
 - `make signoff` R3 ran its own checks to their end (2 of 9 failed: `clock-trees` and `flat-timing`, as
   above); its hand-off views and their read-back had not ended when this landed, so the hand-off views
   of `rx-eco-9` are not checked here.
