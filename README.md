@@ -198,9 +198,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`97c2105`, with an empty `HOME`, passed 8 of 8 steps in 13 minutes 21 seconds with 3 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`) on a machine busy with `make signoff`; later commits change
-documents, run records, `runs/signoff.csv` and the pending list only.
+`313dcf4`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 53 seconds with 3 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change this README only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with ECO rounds at each level (one at
 the partition, two at the top). The partition's `signoff` run starts once its views are written and runs
