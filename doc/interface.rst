@@ -209,16 +209,18 @@ The port is a four-phase handshake. The master sets ``reg_write``, ``reg_addr`` 
 least two core cycles before it raises ``reg_req``. The block synchronizes ``reg_req``, performs the
 access once, and raises ``reg_ack`` with ``reg_rdata`` valid (zero for a write). The master lowers
 ``reg_req``, and the block lowers ``reg_ack`` after it sees ``reg_req`` low. A new request may start
-once ``reg_ack`` is low. The access takes effect in the core cycle in which the synchronized request is
-first seen high.
+once ``reg_ack`` is low. Each step of an access falls in a fixed core cycle, given under Access timing
+below.
 
-Accesses are one at a time, so two register accesses never meet. A read returns the value after every
-earlier write. A write to a read-only register, and a read of a write-only register or of an unused
-number, is accepted, has no effect and returns zero. While ``core_rst_n`` is low or its release has not
-yet passed the synchronizer, the port does not answer (``reg_ack`` stays low) and a request waits. A
-request raised in the first cycle after the reset is released completes normally. An access that a
-core reset cuts short is lost. If ``reg_req`` is still high once the reset is released, the port takes
-it as a new request and performs it.
+Accesses are one at a time, so two register accesses never meet. A read returns the value stored by
+every earlier write. The effects of ``COMMAND`` and ``INDEX`` writes reach the registers that show them
+in the cycles given under Access timing, and a read that follows such a write as fast as the handshake
+allows can still miss one of them. A write to a read-only register, and a read of a write-only register
+or of an unused number, is accepted, has no effect and returns zero. While ``core_rst_n`` is low or its
+release has not yet passed the synchronizer, the port does not answer (``reg_ack`` stays low) and a
+request waits. A request raised in the first cycle after the reset is released completes normally. An
+access that a core reset cuts short is lost. If ``reg_req`` is still high once the reset is released,
+the port takes it as a new request and performs it.
 
 Numbers 0x0000 to 0x0008 are the top registers, and 0x0100 to 0x01FF the context registers, with the
 context in bits [7:6] of the number and the register r in bits [5:0]. Every other number is unused, and
@@ -253,7 +255,7 @@ Top registers
      - RO
      - 0
      - [0] aligned, [15:8] epoch, [16 + s] slot s loaded, [18] replay running, [20 + c] context c busy
-       (its ``sts_busy``, see Partition ports)
+       (its ``sts_busy``, see Busy under Partition ports)
    * - 0x0003
      - ``INDEX``
      - RW
@@ -360,16 +362,82 @@ timed from the ports, so a write near one takes effect either at that start or a
 
 State codes: 0 idle, 1 search, 2 accumulate, 3 detect, 4 report, 5 track.
 
+Access timing
+~~~~~~~~~~~~~
+
+We count the core cycles of an access from cycle 0, the first cycle in which the synchronized request is
+high. If edge k is the first rising edge of ``core_clk`` that sees ``reg_req`` high, cycle n starts at
+edge k + 1 + n. A request that rises close to edge k can be taken one edge later, which moves every
+cycle of the access by one. After a core reset, cycle 0 starts no earlier than the fourth edge after
+``core_rst_n`` rises (two edges for the reset synchronizer and two for the request's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Access
+     - Cycle
+     - Effect
+   * - Every access
+     - 0
+     - ``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled at the edge that ends the cycle.
+   * - Top register read
+     - 1
+     - The value that the register holds in this cycle is returned, with ``reg_ack`` from cycle 2.
+   * - ``CTRL`` or ``STRONG`` write
+     - 2
+     - The new value is in use and reads back. ``reg_ack`` rises with it.
+   * - ``COMMAND`` write
+     - 3
+     - The scheduler takes the command. This is the cycle in which the command meets a scheduler start
+       or a slot load (Contexts and slots). A retire of a slot owner whose end index is not set
+       releases the slot at the end of cycle 4.
+   * -
+     - 5
+     - ``ctl_start`` or ``ctl_retire`` is at the partition pins, and the context acts on it in cycle 6.
+       A start shows in ``STATE`` from cycle 8 and in ``CONTEXTS`` from cycle 9.
+   * - ``INDEX`` write
+     - 2
+     - The stream break begins. No word is aligned from cycle 2 on, ``STATUS`` reads unaligned from cycle
+       3, ``BREAKS`` counts the break from cycle 4 and the epoch steps in cycle 5. ``ctl_abort`` reaches
+       every assigned context in cycle 6. The index unit takes 32 cycles to find the written index's
+       place in its symbol, so the lanes align again no earlier than cycle 35, on the first common
+       marker, and that word takes the written index.
+   * - Context register write
+     - 3
+     - ``cfg_valid`` is at the partition pins and the value is stored at the end of the cycle. A start
+       that the context takes in cycle 3 or earlier still copies the old value. ``reg_ack`` rises in
+       cycle 7.
+   * - Context register read
+     - 3
+     - The value that the register holds in this cycle is returned, with ``reg_ack`` from cycle 7.
+
+Some registers show copies of state held elsewhere, which the cycles above include. ``CONTEXTS`` holds
+the partitions' ``sts_state`` and ``sts_stream``, and ``STATUS`` [23:20] their ``sts_busy``, each
+registered once more in the top. ``STATE`` holds the context's status of the cycle before.
+
+Nothing else delays an access. Reports, scheduler actions, replays and the partitions' clock gates leave
+every cycle in the table as it is, so ``reg_ack`` rises at edge k + 3 for a number outside 0x0100 to
+0x01FF and at edge k + 8 for a number inside, or one edge later through the synchronizer. If edge j is
+the first edge that sees ``reg_req`` low, ``reg_ack`` falls at edge j + 2. A master that answers at once
+can thus raise its next request so that the new cycle 0 falls in cycle 7 of a top register access, or
+in cycle 12 of a context register access. A ``CONTEXTS`` read made that soon after a start command still
+shows the context idle, while a ``STATE`` read always shows the start.
+
+What a command or an index write sets going is bounded only where this note says so. A retire ends once
+nothing is in flight (Busy, under Partition ports), and a queued report word waits for ``rpt_ready``
+without limit. Realignment after an ``INDEX`` write waits for a common marker.
+
 Contexts and slots
 ------------------
 
 A start command puts an idle context into search on the stream named. A start to a context that is not
 idle is ignored. A retire command ends the context: it stops its correlators, abandons a detection in
-progress, sends any report words already queued, and returns to idle once nothing is in flight. A retire
-to an idle context has no effect. Retiring a context that owns a slot releases the slot at once, unless
-the slot's end index is already set (below). Until a retired or aborted context is idle, ``STATE`` and
-``CONTEXTS`` show the state code it had when the retire or abort reached it, and a start or a further
-retire to it is ignored.
+progress, sends any report words already queued, and returns to idle once nothing is in flight (every
+``sts_busy`` condition clear, see Busy). A retire to an idle context has no effect. Retiring a context
+that owns a slot releases the slot at once, unless the slot's end index is already set (below). Until a
+retired or aborted context is idle, ``STATE`` and ``CONTEXTS`` show the state code it had when the
+retire or abort reached it, and a start or a further retire to it is ignored.
 
 When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
 ``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
@@ -382,9 +450,10 @@ detection, so a write to them applies from the next detection. It reads ``sub_co
 the context, which is at the replay's first word when the load starts a replay. If no context of
 ``sub_contexts`` is idle then, none is started for that load.
 
-A software start and a scheduler start of the same idle context in the same cycle: the software command
-wins and the scheduler takes the next idle context of ``sub_contexts``. A software retire and a slot
-load of the same context in the same cycle: the retire wins and no slot is loaded.
+A software start and a scheduler start of the same idle context in the same cycle (cycle 3 of the
+``COMMAND`` access, see Access timing): the software command wins and the scheduler takes the next idle
+context of ``sub_contexts``. A software retire and a slot load of the same context in the same cycle:
+the retire wins and no slot is loaded.
 
 A stream break wins over a retire in the same cycle, so the context sends an abort report. A start in
 the cycle of a break takes effect in the new epoch, and that context gets no abort report. A detection
@@ -623,11 +692,13 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
    * - ``ctl_load``
      - in
      - 1
-     - One-cycle pulse: export the slot fields, the context becomes owner of slot ``ctl_slot``
+     - One-cycle pulse: export the slot fields. It is acted on only while the context runs, has queued
+       a detection since its start, and is not writing fields 0 to 15 of an earlier export
    * - ``ctl_slot``
      - in
      - 1
-     - Valid with ``ctl_load``
+     - Valid with ``ctl_load``. The partition does not use it, since the top routes the slot fields by
+       the scheduler's own record of the owner
    * - ``ctl_excl_valid[2:0]``, ``ctl_excl_lag[26:0]``
      - in
      - 3, 27
@@ -635,7 +706,7 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
    * - ``sts_busy``
      - out
      - 1
-     - A dump, CIR access or report word is pending
+     - Work in flight (see Busy)
    * - ``sts_state[2:0]``
      - out
      - 3
@@ -719,6 +790,40 @@ After ``ctl_load`` the context writes fields 0 to 19 on consecutive cycles. Whil
 fields 18 and 19 after each window. It writes field 20 once, when the preamble ends. Writing field 19
 makes the new phase take effect from the next symbol boundary of the subtracted stream.
 
+Busy
+~~~~
+
+``sts_busy`` comes from a flip-flop and is low after reset. It is high in the cycle after a cycle in which
+at least one of these holds, and low otherwise:
+
+* A correlation window is queued. From the first symbol boundary after a start, every symbol boundary
+  of the stream the context follows queues a window, which leaves the queue once its last dump has been
+  read from the bank. A window in which the bank does not correlate (the pause after each sweep, the wait
+  before accumulation, a cancelled window) leaves as soon as it reaches the head of the queue.
+* The bank holds a dump in its shadow chain, or clears its code line after a stop (a retire, an abort or
+  an end restart). The clear takes (``NUM_CORR`` + 6) / 4 cycles rounded down, 9 at ``NUM_CORR`` = 32,
+  from the cycle after the stop.
+* The derotator holds a dump in its three rotation stages, a carrier loop sample, an angle computation
+  (14 cycles), or an end index E in its two output stages.
+* The CIR unit holds a read-modify-write or a first-path read in its two stages, or a write-back.
+* The first-path unit runs, from its start once the last accumulated dump is written until its result is
+  taken.
+* A report word is queued in the context (detection, preamble end or abort), or stands on ``rpt_valid``.
+* A slot field write is due or stands on ``tap_valid``: fields 0 to 19 after a load, fields 18 and 19
+  after each carrier loop update of a slot owner, and field 20 once the owner finds the preamble end.
+
+Nothing else counts. The cycle between the first-path result and its queued detection report, and the
+two cycles between an angle result and the field 18 write that it causes, are covered only by the other
+conditions. While a context runs, the window queue alone keeps ``sts_busy`` high, except from a start to
+the first symbol boundary and in each run of windows in which the bank does not correlate, once the last
+dump of the window before them has been read.
+
+A stop drops every condition at the end of its cycle except the queued report words (an abort adds its
+own) and an angle computation already under way, which runs to its end and updates nothing. The code
+line clear starts in the next cycle, so after a stop that finds nothing else in flight ``sts_busy`` is
+low in the cycle after the stop and high again for the clear. ``sts_retired`` is high only in cycles in
+which ``sts_busy`` is low.
+
 Rules and runs
 --------------
 
@@ -750,6 +855,9 @@ every context in order. A rule marked "none" is not checked by any run.
      - none on purpose (``resets`` checks that ``rpt_valid`` is low during the reset)
    * - Handshake, read after write, address map
      - ``registers``, every run
+   * - Cycles of an access and of its effects (Access timing)
+     - none (the bench master waits for ``reg_ack``, takes about 12 core cycles per access and places
+       commands so that their cycle cannot move a result)
    * - Read-only, write-only and unused numbers
      - ``registers``
    * - Unlisted bits read as zero and ignore writes
@@ -803,5 +911,8 @@ every context in order. A rule marked "none" is not checked by any run.
      - none (the bench releases the lane resets first)
    * - An access cut short by a core reset
      - none
+   * - ``sts_busy`` conditions
+     - ``idle``, ``resets`` and ``registers`` read ``STATUS`` [23:20] low with no context running. No run
+       reads a busy bit high.
    * - Resets straight from the ports while ``test_mode`` is high
      - none of the bench runs (``make scan-sim-rx`` checks it on the routed netlist)

@@ -660,11 +660,26 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
 * a stream break that meets a start, retire or detection, or comes during a retire
 * the epoch wrapping from 255 to 0, and a lane reset still asserted when the core reset ends
 * unlisted register bits after a write of ones (only their reset values are read)
+* the cycles of a register access and of its effects, and ``sts_busy`` while a context runs
+* a ``CONTEXTS`` read that follows a start command as fast as the handshake allows, which still shows
+  the context idle
 
-The same reading found two places where the text and the RTL differ, and neither was changed. The
-interface says that an access takes effect in the cycle in which the synchronized request is first seen,
-while ``reg_port`` samples it then and acts one to five or more cycles later. The partition's
-``sts_busy`` description leaves out first-path work and slot field writes, which the RTL counts.
+The register port's timing and the conditions of the partition's ``sts_busy`` now follow the RTL. In
+``doc/interface.rst`` Register port gained the Access timing table and a narrower read-after-write rule,
+Partition ports gained Busy with the ``sts_busy`` row pointing to it, and Contexts and slots refers to
+both.
+
+Reading the RTL for this found three more places where the text and the RTL differ. The partition
+port table now gives the conditions under which ``ctl_load`` is acted on (``rtl/ctx/ctx_ctrl.sv`` lines
+475 and 476) and says that ``ctl_slot`` is not used (``rtl/ctx/topaz_ctx.sv`` line 25). The third is a
+weakness of the RTL and is left as it is:
+
+* A ``CODE_POS`` or ``CODE_NEG`` write reaches the scheduler's same-code record at the end of cycle 2 of
+  its access and the context at the end of cycle 3. A scheduler start taken in cycle 1 or 2 of that
+  access copies the old code into the record (``rtl/top/scheduler.sv`` lines 372 to 387), while the
+  context copies the new one (``rtl/ctx/ctx_ctrl.sv`` lines 273 to 275). Until its next start the
+  lags excluded between contexts then follow a code that the context does not run. The interface says
+  only that such a write takes effect at that start or at the next.
 
 A slot loaded from a context whose preamble has already ended before the load arrives gets no end index
 in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
