@@ -861,7 +861,7 @@ every context in order. A rule marked "none" is not checked by any run.
    * - Read-only, write-only and unused numbers
      - ``registers``
    * - Unlisted bits read as zero and ignore writes
-     - ``registers`` at reset values only; no run writes ones to them and reads them back unmasked
+     - ``registers``
    * - Reset values of every register
      - ``registers``, ``resets``
    * - A write to a running context applies at its next start
@@ -871,16 +871,17 @@ every context in order. A rule marked "none" is not checked by any run.
    * - ``INDEX`` write modulo 124 x 2^25, a stream break
      - ``registers``, every run
    * - ``INDEX`` read held while the lanes are not aligned
-     - none
+     - ``resets``
    * - ``COMMAND`` code 0 has no effect
-     - none
+     - ``registers``
    * - ``CONTEXTS`` stream bit of an idle context
-     - none
+     - ``registers``
    * - ``BREAKS`` counts by cause
      - ``resets`` (lane reset), ``deskew`` (overflow, nonzero), ``idle`` (mismatch), ``registers``
        (index write)
    * - ``BREAKS`` saturation, several causes in one cycle, a mismatch followed by a lane reset
-     - none
+     - ``registers`` (saturation of the index write count); none for several causes in one cycle or a
+       mismatch followed by a lane reset
    * - Start to a context that is not idle, retire of an idle context
      - ``retire``, ``registers``
    * - State code held until a retired or aborted context is idle
@@ -902,15 +903,15 @@ every context in order. A rule marked "none" is not checked by any run.
    * - Stream break outcomes (epoch, abort reports, slots released, realignment, index continuity)
      - ``resets``, ``valid_gap``, ``deskew``, ``idle``
    * - Epoch through every bit
-     - ``registers`` (0x7F to 0x80); the wrap from 255 to 0 is not reached
+     - ``registers`` (0x7F to 0x80, and the wrap from 255 to 0)
    * - Core reset alone in mid-traffic, an access in the first cycle after it
      - ``resets``
    * - Each lane reset alone in mid-traffic, an access in the first cycle after it
      - ``resets`` (``valid_gap`` and ``deskew`` reset a lane without that access)
    * - A lane reset still asserted when the core reset ends
-     - none (the bench releases the lane resets first)
+     - ``resets``
    * - An access cut short by a core reset
-     - none
+     - ``resets`` (a write whose request stays high through the reset is performed once after it)
    * - ``sts_busy`` conditions
      - ``idle``, ``resets`` and ``registers`` read ``STATUS`` [23:20] low with no context running. No run
        reads a busy bit high.

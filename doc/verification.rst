@@ -130,11 +130,13 @@ each waiting for its tick. A tick of -1 means the first core cycle after the pre
      - name
      - Prints ``FIGURE name`` with the time in ns
    * - ``lanerst``
-     - lane, lane cycles
-     - Lane reset from the middle of the current lane cycle
+     - lane, lane cycles, held (1 or left out)
+     - Lane reset from the middle of the current lane cycle. A held reset lets the script go on, so that
+       accesses and a core reset can fall inside it.
    * - ``corerst``
-     - core cycles
-     - Core reset from 2.1 ns after a core edge
+     - core cycles, cut (1 or left out)
+     - Core reset from 2.1 ns after a core edge. With cut the access that follows raises ``reg_req`` a core
+       cycle before the reset and holds it through the reset.
    * - ``waitvalid``
      - time-out in ticks
      - Waits until a report word is offered
@@ -224,6 +226,10 @@ popped at the moment of the access depends on the crossing, and counted back by 
 and ``WINDOWS`` (within one window). After a lane reset the index continues from the last value, so the
 ``INDEX`` read there checks continuity only, and the case writes ``INDEX`` again before it compares
 reports exactly.
+
+Where a case reads a register back after a write of ones to its unlisted bits, or reads a top register
+at rest, the read is unmasked, so that every unlisted bit must read zero. Two ``INDEX`` values saved
+during a held lane reset must be equal (``delta`` with no tolerance).
 
 Throughput
 ~~~~~~~~~~
@@ -398,9 +404,13 @@ takes effect cannot move the first window.
      - Each lane reset alone and the core reset (1.1 us) alone in mid-traffic, each followed by an
        access in the first cycle after it ends. Abort reports, epochs, break counts, ``INDEX``
        continuity, reset values after the core reset, and a detection compared exactly afterwards, with
-       ``ACCUMULATE`` written as 0.
+       ``ACCUMULATE`` written as 0. Before that detection lane 2 is held in reset for 3.7 us, ``INDEX``
+       reads the same value twice in it, and a core reset falls inside it. After that core reset
+       ``INDEX`` reads 0 until the lane is released, and neither ``BREAKS`` nor the epoch counts the
+       lane reset. A last core reset of 20 cycles falls on an ``INDEX`` write whose request stays high,
+       and the write is performed once after it.
      - DR-03, SR-4
-     - 71 us
+     - 77 us
    * - ``deskew``
      - Lane skews of 5, 0, 5 and 6 cycles, so that lane 3 arrives last, six cycles and its clock phase
        behind lane 1, a one-word valid drop on lane 1 and an all-lane gap that ends mid-word in
@@ -418,12 +428,15 @@ takes effect cannot move the first window.
      - DR-06
      - 104 us
    * - ``registers``
-     - Reset values, write and read back, read-only, write-only and unused numbers, 128 ``INDEX`` writes
-       that take the epoch to 0x7F and 0x80 (the reports carry 0x80), one of them above 124 x 2^25, a
-       ``DETECT`` write to a running context, a software start near the scheduler's start of the same
-       context, and a retire near the slot load of the same context.
+     - Reset values, write and read back with ones in every unlisted bit, read-only, write-only and
+       unused numbers, ``COMMAND`` code 0 to idle contexts and to a running one, 384 ``INDEX`` writes
+       that take the epoch through 0xFF, 0 and 0x7F to 0x80 (the reports carry 0x80) while the index
+       write count stops at 255, one of them above 124 x 2^25, a ``DETECT`` write to a running context,
+       a software start near the scheduler's start of the same context, and a retire near the slot load
+       of the same context. ``CONTEXTS`` keeps the stream bit of each idle context's latest start, also
+       across a stream break.
      - register port
-     - 100 us
+     - 128 us
 
 Both runs that cover the end restart fail on the RTL from before it (commit 63dcba7, built with this
 bench). In ``slot_release`` the weak context keeps its windows and reports at symbol 2811 with its
@@ -508,6 +521,73 @@ start first: the context follows live and the scheduler takes the next context; 
 context follows sub and the software start is ignored; a retire near a load leaves no slot loaded either
 way).
 
+These rules of ``doc/interface.rst`` are checked as follows. Each check failed on a copy of the RTL with
+the fault named, built with this bench, and passes on the RTL as it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - Rule
+     - Run
+     - Check
+     - Fault and result
+   * - Unlisted bits read as zero and ignore writes
+     - ``registers``
+     - Every context register and ``CTRL`` and ``STRONG`` written with ones in their unlisted bits and
+       read back unmasked, ``STATUS`` read unmasked at rest. The start and retire of context 1 below
+       carry ones in the unlisted bits of ``COMMAND``.
+     - ``TAP_GAIN`` keeps bit 16: ``register 0x0105 read 00015f5f at tick 1072, expected 00005f5f``.
+       ``STATUS`` bit 19 driven by the aligned flag: ``register 0x0002 read 00080001 at tick 1888,
+       expected 00000001``.
+   * - ``COMMAND`` code 0 has no effect
+     - ``registers``
+     - Code 0 to every context while all are idle, and again while context 0 searches, then
+       ``CONTEXTS``. Context 0's reports still come.
+     - Code 0 taken as a start (run with assertions off, see Rules without a run): ``register 0x0006
+       read 00001111 at tick 2084, expected 00000000``. Code 0 taken as a retire: ``register 0x0006
+       read 00000080 at tick 7891, expected 00000081`` and ``expected report 0 from context 0 never
+       arrived``.
+   * - ``CONTEXTS`` stream bit of an idle context
+     - ``registers``
+     - Context 1, started on sub and retired, reads 0x80 before and after an ``INDEX`` write. The last
+       read checks the stream bit of every context.
+     - Stream bit cleared while idle: ``register 0x0006 read 00000000 at tick 5335, expected
+       00000080``.
+   * - ``BREAKS`` saturation
+     - ``registers``
+     - The index write count reads 255 after 255, 256 and 383 writes.
+     - Count without saturation: ``register 0x0007 read 00000000 at tick 5450, expected ff000000``.
+   * - Epoch wrap from 255 to 0
+     - ``registers``
+     - ``STATUS`` reads epoch 0xFF after 255 breaks and 0 after 256. The reports still carry 0x80.
+     - Epoch stops at 255: ``register 0x0002 read 0000ff01 at tick 5436, expected 00000001`` and both
+       reports fail on their epoch.
+   * - ``INDEX`` read held while the lanes are not aligned
+     - ``resets``
+     - During a held reset of lane 2, ``INDEX`` lies within 16 of the index at the reset and reads the
+       same 54 ticks later. After a core reset inside the lane reset it reads 0 in the first cycle and
+       until the release.
+     - Index counted at every discard while unaligned: ``difference of values 1 and 0 is 58, expected
+       0`` and ``register 0x0003 read 000000ca at tick 5164, expected 00000000``. This fault also fails
+       the continuity reads after the earlier lane resets.
+   * - A lane reset still asserted when the core reset ends
+     - ``resets``
+     - After that core reset ``STATUS`` reads not aligned with epoch 0 and ``BREAKS`` 0, and after the
+       lane's release aligned with epoch 0 and ``BREAKS`` still 0.
+     - Core copy of the lane reset cleared to "released" by the core reset: ``register 0x0002 read
+       00000100 at tick 4990, expected 00000000`` and ``register 0x0007 read 00000001 at tick 5004,
+       expected 00000000``.
+   * - An access cut short by a core reset, with ``reg_req`` still high after it
+     - ``resets``
+     - An ``INDEX`` write raises ``reg_req`` a core cycle before a core reset and holds it. After the
+       reset it completes, ``BREAKS`` reads one index write and ``STATUS`` epoch 1, and the first aligned
+       word takes the written index.
+     - Request synchronizer without reset and an access started only on a rising request: ``no reg_ack
+       for register 0x0003`` (the handshake time-out after the reset at tick 5290). An expectation of
+       a lost write fails on the RTL: ``register 0x0007 read 01000000 at tick 5383, expected
+       00000000``.
+
 Building and running
 --------------------
 
@@ -537,7 +617,12 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1675 us together. Sign-off gives
+The build takes about 20 s on four threads. The twelve runs simulate 1707 us together, 1675 us before
+the checks of unlisted bits, the epoch wrap and the held lane and core resets. Those checks add 28 us to
+``registers`` and 6 us to ``resets``. Run one after another on one core of a machine at a load of about
+6 on 15 cores, the twelve runs took 25.9 and 25.6 s of Verilator's own time before them and 25.6 and
+25.6 s after, a difference below the spread that the load gives. ``registers`` alone took 1.38 and
+1.40 s before and 1.75 and 1.69 s after. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
@@ -629,16 +714,17 @@ follows the reading given here.
   takes E at the packet's preamble end as context 2 sees it without its own slot (index 209642, where
   the current RTL writes it). A design that writes E later restarts later, and the ``SLOTS`` reads
   after the release would fail.
-* The stream bit of an idle context is not specified, so a read of ``CONTEXTS`` after a retire checks
-  only the state of that context.
+* The race at slot 0's load in ``registers`` leaves either context 2 or context 3 with its latest start
+  on sub, so the last ``CONTEXTS`` read accepts the stream bit on either.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
   holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
   without an SFD.
 * Every dropped write into a full buffer can count as an overflow break, so only a nonzero count is
   required after the overflow in ``deskew``.
 * A valid gap during track looks like a preamble end, so valid gaps are placed outside tracking windows.
-* A retired context whose report words still wait inside it is not idle yet, and no state code is given
-  for it, so ``retire`` reads ``CONTEXTS`` only after the held words have left.
+* A retired context whose report words still wait inside it is not idle yet. In ``retire`` the held
+  words wait in the top, where the context's idle state does not depend on them, so ``retire`` reads
+  ``CONTEXTS`` only after they have left.
 * With six cycles of skew the earliest lane holds about six entries more than the last one, and a
   search drains the surplus at only 8.2 M words/s, which takes longer than a marker period. A marker
   held for W on top of that backlog can fill the buffer, and the overflow break that follows is a stated
@@ -651,15 +737,15 @@ Rules without a run
 A reading of ``doc/interface.rst`` against the runs found these rules with no run that checks them:
 
 * an abort report after a context's queued reports, and the round-robin order between contexts
-* a report word waiting at a core reset, and a register access cut short by a core reset
-* a register write close to a scheduler start, ``INDEX`` held while unaligned, ``COMMAND`` code 0, and
-  the stream bit of an idle context in ``CONTEXTS``
-* ``BREAKS`` saturation, several break causes in one cycle, and a marker mismatch followed by a lane reset
-* the state code held while a context retires, and no slot load when both slots are full
+* a report word waiting at a core reset, and a register access that a core reset cuts short after it
+  has taken effect (``resets`` resets the block before the request is seen)
+* a register write close to a scheduler start
+* several break causes in one cycle, and a marker mismatch followed by a lane reset
+* the state code held while a context retires, and no slot load when both slots are full. In
+  ``retire`` both contexts have passed their report words to the top before the retire, so each is idle
+  about 12 core cycles after it, and the held state code cannot be read there.
 * no idle context in ``sub_contexts`` at a scheduler start
 * a stream break that meets a start, retire or detection, or comes during a retire
-* the epoch wrapping from 255 to 0, and a lane reset still asserted when the core reset ends
-* unlisted register bits after a write of ones (only their reset values are read)
 * the cycles of a register access and of its effects, and ``sts_busy`` while a context runs
 * a ``CONTEXTS`` read that follows a start command as fast as the handshake allows, which still shows
   the context idle
@@ -684,3 +770,18 @@ weakness of the RTL and is left as it is:
 A slot loaded from a context whose preamble has already ended before the load arrives gets no end index
 in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
 stays loaded until a retire or a break. This was found by reading and has no run.
+
+The core's flip-flops take their reset from the reset synchronizer, whose output starts low in
+simulation, so they see no falling edge of it. A flip-flop with an asynchronous reset whose clock gate
+stays closed during the reset therefore keeps the simulator's start value (zero) instead of its reset
+value until its first clock. A falling edge of ``core_rst_n`` 0.1 ns after time 0 did not change this
+(the code 0 fault below still stopped on the assertion at 16353 ns), since the synchronizer's output
+stays low through it. ``deskew``'s resync
+index for ``replica_sub`` is one of them: it equals the word index instead of running 5 ahead of it
+until the first ``INDEX`` write. A context start before that write fails ``replica_sub``'s assertion
+``resync_index_ahead``, which stops the run. This showed in ``registers`` with a start on sub placed
+before the index writes (command at tick 2090, assertion at 16917 ns), and with the code 0 fault above,
+which starts all four contexts there. Every case writes ``INDEX`` before its first start, so the
+start on sub in ``registers`` follows the first 255 writes, and the code 0 fault was run with
+``+verilator+noassert``. The RTL was not changed, and no run covers a start before the first
+``INDEX`` write.

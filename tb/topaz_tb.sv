@@ -247,11 +247,11 @@ module topaz_tb;
               cmd_op[commands] = OP_MARK;
             end
             "lanerst": begin
-              count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
+              count = $sscanf(line, "%d %s %d %d %d", tick, word, a[0], a[1], a[2]);
               cmd_op[commands] = OP_LANE_RESET;
             end
             "corerst": begin
-              count = $sscanf(line, "%d %s %d", tick, word, a[0]);
+              count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
               cmd_op[commands] = OP_CORE_RESET;
             end
             "waitvalid": begin
@@ -394,16 +394,29 @@ module topaz_tb;
   // RESETS
   task automatic core_reset(input int c);
     bit follow;
+    bit cut;
     follow = is_access(c + 1);
+    cut = follow && cmd_arg[c][1] != 0;
+
+    // cut access: the request rises a cycle before the reset and stays high through it
+    if (cut) begin
+      @(posedge core_clk);
+      #1;
+      preset(c + 1);
+      repeat (2) @(posedge core_clk);
+      #1;
+      reg_req = 1'b1;
+    end
+
     @(posedge core_clk);
     #2.1;
     core_rst_n = 1'b0;
-    if (follow)
+    if (follow && !cut)
       preset(c + 1);
     repeat (int'(cmd_arg[c][0])) @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
-    if (follow) begin
+    if (follow && !cut) begin
       #0.5;
       reg_req = 1'b1;
     end
@@ -420,6 +433,18 @@ module topaz_tb;
       edge_ps += lane_ps;
     wait_until(edge_ps);
     lane_rst_n[lane] = 1'b0;
+
+    // held reset: the script goes on while the lane stays in reset
+    if (cmd_arg[c][2] != 0) begin
+      fork
+        begin
+          wait_until(edge_ps + cmd_arg[c][1] * lane_ps);
+          lane_rst_n[lane] = 1'b1;
+        end
+      join_none
+      return;
+    end
+
     if (follow)
       preset(c + 1);
     wait_until(edge_ps + cmd_arg[c][1] * lane_ps);
@@ -521,7 +546,8 @@ module topaz_tb;
         end
         wait_until(start_ps + cmd_tick[c] * lane_ps);
       end else begin
-        raised = (c > 0) && (cmd_op[c - 1] == OP_CORE_RESET || cmd_op[c - 1] == OP_LANE_RESET);
+        raised = (c > 0) && (cmd_op[c - 1] == OP_CORE_RESET ||
+                             (cmd_op[c - 1] == OP_LANE_RESET && cmd_arg[c - 1][2] == 0));
       end
       case (cmd_op[c])
         OP_WRITE, OP_READ, OP_SAVE: run_access(c, raised);

@@ -54,6 +54,9 @@ CODES = {
 ID, CTRL, STATUS, INDEX, STRONG, COMMAND, CONTEXTS, BREAKS, SLOTS = range(9)
 CODE_POS, CODE_NEG, DETECT, ACCUMULATE, FIRST_PATH, TAP_GAIN, LOOP, STATE, WINDOWS = 0, 1, 2, 3, 4, 5, 6, 8, 9
 ID_VALUE = 0x70A20100
+STATUS_FIELDS = 0x00F7FF01
+CONTEXT_FIELDS = ((CODE_POS, 0x7FFFFFFF), (CODE_NEG, 0x7FFFFFFF), (DETECT, 0x1FFFF), (ACCUMULATE, 0xFF),
+                  (FIRST_PATH, 0xFF), (TAP_GAIN, 0xFFFF), (LOOP, 0xFF))
 START_LIVE, START_SUB, RETIRE = 1, 2, 3
 OPTIONAL = 1
 
@@ -365,7 +368,7 @@ class Case:
         self.at(tick)
         self.write(INDEX, value)
         self.index_writes += breaks
-        epoch = self.segments[-1].epoch + breaks
+        epoch = (self.segments[-1].epoch + breaks) % 256
         self.segments.append(Segment(self.next_marker(tick + 8), value % tm.WRAP, epoch))
         self.cursor = self.segments[-1].word + 8
         return self.segments[-1]
@@ -398,9 +401,20 @@ class Case:
             self.first_access_after(*access)
         return release
 
-    def core_reset(self, cycles, access=None):
-        self.emit(self.cursor, f"corerst {cycles}")
-        release = self.cursor + (cycles * CORE_PS + CORE_PS + 3100) / LANE_PS
+    def lane_hold(self, lane, cycles):
+        """Lane reset that the script runs beside. Returns the tick of the release."""
+        self.emit(self.cursor, f"lanerst {lane} {cycles} 1")
+        return self.cursor + cycles
+
+    def core_reset(self, cycles, access=None, cut=False):
+        """Core reset; an access follows in the first core cycle after the release or, cut, rises
+        before the reset and is held through it. Returns the tick of the release."""
+        if cut:
+            self.emit(self.cursor, f"corerst {cycles} 1")
+            release = self.cursor + ((cycles + 3) * CORE_PS + CORE_PS + 3100) / LANE_PS
+        else:
+            self.emit(self.cursor, f"corerst {cycles}")
+            release = self.cursor + (cycles * CORE_PS + CORE_PS + 3100) / LANE_PS
         self.cursor = int(release) + 1
         if access:
             self.first_access_after(*access)
@@ -1861,6 +1875,42 @@ def resets():
     case.read(BREAKS, 0)
     case.read(context_register(0, DETECT), 0x100)
     case.read_index(tolerance=16)
+
+    # INDEX holds while the lanes are not aligned, and a lane reset that outlasts a core reset
+    # makes no break
+    hold = case.cursor
+    cycles = 420 + (case.marker_phase + 24 - hold - 420) % MARKER_PERIOD
+    release = case.lane_hold(2, cycles)
+    case.wait(6)
+    case.read(STATUS, 0x0100, STATUS_FIELDS)
+    case.read(BREAKS, 1)
+    case.read(INDEX, case.index(hold + 4), tolerance=16, modulus=tm.WRAP)
+    case.save(INDEX, 0)
+    case.wait(40)
+    case.save(INDEX, 1)
+    case.emit(case.cursor, "delta 0 1 ffffffff 0 0")
+    case.core_reset(146, ("rd", INDEX, 0, 0xFFFFFFFF, 0, 0))
+    case.read(STATUS, 0, STATUS_FIELDS)
+    case.read(BREAKS, 0)
+    case.at(release - 20)
+    case.read(INDEX, 0)
+    realigned = case.next_marker(release + 4)
+    seg = case.break_segment(realigned, 0, 0)
+    case.at(realigned + 16)
+    case.read(STATUS, 0x1, STATUS_FIELDS)
+    case.read(BREAKS, 0)
+    case.read_index(tolerance=16)
+
+    # an INDEX write whose request is still high when a core reset ends is performed once
+    case.at(case.cursor + (case.marker_phase + 20 - case.cursor - 10) % MARKER_PERIOD)
+    release = case.core_reset(20, ("wr", INDEX, 0x80000), cut=True)
+    realigned = case.next_marker(int(release) + 6)
+    seg = case.break_segment(realigned, 0x80000, 1)
+    case.at(realigned + 16)
+    case.read(STATUS, 0x0101, STATUS_FIELDS)
+    case.read(BREAKS, 0x01000000)
+    case.read_index(tolerance=16)
+
     # ACCUMULATE of 0 is taken as one window
     configs = {0: case.configure(0, **dict(contexts[0], accumulate=0))}
     seg = case.set_index(0x100000)
@@ -2088,7 +2138,7 @@ def retire():
     retired0 = case.cursor
     case.expect_detect(0, seg.epoch, 0, d0)
     case.expect_detect(2, seg.epoch, 0, d2)
-    # A retired context stays out of idle until its queued words have left
+    # read once the held words have left the top
     case.at(retired0 + 3 * SYMBOL)
     case.ready(1, 1)
     case.wait(2 * SYMBOL)
@@ -2123,24 +2173,22 @@ def registers():
         for r, value in resets:
             case.read(context_register(c, r), value)
 
-    # write and read back
-    fields = ((CODE_POS, 0x7FFFFFFF), (CODE_NEG, 0x7FFFFFFF), (DETECT, 0x1FFFF), (ACCUMULATE, 0xFF),
-              (FIRST_PATH, 0xFF), (TAP_GAIN, 0xFFFF), (LOOP, 0xFF))
+    # write and read back, with ones in every unlisted bit
     for c in range(4):
-        for n, (r, mask) in enumerate(fields):
+        for n, (r, mask) in enumerate(CONTEXT_FIELDS):
             value = (0x5A5A5A5A ^ (0x01010101 * (7 * c + n))) & mask
-            case.write(context_register(c, r), value)
-            case.read(context_register(c, r), value, mask)
-    case.write(CTRL, 0xF1)
-    case.read(CTRL, 0xF1, 0xF1)
-    case.write(STRONG, 0x1ABCD)
-    case.read(STRONG, 0x1ABCD, 0x1FFFF)
+            case.write(context_register(c, r), value | ~mask)
+            case.read(context_register(c, r), value)
+    case.write(CTRL, 0xFFFFFFFF)
+    case.read(CTRL, 0xF1)
+    case.write(STRONG, 0x1ABCD | ~0x1FFFF)
+    case.read(STRONG, 0x1ABCD)
     for addr in (ID, STATUS, CONTEXTS, BREAKS, SLOTS):
         case.write(addr, 0xFFFFFFFF)
     for addr in (0x0009, context_register(1, 7), context_register(2, STATE), context_register(3, WINDOWS)):
         case.write(addr, 0xFFFFFFFF)
     case.read(ID, ID_VALUE)
-    case.read(STATUS, 0x1, 0xF7FF01)
+    case.read(STATUS, 0x1)
     case.read(CONTEXTS, 0)
     case.read(BREAKS, 0)
     case.read(SLOTS, 0)
@@ -2150,17 +2198,43 @@ def registers():
     case.read(context_register(3, WINDOWS), 0)
     case.command(2, RETIRE)
     case.read(CONTEXTS, 0)
+    for c in range(4):
+        case.command(c, 0)
+    case.read(CONTEXTS, 0)
 
-    # 126 index writes back to back and a last one between markers take the epoch to 0x7F, and the
-    # start-up below takes it to 0x80, so that every epoch bit is seen at both levels and the
-    # reports carry 0x80. The last value lies above 124 x 2^25 and is taken modulo the wrap.
-    for k in range(126):
-        case.emit(case.cursor, f"wr {INDEX:04x} {(0x9E3779B9 * (k + 1)) & 0xFFFFFFFF:08x}")
-        case.cursor += BURST_TICKS
+    # 383 index writes take the epoch through 0xFF, its wrap to 0 and on to 0x7F, and the start-up
+    # below takes it to 0x80, so that every epoch bit is seen at both levels and the reports carry
+    # 0x80. The index write count stops at 255. The last value lies above 124 x 2^25 and is taken
+    # modulo the wrap.
+    def burst(first, count):
+        for k in range(first, first + count):
+            case.emit(case.cursor, f"wr {INDEX:04x} {(0x9E3779B9 * (k + 1)) & 0xFFFFFFFF:08x}")
+            case.cursor += BURST_TICKS
+
+    burst(0, 254)
+    seg = case.set_index(0x3D000000, breaks=255)
+    case.at(seg.word + 20)
+    case.read(STATUS, 0xFF01, STATUS_FIELDS)
+    case.read(BREAKS, 0xFF000000)
+
+    # stream bit of an idle context, kept across a break
+    # No context starts before the first index write. The core reset has no falling edge at time 0,
+    # so deskew's resync index keeps no reset value until that write.
+    case.write(COMMAND, 0xFFFFFFF0 | START_SUB << 2 | 1)
+    case.read(CONTEXTS, 0x90)
+    case.write(COMMAND, 0xFFFFFFF0 | RETIRE << 2 | 1)
+    case.wait(20)
+    case.read(CONTEXTS, 0x80)
+    seg = case.set_index(0x3E000000)
+    case.at(seg.word + 20)
+    case.read(STATUS, 0x0001, STATUS_FIELDS)
+    case.read(BREAKS, 0xFF000000)
+    case.read(CONTEXTS, 0x80)
+    burst(254, 126)
     seg = case.set_index(0xFFFFFF00, breaks=127)
     case.at(seg.word + 20)
     case.read(STATUS, 0x7F01, 0xFF01)
-    case.read(BREAKS, 0x7F000000)
+    case.read(BREAKS, 0xFF000000)
     case.read_index()
 
     strong = 375
@@ -2184,6 +2258,11 @@ def registers():
     start0 = case.command(0, START_LIVE)
     case.write(context_register(0, DETECT), 0x1FFFF)
     case.command(0, START_LIVE)
+
+    # command code 0 leaves the running context and the idle ones as they are
+    for c in range(4):
+        case.command(c, 0)
+    case.read(CONTEXTS, 0x81)
     ev0 = run_live(case, configs[0], start0, end)
     check_lag(case, ev0, 260, "context 0")
     expect_context(case, 0, ev0, 0, end, seg)
@@ -2212,9 +2291,9 @@ def registers():
     case.command(1, RETIRE)
     case.at(case.cursor + 40)
     case.read(SLOTS, 0x0001, 0x0107)
-    # The stream bit of an idle context is not specified, so contexts 1 to 3 are checked for
-    # their state only.
-    case.read(CONTEXTS, 0x0005, 0x777F)
+    # The race at slot 0's load left either context 2 (scheduler first) or context 3 (software
+    # start first) with a start on sub.
+    case.read(CONTEXTS, 0x8005, alternative=0x0805)
     case.read(context_register(0, DETECT), 0x1FFFF, 0x1FFFF)
     return case
 
