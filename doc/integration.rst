@@ -3,10 +3,12 @@ Integration notes
 
 Topaz-RX is handed to chip integration as one hard block, ``topaz_rx``, with the four copies of the
 partition ``topaz_ctx`` already inside it. It has one supply (VDD, VSS), five clocks and 249 signal pins.
-These notes give what the chip must provide at the block's edge. Port meanings, registers and report
-words are in ``doc/interface.rst``. Figures name the run that gave them (``runs/``).
+These notes give what the chip must provide at the block's edge and what it receives. Port meanings,
+registers and report words are in ``doc/interface.rst``. Figures name the run that gave them (``runs/``).
 
-The block is **not signed off**. Its known misses are listed at the end.
+Release 1.0 is the top of ``rx-eco-9`` with the partition of ``ctx-route-6``. The partition gives
+SIGNOFF PASS, but the top gives SIGNOFF OPEN, so the block is **not signed off**. Its known misses are
+listed at the end.
 
 Outline and pins
 ----------------
@@ -50,8 +52,9 @@ and are not repeated here.
      -
      - None.
 
-Pin shapes are 0.20 x 1.00 um on the south edge and 1.00 x 0.20 um on the east and west edges. The
-routed top of ``rx-eco-3`` has exactly these 249 pins in this order.
+Pin shapes are 0.20 x 1.00 um on the south edge and 1.00 x 0.20 um on the east and west edges.
+``make check-floorplan-rx`` checks the edge of every pin, the south-edge order and the east pins beside
+the column. It passed in ``make signoff`` R3, which built ``rx-eco-9``.
 
 Signals inside the block use Metal2 to TopMetal1, so the chip must route nothing over the block on
 Metal1 to TopMetal1. TopMetal2 over the block is reserved for the supply (below).
@@ -78,48 +81,42 @@ Clocks
 
 The lane clocks must stay mesochronous with each other and need no phase relation to ``core_clk``.
 
-Insertion from the clock port to the flip-flops, measured on the routed top of ``rx-eco-3`` by ``make
-clock-trees-rx`` with the partitions' own trees included:
+``make clock-trees`` measures insertion and skew from the clock port to the flip-flops, with the
+partitions' own trees included. For the lanes it gives only the worst of the four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 20 19 19
+   :widths: 24 14 14 14 14 20
 
    * - Clock
      - Insertion, slow
      - Insertion, fast
      - Skew, slow
      - Skew, fast
-   * - ``core_clk``
-     - 4.949 ns
-     - 2.336 ns
-     - 1.000 ns (miss)
-     - 0.491 ns
-   * - ``lane0_clk``
-     - 1.137 ns
-     - 0.499 ns
-     - 0.103 ns
-     - 0.049 ns
-   * - ``lane1_clk``
-     - 1.085 ns
-     - 0.478 ns
-     - 0.131 ns
-     - 0.056 ns
-   * - ``lane2_clk``
-     - 1.135 ns
-     - 0.500 ns
-     - 0.180 ns
-     - 0.070 ns
-   * - ``lane3_clk``
-     - 1.471 ns
-     - 0.669 ns
-     - 0.123 ns
-     - 0.074 ns
+     - Run
+   * - ``core_clk`` over both levels
+     - 5.108 ns (miss)
+     - 2.563 ns
+     - 1.632 ns (miss)
+     - 0.981 ns (miss)
+     - ``rx-eco-9``
+   * - ``core_clk`` inside one partition
+     - 2.890 ns
+     - not measured
+     - 0.505 ns
+     - not measured
+     - ``ctx-route-6`` in ``rx-eco-9``
+   * - ``lane0_clk`` to ``lane3_clk``, worst lane
+     - 1.295 ns
+     - 0.570 ns
+     - 0.148 ns
+     - 0.073 ns
+     - ``rx-eco-9``
 
-The core tree is deep because the partitions' own insertion (2.1 to 2.8 ns at slow) sits below the
-top's root gates. A chip register that talks to the report link therefore sees the block's registers
-about 4 to 5 ns after its clock pin at slow, and the chip must time the link against that until the
-block's Liberty view is delivered.
+The core tree is deep because each partition's own tree sits below the top's root gates and trunk.
+The registers behind the report link and the scan ports are therefore clocked well after the
+``core_clk`` pin (their mean arrival is 3.99 ns at slow on ``rx-eco-9``). The block's Liberty views
+carry this arrival in their arcs, so the chip times these ports with the views (Hand-off views).
 
 Port budgets
 ------------
@@ -127,7 +124,8 @@ Port budgets
 Every budget below counts from the mean clock arrival at the block's own port registers, as sign-off
 measures it, except the lane inputs, which count from the lane clock at its pin. Inputs are timed with
 an ``sg13g2_buf_4`` as driver and outputs with a load of 20 fF (``flow/topaz_rx/budgets.tcl``,
-``constraints/topaz_rx.func.sdc`` and ``constraints/topaz_rx.shift.sdc``).
+``constraints/topaz_rx.func.sdc`` and ``constraints/topaz_rx.shift.sdc``). The hand-off SDC files carry
+the same budgets with the mean arrival written as a number.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +173,7 @@ an ``sg13g2_buf_4`` as driver and outputs with a load of 20 fF (``flow/topaz_rx/
      - Test clock, mean arrival
    * - Lane inputs, ``rpt_ready``, ``rpt_valid``, ``rpt_data``
      - shift
-     - Not timed: the tester holds the inputs and does not observe the outputs
+     - Not timed, since the tester holds the inputs and does not observe the outputs
      - None
 
 The converter must launch each lane's data with its clock, so that the 0.4 to 2.8 ns window holds at
@@ -211,32 +209,34 @@ the block has 16 chains on its own ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 16 36
+   :widths: 18 36 22 24
 
    * - Chain
      - Flip-flops of
      - Length
      - Run
    * - 0 to 3
-     - A core flip-flop, the 248 flip-flops of lane 0 to 3 (``laneN_clk``), a lockup latch on the
-       lane clock, and a core flip-flop
-     - 250 each
-     - placed top of the current flow (``b-dft`` trial)
+     - A core flip-flop, the flip-flops of lane 0 to 3 (``laneN_clk``), a lockup latch on the lane
+       clock, and a core flip-flop
+     - 251 each
+     - ``rx-eco-9``
    * - 4 to 7
-     - Top core logic
-     - 2,371, 2,371, 2,371, 2,372
-     - placed top of the current flow (``b-dft`` trial)
+     - The top's other core flip-flops
+     - 2,518 and 2,519
+     - ``rx-eco-9``
    * - 8 to 15
      - ``u_ctx0`` to ``u_ctx3``, two each (the partition's chain 0 on the even one)
-     - 2,263 and 2,264
-     - ``ctx-scan-1``
+     - not measured
+     -
 
-A full load therefore takes 2,372 shift cycles (95 us at 25 MHz). Every chain starts and ends on a
-core-tree flip-flop, so all scan outputs change together with the core tree's arrival, about 4.1 ns at
-slow. The lockup latch behind each lane segment holds its last bit through the lane clock's high phase,
-since the lane trees are about 3 ns earlier than the core tree. ``make scan-sim-rx`` flushed all 16
-chains of a placed top with this structure in 4,888 shift cycles; the routed top of ``rx-eco-3``, with the
-earlier lane-only chains, flushed in 4,892.
+``make scan-sim-rx`` flushed all 16 chains of the routed netlist of ``rx-eco-9`` in 5,182 cycles, which
+puts the longest chain at 2,519 flip-flops. A full load therefore takes 2,519 shift cycles (101 us at
+25 MHz), since no partition chain is longer. ``make scan-sim-ctx`` flushed both chains of the routed
+partition in the same run.
+
+Every chain starts and ends on a core-tree flip-flop, so the scan outputs change with the core tree's
+arrival. The lockup latch behind each lane segment holds its last bit through the lane clock's high
+phase, since the lane trees are about 3 ns earlier than the core tree.
 
 The SRAMs have no test access. Their wrappers (``rtl/lib/sram_256x48.sv``, ``rtl/lib/sram_256x32.sv``)
 tie every BIST pin of the kit's macro inactive (``A_BIST_EN`` and the other ``A_BIST_*`` inputs to 0),
@@ -253,10 +253,10 @@ Below them the block has vertical TopMetal1 straps over its band and channels, t
 TopMetal1 grids, Metal5 straps over the SRAMs and Metal1 rails.
 
 TopMetal2 is the highest layer of the kit, so the chip grid cannot cross the straps on a layer above. It
-must join them on TopMetal2 itself: its horizontal straps run over the block's, on the same pitch and
+must join them on TopMetal2 itself, with horizontal straps over the block's on the same pitch and
 phase, with the same nets and at least the same width, so that they overlap along their length. The
-straps end at the core edges, 20.16 um inside the outline, so a grid that only reaches the block's edge
-does not touch them. The chip must put no other TopMetal2 shape over the block.
+straps end at the east and west core edges, 7.68 um inside the outline, so a grid that only reaches the
+block's edge does not touch them. The chip must put no other TopMetal2 shape over the block.
 
 The specification allows 1.5% of static IR drop per level and 3.0% over both levels, counted from the
 block's TopMetal2 straps. The chip's own grid must deliver the supply at the straps with the remainder
@@ -264,79 +264,128 @@ of the chip's budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 34 26
 
    * - Figure
      - Value
      - Run
-   * - Static IR drop, top (sign-off, workload activity)
-     - 0.14% VDD (1.67 mV), 0.10% VSS (1.22 mV)
-     - ``rx-eco-3``
-   * - Static IR drop, partition (sign-off, workload activity)
-     - 0.078% (0.94 mV)
-     - ``ctx-route-2``
-   * - Static IR drop over both levels (own check, default activity)
-     - 3.39% VDD against 3.0% (miss), of which the partition 3.29%
-     - ``rx-route-1``, ``make ir-current-ctx``
-   * - Power on the workload at typical
-     - 318.0 mW, about 234 mW of it in the partitions and SRAMs
-     - ``rx-eco-3``
-   * - Idle power against full load (estimate, synthesized netlists)
-     - 11.8% (10.761 of 90.916 mW)
-     - ``make power-idle``
+   * - Static IR drop, top (sign-off)
+     - 0.119%
+     - ``rx-eco-9``
+   * - Static IR drop, partition (sign-off)
+     - 0.105%
+     - ``ctx-route-4``, the database of ``ctx-route-6``
+   * - Static IR drop, top (own check, workload activity)
+     - 0.32% VDD, 0.21% VSS
+     - ``rx-eco-9``, ``make ir-current``
+   * - Static IR drop over both levels (own check, workload activity)
+     - 0.09% VDD, 0.08% VSS
+     - ``rx-eco-9``, ``make ir-current``
+   * - Static IR drop, partition (own check, workload activity)
+     - 0.08% VDD, 0.06% VSS
+     - ``ctx-route-6``, ``make ir-current``
+   * - Current on the partition's Metal1 rails (workload activity)
+     - 0.138 mA/um VDD, 0.134 mA/um VSS against the LEF's 1 mA/um, every via within its limit
+     - ``ctx-route-6``, ``make ir-current``
+   * - Power on the workload at typical (sign-off)
+     - 317.9 mW, of which 234.4 mW in the macros (partitions and SRAMs)
+     - ``rx-eco-9``
+   * - Idle power against full load in standard cells (routed netlists)
+     - 9.6% (31.061 of 323.694 mW), with 334.198 mW in all at full load
+     - ``rx-eco-9``, ``make power-idle``
 
-The own check uses the tool's default activity, about 2.5 times the workload's power, so its 3.39% is
-the harsher figure.
+The drop over both levels adds the top's drop at the partition pins to the partition's own, so it can
+be lower than the top's worst, which lies in the top's own logic. ``make ir-current`` also holds the
+top's grid to the LEF's DC current limits, and it passed in ``make signoff`` R3.
 
 Hand-off views
 --------------
 
-``make handoff`` rebuilds both levels (``finish-all``, with an ECO round at each level) and copies, for
-each of ``topaz_ctx`` and ``topaz_rx``, into ``build/handoff/LEVEL/``:
+``make handoff`` rebuilds both levels (``finish-all``, with the partition's ECO round and the top's two)
+and then writes the views with ``make handoff-views``, first for ``topaz_ctx`` and then for
+``topaz_rx``. ``make handoff-views`` writes them again from the routed databases of a build folder
+(``HANDOFF_BUILD``) and reruns no flow step. Every level gets these files in ``build/handoff/LEVEL/``:
 
-* ``LEVEL.gds``, the routed layout with its macros,
-* ``LEVEL.v``, the routed netlist without supply connections,
-* ``LEVEL.spef``, the flow's own extraction with nominal rules,
-* ``LEVEL.sdc``, the constraints as the flow last wrote them, and ``LEVEL.func.sdc`` and
-  ``LEVEL.shift.sdc`` from ``constraints/``,
-* for the partition only, its abstract ``topaz_ctx.lef`` and its Liberty views ``topaz_ctx_slow.lib``,
-  ``topaz_ctx_typ.lib`` and ``topaz_ctx_fast.lib``.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-Still to come for the top:
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - The routed layout with its macros.
+   * - ``LEVEL.lef``
+     - The abstract, with an obstruction over every layer that the block uses and, on every signal
+       pin, the summed gate and diffusion antenna areas of the cell and macro pins on its net. The
+       step fails when a signal pin is left without its areas.
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - Functional timing model per corner, each written in an OpenROAD session of its own with that
+       corner's SPEF, so that every view has its own corner's clock-to-output.
+   * - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typ.lib``, ``LEVEL_shift_fast.lib``
+     - Shift-mode timing model per corner, written in the same way.
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - The routed netlist without and with the VDD and VSS connections. Fill, decap and tap cells are
+       left out and antenna diodes stay, since the SPEF holds their pins.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Sign-off's own extraction per corner, copied from ``build/signoff/LEVEL/parasitics``. Its net
+       names are those of the netlists.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of each mode as the tool read them, written back with every budget and mean
+       arrival as a number and no driving-cell library, so that they read no other file and serve
+       every corner. The step stops if a file still reads another.
 
-* a LEF abstract with antenna areas on its pins,
-* a Liberty view per corner (slow, typical, fast), each written in a session of its own,
-* a power-aware netlist with VDD and VSS,
-* a SPEF per corner (sign-off extracts its own per corner, but ``make handoff`` does not copy them),
-* a stand-alone SDC per mode. The committed SDCs read ``flow/topaz_rx/budgets.tcl`` and the sign-off
-  command's ``sdc.tcl``, so they do not stand alone.
+The platform's extraction rules hold one nominal corner, so the SPEF of each corner is taken from
+sign-off, and the views can be written only after sign-off has run in the same build folder. In
+practice they come from the last two steps of ``make signoff``. The timing models have no port drivers
+and carry no OCV derate, and one value of each arc serves early and late paths. The chip must apply its
+own OCV derate to the block's arcs. They model only the paths to and from the pins, so a miss inside the
+block does not show in the chip's timing.
 
-Note that the flow's netlist leaves out the antenna diodes that its SPEF holds, so a few nets of that
-pair stay partly unannotated in a timing tool.
+``make handoff-readback`` checks the views of the top against flat timing of both levels (``make
+flat-timing``). For each mode (func, shift) and corner (slow, fast) it reads, in OpenSTA, the top's
+``topaz_rx.v``, its SPEF and its stand-alone SDC with the partition's view of that mode and corner in
+place of the four copies, together with the standard-cell and SRAM Liberty of the corner that the flow
+reads. It then compares the worst setup and hold slack across the partition boundary and the setup and
+hold WNS with the flat figures, 16 figures in all. Each must lie within 0.1 ns of the flat figure. The
+bounds without clock latency into the partitions (the resets) are listed and not compared, and a
+figure that cannot be read fails the check. ``make handoff-readback-fault`` reads the slow corner
+against the partition's fast view and passes only when the check fails on it.
+
+The read-back has run to its end once, on the views of ``rx-eco-3`` and with the kit's later
+standard-cell Liberty, and gave 14 of 16 figures within 0.1 ns. At slow the reset recovery into the partitions read -0.050 ns on the views and -0.270 ns flat,
+and a scan path 26.25 ns against 25.92 ns, because the partition's Liberty has no OCV. It has not run to
+its end on the release database. The hand-off steps of ``make signoff`` R3 had not ended when the run
+was stopped, and R4 compared the views of its first ECO round with the flat timing of ``rx-eco-9``, so
+its figures belong to no single database (``runs/rx-eco-10.rst``).
 
 Known misses and weaknesses
 ---------------------------
 
 From ``signoff/pending`` and the last sign-off runs:
 
-* Setup at slow misses by 3.23 ns at 1,319 endpoints of the top, with the worst paths inside
-  ``replica_sub``, and is met at typical and fast (``rx-eco-3``). The partition misses by 0.027 ns at five endpoints
-  (``ctx-route-2``).
-* Hold at fast misses by 0.017 ns at three scan data pins inside the top, and the shift output hold of
-  ``scan_out[2]`` by 0.055 ns (typical) and 0.077 ns (fast) (``rx-eco-3``).
-* 23 pins exceed the capacitance limit at slow (worst 657 fF against 600), and 44 clock pins reach
-  197 ps of slew against 150 at typical (``rx-eco-3``).
-* The core tree's skew over both levels is 1.000 ns at slow against 0.8 (``rx-eco-3``).
-* In shift the port registers spread 3.18 ns around their mean at slow against 1.2, because one test
-  clock drives both the shallow lane trees and the deep core tree.
-* The partition's Metal1 rails carry up to 1.692 mA/um against the LEF's 1 mA/um, and the IR drop over
-  both levels is 3.39% against 3.0% in the own check.
-* The partition abstract has no antenna areas, and the antenna diodes at the partitions' edges were
-  left out of the top, so nets across the partition edges are not antenna-checked by the router. The
-  chip likewise cannot check its nets into the block until the top's LEF carries antenna areas.
-* The kit's extra DRC rules are not run on the top.
-* The SRAMs are untested from the chip (above).
-* The testbench's own limits are in ``doc/verification.rst``: some rules of ``doc/interface.rst`` have
-  no run (its last section lists them), the subtracted stream is compared within tolerances, and the
-  twelve runs take 44.3 s against 40 s. The subtracted stream carries an inverted copy of a strong
-  packet for about a symbol after its preamble ends (SR-5 in ``doc/design_review.rst``, open).
+* Setup slack at slow is -0.479 ns at 153 endpoints of the top after its two ECO rounds, and setup is
+  met at typical and fast (``rx-eco-9``). The worst paths lie in ``replica_sub``'s generator and reference
+  symbols behind the queue index, the queue totals behind ``prepare_step``, the sample buffer's last
+  and replay indices and the scheduler's running-gate enables. Hold is met at every corner.
+* Core insertion and skew over both levels miss their limits at slow, and the skew also at fast
+  (Clocks). ``replica_sub``'s deep gated trees meet the partitions' earliest registers, and the ECO
+  delays some gated branches on purpose to mend setup, with no bound yet on the latest register's
+  insertion.
+* The port skew in func is 0.759 ns at slow against 0.5, because the tails of four scan chains sit in
+  the sample buffer's read and row trees, 0.8 to 1.0 ns after the core mean (``rx-eco-9``).
+* Four clock pins of ``deskew``'s ``next_symbol`` tree reach 172.7 ps of slew at typical against 150
+  (``rx-eco-9``).
+* Flat timing over both levels reads hold -0.003 ns at fast in func and shift inside each partition
+  copy (``u_derotator.read_sum_q``), where the partition alone reads +0.018 ns (``rx-eco-9``, ``make
+  signoff`` R4). The top drives the partition's clock pin harder than the partition's own constraints
+  assume.
+* The views of the release database have not been read back (Hand-off views). The partition's
+  Liberty views carry no OCV derate, so the top timed on them reads the reset recovery into the
+  partitions optimistic at slow.
+* The kit's extra DRC rules are not run on the top (``[decks] extra_rules = false``).
+* The SRAMs are untested from the chip (Modes and test).
+* A replica slot loaded from a context whose preamble has already ended gets no end index and stays
+  loaded until a retire or a stream break. A ``CODE_POS`` or ``CODE_NEG`` write that meets a scheduler
+  start can leave the scheduler's same-code record one code behind the context until its next start.
+  Both were found by reading the RTL and have no run. The rules of ``doc/interface.rst`` that no run
+  covers are listed in ``doc/verification.rst``.
