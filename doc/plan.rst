@@ -673,3 +673,11 @@ failing test, and is listed here.
   The cell area of ``replica_sub`` alone grew from 550,665 to 562,099 um2 (2.1%).
 * ``deskew`` declares ``next_ahead`` ahead of its first use. Icarus rejected the later declaration,
   so ``make check-stage-count`` could not compile the top since ``fb77601``.
+* The simulation checks of ``replica_sub`` and ``sample_buf`` arm on a falling edge of the core reset
+  instead of on a clock edge with the reset low. The partition's gate-level sign-off runs of ``make
+  signoff`` R6 failed every run of seed 1 on ``end_order_exact`` at 189 ns: the core reset was low from
+  time 0, its synchronizer started low, and ``end_order`` and the end indices behind a closed clock gate
+  kept their random start values, while the checks were already armed. The bench now holds the core reset
+  high for four cycles before asserting it, so the synchronizer falls and every flip-flop takes the
+  reset, and the checks wait for that edge. Synthesis leaves the checks out, so the netlists are the
+  same. A copy with ``end_order`` inverted still stops ``slot_release`` on the check at 5527 ns.

@@ -771,17 +771,17 @@ A slot loaded from a context whose preamble has already ended before the load ar
 in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
 stays loaded until a retire or a break. This was found by reading and has no run.
 
-The core's flip-flops take their reset from the reset synchronizer, whose output starts low in
-simulation, so they see no falling edge of it. A flip-flop with an asynchronous reset whose clock gate
-stays closed during the reset therefore keeps the simulator's start value (zero) instead of its reset
-value until its first clock. A falling edge of ``core_rst_n`` 0.1 ns after time 0 did not change this
-(the code 0 fault below still stopped on the assertion at 16353 ns), since the synchronizer's output
-stays low through it. ``deskew``'s resync
-index for ``replica_sub`` is one of them: it equals the word index instead of running 5 ahead of it
-until the first ``INDEX`` write. A context start before that write fails ``replica_sub``'s assertion
-``resync_index_ahead``, which stops the run. This showed in ``registers`` with a start on sub placed
-before the index writes (command at tick 2090, assertion at 16917 ns), and with the code 0 fault above,
-which starts all four contexts there. Every case writes ``INDEX`` before its first start, so the
-start on sub in ``registers`` follows the first 255 writes, and the code 0 fault was run with
-``+verilator+noassert``. The RTL was not changed, and no run covers a start before the first
-``INDEX`` write.
+The core's flip-flops take their reset from the reset synchronizer, which in simulation starts at a
+random value. While the bench held ``core_rst_n`` low from time 0, a synchronizer that started low gave
+no falling edge, and a flip-flop with an asynchronous reset behind a clock gate that stays closed during
+the reset kept its random start value. ``deskew``'s resync index then equalled the word index instead of
+running 5 ahead, so a start before the first ``INDEX`` write stopped on ``replica_sub``'s assertion
+``resync_index_ahead`` (``registers`` with a start on sub before the index writes, and the code 0 fault
+above), and the partition's gate-level sign-off runs of seed 1 stopped on ``end_order_exact`` at 189 ns.
+The bench now holds ``core_rst_n`` high for four core cycles before it asserts it, so the synchronizer
+falls and every flip-flop takes the reset, and the simulation checks of ``replica_sub`` and
+``sample_buf`` arm on that falling edge. All 12 runs then pass at gate level with seeds 1 to 3 and with
+ones, and the code 0 fault fails on its register reads instead of on the assertion. A copy with
+``end_order`` inverted still stops ``slot_release`` on ``end_order_exact``. The start on sub in
+``registers`` still follows the index writes, so no run starts a context before the first ``INDEX``
+write.

@@ -332,7 +332,7 @@ module tb_report_check (
     done = 1'b0;
     cycle = 0;
     armed = 1'b0;
-    reset_seen = 1'b1;
+    reset_seen = 1'b0;
     held_valid = 1'b0;
     held_ready = 1'b0;
     held_data = '0;

@@ -517,7 +517,7 @@ module topaz_tb;
 
   // SCRIPT
   initial begin
-    core_rst_n = 1'b0;
+    core_rst_n = 1'b1;
     lane_rst_n = 4'h0;
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -525,6 +525,13 @@ module topaz_tb;
     reg_wdata = 32'h0;
     finish = 1'b0;
     wait (loaded);
+
+    // The core reset is high for four cycles before it is asserted, so that its synchronizer
+    // falls. Flip-flops behind a closed clock gate take their reset only on that edge in
+    // simulation, and with random start values they otherwise start unreset.
+    repeat (4) @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
 
     // start-up: lanes leave reset first, so that the core sees no lane reset after its own
     for (int n = 0; n < 4; n++) begin

@@ -1948,15 +1948,15 @@ module replica_sub (
   assign sub_data = difference_data;
 
   // CHECKS
-  // The checks wait for a first reset, since gate-level runs start from
-  // random register values and may hold the reset from time 0. Nothing but
-  // the checks reads this register, so synthesis leaves it out.
+  // The checks wait for a falling edge of the reset, since gate-level runs
+  // start from random register values, and flip-flops behind a closed clock
+  // gate take their reset only on that edge in simulation. A reset that is
+  // low from time 0 is no such edge. Nothing but the checks reads this
+  // register, so synthesis leaves it out.
   logic checks_armed = 1'b0;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
   end
 
   reference_follows_generator: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) {reference_wrap, reference_position, reference_symbol} == (((8'(generator_position) + 8'(warm_left)) >= 8'(SYMBOL_WORDS)) ? {1'b1, 7'(8'(generator_position) + 8'(warm_left) - 8'(SYMBOL_WORDS)), generator_symbol + 16'd1} : {1'b0, 7'(8'(generator_position) + 8'(warm_left)), generator_symbol}));

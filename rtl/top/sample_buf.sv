@@ -565,15 +565,15 @@ module sample_buf (
   assign replay_due_index = due_index;
 
   // CHECKS
-  // The checks wait for a first reset, since gate-level runs start from
-  // random register values and may hold the reset from time 0. Nothing but
-  // the checks reads this register, so synthesis leaves it out.
+  // The checks wait for a falling edge of the reset, since gate-level runs
+  // start from random register values, and flip-flops behind a closed clock
+  // gate take their reset only on that edge in simulation. A reset that is
+  // low from time 0 is no such edge. Nothing but the checks reads this
+  // register, so synthesis leaves it out.
   logic checks_armed = 1'b0;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
   end
 
   row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
