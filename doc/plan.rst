@@ -681,3 +681,8 @@ failing test, and is listed here.
   high for four cycles before asserting it, so the synchronizer falls and every flip-flop takes the
   reset, and the checks wait for that edge. Synthesis leaves the checks out, so the netlists are the
   same. A copy with ``end_order`` inverted still stops ``slot_release`` on the check at 5527 ns.
+* The partition's simulation checks (``cir_acc``, ``correlator``, ``ctx_input``, ``derotator``,
+  ``window_schedule``) arm on the same falling edge. With the bench's new reset, the top's gate-level
+  sign-off runs of ``make signoff`` R7 stopped on ``window_schedule`` and ``cir_acc`` checks while the
+  core reset was high for its first four cycles, since those checks had no arming at all. All 12 runs
+  then pass on the top's synthesized and routed netlists with seeds 1 to 3 and with ones.

@@ -779,8 +779,8 @@ running 5 ahead, so a start before the first ``INDEX`` write stopped on ``replic
 ``resync_index_ahead`` (``registers`` with a start on sub before the index writes, and the code 0 fault
 above), and the partition's gate-level sign-off runs of seed 1 stopped on ``end_order_exact`` at 189 ns.
 The bench now holds ``core_rst_n`` high for four core cycles before it asserts it, so the synchronizer
-falls and every flip-flop takes the reset, and the simulation checks of ``replica_sub`` and
-``sample_buf`` arm on that falling edge. All 12 runs then pass at gate level with seeds 1 to 3 and with
+falls and every flip-flop takes the reset, and the simulation checks of ``replica_sub``,
+``sample_buf`` and the partition's units arm on that falling edge. All 12 runs then pass at gate level with seeds 1 to 3 and with
 ones, and the code 0 fault fails on its register reads instead of on the assertion. A copy with
 ``end_order`` inverted still stops ``slot_release`` on ``end_order_exact``. The start on sub in
 ``registers`` still follows the index writes, so no run starts a context before the first ``INDEX``

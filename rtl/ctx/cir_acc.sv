@@ -124,6 +124,16 @@ module cir_acc
   assign saturated_i = (total_i > 18'sd32767) ? 16'sh7fff : (total_i < -18'sd32768) ? 16'sh8000 : total_i[15:0];
   assign saturated_q = (total_q > 18'sd32767) ? 16'sh7fff : (total_q < -18'sd32768) ? 16'sh8000 : total_q[15:0];
 
+  // CHECKS
+  // The checks wait for a falling edge of the reset, since flip-flops behind a
+  // closed clock gate take their reset only on that edge in simulation.
+  // Nothing but the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
   // WRITE-BACK
   for (genvar bank = 0; bank < 2; bank++) begin : g_writeback
     logic load;
@@ -151,7 +161,7 @@ module cir_acc
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-      end else if (!flush) begin
+      end else if (checks_armed && !flush) begin
         assert (!(load && writeback_valid_q[bank] && !sram_write[bank]));
       end
     end
@@ -161,10 +171,9 @@ module cir_acc
   assign read_data = stored;
   assign busy = stage1_valid_q || stage1_read_q || stage2_valid_q || stage2_read_q || writeback_valid_q != 2'd0;
 
-  // CHECKS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checks_armed) begin
       assert (!(accumulate_valid && read_valid));
     end
   end

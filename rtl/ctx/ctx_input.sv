@@ -224,9 +224,18 @@ module ctx_input #(
   assign leaf_data = leaf_data_q;
 
   // CHECKS
+  // The checks wait for a falling edge of the reset, since flip-flops behind a
+  // closed clock gate take their reset only on that edge in simulation.
+  // Nothing but the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (take && record_valid_q) begin
+    end else if (checks_armed && take && record_valid_q) begin
       assert (offered_index != last_index_q);
     end
   end

@@ -458,9 +458,18 @@ module derotator
   assign busy = pipeline_busy || loop_valid_q || cordic_busy || end_stage_valid_q || end_found_q;
 
   // CHECKS
+  // The checks wait for a falling edge of the reset, since flip-flops behind a
+  // closed clock gate take their reset only on that edge in simulation.
+  // Nothing but the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else if (!flush) begin
+    end else if (checks_armed && !flush) begin
       assert (!(dump_valid && !(head_valid && head_window.active)));
       assert (!(dump_valid && reader_position_q == 6'd0 && !head_window.search && cordic_pending_q));
       assert (!(first_symbol_valid && head_pop));

@@ -353,9 +353,18 @@ module window_schedule
   assign busy = count_q != 3'd0;
 
   // CHECKS
+  // The checks wait for a falling edge of the reset, since flip-flops behind a
+  // closed clock gate take their reset only on that edge in simulation.
+  // Nothing but the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (checks_armed) begin
       assert (!(push && count_q == 3'(QUEUE_DEPTH)));
       assert (!(apply_detect && detect_distance != 2'd1 && detect_distance != 2'd2));
       assert (!(apply_end && end_distance != 2'd1 && end_distance != 2'd2));
