@@ -6,8 +6,8 @@ partition ``topaz_ctx`` already inside it. It has one supply (VDD, VSS), five cl
 These notes give what the chip must provide at the block's edge and what it receives. Port meanings,
 registers and report words are in ``doc/interface.rst``. Figures name the run that gave them (``runs/``).
 
-Release 1.0 is the top of ``rx-eco-9`` with the partition of ``ctx-route-6``. The partition gives
-SIGNOFF PASS, but the top gives SIGNOFF OPEN, so the block is **not signed off**. Its known misses are
+Release 1.0 is the top of ``rx-eco-11`` with the partition of ``ctx-route-7``. The partition gives
+SIGNOFF PASS, but the top gives SIGNOFF OPEN on setup, so the block is **not signed off**. Its known misses are
 listed at the end.
 
 Outline and pins
@@ -54,7 +54,7 @@ and are not repeated here.
 
 Pin shapes are 0.20 x 1.00 um on the south edge and 1.00 x 0.20 um on the east and west edges.
 ``make check-floorplan-rx`` checks the edge of every pin, the south-edge order and the east pins beside
-the column. It passed in ``make signoff`` R3, which built ``rx-eco-9``.
+the column. It passed in ``make signoff`` R5 and R7, on ``rx-eco-11``.
 
 Signals inside the block use Metal2 to TopMetal1, so the chip must route nothing over the block on
 Metal1 to TopMetal1. TopMetal2 over the block is reserved for the supply (below).
@@ -95,27 +95,27 @@ partitions' own trees included. For the lanes it gives only the worst of the fou
      - Skew, fast
      - Run
    * - ``core_clk`` over both levels
-     - 5.108 ns (miss)
-     - 2.563 ns
-     - 1.632 ns (miss)
-     - 0.981 ns (miss)
-     - ``rx-eco-9``
+     - 5.089 ns
+     - 2.520 ns
+     - 1.604 ns (miss)
+     - 0.935 ns (miss)
+     - ``rx-eco-11``
    * - ``core_clk`` inside one partition
      - 2.890 ns
-     - not measured
+     - 1.344 ns
      - 0.505 ns
-     - not measured
-     - ``ctx-route-6`` in ``rx-eco-9``
+     - 0.282 ns
+     - ``ctx-route-7`` in ``rx-eco-11``
    * - ``lane0_clk`` to ``lane3_clk``, worst lane
      - 1.295 ns
      - 0.570 ns
-     - 0.148 ns
+     - 0.167 ns
      - 0.073 ns
-     - ``rx-eco-9``
+     - ``rx-eco-11``
 
 The core tree is deep because each partition's own tree sits below the top's root gates and trunk.
 The registers behind the report link and the scan ports are therefore clocked well after the
-``core_clk`` pin (their mean arrival is 3.99 ns at slow on ``rx-eco-9``). The block's Liberty views
+``core_clk`` pin (their mean arrival is 3.99 ns at slow on ``rx-eco-11``). The block's Liberty views
 carry this arrival in their arcs, so the chip times these ports with the views (Hand-off views).
 
 Port budgets
@@ -219,17 +219,17 @@ the block has 16 chains on its own ports.
      - A core flip-flop, the flip-flops of lane 0 to 3 (``laneN_clk``), a lockup latch on the lane
        clock, and a core flip-flop
      - 251 each
-     - ``rx-eco-9``
+     - ``rx-eco-11``
    * - 4 to 7
      - The top's other core flip-flops
      - 2,518 and 2,519
-     - ``rx-eco-9``
+     - ``rx-eco-11``
    * - 8 to 15
      - ``u_ctx0`` to ``u_ctx3``, two each (the partition's chain 0 on the even one)
      - not measured
      -
 
-``make scan-sim-rx`` flushed all 16 chains of the routed netlist of ``rx-eco-9`` in 5,182 cycles, which
+``make scan-sim-rx`` flushed all 16 chains of the routed netlist of ``rx-eco-11`` in 5,182 cycles, which
 puts the longest chain at 2,519 flip-flops. A full load therefore takes 2,519 shift cycles (101 us at
 25 MHz), since no partition chain is longer. ``make scan-sim-ctx`` flushed both chains of the routed
 partition in the same run.
@@ -270,29 +270,29 @@ of the chip's budget.
      - Value
      - Run
    * - Static IR drop, top (sign-off)
-     - 0.119%
-     - ``rx-eco-9``
+     - 0.124%
+     - ``rx-eco-11``
    * - Static IR drop, partition (sign-off)
      - 0.105%
-     - ``ctx-route-4``, the database of ``ctx-route-6``
+     - ``ctx-route-4``, the database of ``ctx-route-7``
    * - Static IR drop, top (own check, workload activity)
-     - 0.32% VDD, 0.21% VSS
-     - ``rx-eco-9``, ``make ir-current``
+     - 0.31% VDD, 0.21% VSS
+     - ``rx-eco-11``, ``make ir-current``
    * - Static IR drop over both levels (own check, workload activity)
      - 0.09% VDD, 0.08% VSS
-     - ``rx-eco-9``, ``make ir-current``
+     - ``rx-eco-11``, ``make ir-current``
    * - Static IR drop, partition (own check, workload activity)
      - 0.08% VDD, 0.06% VSS
-     - ``ctx-route-6``, ``make ir-current``
+     - ``ctx-route-7``, ``make ir-current``
    * - Current on the partition's Metal1 rails (workload activity)
      - 0.138 mA/um VDD, 0.134 mA/um VSS against the LEF's 1 mA/um, every via within its limit
-     - ``ctx-route-6``, ``make ir-current``
+     - ``ctx-route-7``, ``make ir-current``
    * - Power on the workload at typical (sign-off)
-     - 317.9 mW, of which 234.4 mW in the macros (partitions and SRAMs)
-     - ``rx-eco-9``
+     - 318.8 mW, of which 234.4 mW in the macros (partitions and SRAMs)
+     - ``rx-eco-11``
    * - Idle power against full load in standard cells (routed netlists)
-     - 9.6% (31.061 of 323.694 mW), with 334.198 mW in all at full load
-     - ``rx-eco-9``, ``make power-idle``
+     - 9.6% (31.150 of 324.568 mW), with 335.072 mW in all at full load
+     - ``rx-eco-11``, ``make power-idle``
 
 The drop over both levels adds the top's drop at the partition pins to the partition's own, so it can
 be lower than the top's worst, which lies in the top's own logic. ``make ir-current`` also holds the
@@ -351,37 +351,28 @@ bounds without clock latency into the partitions (the resets) are listed and not
 figure that cannot be read fails the check. ``make handoff-readback-fault`` reads the slow corner
 against the partition's fast view and passes only when the check fails on it.
 
-The read-back has run to its end once, on the views of ``rx-eco-3`` and with the kit's later
-standard-cell Liberty, and gave 14 of 16 figures within 0.1 ns. At slow the reset recovery into the partitions read -0.050 ns on the views and -0.270 ns flat,
-and a scan path 26.25 ns against 25.92 ns, because the partition's Liberty has no OCV. It has not run to
-its end on the release database. The hand-off steps of ``make signoff`` R3 had not ended when the run
-was stopped, and R4 compared the views of its first ECO round with the flat timing of ``rx-eco-9``, so
-its figures belong to no single database (``runs/rx-eco-10.rst``).
+On the views of ``rx-eco-11`` (``make signoff`` R7) 14 of the 16 figures lie within 0.1 ns of flat
+timing. The setup across the partition boundary at slow reads 0.500 ns on the views and 0.320 ns flat in
+func, and 26.94 against 26.74 ns in shift, because the partition's Liberty has no OCV derate. The fast
+hold WNS reads +0.031 ns on the views against -0.003 ns flat, since the flat miss lies inside the
+partitions, where the views do not look.
 
 Known misses and weaknesses
 ---------------------------
 
 From ``signoff/pending`` and the last sign-off runs:
 
-* Setup slack at slow is -0.479 ns at 153 endpoints of the top after its two ECO rounds, and setup is
-  met at typical and fast (``rx-eco-9``). The worst paths lie in ``replica_sub``'s generator and reference
-  symbols behind the queue index, the queue totals behind ``prepare_step``, the sample buffer's last
-  and replay indices and the scheduler's running-gate enables. Hold is met at every corner.
-* Core insertion and skew over both levels miss their limits at slow, and the skew also at fast
-  (Clocks). ``replica_sub``'s deep gated trees meet the partitions' earliest registers, and the ECO
-  delays some gated branches on purpose to mend setup, with no bound yet on the latest register's
-  insertion.
-* The port skew in func is 0.759 ns at slow against 0.5, because the tails of four scan chains sit in
-  the sample buffer's read and row trees, 0.8 to 1.0 ns after the core mean (``rx-eco-9``).
-* Four clock pins of ``deskew``'s ``next_symbol`` tree reach 172.7 ps of slew at typical against 150
-  (``rx-eco-9``).
+* Setup slack at slow is -0.301 ns at 63 endpoints of the top after its two ECO rounds, and setup is
+  met at typical and fast (``rx-eco-11``). The worst paths end on the scheduler's running-gate enables
+  and in ``replica_sub``'s slot processors. Hold is met at every corner.
+* Core skew over both levels misses its limit at slow and fast (Clocks). ``replica_sub``'s deep gated
+  trees meet the partitions' earliest registers, and the ECO delays some late registers on purpose to
+  mend setup. Insertion is within its limit.
 * Flat timing over both levels reads hold -0.003 ns at fast in func and shift inside each partition
-  copy (``u_derotator.read_sum_q``), where the partition alone reads +0.018 ns (``rx-eco-9``, ``make
-  signoff`` R4). The top drives the partition's clock pin harder than the partition's own constraints
-  assume.
-* The views of the release database have not been read back (Hand-off views). The partition's
-  Liberty views carry no OCV derate, so the top timed on them reads the reset recovery into the
-  partitions optimistic at slow.
+  copy (``u_derotator.read_sum_q``), where the partition alone reads +0.018 ns (``rx-eco-11``). The top
+  drives the partition's clock pin harder than the partition's own constraints assume.
+* The partition's Liberty views carry no OCV derate, so the top timed on them reads setup across the
+  partition boundary up to 0.2 ns optimistic at slow (Hand-off views).
 * The kit's extra DRC rules are not run on the top (``[decks] extra_rules = false``).
 * The SRAMs are untested from the chip (Modes and test).
 * A replica slot loaded from a context whose preamble has already ended gets no end index and stays

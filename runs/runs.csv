@@ -66,3 +66,5 @@ rx-route-10,topaz_rx,6_final,,,,0,0,,,4da2bd8,make signoff R1 from an empty buil
 rx-eco-9,topaz_rx,eco,-0.479,-26.99,0.028,0,0,1422355,69682,97c2105,make signoff R3: two ECO rounds on rx-route-10 (36 and 33 min at 8 threads; 87 delay cells at 47 branch moves; 359 weak-driver buffers); SIGNOFF OPEN topaz_rx 27 passed (open slack clocks; levels pass; record written); setup -0.479 at 153; hold +0.028; electrical met; port skew 0.759; 4 clock pins 172.7 ps; power 317.9 mW; IR 0.119%; core insertion 5.108 and skew 1.632 at slow (make clock-trees); flat func setup -0.681 hold -0.048 (runs/rx-route-10.rst)
 ctx-route-7,topaz_ctx,eco,0.136,,0.018,0,0,,,b9349e1,make signoff R4: partition round repeated with the same database and views; SIGNOFF PASS topaz_ctx 28 passed in 17 min (runs/rx-eco-10.rst)
 rx-eco-10,topaz_rx,eco,-0.748,,-0.079,0,0,,,b9349e1,make signoff R4: round 1 after routing -0.748 at 373 below 0.05 (17 twins; 79 delay cells; 5 chain ends moved); round 2 (225 delay cells incl. leaf registers; estimate -0.075 at 43) stopped on 27 unrouted local nets (FLW-0959); not signed off (runs/rx-eco-10.rst)
+ctx-route-8,topaz_ctx,eco,0.136,,0.047,0,0,,,f3b5a4d,run B: partition round with corner capacitance (13 hold cells); SIGNOFF PASS topaz_ctx 28 passed; views changed so the top ran again from synthesis in that checkout and reproduced R5's first round exactly; stopped in its second round; setting taken back out in bb8f7c8 (runs/rx-eco-11.rst)
+rx-eco-11,topaz_rx,eco,-0.301,-3.626,0.031,0,0,1425991,69943,1ec9aa9,make signoff R5: two ECO rounds on rx-route-10 (17 twins; 79 then 225 delay cells incl. leaf registers; 5+1 chain ends moved; 27 local nets guided); clocks met (port skew 0.464; clock slew 130 ps); setup -0.301 at 63; core insertion 5.089 skew 1.604 at slow; flat hold -0.003; signed off again in R7 and R8 (runs/rx-eco-11.rst)

@@ -10,35 +10,42 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_route10.png)
+the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_eco11.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-9` (1.8:1 outline), partitions
+The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-11` (1.8:1 outline), partitions
 included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone is in
 `doc/images/topaz_ctx_route.png`.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the database of `rx-eco-9`, which `make signoff`
-built at `97c2105`. Later commits (`b9349e1`, `d729e4d`) change the own flat-timing and read-back
-checks (they now read the flow's Liberty, as sign-off does) and the top's ECO round (leaf-register skew,
-chain ends by clock arrival, clock twins, insertion bound, guides for local nets); `make signoff` R4 at
-`b9349e1` gave **SIGNOFF PASS topaz_ctx** again, but its top round 2 stopped on 27 unrouted local nets
-(fixed in `d729e4d`, not yet rerun), so the top figures below are still those of `rx-eco-9`
-(`runs/rx-eco-10.rst`). One `make signoff` of both levels ran through
-both sign-off runs in one checkout and build folder (`runs/rx-route-10.rst`). It built both levels from
-an empty build folder on a clean clone of `4da2bd8` (R1: the partition bit for bit `ctx-route-4`, the
-routed top bit for bit `rx-route-9`); the same checkout, moved to `97c2105` (changes to the ECO rounds,
-one check's input path and the pending list only), then redid the ECO rounds, both levels' sign-off and
-the own checks (R3). The partition gave **SIGNOFF PASS topaz_ctx** again (28 passed; `ctx-route-6`). The
-top after two ECO rounds (`rx-eco-9`) gave **SIGNOFF OPEN topaz_rx** (27 passed; open: slack and clocks): setup -0.479 ns at slow at 153 endpoints
-(-0.983 ns at 927 on `rx-eco-5`), hold met at every corner, electrical met (the repair buffers and the
-SRAM output are closed), and clocks open on the port skew of four scan chain tails (0.759 ns against
-0.5) and 4 clock pins at 172.7 ps of slew at typical against 150; `levels` passes and `record` is
-renewed from this run (`--record`). The run's stops and checkout moves are in the run record; its own
-checks failed on the core clock tree and on flat timing (Targets below). Release 1.0 goes out
-from this database with these misses listed: the design is not signed off, since the top is not.
+**Status: release 1.0, not signed off.** Release 1.0 is the database of `rx-eco-11` with the
+partition of `ctx-route-7`, built by `make signoff` in the checkout and build folder of
+`runs/rx-route-10.rst`. R7 at `dabfc00` ran the own checks, hand-off views and read-back on it, and R8
+at `6aef31e` ran both levels' sign-off on it (`runs/rx-eco-11.rst`). Figures below come from R7 and R8
+unless named otherwise. The partition gives **SIGNOFF PASS topaz_ctx** (28 passed). The top gives **SIGNOFF
+OPEN topaz_rx** (TOP_PASSED passed; open: slack): setup -0.301 ns at slow at 63 endpoints (TNS -3.626
+ns), met at typical and fast, hold met at every corner (+0.031 ns at fast), clocks now met (core port skew
+0.464 ns against 0.5, clock slew 130 ps against 150), electrical met. The project's own checks fail on
+the core clock skew over both levels (1.604 ns at slow against 0.8; insertion 5.089 ns, within 5.1) and
+on flat hold (-0.003 ns inside each partition copy at fast). The other own checks pass (power, grid current and IR, Gray buses, scan shift, floorplans). Release 1.0 goes out from
+this database with these misses listed: the design is not signed off, since the top is not.
+
+The top's ECO rounds of `rx-eco-11` ran in R5 at `1ec9aa9`: leaf-register skew in round 2, chain ends
+moved toward their clock's mean arrival (the four sample buffer tails that set the port skew), clock
+twins at a 0.17 ns slew bound, an insertion bound and guides for nets inside one routing cell. R7 found
+every flow step and both rounds up to date and repeated the sign-off runs, the own checks and the
+hand-off steps, and R8 the sign-off runs. In between, R6 at `30bcc81` stopped on the partition's gate-level runs: after the new
+bench checks, every run of seed 1 failed an assertion at 189 ns on flip-flops that a simulation started
+in reset had left unreset. `dabfc00` gives the core reset a falling edge in the bench and arms the
+top's simulation checks on it, and `6aef31e` the partition's, whose checks had fired in R7's top
+gate-level runs during the new reset lead-in. Synthesis leaves the checks out, and sign-off's
+equivalence check proves the netlists equal to this RTL; the changed RTL files kept their earlier dates
+in that checkout, so `make` did not synthesize either level again. A build from an empty folder runs
+synthesis again.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
-a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The last three
-came from the routed top's worst paths, and each keeps the same value at every port in every cycle:
+a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The latest two,
+`dabfc00` and `6aef31e`, change only when the simulation checks arm (above). The
+three before them came from the routed top's worst paths, and each keeps the same value at every port in
+every cycle:
 
 - `3e025fe`: the scheduler's end-restart bookkeeping compares the end indices themselves, keeps the
   records' clear off the index enables and compares each context's strength before the priority choice.
@@ -74,38 +81,38 @@ Each figure names the run and, where it matters, the commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-eco-9` sign-off (goals) |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 20.2 to 24.2 s at the top and 20.3 to 26.6 s in the partition's run, while the bench check with its build took 45 to 63 s and 33 to 69 s with the machine's load | `signoff run --only lock,design,bench,coverage,mutants`, `doc/verification.rst` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists (`rx-eco-9`); partition: 24 of 24 (`ctx-route-6`) | sign-off runs |
+| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-eco-11` sign-off (goals) |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is TOP_SIM s at the top and 22.5 s in the partition's run of R7 | `signoff run` in `make signoff` R7, `doc/verification.rst` |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
 | Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.36% | `func-rx2`, `ctx-func-after` (`runs/mutants.rst`) |
-| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | `ctx-func-after`, `runs/mutants.rst` (judgement threshold round) |
-| Mutants, top | 85% and 70% | 27 of 30 (90.0%), 18 of 20 (90%) on the RTL of `9fea753`; survivors 9, 10, 22, 94 and 97 change nothing the ports can show (9 was proved so on the same partition RTL before, and its proof now stops at the check's CPU limit) | `func-rx2`, `runs/mutants.rst` (replica path round) |
-| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-6` sign-off (SIGNOFF PASS, `make signoff` R1 of `4da2bd8` and R3 of `97c2105`; database bit for bit `ctx-route-4`) |
-| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast | `ctx-route-6` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.479 ns at 153 endpoints after two ECO rounds, met at typical and fast (open; -0.983 ns at 927 on `rx-eco-5`); placed -0.525 ns judged against the tree (open) | `rx-eco-9` sign-off (`make signoff` R3 of `97c2105`), `rx-place-14` |
+| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `6aef31e` and `make signoff` R7, `runs/mutants.rst` |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) with the bench of `6aef31e`; mutant 9 was proved equivalent in this run, and survivors 10, 22, 94 and 97 change nothing the ports can show | CI of `6aef31e` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
+| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-7` sign-off (SIGNOFF PASS in `make signoff` R4, R5 and R7; database bit for bit `ctx-route-4`) |
+| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast (+0.047 ns with the round on corner capacitance, run B of `runs/rx-eco-11.rst`) | `ctx-route-7` sign-off |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (`make signoff` R7 of `dabfc00`), `rx-place-14` |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
-| Hold, top | 0 ns | met at every corner after the ECO rounds | `rx-eco-9` sign-off |
-| Slew, capacitance and fanout, top | within Liberty's limits | met at every corner (19 of 19 items) | `rx-eco-9` sign-off |
+| Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
+| Slew, capacitance and fanout, top | within Liberty's limits | met at every corner; clock pins at most 130 ps at typical against 150 | `rx-eco-11` sign-off |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
 | Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; routed with no overflow and no violation | `rx-outline-2`, `rx-route-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
-| Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,682 placed cells | `rx-eco-9` sign-off |
+| Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,943 placed cells | `rx-eco-11` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.108 and 1.632 ns at slow, 2.563 and 0.981 ns at fast (both open at slow; the branch skew's delay cells add to the latest branches); within the partition 2.890 and 0.505 ns at slow | `make clock-trees` on `rx-eco-9` (in `make signoff` R3, and separately in its checkout) |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.148 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-9` |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.523 ns (`lane3_write`) and 0.201 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-9` |
-| Idle power | at most 15% of full load | 9.6% in standard cells (31.061 of 323.694 mW; SRAMs 0.001 and 10.504 mW beside them, 334.198 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-9`, `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.105% (`ctx-route-4`); own check 0.08% VDD and 0.06% VSS with the workload's activity | `ctx-route-6`, `make ir-current` in `make signoff` R3 |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.119% (`rx-eco-9`); own check with the workload's activity: top 0.32% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-eco-9` sign-off, `make ir-current` in `make signoff` R3 |
-| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS) against 1 mA/um with the workload's activity, every via within its limit (1.445 and 1.692 on the old grid) | `make ir-current` in `make signoff` R3, `runs/ctx-grid-1.rst` |
-| Power, top with four partitions | none | 317.9 mW at typical on the workload (sign-off `power`; clock 43.1, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-9` sign-off, `doc/power.rst` |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow | `make clock-trees` on `rx-eco-11` (R5 and R7) |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.167 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-11` |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane3_read`) and a spread of 0.202 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-11` (R7) |
+| Idle power | at most 15% of full load | 9.6% in standard cells (31.150 of 324.568 mW; SRAMs 0.001 and 10.504 mW beside them, 335.072 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-11` (R7), `doc/power.rst` |
+| Static IR drop, partition | 1.5% | sign-off 0.105% (`ctx-route-7`); own check 0.08% VDD and 0.06% VSS with the workload's activity | `ctx-route-7`, `make ir-current` in `make signoff` R5 and R7 |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.124% (`rx-eco-11`); own check with the workload's activity: top 0.31% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-eco-11` sign-off, `make ir-current` in `make signoff` R5 and R7 |
+| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS), top Metal1 rails 0.291 and 0.531 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` in `make signoff` R5 and R7, `runs/ctx-grid-1.rst` |
+| Power, top with four partitions | none | 318.8 mW at typical on the workload (sign-off `power`; clock 44.0, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-11` sign-off, `doc/power.rst` |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment: 5,182 cycles on the routed netlist of `rx-eco-9`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R3 |
-| Flat timing over both levels | 0 ns | func slow setup -0.479 ns, TNS -26.990 ns (as the level's sign-off; boundary +0.342 ns), hold +0.078 ns; func fast setup +2.536 ns, hold -0.003 ns inside each partition copy (boundary +0.152 ns); shift slow setup +6.357 ns, hold +0.111 ns; shift fast setup +7.077 ns, hold -0.003 ns (open) | `make flat-timing` on `rx-eco-9`'s sign-off netlists, in `make signoff` R4 at `b9349e1` (`runs/rx-eco-10.rst`) |
-| Hand-off views read back | within 0.1 ns of flat timing | 14 of 16 figures on `rx-eco-3`; at slow the reset recovery into the partitions reads -0.050 ns on the views and -0.270 ns flat, and a scan path 26.25 against 25.92 ns, since the partition's Liberty has no OCV (open); not rerun on `rx-eco-9` before this landing | `make handoff-readback` on `rx-eco-3` |
+| Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment, on the routed netlist of `rx-eco-11`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R5 and R7 |
+| Flat timing over both levels | 0 ns | func slow setup -0.301 ns, TNS -3.626 ns (as the level's sign-off; boundary +0.318 ns), hold +0.078 ns; func fast setup +2.651 ns, hold -0.003 ns inside each partition copy (boundary +0.159 ns); shift slow setup +6.362 ns, hold +0.082 ns; shift fast setup +7.079 ns, hold -0.003 ns (open) | `make flat-timing` on `rx-eco-11`'s sign-off netlists, in `make signoff` R5 (`runs/rx-eco-11.rst`) |
+| Hand-off views read back | within 0.1 ns of flat timing | 14 of 16 figures on one database (`rx-eco-11`, first time); at slow the setup across the partition boundary reads 0.500 ns on the views and 0.320 ns flat in func, and 26.94 against 26.74 ns in shift, since the partition's Liberty has no OCV (open); the fast hold WNS reads +0.031 ns on the views against -0.003 ns flat, within the tolerance | `make handoff-readback` in `make signoff` R7 |
 
 The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
 read at typical with their extracted parasitics. The own IR check now reads the workload's activity from
@@ -120,68 +127,61 @@ Closed:
   self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
   `doc/plan.rst`.
 - The partition: **SIGNOFF PASS** from `make signoff`, from an empty build folder (R1 of `4da2bd8`) and
-  again after the ECO rounds changed (R3 of `97c2105`), each time bit for bit the database of
-  `ctx-route-4` (`runs/rx-route-10.rst`).
-- One `make signoff` of both levels ran through both sign-off runs in one checkout (R1 and R3); the
-  top's `levels` check reads the partition's report of the same build.
-- Top hold at every corner and the top's slew, capacitance and fanout limits (`rx-eco-9`): the ECO
-  rounds now read the corner capacitance that sign-off reads, and buffer the SRAM output.
-- `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it;
+  again in R3, R4, R5 and R7 (`dabfc00`), each time bit for bit the database of `ctx-route-4` after its
+  ECO round (`runs/rx-route-10.rst`, `runs/rx-eco-11.rst`).
+- One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5 and R7);
+  the top's `levels` check reads the partition's report of the same build.
+- The top's clocks (`rx-eco-11`): core port skew 0.464 ns against 0.5 after the chain ends were moved
+  toward their clock's mean, clock pins at most 130 ps at typical after the slew twins. Top hold at
+  every corner and the slew, capacitance and fanout limits. Core insertion over both levels 5.089 ns,
+  within 5.1.
+- `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it, and
+  the register port's access timing and the partition's busy conditions as the RTL has them;
   `doc/integration.rst` gives what chip integration needs.
+- Bench checks for unlisted register bits, `COMMAND` code 0, the stream bit of an idle context,
+  `BREAKS` saturation, the epoch wrap, `INDEX` while unaligned, a lane reset held past the core reset and
+  an access cut by a core reset, each seen to fail once on a faulted copy (`doc/verification.rst`). The
+  bench gives the core reset a falling edge, so gate-level runs start from a reset state with every seed.
 - The end restart (SR-5) with its review: R5-1, R5-3 and R5-7 to R5-9 have runs, and the items the ports
   cannot show say why (`doc/design_review.rst`). Mutants at the top 27 of 30 and 18 of 20, with a
   written reason for each survivor at both levels (`runs/mutants.rst`).
 - Scan: every top chain starts and ends on a core-tree flip-flop with a lockup latch behind each lane
   segment, and shift times only the scan ports; the chains visit each clock net's flip-flops together.
-- The partition's grid within the LEF's DC limits with the workload's activity, and antenna protection
-  at the partition boundary (diodes inside, antenna areas in its LEF).
+- The grids of both levels within the LEF's DC limits with the workload's activity, and antenna
+  protection at the partition boundary (diodes inside, antenna areas in its LEF).
 - The top on the 1.8:1 outline within the locked area, routed with no overflow and no violation, with
   `make check-floorplan-rx` passing and the check rejecting a 1.71:1 outline.
-- Idle power 9.6% of full load on `rx-eco-9` (`doc/power.rst`), the Gray-bus table on `rx-eco-9`
+- Idle power 9.6% of full load on `rx-eco-11` (`doc/power.rst`), the Gray-bus table on `rx-eco-11`
   (`doc/gray_buses.rst`); the project's own checks, each seen to fail once on a bad input.
 
 Open:
 
-- Top setup -0.479 ns at slow at 153 endpoints after two ECO rounds (`rx-eco-9`; -0.983 ns at 927 on
-  `rx-eco-5`). The worst groups are replica_sub's generator and reference symbols behind the queue
-  index (-0.48 ns, 90 stages of logic, no single slow cell left), the queue totals behind `prepare_step`
-  (-0.34 ns), the sample buffer's last and replay indices and the scheduler's running-gate enables
-  (-0.22 ns). The ECO's branch skew and weak-driver buffers have taken what they can; the rest needs
-  RTL or placement changes.
-- Core insertion over both levels 5.108 ns at slow against 5.1 and skew 1.632 ns at slow and 0.981 ns at
-  fast against 0.8 (`make clock-trees` on `rx-eco-9`): replica_sub's deep gated trees against the
-  partitions' earliest registers, and the branch skew delays 40 gated branches in the first round and 7 in the second on purpose (insertion was
-  5.019 ns on `rx-eco-5`, before it). The ECO does not yet bound the latest register's insertion.
-- Func port skew 0.759 ns at slow against 0.5: the tails of four scan chains sit in sample_buf's read and
-  row trees, 0.8 to 1.0 ns after the core mean; only a new stitch that picks chain ends by clock arrival,
-  and a new placement, moves them. 4 clock pins of `deskew`'s `next_symbol` tree at 172.7 ps of slew at
-  typical against 150.
-- Flat timing over both levels: the earlier difference from the level came from the check reading the
-  kit's later Liberty revision; on the flow's Liberty (`b9349e1`) flat setup equals the level's
-  (-0.479 ns). Hold at fast reads -0.003 ns inside each partition copy (`u_derotator.read_sum_q`), where
-  the partition alone reads +0.018 ns: launch and capture part at the partition's clock pin, whose drive
-  in the top differs from the level's. The partition's round with corner capacitance mends it (+0.054
-  ns in a test), but changes its views and so needs a run from the top's synthesis
-  (`runs/rx-eco-10.rst`).
-- The top's ECO round of `d729e4d` (leaf-register skew, chain ends moved toward the mean arrival,
-  clock twins at a 0.17 ns slew bound, guides for local nets) has not run through `make signoff`: R4 at
-  `b9349e1` stopped in its second round on 27 unrouted nets (estimate before routing -0.075 ns at 43
-  endpoints below 0.05). The hand-off read-back of R4 compared round 1's views with `rx-eco-9`'s flat
-  timing and has no figure of one database.
-- `make signoff` R3 ran its own checks to their end (2 of 9 failed: `clock-trees` and `flat-timing`, as
-  above); its hand-off views and their read-back had not ended when this landed, so the hand-off views
-  of `rx-eco-9` are not checked here.
-- The partition's Liberty views carry no OCV derate, so the top on them reads the reset recovery into the
-  partitions 0.22 ns optimistic at slow (`make handoff-readback` on `rx-eco-3`).
+- Top setup -0.301 ns at slow at 63 endpoints after two ECO rounds (`rx-eco-11`; -0.479 ns at 153 on
+  `rx-eco-9`). The worst paths end on the scheduler's running-gate enables (the strength compare from
+  `u_reg_port.strong_threshold`, -0.30 ns, with the gate's clock pin 1.0 ns ahead of the launching
+  register), then replica_sub's slot processors behind `generator_next_symbol` (-0.17 ns). The round's
+  branch skew does not read a gate's own enable check, and the rest needs RTL or placement changes.
+- Core skew over both levels 1.604 ns at slow and 0.935 ns at fast against 0.8 (`make clock-trees` on
+  `rx-eco-11`): replica_sub's deep gated trees against the partitions' earliest registers, and the ECO
+  delays late registers on purpose to mend setup. A probe on `rx-eco-9` showed that balancing the late
+  branches alone takes setup to -1.188 ns at 189 endpoints, so the skew limit needs shorter logic
+  together with the balancing.
+- Flat hold -0.003 ns at fast inside each partition copy (`u_derotator.read_sum_q`), where the partition
+  alone reads +0.018 ns: launch and capture part at the partition's clock pin, whose drive in the top
+  differs from the level's. The partition's round on corner capacitance gives +0.047 ns at its sign-off
+  (run B of `runs/rx-eco-11.rst`); it changes the partition's views and so reruns the top from synthesis.
+- Hand-off read-back on `rx-eco-11`: 14 of 16 figures within 0.1 ns of flat timing. The setup across
+  the partition boundary at slow reads 0.18 ns (func) and 0.20 ns (shift) more on the views than flat,
+  since the partition's Liberty views carry no OCV derate.
 - R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
   or place them. Rules of `doc/interface.rst` that no run covers are listed in `doc/verification.rst`.
-- The partition's `sts_busy` description and the register port's access timing differ between
-  `doc/interface.rst` and the RTL (listed in `doc/verification.rst`).
+- A `CODE_POS` or `CODE_NEG` write that meets a scheduler start can leave the scheduler's same-code
+  record one code behind the context until its next start (found by reading the RTL, no run).
 - A slot whose owner's preamble ends before the load arrives gets no end index and stays loaded until a
   retire or a break (found by reading, no run).
 - One new branch of `replica_sub` (the end threshold's wrap for an end index below 8) is never reached
-  by the bench, and top mutant 9 now survives because its equivalence proof stops at the check's CPU
-  limit (it was proved equivalent on the same partition RTL before).
+  by the bench. Top mutant 9 is proved equivalent in some runs and stops at the check's CPU limit in
+  others (proved in CI of `6aef31e`).
 - The kit's extra DRC rules are left out at the top (`[decks] extra_rules = false`), as a release leaves
   them out over 10,000 cells.
 
@@ -198,8 +198,8 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`313dcf4`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 53 seconds with 3 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change this README only.
+`6aef31e`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 48 seconds with 3 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with ECO rounds at each level (one at
 the partition, two at the top). The partition's `signoff` run starts once its views are written and runs
