@@ -20,7 +20,8 @@ R6     ``30bcc81``  SIGNOFF FAIL topaz_ctx on ``gatesim``: with the new bench ch
 R7     ``dabfc00``  **SIGNOFF PASS topaz_ctx** (28 passed); SIGNOFF FAIL topaz_rx on ``gatesim`` (the
                     partitions' RTL checks, which had no arming, fired during the bench's new reset
                     lead-in) and open on slack; own checks, hand-off views and read-back ran to the end
-R8     ``6aef31e``  sign-off runs only, on the same databases and with R7's own checks: R8_OUTCOME
+R8     ``6aef31e``  sign-off runs only, on the same databases: **SIGNOFF PASS topaz_ctx** (28 passed,
+                    17 min), **SIGNOFF OPEN topaz_rx** (28 passed; open: slack; 18 min)
 =====  ===========  =================================================================================
 
 R6's failure came from the bench, not from the design. The bench held the core reset low from time 0,

@@ -13,7 +13,7 @@ topaz_ctx,exceptions,8
 topaz_ctx,hold_slack_ns,0.018316
 topaz_ctx,max_delays_ns,5
 topaz_ctx,period_ns,7.518
-topaz_ctx,power_mw,56.8965
+topaz_ctx,power_mw,56.8956
 topaz_ctx,setup_slack_ns,0.135948
 topaz_ctx,synth_cells,35133
 topaz_ctx,timed_endpoints,20574
@@ -24,16 +24,16 @@ topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.42236e+06
+topaz_rx,cell_area_um2,1.42599e+06
 topaz_rx,core_area_um2,7.65962e+06
 topaz_rx,die_area_um2,7.7336e+06
 topaz_rx,excepted_endpoints,23809
 topaz_rx,exceptions,25
-topaz_rx,hold_slack_ns,0.028332
+topaz_rx,hold_slack_ns,0.030541
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,317.905
-topaz_rx,setup_slack_ns,-0.478978
+topaz_rx,power_mw,318.749
+topaz_rx,setup_slack_ns,-0.301454
 topaz_rx,synth_cells,102806
 topaz_rx,timed_endpoints,68508
-topaz_rx,wire_length_um,7.01172e+06
+topaz_rx,wire_length_um,7.02251e+06

@@ -21,7 +21,7 @@ partition of `ctx-route-7`, built by `make signoff` in the checkout and build fo
 `runs/rx-route-10.rst`. R7 at `dabfc00` ran the own checks, hand-off views and read-back on it, and R8
 at `6aef31e` ran both levels' sign-off on it (`runs/rx-eco-11.rst`). Figures below come from R7 and R8
 unless named otherwise. The partition gives **SIGNOFF PASS topaz_ctx** (28 passed). The top gives **SIGNOFF
-OPEN topaz_rx** (TOP_PASSED passed; open: slack): setup -0.301 ns at slow at 63 endpoints (TNS -3.626
+OPEN topaz_rx** (28 passed; open: slack): setup -0.301 ns at slow at 63 endpoints (TNS -3.626
 ns), met at typical and fast, hold met at every corner (+0.031 ns at fast), clocks now met (core port skew
 0.464 ns against 0.5, clock slew 130 ps against 150), electrical met. The project's own checks fail on
 the core clock skew over both levels (1.604 ns at slow against 0.8; insertion 5.089 ns, within 5.1) and
@@ -82,14 +82,14 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-eco-11` sign-off (goals) |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is TOP_SIM s at the top and 22.5 s in the partition's run of R7 | `signoff run` in `make signoff` R7, `doc/verification.rst` |
-| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 22.7 s at the top (R8) and 22.5 s in the partition's run (R7) | `signoff run` in R7 and R8, `doc/verification.rst` |
+| Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 and R8 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
 | Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.36% | `func-rx2`, `ctx-func-after` (`runs/mutants.rst`) |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `6aef31e` and `make signoff` R7, `runs/mutants.rst` |
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) with the bench of `6aef31e`; mutant 9 was proved equivalent in this run, and survivors 10, 22, 94 and 97 change nothing the ports can show | CI of `6aef31e` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-7` sign-off (SIGNOFF PASS in `make signoff` R4, R5 and R7; database bit for bit `ctx-route-4`) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast (+0.047 ns with the round on corner capacitance, run B of `runs/rx-eco-11.rst`) | `ctx-route-7` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (`make signoff` R7 of `dabfc00`), `rx-place-14` |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14` |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
 | Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
 | Slew, capacitance and fanout, top | within Liberty's limits | met at every corner; clock pins at most 130 ps at typical against 150 | `rx-eco-11` sign-off |
@@ -127,9 +127,9 @@ Closed:
   self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
   `doc/plan.rst`.
 - The partition: **SIGNOFF PASS** from `make signoff`, from an empty build folder (R1 of `4da2bd8`) and
-  again in R3, R4, R5 and R7 (`dabfc00`), each time bit for bit the database of `ctx-route-4` after its
+  again in R3, R4, R5, R7 and R8 (`6aef31e`), each time bit for bit the database of `ctx-route-4` after its
   ECO round (`runs/rx-route-10.rst`, `runs/rx-eco-11.rst`).
-- One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5 and R7);
+- One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5; R8 for the sign-off runs alone);
   the top's `levels` check reads the partition's report of the same build.
 - The top's clocks (`rx-eco-11`): core port skew 0.464 ns against 0.5 after the chain ends were moved
   toward their clock's mean, clock pins at most 130 ps at typical after the slew twins. Top hold at
