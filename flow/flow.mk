@@ -574,10 +574,13 @@ ECO_GATE_REACH ?=
 eco-rx: ECO_GATE_REACH = 100
 ECO_SPEF_DIR ?=
 # Capacitance factors of the corners whose parasitics the flow's nominal SPEF
-# stands for (flow/lib/eco.tcl, CORNER CAPACITANCE). The partition was signed
-# off from rounds on the nominal SPEF, and keeps them.
+# stands for (flow/lib/eco.tcl, CORNER CAPACITANCE). The partition's round read
+# the nominal SPEF until rx-eco-10: its hold at fast then read +0.018 ns at
+# sign-off and -0.003 ns in flat timing (u_derotator.read_sum_q, the top's
+# clock driver at the partition pin); with the factors it read -0.007 ns at 9
+# endpoints and repaired them to +0.054 ns (13 cells, runs/rx-eco-10.rst).
 ECO_CORNER_CAP ?=
-eco-rx eco-timing-rx: ECO_CORNER_CAP = slow:1.12 fast:0.88
+eco-ctx eco-rx eco-timing-rx: ECO_CORNER_CAP = slow:1.12 fast:0.88
 # Delay cells that clock a gated branch later where its captures miss setup
 # and its launches have room (flow/lib/eco.tcl, BRANCH SKEW), at most
 # ECO_SKEW_MAX_CELLS a branch, none where its capture hold at fast would fall
