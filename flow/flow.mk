@@ -556,7 +556,10 @@ phys-checks-fault: clock-trees-fault gray-buses-fault flat-timing-fault ir-curre
 ECO_CORNERS ?= slow typ fast
 # Rounds a level's ECO takes, each from the routed result of the one before
 ECO_ROUNDS ?= 1
-eco-rx: ECO_ROUNDS = 2
+# The partition's second round finds nothing to do once the hold leftovers are
+# judged on the extracted nets (flow/lib/eco.tcl, HOLD LEFTOVERS), and stands
+# in case the first round's routing leaves an endpoint below the margin
+eco-ctx eco-rx: ECO_ROUNDS = 2
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1

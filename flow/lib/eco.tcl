@@ -875,6 +875,11 @@ if {$setup_misses > 0} {
 }
 if {$hold_misses > 0} {
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  # repair_timing judges the nets it visits on its placement estimate: on the
+  # partition's routed database it read +0.053 ns at fast where the extracted
+  # nets give +0.011 ns, left both endpoints as they were, and so did the step
+  # below. The extracted parasitics are read again first.
+  eco_read_parasitics
 }
 
 # HOLD LEFTOVERS
