@@ -26,17 +26,39 @@ proc scan_ends_is_flop {inst} {
 # The element that drives a net through buffers: {instance attach} where
 # attach is the pin or port on the instance's own output net that leads on
 # toward the start net (a buffer's input or the start's own load)
+# The attach moves back past a buffer only while the buffer's output net has
+# no other load: on rx-eco-12 a buffer drove both the port's path and the
+# functional loads of g_lane[0].u_lane_rx.entry[12], and moving its input to
+# the new end gave those loads another register (sign-off equiv: 406
+# registers differ)
+proc scan_ends_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc scan_ends_source {net first} {
   set attach $first
+  set frozen 0
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return {}
     }
+    if {[scan_ends_loads $net] != 1} {
+      set frozen 1
+    }
     set inst [$driver getInst]
     if {[scan_ends_is_buffer $inst]} {
-      set attach [$inst findITerm A]
-      set net [$attach getNet]
+      set input [$inst findITerm A]
+      if {!$frozen} {
+        set attach $input
+      }
+      set net [$input getNet]
       continue
     }
     return [list $inst $attach]
@@ -55,6 +77,11 @@ proc scan_ends_sinks {net {attach ""}} {
     if {[scan_ends_is_buffer $inst]} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
+        # a buffer that also drives other loads is not moved: its sinks then
+        # lead from their own pins
+        if {[scan_ends_loads $output] != 1} {
+          set lead ""
+        }
         lappend sinks {*}[scan_ends_sinks $output $lead]
       }
     } elseif {$pin eq "SCD" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])
