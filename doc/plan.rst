@@ -679,8 +679,11 @@ failing test, and is listed here.
   time 0, its synchronizer started low, and ``end_order`` and the end indices behind a closed clock gate
   kept their random start values, while the checks were already armed. The bench now holds the core reset
   high for four cycles before asserting it, so the synchronizer falls and every flip-flop takes the
-  reset, and the checks wait for that edge. Synthesis leaves the checks out, so the netlists are the
-  same. A copy with ``end_order`` inverted still stops ``slot_release`` on the check at 5527 ns.
+  reset, and the checks wait for that edge. Synthesis keeps no register or gate for the checks, but
+  the netlists are not the same: with the arming the partition synthesized to 35,230 cells against
+  35,135 at ``ececa32``, the same 4,528 flip-flops and a different mapping of the logic (R9 and a
+  scratch synthesis of ``ececa32``, ``runs/rx-eco-12.rst``), so the routed results of both levels are new
+  draws. A copy with ``end_order`` inverted still stops ``slot_release`` on the check at 5527 ns.
 * The partition's simulation checks (``cir_acc``, ``correlator``, ``ctx_input``, ``derotator``,
   ``window_schedule``) arm on the same falling edge. With the bench's new reset, the top's gate-level
   sign-off runs of ``make signoff`` R7 stopped on ``window_schedule`` and ``cir_acc`` checks while the

@@ -68,3 +68,8 @@ ctx-route-7,topaz_ctx,eco,0.136,,0.018,0,0,,,b9349e1,make signoff R4: partition 
 rx-eco-10,topaz_rx,eco,-0.748,,-0.079,0,0,,,b9349e1,make signoff R4: round 1 after routing -0.748 at 373 below 0.05 (17 twins; 79 delay cells; 5 chain ends moved); round 2 (225 delay cells incl. leaf registers; estimate -0.075 at 43) stopped on 27 unrouted local nets (FLW-0959); not signed off (runs/rx-eco-10.rst)
 ctx-route-8,topaz_ctx,eco,0.136,,0.047,0,0,,,f3b5a4d,run B: partition round with corner capacitance (13 hold cells); SIGNOFF PASS topaz_ctx 28 passed; views changed so the top ran again from synthesis in that checkout and reproduced R5's first round exactly; stopped in its second round; setting taken back out in bb8f7c8 (runs/rx-eco-11.rst)
 rx-eco-11,topaz_rx,eco,-0.301,-3.626,0.031,0,0,1425991,69943,1ec9aa9,make signoff R5: two ECO rounds on rx-route-10 (17 twins; 79 then 225 delay cells incl. leaf registers; 5+1 chain ends moved; 27 local nets guided); clocks met (port skew 0.464; clock slew 130 ps); setup -0.301 at 63; core insertion 5.089 skew 1.604 at slow; flat hold -0.003; signed off again in R7 and R8 (runs/rx-eco-11.rst)
+ctx-route-9,topaz_ctx,eco,0.130,,0.011,0,0,660106,39114,6c0025d,make signoff R9 from an empty build folder: new synthesis draw (35228 cells against 35133 before the check arming); one round on corner capacitance (4 cells added); SIGNOFF PASS topaz_ctx 28 passed (runs/rx-eco-12.rst)
+ctx-route-10,topaz_ctx,eco,0.130,,0.053,0,0,,,38ff30c,probe on ctx-route-9: hold leftovers judged on the extracted nets after repair_timing -hold (5 delay cells in place of 3) and a second round that finds nothing; signoff --only slack: hold +0.053 at fast; the rest of sign-off not run (runs/rx-eco-12.rst)
+rx-eco-12,topaz_rx,eco,-0.589,-19.84,-0.009,0,0,1426300,,6c0025d,make signoff R9 from an empty build folder: two rounds; SIGNOFF FAIL topaz_rx: equiv/rtl/gatesim fail (round 2's chain-end step moved a weak-driver buffer with three functional loads of g_lane[0].u_lane_rx.entry[12]; fixed in e28bf0c); setup -0.589 at 132; output hold -0.009; flat hold -0.006 (runs/rx-eco-12.rst)
+rx-eco-13,topaz_rx,eco,-0.420,,-0.006,0,0,,,cd9adea,run B: scheduler running code on an enable (branch commit, not on main) on ctx-route-9 at 6 threads; sign-off setup -0.420 at 212 still on the strength compare, now at the registers' D pins; hold -0.006 at 1; equiv pass (runs/rx-eco-12.rst)
+rx-eco-12b,topaz_rx,eco,-0.590,-16.05,-0.008,0,0,,,e28bf0c,A2: R9's second round again by hand with the fixed chain-end walk and the hold re-read; signoff --only equiv slack electrical clocks: equiv pass; setup -0.590 at 109; output hold -0.008 at 5 rpt_data ports; SRAM A_DOUT[6] 64.76 fF; not a make signoff (runs/rx-eco-12.rst)

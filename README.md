@@ -28,6 +28,18 @@ the core clock skew over both levels (1.604 ns at slow against 0.8; insertion 5.
 on flat hold (-0.003 ns inside each partition copy at fast). The other own checks pass (power, grid current and IR, Gray buses, scan shift, floorplans). Release 1.0 goes out from
 this database with these misses listed: the design is not signed off, since the top is not.
 
+**Latest run: `make signoff` R9 from an empty build folder at `6c0025d`** (`runs/rx-eco-12.rst`), the
+first of both levels from one clean commit with nothing built before. It gave **SIGNOFF PASS
+topaz_ctx** (28 passed; `ctx-route-9`, setup +0.130 ns, hold +0.011 ns) and **SIGNOFF FAIL topaz_rx**
+(`rx-eco-12`: 21 passed; failed gatesim, equiv, rtl, power, ir, clocks, electrical; open slack at
+-0.589 ns). R9 synthesized the RTL with its simulation checks armed for the first time, and both
+levels came out as new synthesis draws, unlike `rx-eco-11`. Its top failed equivalence through a fault
+of the flow, not of the RTL: the second ECO round's chain-end step moved a buffer that also fed three
+functional loads of a lane entry register. `e28bf0c` fixes the step; `38ff30c` makes the ECO judge
+hold leftovers on the extracted nets (the partition then reads +0.053 ns at sign-off) and gives the
+partition a second round. Neither has been through a whole `make signoff` yet, so `rx-eco-11` stays
+the release database. The whole of R9 took about four and a half hours on this machine.
+
 The top's ECO rounds of `rx-eco-11` ran in R5 at `1ec9aa9`: leaf-register skew in round 2, chain ends
 moved toward their clock's mean arrival (the four sample buffer tails that set the port skew), clock
 twins at a 0.17 ns slew bound, an insertion bound and guides for nets inside one routing cell. R7 found
@@ -36,10 +48,12 @@ hand-off steps, and R8 the sign-off runs. In between, R6 at `30bcc81` stopped on
 bench checks, every run of seed 1 failed an assertion at 189 ns on flip-flops that a simulation started
 in reset had left unreset. `dabfc00` gives the core reset a falling edge in the bench and arms the
 top's simulation checks on it, and `6aef31e` the partition's, whose checks had fired in R7's top
-gate-level runs during the new reset lead-in. Synthesis leaves the checks out, and sign-off's
+gate-level runs during the new reset lead-in. Synthesis keeps no cell for the checks, and sign-off's
 equivalence check proves the netlists equal to this RTL; the changed RTL files kept their earlier dates
 in that checkout, so `make` did not synthesize either level again. A build from an empty folder runs
-synthesis again.
+synthesis again, and R9 showed that it then maps the logic differently (the partition 35,230 cells
+against 35,135, with the same flip-flops), so `rx-eco-11` is not what a build of `6aef31e` from an
+empty folder gives.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
 a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The latest two,
@@ -130,7 +144,9 @@ Closed:
   again in R3, R4, R5, R7 and R8 (`6aef31e`), each time bit for bit the database of `ctx-route-4` after its
   ECO round (`runs/rx-route-10.rst`, `runs/rx-eco-11.rst`).
 - One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5; R8 for the sign-off runs alone);
-  the top's `levels` check reads the partition's report of the same build.
+  the top's `levels` check reads the partition's report of the same build. R9 ran every stage, both
+  sign-off runs, the own checks and the hand-off steps from an empty build folder at one commit
+  (`6c0025d`) in 4 h 45 min; its top failed, as listed under open.
 - The top's clocks (`rx-eco-11`): core port skew 0.464 ns against 0.5 after the chain ends were moved
   toward their clock's mean, clock pins at most 130 ps at typical after the slew twins. Top hold at
   every corner and the slew, capacitance and fanout limits. Core insertion over both levels 5.089 ns,
@@ -161,6 +177,15 @@ Open:
   `u_reg_port.strong_threshold`, -0.30 ns, with the gate's clock pin 1.0 ns ahead of the launching
   register), then replica_sub's slot processors behind `generator_next_symbol` (-0.17 ns). The round's
   branch skew does not read a gate's own enable check, and the rest needs RTL or placement changes.
+  R9 at `6c0025d` read -0.589 ns at 132 on a new synthesis draw. A top with the running code loaded
+  through an enable instead of the gate (run B, branch commit `cd9adea`, not on main) read -0.420 ns
+  with the strength compare still worst, now at the registers' D pins: the compare needs retiming
+  (`runs/rx-eco-12.rst`).
+- R9's top (`rx-eco-12`) failed sign-off's equivalence, RTL comparison and gate-level runs: its second
+  ECO round's chain-end step moved a weak-driver buffer together with three functional loads of
+  `g_lane[0].u_lane_rx.entry[12]`. `e28bf0c` fixes the step, and the same round run again on R9's
+  database with the fix passes equivalence (A2, not a `make signoff`). `38ff30c` judges the ECO's hold
+  leftovers on the extracted nets. Neither fix has been through a whole `make signoff`.
 - Core skew over both levels 1.604 ns at slow and 0.935 ns at fast against 0.8 (`make clock-trees` on
   `rx-eco-11`): replica_sub's deep gated trees against the partitions' earliest registers, and the ECO
   delays late registers on purpose to mend setup. A probe on `rx-eco-9` showed that balancing the late
@@ -170,6 +195,9 @@ Open:
   alone reads +0.018 ns: launch and capture part at the partition's clock pin, whose drive in the top
   differs from the level's. The partition's round on corner capacitance gives +0.047 ns at its sign-off
   (run B of `runs/rx-eco-11.rst`); it changes the partition's views and so reruns the top from synthesis.
+  In R9 that round left the partition at +0.011 ns and flat hold at -0.006 ns, since it judged its
+  leftovers on a placement estimate; with `38ff30c` the partition reads +0.053 ns (sign-off slack check
+  alone, probe `ctx-route-10`), not yet through the top.
 - Hand-off read-back on `rx-eco-11`: 14 of 16 figures within 0.1 ns of flat timing. The setup across
   the partition boundary at slow reads 0.18 ns (func) and 0.20 ns (shift) more on the views than flat,
   since the partition's Liberty views carry no OCV derate.
