@@ -179,7 +179,10 @@ signoff``; the other sign-off checks did not run on it.
   Sign-off's hold checks inside the top pass at every corner; output hold at fast misses by 0.008 ns at
   five ``rpt_data`` ports (as in R9).
 - Setup at slow -0.590 ns at 109 endpoints (TNS -16.05 ns), worst ``u_sample_buf.replay_due_index[1]`` to
-  ``[30]``; ``electrical`` fails only on ``u_sample_buf.g_sram[1]`` ``A_DOUT[6]`` (64.76 fF against 64).
+  ``[30]``; ``electrical`` fails only on ``u_sample_buf.g_sram[1]`` ``A_DOUT[6]`` (64.76 fF against 64);
+  ``clocks`` fails on 6 clock pins at 179.3 ps at typical (limit 150; ``u_replica_sub.sub_index[21]``),
+  as in R9. Verdict of this partial run: ``SIGNOFF FAIL topaz_rx (not signed off): 1 passed; failed:
+  clocks, electrical; open: slack``.
 
 Not run and open
 ----------------
