@@ -24,6 +24,7 @@ module reg_port (
   output logic             auto_sub,
   output logic [3:0]       sub_contexts,
   output logic [16:0]      strong_threshold,
+  output logic [16:0]      strong_threshold_next,
   output logic             command_valid,
   output logic [1:0]       command_context,
   output logic [1:0]       command_code,
@@ -161,6 +162,9 @@ module reg_port (
   logic [7:0] count_index_write;
 
   assign top_write = (state == PORT_ACCESS) & access_write & ~partition_access;
+
+  // The threshold's next value, which the scheduler compares a cycle ahead
+  assign strong_threshold_next = (top_write && access_addr == ADDRESS_STRONG) ? access_data[16:0] : strong_threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

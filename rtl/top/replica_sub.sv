@@ -1438,10 +1438,10 @@ module replica_sub (
       prepare_valid <= 1'b0;
     end else begin
       if (load_select) begin
-        generator_index <= (generator_index == WRAP - 32'd1) ? 32'd0 : generator_index + 32'd1;
+        generator_index <= (generator_index == WRAP - 32'd1) ? 32'd0 : increment(generator_index);
         generator_position <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? 7'd0 : generator_position + 7'd1;
         generator_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_next_symbol : generator_symbol;
-        generator_next_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? generator_next_symbol + 16'd1 : generator_next_symbol;
+        generator_next_symbol <= (generator_position == 7'(SYMBOL_WORDS - 1)) ? 16'(increment(32'(generator_next_symbol))) : generator_next_symbol;
         warm_left <= (warm_left != 3'd0) ? warm_left - 3'd1 : warm_left;
       end
       select_valid <= load_select | (select_valid & ~load_prepare);
@@ -1975,6 +1975,8 @@ module replica_sub (
   end
   end_order_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) end_order == at_or_after(end_index[0], end_index[1]));
   warm_index_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) warm_index == ((replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps))));
+  // The generator's prefix-tree increments equal + 1
+  generator_increment_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) increment(generator_index) == generator_index + 32'd1 && 16'(increment(32'(generator_next_symbol))) == generator_next_symbol + 16'd1);
   rebase_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rebase_index == ((replay_first_index == 32'd0) ? WRAP - 32'd1 : replay_first_index - 32'd1));
   live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 

@@ -277,11 +277,25 @@ module sample_buf (
       due_gap <= 12'(start_offset) + 12'(live_strobe);
       invalid_remaining <= (start_words > words_written) ? start_words - words_written : 11'd0;
     end else begin
-      due_index <= emit_replay ? ((due_index == WRAP - 32'd1) ? 32'd0 : due_index + 32'd1) : due_index;
+      due_index <= emit_replay ? ((due_index == WRAP - 32'd1) ? 32'd0 : due_increment) : due_index;
       due_gap <= due_gap + 12'(live_strobe) - 12'(emit_replay);
       invalid_remaining <= (emit_replay && invalid_remaining != 11'd0) ? invalid_remaining - 11'd1 : invalid_remaining;
     end
   end
+
+  // due_index + 1 with its carries in a prefix tree: synthesis builds a ripple
+  // chain from +, which took most of a cycle over 32 bits
+  logic [31:0] due_ones;       // due_index[i:0] all ones
+  logic [31:0] due_increment;
+
+  always_comb begin
+    due_ones = due_index;
+    for (int d = 1; d < 32; d = d * 2) begin
+      due_ones = due_ones & ((due_ones << d) | ((32'd1 << d) - 32'd1));
+    end
+  end
+
+  assign due_increment = due_index ^ {due_ones[30:0], 1'b1};
 
   // The first replayed word, which a context started with the replay takes first
   logic first_word_due;
@@ -579,6 +593,8 @@ module sample_buf (
   row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
   // The chosen symbols equal the differences they replace
   first_symbol_chosen: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_replay || (replay_first_symbol == last_symbol - 16'(start_symbols) && replay_next_symbol == replay_first_symbol + 16'd1 && replay_prior_symbol == replay_first_symbol - 16'd1));
+  // The prefix-tree increment is the index plus one
+  due_increment_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) due_increment == due_index + 32'd1);
   // The next row to fetch has not been overwritten by the live side
   fetch_within_ring: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(replay_active && !fetch_behind_due) || (rows_behind_current <= 10'(RING_WORDS / 4)));
 

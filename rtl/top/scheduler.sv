@@ -9,6 +9,7 @@ module scheduler (
   input  logic             auto_sub,
   input  logic [3:0]       sub_contexts,
   input  logic [16:0]      strong_threshold,
+  input  logic [16:0]      strong_threshold_next,
   input  logic             code_write,
   input  logic [1:0]       code_write_context,
   input  logic             code_write_negative,
@@ -199,13 +200,24 @@ module scheduler (
     end
   end
 
-  // Each context's strength is compared ahead of the choice, so that the
-  // compare does not follow the priority encoder
+  // Each context's strength is compared a cycle ahead, from the partition's
+  // peak and the threshold's next value, so that the registered result equals
+  // peak_q >= strong_threshold in every cycle and the compare does not lie
+  // between the threshold register and the start decision
   logic [3:0] peak_strong;
   logic [3:0] detect_first;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_strong <= 4'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        peak_strong[c] <= sts_peak[c] >= strong_threshold_next;
+      end
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_strong
-    assign peak_strong[c] = peak_q[c] >= strong_threshold;
     assign detect_first[c] = detect_eligible[c] & ~|(detect_eligible & ((4'd1 << c) - 4'd1));
   end
 
@@ -740,5 +752,18 @@ module scheduler (
       report_data <= chosen_data;
     end
   end
+
+  // CHECKS
+  // Armed on the reset's falling edge, as in sample_buf: gate-level runs
+  // start from random register values. Nothing but the check reads this
+  // register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
+  // The compare taken a cycle ahead equals the compare of the registers
+  strength_retimed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) peak_strong == {peak_q[3] >= strong_threshold, peak_q[2] >= strong_threshold, peak_q[1] >= strong_threshold, peak_q[0] >= strong_threshold});
 
 endmodule

@@ -306,6 +306,7 @@ module topaz_rx (
   logic             auto_sub;
   logic [3:0]       sub_contexts;
   logic [16:0]      strong_threshold;
+  logic [16:0]      strong_threshold_next;
   logic             command_valid;
   logic [1:0]       command_context;
   logic [1:0]       command_code;
@@ -349,6 +350,7 @@ module topaz_rx (
     .auto_sub            (auto_sub),
     .sub_contexts        (sub_contexts),
     .strong_threshold    (strong_threshold),
+    .strong_threshold_next (strong_threshold_next),
     .command_valid       (command_valid),
     .command_context     (command_context),
     .command_code        (command_code),
@@ -400,6 +402,7 @@ module topaz_rx (
     .auto_sub             (auto_sub),
     .sub_contexts         (sub_contexts),
     .strong_threshold     (strong_threshold),
+    .strong_threshold_next (strong_threshold_next),
     .code_write           (code_write),
     .code_write_context   (code_write_context),
     .code_write_negative  (code_write_negative),
