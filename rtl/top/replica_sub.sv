@@ -17,6 +17,7 @@ module replica_sub (
   input  logic [47:0]      source_data,
   input  logic [31:0]      source_index,
   input  logic             source_live,
+  input  logic             source_live_strobe,
   input  logic [6:0]       live_position,
   input  logic [15:0]      live_symbol,
   input  logic [31:0]      live_last_index,
@@ -1383,7 +1384,10 @@ module replica_sub (
   assign oldest_index = (queue_count != 2'd0) ? head_index : (prepare_valid ? prepare_index : (select_valid ? select_index : generator_index));
   assign behind_distance = 12'(oldest_index - live_last_index);
   assign behind = (behind_distance != 12'd0) & (behind_distance < 12'd8);
-  assign resync = source_strobe & source_live & ~consume & ~behind;
+  // source_live_strobe is source_strobe & source_live, and a live word is
+  // consumed exactly when ready_live holds, so the resync does not wait for the
+  // replay's emit decision
+  assign resync = source_live_strobe & ~ready_live & ~behind;
   assign resync_index = live_ahead_index;
   assign resync_position = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_position - 7'(SYMBOL_WORDS - RESYNC_AHEAD) : live_position + 7'(RESYNC_AHEAD);
   assign resync_symbol = (live_position >= 7'(SYMBOL_WORDS - RESYNC_AHEAD)) ? live_symbol + 16'd1 : live_symbol;
@@ -1977,6 +1981,8 @@ module replica_sub (
   warm_index_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) warm_index == ((replay_first_index >= 32'(warm_steps)) ? replay_first_index - 32'(warm_steps) : replay_first_index + (WRAP - 32'(warm_steps))));
   // The generator's prefix-tree increments equal + 1
   generator_increment_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) increment(generator_index) == generator_index + 32'd1 && 16'(increment(32'(generator_next_symbol))) == generator_next_symbol + 16'd1);
+  // The resync taken from the live strobe equals its definition on the source
+  resync_from_live_strobe: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (source_live_strobe == (source_strobe & source_live)) && (resync == (source_strobe & source_live & ~consume & ~behind)));
   rebase_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rebase_index == ((replay_first_index == 32'd0) ? WRAP - 32'd1 : replay_first_index - 32'd1));
   live_word_has_replica: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(source_strobe && source_live && (active != 2'd0)) || (consume));
 

@@ -20,6 +20,7 @@ module sample_buf (
   output logic [47:0] source_data,
   output logic [31:0] source_index,
   output logic        source_live,
+  output logic        source_live_strobe,
   output logic [31:0] replay_due_index,
   output logic        replay_running,
   output logic        replay_start,
@@ -572,6 +573,9 @@ module sample_buf (
   assign replay_invalid = (replay_word[11:6] == INVALID_CODE) | (invalid_remaining != 11'd0);
 
   assign source_live = from_live;
+  // A live word's strobe alone, free of the replay's emit decision, for the
+  // replica generator's resync
+  assign source_live_strobe = from_live & live_strobe & ~rewind_start;
   assign source_strobe = (from_live ? live_strobe : emit_replay) & ~rewind_start;
   assign source_valid = from_live ? live_valid : ~replay_invalid;
   assign source_data = from_live ? live_data : (replay_invalid ? 48'd0 : replay_word);

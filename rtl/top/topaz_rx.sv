@@ -166,6 +166,7 @@ module topaz_rx (
   logic [47:0] source_data;
   logic [31:0] source_index;
   logic        source_live;
+  logic        source_live_strobe;
   logic [31:0] replay_due_index;
   logic        replay_running;
   logic        replay_start;
@@ -198,6 +199,7 @@ module topaz_rx (
     .source_data           (source_data),
     .source_index          (source_index),
     .source_live           (source_live),
+    .source_live_strobe    (source_live_strobe),
     .replay_due_index      (replay_due_index),
     .replay_running        (replay_running),
     .replay_start          (replay_start),
@@ -245,6 +247,7 @@ module topaz_rx (
     .source_data           (source_data),
     .source_index          (source_index),
     .source_live           (source_live),
+    .source_live_strobe    (source_live_strobe),
     .live_position         (word_position),
     .live_symbol           (word_symbol),
     .live_last_index       (word_index),
