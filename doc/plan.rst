@@ -689,3 +689,31 @@ failing test, and is listed here.
   sign-off runs of ``make signoff`` R7 stopped on ``window_schedule`` and ``cir_acc`` checks while the
   core reset was high for its first four cycles, since those checks had no arming at all. All 12 runs
   then pass on the top's synthesized and routed netlists with seeds 1 to 3 and with ones.
+* ``37cdb98``: three path classes of the routed top at slow, after two ECO rounds (A2 on R9's database,
+  ``runs/rx-eco-12.rst``; ``rx-eco-11``; run B):
+
+  - ``due_index`` of ``sample_buf`` counted through a 32-bit ripple chain that synthesis builds from
+    ``+ 1``: 7.56 ns from the register's output to ``due_index[30]``, -0.590 ns, the worst path of A2.
+    It now increments through a prefix tree of its all-ones prefixes, as ``replica_sub``'s decrements
+    already did, and so do the generator's index and next symbol in ``replica_sub``.
+  - The strength compare: ``u_reg_port.strong_threshold`` through ``peak_q >= strong_threshold``, the
+    slot choice and the start decision to the running-code enables, the worst path of ``rx-eco-11``
+    (-0.301 ns) and of run B (-0.420 ns, with the running code on an enable). The scheduler now registers
+    the compare from the partition's peak (``sts_peak``) and the threshold's next value, which
+    ``reg_port`` exports (``strong_threshold_next``), so the registered result equals
+    ``peak_q >= strong_threshold`` in every cycle.
+
+  Assertions ``due_increment_exact``, ``generator_increment_exact`` and ``strength_retimed`` hold each
+  new form equal to the one it replaces in every cycle of every bench run; each fired on a copy with its
+  new form broken (a carry one place off, the compare's register reset to ones). A yosys SAT proof of
+  the prefix increments against ``+ 1`` over all 32-bit (and 16-bit) values also passed, and failed on the
+  broken carry. A copy that compares against the threshold's present value instead of its next value
+  passes every bench run: no run writes the threshold while a detection is pending. That case is a
+  weakness of the bench, listed in ``doc/verification.rst``.
+* ``f21afef``: the second path class of A2 (-0.538 ns) ran from ``u_sample_buf.older_row`` through the
+  replay's emit decision (``source_strobe``) across the band into ``replica_sub``'s resync and
+  ``generator_index``. A resync happens only on a live word, and a live word is consumed exactly when
+  ``ready_live`` holds, so ``replica_sub`` now takes the resync from the live word's strobe alone
+  (``source_live_strobe``, formed in ``sample_buf`` without the emit decision) and ``ready_live``. The
+  assertion ``resync_from_live_strobe`` holds both equal to their definitions on the source; it fired in
+  every bench run while the new input was left unconnected.

@@ -785,3 +785,10 @@ ones, and the code 0 fault fails on its register reads instead of on the asserti
 ``end_order`` inverted still stops ``slot_release`` on ``end_order_exact``. The start on sub in
 ``registers`` still follows the index writes, so no run starts a context before the first ``INDEX``
 write.
+
+No run writes ``STRONG`` while a detection is pending. The scheduler registers the strength compare a
+cycle ahead from the threshold's next value (``37cdb98``), and a copy of the RTL that compares against
+the threshold's present value instead, which differs only in the cycle after a ``STRONG`` write, passes
+all bench runs. The assertion ``strength_retimed`` holds the registered compare equal to
+``peak_q >= strong_threshold`` in every cycle of every run, but no run reaches the cycle where the two
+forms would part. This is a weakness of the bench and has no run.
