@@ -335,6 +335,25 @@ proc eco_twin_clock_net {net groups} {
     }
   }
   set added 0
+  # The kept share can itself lie far from the buffer: in A2 (R9's second
+  # round) a leaf buffer of replica_sub's sub tree stood 760 um from the three
+  # registers it kept, which read 179 ps of slew at typical against 150. The
+  # buffer then moves to the middle of its share, as a twin stands at the
+  # middle of its own, where a level gives ECO_GATE_REACH.
+  if {$::gate_reach_limit ne "none" && [ord::dbu_to_microns $nearest] > $::gate_reach_limit} {
+    set members [lrange $loads [expr {$keep * $size}] [expr {($keep + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] - load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 975 "clock buffer [$buffer getName] moved [format %.0f [ord::dbu_to_microns $nearest]] um to the\
+      middle of the [llength $members] loads it keeps"
+  }
   for {set group 0} {$group < $groups} {incr group} {
     if {$group == $keep} continue
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
