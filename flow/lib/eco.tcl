@@ -908,8 +908,34 @@ if {$hold_misses > 0} {
 set delays 0
 set pins [lmap end [eco_ends min $hold_margin] { $end pin }]
 foreach pin $pins {
-  if {[$pin is_top_level_port]} continue
   set name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    # An output port's miss gets its delay cell ahead of the port's buffer.
+    # These were passed over here, so the output hold that repair_timing
+    # judged met on its estimate stayed open: rpt_data at fast, -0.009 ns
+    # at sign-off in R9 and -0.008 ns in A2.
+    set path [lindex [find_timing_paths -to [get_ports $name] -path_delay min] 0]
+    if {$path eq ""} continue
+    set driver [get_property [lindex [get_property $path points] end-1] pin]
+    set inputs [get_pins -quiet -of_objects [$driver instance] -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      utl::warn FLW 976 "$name keeps its hold miss: its driver [get_full_name $driver] is no buffer"
+      continue
+    }
+    set location [[sta::sta_to_db_inst [$driver instance]] getLocation]
+    set buffer eco_hold_$delays
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins [lindex $inputs 0] \
+      -location [lmap value $location { ord::dbu_to_microns $value }] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    set setup_end [lindex [find_timing_paths -to [get_ports $name] -path_delay max] 0]
+    if {$setup_end ne "" && [$setup_end slack] * 1e9 < $setup_margin && [$block findInst $buffer] ne "NULL"} {
+      remove_buffers [get_cells $buffer]
+      utl::warn FLW 953 "$name keeps its hold miss, a delay cell would break its setup margin"
+      continue
+    }
+    incr delays
+    continue
+  }
 
   set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
   set buffer eco_hold_$delays
