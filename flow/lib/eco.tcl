@@ -1058,13 +1058,14 @@ utl::info FLW 948 "$upsized drivers upsized and $drive_buffers given a buffer fo
 eco_figures repaired
 
 # LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move
+# Cells that the repair left alone are locked, so that only new, resized and
+# moved cells (clock buffers moved to their loads) move
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]
+      || [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
     incr changed
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
