@@ -278,25 +278,50 @@ module sample_buf (
       due_gap <= 12'(start_offset) + 12'(live_strobe);
       invalid_remaining <= (start_words > words_written) ? start_words - words_written : 11'd0;
     end else begin
-      due_index <= emit_replay ? ((due_index == WRAP - 32'd1) ? 32'd0 : due_increment) : due_index;
+      due_index <= emit_replay ? (due_wrap ? 32'd0 : due_increment) : due_index;
       due_gap <= due_gap + 12'(live_strobe) - 12'(emit_replay);
       invalid_remaining <= (emit_replay && invalid_remaining != 11'd0) ? invalid_remaining - 11'd1 : invalid_remaining;
     end
   end
 
-  // due_index + 1 with its carries in a prefix tree: synthesis builds a ripple
-  // chain from +, which took most of a cycle over 32 bits
-  logic [31:0] due_ones;       // due_index[i:0] all ones
+  // due_index + 1 in four 8-bit segments. A segment takes the carry when every
+  // segment below it is all ones, which registered flags tell, so no carry
+  // runs through more than one segment in a cycle. Synthesis had turned a
+  // prefix tree over the whole index back into a 31-stage ripple chain, the
+  // worst path of the top at global route in R11 (-1.43 ns).
+  logic [3:0]  due_segment_ones;   // segment k of due_index is all ones
+  logic [3:0]  due_segment_carry;
+  logic [3:0]  due_next_ones;      // the flags of due_increment
   logic [31:0] due_increment;
+  logic        due_wrap;           // due_index is WRAP - 1
 
-  always_comb begin
-    due_ones = due_index;
-    for (int d = 1; d < 32; d = d * 2) begin
-      due_ones = due_ones & ((due_ones << d) | ((32'd1 << d) - 32'd1));
+  for (genvar k = 0; k < 4; k++) begin : g_due_segment
+    if (k == 0) begin : g_first
+      assign due_segment_carry[k] = 1'b1;
+    end else begin : g_upper
+      assign due_segment_carry[k] = &due_segment_ones[k-1:0];
     end
+    assign due_increment[8*k +: 8] = due_segment_carry[k] ? due_index[8*k +: 8] + 8'd1 : due_index[8*k +: 8];
+    assign due_next_ones[k] = due_segment_carry[k] ? (due_index[8*k +: 8] == 8'hFE) : due_segment_ones[k];
   end
 
-  assign due_increment = due_index ^ {due_ones[30:0], 1'b1};
+  // WRAP is a whole number of top segments, so WRAP - 1 is all ones below them
+  if (WRAP[23:0] != 24'd0) begin : g_wrap_segments
+    $error("due_wrap needs WRAP to be a multiple of 2**24");
+  end
+  assign due_wrap = (&due_segment_ones[2:0]) & (due_index[31:24] == 8'(WRAP >> 24) - 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_segment_ones <= 4'b0000;
+    end else if (start_replay) begin
+      for (int k = 0; k < 4; k++) begin
+        due_segment_ones[k] <= &start_index[8*k +: 8];
+      end
+    end else if (emit_replay) begin
+      due_segment_ones <= due_wrap ? 4'b0000 : due_next_ones;
+    end
+  end
 
   // The first replayed word, which a context started with the replay takes first
   logic first_word_due;
@@ -597,8 +622,10 @@ module sample_buf (
   row_word_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(emit_replay && !fifo_match && !held_ready && !older_ready) || (due_gap <= 12'd3));
   // The chosen symbols equal the differences they replace
   first_symbol_chosen: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !start_replay || (replay_first_symbol == last_symbol - 16'(start_symbols) && replay_next_symbol == replay_first_symbol + 16'd1 && replay_prior_symbol == replay_first_symbol - 16'd1));
-  // The prefix-tree increment is the index plus one
-  due_increment_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) due_increment == due_index + 32'd1);
+  // The segment flags follow the index, and the segmented increment and the
+  // wrap test equal their plain forms
+  due_segments_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) due_segment_ones == {&due_index[31:24], &due_index[23:16], &due_index[15:8], &due_index[7:0]});
+  due_increment_exact: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) due_increment == due_index + 32'd1 && due_wrap == (due_index == WRAP - 32'd1));
   // The next row to fetch has not been overwritten by the live side
   fetch_within_ring: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(replay_active && !fetch_behind_due) || (rows_behind_current <= 10'(RING_WORDS / 4)));
 
