@@ -717,3 +717,19 @@ failing test, and is listed here.
   (``source_live_strobe``, formed in ``sample_buf`` without the emit decision) and ``ready_live``. The
   assertion ``resync_from_live_strobe`` holds both equal to their definitions on the source; it fired in
   every bench run while the new input was left unconnected.
+* ``5ab352e``: the prefix tree of ``37cdb98`` did not survive synthesis. ABC's area script mapped the
+  increment of ``due_index`` back into a 31-stage chain of ``sg13g2_nor2_2`` and inverters, since every
+  prefix of the index is needed and a chain shares them at the least area. Timed with ideal clocks on
+  R11's synthesized netlist it arrived 2.70 ns late at ``due_index[31]``, and it was the worst path of
+  the top at global route in R11 (-1.43 ns). ABC's delay target does not reach that script (a
+  synthesis with ``ABC_CLOCK_PERIOD_IN_PS`` at 5.5 ns gave the same netlist), and the speed script gave
+  -5.84 ns. The index now counts in four 8-bit segments with a registered all-ones flag for each, so
+  a segment takes its carry from flags of the segments below it and no carry runs through more than
+  8 bits in a cycle; the wrap test reads the flags too. The assertions ``due_segments_exact`` and
+  ``due_increment_exact`` hold the flags, the increment and the wrap test equal to their plain forms
+  in every cycle; each fired on a broken copy (the flag taken at ``FF`` instead of ``FE``, the reset
+  value of a flag set), and a yosys SAT proof of one step over all 32-bit indices passed and failed on
+  the first of those. The bench (19 of 19), coverage and mutants of ``topaz_rx`` pass. The top on
+  R11's partition (C3, ``runs/rx-eco-14.rst``) read -1.023 ns at global route against R11's -1.427 ns,
+  with ``u_replica_sub.newest_index`` worst. ``generator_index`` keeps the prefix function, which
+  synthesis may chain in the same way.
