@@ -268,22 +268,6 @@ module sample_buf (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      due_index <= 32'd0;
-      due_gap <= 12'd0;
-      invalid_remaining <= 11'd0;
-    end else if (start_replay) begin
-      due_index <= start_index;
-      due_gap <= 12'(start_offset) + 12'(live_strobe);
-      invalid_remaining <= (start_words > words_written) ? start_words - words_written : 11'd0;
-    end else begin
-      due_index <= emit_replay ? (due_wrap ? 32'd0 : due_increment) : due_index;
-      due_gap <= due_gap + 12'(live_strobe) - 12'(emit_replay);
-      invalid_remaining <= (emit_replay && invalid_remaining != 11'd0) ? invalid_remaining - 11'd1 : invalid_remaining;
-    end
-  end
-
   // due_index + 1 in four 8-bit segments. A segment takes the carry when every
   // segment below it is all ones, which registered flags tell, so no carry
   // runs through more than one segment in a cycle. Synthesis had turned a
@@ -320,6 +304,22 @@ module sample_buf (
       end
     end else if (emit_replay) begin
       due_segment_ones <= due_wrap ? 4'b0000 : due_next_ones;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_index <= 32'd0;
+      due_gap <= 12'd0;
+      invalid_remaining <= 11'd0;
+    end else if (start_replay) begin
+      due_index <= start_index;
+      due_gap <= 12'(start_offset) + 12'(live_strobe);
+      invalid_remaining <= (start_words > words_written) ? start_words - words_written : 11'd0;
+    end else begin
+      due_index <= emit_replay ? (due_wrap ? 32'd0 : due_increment) : due_index;
+      due_gap <= due_gap + 12'(live_strobe) - 12'(emit_replay);
+      invalid_remaining <= (emit_replay && invalid_remaining != 11'd0) ? invalid_remaining - 11'd1 : invalid_remaining;
     end
   end
 
