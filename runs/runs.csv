@@ -73,3 +73,7 @@ ctx-route-10,topaz_ctx,eco,0.130,,0.053,0,0,,,38ff30c,probe on ctx-route-9: hold
 rx-eco-12,topaz_rx,eco,-0.589,-19.84,-0.009,0,0,1426300,,6c0025d,make signoff R9 from an empty build folder: two rounds; SIGNOFF FAIL topaz_rx: equiv/rtl/gatesim fail (round 2's chain-end step moved a weak-driver buffer with three functional loads of g_lane[0].u_lane_rx.entry[12]; fixed in e28bf0c); setup -0.589 at 132; output hold -0.009; flat hold -0.006 (runs/rx-eco-12.rst)
 rx-eco-13,topaz_rx,eco,-0.420,,-0.006,0,0,,,cd9adea,run B: scheduler running code on an enable (branch commit, not on main) on ctx-route-9 at 6 threads; sign-off setup -0.420 at 212 still on the strength compare, now at the registers' D pins; hold -0.006 at 1; equiv pass (runs/rx-eco-12.rst)
 rx-eco-12b,topaz_rx,eco,-0.590,-16.05,-0.008,0,0,,,e28bf0c,A2: R9's second round again by hand with the fixed chain-end walk and the hold re-read; signoff --only equiv slack electrical clocks: equiv pass; setup -0.590 at 109; output hold -0.008 at 5 rpt_data ports; SRAM A_DOUT[6] 64.76 fF; not a make signoff (runs/rx-eco-12.rst)
+ctx-route-11,topaz_ctx,eco,0.130,,0.053,0,0,660139,39116,aa99011,make signoff R11 from an empty build folder: SIGNOFF PASS topaz_ctx (28 passed); hold leftovers judged on extracted nets (38ff30c) as the probe ctx-route-10 predicted; 56.94 mW; runs/rx-eco-14.rst
+rx-eco-14,topaz_rx,eco,-0.342,-4.925,-0.025,0,0,1415357,69545,df73594,make signoff R11 (started at aa99011; checkout at df73594 before the top's ECO rounds): SIGNOFF FAIL topaz_rx (27 passed; failed electrical A_DOUT[29] 64.83 fF; open slack): setup -0.342 at 61 on the due_index ripple chain; hold -0.025 at one scan input; clocks pass; equiv and gate-level runs pass; runs/rx-eco-14.rst
+rx-grt-12,topaz_rx,5_1_grt,-1.023,-297.2,,0,,,,5ab352e,probe C3 on ctx-route-11 at 6 threads: due_index in segments with registered flags; global route -1.023 against R11's -1.427; worst sub_index to newest_index
+rx-route-11,topaz_rx,6_final,-1.644,,-0.213,0,0,,,5ab352e,detailed route of rx-grt-12 (round's own figures before the ECO: 1056 endpoints below 0.05 against 1331 in R11); rounds not finished at the record

@@ -5,35 +5,35 @@ topaz_ctx,bench_load_end_ns,166205
 topaz_ctx,bench_load_start_ns,54718.5
 topaz_ctx,bench_stream_interval_us,200.806
 topaz_ctx,bench_stream_msps,499.249
-topaz_ctx,cell_area_um2,659231
+topaz_ctx,cell_area_um2,660139
 topaz_ctx,core_area_um2,1.16913e+06
 topaz_ctx,die_area_um2,1.21655e+06
 topaz_ctx,excepted_endpoints,4080
 topaz_ctx,exceptions,8
-topaz_ctx,hold_slack_ns,0.018316
+topaz_ctx,hold_slack_ns,0.052608
 topaz_ctx,max_delays_ns,5
 topaz_ctx,period_ns,7.518
-topaz_ctx,power_mw,56.8956
-topaz_ctx,setup_slack_ns,0.135948
-topaz_ctx,synth_cells,35133
+topaz_ctx,power_mw,56.9367
+topaz_ctx,setup_slack_ns,0.130075
+topaz_ctx,synth_cells,35228
 topaz_ctx,timed_endpoints,20574
-topaz_ctx,wire_length_um,1.51604e+06
+topaz_ctx,wire_length_um,1.52026e+06
 topaz_rx,bench_idle_end_ns,22806.7
 topaz_rx,bench_idle_start_ns,2584.13
 topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.42599e+06
+topaz_rx,cell_area_um2,1.41536e+06
 topaz_rx,core_area_um2,7.65962e+06
 topaz_rx,die_area_um2,7.7336e+06
-topaz_rx,excepted_endpoints,23809
+topaz_rx,excepted_endpoints,23683
 topaz_rx,exceptions,25
-topaz_rx,hold_slack_ns,0.030541
+topaz_rx,hold_slack_ns,-0.024994
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,318.749
-topaz_rx,setup_slack_ns,-0.301454
-topaz_rx,synth_cells,102806
-topaz_rx,timed_endpoints,68508
-topaz_rx,wire_length_um,7.02251e+06
+topaz_rx,power_mw,318.313
+topaz_rx,setup_slack_ns,-0.34239
+topaz_rx,synth_cells,102731
+topaz_rx,timed_endpoints,68125
+topaz_rx,wire_length_um,6.9749e+06

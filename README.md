@@ -28,17 +28,24 @@ the core clock skew over both levels (1.604 ns at slow against 0.8; insertion 5.
 on flat hold (-0.003 ns inside each partition copy at fast). The other own checks pass (power, grid current and IR, Gray buses, scan shift, floorplans). Release 1.0 goes out from
 this database with these misses listed: the design is not signed off, since the top is not.
 
-**Latest run: `make signoff` R9 from an empty build folder at `6c0025d`** (`runs/rx-eco-12.rst`), the
-first of both levels from one clean commit with nothing built before. It gave **SIGNOFF PASS
-topaz_ctx** (28 passed; `ctx-route-9`, setup +0.130 ns, hold +0.011 ns) and **SIGNOFF FAIL topaz_rx**
-(`rx-eco-12`: 21 passed; failed gatesim, equiv, rtl, power, ir, clocks, electrical; open slack at
--0.589 ns). R9 synthesized the RTL with its simulation checks armed for the first time, and both
-levels came out as new synthesis draws, unlike `rx-eco-11`. Its top failed equivalence through a fault
-of the flow, not of the RTL: the second ECO round's chain-end step moved a buffer that also fed three
-functional loads of a lane entry register. `e28bf0c` fixes the step; `38ff30c` makes the ECO judge
-hold leftovers on the extracted nets (the partition then reads +0.053 ns at sign-off) and gives the
-partition a second round. Neither has been through a whole `make signoff` yet, so `rx-eco-11` stays
-the release database. The whole of R9 took about four and a half hours on this machine.
+**Latest run: `make signoff` R11 from an empty build folder** (`runs/rx-eco-14.rst`). It started at
+`aa99011` (top RTL retimed in `37cdb98` and `f21afef`), and its checkout moved to `df73594` before the
+top's ECO rounds; that commit changes only the ECO script, whose changes take no step in the partition's
+round, so every stage ran the content of `df73594`. It gave **SIGNOFF PASS topaz_ctx** (28 passed;
+`ctx-route-11`, setup +0.130 ns, hold +0.053 ns) and **SIGNOFF FAIL topaz_rx** (`rx-eco-14`: 27 passed;
+failed electrical, one SRAM output at 64.83 fF against 64; open slack, setup -0.342 ns at 61 endpoints
+and hold -0.025 ns at one scan input). Equivalence, the gate-level runs, clocks (128 ps of clock slew
+at typical) and output hold pass on it, where R9's top failed them. Its worst path is a 32-bit ripple
+chain that synthesis builds for `due_index` even from a prefix tree; `5ab352e` counts that index in
+8-bit segments with registered flags and took the top's global route from -1.427 to -1.023 ns in a
+probe (C3), not yet through a `make signoff`. R11's own checks fail on core skew over both levels
+(1.539 ns), flat timing (as the level) and `check-reset-4state`, which could not compile the top at
+`aa99011` (fixed in `9d6b2a7`). The whole run took about four and a half hours. Release 1.0 stays
+`rx-eco-11`, whose top verdict (OPEN, slack only) is better than R11's (FAIL). Figures in this README
+come from the runs they name; main is at the commit that adds R11's records, after `9d6b2a7`.
+
+The run before, R9 at `6c0025d` (`runs/rx-eco-12.rst`), failed the top's equivalence through a fault
+of the ECO's chain-end step, fixed in `e28bf0c`.
 
 The top's ECO rounds of `rx-eco-11` ran in R5 at `1ec9aa9`: leaf-register skew in round 2, chain ends
 moved toward their clock's mean arrival (the four sample buffer tails that set the port skew), clock
@@ -56,10 +63,19 @@ against 35,135, with the same flip-flops), so `rx-eco-11` is not what a build of
 empty folder gives.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
-a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The latest two,
-`dabfc00` and `6aef31e`, change only when the simulation checks arm (above). The
-three before them came from the routed top's worst paths, and each keeps the same value at every port in
-every cycle:
+a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The latest
+come from the routed top's worst paths (A2 on R9's database, `rx-eco-11`, R11), and each keeps the same
+value at every port in every cycle, held by an assertion that fired on a broken copy:
+
+- `37cdb98`: the scheduler registers the strength compare from the partition's peak and the
+  threshold's next value, and the increments of `due_index` and the generator went to prefix trees.
+- `f21afef`: `replica_sub`'s resync is taken from the live word's strobe, without the replay's emit
+  decision.
+- `5ab352e` and `9d6b2a7`: synthesis had turned the prefix tree of `due_index` back into a ripple
+  chain, so the index counts in 8-bit segments with registered all-ones flags, declared ahead of
+  their use for Icarus.
+
+`dabfc00` and `6aef31e` change only when the simulation checks arm (above). The three before them:
 
 - `3e025fe`: the scheduler's end-restart bookkeeping compares the end indices themselves, keeps the
   records' clear off the index enables and compares each context's strength before the priority choice.
@@ -103,7 +119,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) with the bench of `6aef31e`; mutant 9 was proved equivalent in this run, and survivors 10, 22, 94 and 97 change nothing the ports can show | CI of `6aef31e` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-7` sign-off (SIGNOFF PASS in `make signoff` R4, R5 and R7; database bit for bit `ctx-route-4`) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast (+0.047 ns with the round on corner capacitance, run B of `runs/rx-eco-11.rst`) | `ctx-route-7` sign-off |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14` |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`; -0.342 ns at 61 on `rx-eco-14`, R11); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14`, `rx-eco-14` sign-off |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
 | Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
 | Slew, capacitance and fanout, top | within Liberty's limits | met at every corner; clock pins at most 130 ps at typical against 150 | `rx-eco-11` sign-off |
@@ -115,7 +131,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
 | Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,943 placed cells | `rx-eco-11` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow | `make clock-trees` on `rx-eco-11` (R5 and R7) |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow; R11: 5.054 and 1.539 ns at slow, 0.825 ns at fast | `make clock-trees` on `rx-eco-11` (R5 and R7) and `rx-eco-14` (R11) |
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.167 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-11` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane3_read`) and a spread of 0.202 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-11` (R7) |
 | Idle power | at most 15% of full load | 9.6% in standard cells (31.150 of 324.568 mW; SRAMs 0.001 and 10.504 mW beside them, 335.072 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-11` (R7), `doc/power.rst` |
@@ -146,7 +162,9 @@ Closed:
 - One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5; R8 for the sign-off runs alone);
   the top's `levels` check reads the partition's report of the same build. R9 ran every stage, both
   sign-off runs, the own checks and the hand-off steps from an empty build folder at one commit
-  (`6c0025d`) in 4 h 45 min; its top failed, as listed under open.
+  (`6c0025d`) in 4 h 45 min; its top failed equivalence through a fault of the ECO's chain-end step
+  (fixed in `e28bf0c`). R11 ran again from an empty build folder; its top passes equivalence, the
+  gate-level runs, clocks and output hold, and fails as listed under open.
 - The top's clocks (`rx-eco-11`): core port skew 0.464 ns against 0.5 after the chain ends were moved
   toward their clock's mean, clock pins at most 130 ps at typical after the slew twins. Top hold at
   every corner and the slew, capacitance and fanout limits. Core insertion over both levels 5.089 ns,
@@ -172,32 +190,29 @@ Closed:
 
 Open:
 
-- Top setup -0.301 ns at slow at 63 endpoints after two ECO rounds (`rx-eco-11`; -0.479 ns at 153 on
-  `rx-eco-9`). The worst paths end on the scheduler's running-gate enables (the strength compare from
-  `u_reg_port.strong_threshold`, -0.30 ns, with the gate's clock pin 1.0 ns ahead of the launching
-  register), then replica_sub's slot processors behind `generator_next_symbol` (-0.17 ns). The round's
-  branch skew does not read a gate's own enable check, and the rest needs RTL or placement changes.
-  R9 at `6c0025d` read -0.589 ns at 132 on a new synthesis draw. A top with the running code loaded
-  through an enable instead of the gate (run B, branch commit `cd9adea`, not on main) read -0.420 ns
-  with the strength compare still worst, now at the registers' D pins: the compare needs retiming
-  (`runs/rx-eco-12.rst`).
-- R9's top (`rx-eco-12`) failed sign-off's equivalence, RTL comparison and gate-level runs: its second
-  ECO round's chain-end step moved a weak-driver buffer together with three functional loads of
-  `g_lane[0].u_lane_rx.entry[12]`. `e28bf0c` fixes the step, and the same round run again on R9's
-  database with the fix passes equivalence (A2, not a `make signoff`). `38ff30c` judges the ECO's hold
-  leftovers on the extracted nets. Neither fix has been through a whole `make signoff`.
+- Top setup: -0.301 ns at slow at 63 endpoints on the release database `rx-eco-11`, and -0.342 ns at
+  61 in R11 (`rx-eco-14`, `df73594`). In R11 the strength compare and the resync path are no longer
+  among the misses (`37cdb98`, `f21afef`); the worst path is the ripple chain that synthesis builds for
+  `due_index` even from a prefix tree. `5ab352e` counts it in 8-bit segments with registered flags
+  (global route -1.023 ns against -1.427 ns in probe C3); the next classes are `newest_index`'s
+  at-or-after compare and the class sums of `replica_sub`. `5ab352e` and `9d6b2a7` have not been
+  through a `make signoff` (`runs/rx-eco-14.rst`).
+- R11's top misses hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
+  after its rounds, and one SRAM output (`u_sample_buf.g_sram[1]` `A_DOUT[29]`) by 0.83 fF of 64; round 2
+  saw the pin over its limit at its start but not at its repair step. R11's `check-reset-4state` could not
+  compile the top (Icarus rejects a use ahead of its declaration in `sample_buf`), so its own checks
+  stopped there; `9d6b2a7` fixes the order and the check passes on it. Run by hand after the build on
+  R11's databases, idle power reads 9.2% of full load (29.836 of 323.996 mW) and grid current and IR
+  pass (0.52% VSS drop in the top, 0.11% over both levels); within R11 they were not judged.
 - Core skew over both levels 1.604 ns at slow and 0.935 ns at fast against 0.8 (`make clock-trees` on
-  `rx-eco-11`): replica_sub's deep gated trees against the partitions' earliest registers, and the ECO
+  `rx-eco-11`; 1.539 and 0.825 ns on `rx-eco-14`): replica_sub's deep gated trees against the partitions' earliest registers, and the ECO
   delays late registers on purpose to mend setup. A probe on `rx-eco-9` showed that balancing the late
   branches alone takes setup to -1.188 ns at 189 endpoints, so the skew limit needs shorter logic
   together with the balancing.
-- Flat hold -0.003 ns at fast inside each partition copy (`u_derotator.read_sum_q`), where the partition
-  alone reads +0.018 ns: launch and capture part at the partition's clock pin, whose drive in the top
-  differs from the level's. The partition's round on corner capacitance gives +0.047 ns at its sign-off
-  (run B of `runs/rx-eco-11.rst`); it changes the partition's views and so reruns the top from synthesis.
-  In R9 that round left the partition at +0.011 ns and flat hold at -0.006 ns, since it judged its
-  leftovers on a placement estimate; with `38ff30c` the partition reads +0.053 ns (sign-off slack check
-  alone, probe `ctx-route-10`), not yet through the top.
+- Flat hold: -0.003 ns at fast inside each partition copy on `rx-eco-11`. In R11 the partition's round
+  judges its hold leftovers on the extracted nets (`38ff30c`, +0.053 ns at its sign-off) and flat hold
+  inside the partition copies is met; flat hold misses only at the top's own scan input above
+  (-0.025 ns).
 - Hand-off read-back on `rx-eco-11`: 14 of 16 figures within 0.1 ns of flat timing. The setup across
   the partition boundary at slow reads 0.18 ns (func) and 0.20 ns (shift) more on the views than flat,
   since the partition's Liberty views carry no OCV derate.
