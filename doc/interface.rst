@@ -99,8 +99,9 @@ Lane input
 Every rising edge of ``laneN_clk`` while lane N is out of reset writes one entry (sample, marker and
 valid) into the lane's elastic buffer, whatever ``laneN_valid`` is. Lane N carries samples 4k+N of the
 stream, so that lane 0 holds the earliest sample of each word. The converter raises ``laneN_marker`` on
-the entries of one word on all four lanes, every 64 words (the marker period P = 64). The lanes may be
-skewed against each other by up to 6 lane cycles.
+the entries of one word on all four lanes, every 64 words (the marker period P = 64). A word's samples
+reach the four lane pins within 6 lane cycles (48 ns) of each other, the phase between the lane clocks
+included.
 
 A word is valid when all four of its entries are valid. Invalid words keep their place in time: they
 are counted by the word index and correlate as zero.
@@ -124,15 +125,23 @@ position of the word in its 124-word symbol. Sample ``j`` (0 to 3) of word ``i``
 Report link
 -----------
 
-Reports are one or two 64-bit words. The words of one report leave back to back in order, with no word of
-another report between them. The receiver may hold ``rpt_ready`` low for any time. ``rpt_valid`` stays
+Reports are one or two 64-bit words. The words of one report leave in order, with no word of another
+report between them, and ``rpt_valid`` can be low for up to two cycles between them. The receiver may hold ``rpt_ready`` low for any time. ``rpt_valid`` stays
 high and ``rpt_data`` stays unchanged until the word is taken. Every report word leaves exactly once.
 
 A context's reports leave in the order in which it queued them, and its abort report comes after every
 report it had queued before the break. When reports of several contexts wait, the link serves them
 round robin. After a report of context c it takes the next report from the first of c+1, c+2, c+3 and c
-that has one waiting, and after a core reset it starts with context 0. The exception to the rules above
+that has one waiting, and after a core reset it starts with context 0. It takes a report as soon as the
+last word of the report before has entered the output queue, which holds three words including the one
+on ``rpt_data``. The exception to the rules above
 is the core reset, which withdraws a word on offer at once (``rpt_valid`` falls).
+
+A context holds one report of each type. While a word of its detection report is still queued in it
+(see Busy), its sweeps end without a detection and the search goes on, so a packet that comes meanwhile
+is missed; no report is lost. A report word that has passed to the top no longer keeps the context busy,
+so the context can become idle and take a new start while the word waits; the word keeps the epoch of
+the run that queued it.
 
 Word 0 of every report:
 
@@ -776,13 +785,13 @@ Slot fields
    * - 0 to 15
      - Tap t: [24:16] lag, [15:8] I, [7:0] Q
    * - 16
-     - [30:0] code chips that are +1
+     - [30:0] the ``CODE_POS`` copy
    * - 17
-     - [30:0] code chips that are -1
+     - [30:0] the ``CODE_NEG`` copy (a chip with both bits set is 0)
    * - 18
      - [31:16] carrier phase at the reference symbol, [15:0] phase step per symbol
    * - 19
-     - [24:0] reference symbol number
+     - [24:0] number of the window that the phase of field 18 derotates (m_ref)
    * - 20
      - [31:0] end index E
 
@@ -843,7 +852,7 @@ every context in order. A rule marked "none" is not checked by any run.
      - ``deskew``, ``idle``
    * - Word index order and its wrap at 124 x 2^25
      - ``index_wrap``
-   * - Report words back to back, held until taken, each exactly once
+   * - Report words in order with at most two idle cycles between them, held until taken, each exactly once
      - ``retire``, every run
    * - Detection, abort and preamble end report fields
      - ``sweep_edges``, ``workload``, ``resets``, ``slot_release``, ``carrier``

@@ -336,7 +336,7 @@ Every dump of window n is derotated by the window's phase ``phi_n``. The loop re
    * - Accumulate, second
      - ``step = e``, ``phi = phi + 2e``
    * - Later windows
-     - ``step = step + (e >>> step_shift)``, ``phi = phi + step + (e >>> phase_shift)``
+     - ``step = step + (e >>> step_shift)``, ``phi = phi + step + (e >>> phase_shift)`` with the new step
 
 Phase, step and e are 16 bits (65536 is one turn), and the sums wrap. Search windows use phase 0 and do
 not update the loop. The new phase applies to every dump of the next window. The angle is computed by

@@ -182,8 +182,8 @@ that must come first, and a deadline tick. -1 leaves a field out.
 Reports of one context are matched in the order of the case; the order between contexts is free unless an
 expectation names one that must come first. An optional expectation that does not match is passed over.
 A report that matches nothing, and an expected report that never comes, are errors. So every report
-word must appear exactly once. The receiver also checks that the two words of a detection report come
-back to back, that a word offered is held unchanged until taken, that ``rpt_valid`` is low during a
+word must appear exactly once. The receiver also checks that no other word comes between the two words of a
+detection report, that a word offered is held unchanged until taken, that ``rpt_valid`` is low during a
 core reset, and that the reserved bits are zero.
 
 .. list-table::
