@@ -302,15 +302,18 @@ module derotator
   end
 
   // PREAMBLE END
-  // The end is seen when the I part falls below a quarter of that of the first track window
+  // The first track window ends the preamble on an I part of zero or less, and a later one
+  // when its I part falls below a quarter of the first window's
   logic signed [LOOP_WIDTH-1:0] reference_i_q;
-  logic signed [LOOP_WIDTH+1:0] reference_i;
   logic signed [LOOP_WIDTH+1:0] loop_i_scaled;
+  logic               first_window_ended;
+  logic               later_window_ended;
   logic               preamble_ended;
 
-  assign reference_i = loop_track_first_q ? (LOOP_WIDTH + 2)'(loop_i_q) : (LOOP_WIDTH + 2)'(reference_i_q);
   assign loop_i_scaled = {loop_i_q, 2'b00};
-  assign preamble_ended = loop_valid_q && loop_track_q && loop_i_scaled < reference_i;
+  assign first_window_ended = loop_i_q[LOOP_WIDTH-1] || loop_i_q == '0;
+  assign later_window_ended = loop_i_scaled < (LOOP_WIDTH + 2)'(reference_i_q);
+  assign preamble_ended = loop_valid_q && loop_track_q && (loop_track_first_q ? first_window_ended : later_window_ended);
 
   always_ff @(posedge clk) begin
     if (loop_valid_q && loop_track_first_q) begin
@@ -473,6 +476,18 @@ module derotator
       assert (!(dump_valid && !(head_valid && head_window.active)));
       assert (!(dump_valid && reader_position_q == 6'd0 && !head_window.search && cordic_pending_q));
       assert (!(first_symbol_valid && head_pop));
+    end
+  end
+
+  // End test against the plan's form, with the first window's I part as the reference there
+  logic signed [LOOP_WIDTH+1:0] check_reference_i;
+
+  assign check_reference_i = loop_track_first_q ? (LOOP_WIDTH + 2)'(loop_i_q) : (LOOP_WIDTH + 2)'(reference_i_q);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (checks_armed && loop_valid_q && loop_track_q) begin
+      end_test_exact: assert (preamble_ended == (check_reference_i <= 0 || loop_i_scaled < check_reference_i));
     end
   end
 
