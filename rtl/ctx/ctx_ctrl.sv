@@ -347,6 +347,7 @@ module ctx_ctrl (
   logic [15:0] windows_q;
   logic [31:0] end_index_q;
   logic [8:0]  end_lag_q;
+  logic        packet_ended_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,11 +356,18 @@ module ctx_ctrl (
       windows_q <= 16'd0;
       end_index_q <= 32'd0;
       end_lag_q <= 9'd0;
+      packet_ended_q <= 1'b0;
     end else if (start_request) begin
       held_peak_q <= 17'd0;
       taps_valid_q <= 1'b0;
       windows_q <= 16'd0;
+      packet_ended_q <= 1'b0;
     end else begin
+      if (detect) begin
+        packet_ended_q <= 1'b0;
+      end else if (end_found) begin
+        packet_ended_q <= 1'b1;
+      end
       if (detection_queue) begin
         held_peak_q <= peak_magnitude;
         taps_valid_q <= 1'b1;
@@ -459,6 +467,7 @@ module ctx_ctrl (
   // Fields 18 and 19 are written as a pair from one snapshot, since field 19 commits the phase
   logic        owner_q;
   logic        load_request;
+  logic        load_after_end;
   logic        tap_sequence_q;
   logic [4:0]  tap_field_q;
   logic        phase_pending_q;
@@ -474,6 +483,9 @@ module ctx_ctrl (
   // A load during an export lets the export finish, so that the tap store ends in order
   assign load_request = ctl_load_q && running_q && taps_valid_q && !ctl_retire_q && !ctl_abort_q
                      && !(tap_sequence_q && tap_field_q < 5'd16);
+  // A load that comes once the preamble has ended exports the fields and then E at once, so that the
+  // slot's replica stops at E, and the context does not become the owner
+  assign load_after_end = packet_ended_q || end_found;
   assign tap_rotate = tap_write && tap_field < 5'd16;
   assign tap_write = tap_sequence_q || phase_pending_q || end_field_pending_q;
   assign tap_field = tap_sequence_q ? tap_field_q : phase_pending_q ? 5'd18 : 5'd20;
@@ -513,7 +525,7 @@ module ctx_ctrl (
       tap_valid_q <= tap_write;
       tap_addr_q <= tap_field;
       if (load_request) begin
-        owner_q <= 1'b1;
+        owner_q <= !load_after_end;
         tap_sequence_q <= 1'b1;
         tap_field_q <= 5'd0;
       end else if (tap_write && tap_field != 5'd20) begin
@@ -530,7 +542,7 @@ module ctx_ctrl (
       end else if (tap_write && tap_field == 5'd18) begin
         phase_pending_q <= 1'b0;
       end
-      if (end_found && owner_q) begin
+      if ((end_found && owner_q) || (load_request && load_after_end)) begin
         end_field_pending_q <= 1'b1;
       end else if (tap_write && tap_field == 5'd20) begin
         end_field_pending_q <= 1'b0;
@@ -636,5 +648,24 @@ module ctx_ctrl (
   assign tap_gain = tap_gain_copy_q;
   assign loop_shifts = loop_shifts_copy_q;
   assign nonzero_chips = nonzero_chips_q;
+
+  // CHECKS
+  // The checks wait for a falling edge of the reset, since flip-flops behind a
+  // closed clock gate take their reset only on that edge in simulation.
+  // Nothing but the checks reads this register, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always @(negedge rst_n) begin
+    checks_armed <= 1'b1;
+  end
+
+  // An export leaves the slot either with its owner in track or with E to follow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (checks_armed) begin
+      owner_in_track: assert (!(owner_q && packet_ended_q));
+      export_gets_end: assert (!(tap_write && tap_sequence_q && tap_field == 5'd19) || owner_q || end_field_pending_q);
+    end
+  end
 
 endmodule
