@@ -340,6 +340,22 @@ module scheduler (
   logic [3:0][30:0] running_positive;
   logic [3:0][30:0] running_negative;
   logic [3:0][3:0]  same_code;
+  logic [3:0]       code_take_a;
+  logic [3:0]       code_take;
+
+  // The record takes the code two cycles after start_now, as ctl_start
+  // reaches the partition pins. A write reaches the registers here a cycle
+  // before the partition's, and the partition copies them a cycle after
+  // ctl_start, so the record and the partition copy the same write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_take_a <= 4'd0;
+      code_take <= 4'd0;
+    end else begin
+      code_take_a <= start_now;
+      code_take <= code_take_a;
+    end
+  end
 
   // A chip with both bits set is zero, as a chip with neither
   for (genvar c = 0; c < 4; c++) begin : g_running_code
@@ -383,7 +399,7 @@ module scheduler (
 
     clock_gate u_running_gate (
       .clk         (clk),
-      .enable      (start_now[c]),
+      .enable      (code_take[c]),
       .test_enable (scan_en),
       .gated_clk   (running_clk)
     );
@@ -763,7 +779,56 @@ module scheduler (
     checks_armed <= 1'b1;
   end
 
+  // Model of the partition's code registers and start copies. A write reaches
+  // them a cycle after code_write, and a start copies them a cycle after
+  // ctl_start. Only the checks read the models, so synthesis leaves them out.
+  logic [3:0]       check_write;
+  logic             check_write_negative;
+  logic [30:0]      check_write_value;
+  logic [3:0]       check_copy;
+  logic [3:0][30:0] check_positive;
+  logic [3:0][30:0] check_negative;
+  logic [3:0][30:0] check_positive_copy;
+  logic [3:0][30:0] check_negative_copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_write <= 4'd0;
+      check_write_negative <= 1'b0;
+      check_write_value <= 31'd0;
+      check_copy <= 4'd0;
+      check_positive <= '0;
+      check_negative <= '0;
+      check_positive_copy <= '0;
+      check_negative_copy <= '0;
+    end else begin
+      check_write <= {4{code_write}} & (4'd1 << code_write_context);
+      check_write_negative <= code_write_negative;
+      check_write_value <= code_write_value;
+      check_copy <= code_take;
+      for (int c = 0; c < 4; c++) begin
+        if (check_write[c] && !check_write_negative) begin
+          check_positive[c] <= check_write_value;
+        end
+        if (check_write[c] && check_write_negative) begin
+          check_negative[c] <= check_write_value;
+        end
+        if (check_copy[c]) begin
+          check_positive_copy[c] <= check_positive[c];
+          check_negative_copy[c] <= check_negative[c];
+        end
+      end
+    end
+  end
+
   // The compare taken a cycle ahead equals the compare of the registers
   strength_retimed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) peak_strong == {peak_q[3] >= strong_threshold, peak_q[2] >= strong_threshold, peak_q[1] >= strong_threshold, peak_q[0] >= strong_threshold});
+
+  // Once a start has reached the partition, the same-code record holds the
+  // code that the partition copied
+  for (genvar c = 0; c < 4; c++) begin : g_code_checks
+    code_record_as_partition: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) code_take_a[c] || code_take[c] || check_copy[c]
+      || (running_positive[c] == (check_positive_copy[c] & ~check_negative_copy[c]) && running_negative[c] == (check_negative_copy[c] & ~check_positive_copy[c])));
+  end
 
 endmodule
