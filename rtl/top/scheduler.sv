@@ -614,9 +614,11 @@ module scheduler (
 
   // REPORT SLICES
   // One word per context in the band, so that rpt_ready into a far partition
-  // comes from a flip-flop.
+  // comes from a flip-flop. Each word takes its run's epoch with it, since the
+  // context can retire and start again while the word waits.
   logic [3:0]       slice_valid;
   logic [3:0][63:0] slice_data;
+  logic [3:0][7:0]  slice_epoch;
   logic [3:0]       slice_last;
   logic [3:0]       slice_take;
 
@@ -625,6 +627,7 @@ module scheduler (
   for (genvar c = 0; c < 4; c++) begin : g_slice
     logic        slice_clk;
     logic [63:0] data_q;
+    logic [7:0]  epoch_q;
     logic        last_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -647,14 +650,17 @@ module scheduler (
     always_ff @(posedge slice_clk or negedge rst_n) begin
       if (!rst_n) begin
         data_q <= 64'd0;
+        epoch_q <= 8'd0;
         last_q <= 1'b0;
       end else begin
         data_q <= ctx_rpt_data[c];
+        epoch_q <= run_epoch[c];
         last_q <= ctx_rpt_last[c];
       end
     end
 
     assign slice_data[c] = data_q;
+    assign slice_epoch[c] = epoch_q;
     assign slice_last[c] = last_q;
   end
 
@@ -676,6 +682,7 @@ module scheduler (
   logic             output_free;
   logic             pair_clk;
   logic [1:0][63:0] pair_data;
+  logic [1:0][7:0]  pair_epoch;
   logic             output_clk;
   logic [63:0]      chosen_data;
 
@@ -730,9 +737,12 @@ module scheduler (
   always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_data <= '0;
+      pair_epoch <= '0;
     end else begin
       pair_data[0] <= grant[0] ? slice_data[1] : slice_data[0];
       pair_data[1] <= grant[0] ? slice_data[3] : slice_data[2];
+      pair_epoch[0] <= grant[0] ? slice_epoch[1] : slice_epoch[0];
+      pair_epoch[1] <= grant[0] ? slice_epoch[3] : slice_epoch[2];
     end
   end
 
@@ -742,7 +752,7 @@ module scheduler (
     chosen_data = pair_data[grant[1]];
     if (grant_first) begin
       chosen_data[59:58] = grant;
-      chosen_data[57:50] = run_epoch[grant];
+      chosen_data[57:50] = pair_epoch[grant[1]];
     end
   end
 
@@ -791,6 +801,9 @@ module scheduler (
   logic [3:0][30:0] check_positive_copy;
   logic [3:0][30:0] check_negative_copy;
 
+  // Epoch of the run that queued each slice's word
+  logic [3:0][7:0]  check_queued_epoch;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check_write <= 4'd0;
@@ -801,6 +814,7 @@ module scheduler (
       check_negative <= '0;
       check_positive_copy <= '0;
       check_negative_copy <= '0;
+      check_queued_epoch <= '0;
     end else begin
       check_write <= {4{code_write}} & (4'd1 << code_write_context);
       check_write_negative <= code_write_negative;
@@ -817,12 +831,22 @@ module scheduler (
           check_positive_copy[c] <= check_positive[c];
           check_negative_copy[c] <= check_negative[c];
         end
+        if (ctx_rpt_valid[c] && ctx_rpt_ready[c]) begin
+          check_queued_epoch[c] <= run_epoch[c];
+        end
       end
     end
   end
 
   // The compare taken a cycle ahead equals the compare of the registers
   strength_retimed: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) peak_strong == {peak_q[3] >= strong_threshold, peak_q[2] >= strong_threshold, peak_q[1] >= strong_threshold, peak_q[0] >= strong_threshold});
+
+  // A report word enters its slice while its run is assigned, and word 0
+  // leaves with the epoch of that run
+  for (genvar c = 0; c < 4; c++) begin : g_report_checks
+    report_within_run: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(ctx_rpt_valid[c] && ctx_rpt_ready[c]) || assigned[c]);
+  end
+  report_epoch_of_run: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(transfer && grant_first) || (chosen_data[57:50] == check_queued_epoch[grant]));
 
   // Once a start has reached the partition, the same-code record holds the
   // code that the partition copied
