@@ -252,5 +252,5 @@ where the ports can show it.
 
 One case is still open after the fixes: a second E older than the first, written within about 40
 cycles of the first restart, can leave a context in detect whose CIR ended between the two thresholds
-unrestarted. The reading also found that a slot load whose owner's preamble has ended before the load
-arrives never gets an end index, so the slot stays loaded until a retire or a break.
+unrestarted. The reading also found that a slot loaded after its owner's preamble had ended got no end index. The
+context now writes E after the slot's fields in that case, and ``valid_gap`` runs it.

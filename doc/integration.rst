@@ -375,8 +375,4 @@ From ``signoff/pending`` and the last sign-off runs:
   partition boundary up to 0.2 ns optimistic at slow (Hand-off views).
 * The kit's extra DRC rules are not run on the top (``[decks] extra_rules = false``).
 * The SRAMs are untested from the chip (Modes and test).
-* A replica slot loaded from a context whose preamble has already ended gets no end index and stays
-  loaded until a retire or a stream break. A ``CODE_POS`` or ``CODE_NEG`` write that meets a scheduler
-  start can leave the scheduler's same-code record one code behind the context until its next start.
-  Both were found by reading the RTL and have no run. The rules of ``doc/interface.rst`` that no run
-  covers are listed in ``doc/verification.rst``.
+* The rules of ``doc/interface.rst`` that no run covers are listed in ``doc/verification.rst``.

@@ -450,8 +450,9 @@ retire or abort reached it, and a start or a further retire to it is ignored.
 
 When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
 ``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
-becomes the slot's owner, tracks the packet and sets the slot's end index when the preamble ends. If no
-replay is running, the scheduler starts one. It then starts the lowest idle context of
+becomes the slot's owner, tracks the packet and sets the slot's end index when the preamble ends. A
+context whose preamble has already ended when the load reaches it writes fields 0 to 19 and then the
+end index it found, and does not own the slot. If no replay is running, the scheduler starts one. It then starts the lowest idle context of
 ``sub_contexts``, if any, on the subtracted stream. When a replay starts with it, that start reaches the
 context together with the replay's first word, so that this word is the first the context takes. With both slots loaded, a further strong detection
 loads nothing and is reported as usual. The scheduler reads ``auto_sub`` and ``STRONG`` when it takes a
@@ -475,8 +476,8 @@ words, when its owner is retired before it has set the end index, or at a stream
 index is set, a retire of the former owner leaves the slot loaded, because a replay may still need its
 replica for the words before E. The slot then takes no further field writes.
 
-The owner sets the end index once its end window has been correlated. E reaches the slot at most 181
-words of the owner's own stream after word E - 1 (161 words while no slot export of that owner runs),
+The owner sets the end index once its end window has been correlated. For a slot loaded while the owner
+tracks, E reaches the slot at most 181 words of the owner's own stream after word E - 1 (161 words while no slot export of that owner runs),
 so by then the subtracted stream has normally carried words at and after E with the slot's replica.
 An end restart (below) keeps these words from every context that could still use them.
 

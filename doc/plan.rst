@@ -239,8 +239,8 @@ The scheduler applies the commands of the ``COMMAND`` register, loads slots and 
 ``doc/interface.rst`` states, gives each context the peak lags held by the other contexts, aborts
 every context at a stream break, and arbitrates reports round-robin onto the report link. After it
 grants context c, the next grant goes to the first of c+1, c+2, c+3, c that has a word waiting, and a
-grant is held until the word with ``rpt_last`` has left. The epoch is written into each word 0 as it
-leaves.
+grant is held until the word with ``rpt_last`` has left. Each report slice keeps the epoch of its
+context's run with the word, and word 0 leaves with that epoch.
 
 For the end restart the scheduler keeps, for each context on the subtracted stream, the newest index
 that the stream has carried since the context's start or restart. It follows the broadcast register,

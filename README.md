@@ -218,10 +218,6 @@ Open:
   since the partition's Liberty views carry no OCV derate.
 - R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
   or place them. Rules of `doc/interface.rst` that no run covers are listed in `doc/verification.rst`.
-- A `CODE_POS` or `CODE_NEG` write that meets a scheduler start can leave the scheduler's same-code
-  record one code behind the context until its next start (found by reading the RTL, no run).
-- A slot whose owner's preamble ends before the load arrives gets no end index and stays loaded until a
-  retire or a break (found by reading, no run).
 - One new branch of `replica_sub` (the end threshold's wrap for an end index below 8) is never reached
   by the bench. Top mutant 9 is proved equivalent in some runs and stops at the check's CPU limit in
   others (proved in CI of `6aef31e`).
