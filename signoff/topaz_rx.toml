@@ -70,8 +70,8 @@ reason = "four-phase request from the packet processor, taken through two flip-f
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_rx.overflow_flag", "g_lane[*].u_lane_rx.read_pointer", "g_lane[*].u_lane_rx.read_pointer_gray", "g_lane[*].u_lane_rx.write_pointer", "g_lane[*].u_lane_rx.write_pointer_gray"]
-reason = "Gray-coded elastic buffer pointers and the overflow toggle, each bit through two flip-flops; synthesis shares the top bit of each binary and Gray pointer"
+from = ["g_lane[*].u_lane_rx.overflow_flag", "g_lane[*].u_lane_rx.read_pointer[4]", "g_lane[*].u_lane_rx.read_pointer_gray", "g_lane[*].u_lane_rx.write_pointer[4]", "g_lane[*].u_lane_rx.write_pointer_gray"]
+reason = "Gray-coded elastic buffer pointers and the overflow toggle, each bit through two flip-flops. Bit 4 of a binary pointer equals bit 4 of its Gray pointer, and synthesis keeps one flip-flop for both under the binary name"
 
 [[crossing]]
 scheme = "qualified"
