@@ -1556,8 +1556,8 @@ def slot_release():
 
 
 def valid_gap():
-    case = Case("valid_gap", "Valid gap of known length between two blinks, then a lane reset in mid-packet",
-                seed=51, sigma=1.0)
+    case = Case("valid_gap", "Valid gap of known length between two blinks, a lane reset in mid-packet, then "
+                "preamble ends in the first track window, one of them before a slot load", seed=51, sigma=1.0)
     contexts = {0: dict(code=8, detect=100, accumulate=4, first_path=24)}
     configs = case.startup(0x60000, contexts)
     seg = case.segments[-1]
@@ -1609,8 +1609,153 @@ def valid_gap():
     case.read(CONTEXTS, 0, 0xFFFF)
     case.wait(2 * SYMBOL)
     case.read_index(tolerance=16)
-    case.end(case.cursor + 20)
+    first_track(case)
     return case
+
+
+# PREAMBLE END IN THE FIRST TRACK WINDOW
+# Context 0's first track window is invalid, so that its dump at kP is exactly zero. Context 1's
+# strong packet ends with its last accumulated window, so that the first track window holds noise
+# with a negative I part and the preamble ends before the detection loads slot 0. Context 2, which
+# the scheduler starts on sub, has the strong packet's code, and a replica that went on past E
+# would show it the strong packet inverted.
+FIRST_TRACK_STRONG = 375
+FIRST_TRACK_LAG = 300
+OWNER_LAGS = range(180, 244, 4)
+WRITE_EARLY = 40  # words before the estimated load
+WRITE_LATE = 100  # words after it
+
+
+def first_window(case, packet, seg):
+    """Window of the epoch's index space that holds a packet's first symbol."""
+    word = packet.start // 4
+    return (4 * (seg.index + word - seg.word) + packet.start % 4) // tm.SYMBOL_SAMPLES
+
+
+def restart_after_load(case, owner, write):
+    """End restart for an E written at or after the slot load. Sub carried the live words up to the
+    load, so the record is at or after E - 8, and the load replay owes a word older than the limit."""
+    start = (write - RESTART_LIMIT - write % 4) % tm.WRAP
+    if ahead(owner.replay.start, start) > 0:
+        raise ValueError(f"{case.name}: the load replay is newer than the restart limit")
+    return Restart(write, start)
+
+
+def first_track(case):
+    contexts = {
+        0: dict(code=1, detect=60, accumulate=4, first_path=24),
+        1: dict(code=3, detect=60, accumulate=4, first_path=24, tap_gain=1024),
+        2: dict(code=3, detect=100, accumulate=4, first_path=24),
+    }
+    case.at(case.cursor + 10)
+    configs = {c: case.configure(c, **settings) for c, settings in contexts.items()}
+    case.write(STRONG, FIRST_TRACK_STRONG)
+    case.write(CTRL, 0x41)
+    seg = case.set_index(0xD0000)
+    t0 = seg.word + SYMBOL
+    end = t0 + 70 * SYMBOL
+    start1 = case.tick_for_phase(t0 + 2 * SYMBOL)
+    start0 = case.tick_for_phase(t0 + 6 * SYMBOL)
+    case.add(Packet(1, sample_for_lag(case, FIRST_TRACK_LAG, t0), 4.0, ppm=-4, phase=0.3, preamble=200, sfd=False,
+                    seed=12))
+
+    # OWNER PACKET
+    # Its preamble is cut after the last accumulated window, at a lag where the noise gives the
+    # first track window a negative I part.
+    for lag in OWNER_LAGS:
+        owner_packet = Packet(3, sample_for_lag(case, lag, t0), 8.0, ppm=5, preamble=200, sfd=False, seed=11)
+        case.packets.append(owner_packet)
+        case.synthesize(end + 200)
+        ev1 = run_live(case, configs[1], start1, end)
+        check_lag(case, ev1, lag, "context 1")
+        owner_packet.preamble = events_of(ev1, "detect")[0]["window"] + 1 - first_window(case, owner_packet, seg)
+        case.synthesize(end + 200)
+        ev1 = run_live(case, configs[1], start1, end)
+        track = [e for e in ev1 if e["kind"] == "window" and e["state"] == tm.TRACK]
+        if track[0]["z"][0] < 0:
+            break
+        case.packets.remove(owner_packet)
+    else:
+        raise ValueError(f"{case.name}: no owner lag gives a negative I part in the first track window")
+    ends = events_of(ev1, "end")
+    if not ends or ends[0]["window"] != track[0]["window"]:
+        raise ValueError(f"{case.name}: context 1's preamble does not end in its first track window")
+
+    # ZERO FIRST TRACK WINDOW
+    ev0 = run_live(case, configs[0], start0, end)
+    check_lag(case, ev0, FIRST_TRACK_LAG, "context 0")
+    detect0 = events_of(ev0, "detect")[0]
+    window0 = detect0["window"] + 1
+    sample = tm.SYMBOL_SAMPLES * window0 + detect0["base"] + NUM_CORR - 8
+    case.gap(0xF, case.word_of(sample // 4, seg), case.word_of((sample + 480) // 4, seg) + 1)
+    case.synthesize(end + 200)
+    ev0 = run_live(case, configs[0], start0, end)
+    ev1 = run_live(case, configs[1], start1, end)
+    detects0, ends0 = events_of(ev0, "detect"), events_of(ev0, "end")
+    first0 = [e for e in ev0 if e["kind"] == "window" and e["state"] == tm.TRACK][0]
+    if first0["window"] != window0 or first0["z"][0] != 0 or not ends0 or ends0[0]["window"] != window0:
+        raise ValueError(f"{case.name}: context 0's first track window does not end its preamble")
+    if len(detects0) < 2 or detects0[1]["sweep_window"] != window0 + 3 + GROUPS - 1:
+        raise ValueError(f"{case.name}: context 0 does not detect again from the sweep after its end")
+    if any(d["peak_mag"] >= FIRST_TRACK_STRONG for d in detects0):
+        raise ValueError(f"{case.name}: context 0 loads a slot")
+    end = case.tick_at_index(detect_index(detects0[1]), seg) + DETECT_LATENCY + 120
+    ev0 = run_live(case, configs[0], start0, end)
+    if [e["window"] for e in ev1 if e["kind"] in ("detect", "end")] != [track[0]["window"] - 1, track[0]["window"]]:
+        raise ValueError(f"{case.name}: the valid gap moves context 1")
+
+    # SLOT LOAD AFTER THE PREAMBLE END
+    owner = Owner(ev1, FIRST_TRACK_STRONG)
+    end_index = owner.end[1]
+    if ahead(owner.load, end_index) <= 0:
+        raise ValueError(f"{case.name}: the slot load comes before the owner's preamble end")
+    last = case.index(end)
+    writes = range(owner.load - WRITE_EARLY, owner.load + WRITE_LATE + 1, 4)
+    released = []
+    for write in writes:
+        restart = restart_after_load(case, owner, write)
+        ev2 = tm.run_context(configs[2], case.sub(seg, restart, [owner.slot]), restart.start,
+                             restart.sub_index(last), excluder([owner], restart.live_index))
+        if events_of(ev2, "detect"):
+            raise ValueError(f"{case.name}: context 2 detects on sub after an end restart at {write}")
+        released.append(restart.live_index((end_index + 1024) % tm.WRAP))
+    kept = SlotTimeline(owner.fields, owner.load, owner.replay.start, [])
+    ev2 = tm.run_context(configs[2], case.sub(seg, owner.replay, [kept]), owner.replay.start,
+                         owner.replay.sub_index(last), excluder([owner], owner.replay.live_index))
+    phantom = events_of(ev2, "detect")
+    if not phantom or tm.circular_distance(phantom[0]["peak_lag"], lag) > 2:
+        raise ValueError(f"{case.name}: a replica kept past E is not seen by context 2")
+
+    case.at(start1)
+    case.command(1, START_LIVE)
+    case.at(start0)
+    case.command(0, START_LIVE)
+    expect_context(case, 1, ev1, 0, end, seg)
+    expect_context(case, 0, ev0, 0, end, seg)
+
+    # SLOT READS
+    # Slot 0 holds E right after the load, stays loaded once live has passed E + 1024, and is free
+    # once the restart replay has carried that word.
+    live_passed = (end_index + 1024 + 100) % tm.WRAP
+    earliest = min(released, key=lambda i: ahead(i, live_passed))
+    latest = max(released, key=lambda i: ahead(i, live_passed))
+    if ahead(earliest, live_passed) < 50:
+        raise ValueError(f"{case.name}: sub may pass E + 1024 as soon as live does")
+    case.at(case.tick_at_index(owner.load, seg) + 200)
+    case.read(SLOTS, 0x000B, 0xFFFF)
+    case.at(case.tick_at_index(live_passed, seg))
+    case.read(SLOTS, 0x000B, 0xFFFF)
+    case.at(case.tick_at_index(latest, seg) + 170 + 100)
+    case.read(SLOTS, 0, 0x0101)
+    case.at(end - 2 * ACCESS_TICKS)
+    case.read(context_register(2, STATE), 0x9, 0xF)
+    case.end(end)
+    case.notes.append(f"context 0 first track window {window0} invalid, end index {ends0[0]['end_index']}, "
+                      f"detected again from window {detects0[1]['sweep_window'] - GROUPS + 1}")
+    case.notes.append(f"context 1 at lag {lag}, first track I part {track[0]['z'][0]}, end index {end_index}, "
+                      f"slot load near {owner.load}, released from {earliest} to {latest}; a replica kept "
+                      f"past E gives context 2 a detection at lag {phantom[0]['peak_lag']}, search magnitude "
+                      f"{phantom[0]['search_mag']}")
 
 
 CATCH_UP_LAG = 289
