@@ -368,9 +368,16 @@ takes effect cannot move the first window.
      - 224 us
    * - ``valid_gap``
      - Two blinks with a 10-symbol valid gap between them (first paths differ by the elapsed time plus
-       whole symbols), then a lane 1 reset in the middle of an accumulation.
-     - DR-05
-     - 117 us
+       whole symbols), then a lane 1 reset in the middle of an accumulation. Then, in a new epoch, two
+       preambles end in their first track window. Context 0's first track window is invalid, so its I
+       part is exactly 0. It reports that window's E and detects the packet again from the sweep three
+       windows later. Context 1's strong packet stops after its last accumulated window, so the first
+       track window has a negative I part and the preamble ends before the detection loads slot 0.
+       ``SLOTS`` shows E set after the load and after live has passed E + 1024, and the slot free once
+       the end restart replay has carried that word. Context 2, which the scheduler starts on sub, has
+       the owner's code and must report nothing.
+     - DR-02, DR-05
+     - 187 us
    * - ``sweep_edges``
      - A path half a sample after lag 31, so that the last position of one group and the first of the
        next nearly tie, a single path at lag 381 (position 29 of its group), a first path at lag 494
@@ -588,6 +595,34 @@ the fault named, built with this bench, and passes on the RTL as it is:
        a lost write fails on the RTL: ``register 0x0007 read 01000000 at tick 5383, expected
        00000000``.
 
+The last part of ``valid_gap`` checks two rules that the RTL of ``1520bb9`` breaks. Built with this
+bench, that RTL fails both checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Rule
+     - Check
+     - Result on ``1520bb9``
+   * - A first track window with an I part of zero or less ends the preamble (plan, Carrier loop)
+     - Context 0's first track window is invalid, so its dump at kP is 0. Its preamble end report
+       carries that window's E (856047), and its next detection, from the sweep three windows later,
+       is compared exactly.
+     - The first track window ends only below zero: ``expected report 8 from context 0 never
+       arrived: 300d2c00000d0fef 0000000000000000`` and ``expected report 9 from context 0 never
+       arrived: 100d146182400000 000024022e001b0e``.
+   * - The owner sets the slot's end index when the preamble ends (Contexts and slots)
+     - Context 1's preamble ends in its first track window, before the load of slot 0. ``SLOTS``
+       reads 0x0B 200 ticks after the load and after live has passed E + 1024, and slot 0 is free
+       once the restart replay has carried E + 1024. Context 2 reports nothing and reads ``STATE``
+       0x9 at the end.
+     - The slot is loaded without E and subtracts past it: ``register 0x0008 read 00000003 at tick
+       19416, expected 0000000b``, ``register 0x0008 read 00000003 at tick 20741, expected 00000000
+       (mask 00000101)``, ``unexpected report from context 2`` (the inverted packet at lag 180,
+       ``180e9c6184800000 00007804b4001b05``) and ``register 0x0188 read 004b4b4d at tick 23337,
+       expected 00000009``.
+
 Building and running
 --------------------
 
@@ -617,11 +652,13 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1707 us together, 1675 us before
-the checks of unlisted bits, the epoch wrap and the held lane and core resets. Those checks add 28 us to
-``registers`` and 6 us to ``resets``. Run one after another on one core of a machine at a load of about
-6 on 15 cores, the twelve runs took 25.9 and 25.6 s of Verilator's own time before them and 25.6 and
-25.6 s after, a difference below the spread that the load gives. ``registers`` alone took 1.38 and
+The build takes about 20 s on four threads. The twelve runs simulate 1777 us together. The checks of
+unlisted bits, the epoch wrap and the held lane and core resets add 28 us to ``registers`` and 6 us to
+``resets``, and the preamble ends in the first track window 70 us to ``valid_gap``. Before these 70 us
+the runs simulated 1707 us. Run one after another on one core of a machine at a load of about
+6 on 15 cores, the twelve runs took 25.9 and 25.6 s of Verilator's own time before the checks of
+unlisted bits and the resets and 25.6 and 25.6 s after, a difference below the spread that the load
+gives. ``registers`` alone took 1.38 and
 1.40 s before and 1.75 and 1.69 s after. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
@@ -634,8 +671,9 @@ about half as long again.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
-takes about 121 us after a load. ``valid_gap`` now ends two symbols after its index read behind the
-realignment (117 us, 123 before). A ``slot_release`` whose strong owner accumulates 4 windows would
+takes about 121 us after a load. ``valid_gap`` reaches its index read behind the realignment at
+117 us, and its preamble ends in the first track window take 70 us more, most of it the second
+detection of context 0. A ``slot_release`` whose strong owner accumulates 4 windows would
 be 12 symbols shorter, but the restarted weak context then no longer reports the exact-stop first
 path, so the case stays as it is.
 
@@ -721,7 +759,16 @@ follows the reading given here.
   without an SFD.
 * Every dropped write into a full buffer can count as an overflow break, so only a nonzero count is
   required after the overflow in ``deskew``.
-* A valid gap during track looks like a preamble end, so valid gaps are placed outside tracking windows.
+* A valid gap during track looks like a preamble end, so valid gaps are placed outside tracking windows,
+  except the one in ``valid_gap`` that ends a preamble on purpose.
+* The interface does not say when E reaches a slot that is loaded after its owner's preamble has
+  ended, where the bound of 181 words after word E - 1 cannot hold. ``valid_gap`` takes E as written
+  from 40 words before to 100 words after the estimated load. The subtracted stream has carried the
+  live words up to the load, so that write makes an end restart, whose replay starts at the 952-word
+  limit. The generator's ``restart_at`` takes the newest index carried from the running replay alone,
+  which lies before E - 8 there, so this part computes the restart with ``restart_after_load``.
+* A released slot's owner bits are not stated. The RTL keeps them, so reads after a release compare
+  the loaded bit.
 * A retired context whose report words still wait inside it is not idle yet. In ``retire`` the held
   words wait in the top, where the context's idle state does not depend on them, so ``retire`` reads
   ``CONTEXTS`` only after they have left.
@@ -769,7 +816,7 @@ weakness of the RTL and is left as it is:
 
 A slot loaded from a context whose preamble has already ended before the load arrives gets no end index
 in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
-stays loaded until a retire or a break. This was found by reading and has no run.
+stays loaded until a retire or a break. The last part of ``valid_gap`` fails on it (below).
 
 The core's flip-flops take their reset from the reset synchronizer, which in simulation starts at a
 random value. While the bench held ``core_rst_n`` low from time 0, a synchronizer that started low gave
