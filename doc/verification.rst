@@ -666,8 +666,11 @@ took 45 s and 33 s, most of the rest being the build. In the later runs with cov
 21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
-``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
-about half as long again.
+``ctx-func-after``, again on a busy machine. With the last part of ``valid_gap`` sign-off gave
+37.7 s at the top and 40.4 s in the partition's run, and 42.4 s and 45.2 s in a second pair, on a
+machine at a load of 7 to 9 on 15 cores. Three of the four are over the 40 s of the bench entry. On that machine ``valid_gap`` alone took 3.6 and 3.8 s of
+Verilator's own time without its last part and 5.5 and 7.2 s with it. Without the optimisation flags
+of ``make`` the runs take about half as long again.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
