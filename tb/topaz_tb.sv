@@ -255,7 +255,7 @@ module topaz_tb;
               cmd_op[commands] = OP_CORE_RESET;
             end
             "waitvalid": begin
-              count = $sscanf(line, "%d %s %d", tick, word, a[0]);
+              count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
               cmd_op[commands] = OP_WAIT_VALID;
             end
             default: cmd_op[commands] = OP_END;
@@ -456,14 +456,29 @@ module topaz_tb;
   endtask
 
   // A report is known to wait on the link once rpt_valid is seen high.
+  // With an edge count, the access that follows is set up beforehand and its
+  // request rises so that the first core edge to see it comes that many edges
+  // after the one that put the word on rpt_valid.
   task automatic wait_valid(input int c);
     longint limit;
+    bit timed;
+    timed = cmd_arg[c][1] > 0 && is_access(c + 1);
     limit = now_tick() + cmd_arg[c][0];
+    if (timed) begin
+      if (rpt_valid === 1'b1)
+        fail_now("report word offered before the timed access was set up");
+      preset(c + 1);
+    end
     while (rpt_valid !== 1'b1) begin
       @(posedge core_clk);
       #1;
       if (now_tick() > limit)
         fail_now("no report word offered in time");
+    end
+    if (timed) begin
+      repeat (int'(cmd_arg[c][1]) - 1) @(posedge core_clk);
+      #1;
+      reg_req = 1'b1;
     end
   endtask
 
@@ -554,7 +569,8 @@ module topaz_tb;
         wait_until(start_ps + cmd_tick[c] * lane_ps);
       end else begin
         raised = (c > 0) && (cmd_op[c - 1] == OP_CORE_RESET ||
-                             (cmd_op[c - 1] == OP_LANE_RESET && cmd_arg[c - 1][2] == 0));
+                             (cmd_op[c - 1] == OP_LANE_RESET && cmd_arg[c - 1][2] == 0) ||
+                             (cmd_op[c - 1] == OP_WAIT_VALID && cmd_arg[c - 1][1] > 0));
       end
       case (cmd_op[c])
         OP_WRITE, OP_READ, OP_SAVE: run_access(c, raised);
