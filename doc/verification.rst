@@ -74,7 +74,8 @@ empty symbol, bits [7:0] the carrier phase in 1/256 turn).
 
 ``script.txt`` has one command per line, ``TICK COMMAND ARGUMENTS``, numbers in decimal unless marked
 hex. Lines with tick 0 that describe the case are read at start. The timed commands run in file order,
-each waiting for its tick. A tick of -1 means the first core cycle after the preceding reset.
+each waiting for its tick. A tick of -1 means the first core cycle after the preceding reset, or after a
+``waitvalid`` with an edge count, the access that it times.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,10 @@ each waiting for its tick. A tick of -1 means the first core cycle after the pre
      - Core reset from 2.1 ns after a core edge. With cut the access that follows raises ``reg_req`` a core
        cycle before the reset and holds it through the reset.
    * - ``waitvalid``
-     - time-out in ticks
-     - Waits until a report word is offered
+     - time-out in ticks, edges (or left out)
+     - Waits until a report word is offered. With edges N, the access that follows is set up before the
+       word comes, and its request is first seen by the Nth core edge after the edge that puts the word
+       on ``rpt_valid``
    * - ``ready``
      - pattern (hex), bits
      - ``rpt_ready`` follows the pattern bit of each core cycle, repeating
@@ -437,6 +440,19 @@ takes effect cannot move the first window.
        across a stream break.
      - register port
      - 128 us
+   * - ``near_start``
+     - With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds the -1 chips of code 1 and gets its
+       +1 chips by a ``CODE_POS`` write whose request the core first sees 2 edges after context 0's
+       detection word 0 reaches ``rpt_valid``, so that the scheduler starts context 1 behind slot 0 in
+       cycle 2 of the write. Context 1 tracks a weaker code 1 packet 12 lags after the strong one on
+       sub, and context 2 (code 1, live) sweeps that lag after context 1 holds it: no detection, and
+       slot 1 stays free. ``rpt_ready`` stays low from context 0's detection, so that context 3's
+       preamble end report waits in the top. Context 3 is retired, ``INDEX`` is written, and every
+       context is started in the new epoch before ``rpt_ready`` rises. The abort reports of contexts 0
+       to 2 and context 3's preamble end report carry the epoch of their own runs, and context 1's abort
+       follows its detection report.
+     - report epoch, same-code exclusion
+     - 85 us
 
 Both runs that cover the end restart fail on the RTL from before it (commit 63dcba7, built with this
 bench). In ``slot_release`` the weak context keeps its windows and reports at symbol 2811 with its
@@ -498,6 +514,20 @@ RTL with the fault named, built with this bench, and to pass on the RTL as it is
        no end restart and ``SLOTS`` reads the slot free 40 words after E + 1024.
      - Mutant 108 of the top (record kept over the break): ``register 0x0008 read 00000009 at tick
        10399, expected 00000000``.
+
+``near_start`` fails on the RTL of 1520bb9, built with this bench. The scheduler's same-code record
+took context 1's old code at the start while the context took the written one, so context 2 detects
+context 1's lag and loads slot 1, and the arbiter wrote the epoch of the latest start into words that
+waited in the top::
+
+    ERROR register 0x0008 read 00000501 at tick 10299, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
+    ERROR report does not match expectation 6 (type or context): expected 2804400000000000 0000000000000000
+    ERROR report does not match expectation 3 (epoch): expected 3c049600000f2591 0000000000000000
+    ERROR report does not match expectation 4 (epoch): expected 2005400000000000 0000000000000000
+    ERROR unexpected report from context 2
+
+With the write one edge earlier (1 edge, a start in cycle 3) the same RTL fails on the three epochs
+alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs the old code.
 
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
@@ -598,7 +628,8 @@ Sign-off runs the bench with ``signoff run signoff/topaz_rx.toml --only bench``,
               "timescale": "1ns/1ps", "seconds": 40,
               "plusargs": ["+test=workload", "+test=idle", "+test=carrier", "+test=slot_release",
                            "+test=valid_gap", "+test=sweep_edges", "+test=index_wrap", "+test=replay",
-                           "+test=resets", "+test=deskew", "+test=retire", "+test=registers"]}
+                           "+test=resets", "+test=deskew", "+test=retire", "+test=registers",
+                           "+test=near_start"]}
 
 For quick work outside sign-off, from the repository root (the PDK models are referenced, not copied)::
 
@@ -612,7 +643,7 @@ For quick work outside sign-off, from the repository root (the PDK models are re
       $(cat rtl/files_rx.f) tb/*.sv
     build/bench/topaz_tb +test=carrier                   # one run
     for t in workload idle carrier slot_release valid_gap sweep_edges index_wrap replay \
-             resets deskew retire registers; do
+             resets deskew retire registers near_start; do
       build/bench/topaz_tb +test=$t | tail -1             # all runs
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
@@ -716,6 +747,11 @@ follows the reading given here.
   after the release would fail.
 * The race at slot 0's load in ``registers`` leaves either context 2 or context 3 with its latest start
   on sub, so the last ``CONTEXTS`` read accepts the stream bit on either.
+* ``near_start`` expects context 1 to run the written code. Its scheduler start falls in cycle 2 of the
+  ``CODE_POS`` write with the report path of the RTL, so the start reaches the context after the
+  write has stored the value (Access timing), and the same-code record must hold that code too. A
+  scheduler start cannot be timed from the ports, and a design whose start came two or more cycles
+  earlier against its report would run the old code, with no detection by context 1, and fail.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
   holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
   without an SFD.
@@ -736,10 +772,11 @@ Rules without a run
 
 A reading of ``doc/interface.rst`` against the runs found these rules with no run that checks them:
 
-* an abort report after a context's queued reports, and the round-robin order between contexts
+* the round-robin order between contexts
 * a report word waiting at a core reset, and a register access that a core reset cuts short after it
   has taken effect (``resets`` resets the block before the request is seen)
-* a register write close to a scheduler start
+* a ``CODE_NEG`` write, or a write to another context register, close to a scheduler start
+  (``near_start`` writes ``CODE_POS``)
 * several break causes in one cycle, and a marker mismatch followed by a lane reset
 * the state code held while a context retires, and no slot load when both slots are full. In
   ``retire`` both contexts have passed their report words to the top before the retire, so each is idle
