@@ -67,7 +67,8 @@
    "+test=resets",
    "+test=deskew",
    "+test=retire",
-   "+test=registers"
+   "+test=registers",
+   "+test=near_start"
   ],
   "timescale": "1ns/1ps"
  },
