@@ -661,7 +661,9 @@ took 45 s and 33 s, most of the rest being the build. In the later runs with cov
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
 ``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
-about half as long again.
+about half as long again. ``near_start`` simulates 85 us and takes about as long as ``registers``. In
+sign-off's bench checks of both levels on a machine at a load of about 9 on 15 cores it took 1.6 to
+2.8 s, and all 13 runs 35 to 45 s.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
