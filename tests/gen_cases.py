@@ -2397,7 +2397,7 @@ def near_start():
     seg = case.set_index(0x100000)
     broken = next(tick for tick, text in reversed(case.commands) if text.startswith(f"wr {INDEX:04x}")) + 3
     states = {}
-    for c, events, stream, live_at in ((0, ev0, 0, None), (1, ev1, 1, replay.live_index), (2, ev2, 0, None)):
+    for c, events, stream in ((0, ev0, 0), (1, ev1, 1), (2, ev2, 0)):
         at = replay.sub_index(case.index(broken)) if stream else case.index(broken)
         states[c] = state_at(events, at)
     for c in range(4):
@@ -2416,8 +2416,8 @@ def near_start():
     expect_context(case, 0, ev0, 0, end, old)
     expect_context(case, 1, ev1, 1, end, old, loose=True, live_at=replay.live_index)
     expect_context(case, 2, ev2, 0, end, old)
-    ends = expect_context(case, 3, ev3, 0, end, old)
-    if len(ends) != 2 or case.expects[ends[1]].split()[12] != "0":
+    reports3 = expect_context(case, 3, ev3, 0, end, old)
+    if len(reports3) != 2 or case.expects[reports3[1]].split()[12] != "0":
         raise ValueError("near_start: context 3's preamble end report is not required")
     for c in range(3):
         mask = (1 << states[c]) | ((1 << tm.ACCUMULATE) if states[c] == tm.SEARCH else 0)
