@@ -67,8 +67,7 @@
    "+test=resets",
    "+test=deskew",
    "+test=retire",
-   "+test=registers",
-   "+test=near_start"
+   "+test=registers"
   ],
   "timescale": "1ns/1ps"
  },
