@@ -881,8 +881,8 @@ def holds_across(before, after, replay, restart):
 # SCENARIOS
 
 def idle():
-    case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned, then markers lost on two lanes")
-    case.gap(0xF, 0, 10**9)
+    case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned, then markers lost on two lanes, "
+                "then a code write near a scheduler start and reports that wait in the top across a break")
     case.startup(0x1000, {})
     case.read(CONTEXTS, 0)
     case.at(case.cursor + 100)
@@ -909,8 +909,145 @@ def idle():
         case.read(BREAKS, 0x01000000 | ((n + 1) << 16))
         case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
         case.read_index(tolerance=16)
-    case.end(case.cursor + 20)
+
+    # Valid low up to here
+    case.gap(0xF, 0, case.cursor)
+    near_start(case)
     return case
+
+
+# CODE WRITE NEAR A SCHEDULER START, REPORTS WAITING ACROSS A BREAK
+# The part follows idle's last read in a new epoch, with every lane valid again. The CODE_POS write
+# to context 1 has its first core edge this many edges after the one that puts context 0's detection
+# word 0 on rpt_valid. The scheduler's start of context 1 then falls in cycle 2 of the write, after
+# the write has reached the scheduler's copy of the register and before the context stores it, and
+# still in cycle 1 with a report path one cycle longer.
+CODE_WRITE_EDGE = 2
+NEAR_LAG = 440  # strong packet; the weak one lies 12 lags after it, in the last group but one
+NEAR_OTHER_LAG = 150
+
+
+def near_start(case):
+    strong = 450
+    contexts = {
+        0: dict(code=1, detect=100, accumulate=4, first_path=24, tap_gain=1024),
+        1: dict(code=1, detect=62, accumulate=4, first_path=128),
+        2: dict(code=1, detect=80, accumulate=4, first_path=24),
+        3: dict(code=5, detect=50, accumulate=4, first_path=24),
+    }
+    case.at(case.cursor + 10)
+    configs = {c: case.configure(c, **settings) for c, settings in contexts.items()}
+    case.write(STRONG, strong)
+    seg = case.set_index(0xF0000)
+    case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+    case.read(BREAKS, case.index_writes << 24, 0xFF000000)
+    t0 = seg.word + SYMBOL
+    positive, _ = code_masks(1)
+    case.write(context_register(1, CODE_POS), 0)
+    weak_lag = NEAR_LAG + 12
+    case.add(Packet(1, sample_for_lag(case, NEAR_LAG, t0 + 18 * SYMBOL), 8.0, ppm=4, preamble=100, seed=1))
+    case.add(Packet(1, sample_for_lag(case, weak_lag, t0 + 18 * SYMBOL), 5.0, ppm=4, phase=0.3, preamble=110,
+                    seed=2))
+    case.add(Packet(5, sample_for_lag(case, NEAR_OTHER_LAG, t0), 4.5, ppm=-3, phase=0.6, preamble=76, sfd=False,
+                    seed=3))
+    horizon = t0 + 90 * SYMBOL
+    case.synthesize(horizon + 200)
+
+    # CODE WRITE NEAR THE SCHEDULER START
+    # Context 3 reports first, with auto_sub off. Context 0 then loads slot 0, and the scheduler starts
+    # context 1 on sub while the write of the code's +1 chips into its CODE_POS is under way.
+    case.at(case.tick_for_phase(t0))
+    start3 = case.command(3, START_LIVE)
+    case.at(case.tick_for_phase(t0 + 10 * SYMBOL))
+    start0 = case.command(0, START_LIVE)
+    ev3 = run_live(case, configs[3], start3, horizon)
+    check_lag(case, ev3, NEAR_OTHER_LAG, "context 3")
+    ev0 = run_live(case, configs[0], start0, horizon)
+    check_lag(case, ev0, NEAR_LAG, "context 0")
+    owner0 = Owner(ev0, strong)
+    replay = owner0.replay
+    detect3 = case.tick_at_index(detect_index(events_of(ev3, "detect")[0]), seg)
+    detect0 = case.tick_at_index(detect_index(owner0.detect), seg)
+    if detect3 + DETECT_LATENCY + 2 * ACCESS_TICKS > detect0:
+        raise ValueError(f"{case.name}: context 3's report may still wait when context 0 detects")
+    case.at(detect3 + DETECT_LATENCY)
+    case.write(CTRL, 0x21)
+    case.ready(0, 1)
+    case.emit(case.cursor, f"waitvalid {2 * DETECT_LATENCY} {CODE_WRITE_EDGE}")
+    case.commands.append((-1, f"wr {context_register(1, CODE_POS):04x} {positive:08x}"))
+    case.cursor = detect0 + DETECT_LATENCY
+
+    last = replay.sub_index(case.index(horizon))
+    sub = case.sub(seg, replay, [owner0.slot])
+    ev1 = tm.run_context(configs[1], sub, replay.start, last, excluder([owner0], replay.live_index))
+    check_lag(case, ev1, weak_lag, "context 1")
+    held1 = holds_of(ev1, replay.live_index)
+    detect1 = events_of(ev1, "detect")[0]
+    if detect1["peak_mag"] >= strong:
+        raise ValueError(f"{case.name}: context 1's detection would load slot 1")
+
+    # Context 2 sweeps the weak packet's group two symbols after context 1 holds its lag. Without
+    # that lag excluded it detects there, with the strong packet's peak in its CIR.
+    group = weak_lag // NUM_CORR
+    start2 = case.tick_for_phase(max(case.tick_at_index(held1[0].first, seg) + (2 - group) * SYMBOL, case.cursor))
+    case.at(start2)
+    case.command(2, START_LIVE)
+    ev2 = run_live(case, configs[2], start2, horizon, excluded=excluder([owner0] + held1, lambda i: i))
+    unheld = run_live(case, configs[2], start2, horizon, excluded=excluder([owner0], lambda i: i))
+    check_lag(case, unheld, weak_lag, "context 2 without context 1's lag")
+    if events_of(unheld, "detect")[0]["peak_mag"] < strong:
+        raise ValueError(f"{case.name}: context 2's detection of context 1's lag would not load slot 1")
+    if any(tm.circular_distance(e["peak_lag"], weak_lag) <= 4 for e in events_of(ev2, "detect")):
+        raise ValueError(f"{case.name}: context 2 detects context 1's lag")
+    late2 = case.tick_at_index(detect_index(events_of(unheld, "detect")[0]), seg) + DETECT_LATENCY
+    case.at(late2)
+    case.read(SLOTS, 0x00000001)
+
+    # REPORTS WAITING IN THE TOP
+    # rpt_ready has stayed low since context 0's detection, so the detection reports of contexts 0 and
+    # 1 fill the link, and context 3's preamble end report waits in the top. Context 3 is retired, INDEX
+    # is written, every context is started in the new epoch, and only then does the link take words.
+    detect1_tick = case.tick_at_index(replay.live_index(detect_index(detect1)), seg)
+    base3 = events_of(ev3, "detect")[0]["base"]
+    end3 = case.tick_at_index(end_index_written(events_of(ev3, "end")[0], base3), seg)
+    if end3 < detect1_tick + DETECT_LATENCY:
+        raise ValueError(f"{case.name}: context 3's preamble end may come before context 1's detection report")
+    case.at(max(end3 + END_LATENCY, case.cursor))
+    retire3 = case.command(3, RETIRE)
+    case.wait(10)
+    old = seg
+    seg = case.set_index(0x100000)
+    broken = next(tick for tick, text in reversed(case.commands) if text.startswith(f"wr {INDEX:04x}")) + 3
+    states = {}
+    for c, events, stream in ((0, ev0, 0), (1, ev1, 1), (2, ev2, 0)):
+        at = replay.sub_index(case.index(broken)) if stream else case.index(broken)
+        states[c] = state_at(events, at)
+    for c in range(4):
+        case.command(c, START_LIVE)
+    case.ready(1, 1)
+    end = case.cursor + 100
+    case.end(end)
+    if end > horizon:
+        raise ValueError(f"{case.name}: the case runs past the synthesized stream")
+
+    ev0 = run_live(case, configs[0], start0, broken)
+    ev1 = tm.run_context(configs[1], sub, replay.start, replay.sub_index(case.index(broken)),
+                         excluder([owner0], replay.live_index))
+    ev2 = run_live(case, configs[2], start2, broken, excluded=excluder([owner0] + held1, lambda i: i))
+    ev3 = run_live(case, configs[3], start3, retire3)
+    expect_context(case, 0, ev0, 0, end, old)
+    expect_context(case, 1, ev1, 1, end, old, loose=True, live_at=replay.live_index)
+    expect_context(case, 2, ev2, 0, end, old)
+    reports3 = expect_context(case, 3, ev3, 0, end, old)
+    if len(reports3) != 2 or case.expects[reports3[1]].split()[12] != "0":
+        raise ValueError(f"{case.name}: context 3's preamble end report is not required")
+    for c in range(3):
+        mask = (1 << states[c]) | ((1 << tm.ACCUMULATE) if states[c] == tm.SEARCH else 0)
+        case.expect_abort(c, old.epoch, int(c == 1), states[c], states=mask)
+    case.notes.append(f"context 1 holds lag {held1[0].lag} from index {held1[0].first}; context 2 started at "
+                      f"tick {start2} would detect it by tick {late2}")
+    case.notes.append(f"context 3's preamble end written by tick {end3}, retired at tick {retire3}; break near "
+                      f"tick {broken} with contexts 0 to 2 in states {states[0]}, {states[1]} and {states[2]}")
 
 
 SWEEP_PROFILE = ((0.0, 0.6, 0.0), (1.7, 1.0, 0.15), (5.2, 0.5, 0.4), (11.4, 0.35, 0.7), (19.0, 0.25, 0.2),
@@ -2298,137 +2435,6 @@ def registers():
     return case
 
 
-# The CODE_POS write to context 1 has its first core edge this many edges after the one that puts
-# context 0's detection word 0 on rpt_valid. The scheduler's start of context 1 then falls in cycle 2
-# of the write, after the write has reached the scheduler's copy of the register and before the
-# context stores it, and still in cycle 1 with a report path one cycle longer.
-CODE_WRITE_EDGE = 2
-NEAR_LAG = 440  # strong packet; the weak one lies 12 lags after it, in the last group but one
-NEAR_OTHER_LAG = 150
-
-
-def near_start():
-    case = Case("near_start", "A code write near the scheduler's start of a context, and reports that wait in "
-                "the top across a stream break and a new start", seed=121, sigma=1.0)
-    strong = 450
-    contexts = {
-        0: dict(code=1, detect=100, accumulate=4, first_path=24, tap_gain=1024),
-        1: dict(code=1, detect=62, accumulate=4, first_path=128),
-        2: dict(code=1, detect=80, accumulate=4, first_path=24),
-        3: dict(code=5, detect=50, accumulate=4, first_path=24),
-    }
-    configs = case.startup(0xF0000, contexts, strong=strong)
-    seg = case.segments[-1]
-    t0 = seg.word + SYMBOL
-    positive, _ = code_masks(1)
-    case.write(context_register(1, CODE_POS), 0)
-    weak_lag = NEAR_LAG + 12
-    case.add(Packet(1, sample_for_lag(case, NEAR_LAG, t0 + 18 * SYMBOL), 8.0, ppm=4, preamble=100, seed=1))
-    case.add(Packet(1, sample_for_lag(case, weak_lag, t0 + 18 * SYMBOL), 5.0, ppm=4, phase=0.3, preamble=110,
-                    seed=2))
-    case.add(Packet(5, sample_for_lag(case, NEAR_OTHER_LAG, t0), 4.5, ppm=-3, phase=0.6, preamble=76, sfd=False,
-                    seed=3))
-    horizon = t0 + 90 * SYMBOL
-    case.synthesize(horizon + 200)
-
-    # CODE WRITE NEAR THE SCHEDULER START
-    # Context 3 reports first, with auto_sub off. Context 0 then loads slot 0, and the scheduler starts
-    # context 1 on sub while the write of the code's +1 chips into its CODE_POS is under way.
-    case.at(case.tick_for_phase(t0))
-    start3 = case.command(3, START_LIVE)
-    case.at(case.tick_for_phase(t0 + 10 * SYMBOL))
-    start0 = case.command(0, START_LIVE)
-    ev3 = run_live(case, configs[3], start3, horizon)
-    check_lag(case, ev3, NEAR_OTHER_LAG, "context 3")
-    ev0 = run_live(case, configs[0], start0, horizon)
-    check_lag(case, ev0, NEAR_LAG, "context 0")
-    owner0 = Owner(ev0, strong)
-    replay = owner0.replay
-    detect3 = case.tick_at_index(detect_index(events_of(ev3, "detect")[0]), seg)
-    detect0 = case.tick_at_index(detect_index(owner0.detect), seg)
-    if detect3 + DETECT_LATENCY + 2 * ACCESS_TICKS > detect0:
-        raise ValueError("near_start: context 3's report may still wait when context 0 detects")
-    case.at(detect3 + DETECT_LATENCY)
-    case.write(CTRL, 0x21)
-    case.ready(0, 1)
-    case.emit(case.cursor, f"waitvalid {2 * DETECT_LATENCY} {CODE_WRITE_EDGE}")
-    case.commands.append((-1, f"wr {context_register(1, CODE_POS):04x} {positive:08x}"))
-    case.cursor = detect0 + DETECT_LATENCY
-
-    last = replay.sub_index(case.index(horizon))
-    sub = case.sub(seg, replay, [owner0.slot])
-    ev1 = tm.run_context(configs[1], sub, replay.start, last, excluder([owner0], replay.live_index))
-    check_lag(case, ev1, weak_lag, "context 1")
-    held1 = holds_of(ev1, replay.live_index)
-    detect1 = events_of(ev1, "detect")[0]
-    if detect1["peak_mag"] >= strong:
-        raise ValueError("near_start: context 1's detection would load slot 1")
-
-    # Context 2 sweeps the weak packet's group two symbols after context 1 holds its lag. Without
-    # that lag excluded it detects there, with the strong packet's peak in its CIR.
-    group = weak_lag // NUM_CORR
-    start2 = case.tick_for_phase(max(case.tick_at_index(held1[0].first, seg) + (2 - group) * SYMBOL, case.cursor))
-    case.at(start2)
-    case.command(2, START_LIVE)
-    ev2 = run_live(case, configs[2], start2, horizon, excluded=excluder([owner0] + held1, lambda i: i))
-    unheld = run_live(case, configs[2], start2, horizon, excluded=excluder([owner0], lambda i: i))
-    check_lag(case, unheld, weak_lag, "context 2 without context 1's lag")
-    if events_of(unheld, "detect")[0]["peak_mag"] < strong:
-        raise ValueError("near_start: context 2's detection of context 1's lag would not load slot 1")
-    if any(tm.circular_distance(e["peak_lag"], weak_lag) <= 4 for e in events_of(ev2, "detect")):
-        raise ValueError("near_start: context 2 detects context 1's lag")
-    late2 = case.tick_at_index(detect_index(events_of(unheld, "detect")[0]), seg) + DETECT_LATENCY
-    case.at(late2)
-    case.read(SLOTS, 0x00000001)
-
-    # REPORTS WAITING IN THE TOP
-    # rpt_ready has stayed low since context 0's detection, so the detection reports of contexts 0 and
-    # 1 fill the link, and context 3's preamble end report waits in the top. Context 3 is retired, INDEX
-    # is written, every context is started in the new epoch, and only then does the link take words.
-    detect1_tick = case.tick_at_index(replay.live_index(detect_index(detect1)), seg)
-    base3 = events_of(ev3, "detect")[0]["base"]
-    end3 = case.tick_at_index(end_index_written(events_of(ev3, "end")[0], base3), seg)
-    if end3 < detect1_tick + DETECT_LATENCY:
-        raise ValueError("near_start: context 3's preamble end may come before context 1's detection report")
-    case.at(max(end3 + END_LATENCY, case.cursor))
-    retire3 = case.command(3, RETIRE)
-    case.wait(10)
-    old = seg
-    seg = case.set_index(0x100000)
-    broken = next(tick for tick, text in reversed(case.commands) if text.startswith(f"wr {INDEX:04x}")) + 3
-    states = {}
-    for c, events, stream in ((0, ev0, 0), (1, ev1, 1), (2, ev2, 0)):
-        at = replay.sub_index(case.index(broken)) if stream else case.index(broken)
-        states[c] = state_at(events, at)
-    for c in range(4):
-        case.command(c, START_LIVE)
-    case.ready(1, 1)
-    end = case.cursor + 100
-    case.end(end)
-    if end > horizon:
-        raise ValueError("near_start: the case runs past the synthesized stream")
-
-    ev0 = run_live(case, configs[0], start0, broken)
-    ev1 = tm.run_context(configs[1], sub, replay.start, replay.sub_index(case.index(broken)),
-                         excluder([owner0], replay.live_index))
-    ev2 = run_live(case, configs[2], start2, broken, excluded=excluder([owner0] + held1, lambda i: i))
-    ev3 = run_live(case, configs[3], start3, retire3)
-    expect_context(case, 0, ev0, 0, end, old)
-    expect_context(case, 1, ev1, 1, end, old, loose=True, live_at=replay.live_index)
-    expect_context(case, 2, ev2, 0, end, old)
-    reports3 = expect_context(case, 3, ev3, 0, end, old)
-    if len(reports3) != 2 or case.expects[reports3[1]].split()[12] != "0":
-        raise ValueError("near_start: context 3's preamble end report is not required")
-    for c in range(3):
-        mask = (1 << states[c]) | ((1 << tm.ACCUMULATE) if states[c] == tm.SEARCH else 0)
-        case.expect_abort(c, old.epoch, int(c == 1), states[c], states=mask)
-    case.notes.append(f"context 1 holds lag {held1[0].lag} from index {held1[0].first}; context 2 started at "
-                      f"tick {start2} would detect it by tick {late2}")
-    case.notes.append(f"context 3's preamble end written by tick {end3}, retired at tick {retire3}; break near "
-                      f"tick {broken} with contexts 0 to 2 in states {states[0]}, {states[1]} and {states[2]}")
-    return case
-
-
 SCENARIOS = {
     "workload": workload,
     "idle": idle,
@@ -2442,7 +2448,6 @@ SCENARIOS = {
     "deskew": deskew,
     "retire": retire,
     "registers": registers,
-    "near_start": near_start,
 }
 
 
