@@ -848,9 +848,9 @@ every context in order. A rule marked "none" is not checked by any run.
    * - Detection, abort and preamble end report fields
      - ``sweep_edges``, ``workload``, ``resets``, ``slot_release``, ``carrier``
    * - The epoch of a report word that waits in the top across a stream break and a new start
-     - ``near_start``
+     - ``idle``
    * - An abort report after the reports that its context had queued
-     - ``near_start``
+     - ``idle``
    * - Round robin between contexts
      - none (the bench takes the order between contexts as free)
    * - A word on offer withdrawn by a core reset
@@ -869,8 +869,8 @@ every context in order. A rule marked "none" is not checked by any run.
    * - A write to a running context applies at its next start
      - ``registers``
    * - A write near a scheduler start of the same context
-     - ``near_start`` (``CODE_POS``, with the lags that the context holds excluded for another context on
-       its code)
+     - ``idle`` (``CODE_POS``, with the lags that the context holds excluded for another context on its
+       code)
    * - ``INDEX`` write modulo 124 x 2^25, a stream break
      - ``registers``, every run
    * - ``INDEX`` read held while the lanes are not aligned

@@ -339,9 +339,19 @@ takes effect cannot move the first window.
      - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
        between ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers
        in a row, so that the other lanes hold a marker until it expires after W, and the lanes align on
-       the third marker with one break each time.
-     - idle power, DR-04
-     - 27 us
+       the third marker with one break each time. After the last read the lanes are valid again and
+       the run goes on in a new epoch. With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds
+       the -1 chips of code 1 and gets its +1 chips by a ``CODE_POS`` write whose request the core
+       first sees 2 edges after context 0's detection word 0 reaches ``rpt_valid``, so that the
+       scheduler starts context 1 behind slot 0 in cycle 2 of the write. Context 1 tracks a weaker code
+       1 packet 12 lags after the strong one on sub, and context 2 (code 1, live) sweeps that lag after
+       context 1 holds it: no detection, and slot 1 stays free. ``rpt_ready`` stays low from context
+       0's detection, so that context 3's preamble end report waits in the top. Context 3 is retired,
+       ``INDEX`` is written, and every context is started in the new epoch before ``rpt_ready`` rises.
+       The abort reports of contexts 0 to 2 and context 3's preamble end report carry the epoch of
+       their own runs, and context 1's abort follows its detection report.
+     - idle power, DR-04, report epoch, same-code exclusion
+     - 112 us
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 1, which a register
@@ -440,19 +450,6 @@ takes effect cannot move the first window.
        across a stream break.
      - register port
      - 128 us
-   * - ``near_start``
-     - With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds the -1 chips of code 1 and gets its
-       +1 chips by a ``CODE_POS`` write whose request the core first sees 2 edges after context 0's
-       detection word 0 reaches ``rpt_valid``, so that the scheduler starts context 1 behind slot 0 in
-       cycle 2 of the write. Context 1 tracks a weaker code 1 packet 12 lags after the strong one on
-       sub, and context 2 (code 1, live) sweeps that lag after context 1 holds it: no detection, and
-       slot 1 stays free. ``rpt_ready`` stays low from context 0's detection, so that context 3's
-       preamble end report waits in the top. Context 3 is retired, ``INDEX`` is written, and every
-       context is started in the new epoch before ``rpt_ready`` rises. The abort reports of contexts 0
-       to 2 and context 3's preamble end report carry the epoch of their own runs, and context 1's abort
-       follows its detection report.
-     - report epoch, same-code exclusion
-     - 85 us
 
 Both runs that cover the end restart fail on the RTL from before it (commit 63dcba7, built with this
 bench). In ``slot_release`` the weak context keeps its windows and reports at symbol 2811 with its
@@ -515,15 +512,15 @@ RTL with the fault named, built with this bench, and to pass on the RTL as it is
      - Mutant 108 of the top (record kept over the break): ``register 0x0008 read 00000009 at tick
        10399, expected 00000000``.
 
-``near_start`` fails on the RTL of 1520bb9, built with this bench. The scheduler's same-code record
-took context 1's old code at the start while the context took the written one, so context 2 detects
-context 1's lag and loads slot 1, and the arbiter wrote the epoch of the latest start into words that
-waited in the top::
+``idle`` fails on the RTL of 1520bb9, built with this bench, in the part after its last read. The
+scheduler's same-code record took context 1's old code at the start while the context took the
+written one, so context 2 detects context 1's lag and loads slot 1, and the arbiter wrote the epoch of
+the latest start into words that waited in the top::
 
-    ERROR register 0x0008 read 00000501 at tick 10299, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
-    ERROR report does not match expectation 6 (type or context): expected 2804400000000000 0000000000000000
-    ERROR report does not match expectation 3 (epoch): expected 3c049600000f2591 0000000000000000
-    ERROR report does not match expectation 4 (epoch): expected 2005400000000000 0000000000000000
+    ERROR register 0x0008 read 00000501 at tick 13626, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
+    ERROR report does not match expectation 6 (type or context): expected 2810400000000000 0000000000000000
+    ERROR report does not match expectation 3 (epoch): expected 3c109600000f2591 0000000000000000
+    ERROR report does not match expectation 4 (epoch): expected 2011400000000000 0000000000000000
     ERROR unexpected report from context 2
 
 With the write one edge earlier (1 edge, a start in cycle 3) the same RTL fails on the three epochs
@@ -628,8 +625,7 @@ Sign-off runs the bench with ``signoff run signoff/topaz_rx.toml --only bench``,
               "timescale": "1ns/1ps", "seconds": 40,
               "plusargs": ["+test=workload", "+test=idle", "+test=carrier", "+test=slot_release",
                            "+test=valid_gap", "+test=sweep_edges", "+test=index_wrap", "+test=replay",
-                           "+test=resets", "+test=deskew", "+test=retire", "+test=registers",
-                           "+test=near_start"]}
+                           "+test=resets", "+test=deskew", "+test=retire", "+test=registers"]}
 
 For quick work outside sign-off, from the repository root (the PDK models are referenced, not copied)::
 
@@ -643,17 +639,17 @@ For quick work outside sign-off, from the repository root (the PDK models are re
       $(cat rtl/files_rx.f) tb/*.sv
     build/bench/topaz_tb +test=carrier                   # one run
     for t in workload idle carrier slot_release valid_gap sweep_edges index_wrap replay \
-             resets deskew retire registers near_start; do
+             resets deskew retire registers; do
       build/bench/topaz_tb +test=$t | tail -1             # all runs
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1707 us together, 1675 us before
-the checks of unlisted bits, the epoch wrap and the held lane and core resets. Those checks add 28 us to
-``registers`` and 6 us to ``resets``. Run one after another on one core of a machine at a load of about
-6 on 15 cores, the twelve runs took 25.9 and 25.6 s of Verilator's own time before them and 25.6 and
-25.6 s after, a difference below the spread that the load gives. ``registers`` alone took 1.38 and
-1.40 s before and 1.75 and 1.69 s after. Sign-off gives
+The build takes about 20 s on four threads. The twelve runs simulate 1792 us together. The checks of
+unlisted bits, the epoch wrap and the held lane and core resets add 28 us to ``registers`` and 6 us to
+``resets``. Run one after another on one core of a machine at a load of about 6 on 15 cores, the twelve
+runs took 25.9 and 25.6 s of Verilator's own time before those checks and 25.6 and 25.6 s after, a
+difference below the spread that the load gives. ``registers`` alone took 1.38 and 1.40 s before and
+1.75 and 1.69 s after. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
@@ -661,9 +657,10 @@ took 45 s and 33 s, most of the rest being the build. In the later runs with cov
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
 ``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
-about half as long again. ``near_start`` simulates 85 us and takes about as long as ``registers``. In
-sign-off's bench checks of both levels on a machine at a load of about 9 on 15 cores it took 1.6 to
-2.8 s, and all 13 runs 35 to 45 s.
+about half as long again. The part of ``idle`` after its marker losses adds 85 us to it. On one build
+at a load of about 10 on 15 cores, ``idle`` took 2.5 and 2.9 s with that part and 0.46 and 0.41 s
+without it. In sign-off's bench checks at that load, with the repaired scheduler, ``rtl_simulation_s``
+was 42.7 s at the top and 45.5 s in the partition's run, of which ``idle`` took 2.5 and 3.1 s.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
@@ -749,11 +746,11 @@ follows the reading given here.
   after the release would fail.
 * The race at slot 0's load in ``registers`` leaves either context 2 or context 3 with its latest start
   on sub, so the last ``CONTEXTS`` read accepts the stream bit on either.
-* ``near_start`` expects context 1 to run the written code. Its scheduler start falls in cycle 2 of the
-  ``CODE_POS`` write with the report path of the RTL, so the start reaches the context after the
-  write has stored the value (Access timing), and the same-code record must hold that code too. A
-  scheduler start cannot be timed from the ports, and a design whose start came two or more cycles
-  earlier against its report would run the old code, with no detection by context 1, and fail.
+* The last part of ``idle`` expects context 1 to run the written code. Its scheduler start falls in
+  cycle 2 of the ``CODE_POS`` write with the report path of the RTL, so the start reaches the context
+  after the write has stored the value (Access timing), and the same-code record must hold that code
+  too. A scheduler start cannot be timed from the ports, and a design whose start came two or more
+  cycles earlier against its report would run the old code, with no detection by context 1, and fail.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
   holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
   without an SFD.
@@ -778,7 +775,7 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
 * a report word waiting at a core reset, and a register access that a core reset cuts short after it
   has taken effect (``resets`` resets the block before the request is seen)
 * a ``CODE_NEG`` write, or a write to another context register, close to a scheduler start
-  (``near_start`` writes ``CODE_POS``)
+  (``idle`` writes ``CODE_POS``)
 * several break causes in one cycle, and a marker mismatch followed by a lane reset
 * the state code held while a context retires, and no slot load when both slots are full. In
   ``retire`` both contexts have passed their report words to the top before the retire, so each is idle
