@@ -524,7 +524,9 @@ the latest start into words that waited in the top::
     ERROR unexpected report from context 2
 
 With the write one edge earlier (1 edge, a start in cycle 3) the same RTL fails on the three epochs
-alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs the old code.
+alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs the old code. With
+the report slices repaired and the same-code record of 1520bb9, the run fails on the ``SLOTS`` read
+and context 2's report alone.
 
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
