@@ -74,7 +74,8 @@ empty symbol, bits [7:0] the carrier phase in 1/256 turn).
 
 ``script.txt`` has one command per line, ``TICK COMMAND ARGUMENTS``, numbers in decimal unless marked
 hex. Lines with tick 0 that describe the case are read at start. The timed commands run in file order,
-each waiting for its tick. A tick of -1 means the first core cycle after the preceding reset.
+each waiting for its tick. A tick of -1 means the first core cycle after the preceding reset, or after a
+``waitvalid`` with an edge count, the access that it times.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,10 @@ each waiting for its tick. A tick of -1 means the first core cycle after the pre
      - Core reset from 2.1 ns after a core edge. With cut the access that follows raises ``reg_req`` a core
        cycle before the reset and holds it through the reset.
    * - ``waitvalid``
-     - time-out in ticks
-     - Waits until a report word is offered
+     - time-out in ticks, edges (or left out)
+     - Waits until a report word is offered. With edges N, the access that follows is set up before the
+       word comes, and its request is first seen by the Nth core edge after the edge that puts the word
+       on ``rpt_valid``
    * - ``ready``
      - pattern (hex), bits
      - ``rpt_ready`` follows the pattern bit of each core cycle, repeating
@@ -336,9 +339,19 @@ takes effect cannot move the first window.
      - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
        between ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers
        in a row, so that the other lanes hold a marker until it expires after W, and the lanes align on
-       the third marker with one break each time.
-     - idle power, DR-04
-     - 27 us
+       the third marker with one break each time. After the last read the lanes are valid again and
+       the run goes on in a new epoch. With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds
+       the -1 chips of code 1 and gets its +1 chips by a ``CODE_POS`` write whose request the core
+       first sees 2 edges after context 0's detection word 0 reaches ``rpt_valid``, so that the
+       scheduler starts context 1 behind slot 0 in cycle 2 of the write. Context 1 tracks a weaker code
+       1 packet 12 lags after the strong one on sub, and context 2 (code 1, live) sweeps that lag after
+       context 1 holds it: no detection, and slot 1 stays free. ``rpt_ready`` stays low from context
+       0's detection, so that context 3's preamble end report waits in the top. Context 3 is retired,
+       ``INDEX`` is written, and every context is started in the new epoch before ``rpt_ready`` rises.
+       The abort reports of contexts 0 to 2 and context 3's preamble end report carry the epoch of
+       their own runs, and context 1's abort follows its detection report.
+     - idle power, DR-04, report epoch, same-code exclusion
+     - 112 us
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 1, which a register
@@ -506,6 +519,22 @@ RTL with the fault named, built with this bench, and to pass on the RTL as it is
      - Mutant 108 of the top (record kept over the break): ``register 0x0008 read 00000009 at tick
        10399, expected 00000000``.
 
+``idle`` fails on the RTL of 1520bb9, built with this bench, in the part after its last read. The
+scheduler's same-code record took context 1's old code at the start while the context took the
+written one, so context 2 detects context 1's lag and loads slot 1, and the arbiter wrote the epoch of
+the latest start into words that waited in the top::
+
+    ERROR register 0x0008 read 00000501 at tick 13626, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
+    ERROR report does not match expectation 6 (type or context): expected 2810400000000000 0000000000000000
+    ERROR report does not match expectation 3 (epoch): expected 3c109600000f2591 0000000000000000
+    ERROR report does not match expectation 4 (epoch): expected 2011400000000000 0000000000000000
+    ERROR unexpected report from context 2
+
+With the write one edge earlier (1 edge, a start in cycle 3) the same RTL fails on the three epochs
+alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs the old code. With
+the report slices repaired and the same-code record of 1520bb9, the run fails on the ``SLOTS`` read
+and context 2's report alone.
+
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
 word at or after the second E - 8 since the first restart. R5-2 beyond the start at live - 868, R5-5
@@ -652,25 +681,19 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1777 us together. The checks of
-unlisted bits, the epoch wrap and the held lane and core resets add 28 us to ``registers`` and 6 us to
-``resets``, and the preamble ends in the first track window 70 us to ``valid_gap``. Before these 70 us
-the runs simulated 1707 us. Run one after another on one core of a machine at a load of about
-6 on 15 cores, the twelve runs took 25.9 and 25.6 s of Verilator's own time before the checks of
-unlisted bits and the resets and 25.6 and 25.6 s after, a difference below the spread that the load
-gives. ``registers`` alone took 1.38 and
-1.40 s before and 1.75 and 1.69 s after. Sign-off gives
+The build takes about 20 s on four threads. The twelve runs simulate 1862 us together, of which the
+preamble ends in the first track window add 70 us to ``valid_gap`` and the report epoch and same-code
+part 85 us to ``idle``. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
 21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
-``ctx-func-after``, again on a busy machine. With the last part of ``valid_gap`` sign-off gave
-37.7 s at the top and 40.4 s in the partition's run, and 42.4 s and 45.2 s in a second pair, on a
-machine at a load of 7 to 9 on 15 cores. Three of the four are over the 40 s of the bench entry. On that machine ``valid_gap`` alone took 3.6 and 3.8 s of
-Verilator's own time without its last part and 5.5 and 7.2 s with it. Without the optimisation flags
-of ``make`` the runs take about half as long again.
+``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
+about half as long again. With both added parts, sign-off's bench checks at a load of about 10 on 15
+cores gave ``rtl_simulation_s`` of 42.7 s at the top and 45.5 s in the partition's run, over the 40 s
+of the bench entry; the figure of a quiet machine is in the README.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
@@ -757,6 +780,11 @@ follows the reading given here.
   after the release would fail.
 * The race at slot 0's load in ``registers`` leaves either context 2 or context 3 with its latest start
   on sub, so the last ``CONTEXTS`` read accepts the stream bit on either.
+* The last part of ``idle`` expects context 1 to run the written code. Its scheduler start falls in
+  cycle 2 of the ``CODE_POS`` write with the report path of the RTL, so the start reaches the context
+  after the write has stored the value (Access timing), and the same-code record must hold that code
+  too. A scheduler start cannot be timed from the ports, and a design whose start came two or more
+  cycles earlier against its report would run the old code, with no detection by context 1, and fail.
 * After a preamble end a context sweeps again and can lock onto its own packet's SFD, whose lag nobody
   holds any more. The model predicts such a detection, so the cases that need clean blinks use packets
   without an SFD.
@@ -786,10 +814,11 @@ Rules without a run
 
 A reading of ``doc/interface.rst`` against the runs found these rules with no run that checks them:
 
-* an abort report after a context's queued reports, and the round-robin order between contexts
+* the round-robin order between contexts
 * a report word waiting at a core reset, and a register access that a core reset cuts short after it
   has taken effect (``resets`` resets the block before the request is seen)
-* a register write close to a scheduler start
+* a ``CODE_NEG`` write, or a write to another context register, close to a scheduler start
+  (``idle`` writes ``CODE_POS``)
 * several break causes in one cycle, and a marker mismatch followed by a lane reset
 * the state code held while a context retires, and no slot load when both slots are full. In
   ``retire`` both contexts have passed their report words to the top before the retire, so each is idle
