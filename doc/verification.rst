@@ -835,20 +835,11 @@ Partition ports gained Busy with the ``sts_busy`` row pointing to it, and Contex
 both.
 
 Reading the RTL for this found three more places where the text and the RTL differ. The partition
-port table now gives the conditions under which ``ctl_load`` is acted on (``rtl/ctx/ctx_ctrl.sv`` lines
-475 and 476) and says that ``ctl_slot`` is not used (``rtl/ctx/topaz_ctx.sv`` line 25). The third is a
-weakness of the RTL and is left as it is:
-
-* A ``CODE_POS`` or ``CODE_NEG`` write reaches the scheduler's same-code record at the end of cycle 2 of
-  its access and the context at the end of cycle 3. A scheduler start taken in cycle 1 or 2 of that
-  access copies the old code into the record (``rtl/top/scheduler.sv`` lines 372 to 387), while the
-  context copies the new one (``rtl/ctx/ctx_ctrl.sv`` lines 273 to 275). Until its next start the
-  lags excluded between contexts then follow a code that the context does not run. The interface says
-  only that such a write takes effect at that start or at the next.
-
-A slot loaded from a context whose preamble has already ended before the load arrives gets no end index
-in the RTL (``load_request`` in ``ctx_ctrl`` does not check that the context still tracks), so the slot
-stays loaded until a retire or a break. The last part of ``valid_gap`` fails on it (below).
+port table now gives the conditions under which ``ctl_load`` is acted on and says that ``ctl_slot`` is
+not used. The third, the scheduler's same-code record taken at a start from registers that a
+``CODE_POS`` or ``CODE_NEG`` write reaches a cycle before the context's, is repaired, and ``idle``
+runs it. A slot loaded after its owner's preamble has ended now takes E after its fields, and the
+last part of ``valid_gap`` runs it.
 
 The core's flip-flops take their reset from the reset synchronizer, which in simulation starts at a
 random value. While the bench held ``core_rst_n`` low from time 0, a synchronizer that started low gave
