@@ -11,6 +11,7 @@ module deskew (
   input  logic             index_write,
   input  logic [31:0]      index_value,
   output logic [3:0]       pop,
+  output logic [3:0]       flush,
   output logic             word_strobe,
   output logic             word_valid,
   output logic [47:0]      word_data,
@@ -37,6 +38,7 @@ module deskew (
   logic       mismatch;
   logic       break_now;
   logic       divider_busy;
+  logic       divider_ending;   // the index is placed within W cycles
   logic       align_now;
   logic       word_out;
 
@@ -85,29 +87,30 @@ module deskew (
   end
 
   // MARKER SEARCH
-  // A held marker ages while alignment waits, also for a written index still
-  // being divided. A break drops it too: entries behind it may have been lost.
-  // No marker is held while a lane is in reset: the lanes ahead would only
-  // fill their buffers, which the largest skew leaves little room for.
+  // A held marker ages while alignment waits. A break drops it too: entries
+  // behind it may have been lost. No marker is held while a lane is in reset
+  // or flushed, nor while a written index is being divided unless the divider
+  // ends within W: the lanes ahead would only fill their buffers, which the
+  // largest skew leaves little room for.
   logic [3:0][2:0] age;
   logic [3:0]      holding;
   logic [3:0]      discard;
   logic [3:0]      expire;
-  logic            lanes_active;   // every lane out of reset, a cycle late
+  logic            holds_allowed;   // markers may be held, a cycle late
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lanes_active <= 1'b0;
+      holds_allowed <= 1'b0;
     end else begin
-      lanes_active <= &lane_active;
+      holds_allowed <= (&lane_active) & divider_ending & ~index_write;
     end
   end
 
   assign align_now = ~aligned & all_marker & ~divider_busy & ~break_now;
 
   for (genvar n = 0; n < 4; n++) begin : g_search
-    assign holding[n] = ~aligned & entry_ready[n] & head_marker[n] & lanes_active;
-    assign discard[n] = entry_ready[n] & ~(head_marker[n] & lanes_active);
+    assign holding[n] = ~aligned & entry_ready[n] & head_marker[n] & holds_allowed;
+    assign discard[n] = entry_ready[n] & ~(head_marker[n] & holds_allowed);
     assign expire[n] = holding[n] & (((age[n] == 3'(WINDOW - 1)) & ~align_now) | break_now);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +125,20 @@ module deskew (
   end
 
   assign pop = aligned ? {4{all_ready}} : ({4{align_now}} | discard | expire);
+
+  // FLUSH
+  // The search pops at most one entry per cycle, which outruns a lane by only
+  // one entry in about sixteen. A backlog that an expired marker leaves
+  // behind would still stand at the next marker and push the heads apart by
+  // more than W, so a lane whose held marker expires is flushed. So is every
+  // lane at an overflow, which leaves one buffer full.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 4'd0;
+    end else begin
+      flush <= expire | {4{|overflow_break}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,6 +211,7 @@ module deskew (
 
   assign written_index = (index_value >= WRAP) ? index_value - WRAP : index_value;
   assign divider_busy = divider_count != 6'd0;
+  assign divider_ending = divider_count <= 6'(WINDOW);
   assign divider_partial = {divider_remainder, divider_dividend[31]};
   assign divider_subtract = divider_partial >= 8'(SYMBOL_WORDS);
 

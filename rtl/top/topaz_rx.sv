@@ -82,6 +82,7 @@ module topaz_rx (
   logic [3:0]       lane_marker;
   logic [3:0]       lane_valid;
   logic [3:0]       lane_pop;
+  logic [3:0]       lane_flush;
   logic [3:0]       entry_ready;
   logic [3:0][13:0] entry;
   logic [3:0]       lane_active;
@@ -109,6 +110,7 @@ module topaz_rx (
       .test_mode      (test_mode),
       .scan_en        (scan_en),
       .pop            (lane_pop[n]),
+      .flush          (lane_flush[n]),
       .entry_ready    (entry_ready[n]),
       .entry          (entry[n]),
       .lane_active    (lane_active[n]),
@@ -143,6 +145,7 @@ module topaz_rx (
     .index_write       (index_write),
     .index_value       (index_value),
     .pop               (lane_pop),
+    .flush             (lane_flush),
     .word_strobe       (word_strobe),
     .word_valid        (word_valid),
     .word_data         (word_data),
