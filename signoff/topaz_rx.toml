@@ -74,6 +74,11 @@ from = ["g_lane[*].u_lane_rx.overflow_flag", "g_lane[*].u_lane_rx.read_pointer[4
 reason = "Gray-coded elastic buffer pointers and the overflow toggle, each bit through two flip-flops. Bit 4 of a binary pointer equals bit 4 of its Gray pointer, and synthesis keeps one flip-flop for both under the binary name"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.reset_request_n", "g_lane[*].u_lane_rx.flush_held", "g_lane[*].u_lane_rx.reset_ack", "g_lane[*].u_lane_rx.flush_command"]
+reason = "four-phase clear handshakes of each lane buffer, levels that each change only after the other side has answered: the clear request and the held flush into the core, the acknowledge and the flush command into the lane, each through two flip-flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane_rx.g_entry[*].entry_q"]
 to = ["g_lane[*].u_lane_rx.entry"]
@@ -88,8 +93,8 @@ reason = "sampled when the synchronized request is first seen high, two core cyc
 scheme = "reset"
 modes = ["func"]
 from = ["lane*_rst_n"]
-to = ["g_lane[*].u_lane_rx.u_write_reset.stage1_q", "g_lane[*].u_lane_rx.u_write_reset.stage2_q", "g_lane[*].u_lane_rx.u_lane_reset_sync.stage1_q"]
-reason = "each lane reset is released by a two-flop reset synchronizer on its lane clock and on core_clk"
+to = ["g_lane[*].u_lane_rx.u_write_reset.stage1_q", "g_lane[*].u_lane_rx.u_write_reset.stage2_q", "g_lane[*].u_lane_rx.u_lane_reset.stage1_q", "g_lane[*].u_lane_rx.u_lane_reset.stage2_q", "g_lane[*].u_lane_rx.u_lane_reset_sync.stage1_q"]
+reason = "each lane reset is released by two-flop reset synchronizers on its lane clock, one for the write side and one for the clear it owes the core, and taken by a two-flop synchronizer on core_clk"
 
 [[crossing]]
 scheme = "reset"
