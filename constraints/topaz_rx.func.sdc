@@ -40,8 +40,9 @@ foreach lane {0 1 2 3} {
 
 # LANE CROSSINGS
 # Lane and core clocks are asynchronous. Everything between them is a Gray
-# pointer into a two-flop synchronizer or a FIFO word read only after its
-# pointer has passed one, so each path is bounded at 6.0 ns without latency.
+# pointer or a single-bit flag or handshake into a two-flop synchronizer, or a
+# FIFO word read only after its pointer has passed one, so each path is
+# bounded at 6.0 ns without latency.
 foreach lane {0 1 2 3} {
   # Lane write pointer and FIFO words into the core
   set_max_delay 6.0 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
