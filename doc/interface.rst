@@ -620,8 +620,9 @@ break whatever the number of causes, and wraps from 255 to 0.
 
        Lane N writes again once its reset synchronizer has passed the release, so the first sample it
        takes is that of the third rising edge of ``laneN_clk`` after a release in the middle of a lane
-       cycle. The core counts one lane reset break for each assertion that it sees. A lane reset that is
-       still asserted when a core reset ends gives no break, and the lanes align once it is released.
+       cycle. A reset of any width is seen by the core, and each gives one lane reset break, except that
+       resets of one lane less than about 6 lane cycles apart count as one. A lane reset that is still
+       asserted when a core reset ends gives no break, and the lanes align once it is released.
        Registers, the register port and the report link are not affected.
    * - Register port
      - The port has no reset of its own. ``core_rst_n`` holds it, as described under Register port, and

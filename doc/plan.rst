@@ -107,13 +107,27 @@ cross as Gray code through two-flop synchronizers, bounded at 6.0 ns with a bit-
 1.0 ns. A write into a full buffer drops the entry and toggles an overflow flag that the core sees
 through a synchronizer and turns into a stream break.
 
+A lane reset of any width leaves a clear owed in the lane domain. The write side stays held until a
+four-phase handshake (request to the core, acknowledge back, each through two flip-flops) has cleared
+the core's read pointer, so the write side always restarts against a read pointer of zero. The core
+counts the lane reset break on the request. After a long reset the clear is done before the release,
+and the lane takes its first sample on the third edge after it. A flush from the deskew holds and
+clears a lane in the same way, with its own handshake, and is neither a break nor an overflow.
+
 Deskew and word index
 ~~~~~~~~~~~~~~~~~~~~~
 
 After a break each lane discards entries until its head holds a marker, and then holds it. A held
 marker whose age reaches W = 8 core cycles while some lane still has none is dropped, and that lane
 searches again. When all four heads hold markers the lanes are aligned and the marker word is the first
-aligned word. From then on the four buffers are popped together whenever all four hold an entry. A word
+aligned word.
+
+The search pops at most one entry per lane and cycle, since a faster pop or a jump of the read pointer
+would change two bits of its Gray code at once. A backlog therefore drains only at the difference of the
+core and lane rates, about one entry in sixteen cycles, while an expired hold leaves up to W entries on
+its lane. At 6 lane cycles of skew that would push the heads more than W apart at the next marker, so
+a lane whose held marker expires is flushed, and every lane is flushed at an overflow. While a written
+index is being divided no marker is held until the last W cycles of the division. From then on the four buffers are popped together whenever all four hold an entry. A word
 with markers on some lanes but not all is dropped and makes a stream break.
 
 The aligned word register holds the four samples (lane 0 first in time), the valid bit (all four entry
