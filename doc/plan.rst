@@ -747,3 +747,23 @@ failing test, and is listed here.
   R11's partition (C3, ``runs/rx-eco-14.rst``) read -1.023 ns at global route against R11's -1.427 ns,
   with ``u_replica_sub.newest_index`` worst. ``generator_index`` keeps the prefix function, which
   synthesis may chain in the same way.
+* ``777bb8f`` and ``9b53580``: a first track window whose I part is exactly zero did not end the
+  preamble (the derotator tested 4 I < I there), and a slot loaded after its owner's preamble had ended
+  got no end index and kept subtracting its replica. The derotator now ends the first track window on
+  I <= 0, and a context whose preamble has ended writes E after the exported fields. Assertions
+  ``end_test_exact``, ``owner_in_track`` and ``export_gets_end`` each fired on a broken copy, and the
+  last part of ``valid_gap`` fails on the RTL before these commits.
+* ``6eeac4a`` and ``1ebc8b9``: the scheduler's same-code record took a code at the start from registers
+  that a write reaches a cycle before the context's copy, and word 0 of a report took the epoch of the
+  context's present run as it left, so a report that waited in the top across a new start carried the
+  new epoch. The record is now taken as the start reaches the partition, and each report slice keeps its
+  run's epoch with the word. Assertions ``code_record_as_partition``, ``report_within_run`` and
+  ``report_epoch_of_run`` each fired on a broken copy, and the last part of ``idle`` fails on the RTL
+  before these commits.
+* ``a1aae5d``: a lane reset pulse between two core edges cleared the write side unseen by the core, and
+  at 6 lane cycles of skew the backlog that expired marker holds left in the buffers made the heads miss
+  each other at every later marker until a buffer overflowed. A lane reset of any width now owes a
+  clear of the read side through a handshake, and the search flushes a lane whose held marker expires
+  (Lane receiver, Deskew and word index). Assertions ``restart_against_clear_read`` and
+  ``no_overflow_while_clearing`` were added, and the breaks of ``idle`` at the largest skew fail on the
+  RTL before this commit.
