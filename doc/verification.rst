@@ -134,6 +134,10 @@ each waiting for its tick. A tick of -1 means the first core cycle after the pre
      - lane, lane cycles, held (1 or left out)
      - Lane reset from the middle of the current lane cycle. A held reset lets the script go on, so that
        accesses and a core reset can fall inside it.
+   * - ``lanepulse``
+     - lane, delay ps, width ps
+     - Lane reset from the delay after the next core edge, for the width. A pulse shorter than the
+       rest of the core cycle meets no core edge.
    * - ``corerst``
      - core cycles, cut (1 or left out)
      - Core reset from 2.1 ns after a core edge. With cut the access that follows raises ``reg_req`` a core

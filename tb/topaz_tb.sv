@@ -14,6 +14,7 @@ module topaz_tb;
     OP_FIGURE,
     OP_MARK,
     OP_LANE_RESET,
+    OP_LANE_PULSE,
     OP_CORE_RESET,
     OP_WAIT_VALID,
     OP_END
@@ -202,7 +203,8 @@ module topaz_tb;
           count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
           lane_phase_ps[a[0]] = a[1];
         end
-        "wr", "rd", "save", "delta", "rate", "figure", "mark", "lanerst", "corerst", "waitvalid", "end": begin
+        "wr", "rd", "save", "delta", "rate", "figure", "mark", "lanerst", "lanepulse", "corerst", "waitvalid",
+        "end": begin
           if (commands == MAX_COMMANDS) begin
             $display("ERROR too many commands in %s", path);
             $display("BENCH FAIL");
@@ -249,6 +251,10 @@ module topaz_tb;
             "lanerst": begin
               count = $sscanf(line, "%d %s %d %d %d", tick, word, a[0], a[1], a[2]);
               cmd_op[commands] = OP_LANE_RESET;
+            end
+            "lanepulse": begin
+              count = $sscanf(line, "%d %s %d %d %d", tick, word, a[0], a[1], a[2]);
+              cmd_op[commands] = OP_LANE_PULSE;
             end
             "corerst": begin
               count = $sscanf(line, "%d %s %d %d", tick, word, a[0], a[1]);
@@ -455,6 +461,17 @@ module topaz_tb;
     end
   endtask
 
+  // A pulse placed against the core clock, which can fall between two core edges
+  task automatic lane_pulse(input int c);
+    int lane;
+    lane = int'(cmd_arg[c][0]);
+    @(posedge core_clk);
+    #(cmd_arg[c][1] / 1000.0);
+    lane_rst_n[lane] = 1'b0;
+    #(cmd_arg[c][2] / 1000.0);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
   // A report is known to wait on the link once rpt_valid is seen high.
   // With an edge count, the access that follows is set up beforehand and its
   // request rises so that the first core edge to see it comes that many edges
@@ -578,6 +595,7 @@ module topaz_tb;
         OP_MARK: $display("FIGURE %s %0.3f", cmd_name[c], $realtime);
         OP_CORE_RESET: core_reset(c);
         OP_LANE_RESET: lane_reset(c);
+        OP_LANE_PULSE: lane_pulse(c);
         OP_WAIT_VALID: wait_valid(c);
         OP_END: break;
         default: ;
