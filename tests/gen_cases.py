@@ -32,6 +32,7 @@ REPLAY_GAIN = LANE_PS / CORE_PS  # replayed words per live word
 ACCESS_TICKS = 14  # one register access (about 12 core cycles), with margin
 BURST_TICKS = 12  # back-to-back accesses
 MARKER_PERIOD = 64
+SKEWED = (6, 6, 6, 0)  # lane 3 six lane cycles ahead, with the latest clock edge in the cycle
 NUM_CORR = 32
 SYMBOL = 124  # words
 
@@ -405,6 +406,10 @@ class Case:
         """Lane reset that the script runs beside. Returns the tick of the release."""
         self.emit(self.cursor, f"lanerst {lane} {cycles} 1")
         return self.cursor + cycles
+
+    def lane_pulse(self, lane, delay_ps, width_ps):
+        """Lane reset pulse from delay_ps after the next core edge, width_ps long."""
+        self.emit(self.cursor, f"lanepulse {lane} {delay_ps} {width_ps}")
 
     def core_reset(self, cycles, access=None, cut=False):
         """Core reset; an access follows in the first core cycle after the release or, cut, rises
@@ -882,7 +887,10 @@ def holds_across(before, after, replay, restart):
 
 def idle():
     case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned, then markers lost on two lanes, "
-                "then a code write near a scheduler start and reports that wait in the top across a break")
+                "then breaks at the largest lane skew: an INDEX write as a marker completes, a core reset and a lane "
+                "reset released between the early lane's marker and the others', and lane reset pulses between two "
+                "core edges, then a code write near a scheduler start and reports that wait in the top across a "
+                "break", skews=SKEWED)
     case.startup(0x1000, {})
     case.read(CONTEXTS, 0)
     case.at(case.cursor + 100)
@@ -912,6 +920,7 @@ def idle():
 
     # Valid low up to here
     case.gap(0xF, 0, case.cursor)
+    realign(case, {"lane": 0, "mismatch": 2, "index": 1})
     near_start(case)
     return case
 
@@ -2237,9 +2246,8 @@ def deskew_at(phase):
     check_lag(case, ev, 300, "context 0")
     detect_tick = case.tick_at_index(detect_index(events_of(ev, "detect")[0]), seg)
 
-    # The last lane is reset and released just after it would have written a marker. The release
-    # waits four lane cycles more, so that the earliest lane, six entries ahead, has discarded
-    # that marker by then. Held for W on top of that backlog, the marker would fill its buffer.
+    # The last lane is reset and released four lane cycles after it would have written a marker,
+    # when the earliest lane, six entries ahead, has discarded that marker
     marker = case.next_marker(detect_tick + DETECT_LATENCY + 2 * SYMBOL)
     cycles = 20
     reset_tick = marker + 1 + case.skews[3] + 4 - cycles
@@ -2360,6 +2368,119 @@ def deskew():
             if "slot phase" not in str(error):
                 raise
     raise ValueError("deskew: no carrier phase keeps the slot on one table step")
+
+
+def realign(case, breaks):
+    """Breaks at the largest lane skew, from the script cursor of a case with SKEWED lanes and the
+    given break counts."""
+    quiet = {0: dict(code=3, detect=0x1FFFF), 1: dict(code=5, detect=0x1FFFF)}
+    search = 1 << tm.SEARCH
+    seg = case.segments[-1]
+
+    def configure():
+        for c, settings in quiet.items():
+            pos, neg = code_masks(settings["code"])
+            case.write(context_register(c, CODE_POS), pos)
+            case.write(context_register(c, CODE_NEG), neg)
+            case.write(context_register(c, DETECT), settings["detect"])
+
+    def counts():
+        return breaks["lane"] | breaks["mismatch"] << 16 | min(breaks["index"], 255) << 24
+
+    def steady(realigned):
+        """Aligned on the expected marker, then no further break while a context searches."""
+        case.at(realigned + 24)
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.read_index(tolerance=16)
+        case.command(0, START_LIVE)
+        case.at(realigned + 8 * MARKER_PERIOD)
+        case.read(BREAKS, counts())
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.command(0, RETIRE)
+
+    def core_reset(delay):
+        """Core reset of 20 cycles, released 0.9 to 1.8 ticks after tick marker + delay."""
+        marker = case.next_marker(case.cursor + 40)
+        cycles = 20
+        case.at(marker + delay - int(cycles * CORE_PS / LANE_PS))
+        release = case.core_reset(cycles, ("rd", ID, ID_VALUE, 0xFFFFFFFF, 0, 0))
+        breaks.update(lane=0, mismatch=0, index=0)
+        case.index_writes = 0
+        realigned = case.next_marker(int(release) + 4)
+        case.at(realigned + 24)
+        return release, case.break_segment(realigned, 0, 0)
+
+    configure()
+
+    # An INDEX write whose cycle 0 falls as a marker completes on all four lanes. The written
+    # index goes to the next marker word.
+    case.at(case.cursor + 10)
+    case.command(0, START_LIVE)
+    marker = case.next_marker(case.cursor + 20)
+    case.at(marker + 2)
+    case.write(INDEX, 0x50000)
+    breaks["index"] += 1
+    case.expect_abort(0, seg.epoch, 0, tm.SEARCH, states=search)
+    realigned = marker + MARKER_PERIOD
+    seg = case.break_segment(realigned, 0x50000, seg.epoch + 1)
+    case.read(BREAKS, counts())
+    steady(realigned)
+
+    # A core reset released between lane 3's write of a marker, at tick marker + 1, and the
+    # others', at tick marker + 7
+    case.at(case.cursor + 10)
+    case.command(0, START_LIVE)
+    release, seg = core_reset(2)
+    case.read(STATUS, 0x1, 0xFF01)
+    case.read_index(tolerance=16)
+    case.at(int(release) + int(1500 * CORE_PS / LANE_PS))
+    case.read(BREAKS, 0)
+    case.read(STATUS, 0x1, 0xFF01)
+
+    # The two steps below each start from a core reset, so that the counts and the epoch are their own
+    case.at(case.cursor + 10)
+    _, seg = core_reset(32)
+    configure()
+
+    # Lane 2's reset ends between lane 3's copy of a marker and its own, so that lanes 0 and 1
+    # hold that marker alone. The lanes realign on the next marker.
+    case.at(case.cursor + 10)
+    case.command(0, START_LIVE)
+    cycles = 119
+    marker = case.next_marker(case.cursor + cycles + 20)
+    reset_tick = marker + 5 - cycles
+    breaks["lane"] += 1
+    case.at(reset_tick)
+    case.lane_reset(2, cycles, ("rd", BREAKS, counts(), 0xFFFFFFFF, 0, 0))
+    case.expect_abort(0, seg.epoch, 0, tm.SEARCH, states=search)
+    realigned = marker + MARKER_PERIOD
+    seg = case.break_segment(realigned, case.index(reset_tick - max(case.skews)) + 1, seg.epoch + 1)
+    steady(realigned)
+
+    # Lane 0's reset asserted 1 ns after a core edge and released before the next one, in
+    # mid-traffic with two contexts searching
+    case.at(case.cursor + 10)
+    _, seg = core_reset(32)
+    configure()
+    for width in (2000, 5000):
+        case.at(case.cursor + 10)
+        case.command(0, START_LIVE)
+        case.command(1, START_LIVE)
+        marker = case.next_marker(case.cursor + 10)
+        pulse = marker + MARKER_PERIOD // 2
+        case.at(pulse)
+        case.lane_pulse(0, 1000, width)
+        breaks["lane"] += 1
+        case.expect_abort(0, seg.epoch, 0, tm.SEARCH, states=search)
+        case.expect_abort(1, seg.epoch, 0, tm.SEARCH, states=search)
+        case.at(pulse + 12)
+        case.read(BREAKS, counts())
+        realigned = marker + MARKER_PERIOD
+        seg = case.break_segment(realigned, case.index(pulse - max(case.skews)) + 1, seg.epoch + 1)
+        case.at(realigned + 24)
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.read_index(tolerance=16)
+        case.read(CONTEXTS, 0, 0xFF)
 
 
 def retire():
