@@ -869,8 +869,9 @@ every context in order. A rule marked "none" is not checked by any run.
    * - Handshake, read after write, address map
      - ``registers``, every run
    * - Cycles of an access and of its effects (Access timing)
-     - none (the bench master waits for ``reg_ack``, takes about 12 core cycles per access and places
-       commands so that their cycle cannot move a result)
+     - ``idle`` (the lanes align on the first common marker after an ``INDEX`` write at the largest
+       skew); otherwise none (the bench master waits for ``reg_ack``, takes about 12 core cycles per
+       access and places commands so that their cycle cannot move a result)
    * - Read-only, write-only and unused numbers
      - ``registers``
    * - Unlisted bits read as zero and ignore writes
@@ -891,8 +892,8 @@ every context in order. A rule marked "none" is not checked by any run.
    * - ``CONTEXTS`` stream bit of an idle context
      - ``registers``
    * - ``BREAKS`` counts by cause
-     - ``resets`` (lane reset), ``deskew`` (overflow, nonzero), ``idle`` (mismatch), ``registers``
-       (index write)
+     - ``resets`` (lane reset), ``deskew`` (overflow, nonzero), ``idle`` (mismatch, lane reset, index
+       write, and no overflow at the largest skew), ``registers`` (index write)
    * - ``BREAKS`` saturation, several causes in one cycle, a mismatch followed by a lane reset
      - ``registers`` (saturation of the index write count); none for several causes in one cycle or a
        mismatch followed by a lane reset
@@ -919,9 +920,12 @@ every context in order. A rule marked "none" is not checked by any run.
    * - Epoch through every bit
      - ``registers`` (0x7F to 0x80, and the wrap from 255 to 0)
    * - Core reset alone in mid-traffic, an access in the first cycle after it
-     - ``resets``
+     - ``resets``, ``idle`` (at the largest skew)
    * - Each lane reset alone in mid-traffic, an access in the first cycle after it
-     - ``resets`` (``valid_gap`` and ``deskew`` reset a lane without that access)
+     - ``resets``, ``idle`` (lane 2 at the largest skew), and ``valid_gap`` and ``deskew`` without
+       that access
+   * - A lane reset of any width, also one between two core edges
+     - ``idle`` (pulses of 2 and 5 ns)
    * - A lane reset still asserted when the core reset ends
      - ``resets``
    * - An access cut short by a core reset

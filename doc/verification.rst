@@ -340,11 +340,16 @@ takes effect cannot move the first window.
      - DR-13
      - 257 us
    * - ``idle``
-     - Lanes clocked, every valid low, no context assigned. ``INDEX`` advances, no report. Power window
-       between ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers
-       in a row, so that the other lanes hold a marker until it expires after W, and the lanes align on
-       the third marker with one break each time. After the last read the lanes are valid again and
-       the run goes on in a new epoch. With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds
+     - Lanes 0 to 2 six cycles behind lane 3, whose clock edge is the latest in the cycle. Lanes clocked,
+       every valid low, no context assigned. ``INDEX`` advances, no report. Power window between
+       ``FIGURE idle_start_ns`` and ``idle_end_ns``. Then lanes 1 and 2 in turn lose two markers in a
+       row, so that the other lanes hold a marker until it expires after W, and the lanes align on the
+       third marker with one break each time. Then, with valid words, an ``INDEX`` write whose cycle 0
+       falls between lane 3's copy of a marker and the others', a core reset and a reset of lane 2
+       released at that point, and two lane 0 reset pulses of 2 and 5 ns that meet no core edge. Each
+       of these breaks is followed by ``BREAKS``, the epoch and the aligned flag on the next marker, and
+       by a context that searches for eight marker periods with no further break. The run then goes on
+       in a new epoch. With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds
        the -1 chips of code 1 and gets its +1 chips by a ``CODE_POS`` write whose request the core
        first sees 2 edges after context 0's detection word 0 reaches ``rpt_valid``, so that the
        scheduler starts context 1 behind slot 0 in cycle 2 of the write. Context 1 tracks a weaker code
@@ -354,8 +359,8 @@ takes effect cannot move the first window.
        ``INDEX`` is written, and every context is started in the new epoch before ``rpt_ready`` rises.
        The abort reports of contexts 0 to 2 and context 3's preamble end report carry the epoch of
        their own runs, and context 1's abort follows its detection report.
-     - idle power, DR-04, report epoch, same-code exclusion
-     - 112 us
+     - idle power, DR-03, DR-04, report epoch, same-code exclusion
+     - 144 us
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 1, which a register
@@ -523,21 +528,34 @@ RTL with the fault named, built with this bench, and to pass on the RTL as it is
      - Mutant 108 of the top (record kept over the break): ``register 0x0008 read 00000009 at tick
        10399, expected 00000000``.
 
-``idle`` fails on the RTL of 1520bb9, built with this bench, in the part after its last read. The
-scheduler's same-code record took context 1's old code at the start while the context took the
-written one, so context 2 detects context 1's lag and loads slot 1, and the arbiter wrote the epoch of
-the latest start into words that waited in the top::
+``idle`` fails on the RTL of 1520bb9, built with this bench, in its breaks at the largest skew (see
+the rules below) and in its last part. There the scheduler's same-code record took context 1's old
+code at the start while the context took the written one, so context 2 detects context 1's lag and
+loads slot 1, and the arbiter wrote the epoch of the latest start into words that waited in the top.
+The faults of the breaks move the epochs of the last part on that RTL, so these are its lines with
+only the lane buffers repaired::
 
-    ERROR register 0x0008 read 00000501 at tick 13626, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
-    ERROR report does not match expectation 6 (type or context): expected 2810400000000000 0000000000000000
-    ERROR report does not match expectation 3 (epoch): expected 3c109600000f2591 0000000000000000
-    ERROR report does not match expectation 4 (epoch): expected 2011400000000000 0000000000000000
+    ERROR register 0x0008 read 00000501 at tick 17658, expected 00000001 or 00000001 (mask ffffffff, tolerance 0 modulo 0)
+    ERROR report does not match expectation 12 (type or context): expected 280c400000000000 0000000000000000
+    ERROR report does not match expectation 9 (epoch): expected 3c0c9600000f2591 0000000000000000
+    ERROR report does not match expectation 10 (epoch): expected 200d400000000000 0000000000000000
     ERROR unexpected report from context 2
 
 With the write one edge earlier (1 edge, a start in cycle 3) the same RTL fails on the three epochs
 alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs the old code. With
 the report slices repaired and the same-code record of 1520bb9, the run fails on the ``SLOTS`` read
 and context 2's report alone.
+
+On the RTL as it is, ``idle`` fails in its lost markers at the largest skew, a listed miss. After
+each pair of lost markers the lanes are not yet aligned 20 ticks after the third marker, while the
+breaks and the last part pass::
+
+    ERROR register 0x0002 read 00000200 at tick 3083, expected 00000201 or 00000201 (mask 0000ff01, tolerance 0 modulo 0)
+    ERROR register 0x0003 read 00001abf at tick 3097, expected 00001aef or 00001aef (mask ffffffff, tolerance 16 modulo 4160749568)
+    ERROR register 0x0002 read 00000300 at tick 3339, expected 00000301 or 00000301 (mask 0000ff01, tolerance 0 modulo 0)
+    ERROR register 0x0003 read 00001aff at tick 3352, expected 00001b70 or 00001b70 (mask ffffffff, tolerance 16 modulo 4160749568)
+
+The RTL of 1520bb9 passes this part at the largest skew.
 
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
@@ -627,6 +645,38 @@ the fault named, built with this bench, and passes on the RTL as it is:
        for register 0x0003`` (the handshake time-out after the reset at tick 5290). An expectation of
        a lost write fails on the RTL: ``register 0x0007 read 01000000 at tick 5383, expected
        00000000``.
+   * - After a lane reset the lanes realign on the next common marker, at the largest skew
+     - ``idle``
+     - Lane 2's reset is released between lane 3's copy of a marker and its own, so that lanes 0 and 1
+       hold that marker alone. ``BREAKS`` reads one lane reset, ``STATUS`` aligned with one epoch step
+       24 ticks after the next marker, and a context started then is not aborted in eight marker
+       periods.
+     - A search that pops at most one entry per lane and cycle, so that the entries piled up behind a
+       held marker drain only at the difference of the core and lane rates (RTL of 1520bb9):
+       ``register 0x0002 read 00000100 at tick 6208, expected 00000101`` and ``register 0x0007 read
+       00000601 at tick 6696, expected 00000001``.
+   * - After an ``INDEX`` write the lanes align on the first common marker from cycle 35
+     - ``idle``
+     - The write's cycle 0 falls between lane 3's copy of a marker and the others'. ``BREAKS`` reads
+       one more index write and nothing else, and the next marker word takes the written index with
+       one epoch step.
+     - The same search: ``register 0x0002 read 00000501 at tick 3585, expected 00000401`` and
+       ``register 0x0007 read 02020100 at tick 4073, expected 02020000``.
+   * - After a core reset the lanes realign with index 0 and epoch 0
+     - ``idle``
+     - The reset is released between lane 3's copy of a marker and the others'. ``STATUS`` reads
+       aligned with epoch 0 on the next marker, and ``BREAKS`` 0 and epoch 0 1,500 core cycles after
+       the release.
+     - The same search: ``register 0x0002 read 00000000 at tick 4289, expected 00000001`` and
+       ``register 0x0007 read 00000700 at tick 5612, expected 00000000``.
+   * - A lane reset makes a stream break whatever its width
+     - ``idle``
+     - Two lane 0 resets of 2 and 5 ns from 1 ns after a core edge, while two contexts search. Each
+       adds one lane reset to ``BREAKS``, aborts both contexts, and the lanes align on the next marker.
+     - Lane reset taken into the core from the pin, which a pulse between two core edges does not
+       reach, while the lane's write side is cleared (RTL of 1520bb9): ``register 0x0007 read 00000000
+       at tick 7124, expected 00000001`` and ``register 0x0006 read 00000011 at tick 7389, expected
+       00000000``.
 
 The last part of ``valid_gap`` checks two rules that the RTL of ``1520bb9`` breaks. Built with this
 bench, that RTL fails both checks:
@@ -685,9 +735,9 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1862 us together, of which the
-preamble ends in the first track window add 70 us to ``valid_gap`` and the report epoch and same-code
-part 85 us to ``idle``. Sign-off gives
+The build takes about 20 s on four threads. The twelve runs simulate 1894 us together, of which the
+preamble ends in the first track window add 70 us to ``valid_gap``, and the breaks at the largest lane
+skew 32 us and the report epoch and same-code part 85 us to ``idle``. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
@@ -807,11 +857,6 @@ follows the reading given here.
 * A retired context whose report words still wait inside it is not idle yet. In ``retire`` the held
   words wait in the top, where the context's idle state does not depend on them, so ``retire`` reads
   ``CONTEXTS`` only after they have left.
-* With six cycles of skew the earliest lane holds about six entries more than the last one, and a
-  search drains the surplus at only 8.2 M words/s, which takes longer than a marker period. A marker
-  held for W on top of that backlog can fill the buffer, and the overflow break that follows is a stated
-  outcome. The lane reset in ``deskew`` therefore releases the last lane four cycles after the marker it
-  missed, and the markers that expire in ``idle`` are lost at zero skew.
 
 Rules without a run
 -------------------
@@ -829,7 +874,8 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
   about 12 core cycles after it, and the held state code cannot be read there.
 * no idle context in ``sub_contexts`` at a scheduler start
 * a stream break that meets a start, retire or detection, or comes during a retire
-* the cycles of a register access and of its effects, and ``sts_busy`` while a context runs
+* the cycles of a register access and of its effects, except the realignment after an ``INDEX``
+  write in ``idle``, and ``sts_busy`` while a context runs
 * a ``CONTEXTS`` read that follows a start command as fast as the handshake allows, which still shows
   the context idle
 
