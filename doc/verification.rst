@@ -747,7 +747,10 @@ one after another on a loaded machine, and the load set them more than the cases
 ``ctx-func-after``, again on a busy machine. Without the optimisation flags of ``make`` the runs take
 about half as long again. With both added parts, sign-off's bench checks at a load of about 10 on 15
 cores gave ``rtl_simulation_s`` of 42.7 s at the top and 45.5 s in the partition's run, over the 40 s
-of the bench entry; the figure of a quiet machine is in the README.
+of the bench entry; the figure of a quiet machine is in the README. With the breaks at the largest
+lane skew in ``idle`` as well, four such checks at a load of 6 to 10 gave ``rtl_simulation_s`` of
+52.4 s and 47.7 s at the top and 52.6 s and 41.9 s in the partition's run, of which ``idle`` took 2.7
+to 4.1 s.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
