@@ -128,15 +128,32 @@ module deskew (
 
   // FLUSH
   // The search pops at most one entry per cycle, which outruns a lane by only
-  // one entry in about sixteen. A backlog that an expired marker leaves
-  // behind would still stand at the next marker and push the heads apart by
-  // more than W, so a lane whose held marker expires is flushed. So is every
-  // lane at an overflow, which leaves one buffer full.
+  // one entry in about sixteen, so a backlog that a held marker leaves behind
+  // would still stand at the next marker and push the heads apart by more
+  // than W. Whenever a held marker is dropped without alignment, whatever
+  // ends the hold, every lane is flushed, and so at an overflow. Flushing only
+  // the lane that dropped it would let the earliest lane restart empty while
+  // the later lanes keep their backlog. The end of a hold is taken from
+  // registers, so the flush adds nothing behind the search's pop. A lane never
+  // has two marker entries in a row.
+  logic [3:0] held;       // held in the last cycle and not aligned
+  logic       dropped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 4'd0;
+    end else begin
+      held <= holding & {4{~align_now}};
+    end
+  end
+
+  assign dropped = |(held & ~holding);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush <= 4'd0;
     end else begin
-      flush <= expire | {4{|overflow_break}};
+      flush <= {4{dropped | (|overflow_break)}};
     end
   end
 
