@@ -2220,8 +2220,9 @@ STEADY_LAG = 150
 
 def deskew_at(phase):
     case = Case("deskew", "Deskew: lanes skewed up to 6 cycles, valid drops and gaps, lane 3 reset released just "
-                "after a marker, marker loss on one lane, and a buffer overflow, then a slot with a steady carrier "
-                "phase", seed=91, sigma=0.2, skews=(5, 0, 5, 6))
+                "after a marker, marker loss on one lane, then a slot with a steady carrier phase, then two markers "
+                "in a row on lane 2 only, a lane 1 reset released 9 entries before a marker, and a buffer overflow",
+                seed=91, sigma=0.2, skews=(5, 0, 5, 6))
     contexts = {0: dict(code=5, detect=100, accumulate=4, first_path=24)}
     configs = case.startup(0xA0000, contexts)
     seg = case.segments[-1]
@@ -2339,12 +2340,36 @@ def deskew_at(phase):
     case.write(CTRL, 0)
     steady = f"steady slot phase {phase}, replay from {replay.start} (symbol phase {replay.start % SYMBOL})"
 
+    # Lanes 0, 1 and 3 lose two markers in a row. The first is a mismatch. At the second, lane 2
+    # alone holds its marker, and it must drop it after W, before its buffer fills.
+    lost = case.next_marker(case.cursor + 10)
+    for lane in (0, 1, 3):
+        case.losses += [(lane, lost), (lane, lost + MARKER_PERIOD)]
+    seg = case.break_segment(lost + 2 * MARKER_PERIOD, case.index(lost) + 1, seg.epoch + 1)
+    case.at(seg.word + 20)
+    case.read(BREAKS, 0x04020001)
+    case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+    case.read_index(tolerance=16)
+
+    # Lane 1, six cycles ahead of lane 3, writes again 9 entries before its next marker, and the
+    # lanes must align on that marker
+    marker = case.next_marker(case.cursor + 40)
+    cycles = 20
+    reset_tick = marker - 11 - cycles
+    case.at(reset_tick)
+    case.lane_reset(1, cycles)
+    seg = case.break_segment(marker, case.index(reset_tick - max(case.skews)) + 1, seg.epoch + 1)
+    case.at(marker + 20)
+    case.read(BREAKS, 0x04020002)
+    case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+    case.read_index(tolerance=16)
+
     # A lane clock runs at twice its rate between markers, so lane 1's buffer overflows. Every
     # dropped write may count as a break, so only a nonzero overflow count is required.
     burst = case.next_marker(case.cursor + 20) + 12
     case.bursts.append((1, burst, burst + 24))
     case.at(burst + 80)
-    case.read(BREAKS, 0x04010001, 0xFFFF00FF)
+    case.read(BREAKS, 0x04020002, 0xFFFF00FF)
     case.read(BREAKS, 0x8000, 0xFF00, tolerance=0x7F00)
     case.read(STATUS, 0x1, 0x1)
     case.read(CONTEXTS, 0, 0x7777)
