@@ -443,12 +443,14 @@ takes effect cannot move the first window.
    * - ``deskew``
      - Lane skews of 5, 0, 5 and 6 cycles, so that lane 3 arrives last, six cycles and its clock phase
        behind lane 1, a one-word valid drop on lane 1 and an all-lane gap that ends mid-word in
-       accumulated windows, lane 3 reset released just after a marker, a marker lost on lane 3, a
-       detection after realignment, and lane 1's clock at twice its rate until its buffer overflows.
-       Then a strong packet at 0 ppm whose owner runs a slow carrier loop, so that every phase update
-       keeps its table step, and a context on sub behind it that is compared exactly.
+       accumulated windows, lane 3 reset released just after a marker, a marker lost on lane 3, and a
+       detection after realignment. Then a strong packet at 0 ppm whose owner runs a slow carrier
+       loop, so that every phase update keeps its table step, and a context on sub behind it that is
+       compared exactly. Then lanes 0, 1 and 3 lose two markers in a row, so that lane 2 alone holds
+       the second, a lane 1 reset is released so that lane 1 writes again 9 entries before its next
+       marker, and lane 1's clock runs at twice its rate until its buffer overflows.
      - DR-04
-     - 164 us
+     - 167 us
    * - ``retire``
      - The detection reports of contexts 0 and 2 held under ``rpt_ready`` low while both contexts are
        retired, so that the link's skid register is full while a further word waits, a retire in the
@@ -669,6 +671,23 @@ the fault named, built with this bench, and passes on the RTL as it is:
        the release.
      - The same search: ``register 0x0002 read 00000000 at tick 4289, expected 00000001`` and
        ``register 0x0007 read 00000700 at tick 5612, expected 00000000``.
+   * - A held marker is dropped after W, also when one lane alone holds it
+     - ``deskew``
+     - Lanes 0, 1 and 3 lose two markers in a row. 20 ticks after the third marker ``BREAKS`` reads
+       one more mismatch and no overflow, and ``STATUS`` aligned with one epoch step.
+     - Lane 2's held marker kept until its buffer overflows (mutant 7 of the top on ``00ec578``):
+       ``register 0x0007 read 04020701 at tick 20412, expected 04020001`` and ``register 0x0002 read
+       00000e01 at tick 20426, expected 00000701``.
+   * - After a lane reset the lanes realign on the next common marker, also early in the lane's
+       restarted buffer
+     - ``deskew``
+     - Lane 1, the earliest lane, writes again 9 entries before its next marker. 20 ticks after that
+       marker ``BREAKS`` reads one more lane reset, ``STATUS`` aligned with one epoch step, and
+       ``INDEX`` continues within 16.
+     - Bit 4 of the core's copy of lane 1's Gray write pointer stuck at 1 (mutant 26 of the top on
+       ``00ec578``), which hands the core entries 0 to 15 of the pointer range without the
+       synchronizer's delay: ``register 0x0002 read 00000800 at tick 20555, expected 00000801`` and
+       ``register 0x0003 read 000d2ad9 at tick 20569, expected 000d2b0b``.
    * - A lane reset makes a stream break whatever its width
      - ``idle``
      - Two lane 0 resets of 2 and 5 ns from 1 ns after a core edge, while two contexts search. Each
@@ -735,7 +754,7 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1894 us together, of which the
+The build takes about 20 s on four threads. The twelve runs simulate 1897 us together, of which the
 preamble ends in the first track window add 70 us to ``valid_gap``, and the breaks at the largest lane
 skew 32 us and the report epoch and same-code part 85 us to ``idle``. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same

@@ -320,3 +320,60 @@ Its proof now ends at the check's CPU limit with no verdict, on the same partiti
 as a survivor. It needs no new case, since it changes nothing that the ports can show. The other
 four keep the reasons given above. Line and branch coverage stand at 99.58% and 98.36%
 (98.43% before), and the runs' own time was 23.2 s.
+
+Lane buffer round
+-----------------
+
+The lane buffers' clear handshakes and flushes (``a1aae5d``) and the flush of every lane when a held
+marker is dropped (``00ec578``) changed ``lane_rx`` and ``deskew``. CI's mutant check on ``00ec578``
+passed its bars:
+
+==========  ===================  ===================  ======================
+level       all draw (30)        control draw (20)    survivors
+==========  ===================  ===================  ======================
+topaz_rx    26 caught, 86.7%     18 caught, 90%       7 10 22 26 94 97
+topaz_ctx   28 caught, 93.3%     16 caught, 80%
+==========  ===================  ===================  ======================
+
+10, 22, 94 and 97 keep the reasons given above. 7 and 26 are new, and both change what the ports
+show. Each was read in ``mutants/mutated.v``, traced on a copy of the RTL with the same fault, and run
+with the CI run's mutant bench against the new cases, which that bench reads at run time. Both parts
+went into ``deskew``, before its overflow, and add 3.1 us to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Case
+   * - 7
+     - Lane 2's ``expire`` held at 0 (the netlist's term of lane 2 alone), so that lane 2 keeps a held
+       marker until a flush or a fall of ``holds_allowed`` takes it. Whenever another lane holds the
+       same marker, that lane's drop flushes every lane within a few cycles, and in ``idle`` and
+       ``deskew`` lane 2 never held a marker alone.
+     - Lanes 0, 1 and 3 lose two markers in a row, so that lane 2 alone holds the second. With the
+       mutant its buffer fills and overflows: ``register 0x0007 read 04020701 at tick 20412, expected
+       04020001`` and ``register 0x0002 read 00000e01 at tick 20426, expected 00000701``.
+   * - 26
+     - Bit 4 of the core's copy of lane 1's Gray write pointer at 1. While the write pointer lies in
+       entries 0 to 15 of its 32, the core reads it as 31 less its value, which stays above the read
+       pointer, so the core takes each lane 1 entry as soon as it is written, without the
+       synchronizer's delay. In entries 16 to 31 the pointer is right. A marker taken a cycle early
+       shows only when lane 1 then waits nearly W for another lane. Only ``deskew`` puts lane 1 that
+       far ahead (six cycles ahead of lane 3). There lane 1 waited 7 cycles only at the start, where
+       its marker lies in entry 20, and 2 to 4 cycles at its other alignments, since it keeps a
+       backlog while aligned and after a mismatch or an ``INDEX`` write. Entries read before they are
+       written, once lane 1's reads
+       catch up with its writes in entries 0 to 15, are cleared or 16 words old, and no run caught
+       the fault through them.
+     - A lane 1 reset is released so that lane 1 writes again 9 entries before its next marker. With
+       the mutant lane 1 holds that marker a cycle early, drops it after W just before lane 3's comes,
+       and the lanes align one marker period late: ``register 0x0002 read 00000800 at tick 20555,
+       expected 00000801`` and ``register 0x0003 read 000d2ad9 at tick 20569, expected 000d2b0b``.
+
+At the largest skew lane 1 holds each marker for 7 of the 8 cycles of W after its buffer restarts,
+on this RTL as at the start of the run, so the check of 26 rests on one core cycle. Releases that put
+lane 1's marker in entries 5 to 15 all catch it, and entries 3, 16 and 18 do not. Without a mutant
+the new ``deskew`` passes with the CI run's mutant bench and in ``signoff run signoff/topaz_rx.toml
+--only design,bench -j 2`` (12 of 12 runs). The mutant check itself has not been run on the new cases.
