@@ -77,4 +77,4 @@ ctx-route-11,topaz_ctx,eco,0.130,,0.053,0,0,660139,39116,aa99011,make signoff R1
 rx-eco-14,topaz_rx,eco,-0.342,-4.925,-0.025,0,0,1415357,69545,df73594,make signoff R11 (started at aa99011; checkout at df73594 before the top's ECO rounds): SIGNOFF FAIL topaz_rx (27 passed; failed electrical A_DOUT[29] 64.83 fF; open slack): setup -0.342 at 61 on the due_index ripple chain; hold -0.025 at one scan input; clocks pass; equiv and gate-level runs pass; runs/rx-eco-14.rst
 rx-grt-12,topaz_rx,5_1_grt,-1.023,-297.2,,0,,,,5ab352e,probe C3 on ctx-route-11 at 6 threads: due_index in segments with registered flags; global route -1.023 against R11's -1.427; worst sub_index to newest_index
 rx-route-11,topaz_rx,6_final,-1.644,,-0.213,0,0,,,5ab352e,detailed route of rx-grt-12 (round's own figures before the ECO: 1056 endpoints below 0.05 against 1331 in R11); rounds not finished at the record
-rx-cdc-1,topaz_rx,3_3_place_gp,,,,,,,,5c5b6cc,crossing check of the narrowed lane pointer entry on the placed top at 2 threads: PASS 9 of 9 (44 crossings on the entry); FAIL with binary read_pointer[0] rewired into its synchronizer where the former entry passed; runs/rx-cdc-1.rst
+rx-cdc-1,topaz_rx,3_3_place_gp,,,,,,,,957accb,crossing check of the narrowed lane pointer entry on the placed top at 2 threads: PASS 9 of 9 (44 crossings on the entry); FAIL with binary read_pointer[0] rewired into its synchronizer where the former entry passed; runs/rx-cdc-1.rst

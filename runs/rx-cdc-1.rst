@@ -6,7 +6,7 @@ pointers ``g_lane[*].u_lane_rx.read_pointer`` and ``write_pointer`` whole. A nam
 every bit, and the crossing check does not judge Gray coding, so the entry would also have passed bits
 3 to 0 of a binary pointer taken through two flip-flops. Only bit 4 crosses today, because it equals
 bit 4 of the Gray pointer and synthesis keeps one flip-flop for both. We narrowed the entry to
-``read_pointer[4]`` and ``write_pointer[4]`` (``5c5b6cc``).
+``read_pointer[4]`` and ``write_pointer[4]`` (``957accb``).
 
 Netlist
 -------
