@@ -548,16 +548,14 @@ alone. From 4 edges on the start falls in cycle 0 or earlier, and context 1 runs
 the report slices repaired and the same-code record of 1520bb9, the run fails on the ``SLOTS`` read
 and context 2's report alone.
 
-On the RTL as it is, ``idle`` fails in its lost markers at the largest skew, a listed miss. After
-each pair of lost markers the lanes are not yet aligned 20 ticks after the third marker, while the
-breaks and the last part pass::
+The lost markers of ``idle`` at the largest skew pass on the RTL of 1520bb9. With the lane buffer
+repair alone (``a1aae5d``) they failed, since only the lane whose hold expired was flushed and the
+other lanes kept the entries behind their dropped markers, so the lanes realigned one marker late::
 
     ERROR register 0x0002 read 00000200 at tick 3083, expected 00000201 or 00000201 (mask 0000ff01, tolerance 0 modulo 0)
     ERROR register 0x0003 read 00001abf at tick 3097, expected 00001aef or 00001aef (mask ffffffff, tolerance 16 modulo 4160749568)
-    ERROR register 0x0002 read 00000300 at tick 3339, expected 00000301 or 00000301 (mask 0000ff01, tolerance 0 modulo 0)
-    ERROR register 0x0003 read 00001aff at tick 3352, expected 00001b70 or 00001b70 (mask ffffffff, tolerance 16 modulo 4160749568)
 
-The RTL of 1520bb9 passes this part at the largest skew.
+Since ``00ec578`` a dropped hold flushes every lane, and the whole run passes.
 
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
