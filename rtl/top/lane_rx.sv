@@ -346,13 +346,15 @@ module lane_rx (
   end
 
   // CHECKS
-  // The checks wait for a first reset, since gate-level runs start from
-  // random register values and may hold the reset from time 0. Nothing but
-  // the checks reads this register, so synthesis leaves it out.
+  // The checks wait for a first core reset at the pin, since gate-level runs
+  // start from random register values. The lane side is reset from the pins
+  // alone, so a core reset synchronizer that starts low would arm the checks
+  // on a random write side. Nothing but the checks reads this register, so
+  // synthesis leaves it out.
   logic checks_armed = 1'b0;
 
   always @(posedge core_clk) begin
-    if (!core_reset_n) begin
+    if (!core_rst_n) begin
       checks_armed <= 1'b1;
     end
   end
