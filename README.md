@@ -13,97 +13,43 @@ placed four times.
 the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_eco11.png)
 
 The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-11` (1.8:1 outline), partitions
-included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone is in
-`doc/images/topaz_ctx_route.png`.
+included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone, from the
+GDS of `ctx-route-12` (R12), is in `doc/images/topaz_ctx_route.png`.
 
-**Status: release 1.0, not signed off.** Release 1.0 is the database of `rx-eco-11` with the
-partition of `ctx-route-7`, built by `make signoff` in the checkout and build folder of
-`runs/rx-route-10.rst`. R7 at `dabfc00` ran the own checks, hand-off views and read-back on it, and R8
-at `6aef31e` ran both levels' sign-off on it (`runs/rx-eco-11.rst`). Figures below come from R7 and R8
-unless named otherwise. The partition gives **SIGNOFF PASS topaz_ctx** (28 passed). The top gives **SIGNOFF
-OPEN topaz_rx** (28 passed; open: slack): setup -0.301 ns at slow at 63 endpoints (TNS -3.626
-ns), met at typical and fast, hold met at every corner (+0.031 ns at fast), clocks now met (core port skew
-0.464 ns against 0.5, clock slew 130 ps against 150), electrical met. The project's own checks fail on
-the core clock skew over both levels (1.604 ns at slow against 0.8; insertion 5.089 ns, within 5.1) and
-on flat hold (-0.003 ns inside each partition copy at fast). The other own checks pass (power, grid current and IR, Gray buses, scan shift, floorplans). Release 1.0 goes out from
-this database with these misses listed: the design is not signed off, since the top is not.
+**Status: not signed off.** The latest run, R12 (`runs/rx-route-12.rst`), builds both levels of the
+repaired RTL from an empty build folder. It gave **SIGNOFF PASS topaz_ctx** (`ctx-route-12`, 28
+passed, at `6c8af05`). Its top reached detailed routing (global route -1.06 ns at slow, against
+-1.427 ns in R11), but its routing, ECO rounds and sign-off did not finish before this landing, so the
+repaired top has no sign-off verdict yet. The repairs of `777bb8f` to `6c8af05` are listed in
+`doc/plan.rst` (RTL FREEZE), each with the bench part that fails on the RTL before it. Release 1.0
+(`rx-eco-11`, `runs/rx-eco-11.rst`, top SIGNOFF OPEN on slack alone) was built from the RTL before these
+repairs and no longer matches the RTL of main. Figures in this README come from the runs they name, and
+main is at the commit that adds R12's records.
 
-**Latest run: `make signoff` R11 from an empty build folder** (`runs/rx-eco-14.rst`). It started at
-`aa99011` (top RTL retimed in `37cdb98` and `f21afef`), and its checkout moved to `df73594` before the
-top's ECO rounds; that commit changes only the ECO script, whose changes take no step in the partition's
-round, so every stage ran the content of `df73594`. It gave **SIGNOFF PASS topaz_ctx** (28 passed;
-`ctx-route-11`, setup +0.130 ns, hold +0.053 ns) and **SIGNOFF FAIL topaz_rx** (`rx-eco-14`: 27 passed;
-failed electrical, one SRAM output at 64.83 fF against 64; open slack, setup -0.342 ns at 61 endpoints
-and hold -0.025 ns at one scan input). Equivalence, the gate-level runs, clocks (128 ps of clock slew
-at typical) and output hold pass on it, where R9's top failed them. Its worst path is a 32-bit ripple
-chain that synthesis builds for `due_index` even from a prefix tree; `5ab352e` counts that index in
-8-bit segments with registered flags and took the top's global route from -1.427 to -1.023 ns in a
-probe (C3), not yet through a `make signoff`. R11's own checks fail on core skew over both levels
-(1.539 ns), flat timing (as the level) and `check-reset-4state`, which could not compile the top at
-`aa99011` (fixed in `9d6b2a7`). The whole run took about four and a half hours. Release 1.0 stays
-`rx-eco-11`, whose top verdict (OPEN, slack only) is better than R11's (FAIL). Figures in this README
-come from the runs they name; main is at the commit that adds R11's records, after `9d6b2a7`.
+R12 runs the steps of `make signoff` one by one in a clean clone, so that the top can take 12 flow
+threads: the partition to GDS, its ECO rounds and its views at 8 threads from `9b53580`, whose partition
+RTL is unchanged since, the top from `00ec578`, and the sign-off runs at `6c8af05`. Between `00ec578`
+and `6c8af05` only the bench cases, the documents and the arming of the lane receiver's simulation
+checks changed, and synthesis keeps no cell for those checks. The partition's first sign-off at
+`00ec578` failed its gate-level runs of seed 1, where `occupancy_within_depth` fired at 24 ns on a
+random write side; `6c8af05` arms the checks on a core reset at the pin, and the partition's second
+sign-off passed.
 
-The run before, R9 at `6c0025d` (`runs/rx-eco-12.rst`), failed the top's equivalence through a fault
-of the ECO's chain-end step, fixed in `e28bf0c`.
-
-The top's ECO rounds of `rx-eco-11` ran in R5 at `1ec9aa9`: leaf-register skew in round 2, chain ends
-moved toward their clock's mean arrival (the four sample buffer tails that set the port skew), clock
-twins at a 0.17 ns slew bound, an insertion bound and guides for nets inside one routing cell. R7 found
-every flow step and both rounds up to date and repeated the sign-off runs, the own checks and the
-hand-off steps, and R8 the sign-off runs. In between, R6 at `30bcc81` stopped on the partition's gate-level runs: after the new
-bench checks, every run of seed 1 failed an assertion at 189 ns on flip-flops that a simulation started
-in reset had left unreset. `dabfc00` gives the core reset a falling edge in the bench and arms the
-top's simulation checks on it, and `6aef31e` the partition's, whose checks had fired in R7's top
-gate-level runs during the new reset lead-in. Synthesis keeps no cell for the checks, and sign-off's
-equivalence check proves the netlists equal to this RTL; the changed RTL files kept their earlier dates
-in that checkout, so `make` did not synthesize either level again. A build from an empty folder runs
-synthesis again, and R9 showed that it then maps the logic differently (the partition 35,230 cells
-against 35,135, with the same flip-flops), so `rx-eco-11` is not what a build of `6aef31e` from an
-empty folder gives.
+No ECO script or patch became unneeded with the repairs: the ECO rounds in `flow/lib/eco.tcl` are part
+of the build and run on every routed top.
 
 RTL freeze is declared at commit `bae900b`. Later RTL changes need a reason from a report, a review or
-a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason. The latest
-come from the routed top's worst paths (A2 on R9's database, `rx-eco-11`, R11), and each keeps the same
-value at every port in every cycle, held by an assertion that fired on a broken copy:
+a failing test, and `doc/plan.rst` (RTL FREEZE) lists each with its commit and reason.
 
-- `37cdb98`: the scheduler registers the strength compare from the partition's peak and the
-  threshold's next value, and the increments of `due_index` and the generator went to prefix trees.
-- `f21afef`: `replica_sub`'s resync is taken from the live word's strobe, without the replay's emit
-  decision.
-- `5ab352e` and `9d6b2a7`: synthesis had turned the prefix tree of `due_index` back into a ripple
-  chain, so the index counts in 8-bit segments with registered all-ones flags, declared ahead of
-  their use for Icarus.
+The top's ECO rounds (`flow/lib/eco.tcl`, `runs/rx-eco-6.rst` and later records) read the sign-off
+corners' capacitance, clock gated branches whose captures miss setup later, buffer weak drivers of
+long nets and SRAM outputs over their limit, and move chain ends toward their clock's mean arrival. The
+top takes two rounds, the second from the routed and extracted result of the first. A round is keyed on
+the content of its scripts, constraints and settings.
 
-`dabfc00` and `6aef31e` change only when the simulation checks arm (above). The three before them:
-
-- `3e025fe`: the scheduler's end-restart bookkeeping compares the end indices themselves, keeps the
-  records' clear off the index enables and compares each context's strength before the priority choice.
-- `fb77601`: no decrement before the scheduler's gap compare, and the resync index of `replica_sub` is
-  counted in `deskew` beside the word index. An assertion holds the two indices 5 apart at every resync
-  and fails every bench run on two faulted copies.
-- `9fea753`: `replica_sub`'s end restart compares registers only, the class runs are registered a
-  stage early, `sample_buf` keeps the replay symbols beside the live symbol, and the fill start index
-  is split with prefix-tree decrements. Logic alone at slow went from 6.55 to 4.30 ns on the end restart
-  and from 6.24 to 5.23 ns on the generator symbol with `sample_buf`. Six assertions hold each early
-  value equal to what it replaces, and each fired on a broken copy. The same commit declares a `deskew`
-  signal ahead of its first use, which Icarus (and so `make check-stage-count`) had rejected since
-  `fb77601`.
-
-The ECO rounds changed at `38da18c` and `f544b01` (`runs/rx-eco-6.rst`). Sign-off times the slow
-corner with 1.12 times the nominal wire capacitance and the fast one with 0.88 times it, while the round
-had read the flow's nominal SPEF at every corner: `rx-eco-5` ended at -0.408 ns in its own view and
--0.983 ns at sign-off. The top's round now reads the SPEF with the capacitance unit scaled per corner,
-and its own figure after routing equals sign-off's setup slack. It clocks gated branches whose captures
-miss setup while their launches have room later, by delay cells at the gate's clock pin (replica_sub's
-32 class branches first, with a hold floor at every corner), buffers weak drivers of long nets on failing
-paths, reads the constraints and parasitics again after its clock edits so that the port budgets count
-from the edited trees' mean, counts capacitance misses again after the design repair and buffers an
-SRAM output over its limit. The top takes two rounds, the second from the routed and extracted result
-of the first. A round is keyed on the content of its scripts, constraints and settings: `make` repeats
-it from the routed database when the key changes, and after a round that stopped. Earlier flow changes
-(global route reserves, tree-step gate drive, hold margin 0.05 ns, scan chains grouped by clock net) are
-in `runs/rx-route-8.rst`.
+The previous run, R11 (`runs/rx-eco-14.rst`, `df73594`, RTL before the repairs), gave SIGNOFF PASS
+topaz_ctx and SIGNOFF FAIL topaz_rx (setup -0.342 ns at 61 endpoints, hold -0.025 ns at one scan input,
+one SRAM output 0.83 fF over its limit), with equivalence, the gate-level runs and clocks passing.
 
 ## Targets and results
 
@@ -111,14 +57,14 @@ Each figure names the run and, where it matters, the commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `rx-eco-11` sign-off (goals) |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 22.7 s at the top (R8) and 22.5 s in the partition's run (R7) | `signoff run` in R7 and R8, `doc/verification.rst` |
+| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `ctx-route-12` sign-off (R12) |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 37.2 s at the top and 36.0 s in the partition's run in CI of `6c8af05`, and 44.7 s in the partition's sign-off of R12 beside the top's routing (over 40 s on a loaded machine) | CI of `6c8af05`, `ctx-route-12` sign-off, `doc/verification.rst` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 and R8 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
-| Coverage, lines and branches | 90% | partition 99.36% and 97.96%; top 99.58% and 98.36% | `func-rx2`, `ctx-func-after` (`runs/mutants.rst`) |
-| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `6aef31e` and `make signoff` R7, `runs/mutants.rst` |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%) with the bench of `6aef31e`; mutant 9 was proved equivalent in this run, and survivors 10, 22, 94 and 97 change nothing the ports can show | CI of `6aef31e` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
-| Setup at the slow corner, partition | 0 ns | +0.136 ns after one ECO round | `ctx-route-7` sign-off (SIGNOFF PASS in `make signoff` R4, R5 and R7; database bit for bit `ctx-route-4`) |
-| Hold at slow, typical and fast, partition | 0 ns | +0.018 ns at fast (+0.047 ns with the round on corner capacitance, run B of `runs/rx-eco-11.rst`) | `ctx-route-7` sign-off |
+| Coverage, lines and branches | 90% | partition 99.38% and 98.00%; top 99.60% and 98.42% | CI of `6c8af05`, `ctx-route-12` sign-off |
+| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `6c8af05`, `ctx-route-12` sign-off, `runs/mutants.rst` |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `6c8af05` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
+| Setup at the slow corner, partition | 0 ns | +0.255 ns after its ECO rounds | `ctx-route-12` sign-off (R12) |
+| Hold at slow, typical and fast, partition | 0 ns | +0.051 ns at fast | `ctx-route-12` sign-off (R12) |
 | Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`; -0.342 ns at 61 on `rx-eco-14`, R11); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14`, `rx-eco-14` sign-off |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
 | Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
@@ -128,14 +74,14 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; routed with no overflow and no violation | `rx-outline-2`, `rx-route-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
-| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,133 cells, 27,023 logic cells | `ctx-route-4` sign-off |
+| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,296 cells, 27,099 logic cells, 39,204 placed | `ctx-route-12` sign-off |
 | Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,943 placed cells | `rx-eco-11` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
 | Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow; R11: 5.054 and 1.539 ns at slow, 0.825 ns at fast | `make clock-trees` on `rx-eco-11` (R5 and R7) and `rx-eco-14` (R11) |
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.167 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-11` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane3_read`) and a spread of 0.202 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-11` (R7) |
 | Idle power | at most 15% of full load | 9.6% in standard cells (31.150 of 324.568 mW; SRAMs 0.001 and 10.504 mW beside them, 335.072 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-11` (R7), `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.105% (`ctx-route-7`); own check 0.08% VDD and 0.06% VSS with the workload's activity | `ctx-route-7`, `make ir-current` in `make signoff` R5 and R7 |
+| Static IR drop, partition | 1.5% | sign-off 0.098% (`ctx-route-12`); own check 0.08% VDD and 0.06% VSS with the workload's activity (R7) | `ctx-route-12`, `make ir-current` in `make signoff` R5 and R7 |
 | Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.124% (`rx-eco-11`); own check with the workload's activity: top 0.31% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-eco-11` sign-off, `make ir-current` in `make signoff` R5 and R7 |
 | Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS), top Metal1 rails 0.291 and 0.531 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` in `make signoff` R5 and R7, `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 318.8 mW at typical on the workload (sign-off `power`; clock 44.0, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-11` sign-off, `doc/power.rst` |
@@ -156,9 +102,21 @@ Closed:
 - Specification, interface and review tables, reference model, full RTL of both levels and the
   self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
   `doc/plan.rst`.
-- The partition: **SIGNOFF PASS** from `make signoff`, from an empty build folder (R1 of `4da2bd8`) and
-  again in R3, R4, R5, R7 and R8 (`6aef31e`), each time bit for bit the database of `ctx-route-4` after its
-  ECO round (`runs/rx-route-10.rst`, `runs/rx-eco-11.rst`).
+- The partition: **SIGNOFF PASS** on the repaired RTL from an empty build folder (`ctx-route-12` of
+  R12, at `6c8af05`, `runs/rx-route-12.rst`), as in R1 to R11 on the RTL before.
+- Six faults found at the ports are repaired, each with a bench part that fails on the RTL before the
+  repair and passes after it: a lane reset pulse between two core edges (the core now sees every lane
+  reset through a clear handshake), realignment after a lane reset, core reset or `INDEX` write at
+  6 lane cycles of skew (the search flushes lanes whose held markers are dropped), the epoch of a report
+  that waits in the top across a new start, a first track window whose I part is exactly zero, a slot
+  loaded after its owner's preamble has ended, and a code write near a scheduler start (same-code
+  record). The parts are in `idle`, `valid_gap` and `deskew`, since sign-off allows twelve runs
+  (`doc/verification.rst`, `doc/plan.rst` RTL FREEZE).
+- The crossing entry of the lane pointers names bit 4 of each binary pointer, the bit that synthesis
+  shares with the Gray pointer, and no longer the binary pointers whole (`runs/rx-cdc-1.rst`).
+- The interface and the plan state the lane skew as time, the report link's gaps and take point, what
+  a context does while its reports wait, slot fields 16, 17 and 19 as written, and the carrier loop's
+  phase update.
 - One `make signoff` of both levels ran through both sign-off runs in one checkout (R1, R3, R5; R8 for the sign-off runs alone);
   the top's `levels` check reads the partition's report of the same build. R9 ran every stage, both
   sign-off runs, the own checks and the hand-off steps from an empty build folder at one commit
@@ -177,8 +135,8 @@ Closed:
   an access cut by a core reset, each seen to fail once on a faulted copy (`doc/verification.rst`). The
   bench gives the core reset a falling edge, so gate-level runs start from a reset state with every seed.
 - The end restart (SR-5) with its review: R5-1, R5-3 and R5-7 to R5-9 have runs, and the items the ports
-  cannot show say why (`doc/design_review.rst`). Mutants at the top 27 of 30 and 18 of 20, with a
-  written reason for each survivor at both levels (`runs/mutants.rst`).
+  cannot show say why (`doc/design_review.rst`). Mutants at the top 28 of 30 and 18 of 20 (CI of
+  `6c8af05`), with a written reason for each survivor at both levels (`runs/mutants.rst`).
 - Scan: every top chain starts and ends on a core-tree flip-flop with a lockup latch behind each lane
   segment, and shift times only the scan ports; the chains visit each clock net's flip-flops together.
 - The grids of both levels within the LEF's DC limits with the workload's activity, and antenna
@@ -190,14 +148,21 @@ Closed:
 
 Open:
 
-- Top setup: -0.301 ns at slow at 63 endpoints on the release database `rx-eco-11`, and -0.342 ns at
-  61 in R11 (`rx-eco-14`, `df73594`). In R11 the strength compare and the resync path are no longer
-  among the misses (`37cdb98`, `f21afef`); the worst path is the ripple chain that synthesis builds for
-  `due_index` even from a prefix tree. `5ab352e` counts it in 8-bit segments with registered flags
-  (global route -1.023 ns against -1.427 ns in probe C3); the next classes are `newest_index`'s
-  at-or-after compare and the class sums of `replica_sub`. `5ab352e` and `9d6b2a7` have not been
-  through a `make signoff` (`runs/rx-eco-14.rst`).
-- R11's top misses hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
+- The repaired top has no routed database or sign-off yet. R12's top reached detailed routing (global
+  route -1.06 ns at slow, TNS -356.6 ns) and did not finish its routing, ECO rounds and sign-off before
+  this landing; the next run starts from R12's build. On the RTL before the repairs the top missed setup
+  by 0.301 ns (`rx-eco-11`) and 0.342 ns (R11, `rx-eco-14`), and the next path classes there were
+  `newest_index`'s at-or-after compare and the class sums of `replica_sub` (`runs/rx-eco-14.rst`).
+- The bench's own time is 37.2 s at the top in CI of `6c8af05` but 44.7 s in R12's partition sign-off
+  beside the top's routing, over the 40 s of the requirement on a loaded machine.
+- Weaknesses of the repairs, found while testing them: at 6 lane cycles of skew a lane holds its marker
+  for 7 of W's 8 cycles after a buffer restart, so the new `deskew` part that catches mutant 26 passes
+  with one cycle to spare; lane resets of one lane less than about 6 lane cycles apart count as one
+  break (stated in `doc/interface.rst`); a `CODE_NEG` write near a scheduler start has no run (the
+  `CODE_POS` write has); a preamble end in the very cycle of a slot load is handled but reached by no
+  run; and a load whose detection is followed by an end restart of its context before the load arrives
+  is dropped, which needs an E write to the other slot within a few cycles and has no run.
+- On the RTL before the repairs, R11's top missed hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
   after its rounds, and one SRAM output (`u_sample_buf.g_sram[1]` `A_DOUT[29]`) by 0.83 fF of 64; round 2
   saw the pin over its limit at its start but not at its repair step. R11's `check-reset-4state` could not
   compile the top (Icarus rejects a use ahead of its declaration in `sample_buf`), so its own checks
@@ -237,11 +202,12 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`6aef31e`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 48 seconds with 3 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`); later commits change documents and run records only.
+`6c8af05`, with an empty `HOME`, passed 8 of 8 steps in 16 minutes 38 seconds with 3 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`), beside R12's routing; later commits change documents and
+run records only.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with ECO rounds at each level (one at
-the partition, two at the top). The partition's `signoff` run starts once its views are written and runs
+`make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds at each
+level. The partition's `signoff` run starts once its views are written and runs
 beside the top's flow; the top's run follows its ECO rounds. The project's own checks come next (routed
 power, grid current and IR, clock trees over both levels, Gray buses, flat timing, scan shift on the
 routed netlists, floorplan checks; the list can be replaced with `SIGNOFF_CHECKS`), then the hand-off
