@@ -24,16 +24,16 @@ topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.41536e+06
+topaz_rx,cell_area_um2,1.40243e+06
 topaz_rx,core_area_um2,7.65962e+06
 topaz_rx,die_area_um2,7.7336e+06
-topaz_rx,excepted_endpoints,23683
+topaz_rx,excepted_endpoints,24001
 topaz_rx,exceptions,25
-topaz_rx,hold_slack_ns,-0.024994
+topaz_rx,hold_slack_ns,-2.48309
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,318.313
-topaz_rx,setup_slack_ns,-0.34239
-topaz_rx,synth_cells,102731
-topaz_rx,timed_endpoints,68125
-topaz_rx,wire_length_um,6.9749e+06
+topaz_rx,power_mw,315.61
+topaz_rx,setup_slack_ns,-2.11995
+topaz_rx,synth_cells,103000
+topaz_rx,timed_endpoints,68886
+topaz_rx,wire_length_um,6.91291e+06

@@ -18,9 +18,13 @@ GDS of `ctx-route-12` (R12), is in `doc/images/topaz_ctx_route.png`.
 
 **Status: not signed off.** The latest run, R12 (`runs/rx-route-12.rst`), builds both levels of the
 repaired RTL from an empty build folder. It gave **SIGNOFF PASS topaz_ctx** (`ctx-route-12`, 28
-passed, at `6c8af05`). Its top reached detailed routing (global route -1.06 ns at slow, against
--1.427 ns in R11), but its routing, ECO rounds and sign-off did not finish before this landing, so the
-repaired top has no sign-off verdict yet. The repairs of `777bb8f` to `6c8af05` are listed in
+passed, at `6c8af05`). Its top was routed (`rx-route-12`), but its two ECO rounds were left out so
+that the run could land, and sign-off on the routed top before the rounds gives **SIGNOFF FAIL
+topaz_rx** (26 passed; failed clocks; open slack and electrical): setup -2.12 ns at slow at 1199
+endpoints, hold -0.271 ns at fast and -2.48 ns in shift on the lane receivers' new handshake
+synchronizers, clock slew and port skew over, and 75 slew, 10 capacitance and 5 fanout misses, all of
+the kind the rounds repaired on every earlier top. Equivalence, crossings, the gate-level runs, mutants,
+DRC, LVS and IR pass on it. The repairs of `777bb8f` to `6c8af05` are listed in
 `doc/plan.rst` (RTL FREEZE), each with the bench part that fails on the RTL before it. Release 1.0
 (`rx-eco-11`, `runs/rx-eco-11.rst`, top SIGNOFF OPEN on slack alone) was built from the RTL before these
 repairs and no longer matches the RTL of main. Figures in this README come from the runs they name, and
@@ -65,7 +69,7 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `6c8af05` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | +0.255 ns after its ECO rounds | `ctx-route-12` sign-off (R12) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.051 ns at fast | `ctx-route-12` sign-off (R12) |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast (open; -0.479 ns at 153 on `rx-eco-9`; -0.342 ns at 61 on `rx-eco-14`, R11); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14`, `rx-eco-14` sign-off |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | repaired RTL: -2.12 ns at 1199 endpoints before its ECO rounds (`rx-route-12`, R12). RTL before the repairs: -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast; -0.342 ns at 61 on `rx-eco-14`, R11 (open); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14`, `rx-eco-14` sign-off |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
 | Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
 | Slew, capacitance and fanout, top | within Liberty's limits | met at every corner; clock pins at most 130 ps at typical against 150 | `rx-eco-11` sign-off |
@@ -148,10 +152,10 @@ Closed:
 
 Open:
 
-- The repaired top has no routed database or sign-off yet. R12's top reached detailed routing (global
-  route -1.06 ns at slow, TNS -356.6 ns) and did not finish its routing, ECO rounds and sign-off before
-  this landing; the next run starts from R12's build. On the RTL before the repairs the top missed setup
-  by 0.301 ns (`rx-eco-11`) and 0.342 ns (R11, `rx-eco-14`), and the next path classes there were
+- The repaired top is routed but not through its ECO rounds: sign-off of `rx-route-12` fails clocks and
+  leaves slack and electrical open (setup -2.12 ns at 1199 endpoints, global route -1.06 ns against
+  R11's -1.427 ns). The next run starts the rounds from R12's build. On the RTL before the repairs the
+  rounds took the top from -1.621 to -0.342 ns (R11, `rx-eco-14`), and the next path classes there were
   `newest_index`'s at-or-after compare and the class sums of `replica_sub` (`runs/rx-eco-14.rst`).
 - The bench's own time is 37.2 s at the top in CI of `6c8af05` but 44.7 s in R12's partition sign-off
   beside the top's routing, over the 40 s of the requirement on a loaded machine.
