@@ -130,12 +130,15 @@ module deskew (
   // The search pops at most one entry per cycle, which outruns a lane by only
   // one entry in about sixteen, so a backlog that a held marker leaves behind
   // would still stand at the next marker and push the heads apart by more
-  // than W. Whenever a held marker is dropped without alignment, whatever
-  // ends the hold, every lane is flushed, and so at an overflow. Flushing only
-  // the lane that dropped it would let the earliest lane restart empty while
-  // the later lanes keep their backlog. The end of a hold is taken from
-  // registers, so the flush adds nothing behind the search's pop. A lane never
-  // has two marker entries in a row.
+  // than W. Every lane is flushed at every break (lane reset, overflow, INDEX
+  // write, mismatch) and whenever a held marker is dropped without alignment,
+  // whatever ends the hold. The search after a break therefore starts from
+  // empty buffers: the backlog that the skew gives the earliest lane while
+  // aligned would otherwise fill its buffer within a hold of W cycles.
+  // Flushing only the lane that dropped a marker would let the earliest lane
+  // restart empty while the later lanes keep their backlog. The flush is
+  // taken from registers, so it adds nothing behind the search's pop. A lane
+  // never has two marker entries in a row.
   logic [3:0] held;       // held in the last cycle and not aligned
   logic       dropped;
 
@@ -153,7 +156,7 @@ module deskew (
     if (!rst_n) begin
       flush <= 4'd0;
     end else begin
-      flush <= {4{dropped | (|overflow_break)}};
+      flush <= {4{dropped | break_now}};
     end
   end
 
