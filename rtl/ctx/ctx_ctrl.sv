@@ -480,8 +480,11 @@ module ctx_ctrl (
   logic [4:0]  tap_addr_q;
   logic [31:0] tap_data_q;
 
-  // A load during an export lets the export finish, so that the tap store ends in order
-  assign load_request = ctl_load_q && running_q && taps_valid_q && !ctl_retire_q && !ctl_abort_q
+  // A load during an export lets the export finish, so that the tap store ends in order. A load that
+  // meets an end restart is taken as well: the scheduler has marked the slot loaded, the restart
+  // keeps the taps, the base and the end index, and the preamble has ended, so the fields and E are
+  // written and the context does not own the slot.
+  assign load_request = ctl_load_q && (running_q || restarting_q) && taps_valid_q && !ctl_retire_q && !ctl_abort_q
                      && !(tap_sequence_q && tap_field_q < 5'd16);
   // A load that comes once the preamble has ended exports the fields and then E at once, so that the
   // slot's replica stops at E, and the context does not become the owner

@@ -19,7 +19,6 @@ package ctx_pkg;
     logic       accumulate_last;
     logic       track;
     logic       track_first;
-    logic       addback;
     logic [8:0] base;
   } window_t;
 

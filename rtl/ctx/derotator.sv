@@ -21,6 +21,7 @@ module derotator
 
   input  logic [7:0]         loop_shifts,
   input  logic               loop_reset,
+  input  logic               addback_enable,   // the context owns the slot and follows sub
   input  logic signed [12:0] addback_i,
   input  logic signed [12:0] addback_q,
 
@@ -277,8 +278,11 @@ module derotator
 
   assign loop_candidate = sum_valid_q && !flush && !loop_ended_q && sum_position_q == 6'(PEAK_POSITION)
                        && (sum_window_q.acquire_first || sum_window_q.acquire_second || sum_window_q.accumulate || sum_window_q.track);
-  // The slot has removed K * a_t from the dump at the tracked lag, so it is restored
-  assign loop_addback = sum_window_q.track && sum_window_q.addback;
+  // The slot has removed K * a_t from the dump at the tracked lag, so it is restored. Ownership
+  // is read as the dump is derotated, not when its window started: a load that starts a replay
+  // makes the context the owner during a window, and the words it takes after the replay carry
+  // the slot's replica.
+  assign loop_addback = sum_window_q.track && addback_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

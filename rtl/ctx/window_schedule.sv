@@ -12,7 +12,6 @@ module window_schedule
   input  logic [30:0] code_positive,
   input  logic [30:0] code_negative,
   input  logic [7:0]  accumulate_windows,
-  input  logic        addback_enable,
 
   input  logic        word_present,
   input  logic [6:0]  word_position,
@@ -89,7 +88,6 @@ module window_schedule
         next_window.active = 1'b1;
         next_window.track = 1'b1;
         next_window.track_first = track_first_q;
-        next_window.addback = addback_enable;
         next_window.base = accumulate_base_q;
       end
       default: begin
