@@ -109,10 +109,10 @@ are counted by the word index and correlate as zero.
 The core aligns the lanes on the marker. After a stream break (below) each lane discards entries until
 the head of its buffer holds a marker, and then holds that entry. The lanes are aligned, and the marker
 word becomes the first aligned word, in the core cycle in which all four heads hold a marker. A held
-marker that has waited W = 8 core cycles without the other three is dropped, and that lane searches for
-the next marker. While any lane is in reset no marker is held and every lane discards its entries. Once
-aligned, the core pops one entry from every lane in each cycle in which all four buffers have one, so
-that the aligned words follow each other at the lane rate.
+marker that has waited W = 8 core cycles without the other three is dropped, every lane's buffer is
+emptied, and all four lanes search for the next marker. While any lane is in reset no marker is held
+and every lane discards its entries. Once aligned, the core pops one entry from every lane in each
+cycle in which all four buffers have one, so that the aligned words follow each other at the lane rate.
 
 Word index
 ----------
@@ -296,8 +296,10 @@ Top registers
      - Saturating counts of stream breaks: [7:0] lane reset, [15:8] overflow, [23:16] marker mismatch,
        [31:24] index write. Each count stops at 255, and only a core reset clears them. A break with
        several causes counts once in each of their counts, and lane resets that the core sees in one
-       cycle count once. A marker mismatch that a lane reset follows within six core cycles counts as a
-       lane reset only. Each write dropped at a full buffer may count as an overflow.
+       cycle count once. Resets of several lanes asserted together count once, twice or three times, by
+       the phases of the lane clocks (Resets and stream breaks). A marker mismatch that a lane reset
+       follows within six core cycles counts as a lane reset only. Each write dropped at a full buffer
+       may count as an overflow.
    * - 0x0008
      - ``SLOTS``
      - RO
@@ -448,17 +450,19 @@ that owns a slot releases the slot at once, unless the slot's end index is alrea
 retired or aborted context is idle, ``STATE`` and ``CONTEXTS`` show the state code it had when the
 retire or abort reached it, and a start or a further retire to it is ignored.
 
-When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above
-``STRONG``, and a slot is free, the scheduler loads the lower free slot from that context. The context
-becomes the slot's owner, tracks the packet and sets the slot's end index when the preamble ends. A
-context whose preamble has already ended when the load reaches it writes fields 0 to 19 and then the
-end index it found, and does not own the slot. If no replay is running, the scheduler starts one. It then starts the lowest idle context of
-``sub_contexts``, if any, on the subtracted stream. When a replay starts with it, that start reaches the
-context together with the replay's first word, so that this word is the first the context takes. With both slots loaded, a further strong detection
-loads nothing and is reported as usual. The scheduler reads ``auto_sub`` and ``STRONG`` when it takes a
-detection, so a write to them applies from the next detection. It reads ``sub_contexts`` when it starts
-the context, which is at the replay's first word when the load starts a replay. If no context of
-``sub_contexts`` is idle then, none is started for that load.
+When ``auto_sub`` is set and a context reports a detection whose ``peak_mag`` is at or above ``STRONG``,
+and a slot is free, the scheduler loads the lower free slot from that context. The context becomes the
+slot's owner, tracks the packet and sets the slot's end index when the preamble ends. A context whose
+preamble has already ended when the load reaches it writes fields 0 to 19 and then the end index it
+found, and does not own the slot. A load that reaches a context during an end restart (below) is taken in
+the same way, since its preamble has ended. If no replay is running, the scheduler starts one. It then
+starts the lowest idle context of ``sub_contexts``, if any, on the subtracted stream. When a replay
+starts with it, that start reaches the context together with the replay's first word, so that this word
+is the first the context takes. With both slots loaded, a further strong detection loads nothing and is
+reported as usual. The scheduler reads ``auto_sub`` and ``STRONG`` when it takes a detection, so a write
+to them applies from the next detection. It reads ``sub_contexts`` when it starts the context, which is
+at the replay's first word when the load starts a replay. If no context of ``sub_contexts`` is idle then,
+none is started for that load.
 
 A software start and a scheduler start of the same idle context in the same cycle (cycle 3 of the
 ``COMMAND`` access, see Access timing): the software command wins and the scheduler takes the next idle
@@ -621,8 +625,11 @@ break whatever the number of causes, and wraps from 255 to 0.
        Lane N writes again once its reset synchronizer has passed the release, so the first sample it
        takes is that of the third rising edge of ``laneN_clk`` after a release in the middle of a lane
        cycle. A reset of any width is seen by the core, and each gives one lane reset break, except that
-       resets of one lane less than about 6 lane cycles apart count as one. A lane reset that is still
-       asserted when a core reset ends gives no break, and the lanes align once it is released.
+       resets of one lane less than about 6 lane cycles apart count as one. A lane reset reaches the core
+       on the lane's own clock, so resets of several lanes asserted together are seen in one, two or
+       three core cycles, by the phases of the lane clocks, and give one lane reset break in each of
+       those cycles, each stepping the epoch. A lane reset that is still asserted when a core reset
+       ends gives no break, and the lanes align once it is released.
        Registers, the register port and the report link are not affected.
    * - Register port
      - The port has no reset of its own. ``core_rst_n`` holds it, as described under Register port, and
@@ -703,8 +710,9 @@ The partition ``topaz_ctx`` is placed four times. Its ports are all on its south
    * - ``ctl_load``
      - in
      - 1
-     - One-cycle pulse: export the slot fields. It is acted on only while the context runs, has queued
-       a detection since its start, and is not writing fields 0 to 15 of an earlier export
+     - One-cycle pulse: export the slot fields. It is acted on only while the context runs or makes an
+       end restart, has queued a detection since its start, and is not writing fields 0 to 15 of an
+       earlier export (Contexts and slots)
    * - ``ctl_slot``
      - in
      - 1

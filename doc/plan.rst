@@ -118,17 +118,21 @@ Deskew and word index
 ~~~~~~~~~~~~~~~~~~~~~
 
 After a break each lane discards entries until its head holds a marker, and then holds it. A held
-marker whose age reaches W = 8 core cycles while some lane still has none is dropped, and that lane
-searches again. When all four heads hold markers the lanes are aligned and the marker word is the first
-aligned word.
+marker whose age reaches W = 8 core cycles while some lane still has none is dropped, every lane is
+flushed, and the search begins again. When all four heads hold markers the lanes are aligned and the
+marker word is the first aligned word. From then on the four buffers are popped together whenever all
+four hold an entry. A word with markers on some lanes but not all is dropped and makes a stream break.
 
 The search pops at most one entry per lane and cycle, since a faster pop or a jump of the read pointer
 would change two bits of its Gray code at once. A backlog therefore drains only at the difference of the
-core and lane rates, about one entry in sixteen cycles, while an expired hold leaves up to W entries on
-its lane. At 6 lane cycles of skew that would push the heads more than W apart at the next marker, so
-a lane whose held marker expires is flushed, and every lane is flushed at an overflow. While a written
-index is being divided no marker is held until the last W cycles of the division. From then on the four buffers are popped together whenever all four hold an entry. A word
-with markers on some lanes but not all is dropped and makes a stream break.
+core and lane rates, about one entry in sixteen cycles. A dropped hold leaves up to W entries on its
+lane, which at 6 lane cycles of skew would push the heads more than W apart at the next marker. The
+earliest lane also keeps the backlog that the skew gives it while aligned, and a hold of W cycles on
+top of that can fill its buffer. Every lane is therefore flushed at every break (lane reset,
+overflow, ``INDEX`` write, mismatch) and whenever a held marker is dropped without alignment, so the
+search after a break starts from empty buffers. No marker is held while any lane is in reset or being
+flushed. While a written index is being divided no marker is held until the last W cycles of the
+division.
 
 The aligned word register holds the four samples (lane 0 first in time), the valid bit (all four entry
 valids) and the word index. This is cycle 0 of the stream pipeline. Capacity is one word per core cycle
@@ -323,7 +327,7 @@ The context runs through these states:
 A retire or abort in any state stops the bank. Dumps in flight are dropped. An end restart stops the
 bank in the same way and starts a new search once the bank, derotator, CIR and first-path unit are idle,
 which takes 10 cycles after the pulse (the bank's flush of 9 shifts). Queued report words and slot
-field writes go on meanwhile.
+field writes go on meanwhile, and a slot load that reaches the context then is taken.
 
 The end index reaches the slot late. Word E + 120 holds the last sample of position kP in the end
 window. From the aligned word register that word takes 6 cycles to the correlator input, 1 to the
@@ -366,6 +370,8 @@ not update the loop. The new phase applies to every dump of the next window. The
 
 In track, when the context owns a slot and follows ``sub``, each derotated dump at a tap's lag first
 gets ``K * a_t`` added back, because the slot has removed the packet that the context tracks. The
+add-back follows the ownership as each dump is derotated, not as it stood when the window started, so
+the window under way at a load gets it in every dump derotated after the load. The
 preamble has ended in the first track window n whose derotated, added-back dump at kP has an I part
 ``I_n`` with ``4 * I_n < I_first``, where ``I_first`` is that I part in the first track window. A first
 track window with ``I_first`` of zero or less ends the preamble itself. That window n is not used by the loop, and the end
@@ -767,3 +773,16 @@ failing test, and is listed here.
   (Lane receiver, Deskew and word index). Assertions ``restart_against_clear_read`` and
   ``no_overflow_while_clearing`` were added, and the breaks of ``idle`` at the largest skew fail on the
   RTL before this commit.
+* ``00ec578`` and ``ec055e8``: flushing only the lane whose held marker expired let the earliest lane
+  restart empty while the later lanes kept their backlog. After a short reset of a late lane at 6 lane
+  cycles of skew, the first hold also started from the backlog that the earliest lane keeps while
+  aligned, so W cycles of hold filled its buffer and the reset gave an overflow break beside its lane
+  reset break. ``deskew`` now flushes every lane at every break and whenever a held marker is dropped
+  without alignment (Deskew and word index).
+* ``817b32b``: a slot load that starts a replay makes the context the owner during a track window, and
+  the words it takes after the replay carry the slot's replica. That window took its add-back from the
+  ownership at its start, so its dump at kP lacked the packet and ended the preamble early. The
+  derotator now adds back while the context owns the slot as each dump is derotated (Carrier loop). A
+  load that reached a context during an end restart was dropped, although the scheduler had marked the
+  slot loaded, so the slot held neither fields nor E. ``ctx_ctrl`` now takes such a load and writes
+  fields 0 to 19 and E (Contexts and slots in ``doc/interface.rst``).

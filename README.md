@@ -111,11 +111,16 @@ Closed:
 - Six faults found at the ports are repaired, each with a bench part that fails on the RTL before the
   repair and passes after it: a lane reset pulse between two core edges (the core now sees every lane
   reset through a clear handshake), realignment after a lane reset, core reset or `INDEX` write at
-  6 lane cycles of skew (the search flushes lanes whose held markers are dropped), the epoch of a report
+  6 lane cycles of skew (every lane is flushed when a held marker is dropped), the epoch of a report
   that waits in the top across a new start, a first track window whose I part is exactly zero, a slot
   loaded after its owner's preamble has ended, and a code write near a scheduler start (same-code
   record). The parts are in `idle`, `valid_gap` and `deskew`, since sign-off allows twelve runs
   (`doc/verification.rst`, `doc/plan.rst` RTL FREEZE).
+- Three more faults are repaired in `ec055e8` and `817b32b`: an overflow of the early lane's buffer
+  after a short reset of a late lane at 6 lane cycles of skew (every lane is flushed at every break), a
+  track window that a slot load met without the add-back and that ended the preamble early (the
+  add-back follows the ownership as each dump is derotated), and a slot left loaded without fields or
+  E by a load that met an end restart of its context (the load is taken).
 - The crossing entry of the lane pointers names bit 4 of each binary pointer, the bit that synthesis
   shares with the Gray pointer, and no longer the binary pointers whole (`runs/rx-cdc-1.rst`).
 - The interface and the plan state the lane skew as time, the report link's gaps and take point, what
@@ -163,9 +168,8 @@ Open:
   for 7 of W's 8 cycles after a buffer restart, so the new `deskew` part that catches mutant 26 passes
   with one cycle to spare; lane resets of one lane less than about 6 lane cycles apart count as one
   break (stated in `doc/interface.rst`); a `CODE_NEG` write near a scheduler start has no run (the
-  `CODE_POS` write has); a preamble end in the very cycle of a slot load is handled but reached by no
-  run; and a load whose detection is followed by an end restart of its context before the load arrives
-  is dropped, which needs an E write to the other slot within a few cycles and has no run.
+  `CODE_POS` write has); and a preamble end in the very cycle of a slot load is handled but reached by
+  no run.
 - On the RTL before the repairs, R11's top missed hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
   after its rounds, and one SRAM output (`u_sample_buf.g_sram[1]` `A_DOUT[29]`) by 0.83 fF of 64; round 2
   saw the pin over its limit at its start but not at its repair step. R11's `check-reset-4state` could not
