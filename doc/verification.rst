@@ -348,8 +348,11 @@ takes effect cannot move the first window.
        falls between lane 3's copy of a marker and the others', a core reset and a reset of lane 2
        released at that point, and two lane 0 reset pulses of 2 and 5 ns that meet no core edge. Each
        of these breaks is followed by ``BREAKS``, the epoch and the aligned flag on the next marker, and
-       by a context that searches for eight marker periods with no further break. The run then goes on
-       in a new epoch. With ``auto_sub`` on and ``sub_contexts`` {1}, context 1 holds
+       by a context that searches for eight marker periods with no further break. Then lane 0 is reset
+       for 6 lane cycles, released once as its copy of a marker passes its pins and once 2 lane cycles
+       earlier, so that it drops a marker that lane 3 wrote 6 lane cycles before. ``BREAKS``, the epoch
+       and the index follow the next marker. The run then goes on in a new epoch. With ``auto_sub`` on
+       and ``sub_contexts`` {1}, context 1 holds
        the -1 chips of code 1 and gets its +1 chips by a ``CODE_POS`` write whose request the core
        first sees 2 edges after context 0's detection word 0 reaches ``rpt_valid``, so that the
        scheduler starts context 1 behind slot 0 in cycle 2 of the write. Context 1 tracks a weaker code
@@ -360,7 +363,7 @@ takes effect cannot move the first window.
        The abort reports of contexts 0 to 2 and context 3's preamble end report carry the epoch of
        their own runs, and context 1's abort follows its detection report.
      - idle power, DR-03, DR-04, report epoch, same-code exclusion
-     - 144 us
+     - 147 us
    * - ``carrier``
      - Strong tag at +10 ppm (slot 0, replay), a second strong tag found on sub by context 2 (slot 1,
        owner on sub), and a weak tag 10 dB below the first, found by context 1, which a register
@@ -555,7 +558,8 @@ other lanes kept the entries behind their dropped markers, so the lanes realigne
     ERROR register 0x0002 read 00000200 at tick 3083, expected 00000201 or 00000201 (mask 0000ff01, tolerance 0 modulo 0)
     ERROR register 0x0003 read 00001abf at tick 3097, expected 00001aef or 00001aef (mask ffffffff, tolerance 16 modulo 4160749568)
 
-Since ``00ec578`` a dropped hold flushes every lane, and the whole run passes.
+Since ``00ec578`` a dropped hold flushes every lane, and the lost markers pass. The short lane 0 resets
+pass since ``ec055e8``, which flushes every lane at every break (see the rules below).
 
 The ports cannot show R5-4, because a second restart that nothing needs starts at the word that the
 first replay owes, so sub goes on with no word skipped or repeated, and no context can have taken a
@@ -694,6 +698,17 @@ the fault named, built with this bench, and passes on the RTL as it is:
        reach, while the lane's write side is cleared (RTL of 1520bb9): ``register 0x0007 read 00000000
        at tick 7124, expected 00000001`` and ``register 0x0006 read 00000011 at tick 7389, expected
        00000000``.
+   * - A short reset of a late lane at the largest skew makes one break and no overflow, and the lanes
+       realign on the next common marker
+     - ``idle``
+     - Lane 0 is reset for 6 lane cycles and released as its copy of a marker passes its pins, and
+       again 2 lane cycles earlier, so that it drops that marker, which lane 3 wrote 6 lane cycles
+       before. 20 ticks after the next marker ``BREAKS`` reads one more lane reset and no overflow,
+       ``STATUS`` aligned with one epoch step, and ``INDEX`` continues within 16.
+     - Lanes flushed only at a dropped hold or an overflow, so that lane 3 holds the marker with the
+       backlog that its skew gives it while aligned (RTL of ``09b2a71``): ``register 0x0007 read
+       00000303 at tick 7548, expected 00000003``, ``register 0x0002 read 00000601 at tick 7563,
+       expected 00000301``, and the same for the earlier release (``00000504`` and ``00000901``).
 
 The last part of ``valid_gap`` checks two rules that the RTL of ``1520bb9`` breaks. Built with this
 bench, that RTL fails both checks:
@@ -752,9 +767,10 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1897 us together, of which the
+The build takes about 20 s on four threads. The twelve runs simulate 1900 us together, of which the
 preamble ends in the first track window add 70 us to ``valid_gap``, and the breaks at the largest lane
-skew 32 us and the report epoch and same-code part 85 us to ``idle``. Sign-off gives
+skew 35 us and the report epoch and same-code part 85 us to ``idle``. The two short lane 0 resets are
+2.6 us of those 35 us. Sign-off gives
 their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
 bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
 took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
@@ -898,6 +914,13 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
   write in ``idle``, and ``sts_busy`` while a context runs
 * a ``CONTEXTS`` read that follows a start command as fast as the handshake allows, which still shows
   the context idle
+* realignment on a marker that the early lane writes just after a short lane reset ends. The flush at
+  the reset's break holds the write side of every lane from about 7 to 12 lane cycles after the reset
+  is asserted. In ``idle``'s setting a lane 0 reset of 6 lane cycles released 1 to 6 lane cycles
+  before lane 3 writes a marker, or a lane 0 pulse up to 11 lane cycles before it, leaves lane 3
+  without that marker, and the RTL realigns one marker later than the interface gives. The short
+  resets of ``idle`` are released after lane 3 has written the marker, so that the next common marker
+  is the one after it.
 
 The register port's timing and the conditions of the partition's ``sts_busy`` now follow the RTL. In
 ``doc/interface.rst`` Register port gained the Access timing table and a narrower read-after-write rule,

@@ -888,9 +888,9 @@ def holds_across(before, after, replay, restart):
 def idle():
     case = Case("idle", "Idle: lanes clocked, every valid low, no context assigned, then markers lost on two lanes, "
                 "then breaks at the largest lane skew: an INDEX write as a marker completes, a core reset and a lane "
-                "reset released between the early lane's marker and the others', and lane reset pulses between two "
-                "core edges, then a code write near a scheduler start and reports that wait in the top across a "
-                "break", skews=SKEWED)
+                "reset released between the early lane's marker and the others', lane reset pulses between two "
+                "core edges and short lane resets released as a late lane's marker passes, then a code write near "
+                "a scheduler start and reports that wait in the top across a break", skews=SKEWED)
     case.startup(0x1000, {})
     case.read(CONTEXTS, 0)
     case.at(case.cursor + 100)
@@ -2506,6 +2506,24 @@ def realign(case, breaks):
         case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
         case.read_index(tolerance=16)
         case.read(CONTEXTS, 0, 0xFF)
+
+    # Lane 0's reset of 6 lane cycles released as lane 0's copy of a marker passes its pins, and then
+    # 2 lane cycles earlier, so that lane 0 drops that marker. Lane 3 wrote it 6 lane cycles before,
+    # behind the entries that its skew keeps in its buffer while aligned, and must not overflow while
+    # the other lanes look for it. The lanes realign on the next marker with one break.
+    cycles = 6
+    for release in (7, 5):
+        marker = case.next_marker(case.cursor + cycles - release)
+        reset_tick = marker + release - cycles
+        case.at(reset_tick)
+        case.lane_reset(0, cycles)
+        breaks["lane"] += 1
+        realigned = marker + MARKER_PERIOD
+        seg = case.break_segment(realigned, case.index(reset_tick - max(case.skews)) + 1, seg.epoch + 1)
+        case.at(realigned + 20)
+        case.read(BREAKS, counts())
+        case.read(STATUS, 0x1 | (seg.epoch << 8), 0xFF01)
+        case.read_index(tolerance=16)
 
 
 def retire():
