@@ -370,9 +370,14 @@ takes effect cannot move the first window.
        context 1, whose CIR ended 196 words before E - 8, reports as usual. Context 3 tracks a code 5
        packet on sub across the restart and reports its preamble end from the restart replay's words.
        ``SLOTS`` shows each slot still loaded after its E + 1024 and free once the restart replay has
-       passed that word.
-     - DR-01, SR-2, SR-5, R5-1, R5-7, R5-8
-     - 128 us
+       passed that word. Then every context is retired and ``INDEX`` is written, and context 3 is
+       started on sub with code 6 and its loop held (``LOOP`` 0xFF) while no slot is loaded, so it
+       takes the live words. Its own load starts the replay during a track window, and the words it
+       takes after the replay carry its own replica. Its preamble end report must carry the packet's
+       own end, three windows after the one under way at the load, and ``SLOTS`` must show no end
+       index just before it.
+     - DR-01, SR-2, SR-5, R5-1, R5-7, R5-8, add-back at the owner's own load
+     - 177 us
    * - ``slot_release``
      - Strong packet at lag 180 (170-symbol preamble), a weak one at lag 200, 30 symbols later, whose
        first path lies 5 samples ahead of its main path, a second strong packet holding slot 1, and a
@@ -488,6 +493,18 @@ E - 8 (R5-1). It fails ``carrier``, because the weak context (then context 3) is
 detection is lost::
 
     ERROR expected report 3 from context 3 never arrived: 1c07ec6186000000 000034015e000694
+
+The last part of ``carrier`` fails on the RTL of ``09b2a71``, built with this bench. That RTL adds
+K * a_t back only in track windows that started after the load. The window under way at context 3's
+load (window 2148) is derotated without it, although its later words carry the replica, so the
+preamble ends there, three windows before the packet does, and the slot takes that E::
+
+    ERROR report does not match expectation 8 (end index): expected 3c0ac70000041215 0000000000000000
+    ERROR register 0x0008 read 0000040f at tick 21759, expected 00000007 or 00000007 (mask 0000010f, tolerance 0 modulo 0)
+
+The report carried E 266401 (0x410A1). With the packet at lags 40, 110, 260, 330, 420 and 480
+instead of 199, the part failed the same two checks on that RTL and passed on the RTL that adds back
+while the context owns the slot as the dump is derotated.
 
 The later items of the review are checked as follows. Each new check was seen to fail on a copy of the
 RTL with the fault named, built with this bench, and to pass on the RTL as it is:
@@ -752,12 +769,14 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1897 us together, of which the
-preamble ends in the first track window add 70 us to ``valid_gap``, and the breaks at the largest lane
-skew 32 us and the report epoch and same-code part 85 us to ``idle``. Sign-off gives
-their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
-bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
-took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
+The build takes about 20 s on four threads. The twelve runs simulate 1946 us together, of which the
+preamble ends in the first track window add 70 us to ``valid_gap``, the breaks at the largest lane
+skew 32 us and the report epoch and same-code part 85 us to ``idle``, and the owner on its own replay
+49 us to ``carrier``. That part adds about 1.7 s to the run, which took 4.4 s before and 6.0 s after
+at about 29 us of simulated time per second. Sign-off gives their own time as ``rtl_simulation_s``:
+20.2 s at the top and 20.3 s in the partition's run of the same bench, against 22.7 s and 18.9 s with
+the cases before the end restart checks. The bench check itself took 45 s and 33 s, most of the rest
+being the build. In the later runs with coverage the runs took
 21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
@@ -773,7 +792,9 @@ The runs that wait longest are held by figures of the specification. ``workload`
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
 takes about 121 us after a load. ``valid_gap`` reaches its index read behind the realignment at
 117 us, and its preamble ends in the first track window take 70 us more, most of it the second
-detection of context 0. A ``slot_release`` whose strong owner accumulates 4 windows would
+detection of context 0. The last part of ``carrier`` needs about 34 symbols from its start to the
+load, and its owner then runs about eight symbols behind live on its own replay until the packet's
+end. A ``slot_release`` whose strong owner accumulates 4 windows would
 be 12 symbols shorter, but the restarted weak context then no longer reports the exact-stop first
 path, so the case stays as it is.
 
@@ -851,7 +872,16 @@ follows the reading given here.
   when it sees its preamble end, so its end report is optional. For the end restart the generator
   takes E at the packet's preamble end as context 2 sees it without its own slot (index 209642, where
   the current RTL writes it). A design that writes E later restarts later, and the ``SLOTS`` reads
-  after the release would fail.
+  after the release would fail. The model of that owner adds K * a_t back from the first symbol
+  boundary that its slot subtracts, not from the window under way at the load as the plan states.
+  With the plan's window, the model's replica of slot 1 leaves a residual at lag 314 that context 1
+  would find before the weak tag (search magnitude 71 against 53), while the RTL reports the weak
+  tag, so the case keeps the later window.
+* The last part of ``carrier`` has a context on sub whose own load starts the replay, at the
+  estimated load time. The window under way at the load moves the end only without the add-back, so
+  the part is generated only when every load within 300 words of the estimate gives the same reports
+  in the model. Its loop is held, so that the replica does not depend on when the phase updates reach
+  the slot.
 * The race at slot 0's load in ``registers`` leaves either context 2 or context 3 with its latest start
   on sub, so the last ``CONTEXTS`` read accepts the stream bit on either.
 * The last part of ``idle`` expects context 1 to run the written code. Its scheduler start falls in

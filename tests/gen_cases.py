@@ -692,13 +692,14 @@ def window_count(events, low, high, live_at=None):
 class Owner:
     """A context that loaded a slot: its events and the slot as the subtracted stream sees it."""
 
-    def __init__(self, events, peak_mag_min, replay=None, first_index=None, live_at=None, ideal_end=False):
+    def __init__(self, events, peak_mag_min, replay=None, first_index=None, live_at=None, ideal_end=False,
+                 latency=LOAD_LATENCY):
         live_at = live_at or (lambda i: i)
         self.detect = next(e for e in events if e["kind"] == "detect" and e["peak_mag"] >= peak_mag_min)
         k = events.index(self.detect)
         self.fields = events[k + 1]["fields"]
         base = self.detect["base"]
-        self.load = live_at(detect_index(self.detect)) + LOAD_LATENCY
+        self.load = live_at(detect_index(self.detect)) + latency
         self.hold = (live_at(SYMBOL * (self.detect["sweep_window"] + 1)), None)
         updates = []
         self.end = None
@@ -1328,7 +1329,6 @@ def carrier():
     case.add(Packet(5, sample_for_lag(case, TRACK_LAG, t0 + TRACK_FIRST * SYMBOL), 5.0, ppm=-2, phase=0.9,
                     preamble=TRACK_LENGTH, seed=4))
     end = t0 + SYMBOL * 124
-    case.end(end)
     case.synthesize(end + 200)
 
     case.at(case.tick_for_phase(t0))
@@ -1456,7 +1456,108 @@ def carrier():
     case.notes.append(f"replay requested near index {replay.request} (symbol phase {replay.request % SYMBOL}), "
                       f"from {replay.start}; slot 0 released at {unchanged0} without the restart and from {early0} "
                       f"to {late0} with it, slot 1 at {unchanged1}, and from {early1} to {late1}")
+    own_replay(case, end)
     return case
+
+
+# OWNER ON ITS OWN REPLAY
+# Context 3 is started on sub while no slot is loaded, so it takes the live words, and its own load
+# starts the replay. From then on it takes only words newer than the last one it took, and these
+# carry its own replica. The track window under way at the load is derotated after the load, so its
+# dump at kP already gets K * a_t added back. The estimated load may be some hundred words off, so
+# the end must come out the same over a spread of load times. The loop is held (LOOP 0xFF), so
+# that the replica does not depend on when the phase updates arrive.
+OWN_REPLAY_LAG = 199
+OWN_REPLAY_STRONG = 600
+OWN_REPLAY_TAIL = 3  # track windows from the one under way at the estimated load to the packet's end
+LOAD_SPREAD = range(-300, 301, 50)  # words around the estimated load
+
+
+def own_replay_owner(case, seg, cfg, first_index, last, latency=LOAD_LATENCY, iterations=12):
+    """A context on sub whose own load starts the replay. Returns its events, the owner, the map
+    from the index of a word it takes to the live index at that time, and the first window that
+    gets the add-back."""
+    live = case.live(seg)
+    events = tm.run_context(cfg, live, first_index, last)
+    for _ in range(iterations):
+        detect = next(e for e in events if e["kind"] == "detect" and e["peak_mag"] >= OWN_REPLAY_STRONG)
+        load = detect_index(detect) + latency
+        replay = Replay(load, ((load - tm.REPLAY_DEPTH) % tm.WRAP) & ~3)
+
+        def live_at(index, load=load, replay=replay):
+            return index if ahead(index, load) <= 0 else replay.live_index(index)
+
+        owner = Owner(events, OWN_REPLAY_STRONG, replay=replay, live_at=live_at, latency=latency)
+        sub = case.sub(seg, replay, [owner.slot])
+
+        def taken(index, load=load, sub=sub):
+            return live.word(index) if ahead(index, load) <= 0 else sub.word(index)
+
+        # The window under way at the load is derotated after it, so the add-back starts with the
+        # first window whose dump at kP completes after the load.
+        owned = (ahead(load, dump_index(0, detect["base"] + cfg.peak_position)) // SYMBOL + 1) % tm.SYMBOL_WRAP
+        ownership = [None] * events_of(events, "detect").index(detect) + [{"stream_is_sub": True,
+                                                                           "from_window": owned}]
+        again = tm.run_context(cfg, tm.Stream(taken), first_index, last, owner=ownership)
+        same = [(e["kind"], e.get("window"), e.get("end_index")) for e in again if e["kind"] in ("detect", "end")] == \
+               [(e["kind"], e.get("window"), e.get("end_index")) for e in events if e["kind"] in ("detect", "end")]
+        events = again
+        if same:
+            break
+    owner = Owner(events, OWN_REPLAY_STRONG, replay=replay, live_at=live_at, latency=latency)
+    return events, owner, live_at, owned
+
+
+def own_replay(case, after):
+    # Every context is retired, and the INDEX write ends the restart replay and releases both slots.
+    case.at(after)
+    for c in range(4):
+        case.command(c, RETIRE)
+    config = case.configure(3, code=6, detect=80, accumulate=8, tap_gain=492, loop=0xFF)
+    case.write(STRONG, OWN_REPLAY_STRONG)
+    case.write(CTRL, 0x01)
+    seg = case.set_index(0x40000)
+    start = case.tick_for_phase(case.cursor)
+    packet = case.add(Packet(6, sample_for_lag(case, OWN_REPLAY_LAG, seg.word, seg), 6.25, preamble=200, sfd=False,
+                             seed=5))
+    horizon = start + 70 * SYMBOL
+    case.synthesize(horizon + 200)
+    first = case.index(start)
+    events, owner, live_at, owned = own_replay_owner(case, seg, config, first, case.index(horizon))
+    check_lag(case, events, OWN_REPLAY_LAG, "context 3")
+
+    # The preamble ends a few windows after the one under way at the load.
+    packet.preamble = owned + OWN_REPLAY_TAIL - first_window(case, packet, seg)
+    case.synthesize(horizon + 200)
+    events, owner, live_at, owned = own_replay_owner(case, seg, config, first, case.index(horizon))
+    detects, ends = events_of(events, "detect"), events_of(events, "end")
+    if not ends or ends[0]["window"] != owned + OWN_REPLAY_TAIL:
+        raise ValueError(f"{case.name}: context 3's preamble does not end with its packet")
+    track = [e for e in events if e["kind"] == "window" and e["state"] == tm.TRACK]
+    straddled = next(e for e in track if e["window"] == owned)
+    end_event = ends[0]
+    base = detects[0]["base"]
+    done = case.tick_at_index(live_at(end_index_written(end_event, base)), seg) + END_LATENCY + SYMBOL
+    last = owner.replay.sub_index(case.index(done))
+    events, owner, live_at, owned = own_replay_owner(case, seg, config, first, last)
+    if [e for e in events if e["kind"] in ("detect", "end")] != detects[:1] + ends[:1]:
+        raise ValueError(f"{case.name}: context 3 reports more than its detection and preamble end")
+    for shift in LOAD_SPREAD:
+        other = own_replay_owner(case, seg, config, first, last, latency=LOAD_LATENCY + shift)[0]
+        if [e for e in other if e["kind"] in ("detect", "end")] != detects[:1] + ends[:1]:
+            raise ValueError(f"{case.name}: a load {shift} words from the estimate moves context 3's reports")
+
+    case.at(start)
+    case.command(3, START_SUB)
+    case.expect_detect(3, seg.epoch, 1, detects[0])
+    case.expect_end(3, seg.epoch, 1, end_event, lag=2, index=130)
+    # Slot 0 holds no end index until the end window has been correlated.
+    case.at(case.tick_at_index(live_at(end_event["end_index"]), seg) - ACCESS_TICKS)
+    case.read(SLOTS, 0x0007, 0x010F)
+    case.end(done)
+    case.notes.append(f"context 3 on its own replay from {owner.replay.start} (load near {owner.load}), window "
+                      f"{owned} under way at the load with I {straddled['z'][0]} against {track[0]['z'][0]} in the "
+                      f"first track window, preamble end at {end_event['end_index']}")
 
 
 # The strong packet's lag sets where E lies in its symbol. At lag 180 the end restart's first word
