@@ -397,9 +397,14 @@ takes effect cannot move the first window.
        track window has a negative I part and the preamble ends before the detection loads slot 0.
        ``SLOTS`` shows E set after the load and after live has passed E + 1024, and the slot free once
        the end restart replay has carried that word. Context 2, which the scheduler starts on sub, has
-       the owner's code and must report nothing.
+       the owner's code and must report nothing. Last, in a further epoch, contexts 2 and 1 run on sub
+       with ``ACCUMULATE`` 2 on codes of their own, and both preambles end in the first track window.
+       Context 2's lag lies 32 words ahead of context 1's, so its load of slot 0 comes first and its E
+       makes an end restart, which reaches context 1 3 cycles after it queues its detection and 3
+       cycles before the load of slot 1. ``SLOTS`` shows both slots loaded with E after that load and
+       both free once the restart replay has carried E + 1024.
      - DR-02, DR-05
-     - 187 us
+     - 231 us
    * - ``sweep_edges``
      - A path half a sample after lag 31, so that the last position of one group and the first of the
        next nearly tie, a single path at lag 381 (position 29 of its group), a first path at lag 494
@@ -695,8 +700,8 @@ the fault named, built with this bench, and passes on the RTL as it is:
        at tick 7124, expected 00000001`` and ``register 0x0006 read 00000011 at tick 7389, expected
        00000000``.
 
-The last part of ``valid_gap`` checks two rules that the RTL of ``1520bb9`` breaks. Built with this
-bench, that RTL fails both checks:
+The part of ``valid_gap`` in which preambles end in the first track window checks two rules that the
+RTL of ``1520bb9`` breaks. Built with this bench, that RTL fails both checks:
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +727,22 @@ bench, that RTL fails both checks:
        (mask 00000101)``, ``unexpected report from context 2`` (the inverted packet at lag 180,
        ``180e9c6184800000 00007804b4001b05``) and ``register 0x0188 read 004b4b4d at tick 23337,
        expected 00000009``.
+
+The last part of ``valid_gap`` checks the same rule of Contexts and slots for a load that reaches a
+context while an end restart of it is under way: a context whose preamble has already ended when the
+load reaches it writes fields 0 to 19 and then E, and does not own the slot. The RTL of ``09b2a71``,
+built with this bench, drops that load, so slot 1 stays loaded with owner 1 and without E after slot 0
+has been released::
+
+    ERROR register 0x0008 read 0000030d at tick 27449, expected 00000b0d or 00000b0d (mask 00000f0f, tolerance 0 modulo 0)
+    ERROR register 0x0008 read 00000304 at tick 28771, expected 00000000 or 00000000 (mask 00000101, tolerance 0 modulo 0)
+
+Whether the restart meets the load depends on the core cycles between the two detections. With
+context 1's lag stepped word by word, the RTL of ``09b2a71`` fails the part at 30 to 34 words and
+passes at 28, 29 and 35 words, where the load comes before the restart or the restart comes in the
+cycle of the queueing. From 36 words on the restart comes before the queueing, the detection is
+abandoned, and the part fails on either RTL because context 1's reports never come. The run uses
+32 words.
 
 Building and running
 --------------------
@@ -752,12 +773,12 @@ For quick work outside sign-off, from the repository root (the PDK models are re
     done
     python3 tests/gen_cases.py [NAME ...]                 # regenerate cases after a model change
 
-The build takes about 20 s on four threads. The twelve runs simulate 1897 us together, of which the
-preamble ends in the first track window add 70 us to ``valid_gap``, and the breaks at the largest lane
-skew 32 us and the report epoch and same-code part 85 us to ``idle``. Sign-off gives
-their own time as ``rtl_simulation_s``: 20.2 s at the top and 20.3 s in the partition's run of the same
-bench, against 22.7 s and 18.9 s with the cases before the end restart checks. The bench check itself
-took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
+The build takes about 20 s on four threads. The twelve runs simulate 1943 us together, of which the
+preamble ends in the first track window add 70 us and the slot load during an end restart 44 us to
+``valid_gap``, and the breaks at the largest lane skew 32 us and the report epoch and same-code part
+85 us to ``idle``. Sign-off gives their own time as ``rtl_simulation_s``: 20.2 s at the top and
+20.3 s in the partition's run of the same bench, against 22.7 s and 18.9 s with the cases before the
+end restart checks. The bench check itself took 45 s and 33 s, most of the rest being the build. In the later runs with coverage the runs took
 21.8 s and 21.2 s, and the bench check 63 s and 54 s on a busier machine. Earlier figures of 33 to 41 s came from runs
 one after another on a loaded machine, and the load set them more than the cases did. With the longer
 ``slot_release`` the runs took 24.2 s and 26.6 s (bench checks of 60 s and 69 s) in ``rx-func-after`` and
@@ -767,15 +788,17 @@ cores gave ``rtl_simulation_s`` of 42.7 s at the top and 45.5 s in the partition
 of the bench entry; the figure of a quiet machine is in the README. With the breaks at the largest
 lane skew in ``idle`` as well, four such checks at a load of 6 to 10 gave ``rtl_simulation_s`` of
 52.4 s and 47.7 s at the top and 52.6 s and 41.9 s in the partition's run, of which ``idle`` took 2.7
-to 4.1 s.
+to 4.1 s. The slot load during an end restart took ``valid_gap`` from 5.7 s to 6.8 s of
+simulator time in a run alone beside other work, and sign-off has not yet timed it.
 
 The runs that wait longest are held by figures of the specification. ``workload`` needs its 201 us
 interval, and ``slot_release``, ``index_wrap`` and ``carrier`` wait for a replay to catch up, which
 takes about 121 us after a load. ``valid_gap`` reaches its index read behind the realignment at
 117 us, and its preamble ends in the first track window take 70 us more, most of it the second
-detection of context 0. A ``slot_release`` whose strong owner accumulates 4 windows would
-be 12 symbols shorter, but the restarted weak context then no longer reports the exact-stop first
-path, so the case stays as it is.
+detection of context 0. Its slot load during an end restart takes 44 us, of which the sweep and the
+detections take 31 us and the wait for the restart replay to carry E + 1024 the rest. A
+``slot_release`` whose strong owner accumulates 4 windows would be 12 symbols shorter, but the
+restarted weak context then no longer reports the exact-stop first path, so the case stays as it is.
 
 Own checks
 ----------
@@ -872,6 +895,17 @@ follows the reading given here.
   live words up to the load, so that write makes an end restart, whose replay starts at the 952-word
   limit. The generator's ``restart_at`` takes the newest index carried from the running replay alone,
   which lies before E - 8 there, so this part computes the restart with ``restart_after_load``.
+* The cycle in which an end restart reaches a context that has just queued its detection is not fixed
+  by the specification, because the time from a detection to its slot load is not bounded. The last
+  part of ``valid_gap`` puts context 1's lag 32 words behind context 2's, where the restart takes
+  effect 3 cycles after context 1's queueing and 3 cycles before its load of slot 1. A design whose
+  restart came 4 or more cycles earlier against the queueing would abandon the detection and fail
+  the part. One whose restart came 3 or more cycles later would load slot 1 before the restart and
+  pass without reaching the case.
+* ``ctl_load`` under Partition ports is acted on only while the context runs, and the interface does
+  not say whether a restarting context counts. The bench follows Contexts and slots, where a context
+  whose preamble has ended writes fields 0 to 19 and E when the load reaches it, so slot 1 must hold E
+  after a load that meets an end restart.
 * A released slot's owner bits are not stated. The RTL keeps them, so reads after a release compare
   the loaded bit.
 * A retired context whose report words still wait inside it is not idle yet. In ``retire`` the held
@@ -909,7 +943,8 @@ port table now gives the conditions under which ``ctl_load`` is acted on and say
 not used. The third, the scheduler's same-code record taken at a start from registers that a
 ``CODE_POS`` or ``CODE_NEG`` write reaches a cycle before the context's, is repaired, and ``idle``
 runs it. A slot loaded after its owner's preamble has ended now takes E after its fields, and the
-last part of ``valid_gap`` runs it.
+part of ``valid_gap`` with preamble ends in the first track window runs it. A load that reaches a
+context during an end restart is now taken as well, and the last part of ``valid_gap`` runs it.
 
 The core's flip-flops take their reset from the reset synchronizer, which in simulation starts at a
 random value. While the bench held ``core_rst_n`` low from time 0, a synchronizer that started low gave

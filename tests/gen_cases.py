@@ -1703,7 +1703,8 @@ def slot_release():
 
 def valid_gap():
     case = Case("valid_gap", "Valid gap of known length between two blinks, a lane reset in mid-packet, then "
-                "preamble ends in the first track window, one of them before a slot load", seed=51, sigma=1.0)
+                "preamble ends in the first track window, one of them before a slot load, and a slot load that meets "
+                "an end restart of its context", seed=51, sigma=1.0)
     contexts = {0: dict(code=8, detect=100, accumulate=4, first_path=24)}
     configs = case.startup(0x60000, contexts)
     seg = case.segments[-1]
@@ -1755,7 +1756,8 @@ def valid_gap():
     case.read(CONTEXTS, 0, 0xFFFF)
     case.wait(2 * SYMBOL)
     case.read_index(tolerance=16)
-    first_track(case)
+    after = first_track(case)
+    load_in_restart(case, after)
     return case
 
 
@@ -1895,13 +1897,140 @@ def first_track(case):
     case.read(SLOTS, 0, 0x0101)
     case.at(end - 2 * ACCESS_TICKS)
     case.read(context_register(2, STATE), 0x9, 0xF)
-    case.end(end)
     case.notes.append(f"context 0 first track window {window0} invalid, end index {ends0[0]['end_index']}, "
                       f"detected again from window {detects0[1]['sweep_window'] - GROUPS + 1}")
     case.notes.append(f"context 1 at lag {lag}, first track I part {track[0]['z'][0]}, end index {end_index}, "
                       f"slot load near {owner.load}, released from {earliest} to {latest}; a replica kept "
                       f"past E gives context 2 a detection at lag {phantom[0]['peak_lag']}, search magnitude "
                       f"{phantom[0]['search_mag']}")
+    return end
+
+
+# SLOT LOAD DURING AN END RESTART
+# Contexts 2 and 1 follow sub, each on a code of its own, and both preambles end in the first track
+# window, before the detections are queued. Context 2's lag lies ahead of context 1's, so its
+# detection loads slot 0 first. Its fields and E follow at once, and since sub has carried the live
+# words up to the load, E makes an end restart. Context 1 has queued its detection and is in search,
+# so it restarts, and the load of slot 1 reaches it while it restarts.
+# The distance between the two lags sets the core cycles from context 1's queueing to the restart. In
+# the RTL the restart falls between the queueing and the load at 30 to 34 words, and from 36 words on
+# it comes before the queueing and abandons the detection. 32 words lies in the middle.
+RESTART_STRONG = 150
+RESTART_AMPLITUDE = 6.0
+RESTART_LAG = 100  # context 2
+RESTART_DISTANCE = 32  # words from context 2's lag to context 1's
+RESTART_PHASES = tuple(k / 8 for k in range(8))
+
+
+def ends_in_first_track(events):
+    detects, ends = events_of(events, "detect"), events_of(events, "end")
+    return bool(detects and ends) and ends[0]["window"] == detects[0]["window"] + 1
+
+
+def load_in_restart(case, after):
+    contexts = {
+        1: dict(code=6, detect=80, accumulate=2, first_path=24, tap_gain=2048),
+        2: dict(code=5, detect=80, accumulate=2, first_path=24, tap_gain=2048),
+    }
+    case.at(after)
+    for c in range(3):
+        case.command(c, RETIRE)
+    configs = {c: case.configure(c, **settings) for c, settings in contexts.items()}
+    case.write(STRONG, RESTART_STRONG)
+    case.write(CTRL, 0x01)
+    seg = case.set_index(0xE0000)
+    starts = {2: case.tick_for_phase(case.cursor, 40, 70)}
+    starts[1] = starts[2] + ACCESS_TICKS
+    horizon = starts[2] + 36 * SYMBOL
+    lags = {2: RESTART_LAG, 1: RESTART_LAG + 4 * RESTART_DISTANCE}
+
+    # PACKETS
+    # Each packet stops after its last accumulated window. The carrier phases are chosen so that the
+    # noise of each first track window has no positive I part.
+    packets = {}
+    for c in (2, 1):
+        packets[c] = Packet(contexts[c]["code"], sample_for_lag(case, lags[c], seg.word), RESTART_AMPLITUDE,
+                            ppm=3 - 5 * (c == 1), preamble=40, sfd=False, seed=40 + c)
+        case.packets.append(packets[c])
+    case.synthesize(horizon + 200)
+    for c in (2, 1):
+        ev = run_live(case, configs[c], starts[c], horizon)
+        check_lag(case, ev, lags[c], f"context {c}")
+        packets[c].preamble = events_of(ev, "detect")[0]["window"] + 1 - first_window(case, packets[c], seg)
+    case.synthesize(horizon + 200)
+    events = {c: run_live(case, configs[c], starts[c], horizon) for c in (2, 1)}
+    for _ in range(3):
+        for c in (2, 1):
+            for phase in RESTART_PHASES:
+                if ends_in_first_track(events[c]):
+                    break
+                packets[c].phase = phase
+                case.synthesize(horizon + 200)
+                events[c] = run_live(case, configs[c], starts[c], horizon)
+        events = {c: run_live(case, configs[c], starts[c], horizon) for c in (2, 1)}
+        if all(ends_in_first_track(events[c]) for c in (2, 1)):
+            break
+    for c in (2, 1):
+        check_lag(case, events[c], lags[c], f"context {c}")
+        if not ends_in_first_track(events[c]) or events_of(events[c], "detect")[0]["peak_mag"] < RESTART_STRONG:
+            raise ValueError(f"{case.name}: context {c} does not end a strong preamble in its first track window")
+    owner2, owner1 = Owner(events[2], RESTART_STRONG), Owner(events[1], RESTART_STRONG)
+    if ahead(owner2.load, owner2.end[1]) <= 0 or ahead(owner1.load, owner1.end[1]) <= 0:
+        raise ValueError(f"{case.name}: a slot load comes before its preamble end")
+
+    # END RESTART
+    # E is taken as written from 40 words before to 100 words after context 2's estimated load, as in
+    # the part before. Both slots hold E from the restart on, and slot 1 subtracts from the first
+    # symbol boundary of the restart replay.
+    variants = []
+    for write in range(owner2.load - WRITE_EARLY, owner2.load + WRITE_LATE + 1, 4):
+        restart = restart_after_load(case, owner2, write)
+        slot0 = SlotTimeline(owner2.fields, write, owner2.replay.start, [], (write, owner2.end[1]))
+        slot1 = SlotTimeline(owner1.fields, write, SYMBOL * -(-restart.start // SYMBOL), [], (write, owner1.end[1]))
+        variants.append((restart, slot0, slot1))
+
+    def released(owner):
+        return [restart.live_index((owner.end[1] + 1024) % tm.WRAP) for restart, _, _ in variants]
+
+    earliest0 = min(released(owner2), key=lambda i: ahead(i, owner1.load))
+    latest = max(released(owner2) + released(owner1), key=lambda i: ahead(i, owner1.load))
+    loaded_tick = case.tick_at_index(owner1.load, seg) + 200
+    if case.tick_at_index(earliest0, seg) < loaded_tick + ACCESS_TICKS + 100:
+        raise ValueError(f"{case.name}: slot 0 may be released before the read after slot 1's load")
+    released_tick = case.tick_at_index(latest, seg) + 170 + 100
+    end = released_tick + ACCESS_TICKS + 100
+
+    # Restarted or not, neither context reports again before the end
+    case.synthesize(end + 200)
+    last = case.index(end)
+    for c in (2, 1):
+        kept = run_live(case, configs[c], starts[c], end)
+        if [e["kind"] for e in kept if e["kind"] in ("detect", "end")] != ["detect", "end"]:
+            raise ValueError(f"{case.name}: context {c} reports again without the end restart")
+        for restart, slot0, slot1 in variants:
+            again = tm.run_context(configs[c], case.sub(seg, restart, [slot0, slot1]), restart.start,
+                                   restart.sub_index(last))
+            if events_of(again, "detect") or events_of(again, "end"):
+                raise ValueError(f"{case.name}: context {c} reports after the end restart at {restart.request}")
+
+    case.at(starts[2])
+    case.command(2, START_SUB)
+    case.at(starts[1])
+    case.command(1, START_SUB)
+    expect_context(case, 2, events[2], 1, end, seg)
+    expect_context(case, 1, events[1], 1, end, seg)
+
+    # SLOT READS
+    # Slot 1 holds E after its load, and is free once the restart replay has carried E + 1024.
+    case.at(loaded_tick)
+    case.read(SLOTS, 0x0B0D, 0x0F0F)
+    case.at(released_tick)
+    case.read(SLOTS, 0, 0x0101)
+    case.end(end)
+    track = [[e for e in events[c] if e["kind"] == "window" and e["state"] == tm.TRACK][0] for c in (2, 1)]
+    case.notes.append(f"contexts 2 and 1 at lags {lags[2]} and {lags[1]}, first track I parts {track[0]['z'][0]} and "
+                      f"{track[1]['z'][0]}, end indices {owner2.end[1]} and {owner1.end[1]}, slot loads near "
+                      f"{owner2.load} and {owner1.load}, both slots released by {latest}")
 
 
 CATCH_UP_LAG = 289
