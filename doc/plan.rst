@@ -778,11 +778,18 @@ failing test, and is listed here.
   cycles of skew, the first hold also started from the backlog that the earliest lane keeps while
   aligned, so W cycles of hold filled its buffer and the reset gave an overflow break beside its lane
   reset break. ``deskew`` now flushes every lane at every break and whenever a held marker is dropped
-  without alignment (Deskew and word index).
+  without alignment (Deskew and word index). The two short lane 0 resets of ``idle`` fail on the RTL
+  before ``ec055e8``.
+* ``6c8af05``: the lane receiver's simulation checks arm on a falling edge of the core reset pin. With
+  seed 1 the core reset synchronizer started low, which armed them while the write side still held
+  random values, and ``occupancy_within_depth`` stopped every seed 1 gate-level run of the partition's
+  sign-off in R12 at 24 ns. Synthesis keeps no cell for the checks.
 * ``817b32b``: a slot load that starts a replay makes the context the owner during a track window, and
   the words it takes after the replay carry the slot's replica. That window took its add-back from the
   ownership at its start, so its dump at kP lacked the packet and ended the preamble early. The
   derotator now adds back while the context owns the slot as each dump is derotated (Carrier loop). A
   load that reached a context during an end restart was dropped, although the scheduler had marked the
   slot loaded, so the slot held neither fields nor E. ``ctx_ctrl`` now takes such a load and writes
-  fields 0 to 19 and E (Contexts and slots in ``doc/interface.rst``).
+  fields 0 to 19 and E (Contexts and slots in ``doc/interface.rst``). The last part of ``carrier`` (an
+  owner on its own replay) and the last part of ``valid_gap`` (a load that meets an end restart) fail
+  on the RTL before this commit.
