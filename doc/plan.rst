@@ -368,10 +368,11 @@ not update the loop. The new phase applies to every dump of the next window. The
     e = a mod 65536, as a signed 16-bit value
     T = 8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
 
-In track, when the context owns a slot and follows ``sub``, each derotated dump at a tap's lag first
-gets ``K * a_t`` added back, because the slot has removed the packet that the context tracks. The
-add-back follows the ownership as each dump is derotated, not as it stood when the window started, so
-the window under way at a load gets it in every dump derotated after the load. The
+In track, when the context owns a slot and follows ``sub``, the derotated dump at kP, which the loop
+and the end test read, first gets ``K * a_t`` of the tap at kP added back, because the slot has removed
+the packet that the context tracks. The other dumps of a track window feed nothing, so they get none.
+The add-back follows the ownership as the dump is derotated, not as it stood when the window started,
+so the window under way at a load gets it once the load has made the context the owner. The
 preamble has ended in the first track window n whose derotated, added-back dump at kP has an I part
 ``I_n`` with ``4 * I_n < I_first``, where ``I_first`` is that I part in the first track window. A first
 track window with ``I_first`` of zero or less ends the preamble itself. That window n is not used by the loop, and the end
