@@ -81,3 +81,6 @@ rx-cdc-1,topaz_rx,3_3_place_gp,,,,,,,,957accb,crossing check of the narrowed lan
 ctx-route-12,topaz_ctx,eco,0.255,,0.051,0,0,660416,39204,6c8af05,R12 on the repaired RTL from an empty build folder (partition built at 9b53580; RTL unchanged since): SIGNOFF PASS topaz_ctx (28 passed) on the second sign-off; the first (00ec578) failed gate-level seed 1 on the lane receiver's checks armed early; runs/rx-route-12.rst
 rx-grt-13,topaz_rx,5_1_grt,-1.060,-356.6,,0,,,,00ec578,R12 top at 12 threads on ctx-route-12: global route -1.06 against R11's -1.427; detailed route, ECO rounds and sign-off not finished at the landing; runs/rx-route-12.rst
 rx-route-12,topaz_rx,6_final,-2.120,-510.3,-0.382,0,0,,68438,6c8af05,R12 routed top before its ECO rounds (flow at 00ec578; rounds left out to land): SIGNOFF FAIL topaz_rx (26 passed; failed clocks; open slack and electrical); setup -2.12 at 1199 endpoints; func hold -0.382 slow and -0.271 fast; shift hold -2.48 on the new lane handshake synchronizers; equiv crossings gatesim mutants DRC LVS IR pass; runs/rx-route-12.rst
+ctx-route-13,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,2c66854,R13 on the RTL of the repairs ec055e8 and 817b32b from an empty build folder (partition built at 817b32b; sign-off at 2c66854 with the new bench parts): SIGNOFF PASS topaz_ctx (28 passed); runs/rx-route-14.rst
+ctx-route-14,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,1ebb327,R14 from an empty build folder at 8 threads after R13's build folder was lost: SIGNOFF PASS topaz_ctx (28 passed); every figure as ctx-route-13; runs/rx-route-14.rst
+rx-grt-14,topaz_rx,5_1_grt,-1.040,-139.75,,0,,,,1ebb327,R14 top at 12 threads on ctx-route-14: global route with no overflow; R12 read -1.06 (TNS -356.6); runs/rx-route-14.rst
