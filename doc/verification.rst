@@ -984,6 +984,12 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
   without that marker, and the RTL realigns one marker later than the interface gives. The short
   resets of ``idle`` are released after lane 3 has written the marker, so that the next common marker
   is the one after it.
+* an end restart whose ``ctl_start`` pulse takes effect in the cycle a context queues its detection
+  report, when that context's preamble has already ended in its first track window. The RTL ignores
+  the pulse, as for any context queueing its report, but the schedule has already gone back to search,
+  so the context searches on with words at or after E - 8 taken instead of going on in track. In the
+  last part of ``valid_gap`` a lag distance of 35 words instead of 32 gives that cycle, and the run
+  still passes. No run checks what the context finds afterwards.
 
 The register port's timing and the conditions of the partition's ``sts_busy`` now follow the RTL. In
 ``doc/interface.rst`` Register port gained the Access timing table and a narrower read-after-write rule,
