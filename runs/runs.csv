@@ -84,3 +84,4 @@ rx-route-12,topaz_rx,6_final,-2.120,-510.3,-0.382,0,0,,68438,6c8af05,R12 routed 
 ctx-route-13,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,2c66854,R13 on the RTL of the repairs ec055e8 and 817b32b from an empty build folder (partition built at 817b32b; sign-off at 2c66854 with the new bench parts): SIGNOFF PASS topaz_ctx (28 passed); runs/rx-route-14.rst
 ctx-route-14,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,1ebb327,R14 from an empty build folder at 8 threads after R13's build folder was lost: SIGNOFF PASS topaz_ctx (28 passed); every figure as ctx-route-13; runs/rx-route-14.rst
 rx-grt-14,topaz_rx,5_1_grt,-1.040,-139.75,,0,,,,1ebb327,R14 top at 12 threads on ctx-route-14: global route with no overflow; R12 read -1.06 (TNS -356.6); runs/rx-route-14.rst
+rx-route-14,topaz_rx,eco,-0.251,-2.364,-2.524,0,0,1421360,69247,1ebb327,R14 top after two ECO rounds on ctx-route-14 from an empty build folder: SIGNOFF OPEN topaz_rx (26 passed; open slack clocks electrical); setup -0.251 at 34 endpoints all in replica_sub; func hold -0.149 fast at two scan inputs; shift hold -2.52 at 8 lane handshake synchronizers; core port skew 0.586; one SRAM output 64.12 fF; equiv crossings gatesim mutants DRC LVS IR pass; runs/rx-route-14.rst

@@ -77,6 +77,11 @@ top synthesis to placement   10:17      12 threads from 09:43, synthesis 09:44
 top tree                     10:26      the tree step's report -4.45 ns (TNS -246.4 ns), as in R13
 top global route             10:32      global route -1.04 ns (TNS -139.75 ns) against
                                         R12's -1.06 ns (TNS -356.6 ns)
+top detailed route           11:29      three passes around antennas; the flow's report reads
+                                        -0.92 ns (TNS -83.31 ns) against R12's -1.49 ns (TNS -202.6)
+top ECO round 1              12:38      52 minutes to its routed database, then its report and GDS
+top ECO round 2              13:14
+top sign-off                 13:36      12 jobs, 21 minutes: **SIGNOFF OPEN topaz_rx**
 ===========================  =========  ==============================================================
 
 **SIGNOFF PASS topaz_ctx** (``ctx-route-14``, 28 passed) with every figure of ``ctx-route-13``: setup
@@ -91,6 +96,71 @@ sign-off's own reports::
     topaz_ctx: SIGNOFF PASS topaz_ctx: 28 passed; not applicable: lock, frozen, rebuilt, levels,
     faults, record (exit 0, 38 min)
 
-At global route the top's worst path runs from ``u_replica_sub.order_slot`` to
+At global route the top's worst path ran from ``u_replica_sub.order_slot`` to
 ``u_replica_sub.order_place[3]`` (-1.04 ns), and an SRAM data input of the sample buffer from
 ``u_sample_buf.held_data`` misses by 0.47 ns.
+
+Top (rx-route-14)
+-----------------
+
+The two ECO rounds, each judged by the round's own slack report against its 0.05 ns margins at the
+corners' capacitance factors:
+
+===============================  ===========================  ========================================
+step                             setup at slow                hold
+===============================  ===========================  ========================================
+routed, before the rounds        -1.172 ns, 994 endpoints     -0.401 ns at slow, -0.250 ns at fast
+round 1, after its repair        -1.197 ns, 767 endpoints     +0.050 ns at fast
+round 1, routed and extracted    -0.547 ns, 213 endpoints     -0.273 ns at fast, 42 endpoints
+round 2, after the clock step    -0.276 ns, 213 endpoints
+round 2, after its repair        -0.412 ns, 158 endpoints     +0.050 ns at fast
+round 2, routed and extracted    -0.251 ns, 72 endpoints      -0.343 ns at slow (4), -0.245 ns at
+                                                              fast (75 endpoints below the margin)
+===============================  ===========================  ========================================
+
+Sign-off on the result gave **SIGNOFF OPEN topaz_rx** (26 passed; open: slack, clocks,
+electrical)::
+
+    setup/func/slow: -0.25137 ns, u_replica_sub.g_queue[1].index_q[1] to u_replica_sub.reference_symbol[14];
+                     34 of 23797 endpoints miss, by 2.364 ns in all
+    hold/func/fast:  -0.14859 ns, u_scheduler.g_slice[2].data_q[24] to u_scheduler.g_slice[0].last_q/SCD;
+                     2 of 23661 endpoints miss
+    hold/shift/slow: -2.5238 ns, g_lane[3].u_lane_rx.flush_held to g_lane[3].u_lane_rx.u_flush_held_sync.stage1_q;
+                     8 of 22573 endpoints miss (10 at fast, -1.156 ns)
+    port_skew/func/slow/core_clk: 0.58624 ns (at most 0.5), u_replica_sub.g_accumulate[1].g_part[0].term[38]
+                     at 4.417 ns against a mean of 3.831 ns; 4 of 82 port registers over
+    capacitance/slow: u_sample_buf.g_sram[0].u_sram.u_macro/A_DOUT[42] 64.12 fF (at most 64)
+
+Every setup miss is in ``replica_sub``: the reference symbols and their next symbols (15), the
+generator index (4), the queue totals (7), slot positions, accumulator terms, the reference position,
+the engine base and the end order. The setup figure is better than release 1.0's (-0.301 ns at 63
+endpoints, ``rx-eco-11``), but hold, clocks and one SRAM output's capacitance are not met, where release
+1.0 met them all:
+
+- The shift-mode hold misses are the lane receivers' new clear and flush handshakes. In shift all five
+  clock ports carry one test clock, so a lane-side register that feeds a synchronizer on the core tree
+  becomes a path of one clock, with the core tree's insertion of about 5 ns against the lane trees'
+  1 ns. The rounds time the func constraints, where the lane and core clocks are separate and these
+  crossings get no hold repair, and their shift step covers only the scan outputs, so these 8 to 10
+  endpoints stay as in R12 (-2.48 ns there).
+- The two func hold misses at fast are scan inputs of the scheduler. Round 2's repair left hold at
+  +0.050 ns at fast and its routed result read -0.245 ns; which endpoints the routing moved was not
+  traced.
+- The core port skew comes from four of 82 port registers, the latest ``replica_sub``'s accumulator
+  term at 4.417 ns. The rounds' branch skew clocks late branches of ``replica_sub`` later to mend
+  setup; whether it moved these registers was not traced.
+- The SRAM output is 0.12 fF over its limit at slow, as R11's was on another bit.
+
+Equivalence, crossings, the gate-level runs (24 of 24), mutants (28 of 30 and 18 of 20, survivors 10,
+22, 94 and 97), DRC, LVS, antennas, the grid and IR (0.104%) pass. 69,247 placed cells, 50,139 logic
+cells, 328.3 mW on the workload at typical, bench 31.4 s of simulation.
+
+Not run
+-------
+
+- A third ECO round, or a repair of the shift-mode hold misses, and sign-off after them.
+- The project's own checks on the routed top (power, grid current and IR, clock trees over both
+  levels, Gray buses, flat timing, scan shift of the top), the hand-off views and their read-back. Of
+  the own checks, ``scan-sim-ctx`` and ``check-floorplan-ctx`` pass on R14's partition;
+  ``ir-current-ctx`` could not judge, since it reads the workload activity that the routed power run
+  of the top writes.

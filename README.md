@@ -10,34 +10,33 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_eco11.png)
+the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_route14.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-eco-11` (1.8:1 outline), partitions
-included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone, from the
-GDS of `ctx-route-12` (R12), is in `doc/images/topaz_ctx_route.png`.
+The picture shows Metal2 to Metal5 of the routed top of run `rx-route-14` (R14, 1.8:1 outline) after
+its ECO rounds, partitions included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone, from the
+GDS of `ctx-route-14` (R14), is in `doc/images/topaz_ctx_route.png`.
 
-**Status: not signed off.** The latest run, R12 (`runs/rx-route-12.rst`), builds both levels of the
-repaired RTL from an empty build folder. It gave **SIGNOFF PASS topaz_ctx** (`ctx-route-12`, 28
-passed, at `6c8af05`). Its top was routed (`rx-route-12`), but its two ECO rounds were left out so
-that the run could land, and sign-off on the routed top before the rounds gives **SIGNOFF FAIL
-topaz_rx** (26 passed; failed clocks; open slack and electrical): setup -2.12 ns at slow at 1199
-endpoints, hold -0.271 ns at fast and -2.48 ns in shift on the lane receivers' new handshake
-synchronizers, clock slew and port skew over, and 75 slew, 10 capacitance and 5 fanout misses, all of
-the kind the rounds repaired on every earlier top. Equivalence, crossings, the gate-level runs, mutants,
-DRC, LVS and IR pass on it. The repairs of `777bb8f` to `6c8af05` are listed in
+**Status: not signed off.** The latest run, R14 (`runs/rx-route-14.rst`), builds both levels of the
+RTL with the repairs of `ec055e8` and `817b32b` from an empty build folder at `1ebb327`. It gave
+**SIGNOFF PASS topaz_ctx** (`ctx-route-14`, 28 passed: setup +0.116 ns at slow, hold +0.080 ns at
+fast), with every figure of R13's partition (`ctx-route-13`, at `2c66854`), whose build folder was
+lost before its top was routed. Its top went through both ECO rounds, and sign-off gave **SIGNOFF
+OPEN topaz_rx** (`rx-route-14`, 26 passed; open: slack, clocks, electrical): setup -0.251 ns at slow at
+34 endpoints, all in `replica_sub`, against release 1.0's -0.301 ns at 63; hold -0.149 ns at fast at
+two scan inputs of the scheduler and -2.52 ns in shift at 8 lane handshake synchronizers; core port
+skew 0.586 ns against 0.5; and one SRAM output 0.12 fF over its 64 fF limit. Equivalence, crossings,
+the gate-level runs, mutants, DRC, LVS and IR pass. The repairs of `777bb8f` to `817b32b` are listed in
 `doc/plan.rst` (RTL FREEZE), each with the bench part that fails on the RTL before it. Release 1.0
 (`rx-eco-11`, `runs/rx-eco-11.rst`, top SIGNOFF OPEN on slack alone) was built from the RTL before these
 repairs and no longer matches the RTL of main. Figures in this README come from the runs they name, and
-main is at the commit that adds R12's records.
+main is at the commit that adds R14's records.
 
-R12 runs the steps of `make signoff` one by one in a clean clone, so that the top can take 12 flow
-threads: the partition to GDS, its ECO rounds and its views at 8 threads from `9b53580`, whose partition
-RTL is unchanged since, the top from `00ec578`, and the sign-off runs at `6c8af05`. Between `00ec578`
-and `6c8af05` only the bench cases, the documents and the arming of the lane receiver's simulation
-checks changed, and synthesis keeps no cell for those checks. The partition's first sign-off at
-`00ec578` failed its gate-level runs of seed 1, where `occupancy_within_depth` fired at 24 ns on a
-random write side; `6c8af05` arms the checks on a core reset at the pin, and the partition's second
-sign-off passed.
+R14 runs the steps of `make signoff` one by one in a clean clone, so that the top can take 12 flow
+threads while the partition's sign-off runs beside it at 3 jobs: the partition to GDS, its ECO rounds
+and its views at 8 threads, then the top and its two ECO rounds at 12 threads, and the top's sign-off
+at 12 jobs. It took 4 h 37 min from the empty folder to the top's verdict. The project's own checks,
+flat timing and the hand-off views were not run on it. The previous run, R12 (`runs/rx-route-12.rst`),
+signed off its top before the rounds (SIGNOFF FAIL topaz_rx).
 
 No ECO script or patch became unneeded with the repairs: the ECO rounds in `flow/lib/eco.tcl` are part
 of the build and run on every routed top.
@@ -61,34 +60,34 @@ Each figure names the run and, where it matters, the commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `ctx-route-12` sign-off (R12) |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 37.2 s at the top and 36.0 s in the partition's run in CI of `6c8af05`, and 44.7 s in the partition's sign-off of R12 beside the top's routing (over 40 s on a loaded machine) | CI of `6c8af05`, `ctx-route-12` sign-off, `doc/verification.rst` |
+| Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `ctx-route-14` sign-off (R14) |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 33.2 s at the top and 32.2 s in the partition's run in CI of `1ebb327`, and 29.5 s in the partition's sign-off of R14 (40.1 s in R13's, beside the top's placement) | CI of `1ebb327`, `ctx-route-14` sign-off, `doc/verification.rst` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 and R8 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
-| Coverage, lines and branches | 90% | partition 99.38% and 98.00%; top 99.60% and 98.42% | CI of `6c8af05`, `ctx-route-12` sign-off |
-| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `6c8af05`, `ctx-route-12` sign-off, `runs/mutants.rst` |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `6c8af05` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
-| Setup at the slow corner, partition | 0 ns | +0.255 ns after its ECO rounds | `ctx-route-12` sign-off (R12) |
-| Hold at slow, typical and fast, partition | 0 ns | +0.051 ns at fast | `ctx-route-12` sign-off (R12) |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | repaired RTL: -2.12 ns at 1199 endpoints before its ECO rounds (`rx-route-12`, R12). RTL before the repairs: -0.301 ns at 63 endpoints (TNS -3.626 ns) after two ECO rounds, met at typical and fast; -0.342 ns at 61 on `rx-eco-14`, R11 (open); placed -0.525 ns judged against the tree (open) | `rx-eco-11` sign-off (R8 at `6aef31e`), `rx-place-14`, `rx-eco-14` sign-off |
+| Coverage, lines and branches | 90% | partition 99.38% and 98.00%; top 99.60% and 98.50% | CI of `1ebb327`, `ctx-route-14` sign-off |
+| Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `1ebb327`, `ctx-route-14` sign-off, `runs/mutants.rst` |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `1ebb327` (`signoff run --only lock,design,bench,mutants`), `runs/mutants.rst` |
+| Setup at the slow corner, partition | 0 ns | +0.116 ns after its ECO rounds | `ctx-route-14` sign-off (R14; the same in `ctx-route-13`) |
+| Hold at slow, typical and fast, partition | 0 ns | +0.080 ns at fast | `ctx-route-14` sign-off (R14) |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.251 ns at 34 endpoints (TNS -2.364 ns) after two ECO rounds, met at typical and fast; global route -1.04 ns (open). RTL before the repairs: -0.301 ns at 63 endpoints on the release database | `rx-route-14` sign-off (R14 at `1ebb327`), `rx-grt-14`; `rx-eco-11` (R8) |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
-| Hold, top | 0 ns | met at every corner after the ECO rounds (+0.031 ns at fast) | `rx-eco-11` sign-off |
-| Slew, capacitance and fanout, top | within Liberty's limits | met at every corner; clock pins at most 130 ps at typical against 150 | `rx-eco-11` sign-off |
+| Hold, top | 0 ns | func -0.149 ns at fast at two scan inputs, +0.098 ns at slow; shift -2.52 ns at slow and -1.16 ns at fast at 8 to 10 lane handshake synchronizers (open). Release database: met at every corner (+0.031 ns at fast) | `rx-route-14` sign-off (R14); `rx-eco-11` sign-off |
+| Slew, capacitance and fanout, top | within Liberty's limits | slew and fanout met; one SRAM output 64.12 fF against 64 at slow (open); clock pins at most 127 ps at typical against 150; core port skew 0.586 ns against 0.5 at slow (open) | `rx-route-14` sign-off (R14) |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
 | Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; routed with no overflow and no violation | `rx-outline-2`, `rx-route-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
-| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,296 cells, 27,099 logic cells, 39,204 placed | `ctx-route-12` sign-off |
-| Top size | about 42,000 logic cells (`cells` 84,000) | 50,333 logic cells (buffers and ties aside), 69,943 placed cells | `rx-eco-11` sign-off |
+| Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,174 cells, 26,998 logic cells, 39,332 placed | `ctx-route-14` sign-off |
+| Top size | about 42,000 logic cells (`cells` 84,000) | 50,139 logic cells (buffers and ties aside), 69,247 placed cells | `rx-route-14` sign-off |
 | Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
 | Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow; R11: 5.054 and 1.539 ns at slow, 0.825 ns at fast | `make clock-trees` on `rx-eco-11` (R5 and R7) and `rx-eco-14` (R11) |
 | Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.167 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-11` |
 | Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane3_read`) and a spread of 0.202 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-11` (R7) |
 | Idle power | at most 15% of full load | 9.6% in standard cells (31.150 of 324.568 mW; SRAMs 0.001 and 10.504 mW beside them, 335.072 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-11` (R7), `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.098% (`ctx-route-12`); own check 0.08% VDD and 0.06% VSS with the workload's activity (R7) | `ctx-route-12`, `make ir-current` in `make signoff` R5 and R7 |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.124% (`rx-eco-11`); own check with the workload's activity: top 0.31% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-eco-11` sign-off, `make ir-current` in `make signoff` R5 and R7 |
+| Static IR drop, partition | 1.5% | sign-off 0.125% (`ctx-route-14`); own check 0.08% VDD and 0.06% VSS with the workload's activity (R7) | `ctx-route-14`, `make ir-current` in `make signoff` R5 and R7 |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.104% (`rx-route-14`); own check with the workload's activity: top 0.31% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-route-14` sign-off, `make ir-current` in `make signoff` R5 and R7 |
 | Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS), top Metal1 rails 0.291 and 0.531 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` in `make signoff` R5 and R7, `runs/ctx-grid-1.rst` |
-| Power, top with four partitions | none | 318.8 mW at typical on the workload (sign-off `power`; clock 44.0, sequential 26.3, combinational 14.1, macros 234.4 mW) | `rx-eco-11` sign-off, `doc/power.rst` |
+| Power, top with four partitions | none | 328.3 mW at typical on the workload (sign-off `power`; clock 44.4, macros 243.7 mW) | `rx-route-14` sign-off, `doc/power.rst` (R7 table) |
 | Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
 | Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment, on the routed netlist of `rx-eco-11`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R5 and R7 |
 | Flat timing over both levels | 0 ns | func slow setup -0.301 ns, TNS -3.626 ns (as the level's sign-off; boundary +0.318 ns), hold +0.078 ns; func fast setup +2.651 ns, hold -0.003 ns inside each partition copy (boundary +0.159 ns); shift slow setup +6.362 ns, hold +0.082 ns; shift fast setup +7.079 ns, hold -0.003 ns (open) | `make flat-timing` on `rx-eco-11`'s sign-off netlists, in `make signoff` R5 (`runs/rx-eco-11.rst`) |
@@ -106,8 +105,9 @@ Closed:
 - Specification, interface and review tables, reference model, full RTL of both levels and the
   self-checking testbench with every finding's run; RTL freeze at `bae900b` and the changes listed in
   `doc/plan.rst`.
-- The partition: **SIGNOFF PASS** on the repaired RTL from an empty build folder (`ctx-route-12` of
-  R12, at `6c8af05`, `runs/rx-route-12.rst`), as in R1 to R11 on the RTL before.
+- The partition: **SIGNOFF PASS** on the RTL of `817b32b` from an empty build folder (`ctx-route-14`
+  of R14 at `1ebb327`, and `ctx-route-13` of R13 at `2c66854` with the same figures,
+  `runs/rx-route-14.rst`), as in R1 to R12 on the RTL before.
 - Six faults found at the ports are repaired, each with a bench part that fails on the RTL before the
   repair and passes after it: a lane reset pulse between two core edges (the core now sees every lane
   reset through a clear handshake), realignment after a lane reset, core reset or `INDEX` write at
@@ -157,19 +157,33 @@ Closed:
 
 Open:
 
-- The repaired top is routed but not through its ECO rounds: sign-off of `rx-route-12` fails clocks and
-  leaves slack and electrical open (setup -2.12 ns at 1199 endpoints, global route -1.06 ns against
-  R11's -1.427 ns). The next run starts the rounds from R12's build. On the RTL before the repairs the
-  rounds took the top from -1.621 to -0.342 ns (R11, `rx-eco-14`), and the next path classes there were
-  `newest_index`'s at-or-after compare and the class sums of `replica_sub` (`runs/rx-eco-14.rst`).
-- The bench's own time is 37.2 s at the top in CI of `6c8af05` but 44.7 s in R12's partition sign-off
-  beside the top's routing, over the 40 s of the requirement on a loaded machine.
+- The top of R14 (`rx-route-14`, after its two ECO rounds) is not signed off. Setup at slow is
+  -0.251 ns at 34 endpoints in `replica_sub` (reference symbols, generator index, queue totals), better
+  than release 1.0's -0.301 ns at 63, but release 1.0 met hold, clocks and electrical, and R14 does not:
+  func hold -0.149 ns at fast at two scan inputs (`u_scheduler.g_slice[0].last_q`), shift hold -2.52 ns
+  at slow at 8 endpoints where a lane receiver's clear or flush register feeds its synchronizer on the
+  core tree (in shift one test clock drives both trees, and the rounds repair hold on the func
+  constraints only), core port skew 0.586 ns against 0.5 at four `replica_sub` accumulator registers,
+  and `u_sample_buf.g_sram[0]` `A_DOUT[42]` at 64.12 fF against 64. The next step is a shift-mode hold
+  repair of those synchronizer inputs and a further round from R14's routed top
+  (`runs/rx-route-14.rst`). The project's own checks on the routed top, flat timing and the hand-off
+  views were not run in R14.
+- The bench's own time is 33.2 s at the top in CI of `1ebb327` but 40.1 s in R13's partition sign-off
+  beside the top's placement (44.7 s in R12's), over the 40 s of the requirement on a loaded machine.
 - Weaknesses of the repairs, found while testing them: at 6 lane cycles of skew a lane holds its marker
   for 7 of W's 8 cycles after a buffer restart, so the new `deskew` part that catches mutant 26 passes
   with one cycle to spare; lane resets of one lane less than about 6 lane cycles apart count as one
   break (stated in `doc/interface.rst`); a `CODE_NEG` write near a scheduler start has no run (the
   `CODE_POS` write has); and a preamble end in the very cycle of a slot load is handled but reached by
   no run.
+- Weaknesses of `ec055e8` and `817b32b`, found by reasoning and probes and checked by no run: the
+  flush at every break holds every lane's write side for about 7 to 12 lane cycles after a lane reset,
+  so a marker that the early lane writes then is lost and the lanes realign one marker later than the
+  interface gives (a lane 0 reset of 6 lane cycles released 1 to 6 lane cycles before lane 3's marker
+  at the largest skew); and an end restart whose `ctl_start` pulse takes effect in the cycle a context
+  queues its detection, when that context's preamble has already ended in its first track window, is
+  ignored, so the context searches on with words at or after E - 8 taken instead of going on in track
+  (`doc/verification.rst`, Rules without a run).
 - On the RTL before the repairs, R11's top missed hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
   after its rounds, and one SRAM output (`u_sample_buf.g_sram[1]` `A_DOUT[29]`) by 0.83 fF of 64; round 2
   saw the pin over its limit at its start but not at its repair step. R11's `check-reset-4state` could not
@@ -210,9 +224,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`6c8af05`, with an empty `HOME`, passed 8 of 8 steps in 16 minutes 38 seconds with 3 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`), beside R12's routing; later commits change documents and
-run records only.
+`1ebb327`, with an empty `HOME`, passed 8 of 8 steps in 14 minutes 3 seconds with 6 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults), beside R14's partition routing; later
+commits change documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds at each
 level. The partition's `signoff` run starts once its views are written and runs
