@@ -155,12 +155,33 @@ Equivalence, crossings, the gate-level runs (24 of 24), mutants (28 of 30 and 18
 22, 94 and 97), DRC, LVS, antennas, the grid and IR (0.104%) pass. 69,247 placed cells, 50,139 logic
 cells, 328.3 mW on the workload at typical, bench 31.4 s of simulation.
 
+Own checks
+----------
+
+The project's own checks ran on R14's databases after the top's sign-off (``scripts/signoff.sh
+--checks``, 4 threads each):
+
+=====================  ======  ==================================================================
+check                  result  figures
+=====================  ======  ==================================================================
+check-floorplan-rx     pass
+check-floorplan-ctx    pass
+scan-sim-rx            pass    16 chains, 5,194 shift cycles on the routed netlist
+scan-sim-ctx           pass
+gray-buses             pass    longest bit 0.526 ns (``lane2_read``) at slow
+clock-trees            fail    core insertion over both levels 4.805 ns at slow (limit 5.1), core
+                               skew over both levels 1.312 ns at slow and 0.845 ns at fast (limit
+                               0.8); the lane trees at most 1.118 and 0.191 ns at slow
+own-checks             pass    four-state reset 0 unknown; 6 cycles from aligned word to every
+                               correlator; idle 30.680 mW, 9.2% of 334.219 mW (``doc/power.rst``)
+ir-current             pass    top 0.18% VDD and 0.67% VSS, over both levels 0.08% and 0.11%,
+                               Metal1 rails at most 0.405 mA/um
+flat-timing            fail    func setup -0.251 ns at slow, TNS -8.971 ns, -0.185 ns across the
+                               partition boundary; hold as at the top's sign-off
+=====================  ======  ==================================================================
+
 Not run
 -------
 
 - A third ECO round, or a repair of the shift-mode hold misses, and sign-off after them.
-- The project's own checks on the routed top (power, grid current and IR, clock trees over both
-  levels, Gray buses, flat timing, scan shift of the top), the hand-off views and their read-back. Of
-  the own checks, ``scan-sim-ctx`` and ``check-floorplan-ctx`` pass on R14's partition;
-  ``ir-current-ctx`` could not judge, since it reads the workload activity that the routed power run
-  of the top writes.
+- The hand-off views and their read-back.

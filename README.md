@@ -34,8 +34,9 @@ main is at the commit that adds R14's records.
 R14 runs the steps of `make signoff` one by one in a clean clone, so that the top can take 12 flow
 threads while the partition's sign-off runs beside it at 3 jobs: the partition to GDS, its ECO rounds
 and its views at 8 threads, then the top and its two ECO rounds at 12 threads, and the top's sign-off
-at 12 jobs. It took 4 h 37 min from the empty folder to the top's verdict. The project's own checks,
-flat timing and the hand-off views were not run on it. The previous run, R12 (`runs/rx-route-12.rst`),
+at 12 jobs. It took 4 h 37 min from the empty folder to the top's verdict. The project's own checks
+ran after it and pass except the core skew over both levels and flat timing, which are open; the
+hand-off views and their read-back were not run. The previous run, R12 (`runs/rx-route-12.rst`),
 signed off its top before the rounds (SIGNOFF FAIL topaz_rx).
 
 No ECO script or patch became unneeded with the repairs: the ECO rounds in `flow/lib/eco.tcl` are part
@@ -79,18 +80,18 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,174 cells, 26,998 logic cells, 39,332 placed | `ctx-route-14` sign-off |
 | Top size | about 42,000 logic cells (`cells` 84,000) | 50,139 logic cells (buffers and ties aside), 69,247 placed cells | `rx-route-14` sign-off |
-| Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 5.089 and 1.604 ns at slow, 2.520 and 0.935 ns at fast (insertion met, skew open at both corners); within the partition 2.890 and 0.505 ns at slow; R11: 5.054 and 1.539 ns at slow, 0.825 ns at fast | `make clock-trees` on `rx-eco-11` (R5 and R7) and `rx-eco-14` (R11) |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.295 and 0.167 ns at slow, 0.570 and 0.073 ns at fast | `make clock-trees` on `rx-eco-11` |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.524 ns (`lane3_read`) and a spread of 0.202 ns (`lane3_read`) at slow, every bus at slow and fast in `doc/gray_buses.rst` | `make gray-buses-table` on `rx-eco-11` (R7) |
-| Idle power | at most 15% of full load | 9.6% in standard cells (31.150 of 324.568 mW; SRAMs 0.001 and 10.504 mW beside them, 335.072 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-eco-11` (R7), `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.125% (`ctx-route-14`); own check 0.08% VDD and 0.06% VSS with the workload's activity (R7) | `ctx-route-14`, `make ir-current` in `make signoff` R5 and R7 |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.104% (`rx-route-14`); own check with the workload's activity: top 0.31% VDD and 0.21% VSS, over both levels 0.09% VDD and 0.08% VSS | `rx-route-14` sign-off, `make ir-current` in `make signoff` R5 and R7 |
-| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.138 mA/um (VDD) and 0.134 mA/um (VSS), top Metal1 rails 0.291 and 0.531 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` in `make signoff` R5 and R7, `runs/ctx-grid-1.rst` |
+| Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` on R14 |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.805 and 1.312 ns at slow, 2.486 and 0.845 ns at fast (insertion met, skew open at both corners); within the partition 2.817 and 0.245 ns at slow; release database: 5.089 and 1.604 ns at slow | `make clock-trees` on `rx-route-14` (R14) and `rx-eco-11` (R5 and R7) |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.118 and 0.191 ns at slow (lane 2), 0.516 and 0.084 ns at fast | `make clock-trees` on `rx-route-14` (R14) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.526 ns (`lane2_read`) at slow on `rx-route-14`, every bus passing at slow and fast; the table in `doc/gray_buses.rst` is from `rx-eco-11` | `make gray-buses` on `rx-route-14` (R14), `make gray-buses-table` on `rx-eco-11` (R7) |
+| Idle power | at most 15% of full load | 9.2% in standard cells (30.680 of 334.219 mW; SRAMs 0.001 and 10.504 mW beside them, 344.722 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-route-14` (R14), `doc/power.rst` |
+| Static IR drop, partition | 1.5% | sign-off 0.125% (`ctx-route-14`); own check 0.07% VDD and 0.09% VSS with the workload's activity | `ctx-route-14`, `make ir-current` on R14 |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.104% (`rx-route-14`); own check with the workload's activity: top 0.18% VDD and 0.67% VSS, over both levels 0.08% VDD and 0.11% VSS | `rx-route-14` sign-off, `make ir-current` on R14 |
+| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.133 mA/um (VDD) and 0.167 mA/um (VSS), top Metal1 rails 0.280 and 0.405 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` on R14, `runs/ctx-grid-1.rst` |
 | Power, top with four partitions | none | 328.3 mW at typical on the workload (sign-off `power`; clock 44.4, macros 243.7 mW) | `rx-route-14` sign-off, `doc/power.rst` (R7 table) |
-| Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` |
-| Scan shift | every chain flushes | top 16 chains with core-tree heads and tails and a lockup latch behind each lane segment, on the routed netlist of `rx-eco-11`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` in `make signoff` R5 and R7 |
-| Flat timing over both levels | 0 ns | func slow setup -0.301 ns, TNS -3.626 ns (as the level's sign-off; boundary +0.318 ns), hold +0.078 ns; func fast setup +2.651 ns, hold -0.003 ns inside each partition copy (boundary +0.159 ns); shift slow setup +6.362 ns, hold +0.082 ns; shift fast setup +7.079 ns, hold -0.003 ns (open) | `make flat-timing` on `rx-eco-11`'s sign-off netlists, in `make signoff` R5 (`runs/rx-eco-11.rst`) |
+| Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` on R14 |
+| Scan shift | every chain flushes | top 16 chains in 5,194 shift cycles on the routed netlist of `rx-route-14`; partition 2 chains on its routed netlist (`ctx-route-14`) | `make scan-sim-rx`, `make scan-sim-ctx` on R14 |
+| Flat timing over both levels | 0 ns | func slow setup -0.251 ns, TNS -8.971 ns (boundary -0.185 ns), hold +0.098 ns; func fast setup +2.506 ns, hold -0.149 ns at the top's scan inputs (boundary +0.060 ns); shift slow setup +5.783 ns, hold -2.524 ns; shift fast setup +6.894 ns, hold -1.156 ns (open) | `make flat-timing` on `rx-route-14`'s sign-off netlists (R14) |
 | Hand-off views read back | within 0.1 ns of flat timing | 14 of 16 figures on one database (`rx-eco-11`, first time); at slow the setup across the partition boundary reads 0.500 ns on the views and 0.320 ns flat in func, and 26.94 against 26.74 ns in shift, since the partition's Liberty has no OCV (open); the fast hold WNS reads +0.031 ns on the views against -0.003 ns flat, within the tolerance | `make handoff-readback` in `make signoff` R7 |
 
 The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
@@ -166,8 +167,8 @@ Open:
   constraints only), core port skew 0.586 ns against 0.5 at four `replica_sub` accumulator registers,
   and `u_sample_buf.g_sram[0]` `A_DOUT[42]` at 64.12 fF against 64. The next step is a shift-mode hold
   repair of those synchronizer inputs and a further round from R14's routed top
-  (`runs/rx-route-14.rst`). The project's own checks on the routed top, flat timing and the hand-off
-  views were not run in R14.
+  (`runs/rx-route-14.rst`). Flat timing reads the same worst figures and a setup miss of 0.185 ns
+  across the partition boundary at slow. The hand-off views and their read-back were not run in R14.
 - The bench's own time is 33.2 s at the top in CI of `1ebb327` but 40.1 s in R13's partition sign-off
   beside the top's placement (44.7 s in R12's), over the 40 s of the requirement on a loaded machine.
 - Weaknesses of the repairs, found while testing them: at 6 lane cycles of skew a lane holds its marker
