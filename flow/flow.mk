@@ -559,13 +559,22 @@ ECO_ROUNDS ?= 1
 # The partition's second round finds nothing to do once the hold leftovers are
 # judged on the extracted nets (flow/lib/eco.tcl, HOLD LEFTOVERS), and stands
 # in case the first round's routing leaves an endpoint below the margin
-eco-ctx eco-rx: ECO_ROUNDS = 2
+eco-ctx: ECO_ROUNDS = 2
+# The top's third round moves no branch (ECO_SKEW_ROUNDS) and repairs the hold
+# misses and capacitance that the second round's routing left: rx-route-14
+# ended its second round with func hold at -0.149 ns at two scan inputs
+eco-rx: ECO_ROUNDS = 3
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
 ECO_DELAY_CELL ?= sg13g2_dlygate4sd3_1
 # The buffer that takes the net of a driver over its capacitance limit which
 # has no stronger twin (an SRAM output)
 ECO_DRIVE_BUFFER ?= sg13g2_buf_4
+# Macro outputs held under a limit of their own (master pattern:pF): the
+# SRAMs' 64 fF less 5%, since the round's estimate read 64 fF and less where
+# sign-off read 64.12 fF on rx-route-14
+ECO_MACRO_CAP ?=
+eco-rx: ECO_MACRO_CAP = RM_IHPSG13_1P_*:0.0608
 # Register clock pins over this slew at slow (ns) get their leaf net split
 ECO_CLOCK_SLEW ?= 0.2
 # Sign-off holds clock pins to 150 ps at typical, about 0.19 ns at slow on the
@@ -591,6 +600,9 @@ eco-ctx eco-rx eco-timing-rx: ECO_CORNER_CAP = slow:1.12 fast:0.88
 ECO_SKEW_CELLS ?=
 eco-rx: ECO_SKEW_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 ECO_SKEW_MAX_CELLS ?= 4
+# The rounds in which branches and leaves may move, every round when empty
+ECO_SKEW_ROUNDS ?=
+eco-rx: ECO_SKEW_ROUNDS = 1 2
 ECO_SKEW_PASSES ?= 2
 ECO_SKEW_HOLD_FLOOR ?= -0.1
 # How far past its clock's mean arrival at slow a register on a port path may be moved (ns)
@@ -658,6 +670,7 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	ECO_DB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef ECO_SPEF_DIR=$(5) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DELAY_CELL=$(ECO_DELAY_CELL) ECO_DRIVE_BUFFER=$(ECO_DRIVE_BUFFER) \
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_GATE_REACH=$(ECO_GATE_REACH) ECO_CORNER_CAP="$(ECO_CORNER_CAP)" \
+	ECO_MACRO_CAP="$(ECO_MACRO_CAP)" ECO_SKEW_ROUNDS="$(ECO_SKEW_ROUNDS)" \
 	ECO_SKEW_CELLS="$(ECO_SKEW_CELLS)" ECO_SKEW_MAX_CELLS=$(ECO_SKEW_MAX_CELLS) ECO_SKEW_PASSES=$(ECO_SKEW_PASSES) ECO_SKEW_HOLD_FLOOR=$(ECO_SKEW_HOLD_FLOOR) ECO_SKEW_PORT_LIMIT=$(ECO_SKEW_PORT_LIMIT) ECO_SKEW_FREE_PORTS="$(ECO_SKEW_FREE_PORTS)" \
 	ECO_SKEW_LEAVES="$(ECO_SKEW_LEAVES)" ECO_SKEW_LEAF_MAX=$(ECO_SKEW_LEAF_MAX) ECO_SKEW_MAX_INSERTION=$(ECO_SKEW_MAX_INSERTION) ECO_ROUND=$${round:-1} \
 	ECO_SCAN_END_LIMIT=$(ECO_SCAN_END_LIMIT) ECO_SCAN_END_PICK=$(ECO_SCAN_END_PICK) \

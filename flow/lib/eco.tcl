@@ -155,6 +155,30 @@ proc eco_capacitance_pins {} {
       lappend pins $name
     }
   }
+  # Macro outputs whose load comes within ECO_MACRO_CAP of their limit
+  # (pairs of a master's pattern and a limit in pF, under the Liberty's
+  # own). The round estimates the load from the
+  # flow's extraction scaled by the corner: u_sample_buf.g_sram[0] A_DOUT[42]
+  # read under 64 fF after the second round of rx-route-14 and 64.12 fF at
+  # sign-off.
+  if {[env_var_exists_and_non_empty ECO_MACRO_CAP]} {
+    foreach entry $::env(ECO_MACRO_CAP) {
+      lassign [split $entry :] pattern limit
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net eq ""} continue
+          foreach scene [sta::scenes] {
+            if {[$net capacitance $scene max] * 1e12 > $limit} {
+              lappend pins [get_full_name $pin]
+              break
+            }
+          }
+        }
+      }
+    }
+  }
   return [lsort -unique $pins]
 }
 
@@ -498,9 +522,16 @@ proc eco_branch_slack {data clocks hold_pins} {
     [eco_branch_hold $hold_pins]]
 }
 
+# ECO_SKEW_ROUNDS lists the rounds that move branches, all when empty. Clock
+# edits are judged on the placement estimate, and only the next round reads
+# their routed arrivals: the second round of rx-route-14 moved a clock buffer
+# of the scheduler's slice 0 by 274 um and gave it a twin, and two scan
+# inputs of that slice then missed hold at fast by up to 0.149 ns at
+# sign-off, where the round had read them met.
 set skew_cells 0
 set skew_branches 0
-if {[env_var_exists_and_non_empty ECO_SKEW_CELLS]} {
+if {[env_var_exists_and_non_empty ECO_SKEW_CELLS] &&
+    (![env_var_exists_and_non_empty ECO_SKEW_ROUNDS] || $::env(ECO_ROUND) in $::env(ECO_SKEW_ROUNDS))} {
   set ::skew_slow [lindex $::env(CORNERS) 0]
   set ::skew_fast [lindex $::env(CORNERS) end]
   set floor $::env(ECO_SKEW_HOLD_FLOOR)

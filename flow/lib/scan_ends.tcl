@@ -175,6 +175,33 @@ proc scan_ends_pick {end members clock mean pick x y} {
   return ""
 }
 
+# Flip-flops of one clock inside the chains, the chain's end excluded: each
+# is fed on SCD by a flip-flop of its clock, through buffers alone, and feeds
+# the SCD of one such flip-flop, so that joining its neighbours when it
+# leaves (scan_ends_unlink) puts no new clock crossing into a chain and takes
+# no lockup latch out. On rx-route-14 the heads of chains 0 to 3 (replica_sub's
+# accumulator terms) sat 0.59 ns after the core mean at sign-off, and their
+# segments hold no other core register. Only those within pick ns of the
+# clock's mean arrival are listed.
+proc scan_ends_inner {clock end mean pick} {
+  set inner {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -clock [get_clocks $clock] -cells] -filter "name==CLK"] {
+    if {abs([get_property $pin arrival_max_rise] - $mean) > $pick} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst eq $end || ![scan_ends_is_flop $inst]} continue
+    set source [scan_ends_source [[$inst findITerm SCD] getNet] [$inst findITerm SCD]]
+    if {![llength $source] || ![scan_ends_is_flop [lindex $source 0]]} continue
+    if {[lindex [scan_ends_arrival [lindex $source 0]] 0] ne $clock} continue
+    set next [scan_ends_next $inst]
+    if {![llength $next] || [string match *dbBTerm [lindex $next 0]]} continue
+    set follower [[lindex $next 0] getInst]
+    if {![scan_ends_is_flop $follower] || [[[lindex $next 0] getMTerm] getName] ne "SCD"} continue
+    if {[lindex [scan_ends_arrival $follower] 0] ne $clock} continue
+    lappend inner $inst
+  }
+  return $inner
+}
+
 # Takes a flip-flop out of its chain: its neighbours are joined
 proc scan_ends_unlink {inst} {
   set input [[$inst findITerm SCD] getNet]
@@ -223,9 +250,17 @@ proc scan_ends_mend {limit pick} {
     set members [scan_ends_segment $end [expr {$output ? "back" : "forward"}]]
     set choice [scan_ends_pick $end $members $clock $mean $pick $x $y]
     if {$choice eq ""} {
-      utl::warn FLW 930 [format "%s: end %s %.3f ns from the mean, no register of its segment (%d) within %.2f ns" \
-        $name [$end getName] [expr {$late - $mean}] [llength $members] $pick]
-      continue
+      # A lane chain's core head or tail is its segment's only register of
+      # its clock: the next register is on the lane's clock. It takes a
+      # register from inside another chain instead (scan_ends_inner).
+      set inner [scan_ends_inner $clock $end $mean $pick]
+      set choice [scan_ends_pick $end $inner $clock $mean $pick $x $y]
+      if {$choice eq ""} {
+        utl::warn FLW 930 [format "%s: end %s %.3f ns from the mean, no register of its segment (%d) or inside a chain\
+          of its clock (%d) within %.2f ns" $name [$end getName] [expr {$late - $mean}] [llength $members] \
+          [llength $inner] $pick]
+        continue
+      }
     }
     set choice_late [lindex [scan_ends_arrival $choice] 1]
     scan_ends_unlink $choice
