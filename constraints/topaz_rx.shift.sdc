@@ -55,12 +55,17 @@ set_false_path -to $unobserved_outputs
 
 # LANE CROSSINGS
 # On the paths from the lane registers into the core the core register clocks
-# about 4 ns after the lane register. In shift every scan flip-flop takes SI,
+# about 3 ns after the lane register. In shift every scan flip-flop takes SI,
 # since scan_en is 1 at each of them, and never samples D: the scan shift
 # simulation of the routed netlists flushes every chain. In func these are the
-# asynchronous crossings, which have no hold requirement there either.
-set lane_sources [get_cells {g_lane[*].u_lane_rx.g_entry[*].entry_q* g_lane[*].u_lane_rx.write_pointer* g_lane[*].u_lane_rx.overflow_flag*}]
-set core_sinks [get_cells {g_lane[*].u_lane_rx.entry* g_lane[*].u_lane_rx.u_write_pointer_sync.stage1_q* g_lane[*].u_lane_rx.u_overflow_sync.stage1_q*}]
+# asynchronous crossings, which have no hold requirement there either. The
+# lane side's reset request and flush hold registers reach the core through
+# synchronizers of their own.
+set lane_sources [get_cells {g_lane[*].u_lane_rx.g_entry[*].entry_q* g_lane[*].u_lane_rx.write_pointer*
+  g_lane[*].u_lane_rx.overflow_flag* g_lane[*].u_lane_rx.reset_request_n* g_lane[*].u_lane_rx.flush_held*}]
+set core_sinks [get_cells {g_lane[*].u_lane_rx.entry* g_lane[*].u_lane_rx.u_write_pointer_sync.stage1_q*
+  g_lane[*].u_lane_rx.u_overflow_sync.stage1_q* g_lane[*].u_lane_rx.u_reset_request_sync.stage1_q*
+  g_lane[*].u_lane_rx.u_flush_held_sync.stage1_q*}]
 set_false_path -hold -from $lane_sources -to $core_sinks
 
 # REGISTER PORT

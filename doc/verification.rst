@@ -871,7 +871,10 @@ that feeds it a bad input and passes only when the check rejects it with its own
    * - ``scan-sim-ctx``, ``scan-sim-rx``
      - Verilator runs the placed or routed netlist with the kit's cells read from Liberty and shifts a
        pattern through every chain with ``test_mode`` and ``scan_en`` at 1. Each reset synchronizer's
-       second stage must hold its reset value while the chains shift (DR-12).
+       second stage must hold its reset value while the chains shift (DR-12). This run stands for the
+       false path that ``topaz_rx.shift.sdc`` puts on hold from the lane registers into the core
+       registers and synchronizers of each lane receiver, inside ``test_clk``: those flip-flops are on
+       chains that return the pattern bit for bit, so none samples ``D`` while ``scan_en`` is 1.
      - ``scan-sim-fault``: a partition netlist with a cut chain. ``check-scan-fault`` does the same for
        the chain check of the floorplan script.
    * - ``clock-trees``, ``gray-buses``
