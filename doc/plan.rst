@@ -476,6 +476,15 @@ scan port of the top's own chains therefore meets a core flip-flop:
   tied high. It is transparent only while the lane clock is low, so the core tail captures the old bit
   on the rising edge and the new bit passes in the low half. The latch adds no shift cycle.
 
+After the tree the ECO rounds move a chain end that lies more than 0.3 ns from its clock's mean
+arrival at slow (``flow/lib/scan_ends.tcl``). A register of the end's own segment within 0.15 ns of
+the mean takes its place, and its neighbours are joined. A lane chain's core head or tail is the only
+core flip-flop of its segment, so it trades places with a core flip-flop from inside chains 4 to 7
+whose neighbours in its chain are both core flip-flops, and every chain keeps its length and its
+order of clocks. On ``rx-route-14`` the heads of chains 0 to 3 sat 0.59 ns after the mean at
+sign-off; a probe of that database swaps them for slot registers of ``replica_sub`` 49 to 58 um from
+the ports, and the chain check of ``flow/check_scan.tcl`` passes on the result as before.
+
 Taken at the clock arrivals of ``rx-eco-3``'s tree, whose netlist has the same register names, the 16
 port registers of chains 0 to 7 lie 0.19 to 0.42 ns after the test clock's mean at slow (4.10 ns).
 This is an estimate until the tree is built on the new chains.

@@ -177,9 +177,9 @@ proc scan_ends_pick {end members clock mean pick x y} {
 
 # Flip-flops of one clock inside the chains, the chain's end excluded: each
 # is fed on SCD by a flip-flop of its clock, through buffers alone, and feeds
-# the SCD of one such flip-flop, so that joining its neighbours when it
-# leaves (scan_ends_unlink) puts no new clock crossing into a chain and takes
-# no lockup latch out. On rx-route-14 the heads of chains 0 to 3 (replica_sub's
+# the SCD of one such flip-flop, so that an end of that clock which trades
+# places with it (scan_ends_swap) puts no new clock crossing into either
+# chain and moves no lockup latch. On rx-route-14 the heads of chains 0 to 3 (replica_sub's
 # accumulator terms) sat 0.59 ns after the core mean at sign-off, and their
 # segments hold no other core register. Only those within pick ns of the
 # clock's mean arrival are listed.
@@ -200,6 +200,42 @@ proc scan_ends_inner {clock end mean pick} {
     lappend inner $inst
   }
   return $inner
+}
+
+# A chain's end and a flip-flop from inside another chain trade places: each
+# takes the other's scan input and the other's place on the next element's
+# scan input (for a tail, on the port's path), so that both chains keep
+# their lengths and their clocks in order. attach is the tail's pin on the
+# port's path, unused for a head.
+proc scan_ends_swap {end choice output attach} {
+  set end_scan [$end findITerm SCD]
+  set choice_scan [$choice findITerm SCD]
+  set end_input [$end_scan getNet]
+  set choice_input [$choice_scan getNet]
+  set end_output [[$end findITerm Q] getNet]
+  set choice_output [[$choice findITerm Q] getNet]
+  set choice_next [scan_ends_next $choice]
+  if {![llength $choice_next]} {
+    error "scan_ends: [$choice getName] has no single chain successor"
+  }
+  if {$output} {
+    set end_lead $attach
+  } else {
+    set end_next [scan_ends_next $end]
+    if {![llength $end_next]} {
+      error "scan_ends: [$end getName] has no single chain successor"
+    }
+    set end_lead [lindex $end_next 1]
+  }
+  set choice_lead [lindex $choice_next 1]
+  $end_scan disconnect
+  $choice_scan disconnect
+  $end_scan connect $choice_input
+  $choice_scan connect $end_input
+  $end_lead disconnect
+  $choice_lead disconnect
+  $end_lead connect $choice_output
+  $choice_lead connect $end_output
 }
 
 # Takes a flip-flop out of its chain: its neighbours are joined
@@ -234,6 +270,7 @@ proc scan_ends_mend {limit pick} {
       set head_pin [lindex [lindex $sinks 0] 0]
       if {[string match *dbBTerm $head_pin]} continue
       set end [$head_pin getInst]
+      set attach ""
     }
     if {![scan_ends_is_flop $end]} continue
     set arrival [scan_ends_arrival $end]
@@ -249,10 +286,11 @@ proc scan_ends_mend {limit pick} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set members [scan_ends_segment $end [expr {$output ? "back" : "forward"}]]
     set choice [scan_ends_pick $end $members $clock $mean $pick $x $y]
+    set swapped 0
     if {$choice eq ""} {
       # A lane chain's core head or tail is its segment's only register of
-      # its clock: the next register is on the lane's clock. It takes a
-      # register from inside another chain instead (scan_ends_inner).
+      # its clock: the next register is on the lane's clock. It trades places
+      # with a register from inside another chain (scan_ends_inner).
       set inner [scan_ends_inner $clock $end $mean $pick]
       set choice [scan_ends_pick $end $inner $clock $mean $pick $x $y]
       if {$choice eq ""} {
@@ -261,25 +299,30 @@ proc scan_ends_mend {limit pick} {
           [llength $inner] $pick]
         continue
       }
+      set swapped 1
     }
     set choice_late [lindex [scan_ends_arrival $choice] 1]
-    scan_ends_unlink $choice
-    set scan_in [$choice findITerm SCD]
-    if {$output} {
-      # the tail feeds the new end, which drives the port's path
-      set tail_net [[$end findITerm Q] getNet]
-      $scan_in disconnect
-      $scan_in connect $tail_net
-      $attach disconnect
-      $attach connect [[$choice findITerm Q] getNet]
+    if {$swapped} {
+      scan_ends_swap $end $choice $output $attach
     } else {
-      # the port's path feeds the new head, which feeds the old one
-      set end_scan [$end findITerm SCD]
-      set head_net [$end_scan getNet]
-      $scan_in disconnect
-      $scan_in connect $head_net
-      $end_scan disconnect
-      $end_scan connect [[$choice findITerm Q] getNet]
+      scan_ends_unlink $choice
+      set scan_in [$choice findITerm SCD]
+      if {$output} {
+        # the tail feeds the new end, which drives the port's path
+        set tail_net [[$end findITerm Q] getNet]
+        $scan_in disconnect
+        $scan_in connect $tail_net
+        $attach disconnect
+        $attach connect [[$choice findITerm Q] getNet]
+      } else {
+        # the port's path feeds the new head, which feeds the old one
+        set end_scan [$end findITerm SCD]
+        set head_net [$end_scan getNet]
+        $scan_in disconnect
+        $scan_in connect $head_net
+        $end_scan disconnect
+        $end_scan connect [[$choice findITerm Q] getNet]
+      }
     }
     incr moved
     utl::info FLW 931 [format "%s: end %s at %.3f ns (mean %.3f) replaced by %s at %.3f ns, %.0f um from the port" \
