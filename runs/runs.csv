@@ -85,3 +85,5 @@ ctx-route-13,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,2c66854,R13 on the RTL 
 ctx-route-14,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,1ebb327,R14 from an empty build folder at 8 threads after R13's build folder was lost: SIGNOFF PASS topaz_ctx (28 passed); every figure as ctx-route-13; runs/rx-route-14.rst
 rx-grt-14,topaz_rx,5_1_grt,-1.040,-139.75,,0,,,,1ebb327,R14 top at 12 threads on ctx-route-14: global route with no overflow; R12 read -1.06 (TNS -356.6); runs/rx-route-14.rst
 rx-route-14,topaz_rx,eco,-0.251,-2.364,-2.524,0,0,1421360,69247,1ebb327,R14 top after two ECO rounds on ctx-route-14 from an empty build folder: SIGNOFF OPEN topaz_rx (26 passed; open slack clocks electrical); setup -0.251 at 34 endpoints all in replica_sub; func hold -0.149 fast at two scan inputs; shift hold -2.52 at 8 lane handshake synchronizers; core port skew 0.586; one SRAM output 64.12 fF; equiv crossings gatesim mutants DRC LVS IR pass; runs/rx-route-14.rst
+ctx-route-15,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,c05a9cd,R15 partition ECO again on R14's routed partition (new ECO key; settings unchanged): SIGNOFF PASS topaz_ctx (28 passed); every figure and the views as ctx-route-14; runs/rx-route-15.rst
+rx-route-15,topaz_rx,eco,-0.262,-2.347,0.050,0,0,1421599,69247,c05a9cd,R15 top: three ECO rounds from R14's routed top with the chain-head swap and the SRAM output bound; shift constraints of 5db488a: SIGNOFF OPEN topaz_rx (28 passed; open slack); setup -0.262 at 29 endpoints all in replica_sub; hold +0.050 fast; port skew 0.346; SRAM outputs at most 58.65 fF; runs/rx-route-15.rst
