@@ -52,7 +52,9 @@ chain. The top takes three rounds, each from the routed and extracted result of 
 third moves no branch and repairs what the second's routing left. A round is keyed on the content of
 its scripts, constraints and settings.
 
-The previous run, R11 (`runs/rx-eco-14.rst`, `df73594`, RTL before the repairs), gave SIGNOFF PASS
+Before R15, R14's top after two rounds read SIGNOFF OPEN topaz_rx with setup -0.251 ns at 34
+endpoints, and hold at two scan inputs and in shift, core port skew and one SRAM output open
+(`runs/rx-route-14.rst`). R11 (`runs/rx-eco-14.rst`, `df73594`, RTL before the repairs) gave SIGNOFF PASS
 topaz_ctx and SIGNOFF FAIL topaz_rx (setup -0.342 ns at 61 endpoints, hold -0.025 ns at one scan input,
 one SRAM output 0.83 fF over its limit), with equivalence, the gate-level runs and clocks passing.
 
@@ -229,9 +231,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, and
 `signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`1ebb327`, with an empty `HOME`, passed 8 of 8 steps in 14 minutes 3 seconds with 6 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults), beside R14's partition routing; later
-commits change documents and run records only.
+`30131d9`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 17 seconds with 6 flow and 3 sign-off
+threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults) on an otherwise idle machine; later
+commits change documents only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds in the partition
 and three in the top. The partition's `signoff` run starts once its views are written and runs
