@@ -106,13 +106,14 @@ included.
 A word is valid when all four of its entries are valid. Invalid words keep their place in time: they
 are counted by the word index and correlate as zero.
 
-The core aligns the lanes on the marker. After a stream break (below) each lane discards entries until
-the head of its buffer holds a marker, and then holds that entry. The lanes are aligned, and the marker
-word becomes the first aligned word, in the core cycle in which all four heads hold a marker. A held
-marker that has waited W = 8 core cycles without the other three is dropped, every lane's buffer is
-emptied, and all four lanes search for the next marker. While any lane is in reset no marker is held
-and every lane discards its entries. Once aligned, the core pops one entry from every lane in each
-cycle in which all four buffers have one, so that the aligned words follow each other at the lane rate.
+The core aligns the lanes on the marker. After a stream break (below) every lane's buffer is emptied,
+and each lane then discards entries until the head of its buffer holds a marker, and then holds that
+entry. The lanes are aligned, and the marker word becomes the first aligned word, in the core cycle in
+which all four heads hold a marker. A held marker that has waited W = 8 core cycles without the other
+three is dropped, every lane's buffer is emptied, and all four lanes search for the next marker. While
+any lane is in reset no marker is held and every lane discards its entries. Once aligned, the core pops
+one entry from every lane in each cycle in which all four buffers have one, so that the aligned words
+follow each other at the lane rate.
 
 Word index
 ----------
@@ -526,16 +527,17 @@ written into a slot and the record is at or after E - 8, the block makes an end 
   - track: none, the context goes on (below).
 
 * A restarting context stops its correlators, drops dumps in flight and abandons its search,
-  accumulation or detection without a report, as a retire does. Report words already queued still
-  leave. Once nothing is in flight it starts a new search on the subtracted stream with the register
-  copies of its last start, and takes the first word offered after that. Its ``ctl_start`` pulse
-  arrives 5 core cycles after the replay start, and the new search starts at most 16 core cycles after
-  that pulse, normally before the replay's first word, which it then takes. The context keeps its
-  epoch, ``WINDOWS`` counts on, and its state code is 1 (search) from the restart on. It dumps no
-  window until its first whole window on the replayed words, and the indices it takes go back by up to
-  955 words, so a count of one dump per 124 indices starts again there, as after any start. A context
-  that queues its detection report in the cycle the pulse takes effect goes on to track instead, so
-  that a slot load for that detection finds it in track.
+  accumulation or detection without a report, as a retire does. Report words already queued still leave.
+  Once nothing is in flight it starts a new search on the subtracted stream with the register copies of
+  its last start, and takes the first word offered after that. Its ``ctl_start`` pulse arrives 5 core
+  cycles after the replay start, and the new search starts at most 16 core cycles after that pulse,
+  normally before the replay's first word, which it then takes. The context keeps its epoch, ``WINDOWS``
+  counts on, and its state code is 1 (search) from the restart on. It dumps no window until its first
+  whole window on the replayed words, and the indices it takes go back by up to 955 words, so a count of
+  one dump per 124 indices starts again there, as after any start. A context that queues its detection
+  report in the cycle the pulse takes effect is not restarted. It goes on to track, so that a slot load
+  for that detection finds it in track, or, if its preamble has already ended, with the sweep that the
+  end started.
 * A context in track on the subtracted stream goes on. The words at and after E that it took before
   the restart, with the slot's replica still subtracted, stay in its windows, its phase export and its
   end test. It takes only words newer than its last one, so it pauses until the replay has passed that
@@ -619,8 +621,9 @@ break whatever the number of causes, and wraps from 255 to 0.
        0 (or the value written to ``INDEX``).
    * - ``laneN_rst_n`` low
      - Lane N's write side is held empty and its samples are dropped. The core sees the reset through a
-       synchronizer and makes a stream break, so abort reports follow. The other lanes keep writing. After
-       release all four lanes realign on the next common marker.
+       synchronizer and makes a stream break, so abort reports follow. The break empties every lane's
+       buffer, so what any lane writes until 14 lane cycles after the assertion is dropped. After
+       release all four lanes realign on the next common marker written after that.
 
        Lane N writes again once its reset synchronizer has passed the release, so the first sample it
        takes is that of the third rising edge of ``laneN_clk`` after a release in the middle of a lane

@@ -980,19 +980,10 @@ A reading of ``doc/interface.rst`` against the runs found these rules with no ru
   write in ``idle``, and ``sts_busy`` while a context runs
 * a ``CONTEXTS`` read that follows a start command as fast as the handshake allows, which still shows
   the context idle
-* realignment on a marker that the early lane writes just after a short lane reset ends. The flush at
-  the reset's break holds the write side of every lane from about 7 to 12 lane cycles after the reset
-  is asserted. In ``idle``'s setting a lane 0 reset of 6 lane cycles released 1 to 6 lane cycles
-  before lane 3 writes a marker, or a lane 0 pulse up to 11 lane cycles before it, leaves lane 3
-  without that marker, and the RTL realigns one marker later than the interface gives. The short
-  resets of ``idle`` are released after lane 3 has written the marker, so that the next common marker
-  is the one after it.
-* an end restart whose ``ctl_start`` pulse takes effect in the cycle a context queues its detection
-  report, when that context's preamble has already ended in its first track window. The RTL ignores
-  the pulse, as for any context queueing its report, but the schedule has already gone back to search,
-  so the context searches on with words at or after E - 8 taken instead of going on in track. In the
-  last part of ``valid_gap`` a lag distance of 35 words instead of 32 gives that cycle, and the run
-  still passes. No run checks what the context finds afterwards.
+* the words that any lane writes until 14 lane cycles after a lane reset is asserted, which the
+  break drops, and realignment on the next common marker written after them
+* an end restart pulse that takes effect in the cycle a context whose preamble has already ended
+  queues its detection report, which leaves that context with the sweep that the end started
 
 The register port's timing and the conditions of the partition's ``sts_busy`` now follow the RTL. In
 ``doc/interface.rst`` Register port gained the Access timing table and a narrower read-after-write rule,

@@ -186,14 +186,6 @@ Open:
   break (stated in `doc/interface.rst`); a `CODE_NEG` write near a scheduler start has no run (the
   `CODE_POS` write has); and a preamble end in the very cycle of a slot load is handled but reached by
   no run.
-- Weaknesses of `ec055e8` and `817b32b`, found by reasoning and probes and checked by no run: the
-  flush at every break holds every lane's write side for about 7 to 12 lane cycles after a lane reset,
-  so a marker that the early lane writes then is lost and the lanes realign one marker later than the
-  interface gives (a lane 0 reset of 6 lane cycles released 1 to 6 lane cycles before lane 3's marker
-  at the largest skew); and an end restart whose `ctl_start` pulse takes effect in the cycle a context
-  queues its detection, when that context's preamble has already ended in its first track window, is
-  ignored, so the context searches on with words at or after E - 8 taken instead of going on in track
-  (`doc/verification.rst`, Rules without a run).
 - On the RTL before the repairs, R11's top missed hold by 0.025 ns at fast at one scan input (`u_replica_sub.g_queue[0].total_q_q[29]`)
   after its rounds, and one SRAM output (`u_sample_buf.g_sram[1]` `A_DOUT[29]`) by 0.83 fF of 64; round 2
   saw the pin over its limit at its start but not at its repair step. R11's `check-reset-4state` could not
