@@ -52,11 +52,17 @@ synth-rx floorplan-rx place-rx: views-ctx
 # since the top's tree tuning reads its mean latency; an earlier stage has no
 # tree, and views from it (CI's synthesis of the top) go without the table.
 # One openroad session per corner, so that each Liberty view carries its own
-# corner's clock-to-output. VIEW_STAGE selects the partition database. The
+# corner's clock-to-output. Each view is timed as sign-off times its corner:
+# with the corner's capacitance factor (CORNER_CAP) on the flow's SPEF, and
+# with the 5% derates in its setup and hold arcs (flow/lib/derated_model.tcl).
+# VIEW_STAGE selects the partition database. The
 # views are written to a scratch folder and a file is replaced only when its
 # content differs, since the top's synthesis reads them: the same views
 # written again leave the top's results standing.
 VIEW_STAGE ?= 6_final
+# Sign-off's capacitance unit at each corner whose parasitics the flow's
+# nominal SPEF stands for (flow/lib/eco.tcl, CORNER CAPACITANCE)
+CORNER_CAP := slow:1.12 fast:0.88
 CTX_VIEW_FILES := $(CTX_VIEWS)/topaz_ctx.lef $(foreach corner,slow typ fast,$(CTX_VIEWS)/topaz_ctx_$(corner).lib)
 CTX_VIEW_STAMP := $(CTX_VIEWS)/written.$(VIEW_STAGE)
 
@@ -64,11 +70,13 @@ CTX_VIEW_STAMP := $(CTX_VIEWS)/written.$(VIEW_STAGE)
 views-ctx: $(CTX_VIEW_STAMP)
 
 $(CTX_VIEW_STAMP): $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/topaz_ctx.func.sdc \
-		$(TOPAZ_ROOT)/flow/topaz_ctx/budgets.tcl $(TOPAZ_ROOT)/flow/lib/write_views.tcl
+		$(TOPAZ_ROOT)/flow/topaz_ctx/budgets.tcl $(TOPAZ_ROOT)/flow/lib/write_views.tcl \
+		$(TOPAZ_ROOT)/flow/lib/derated_model.tcl $(TOPAZ_ROOT)/flow/flow.mk
 	rm -rf $(CTX_VIEWS)/scratch && mkdir -p $(CTX_VIEWS)/scratch
 	for corner in slow typ fast; do \
 	  $(call orfs,topaz_ctx) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/write_views.tcl \
-	    CORNERS=$$corner VIEW_DB=$< VIEW_DIR=$(CTX_VIEWS)/scratch RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	    CORNERS=$$corner VIEW_DB=$< VIEW_DIR=$(CTX_VIEWS)/scratch VIEW_CORNER_CAP="$(CORNER_CAP)" \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	for file in $(notdir $(CTX_VIEW_FILES)); do \
 	  if cmp -s $(CTX_VIEWS)/scratch/$$file $(CTX_VIEWS)/$$file; then \
@@ -83,6 +91,23 @@ $(CTX_VIEW_STAMP): $(CTX_RESULTS)/$(VIEW_STAGE).odb $(TOPAZ_ROOT)/constraints/to
 
 $(CTX_RESULTS)/$(VIEW_STAGE).odb:
 	$(call orfs,topaz_ctx) $(CTX_RESULTS)/$(VIEW_STAGE).odb
+
+# The derated model's own check must reject a model whose setup arc differs
+# from its search; it runs on the slow view of the placed partition.
+FAULT_VIEW_STAGE ?= 3_3_place_gp
+.PHONY: derated-model-fault
+derated-model-fault:
+	@dir=$(TOPAZ_BUILD)/faults/derated_model; log=$(TOPAZ_BUILD)/faults/derated_model.log; \
+	rm -rf $$dir && mkdir -p $$dir; \
+	if $(call orfs,topaz_ctx) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/write_views.tcl CORNERS=slow \
+	  VIEW_DB=$(CTX_RESULTS)/$(FAULT_VIEW_STAGE).odb VIEW_DIR=$$dir VIEW_CORNER_CAP="$(CORNER_CAP)" \
+	  DERATED_MODEL_PATCH=$(TOPAZ_ROOT)/tests/cases/model_arc_shifted.tcl RUN_LOG_NAME_STEM=derated_model_fault > $$log 2>&1; then \
+	  echo "derated_model: the check passed a shifted arc"; exit 1; \
+	fi; \
+	grep -q "model fault: core_rst_n setup arc moved" $$log && \
+	grep -q "derated_model: the search differs from the model by up to 0.01" $$log || \
+	  { echo "derated_model: the check did not reject the shifted arc with its own verdict (see $$log)"; exit 1; }; \
+	echo "derated_model: the check rejects a shifted arc"
 
 # CHECKS
 # ci-place runs the partition through global placement and fails on an
@@ -260,9 +285,9 @@ handoff-views-rx:
 # against the partition's Liberty of each mode and corner, and compared with
 # flat timing (FLAT_DIR, as make flat-timing writes it). A partition view from
 # another corner or an older database moves the boundary figures. The
-# tolerance covers what a Liberty model cannot hold: write_timing_model leaves
-# the 5% derates out of the partition's arcs, and one value of an arc serves
-# both early and late paths.
+# tolerance covers what a Liberty model cannot hold: its setup and hold arcs
+# are single values, taken at the model's ideal input and clock slews, whatever
+# slews the top drives into the partition.
 READBACK_TOLERANCE ?= 0.1
 FLAT_DIR ?= $(TOPAZ_BUILD)/flat_timing
 readback_session = FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(HANDOFF) READBACK_MODE=$(1) READBACK_CORNER=$(2) FLAT_DIR=$(FLAT_DIR) \
@@ -592,7 +617,7 @@ ECO_SPEF_DIR ?=
 # clock driver at the partition pin); with the factors it read -0.007 ns at 9
 # endpoints and repaired them to +0.054 ns (13 cells, runs/rx-eco-10.rst).
 ECO_CORNER_CAP ?=
-eco-ctx eco-rx eco-timing-rx: ECO_CORNER_CAP = slow:1.12 fast:0.88
+eco-ctx eco-rx eco-timing-rx: ECO_CORNER_CAP = $(CORNER_CAP)
 # Delay cells that clock a gated branch later where its captures miss setup
 # and its launches have room (flow/lib/eco.tcl, BRANCH SKEW), at most
 # ECO_SKEW_MAX_CELLS a branch, none where its capture hold at fast would fall
@@ -681,13 +706,14 @@ eco_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/eco.tcl CO
 	ECO_REPAIR=$(4) ECO_OUTPUT=$(or $(6),$(call eco_dir,$(1)))/6_1_fill.odb REPORTS_DIR=$(or $(6),$(call eco_dir,$(1))) \
 	RUN_LOG_NAME_STEM=$(3)
 
-# The round's key: its scripts, the level's constraints and its settings. A
+# The round's key: its scripts, the level's constraints, its settings and,
+# for the top, the partition's timing views that it times the copies on. A
 # round already applied to the routed database is repeated from the database
 # it started from (kept under eco/) when its key has changed, so that make
 # redoes it when its inputs' content changes and not their dates.
 eco_key = { cat $(TOPAZ_ROOT)/flow/lib/eco.tcl $(TOPAZ_ROOT)/flow/lib/remove_chains.tcl $(TOPAZ_ROOT)/flow/lib/scan_ends.tcl \
 	  $(TOPAZ_ROOT)/flow/lib/reset_tree.tcl $(TOPAZ_ROOT)/flow/lib/weak_drivers.tcl \
-	  $(TOPAZ_ROOT)/constraints/$(1).func.sdc; \
+	  $(TOPAZ_ROOT)/constraints/$(1).func.sdc $(if $(filter topaz_rx,$(1)),$(filter %.lib,$(CTX_VIEW_FILES))); \
 	  echo '$(call eco_session,$(1),ECO,eco,1,$(eco_spef_dir)) rounds $(ECO_ROUNDS)'; } | sha256sum | cut -d ' ' -f 1
 
 # A further round starts from the routed and extracted result of the one

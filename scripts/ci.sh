@@ -33,6 +33,7 @@ partition_chain() {
 
 flow_chain() {
   run_step ci_place make --no-print-directory ci-place NUM_CORES="$flow_cores"
+  run_step derated_model_fault make --no-print-directory derated-model-fault NUM_CORES=1
   run_step early_topaz_ctx signoff run signoff/topaz_ctx.toml --early build/topaz_ctx/results/3_3_place_gp.odb \
     --out "$out/topaz_ctx.early"
   run_step synth_topaz_rx make --no-print-directory synth-rx VIEW_STAGE=3_3_place_gp NUM_CORES="$flow_cores"
@@ -52,7 +53,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in model function_topaz_rx function_topaz_ctx coverage_topaz_rx ci_place early_topaz_ctx synth_topaz_rx early_topaz_rx; do
+for name in model function_topaz_rx function_topaz_ctx coverage_topaz_rx ci_place derated_model_fault early_topaz_ctx synth_topaz_rx early_topaz_rx; do
   if [ ! -f "$out/$name.result" ]; then
     echo "FAIL $name did not run"
     failed=$((failed + 1))

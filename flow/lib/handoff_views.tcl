@@ -55,7 +55,8 @@ set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
 set name [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
-write_timing_model -scene $corner -library_name $name $output/$name.lib
+source $::env(TOPAZ_ROOT)/flow/lib/derated_model.tcl
+write_derated_model $corner $name $output/$name.lib
 utl::info FLW 961 "wrote $output/$name.lib"
 if {$corner ne "typ" || $mode ne "func"} {
   exit

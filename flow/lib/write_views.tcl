@@ -13,9 +13,32 @@ set ::env(TOPAZ_VIEWS) 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed partition is timed from its extracted parasitics
+# A routed partition is timed from its extracted parasitics. The kit's
+# extraction rules are nominal; sign-off times the slow corner with maximum RC
+# and the fast one with minimum RC, as the nominal values under a scaled
+# capacitance unit. VIEW_CORNER_CAP gives those factors (corner:factor), and
+# the view of such a corner reads a copy of the SPEF with its unit scaled.
 set spef [file rootname $::env(VIEW_DB)].spef
-if {[file exists $spef]} {
+set cap_factor ""
+if {[info exists ::env(VIEW_CORNER_CAP)]} {
+  foreach entry $::env(VIEW_CORNER_CAP) {
+    lassign [split $entry :] cap_corner factor
+    if {$cap_corner eq $::env(CORNERS)} {
+      set cap_factor $factor
+    }
+  }
+}
+if {[file exists $spef] && $cap_factor ne ""} {
+  set copy $::env(VIEW_DIR)/$::env(CORNERS).spef
+  exec sed -e "1,40s/^\\*C_UNIT 1 PF\$/*C_UNIT $cap_factor PF/" $spef > $copy
+  set units [exec sed -n {1,40{/^\*C_UNIT /p}} $copy]
+  if {$units ne "*C_UNIT $cap_factor PF"} {
+    error "write_views: $spef: capacitance unit not scaled to $cap_factor ($units)"
+  }
+  read_spef $copy
+  file delete $copy
+  utl::info FLW 949 "$::env(CORNERS) view timed with the capacitance of $spef scaled by $cap_factor"
+} elseif {[file exists $spef]} {
   read_spef $spef
 } elseif {$stage >= 5} {
   error "write_views: $spef is missing for a routed database"
@@ -26,9 +49,11 @@ if {[file exists $spef]} {
 # The model holds no source latency
 set_clock_latency -source 0 [all_clocks]
 
+# The model's setup and hold arcs carry the derates (flow/lib/derated_model.tcl)
 set corner $::env(CORNERS)
 set liberty $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $liberty
+source $::env(TOPAZ_ROOT)/flow/lib/derated_model.tcl
+write_derated_model $corner $::env(DESIGN_NAME)_$corner $liberty
 
 # ANTENNA AREAS
 # The abstract carries no antenna areas, so the top's router would check no
