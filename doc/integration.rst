@@ -336,10 +336,16 @@ and then writes the views with ``make handoff-views``, first for ``topaz_ctx`` a
 
 The platform's extraction rules hold one nominal corner, so the SPEF of each corner is taken from
 sign-off, and the views can be written only after sign-off has run in the same build folder. In
-practice they come from the last two steps of ``make signoff``. The timing models have no port drivers
-and carry no OCV derate, and one value of each arc serves early and late paths. The chip must apply its
-own OCV derate to the block's arcs. They model only the paths to and from the pins, so a miss inside the
-block does not show in the chip's timing.
+practice they come from the last two steps of ``make signoff``. The timing models have no port drivers.
+Their delay arcs (clock to output, input to output) carry no OCV derate, so the chip applies its own to
+them. Their setup and hold arcs carry the 5% derates of the block's constraints, late data and early
+clock for setup and the reverse for hold, since a derate set at the chip does not reach a check arc
+(``flow/lib/derated_model.tcl``, which also requires the search without derates to give the model's own
+arcs). Each setup and hold arc is one value, taken at ideal input and clock slews. The models cover only
+the paths to and from the pins, so a miss inside the block does not show in the chip's timing. The
+partition's views that the top's flow, its ECO rounds and its sign-off read are written the same way,
+each from the flow's SPEF with sign-off's capacitance factor of its corner (1.12 at slow, 0.88 at
+fast).
 
 ``make handoff-readback`` checks the views of the top against flat timing of both levels (``make
 flat-timing``). For each mode (func, shift) and corner (slow, fast) it reads, in OpenSTA, the top's
@@ -351,11 +357,14 @@ bounds without clock latency into the partitions (the resets) are listed and not
 figure that cannot be read fails the check. ``make handoff-readback-fault`` reads the slow corner
 against the partition's fast view and passes only when the check fails on it.
 
-On the views of ``rx-eco-11`` (``make signoff`` R7) 14 of the 16 figures lie within 0.1 ns of flat
-timing. The setup across the partition boundary at slow reads 0.500 ns on the views and 0.320 ns flat in
-func, and 26.94 against 26.74 ns in shift, because the partition's Liberty has no OCV derate. The fast
-hold WNS reads +0.031 ns on the views against -0.003 ns flat, since the flat miss lies inside the
-partitions, where the views do not look.
+On the views of ``rx-route-16`` (R16, ``runs/rx-route-16.rst``) 15 of the 16 figures lie within 0.1 ns
+of flat timing; func setup across the partition boundary at slow reads +0.300 ns on both. The shift
+setup across the boundary at slow reads 26.53 ns on the views against 26.29 ns flat: the path's input
+delay counts from the test clock's mean arrival over the registers that a session sees, which flat
+timing takes with the partitions' registers and the top on the views without them, 0.2 ns apart. Pin
+by pin, the top on the views reads setup at slow at most 0.081 ns above flat timing at the partition
+inputs and 0.133 ns at the outputs (at pins with over 1.1 ns of slack), and hold at most 0.145 ns above
+it (at pins with over 0.9 ns of slack).
 
 Known misses and weaknesses
 ---------------------------
@@ -371,8 +380,10 @@ From ``signoff/pending`` and the last sign-off runs:
 * Flat timing over both levels reads hold -0.003 ns at fast in func and shift inside each partition
   copy (``u_derotator.read_sum_q``), where the partition alone reads +0.018 ns (``rx-eco-11``). The top
   drives the partition's clock pin harder than the partition's own constraints assume.
-* The partition's Liberty views carry no OCV derate, so the top timed on them reads setup across the
-  partition boundary up to 0.2 ns optimistic at slow (Hand-off views).
+* The partition's Liberty views take each setup and hold arc at ideal input and clock slews, so the
+  top timed on them reads a partition pin's setup at slow up to 0.081 ns above flat timing at the
+  inputs and 0.133 ns at the outputs, and its hold up to 0.145 ns above, the last two at pins with over
+  0.9 ns of slack (``rx-route-16``, Hand-off views).
 * The kit's extra DRC rules are not run on the top (``[decks] extra_rules = false``).
 * The SRAMs are untested from the chip (Modes and test).
 * The rules of ``doc/interface.rst`` that no run covers are listed in ``doc/verification.rst``.

@@ -87,3 +87,5 @@ rx-grt-14,topaz_rx,5_1_grt,-1.040,-139.75,,0,,,,1ebb327,R14 top at 12 threads on
 rx-route-14,topaz_rx,eco,-0.251,-2.364,-2.524,0,0,1421360,69247,1ebb327,R14 top after two ECO rounds on ctx-route-14 from an empty build folder: SIGNOFF OPEN topaz_rx (26 passed; open slack clocks electrical); setup -0.251 at 34 endpoints all in replica_sub; func hold -0.149 fast at two scan inputs; shift hold -2.52 at 8 lane handshake synchronizers; core port skew 0.586; one SRAM output 64.12 fF; equiv crossings gatesim mutants DRC LVS IR pass; runs/rx-route-14.rst
 ctx-route-15,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,c05a9cd,R15 partition ECO again on R14's routed partition (new ECO key; settings unchanged): SIGNOFF PASS topaz_ctx (28 passed); every figure and the views as ctx-route-14; runs/rx-route-15.rst
 rx-route-15,topaz_rx,eco,-0.262,-2.347,0.050,0,0,1421599,69247,c05a9cd,R15 top: three ECO rounds from R14's routed top with the chain-head swap and the SRAM output bound; shift constraints of 5db488a: SIGNOFF OPEN topaz_rx (28 passed; open slack); setup -0.262 at 29 endpoints all in replica_sub; hold +0.050 fast; port skew 0.346; SRAM outputs at most 58.65 fF; runs/rx-route-15.rst
+ctx-route-16,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,60921aa,R16 partition ECO again on R15's build folder (the ECO key holds the clone's path): SIGNOFF PASS topaz_ctx (28 passed); database byte for byte R15's; views now with the derates in their check arcs and the corner capacitance; runs/rx-route-16.rst
+rx-route-16,topaz_rx,eco,-0.234,-2.199,0.050,0,0,1422220,69285,60921aa,R16 top: three ECO rounds from R14's routed top on the derated partition views: SIGNOFF OPEN topaz_rx (28 passed; open slack); setup -0.234 at 26 endpoints (25 in replica_sub and one in the scheduler); hold +0.050 fast; port skew 0.346; flat timing -0.234 (TNS -2.199) with the partition boundary met (+0.304 at slow); core skew over both levels 1.373 at slow; runs/rx-route-16.rst

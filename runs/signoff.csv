@@ -24,16 +24,16 @@ topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.4216e+06
+topaz_rx,cell_area_um2,1.42222e+06
 topaz_rx,core_area_um2,7.65962e+06
 topaz_rx,die_area_um2,7.7336e+06
-topaz_rx,excepted_endpoints,24017
+topaz_rx,excepted_endpoints,24019
 topaz_rx,exceptions,25
-topaz_rx,hold_slack_ns,0.05019
+topaz_rx,hold_slack_ns,0.050477
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,328.275
-topaz_rx,setup_slack_ns,-0.261544
+topaz_rx,power_mw,328.3
+topaz_rx,setup_slack_ns,-0.233513
 topaz_rx,synth_cells,102234
-topaz_rx,timed_endpoints,68892
-topaz_rx,wire_length_um,6.95012e+06
+topaz_rx,timed_endpoints,68893
+topaz_rx,wire_length_um,6.94935e+06
