@@ -147,6 +147,10 @@ Closed:
   track window that a slot load met without the add-back and that ended the preamble early (the
   add-back follows the ownership as each dump is derotated), and a slot left loaded without fields or
   E by a load that met an end restart of its context (the load is taken).
+- The interface states what the RTL does after those repairs: a lane reset's break empties every
+  lane's buffer, so what any lane writes until 14 lane cycles after the assertion is dropped (the bound
+  of the flush handshake), and an end restart pulse in the cycle a context queues its detection leaves
+  that context in track, or, once its preamble has ended, in the sweep that the end started.
 - The crossing entry of the lane pointers names bit 4 of each binary pointer, the bit that synthesis
   shares with the Gray pointer, and no longer the binary pointers whole (`runs/rx-cdc-1.rst`).
 - The interface and the plan state the lane skew as time, the report link's gaps and take point, what
@@ -242,14 +246,16 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
-the partition through global placement with the placement, floorplan and scan chain checks, and
-`signoff run --early` at both levels, and closes with a line `ci: N passed, N failed`. A clean clone of
-`30131d9`, with an empty `HOME`, passed 8 of 8 steps in 12 minutes 17 seconds with 6 flow and 3 sign-off
-threads (`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults) on an otherwise idle machine; later
-commits change documents only.
+the partition through global placement with the placement, floorplan and scan chain checks, the
+derated timing model's check on a shifted arc (`make derated-model-fault`), and `signoff run --early` at
+both levels, and closes with a line `ci: N passed, N failed`. A clean clone of `60921aa`, with an empty
+`HOME`, passed 9 of 9 steps in 11 minutes 25 seconds with 6 flow and 3 sign-off threads
+(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults), beside a 4-thread power run for its first
+minutes; later commits change documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds in the partition
-and three in the top. The partition's `signoff` run starts once its views are written and runs
+and three in the top; the partition's timing views carry the derates in their setup and hold arcs and
+sign-off's capacitance of their corner. The partition's `signoff` run starts once its views are written and runs
 beside the top's flow; the top's run follows its ECO rounds. The project's own checks come next (routed
 power, grid current and IR, clock trees over both levels, Gray buses, flat timing, scan shift on the
 routed netlists, floorplan checks; the list can be replaced with `SIGNOFF_CHECKS`), then the hand-off
