@@ -165,7 +165,7 @@ Closed:
 - The top's clocks on the release database (`rx-eco-11`): core port skew 0.464 ns against 0.5 after
   the chain ends were moved toward their clock's mean, clock pins at most 130 ps at typical after the
   slew twins. Top hold at every corner and the slew, capacitance and fanout limits. Core insertion over
-  both levels 5.089 ns, within 5.1 (4.868 ns on `rx-route-15`).
+  both levels 5.089 ns, within 5.1 (4.877 ns on `rx-route-16`).
 - `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it, and
   the register port's access timing and the partition's busy conditions as the RTL has them;
   `doc/integration.rst` gives what chip integration needs.
