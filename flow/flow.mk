@@ -228,6 +228,7 @@ finish-all:
 	$(MAKE) --no-print-directory views-ctx VIEW_STAGE=6_final
 	$(call orfs,topaz_rx) finish
 	$(MAKE) --no-print-directory eco-rx
+	$(MAKE) --no-print-directory eco-trim-rx
 
 # HAND-OFF VIEWS
 # Each level's GDS, netlist with and without supplies, abstract with antenna
@@ -325,6 +326,7 @@ signoff:
 	ctx=$$!; status=0; \
 	$(call orfs,topaz_rx) finish NUM_CORES=$(SIGNOFF_FLOW_CORES) || status=1; stamp "topaz_rx finish"; \
 	[ $$status -ne 0 ] || $(MAKE) --no-print-directory eco-rx NUM_CORES=$(SIGNOFF_FLOW_CORES) || status=1; stamp "topaz_rx eco"; \
+	[ $$status -ne 0 ] || $(MAKE) --no-print-directory eco-trim-rx NUM_CORES=$(SIGNOFF_FLOW_CORES) || status=1; stamp "topaz_rx skew trim"; \
 	wait $$ctx || status=1; cat $(TOPAZ_BUILD)/signoff/topaz_ctx.out | tee -a $$times; \
 	[ $$status -ne 0 ] || SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash $(TOPAZ_ROOT)/scripts/signoff.sh topaz_rx | tee -a $$times || status=1; \
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) bash $(TOPAZ_ROOT)/scripts/signoff.sh --checks | tee -a $$times || status=1; \
@@ -758,6 +760,50 @@ eco_round = results=$(TOPAZ_BUILD)/$(1)/results; eco=$(call eco_dir,$(1)); key=$
 	fi && \
 	$(eco_further) && \
 	sha256sum $$results/6_final.odb > $$eco/applied.sha256 && echo $$key > $$eco/key
+
+# SKEW TRIM
+# After the top's ECO rounds, an ECO skew cell right ahead of a core register
+# within TRIM_WINDOW ns of the latest late arrival at slow comes out when every
+# register it clocks keeps its setup margin as capture and its hold margin as
+# launch without it, and lies on no port path (flow/lib/skew_trim.tcl). On
+# rx-route-16 the latest register by its mean arrival, u_replica_sub's
+# g_accumulate[1].g_part[0].term[31], set the core skew over both levels at
+# slow behind two such cells with 0.31 ns of capture slack. The stage keeps the
+# database it started from under trim/ and is keyed like an ECO round; the
+# rounds' record follows the trimmed database, so that eco-rx takes it as done.
+TRIM_WINDOW ?= 0.1
+TRIM_MAX_CELLS ?= 8
+trim_session = $(call orfs,$(1)) run RUN_SCRIPT=$(TOPAZ_ROOT)/flow/lib/skew_trim.tcl CORNERS="$(ECO_CORNERS)" \
+	TRIM_DB=$(2)/6_final.odb TRIM_SPEF=$(2)/6_final.spef TRIM_CORNER_CAP="$(CORNER_CAP)" TRIM_WINDOW=$(TRIM_WINDOW) \
+	TRIM_MAX_CELLS=$(TRIM_MAX_CELLS) TRIM_SETUP_MARGIN=$(ECO_SETUP_MARGIN) TRIM_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	TRIM_OUTPUT=$(2)/6_1_fill.odb REPORTS_DIR=$(2) RUN_LOG_NAME_STEM=skew_trim
+trim_key = { cat $(TOPAZ_ROOT)/flow/lib/skew_trim.tcl; \
+	  echo 'window $(TRIM_WINDOW) cells $(TRIM_MAX_CELLS) margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CORNER_CAP) $(ECO_CORNERS)'; } \
+	  | sha256sum | cut -d ' ' -f 1
+
+.PHONY: eco-trim-rx
+eco-trim-rx:
+	results=$(TOPAZ_BUILD)/topaz_rx/results; trim=$(TOPAZ_BUILD)/topaz_rx/trim; key=$$($(trim_key)); \
+	rm -rf $$trim.start && mkdir -p $$trim.start && \
+	if [ -f $$trim/applied.sha256 ] && sha256sum --status -c $$trim/applied.sha256; then \
+	  if [ "$$(cat $$trim/key 2>/dev/null)" = "$$key" ]; then \
+	    echo "topaz_rx: the skew trim was already applied to this routed database"; rm -rf $$trim.start; exit 0; \
+	  fi; \
+	  echo "topaz_rx: the skew trim changed since it was applied; it starts again from the database it started from"; \
+	  mv $$trim/6_final.odb $$trim/6_final.spef $$trim/6_final.sdc $$trim.start/ || exit 1; \
+	else \
+	  cp $$results/6_final.odb $$results/6_final.spef $$results/6_final.sdc $$trim.start/ || exit 1; \
+	fi; \
+	rm -rf $$trim && mv $$trim.start $$trim && \
+	$(call trim_session,topaz_rx,$$trim) && \
+	if [ -f $$trim/6_1_fill.odb ]; then \
+	  cp $$trim/6_1_fill.odb $$results/6_1_fill.odb && cp $$trim/6_final.sdc $$results/6_1_fill.sdc && \
+	  $(call orfs,topaz_rx) do-6_report do-gds; \
+	else \
+	  cp $$trim/6_final.odb $$trim/6_final.spef $$trim/6_final.sdc $$results/; \
+	fi && \
+	sha256sum $$results/6_final.odb > $$trim/applied.sha256 && echo $$key > $$trim/key && \
+	sha256sum $$results/6_final.odb > $(call eco_dir,topaz_rx)/applied.sha256
 
 .PHONY: eco-ctx eco-rx eco-timing-ctx eco-timing-rx
 eco-ctx:
