@@ -357,14 +357,14 @@ bounds without clock latency into the partitions (the resets) are listed and not
 figure that cannot be read fails the check. ``make handoff-readback-fault`` reads the slow corner
 against the partition's fast view and passes only when the check fails on it.
 
-On the views of ``rx-route-16`` (R16, ``runs/rx-route-16.rst``) 15 of the 16 figures lie within 0.1 ns
-of flat timing; func setup across the partition boundary at slow reads +0.300 ns on both. The shift
-setup across the boundary at slow reads 26.53 ns on the views against 26.29 ns flat: the path's input
-delay counts from the test clock's mean arrival over the registers that a session sees, which flat
-timing takes with the partitions' registers and the top on the views without them, 0.2 ns apart. Pin
-by pin, the top on the views reads setup at slow at most 0.081 ns above flat timing at the partition
-inputs and 0.133 ns at the outputs (at pins with over 1.1 ns of slack), and hold at most 0.145 ns above
-it (at pins with over 0.9 ns of slack).
+On the views of ``rx-route-16`` and ``rx-route-17`` (R16 and R17, ``runs/rx-route-16.rst``,
+``runs/rx-route-17.rst``) 15 of the 16 figures lie within 0.1 ns of flat timing; func setup across the
+partition boundary at slow reads +0.300 ns on both. The shift setup across the boundary at slow reads
+26.53 ns on the views against 26.29 ns flat: the path's input delay counts from the test clock's mean
+arrival over the registers that a session sees, which flat timing takes with the partitions' registers
+and the top on the views without them, 0.2 ns apart. Pin by pin on R16, the top on the views reads setup
+at slow at most 0.081 ns above flat timing at the partition inputs and 0.133 ns at the outputs (at pins
+with over 1.1 ns of slack), and hold at most 0.145 ns above it (at pins with over 0.9 ns of slack).
 
 Known misses and weaknesses
 ---------------------------

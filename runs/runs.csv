@@ -89,3 +89,4 @@ ctx-route-15,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,c05a9cd,R15 partition E
 rx-route-15,topaz_rx,eco,-0.262,-2.347,0.050,0,0,1421599,69247,c05a9cd,R15 top: three ECO rounds from R14's routed top with the chain-head swap and the SRAM output bound; shift constraints of 5db488a: SIGNOFF OPEN topaz_rx (28 passed; open slack); setup -0.262 at 29 endpoints all in replica_sub; hold +0.050 fast; port skew 0.346; SRAM outputs at most 58.65 fF; runs/rx-route-15.rst
 ctx-route-16,topaz_ctx,eco,0.116,,0.080,0,0,664480,39332,60921aa,R16 partition ECO again on R15's build folder (the ECO key holds the clone's path): SIGNOFF PASS topaz_ctx (28 passed); database byte for byte R15's; views now with the derates in their check arcs and the corner capacitance; runs/rx-route-16.rst
 rx-route-16,topaz_rx,eco,-0.234,-2.199,0.050,0,0,1422220,69285,60921aa,R16 top: three ECO rounds from R14's routed top on the derated partition views: SIGNOFF OPEN topaz_rx (28 passed; open slack); setup -0.234 at 26 endpoints (25 in replica_sub and one in the scheduler); hold +0.050 fast; port skew 0.346; flat timing -0.234 (TNS -2.199) with the partition boundary met (+0.304 at slow); core skew over both levels 1.373 at slow; runs/rx-route-16.rst
+rx-route-17,topaz_rx,eco,-0.234,-2.199,0.050,0,0,1422207,69284,ced666c,R17: the skew trim (make eco-trim-rx) on R16's routed top took one ECO skew cell off u_replica_sub term[31]: SIGNOFF OPEN topaz_rx (28 passed; open slack) with R16's figures; core skew over both levels 1.324 at slow (R16 1.373) and 0.924 at fast; flat timing and read-back as R16; runs/rx-route-17.rst

@@ -171,6 +171,7 @@ Not run
 
 - A top that meets setup at slow: the 26 misses need shorter logic (plan, RTL FREEZE for the route an
   RTL change must take).
-- A step that brings core skew over both levels back under R15's figure; taking one of the two skew
-  cells off ``term[31]``'s clock would leave it +0.12 ns of capture slack and give 1.324 ns at slow, but
-  no such step exists in the flow, and the fast corner's latest register has no ECO cell to take off.
+- A step that brings core skew over both levels back under R15's figure: taking one of the two skew
+  cells off ``term[31]``'s clock leaves it +0.12 ns of capture slack and gives 1.324 ns at slow. The
+  skew trim of R17 (``runs/rx-route-17.rst``) does so; the fast corner's latest register has no ECO
+  cell to take off.

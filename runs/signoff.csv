@@ -24,7 +24,7 @@ topaz_rx,bench_load_end_ns,166205
 topaz_rx,bench_load_start_ns,54718.5
 topaz_rx,bench_stream_interval_us,200.806
 topaz_rx,bench_stream_msps,499.249
-topaz_rx,cell_area_um2,1.42222e+06
+topaz_rx,cell_area_um2,1.42221e+06
 topaz_rx,core_area_um2,7.65962e+06
 topaz_rx,die_area_um2,7.7336e+06
 topaz_rx,excepted_endpoints,24019
@@ -32,7 +32,7 @@ topaz_rx,exceptions,25
 topaz_rx,hold_slack_ns,0.050477
 topaz_rx,max_delays_ns,28.5
 topaz_rx,period_ns,7.518
-topaz_rx,power_mw,328.3
+topaz_rx,power_mw,328.297
 topaz_rx,setup_slack_ns,-0.233513
 topaz_rx,synth_cells,102234
 topaz_rx,timed_endpoints,68893

@@ -10,36 +10,40 @@ scheduler, register port and report link. The partition `topaz_ctx` (one context
 placed four times.
 
 ![Routed topaz_rx: four partitions in a row in the north, the band with the top's own logic below them,
-the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_route16.png)
+the four sample buffer SRAMs along the south edge and the column east of the row](doc/images/topaz_rx_route17.png)
 
-The picture shows Metal2 to Metal5 of the routed top of run `rx-route-16` (R16, 1.8:1 outline) after
-its three ECO rounds, partitions included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone, from the
+The picture shows Metal2 to Metal5 of the routed top of run `rx-route-17` (R17, 1.8:1 outline) after
+its three ECO rounds and the skew trim, partitions included, drawn by `scripts/gds_picture.py` from its GDS. The routed partition alone, from the
 GDS of `ctx-route-14` (R14), is in `doc/images/topaz_ctx_route.png`.
 
-**Status: not signed off.** The latest run, R16 (`runs/rx-route-16.rst`), takes R15's build folder
-(R14's build of the RTL with the repairs of `ec055e8` and `817b32b`, `runs/rx-route-14.rst`, from an
-empty build folder at `1ebb327`) and writes the partition's timing views again with the flow of
-`60921aa`: their setup and hold arcs now carry the 5% derates, and each view is timed with sign-off's
-capacitance of its corner. The top's three ECO rounds then ran again on those views. It gave **SIGNOFF
+**Status: not signed off.** The latest runs are R16 and R17. R16 (`runs/rx-route-16.rst`) takes
+R15's build folder (R14's build of the RTL with the repairs of `ec055e8` and `817b32b`,
+`runs/rx-route-14.rst`, from an empty build folder at `1ebb327`) and writes the partition's timing views
+again with the flow of `60921aa`: their setup and hold arcs now carry the 5% derates, and each view is
+timed with sign-off's capacitance of its corner. The top's three ECO rounds then ran again on those
+views. R17 (`runs/rx-route-17.rst`, `ced666c`) runs the new skew trim on R16's routed top, which took
+one ECO skew cell off the register that set the core skew over both levels at slow. They gave **SIGNOFF
 PASS topaz_ctx** (`ctx-route-16`, 28 passed: setup +0.116 ns at slow, hold +0.080 ns at fast, the
-database of R15 byte for byte) and **SIGNOFF OPEN topaz_rx** (`rx-route-16`, 28 passed; open: slack):
-setup -0.234 ns at slow at 26 endpoints (TNS -2.199 ns), 25 in `replica_sub` and one in the scheduler,
-against release 1.0's -0.301 ns at 63, with hold (func +0.050 ns at fast, shift +0.050 ns at fast),
-clocks (core port skew 0.346 ns against 0.5, clock pins at most 119.9 ps at typical), slew, capacitance
-and fanout met. Equivalence, crossings, the gate-level runs, mutants, DRC, LVS and IR pass. Flat timing
-over both levels reads the top's own setup misses and nothing else: every path across the partition
-boundary is met in both modes at both corners (+0.304 ns at slow in func), where R15 read -0.190 ns on
-a recovery check that its views hid. The repairs of `777bb8f` to `817b32b` are listed in `doc/plan.rst`
-(RTL FREEZE), each with the bench part that fails on the RTL before it. Release 1.0 (`rx-eco-11`,
-`runs/rx-eco-11.rst`, top SIGNOFF OPEN on slack alone) was built from the RTL before these repairs and
-no longer matches the RTL of main. Figures in this README come from the runs they name, and main is at
-the commit that adds R16's records.
+database of R15 byte for byte) and **SIGNOFF OPEN topaz_rx** (`rx-route-17`, 28 passed; open: slack,
+with the figures of `rx-route-16`): setup -0.234 ns at slow at 26 endpoints (TNS -2.199 ns), 25 in
+`replica_sub` and one in the scheduler, against release 1.0's -0.301 ns at 63, with hold (func
++0.050 ns at fast, shift +0.050 ns at fast), clocks (core port skew 0.346 ns against 0.5, clock pins at
+most 119.9 ps at typical), slew, capacitance and fanout met. Equivalence, crossings, the gate-level
+runs, mutants, DRC, LVS and IR pass. Flat timing over both levels reads the top's own setup misses and
+nothing else: every path across the partition boundary is met in both modes at both corners
+(+0.304 ns at slow in func), where R15 read -0.190 ns on a recovery check that its views hid. The
+repairs of `777bb8f` to `817b32b` are listed in `doc/plan.rst` (RTL FREEZE), each with the bench part
+that fails on the RTL before it. Release 1.0 (`rx-eco-11`, `runs/rx-eco-11.rst`, top SIGNOFF OPEN on
+slack alone) was built from the RTL before these repairs and no longer matches the RTL of main. Figures
+in this README come from the runs they name, and main is at the commit that adds R17's records.
 
 R16 ran in a clean clone of `60921aa` on a copy of R15's build folder: the partition's ECO rounds and
 views at 8 threads, its sign-off at 3 jobs beside the top's three ECO rounds at 12 threads (82 minutes
 after the views), and the top's sign-off at 12 jobs, whose verdict came 1 h 46 min after the start.
+R17 ran in a clean clone of `ced666c` on a copy of R16's build folder: the skew trim at 12 threads took
+10 minutes with the flow's report and GDS, and the top's verdict came 26 minutes after the start.
 R14's steps from an empty folder took 4 h 37 min to the top's verdict. The project's own checks, the
-hand-off views and their read-back ran after it: the own checks pass except the core skew over both
+hand-off views and their read-back ran after each: the own checks pass except the core skew over both
 levels and flat timing (the top's own setup), and the read-back gives 15 of 16 figures within tolerance
 (open, below).
 
@@ -54,10 +58,13 @@ corners' capacitance, clock gated branches whose captures miss setup later, buff
 long nets and SRAM outputs from 5% under their limit, and move chain ends toward their clock's mean
 arrival; a lane chain's core head or tail trades places with a core flip-flop from inside another
 chain. The top takes three rounds, each from the routed and extracted result of the one before; the
-third moves no branch and repairs what the second's routing left. A round is keyed on the content of
+third moves no branch and repairs what the second's routing left. A skew trim follows
+(`flow/lib/skew_trim.tcl`, `make eco-trim-rx`): an ECO skew cell right ahead of a core register within
+0.1 ns of the latest at slow comes out where the registers it clocks keep their setup and hold margins
+without it and lie on no port path. A round is keyed on the content of
 its scripts, constraints and settings, and the top's also on the partition's Liberty views.
 
-Before R16, R15's top (`runs/rx-route-15.rst`, the same rounds on views without the derates) read
+Before R16 and R17, R15's top (`runs/rx-route-15.rst`, the same rounds on views without the derates) read
 SIGNOFF OPEN topaz_rx with setup -0.262 ns at 29 endpoints, and its flat timing -0.190 ns across the
 partition boundary; R14's top after two rounds read SIGNOFF OPEN topaz_rx with setup -0.251 ns at 34
 endpoints, and hold at two scan inputs and in shift, core port skew and one SRAM output open
@@ -72,37 +79,37 @@ Each figure names the run and, where it matters, the commit that gave it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Stream throughput (`bench_stream_msps`) | at least 499.0 MS/s | 499.25 MS/s | testbench `workload`, `ctx-route-14` sign-off (R14) |
-| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 33.2 s at the top and 32.2 s in the partition's run in CI of `1ebb327`, 21.2 s in the top's sign-off of R16, and 29.5 s in the partition's sign-off of R14 (40.1 s in R13's, beside the top's placement) | CI of `1ebb327`, `rx-route-16` and `ctx-route-14` sign-off, `doc/verification.rst` |
+| Testbench runs | all pass, under 40 s together | 12 of 12 pass at both levels; the runs' own time (`rtl_simulation_s`) is 33.2 s at the top and 32.2 s in the partition's run in CI of `1ebb327`, 21.5 s in the top's sign-off of R17, and 29.5 s in the partition's sign-off of R14 (40.1 s in R13's, beside the top's placement) | CI of `1ebb327`, `rx-route-17` and `ctx-route-14` sign-off, `doc/verification.rst` |
 | Gate-level runs | all pass | top: 24 of 24 on its synthesized and routed netlists; partition: 24 of 24, each with seeds 1 to 3 and ones | R7 and R8 sign-off runs (`rx-eco-11`, `ctx-route-7`) |
 | Coverage, lines and branches | 90% | partition 99.38% and 98.00%; top 99.60% and 98.50% | CI of `1ebb327`, `ctx-route-14` sign-off |
 | Mutants, partition | 85% and 70% | 28 of 30 (93.3%), 16 of 20 (80%); the six survivors change nothing the ports can show | CI of `1ebb327`, `ctx-route-14` sign-off, `runs/mutants.rst` |
-| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `1ebb327` (`signoff run --only lock,design,bench,mutants`), `rx-route-16` sign-off, `runs/mutants.rst` |
+| Mutants, top | 85% and 70% | 28 of 30 (93.3%), 18 of 20 (90%); survivors 10, 22, 94 and 97 change nothing the ports can show. Two survivors of the lane buffer repair (7 and 26 in CI of `00ec578`) are caught by `deskew` since `1597c1e` | CI of `1ebb327` (`signoff run --only lock,design,bench,mutants`), `rx-route-17` sign-off, `runs/mutants.rst` |
 | Setup at the slow corner, partition | 0 ns | +0.116 ns after its ECO rounds | `ctx-route-16` sign-off (R16; the same in `ctx-route-15`, `ctx-route-14` and `ctx-route-13`) |
 | Hold at slow, typical and fast, partition | 0 ns | +0.080 ns at fast | `ctx-route-16` sign-off (R16) |
-| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.234 ns at 26 endpoints (TNS -2.199 ns) after three ECO rounds on the derated partition views, met at typical and fast; R15 -0.262 ns at 29 (TNS -2.347 ns); R14 after two rounds -0.251 ns at 34 (TNS -2.364 ns); global route -1.04 ns (open). RTL before the repairs: -0.301 ns at 63 endpoints on the release database | `rx-route-16` sign-off (R16 at `60921aa`), `rx-route-15`, `rx-route-14`, `rx-grt-14`; `rx-eco-11` (R8) |
+| Setup at the slow corner, top | 0 ns; placement judged against the tree within 0.1 ns of 0 | -0.234 ns at 26 endpoints (TNS -2.199 ns) after three ECO rounds on the derated partition views (R16) and the same after the skew trim (R17), met at typical and fast; R15 -0.262 ns at 29 (TNS -2.347 ns); R14 after two rounds -0.251 ns at 34 (TNS -2.364 ns); global route -1.04 ns (open). RTL before the repairs: -0.301 ns at 63 endpoints on the release database | `rx-route-17` sign-off (R17 at `ced666c`), `rx-route-16` (R16 at `60921aa`), `rx-route-15`, `rx-route-14`, `rx-grt-14`; `rx-eco-11` (R8) |
 | Placement predicts global route | judged placed WNS within about 0.1 ns of global route | judged -0.525 ns at placement against -0.578 ns after the tree step and -1.25 ns in the flow's report after routing (open) | `rx-place-14`, `rx-route-9` |
-| Hold, top | 0 ns | func +0.050 ns at fast, +0.099 ns at slow; shift +0.182 ns at slow and +0.050 ns at fast. Release database: met at every corner (+0.031 ns at fast) | `rx-route-16` sign-off (R16); `rx-eco-11` sign-off |
-| Slew, capacitance and fanout, top | within Liberty's limits | met; the largest SRAM output 58.65 fF against 64 at slow; clock pins at most 119.9 ps at typical against 150; core port skew 0.346 ns against 0.5 at slow | `rx-route-16` sign-off (R16) |
+| Hold, top | 0 ns | func +0.050 ns at fast, +0.099 ns at slow; shift +0.182 ns at slow and +0.050 ns at fast. Release database: met at every corner (+0.031 ns at fast) | `rx-route-17` sign-off (R17; the same in R16); `rx-eco-11` sign-off |
+| Slew, capacitance and fanout, top | within Liberty's limits | met; the largest SRAM output 58.65 fF against 64 at slow; clock pins at most 119.9 ps at typical against 150; core port skew 0.346 ns against 0.5 at slow | `rx-route-17` sign-off (R17; the same in R16) |
 | Partition utilization | 53% | 53.1% of rows | `ctx-outline-4`, floorplan check |
 | Top utilization | 50% | 50.8% of rows after placement on the 1.8:1 outline (54.4% on the 1.71:1 outline with this RTL) | `rx-outline-2`, floorplan check |
 | Top aspect and area | 2:1 within 10%, die at most 7,740,000 um2 | 1.80:1, 3733.44 x 2071.44 um, 7,733,597 um2; `make check-floorplan-rx` passes; routed with no overflow and no violation | `rx-outline-2`, `rx-route-9` |
 | Partition aspect and area | 1.5:1 within 10%, die at most 1,222,000 um2 | 1.59:1, 1,216,548 um2 | `make check-floorplan-ctx` |
 | Channels between partitions | at most 40 um | 30.24 um | floorplan check |
 | Partition size | about 35,000 synthesized cells at `NUM_CORR` = 32 (plan, Sizes; `cells` 34,000) | 35,174 cells, 26,998 logic cells, 39,332 placed | `ctx-route-14` sign-off |
-| Top size | about 42,000 logic cells (`cells` 84,000) | 50,139 logic cells (buffers and ties aside), 69,285 placed cells | `rx-route-16` sign-off |
-| Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` on R16 |
-| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.877 and 1.373 ns at slow, 2.564 and 0.924 ns at fast (insertion met, skew open at both corners; R15 1.366 and 0.864 ns); within the partition 2.817 and 0.245 ns at slow; release database: 5.089 and 1.604 ns at slow | `make clock-trees` on `rx-route-16` (R16), `rx-route-15` (R15) and `rx-eco-11` (R5 and R7) |
-| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.167 and 0.191 ns at slow, 0.516 and 0.084 ns at fast | `make clock-trees` on `rx-route-16` (R16) |
-| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.526 ns (`lane2_read`) at slow on `rx-route-16`, every bus passing at slow and fast; the table in `doc/gray_buses.rst` is from `rx-eco-11` | `make gray-buses` on `rx-route-16` (R16), `make gray-buses-table` on `rx-eco-11` (R7) |
-| Idle power | at most 15% of full load | 9.2% in standard cells (30.676 of 334.210 mW; SRAMs 0.001 and 10.504 mW beside them, 344.714 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-route-16` (R16), `doc/power.rst` |
-| Static IR drop, partition | 1.5% | sign-off 0.125% (`ctx-route-14`); own check 0.07% VDD and 0.09% VSS with the workload's activity | `ctx-route-14`, `make ir-current` on R16 |
-| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.103% (`rx-route-16`); own check with the workload's activity: top 0.18% VDD and 0.67% VSS, over both levels 0.08% VDD and 0.11% VSS | `rx-route-16` sign-off, `make ir-current` on R16 |
-| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.133 mA/um (VDD) and 0.167 mA/um (VSS), top Metal1 rails 0.282 and 0.403 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` on R16, `runs/ctx-grid-1.rst` |
-| Power, top with four partitions | none | 328.3 mW at typical on the workload (sign-off `power`) | `rx-route-16` sign-off, `doc/power.rst` |
-| Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` on R16 |
-| Scan shift | every chain flushes | top 16 chains in 5,194 shift cycles on the routed netlist of `rx-route-16`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` on R16 |
-| Flat timing over both levels | 0 ns | func slow setup -0.234 ns, TNS -2.199 ns (the top's own misses), hold +0.099 ns; func fast setup +2.504 ns, hold +0.039 ns; shift slow setup +5.761 ns, hold +0.182 ns; shift fast setup +6.886 ns, hold +0.050 ns; every path across the partition boundary met (setup +0.304 ns at slow in func, hold at least +0.150 ns) (setup open) | `make flat-timing` on `rx-route-16`'s sign-off netlists (R16) |
-| Hand-off views read back | within 0.1 ns of flat timing | 15 of 16 figures on `rx-route-16`; the shift setup across the partition boundary at slow reads 26.53 ns on the views against 26.29 ns flat, since the shift input budget counts from a mean arrival that the two sessions take over different registers (open) | `make handoff-readback` on R16 |
+| Top size | about 42,000 logic cells (`cells` 84,000) | 50,139 logic cells (buffers and ties aside), 69,284 placed cells | `rx-route-17` sign-off |
+| Aligned word to correlator | at most 8 cycles | 6 cycles at all 128 correlators, both streams | `make check-stage-count` on R17 |
+| Core insertion and skew | 5.1 ns, 0.8 ns | over both levels 4.826 and 1.324 ns at slow, 2.564 and 0.924 ns at fast (insertion met, skew open at both corners; R16 before the skew trim 4.877 and 1.373 ns at slow, R15 1.366 and 0.864 ns); within the partition 2.817 and 0.245 ns at slow; release database: 5.089 and 1.604 ns at slow | `make clock-trees` on `rx-route-17` (R17), `rx-route-16` (R16), `rx-route-15` (R15) and `rx-eco-11` (R5 and R7) |
+| Lane insertion and skew | 2.7 ns, 0.5 ns | at most 1.167 and 0.191 ns at slow, 0.516 and 0.084 ns at fast | `make clock-trees` on `rx-route-17` (R17) |
+| Gray bus delay and spread | 6.0 ns, 1.0 ns | at most 0.526 ns (`lane2_read`) at slow on `rx-route-17`, every bus passing at slow and fast; the table in `doc/gray_buses.rst` is from `rx-eco-11` | `make gray-buses` on `rx-route-17` (R17), `make gray-buses-table` on `rx-eco-11` (R7) |
+| Idle power | at most 15% of full load | 9.2% in standard cells (30.676 of 334.207 mW; SRAMs 0.001 and 10.504 mW beside them, 344.711 mW in all at full load) on the routed netlists with parasitics, clock trees and gate-level activity | `make power-idle POWER_STAGE=6_final` on `rx-route-17` (R17), `doc/power.rst` |
+| Static IR drop, partition | 1.5% | sign-off 0.125% (`ctx-route-14`); own check 0.07% VDD and 0.09% VSS with the workload's activity | `ctx-route-14`, `make ir-current` on R17 |
+| Static IR drop, top and over both levels | 1.5% and 3.0% | sign-off 0.103% (`rx-route-17`); own check with the workload's activity: top 0.18% VDD and 0.67% VSS, over both levels 0.08% VDD and 0.11% VSS | `rx-route-17` sign-off, `make ir-current` on R17 |
+| Grid current within the LEF's DC limits | within | partition Metal1 rails 0.133 mA/um (VDD) and 0.167 mA/um (VSS), top Metal1 rails 0.282 and 0.403 mA/um, against 1 mA/um with the workload's activity, every via within its limit | `make ir-current` on R17, `runs/ctx-grid-1.rst` |
+| Power, top with four partitions | none | 328.3 mW at typical on the workload (sign-off `power`) | `rx-route-17` sign-off, `doc/power.rst` |
+| Four-state reset | no unknown control output | 0 unknown at both levels | `make check-reset-4state` on R17 |
+| Scan shift | every chain flushes | top 16 chains in 5,194 shift cycles on the routed netlist of `rx-route-17`; partition 2 chains on its routed netlist | `make scan-sim-rx`, `make scan-sim-ctx` on R17 |
+| Flat timing over both levels | 0 ns | func slow setup -0.234 ns, TNS -2.199 ns (the top's own misses), hold +0.099 ns; func fast setup +2.504 ns, hold +0.039 ns; shift slow setup +5.761 ns, hold +0.182 ns; shift fast setup +6.886 ns, hold +0.050 ns; every path across the partition boundary met (setup +0.304 ns at slow in func, hold at least +0.150 ns) (setup open) | `make flat-timing` on `rx-route-17`'s sign-off netlists (R17; the same on R16) |
+| Hand-off views read back | within 0.1 ns of flat timing | 15 of 16 figures on `rx-route-17` (and on `rx-route-16`); the shift setup across the partition boundary at slow reads 26.53 ns on the views against 26.29 ns flat, since the shift input budget counts from a mean arrival that the two sessions take over different registers (open) | `make handoff-readback` on R17 and R16 |
 
 The idle power figure comes from a zero-delay simulation of the routed netlists, clock trees included,
 read at typical with their extracted parasitics. The own IR check now reads the workload's activity from
@@ -124,10 +131,10 @@ Closed:
   hold arcs (`flow/lib/derated_model.tcl`, whose search without derates must give the model's own arcs,
   and which `make derated-model-fault` shows rejecting a shifted arc) and are timed with sign-off's
   capacitance of their corner, so the top's ECO rounds and sign-off see the boundary paths that flat
-  timing sees. On R16 flat timing meets every path across the boundary in both modes at both corners
+  timing sees. On R16 and R17 flat timing meets every path across the boundary in both modes at both corners
   (+0.304 ns at slow in func, against -0.190 ns on R15), with the top's own misses as its only failures
-  (`runs/rx-route-16.rst`).
-- The top's hold, clocks and electrical limits on the repaired RTL (`rx-route-16` and `rx-route-15`,
+  (`runs/rx-route-16.rst`, `runs/rx-route-17.rst`).
+- The top's hold, clocks and electrical limits on the repaired RTL (`rx-route-17`, `rx-route-16` and `rx-route-15`,
   three ECO rounds):
   func and shift hold met at every corner (the shift constraints cut hold on the lane receivers' reset
   request and flush hold synchronizers as on the other lane-to-core crossings, with the scan shift run
@@ -165,7 +172,7 @@ Closed:
 - The top's clocks on the release database (`rx-eco-11`): core port skew 0.464 ns against 0.5 after
   the chain ends were moved toward their clock's mean, clock pins at most 130 ps at typical after the
   slew twins. Top hold at every corner and the slew, capacitance and fanout limits. Core insertion over
-  both levels 5.089 ns, within 5.1 (4.877 ns on `rx-route-16`).
+  both levels 5.089 ns, within 5.1 (4.826 ns on `rx-route-17`).
 - `doc/interface.rst` read as a verification engineer would, each rule with the run that covers it, and
   the register port's access timing and the partition's busy conditions as the RTL has them;
   `doc/integration.rst` gives what chip integration needs.
@@ -187,12 +194,12 @@ Closed:
 
 Open:
 
-- The top of R16 (`rx-route-16`, after its three ECO rounds) is not signed off: setup at slow is
+- The top of R17 (`rx-route-17`, after its three ECO rounds and the skew trim; R16 the same) is not signed off: setup at slow is
   -0.234 ns at 26 endpoints, 25 in `replica_sub` (reference and generator symbols, generator index,
   queue totals and an accumulator term) and one in the scheduler (`pair_data`), better than release
   1.0's -0.301 ns at 63 and short of 0. Meeting it needs shorter logic in `replica_sub`, an RTL change
   with its reason from these reports, and a new layout. Flat timing reads the same figures
-  (`runs/rx-route-16.rst`).
+  (`runs/rx-route-16.rst`, `runs/rx-route-17.rst`).
 - The bench's own time is 33.2 s at the top in CI of `1ebb327` but 40.1 s in R13's partition sign-off
   beside the top's placement (44.7 s in R12's), over the 40 s of the requirement on a loaded machine.
 - Weaknesses of the repairs, found while testing them: at 6 lane cycles of skew a lane holds its marker
@@ -208,16 +215,16 @@ Open:
   stopped there; `9d6b2a7` fixes the order and the check passes on it. Run by hand after the build on
   R11's databases, idle power reads 9.2% of full load (29.836 of 323.996 mW) and grid current and IR
   pass (0.52% VSS drop in the top, 0.11% over both levels); within R11 they were not judged.
-- Core skew over both levels 1.373 ns at slow and 0.924 ns at fast against 0.8 (`make clock-trees` on
-  `rx-route-16`; 1.366 and 0.864 ns on `rx-route-15`, 1.604 and 0.935 ns on `rx-eco-11`). R16 is
-  0.007 ns over R15 at slow, with the same earliest and latest registers (the latest,
-  `u_replica_sub.g_accumulate[1].g_part[0].term[31]`, behind two of the ECO's skew delay cells, 9 ps
-  later after the rounds ran again), and 0.060 ns over it at fast, where the latest is the scheduler's
-  `g_slice[0].epoch_q[1]`, with no ECO cell in its clock path. The cause of the skew: replica_sub's deep gated trees against the partitions' earliest registers, and the ECO
-  delays late registers on purpose to mend setup. A probe on `rx-eco-9` showed that balancing the late
-  branches alone takes setup to -1.188 ns at 189 endpoints, so the skew limit needs shorter logic
-  together with the balancing.
-- Hand-off read-back on `rx-route-16`: 15 of 16 figures within 0.1 ns of flat timing (13 on R15). The
+- Core skew over both levels 1.324 ns at slow and 0.924 ns at fast against 0.8 (`make clock-trees` on
+  `rx-route-17`; 1.373 and 0.924 ns on `rx-route-16` before the skew trim, 1.366 and 0.864 ns on
+  `rx-route-15`, 1.604 and 0.935 ns on `rx-eco-11`). The trim took one ECO skew cell off
+  `u_replica_sub.g_accumulate[1].g_part[0].term[31]`; the latest register at both corners is now the
+  scheduler's `g_slice[0].epoch_q[1]`, which no ECO cell clocks, and at fast it is 0.060 ns later than
+  on R15 after the rounds ran again. The cause of the skew: replica_sub's deep gated trees and the
+  scheduler's slices against the partitions' earliest registers, and the ECO delays late registers on
+  purpose to mend setup. A probe on `rx-eco-9` showed that balancing the late branches alone takes setup
+  to -1.188 ns at 189 endpoints, so the skew limit needs shorter logic together with the balancing.
+- Hand-off read-back on `rx-route-17` and `rx-route-16`: 15 of 16 figures within 0.1 ns of flat timing (13 on R15). The
   shift setup across the partition boundary at slow reads 26.53 ns on the views against 26.29 ns flat:
   the shift constraints count `scan_in[15]`'s input delay from the test clock's mean arrival over the
   registers a session sees, which flat timing takes with the partitions' registers and the top on the
@@ -254,7 +261,7 @@ both levels, and closes with a line `ci: N passed, N failed`. A clean clone of `
 minutes; later commits change documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds in the partition
-and three in the top; the partition's timing views carry the derates in their setup and hold arcs and
+and three in the top followed by the skew trim; the partition's timing views carry the derates in their setup and hold arcs and
 sign-off's capacitance of their corner. The partition's `signoff` run starts once its views are written and runs
 beside the top's flow; the top's run follows its ECO rounds. The project's own checks come next (routed
 power, grid current and IR, clock trees over both levels, Gray buses, flat timing, scan shift on the
