@@ -234,6 +234,13 @@ Open:
   the tightest, `u_ctx3/scan_in[1]`, +0.304 ns flat) and 0.133 ns at the outputs, and its hold up to
   0.145 ns above, the last two at pins with over 0.9 ns of slack (a probe on R16,
   `runs/rx-route-16.rst`). The ECO's setup margin is 0.05 ns.
+- The skew trim ranks core registers by their late arrival at slow in a session with every corner and
+  the derates loaded, while `make clock-trees` ranks them by the mean of early and late arrival at one
+  corner; on R16 the check's latest register (`term[31]`) lay 0.009 ns behind the trim's latest, inside
+  its 0.1 ns window, but a latest register further behind would be passed over.
+- The keys of the ECO rounds and of the skew trim hash the session's command line, which holds the
+  checkout's absolute path, so a build folder used from another checkout repeats the rounds (R16's
+  partition rounds ran again for this reason and gave R15's database byte for byte).
 - R5-4, R5-5, R5-6 and part of R5-2 of the end restart's review have no run, because the ports cannot show
   or place them. Rules of `doc/interface.rst` that no run covers are listed in `doc/verification.rst`.
 - One new branch of `replica_sub` (the end threshold's wrap for an end index below 8) is never reached
