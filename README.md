@@ -262,10 +262,10 @@ The test command, which `.ci/run` calls, is:
 It runs the model self-test, `signoff run --only lock,design,bench,mutants` at both levels with coverage,
 the partition through global placement with the placement, floorplan and scan chain checks, the
 derated timing model's check on a shifted arc (`make derated-model-fault`), and `signoff run --early` at
-both levels, and closes with a line `ci: N passed, N failed`. A clean clone of `60921aa`, with an empty
-`HOME`, passed 9 of 9 steps in 11 minutes 25 seconds with 6 flow and 3 sign-off threads
-(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults), beside a 4-thread power run for its first
-minutes; later commits change documents and run records only.
+both levels, and closes with a line `ci: N passed, N failed`. A clean clone of `ced666c`, with an empty
+`HOME`, passed 9 of 9 steps in 11 minutes 58 seconds with 6 flow and 3 sign-off threads
+(`CI_FLOW_CORES`, `CI_SIGNOFF_CORES`, their defaults), beside R17's own checks and power run (`60921aa`
+passed the same in 11 minutes 25 seconds); later commits change documents and run records only.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with two ECO rounds in the partition
 and three in the top followed by the skew trim; the partition's timing views carry the derates in their setup and hold arcs and
